@@ -1,0 +1,238 @@
+TRG interface
+=============
+
+The terrain raster generator (``trg``) renders the heading-up terrain layer of
+up to six display heads into a stream of 8-bit color codes. It has four
+interfaces: the fill link to the terrain database fetch unit on the north
+edge, the pixel stream to the display compositor on the south edge, APB3
+configuration on the west edge, and scan. This page gives what is seen at the
+ports and registers, and is the reference for verification.
+
+Ports
+-----
+
+All ports are synchronous to ``clk`` unless the table says otherwise.
+
+================== ===== ====== ==========================================================
+port               dir   width  function
+================== ===== ====== ==========================================================
+clk                in    1      core clock, 108 MHz
+rst_n              in    1      core reset, active low, asynchronous assertion
+pclk               in    1      APB clock, 50 MHz, asynchronous to ``clk``
+presetn            in    1      APB reset, active low, asynchronous assertion
+fill_req_valid     out   1      tile request valid
+fill_req_ready     in    1      fetch unit takes the request
+fill_req_tile_x    out   13     tile column (post x divided by 8)
+fill_req_tile_y    out   13     tile row (post y divided by 8)
+fill_req_level     out   3      map level of the requesting head
+fill_rsp_valid     in    1      response beat valid
+fill_rsp_ready     out   1      beat taken
+fill_rsp_data      in    64     response beat
+fill_rsp_last      in    1      last beat of a tile
+pix_tdata          out   64     eight color codes, leftmost pixel in bits 7:0
+pix_tvalid         out   1      beat valid
+pix_tready         in    1      compositor takes the beat
+pix_tlast          out   1      last beat of a row
+pix_tuser          out   1      first beat of a frame
+pix_tdest          out   3      head of the beat
+apb_psel           in    1      APB3, on ``pclk``
+apb_penable        in    1      APB3, on ``pclk``
+apb_pwrite         in    1      APB3, on ``pclk``
+apb_paddr          in    12     byte address, bits 1:0 ignored, on ``pclk``
+apb_pwdata         in    32     on ``pclk``
+apb_prdata         out   32     on ``pclk``
+apb_pready         out   1      on ``pclk``
+apb_pslverr        out   1      on ``pclk``
+scan_en            in    1      scan shift enable, 0 in functional operation
+scan_mode          in    1      scan test mode, held at 1 through load, capture and unload
+scan_in            in    9      chain inputs, chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+scan_out           out   9      chain outputs
+================== ===== ====== ==========================================================
+
+``scan_mode`` and ``scan_en`` are 0 in functional operation. While
+``scan_mode`` is 1 the reset synchronizers pass ``rst_n`` and ``presetn``
+straight through, so that neither shift nor capture resets a domain from a
+scan flop. ``scan_en`` selects shift in every scan flop and enables every
+clock gate.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through a two-stage synchronizer in
+its own domain. Each reset must be held low for at least 200 ns with both
+clocks running. That covers the two-stage synchronizer of the out-of-reset
+level in the other domain (three ``pclk`` cycles) and the longest handshake
+in flight.
+
+========================= ==================================================================
+event                     outcome
+========================= ==================================================================
+``rst_n`` alone           The core stops at once. ``pix_tvalid``, ``fill_req_valid`` and
+                          ``fill_rsp_ready`` are 0 while ``rst_n`` is low and its synchronizer
+                          has not released. The tile cache, the output FIFO, the core's copies
+                          of the register sets and the fill status counters are cleared. The
+                          APB registers keep their values. After release every committed set
+                          is sent again, and no frame starts until every enabled head has
+                          one. The fetch unit must be reset with ``rst_n``.
+``presetn`` alone         The APB registers return to their reset values and every commit in
+                          progress is dropped. The core ignores the APB side until it leaves
+                          reset, keeps the sets that it holds and goes on rendering.
+both                      Each domain as above. Rendering starts once a set has been
+                          committed for every enabled head.
+access after release      An APB access in the first ``pclk`` cycle after ``presetn`` is
+                          released completes normally. The first beat after ``rst_n`` is
+                          released is taken on the fill link once ``fill_rsp_ready`` is 1.
+========================= ==================================================================
+
+Fill link
+---------
+
+A tile is 8x8 posts. Tile (tx, ty) holds posts x = 8 tx .. 8 tx + 7 and
+y = 8 ty .. 8 ty + 7 of the map level that ``fill_req_level`` names. The
+block raises ``fill_req_valid`` with the tile number and level, and the
+request is taken in a cycle where ``fill_req_ready`` is 1. Up to 16 requests
+are outstanding. Responses return in request order as 18 beats:
+
+========== ===================================================================
+beat       contents
+========== ===================================================================
+0 to 15    elevation. Beat b holds row b / 2, posts (b mod 2) * 4 to
+           (b mod 2) * 4 + 3. Post k of the beat is in bits 16 k + 15 : 16 k,
+           a signed 16-bit elevation in feet.
+16, 17     alert bits. Beat 16 holds posts 0 to 31 and beat 17 posts 32 to 63
+           of the tile in row-major order. Post p is in bits 2 p + 1 : 2 p of
+           its beat, bit 0 caution and bit 1 warning.
+========== ===================================================================
+
+``fill_rsp_last`` marks beat 17. A beat with ``fill_rsp_last`` always ends a
+tile. If it arrives on an earlier beat, or no beat 17 carries it, the tile
+is marked bad: beats after the eighteenth are discarded until the one with
+``fill_rsp_last``, and the next beat is beat 0 of the next tile. A bad tile
+is valid in the cache, and every pixel whose posts lie in it is drawn with
+the no-data code. A beat that arrives with no request outstanding is
+discarded. Both events are counted in ``FILL_STATUS``.
+
+The throughput bar holds for a fetch latency (from the request to the first
+beat of its response) of up to 500 cycles, with the fetch unit returning one
+beat a cycle.
+
+Pixel stream
+------------
+
+The stream is AXI4-Stream with one beat of eight pixels. Each frame is sent
+row by row from the top row, each row left to right. ``pix_tuser`` marks the
+first beat of a frame, ``pix_tlast`` the last beat of each row, and
+``pix_tdest`` gives the head on every beat of the frame. Beats are never
+reordered or dropped, and ``pix_tvalid`` is held with stable data until
+``pix_tready``.
+
+Registers
+---------
+
+The APB slave answers in the access phase without wait states. An access
+to an address that no register holds, or a write to a read-only register,
+completes with ``apb_pslverr`` and has no effect, and a read returns 0.
+
+Global registers:
+
+======= ============ ====== ========================================================
+offset  name         access fields
+======= ============ ====== ========================================================
+0x000   CTRL         RW     5:0 head enable (reset 0)
+0x004   STATUS       RO     5:0 head holds a set in the core, 8 core out of reset
+0x008   COMMIT       RW     write: a 1 in bit h commits head h. read: 5:0 commit
+                            pending
+0x00C   FILL_STATUS  RO     15:0 responses discarded, 31:16 tiles marked bad
+                            (saturating, cleared by ``rst_n``)
+0x010   ID           RO     7:0 lanes, 15:8 heads, 31:16 0x5452
+======= ============ ====== ========================================================
+
+Per-head registers, at 0x100 + 0x40 h for head h = 0 to 5. A write goes to
+a staged copy. A commit copies the staged registers of the head into its
+committed set, which the core takes at the head's next frame start. A commit
+to a head whose previous commit is still pending completes with
+``apb_pslverr`` and has no effect.
+
+======= ============ =======================================================================
+offset  name         fields
+======= ============ =======================================================================
+0x00    POS_X        31:0 own-ship x in posts, unsigned, 16 fraction bits
+0x04    POS_Y        31:0 own-ship y in posts, unsigned, 16 fraction bits
+0x08    TRIG         15:0 sine of the heading, 31:16 cosine, signed, 14 fraction bits
+0x0C    SCALE        15:0 posts per pixel, unsigned, 14 fraction bits; 18:16 map level
+0x10    ALTITUDE     15:0 own altitude in feet, signed
+0x14    ORIGIN       10:0 own-ship column, 26:16 own-ship row
+0x18    SIZE         10:0 width (multiple of 8, 8 to 1280), 26:16 height (1 to 1024)
+0x1C    BAND_A       15:0 red floor, 31:16 yellow high-density floor (feet, signed)
+0x20    BAND_B       15:0 yellow low-density floor, 31:16 green high-density floor
+0x24    BAND_C       15:0 green low-density floor
+0x28    DENSITY      4:0 red, 12:8 yellow high, 20:16 yellow low, 28:24 green high
+                     (0 to 16 dots of 16)
+0x2C    DENSITY_B    4:0 green low
+======= ============ =======================================================================
+
+All registers reset to 0. Every field is held in the core as written. The
+thresholds must decrease from red to green low for the bands to have their
+usual meaning, but the block does not check this.
+
+Pixel function
+--------------
+
+Heads are rendered one frame at a time in round-robin order over the enabled
+heads that hold a set. A frame of head h uses one committed set for all its
+pixels. Where a commit meets the frame start, the order is free: the frame
+uses either the earlier set or the new one, never a mixture.
+
+Screen pixel (c, r), column c from the left and row r from the top, is
+mapped to the grid point
+
+.. code-block:: text
+
+   ku = (scale * cosine) >>> 12          (signed, 16 fraction bits)
+   kv = (scale * sine) >>> 12
+   dc = c - origin_column
+   dr = origin_row - r
+   u  = pos_x + dc * ku + dr * kv         (modulo 2^32)
+   v  = pos_y + dr * ku - dc * kv         (modulo 2^32)
+
+Here ``>>>`` is an arithmetic shift. Post coordinates are
+x = u[31:16] and y = v[31:16], with the fractions fx = u[15:8] and
+fy = v[15:8]. The grid wraps modulo 65536 posts on both axes.
+
+The elevation is interpolated from the four posts E(x, y), E(x+1, y),
+E(x, y+1) and E(x+1, y+1):
+
+.. code-block:: text
+
+   top    = E(x, y)   + (((E(x+1, y)   - E(x, y))   * fx) >>> 8)
+   bottom = E(x, y+1) + (((E(x+1, y+1) - E(x, y+1)) * fx) >>> 8)
+   h      = top + (((bottom - top) * fy) >>> 8)
+   rel    = h - altitude
+
+The band is the first of red, yellow high, yellow low, green high and green
+low whose floor rel reaches (rel >= floor). A pixel with no band is black.
+A pixel in a band is lit when D[r mod 4][c mod 4] < density of the band,
+with the ordered dither matrix
+
+.. code-block:: text
+
+   D = ( 0  8  2 10
+        12  4 14  6
+         3 11  1  9
+        15  7 13  5 )
+
+The alert bits are those of the nearest post, (x + fx[7], y + fy[7]).
+
+=============================================== =================
+condition, first that holds                     color code
+=============================================== =================
+a post of the four or the nearest post is in a  0x0F no data
+bad tile
+warning bit                                     0x05 warning
+caution bit                                     0x04 caution
+lit in red                                      0x03 red
+lit in yellow high or yellow low                0x02 yellow
+lit in green high or green low                  0x01 green
+otherwise                                       0x00 black
+=============================================== =================

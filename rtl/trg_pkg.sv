@@ -1,0 +1,111 @@
+package trg_pkg;
+
+  // sizing
+  localparam int LANES = 8;
+  localparam int HEADS = 6;
+  localparam int MAX_WIDTH = 1280;
+  localparam int MAX_HEIGHT = 1024;
+
+  // pipeline depth from the group descriptor register to the lane output register
+  localparam int LATENCY_LIMIT = 14;
+
+  // memories
+  localparam int BANKS = 8;
+  localparam int SLOTS = 128;
+  localparam int SETS = 4;
+  localparam int WAYS = SLOTS / SETS;
+  localparam int TILE_BEATS = 18;
+  localparam int OUTSTANDING = 16;
+  localparam int FIFO_DEPTH = 256;
+
+  // color codes
+  localparam logic [7:0] CODE_BLACK = 8'h00;
+  localparam logic [7:0] CODE_GREEN = 8'h01;
+  localparam logic [7:0] CODE_YELLOW = 8'h02;
+  localparam logic [7:0] CODE_RED = 8'h03;
+  localparam logic [7:0] CODE_CAUTION = 8'h04;
+  localparam logic [7:0] CODE_WARNING = 8'h05;
+  localparam logic [7:0] CODE_NO_DATA = 8'h0f;
+
+  // per-head register set as held in the core
+  typedef struct packed {
+    logic [31:0] pos_x;
+    logic [31:0] pos_y;
+    logic signed [15:0] cosine;
+    logic signed [15:0] sine;
+    logic [15:0] scale;
+    logic [2:0] level;
+    logic signed [15:0] altitude;
+    logic [10:0] origin_column;
+    logic [10:0] origin_row;
+    logic [10:0] width;
+    logic [10:0] height;
+    logic signed [15:0] red_floor;
+    logic signed [15:0] yellow_high_floor;
+    logic signed [15:0] yellow_low_floor;
+    logic signed [15:0] green_high_floor;
+    logic signed [15:0] green_low_floor;
+    logic [4:0] red_density;
+    logic [4:0] yellow_high_density;
+    logic [4:0] yellow_low_density;
+    logic [4:0] green_high_density;
+    logic [4:0] green_low_density;
+  } head_set_t;
+
+  // row descriptor, row mapper to prefetcher
+  typedef struct packed {
+    logic set_index;
+    logic [2:0] head;
+    logic [2:0] level;
+    logic [10:0] row;
+    logic [10:0] width;
+    logic frame_start;
+    logic frame_end;
+    logic [31:0] u;
+    logic [31:0] v;
+    logic [31:0] du;
+    logic [31:0] dv;
+  } row_desc_t;
+
+  // group descriptor, stage 0
+  typedef struct packed {
+    logic set_index;
+    logic [2:0] head;
+    logic [2:0] level;
+    logic [10:0] row;
+    logic [10:0] column;
+    logic [LANES-1:0] lane_mask;
+    logic frame_start;
+    logic frame_end;
+    logic row_end;
+    logic [31:0] u;
+    logic [31:0] v;
+    logic [31:0] du;
+    logic [31:0] dv;
+  } group_desc_t;
+
+  // group sideband that travels with the lanes
+  typedef struct packed {
+    logic set_index;
+    logic [2:0] head;
+    logic [10:0] row;
+    logic [10:0] column;
+    logic [LANES-1:0] lane_mask;
+    logic frame_start;
+    logic frame_end;
+    logic row_end;
+  } group_tag_t;
+
+  // posts of one pixel, stage 7
+  typedef struct packed {
+    logic signed [15:0] e00;
+    logic signed [15:0] e10;
+    logic signed [15:0] e01;
+    logic signed [15:0] e11;
+    logic [7:0] fx;
+    logic [7:0] fy;
+    logic [1:0] alert;
+    logic bad;
+  } lane_posts_t;
+
+endpackage
