@@ -1,0 +1,172 @@
+TRG design review
+=================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below was shown with a
+failing case, and the plan was changed as the fix column states. A second
+set of cases, found later by reading the plan and the requirements, follows
+in its own table. The last column names the test or run that covers each
+row.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At 10 lanes with ``pix_tready`` high, a 1280-pixel row is 128 groups
+       but 160 beats, and the FIFO takes one beat a cycle, so 32 beats a row
+       pile up in front of it.
+     - high
+     - The front end spends ``LANES`` pixel credits a group and gains eight a
+       cycle, so it issues at most one beat a cycle.
+     - ``make bench-lanes`` (the workload at 9 and 10 lanes, pixels against
+       the bench's model, an occupancy bound)
+   * - 2
+     - The first group of a frame compares its tags before the prefetcher
+       has allocated anything, reaches stage 3 without slots and is held
+       there for good.
+     - high
+     - A group whose tiles are not all allocated waits at stage 1 and
+       compares again. A filling entry counts as allocated, and the arbiter
+       grants only lanes whose slots are valid.
+     - cache protocol model (cold start); bench runs ``test=basic`` and
+       ``test=core_reset`` (frame start after reset and after a head change
+       to disjoint tiles, watchdog on the first beat)
+   * - 3
+     - A reset of one side breaks a toggle handshake by parity: a head
+       committed twice is never taken after a core reset, and an APB reset
+       changes some heads in the core and not others.
+     - high
+     - Each side sends a synchronized out-of-reset level. After a core reset
+       every committed set is sent again, and no frame starts until each
+       enabled head has one. During an APB reset the core ignores requests
+       and keeps its sets.
+     - commit handshake model; bench runs ``test=commits`` and
+       ``test=reset_sweep``
+   * - 4
+     - With ``scan_en`` at 1 and both reset pins inactive, a zero shifted
+       into a reset synchronizer's last stage resets the domain during
+       shift.
+     - high
+     - The synchronizer wrapper passes the reset pin through in scan mode.
+       The bypass follows ``scan_mode`` (second review, case 3).
+     - scan shift simulation of the netlist through every chain
+   * - 5
+     - The alert macro over a bank with two bands and the spine is 1,163 um,
+       more than the 1,135 um core that 56% gave.
+     - high
+     - The alert macros stand over the FIFO macros (844 um), and the spine is
+       what the outline leaves.
+     - floorplan script at the derived outline; the floorplan check (macro
+       stack against the core height); the sign-off macro check
+   * - 6
+     - A 220 um spine has 323 met3 tracks, and the cut beside a central
+       window carried about 620 wires.
+     - high
+     - A full-height lane zone holds the window, lane post select and lanes.
+       Each side sends 128 bits of rotated data and receives a 45-bit
+       command, about 300 wires a boundary against about 470 tracks.
+     - global route of the placed netlist, with overflow and met3 use at the
+       lane zone's boundaries
+   * - 7
+     - Directory, arbiter, crossbar, lanes and packer did not fit the spine
+       (72%, 80% with keep-outs), and the directory overlapped the lanes.
+     - high
+     - The lane zone holds the row mapper, arbiter, window, lanes and packer.
+       The directory, prefetcher, fill unit and frame sequencer stand in the
+       spine beside it.
+     - per-zone utilization of the placed netlist in the floorplan check
+       (at most 60%)
+   * - 8
+     - At a head change the last groups of one frame took the next head's
+       altitude, map level and ``pix_tdest``.
+     - medium
+     - Two active sets, and a set index carried with every group.
+     - bench run ``test=basic`` (two heads that differ in altitude and map
+       level, last row and first beat of each frame against the model)
+   * - 9
+     - With eight requests outstanding a cold row at 45 degrees missed 0.6
+       pixels per cycle per lane once the fetch latency passed about 300
+       cycles.
+     - medium
+     - 16 requests outstanding, the next frame's set taken early, and the
+       interface states 500 cycles as the latency up to which the bar holds.
+     - bench run ``test=workload`` (500 cycles, headings around the circle,
+       frame starts and head changes) and ``test=latency``
+   * - 10
+     - After a core reset alone, stale beats from an unreset fetch unit
+       paired with new requests.
+     - medium
+     - The fetch unit is reset with ``rst_n``. A beat that no request expects
+       is discarded, and an early ``fill_rsp_last`` marks the tile bad, both
+       counted.
+     - bench runs ``test=core_reset`` and ``test=fill_faults``
+   * - 11
+     - A fully associative 128-entry directory with five lookups is about
+       31,000 cells, against the 14,000 planned.
+     - medium
+     - Four sets of 32 chosen by (tile_x[0], tile_y[0]).
+     - cell count by unit at the first synthesis (run records); the cache
+       protocol model's full-set case
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A frame at 32 pixels per post stays cached, so alert bits that the
+       fetch unit has since changed are never fetched again and a new warning
+       is never drawn.
+     - high
+     - Every entry carries the set index of its frame, lookups match only
+       their own index, and all entries of an index are freed once its
+       frame's last group has passed the SRAM read stage.
+     - bench run ``test=alert_update``; cache protocol model
+   * - 2
+     - An early ``fill_rsp_last`` left the tile with no defined state, so it
+       either hung the lanes or showed the slot's previous tile, and the next
+       beat's meaning was open.
+     - high
+     - ``fill_rsp_last`` always ends a tile. A bad tile is valid with a bad
+       flag, and its pixels take the no-data code.
+     - bench run ``test=fill_faults``; cache protocol model
+   * - 3
+     - The reset bypass followed ``scan_en``, so a capture cycle reset the
+       domain from a scan flop and lost the loaded pattern.
+     - high
+     - A ``scan_mode`` input, held through load, capture and unload, selects
+       the bypass.
+     - scan load, capture and unload simulation of the netlist
+   * - 4
+     - An APB reset during a set transfer cleared the held registers while
+       the core captured them, so the core could take a mixture.
+     - high
+     - The held-data registers have no reset and change only on an accepted
+       commit, which is accepted only while no transfer of the head is
+       pending.
+     - bench run ``test=reset_sweep``; commit handshake model
+   * - 5
+     - Below one or two pixels per post a group spans three tile columns,
+       two of them in one directory set, and the middle one was never looked
+       up.
+     - high
+     - A group whose posts do not fit one 4x4 window is served in passes of
+       contiguous lanes, each within one window, and the prefetcher follows
+       the same order.
+     - bench run ``test=small_scale``; request pipeline model
