@@ -1,0 +1,199 @@
+module lane_tag (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic posts_valid,
+  input  trg_pkg::group_tag_t posts_tag,
+  input  trg_pkg::head_set_t active_set [2],
+
+  output logic lane_valid [trg_pkg::LANES],
+  output logic [1:0] row_phase,
+  output logic [1:0] column_phase,
+  output logic [16:0] negative_altitude,
+  output logic [4:0] density [5],
+  output logic [16:0] negative_floor [5],
+
+  output logic group_done,
+  output logic [3:0] group_pixels,
+  output logic group_row_end,
+  output logic group_frame_start,
+  output logic group_frame_end,
+  output logic [2:0] group_head,
+  output logic group_set
+);
+
+  localparam int LANES = trg_pkg::LANES;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_valid
+    assign lane_valid[i] = posts_valid & posts_tag.lane_mask[i];
+  end
+
+  assign row_phase = posts_tag.row[1:0];
+  assign column_phase = posts_tag.column[1:0];
+
+  // pixels of the group: all lanes, or what is left of the row
+  logic [10:0] width7;
+  logic [10:0] remaining7;
+  logic [3:0] pixels7;
+
+  assign width7 = active_set[posts_tag.set_index].width;
+  assign remaining7 = width7 - posts_tag.column;
+  assign pixels7 = (posts_tag.row_end && remaining7 < 11'(LANES)) ? remaining7[3:0] : 4'(LANES);
+
+  // tag pipeline, stages 8 to 10
+  logic valid8;
+  logic valid9;
+  logic valid10;
+  logic gated_clk8;
+  logic gated_clk9;
+  logic gated_clk10;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid8 <= 1'b0;
+      valid9 <= 1'b0;
+      valid10 <= 1'b0;
+    end else begin
+      valid8 <= posts_valid;
+      valid9 <= valid8;
+      valid10 <= valid9;
+    end
+  end
+
+  clock_gate u_gate8 (
+    .clk(clk),
+    .enable(posts_valid),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk8)
+  );
+
+  clock_gate u_gate9 (
+    .clk(clk),
+    .enable(valid8),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk9)
+  );
+
+  clock_gate u_gate10 (
+    .clk(clk),
+    .enable(valid9),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk10)
+  );
+
+  logic set8;
+  logic set9;
+  logic set10;
+  logic [2:0] head8;
+  logic [2:0] head9;
+  logic [2:0] head10;
+  logic row_end8;
+  logic row_end9;
+  logic row_end10;
+  logic frame_start8;
+  logic frame_start9;
+  logic frame_start10;
+  logic frame_end8;
+  logic frame_end9;
+  logic frame_end10;
+  logic [LANES-1:0] pass8;
+  logic [LANES-1:0] pass9;
+  logic [LANES-1:0] pass10;
+  logic [3:0] pixels8;
+  logic [3:0] pixels9;
+  logic [3:0] pixels10;
+
+  always_ff @(posedge gated_clk8) begin
+    set8 <= posts_tag.set_index;
+    head8 <= posts_tag.head;
+    row_end8 <= posts_tag.row_end;
+    frame_start8 <= posts_tag.frame_start;
+    frame_end8 <= posts_tag.frame_end;
+    pass8 <= posts_tag.lane_mask;
+    pixels8 <= pixels7;
+  end
+
+  // band parameters of the group in stage 9, negated for the lanes' stage 10
+  trg_pkg::head_set_t set_of8;
+
+  assign set_of8 = active_set[set8];
+
+  assign density[0] = set_of8.red_density;
+  assign density[1] = set_of8.yellow_high_density;
+  assign density[2] = set_of8.yellow_low_density;
+  assign density[3] = set_of8.green_high_density;
+  assign density[4] = set_of8.green_low_density;
+
+  always_ff @(posedge gated_clk9) begin
+    set9 <= set8;
+    head9 <= head8;
+    row_end9 <= row_end8;
+    frame_start9 <= frame_start8;
+    frame_end9 <= frame_end8;
+    pass9 <= pass8;
+    pixels9 <= pixels8;
+    negative_altitude <= 17'd0 - {set_of8.altitude[15], set_of8.altitude};
+    negative_floor[0] <= 17'd0 - {set_of8.red_floor[15], set_of8.red_floor};
+    negative_floor[1] <= 17'd0 - {set_of8.yellow_high_floor[15], set_of8.yellow_high_floor};
+    negative_floor[2] <= 17'd0 - {set_of8.yellow_low_floor[15], set_of8.yellow_low_floor};
+    negative_floor[3] <= 17'd0 - {set_of8.green_high_floor[15], set_of8.green_high_floor};
+    negative_floor[4] <= 17'd0 - {set_of8.green_low_floor[15], set_of8.green_low_floor};
+  end
+
+  always_ff @(posedge gated_clk10) begin
+    set10 <= set9;
+    head10 <= head9;
+    row_end10 <= row_end9;
+    frame_start10 <= frame_start9;
+    frame_end10 <= frame_end9;
+    pass10 <= pass9;
+    pixels10 <= pixels9;
+  end
+
+  // stage 11: a group served in several passes is complete when its last lane is written
+  logic [LANES-1:0] served;
+  logic [LANES-1:0] served_next;
+  logic [LANES-1:0] wanted10;
+  logic complete10;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_wanted
+    assign wanted10[i] = 4'(i) < pixels10;
+  end
+
+  assign served_next = served | pass10;
+  assign complete10 = valid10 && (served_next == wanted10);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      served <= '0;
+      group_done <= 1'b0;
+    end else begin
+      group_done <= complete10;
+      if (complete10) begin
+        served <= '0;
+      end else if (valid10) begin
+        served <= served_next;
+      end
+    end
+  end
+
+  logic gated_clk11;
+
+  clock_gate u_gate11 (
+    .clk(clk),
+    .enable(valid10),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk11)
+  );
+
+  always_ff @(posedge gated_clk11) begin
+    group_pixels <= pixels10;
+    group_row_end <= row_end10;
+    group_frame_start <= frame_start10;
+    group_frame_end <= frame_end10;
+    group_head <= head10;
+    group_set <= set10;
+  end
+
+endmodule
