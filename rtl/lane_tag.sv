@@ -32,14 +32,15 @@ module lane_tag (
   assign row_phase = posts_tag.row[1:0];
   assign column_phase = posts_tag.column[1:0];
 
-  // pixels of the group: all lanes, or what is left of the row
-  logic [10:0] width7;
-  logic [10:0] remaining7;
+  // lane_mask is a run of ones from lane 0
   logic [3:0] pixels7;
 
-  assign width7 = active_set[posts_tag.set_index].width;
-  assign remaining7 = width7 - posts_tag.column;
-  assign pixels7 = (posts_tag.row_end && remaining7 < 11'(LANES)) ? remaining7[3:0] : 4'(LANES);
+  always_comb begin
+    pixels7 = 4'd0;
+    for (int i = 0; i < LANES; i++) begin
+      pixels7 = pixels7 + {3'd0, posts_tag.lane_mask[i]};
+    end
+  end
 
   // tag pipeline, stages 8 to 10
   logic valid8;
@@ -97,9 +98,6 @@ module lane_tag (
   logic frame_end8;
   logic frame_end9;
   logic frame_end10;
-  logic [LANES-1:0] pass8;
-  logic [LANES-1:0] pass9;
-  logic [LANES-1:0] pass10;
   logic [3:0] pixels8;
   logic [3:0] pixels9;
   logic [3:0] pixels10;
@@ -110,7 +108,6 @@ module lane_tag (
     row_end8 <= posts_tag.row_end;
     frame_start8 <= posts_tag.frame_start;
     frame_end8 <= posts_tag.frame_end;
-    pass8 <= posts_tag.lane_mask;
     pixels8 <= pixels7;
   end
 
@@ -131,7 +128,6 @@ module lane_tag (
     row_end9 <= row_end8;
     frame_start9 <= frame_start8;
     frame_end9 <= frame_end8;
-    pass9 <= pass8;
     pixels9 <= pixels8;
     negative_altitude <= 17'd0 - {set_of8.altitude[15], set_of8.altitude};
     negative_floor[0] <= 17'd0 - {set_of8.red_floor[15], set_of8.red_floor};
@@ -147,34 +143,15 @@ module lane_tag (
     row_end10 <= row_end9;
     frame_start10 <= frame_start9;
     frame_end10 <= frame_end9;
-    pass10 <= pass9;
     pixels10 <= pixels9;
   end
 
-  // stage 11: a group served in several passes is complete when its last lane is written
-  logic [LANES-1:0] served;
-  logic [LANES-1:0] served_next;
-  logic [LANES-1:0] wanted10;
-  logic complete10;
-
-  for (genvar i = 0; i < LANES; i++) begin : g_wanted
-    assign wanted10[i] = 4'(i) < pixels10;
-  end
-
-  assign served_next = served | pass10;
-  assign complete10 = valid10 && (served_next == wanted10);
-
+  // stage 11
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      served <= '0;
       group_done <= 1'b0;
     end else begin
-      group_done <= complete10;
-      if (complete10) begin
-        served <= '0;
-      end else if (valid10) begin
-        served <= served_next;
-      end
+      group_done <= valid10;
     end
   end
 
