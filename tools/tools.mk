@@ -1,0 +1,13 @@
+# synthesis: gatesyn SCRIPT OUT_DIR SOURCES...
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_INPUTS = tools/synth.tcl
+
+# place and route: laypnr runs a Tcl script of OpenROAD commands, with its own hooks
+PNR_RUN = laypnr -exit
+PNR_HOOKS = tools/pnr_hooks.tcl
+
+# equivalence of the last netlist with the RTL
+EQ_REFERENCE = gatesyn ref
+EQ_RUN = eqcheck --config
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version
