@@ -1,0 +1,355 @@
+module post_fetch
+  import trg_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  output logic fill_req_valid,
+  input  logic fill_req_ready,
+  output logic [12:0] fill_req_tile_x,
+  output logic [12:0] fill_req_tile_y,
+  output logic [2:0] fill_req_level,
+  input  logic fill_rsp_valid,
+  output logic fill_rsp_ready,
+  input  logic [63:0] fill_rsp_data,
+  input  logic fill_rsp_last,
+
+  input  logic row_valid,
+  input  row_desc_t row,
+  output logic row_ready,
+
+  input  logic group_valid,
+  input  group_desc_t group,
+  output logic group_ready,
+
+  output logic posts_valid,
+  output lane_posts_t [LANES-1:0] posts,
+  output group_tag_t posts_tag,
+
+  output logic [15:0] discarded_count,
+  output logic [15:0] bad_count
+);
+
+  // directory ports
+  logic [3:0][11:0] look_tag_x;
+  logic [3:0][11:0] look_tag_y;
+  logic [2:0] look_level;
+  logic look_frame;
+  logic [3:0] look_hit;
+  logic [3:0][4:0] look_way;
+  logic walk_valid;
+  logic [3:0][11:0] walk_tag_x;
+  logic [3:0][11:0] walk_tag_y;
+  logic [3:0] walk_need;
+  logic [2:0] walk_level;
+  logic walk_frame;
+  logic [15:0] walk_group;
+  logic walk_can_allocate;
+  logic walk_done;
+  logic walk_allocate;
+  logic [1:0] walk_allocate_set;
+  logic [6:0] walk_allocate_slot;
+  logic done_valid;
+  logic [6:0] done_slot;
+  logic done_bad;
+  logic release_valid;
+  logic release_frame_end;
+  logic release_frame;
+  logic [15:0] release_group;
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_bad;
+
+  logic credit_ok;
+  logic credit_take;
+  logic request_full;
+  logic request_push;
+  logic [6:0] request_slot;
+
+  // stage 1 and 2
+  logic pass_valid;
+  logic pass_ready;
+  logic [3:0][6:0] pass_slot;
+  logic [3:0] pass_need;
+  logic [2:0] pass_wx;
+  logic [2:0] pass_wy;
+  logic [2:0] pass_ax;
+  logic [2:0] pass_ay;
+  logic [LANES-1:0] pass_lanes;
+  logic [LANES-1:0][3:0] pass_quad_use;
+  logic [LANES-1:0][15:0] pass_bank_use;
+  logic [LANES-1:0][3:0] pass_alert_use;
+  logic [LANES-1:0][1:0] pass_dx;
+  logic [LANES-1:0][1:0] pass_dy;
+  logic [LANES-1:0][7:0] pass_fx;
+  logic [LANES-1:0][7:0] pass_fy;
+  logic [LANES-1:0][3:0] pass_alert_sel;
+  logic pass_group_last;
+  group_tag_t pass_tag;
+
+  dir_lookup u_lookup (
+    .clk(clk),
+    .rst_n(rst_n),
+    .group_valid(group_valid),
+    .group(group),
+    .group_ready(group_ready),
+    .look_tag_x(look_tag_x),
+    .look_tag_y(look_tag_y),
+    .look_level(look_level),
+    .look_frame(look_frame),
+    .look_hit(look_hit),
+    .look_way(look_way),
+    .credit_ok(credit_ok),
+    .credit_take(credit_take),
+    .pass_valid(pass_valid),
+    .pass_ready(pass_ready),
+    .pass_slot(pass_slot),
+    .pass_need(pass_need),
+    .pass_wx(pass_wx),
+    .pass_wy(pass_wy),
+    .pass_ax(pass_ax),
+    .pass_ay(pass_ay),
+    .pass_lanes(pass_lanes),
+    .pass_quad_use(pass_quad_use),
+    .pass_bank_use(pass_bank_use),
+    .pass_alert_use(pass_alert_use),
+    .pass_dx(pass_dx),
+    .pass_dy(pass_dy),
+    .pass_fx(pass_fx),
+    .pass_fy(pass_fy),
+    .pass_alert_sel(pass_alert_sel),
+    .pass_group_last(pass_group_last),
+    .pass_tag(pass_tag)
+  );
+
+  tile_dir u_dir (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .look_tag_x(look_tag_x),
+    .look_tag_y(look_tag_y),
+    .look_level(look_level),
+    .look_frame(look_frame),
+    .look_hit(look_hit),
+    .look_way(look_way),
+    .walk_valid(walk_valid),
+    .walk_tag_x(walk_tag_x),
+    .walk_tag_y(walk_tag_y),
+    .walk_need(walk_need),
+    .walk_level(walk_level),
+    .walk_frame(walk_frame),
+    .walk_group(walk_group),
+    .walk_can_allocate(walk_can_allocate),
+    .walk_done(walk_done),
+    .walk_allocate(walk_allocate),
+    .walk_allocate_set(walk_allocate_set),
+    .walk_allocate_slot(walk_allocate_slot),
+    .done_valid(done_valid),
+    .done_slot(done_slot),
+    .done_bad(done_bad),
+    .release_valid(release_valid),
+    .release_group(release_group),
+    .release_frame_end(release_frame_end),
+    .release_frame(release_frame),
+    .slot_valid(slot_valid),
+    .slot_bad(slot_bad)
+  );
+
+  prefetch u_prefetch (
+    .clk(clk),
+    .rst_n(rst_n),
+    .row_valid(row_valid),
+    .row(row),
+    .row_ready(row_ready),
+    .walk_valid(walk_valid),
+    .walk_tag_x(walk_tag_x),
+    .walk_tag_y(walk_tag_y),
+    .walk_need(walk_need),
+    .walk_level(walk_level),
+    .walk_frame(walk_frame),
+    .walk_group(walk_group),
+    .walk_can_allocate(walk_can_allocate),
+    .walk_done(walk_done),
+    .walk_allocate(walk_allocate),
+    .walk_allocate_set(walk_allocate_set),
+    .walk_allocate_slot(walk_allocate_slot),
+    .credit_ok(credit_ok),
+    .credit_take(credit_take),
+    .fill_req_valid(fill_req_valid),
+    .fill_req_ready(fill_req_ready),
+    .fill_req_tile_x(fill_req_tile_x),
+    .fill_req_tile_y(fill_req_tile_y),
+    .fill_req_level(fill_req_level),
+    .request_full(request_full),
+    .request_push(request_push),
+    .request_slot(request_slot)
+  );
+
+  // fill writes
+  logic [7:0] write_request;
+  logic [7:0] write_force;
+  logic [7:0][8:0] write_address;
+  logic [7:0][31:0] write_data;
+  logic [7:0] write_grant;
+  logic [1:0] alert_write_request;
+  logic [1:0] alert_write_force;
+  logic [1:0][9:0] alert_write_address;
+  logic [1:0][7:0] alert_write_data;
+  logic [1:0] alert_write_grant;
+
+  fill_unit u_fill (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request_push(request_push),
+    .request_slot(request_slot),
+    .request_full(request_full),
+    .fill_rsp_valid(fill_rsp_valid),
+    .fill_rsp_ready(fill_rsp_ready),
+    .fill_rsp_data(fill_rsp_data),
+    .fill_rsp_last(fill_rsp_last),
+    .write_request(write_request),
+    .write_force(write_force),
+    .write_address(write_address),
+    .write_data(write_data),
+    .write_grant(write_grant),
+    .alert_write_request(alert_write_request),
+    .alert_write_force(alert_write_force),
+    .alert_write_address(alert_write_address),
+    .alert_write_data(alert_write_data),
+    .alert_write_grant(alert_write_grant),
+    .done_valid(done_valid),
+    .done_slot(done_slot),
+    .done_bad(done_bad),
+    .discarded_count(discarded_count),
+    .bad_count(bad_count)
+  );
+
+  // stage 3
+  logic cmd_valid;
+  logic [3:0][6:0] cmd_slot;
+  logic [2:0] cmd_wx;
+  logic [2:0] cmd_wy;
+  logic [2:0] cmd_ax;
+  logic [2:0] cmd_ay;
+  logic [15:0] cmd_read;
+  logic [3:0] cmd_alert_read;
+  logic [7:0] cmd_write;
+  logic [7:0][8:0] cmd_write_address;
+  logic [7:0][31:0] cmd_write_data;
+  logic [1:0] cmd_alert_write;
+  logic [1:0][9:0] cmd_alert_write_address;
+  logic [1:0][7:0] cmd_alert_write_data;
+  logic [LANES-1:0] cmd_lanes;
+  logic [LANES-1:0][1:0] cmd_dx;
+  logic [LANES-1:0][1:0] cmd_dy;
+  logic [LANES-1:0][7:0] cmd_fx;
+  logic [LANES-1:0][7:0] cmd_fy;
+  logic [LANES-1:0][3:0] cmd_alert_sel;
+  logic [LANES-1:0] cmd_bad;
+  logic cmd_group_done;
+  group_tag_t cmd_tag;
+
+  bank_arbiter u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pass_valid(pass_valid),
+    .pass_ready(pass_ready),
+    .pass_slot(pass_slot),
+    .pass_need(pass_need),
+    .pass_wx(pass_wx),
+    .pass_wy(pass_wy),
+    .pass_ax(pass_ax),
+    .pass_ay(pass_ay),
+    .pass_lanes(pass_lanes),
+    .pass_quad_use(pass_quad_use),
+    .pass_bank_use(pass_bank_use),
+    .pass_alert_use(pass_alert_use),
+    .pass_dx(pass_dx),
+    .pass_dy(pass_dy),
+    .pass_fx(pass_fx),
+    .pass_fy(pass_fy),
+    .pass_alert_sel(pass_alert_sel),
+    .pass_group_last(pass_group_last),
+    .pass_tag(pass_tag),
+    .slot_valid(slot_valid),
+    .slot_bad(slot_bad),
+    .write_request(write_request),
+    .write_force(write_force),
+    .write_address(write_address),
+    .write_data(write_data),
+    .write_grant(write_grant),
+    .alert_write_request(alert_write_request),
+    .alert_write_force(alert_write_force),
+    .alert_write_address(alert_write_address),
+    .alert_write_data(alert_write_data),
+    .alert_write_grant(alert_write_grant),
+    .cmd_valid(cmd_valid),
+    .cmd_slot(cmd_slot),
+    .cmd_wx(cmd_wx),
+    .cmd_wy(cmd_wy),
+    .cmd_ax(cmd_ax),
+    .cmd_ay(cmd_ay),
+    .cmd_read(cmd_read),
+    .cmd_alert_read(cmd_alert_read),
+    .cmd_write(cmd_write),
+    .cmd_write_address(cmd_write_address),
+    .cmd_write_data(cmd_write_data),
+    .cmd_alert_write(cmd_alert_write),
+    .cmd_alert_write_address(cmd_alert_write_address),
+    .cmd_alert_write_data(cmd_alert_write_data),
+    .cmd_lanes(cmd_lanes),
+    .cmd_dx(cmd_dx),
+    .cmd_dy(cmd_dy),
+    .cmd_fx(cmd_fx),
+    .cmd_fy(cmd_fy),
+    .cmd_alert_sel(cmd_alert_sel),
+    .cmd_bad(cmd_bad),
+    .cmd_group_done(cmd_group_done),
+    .cmd_tag(cmd_tag)
+  );
+
+  // stages 4 to 7
+  read_xbar u_xbar (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_slot(cmd_slot),
+    .cmd_wx(cmd_wx),
+    .cmd_wy(cmd_wy),
+    .cmd_ax(cmd_ax),
+    .cmd_ay(cmd_ay),
+    .cmd_read(cmd_read),
+    .cmd_alert_read(cmd_alert_read),
+    .cmd_write(cmd_write),
+    .cmd_write_address(cmd_write_address),
+    .cmd_write_data(cmd_write_data),
+    .cmd_alert_write(cmd_alert_write),
+    .cmd_alert_write_address(cmd_alert_write_address),
+    .cmd_alert_write_data(cmd_alert_write_data),
+    .cmd_lanes(cmd_lanes),
+    .cmd_dx(cmd_dx),
+    .cmd_dy(cmd_dy),
+    .cmd_fx(cmd_fx),
+    .cmd_fy(cmd_fy),
+    .cmd_alert_sel(cmd_alert_sel),
+    .cmd_bad(cmd_bad),
+    .cmd_group_done(cmd_group_done),
+    .cmd_tag(cmd_tag),
+    .release_valid(release_valid),
+    .release_frame_end(release_frame_end),
+    .release_frame(release_frame),
+    .posts_valid(posts_valid),
+    .posts(posts),
+    .posts_tag(posts_tag)
+  );
+
+  // group numbers at stage 5, in step with the walk's
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_group <= 16'd0;
+    end else if (release_valid) begin
+      release_group <= release_group + 16'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,230 @@
+module prefetch
+  import trg_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // row descriptors
+  input  logic row_valid,
+  input  row_desc_t row,
+  output logic row_ready,
+
+  // directory
+  output logic walk_valid,
+  output logic [3:0][11:0] walk_tag_x,
+  output logic [3:0][11:0] walk_tag_y,
+  output logic [3:0] walk_need,
+  output logic [2:0] walk_level,
+  output logic walk_frame,
+  output logic [15:0] walk_group,
+  output logic walk_can_allocate,
+  input  logic walk_done,
+  input  logic walk_allocate,
+  input  logic [1:0] walk_allocate_set,
+  input  logic [6:0] walk_allocate_slot,
+
+  // credit to the lane lookup
+  output logic credit_ok,
+  input  logic credit_take,
+
+  // tile requests
+  output logic fill_req_valid,
+  input  logic fill_req_ready,
+  output logic [12:0] fill_req_tile_x,
+  output logic [12:0] fill_req_tile_y,
+  output logic [2:0] fill_req_level,
+  input  logic request_full,
+  output logic request_push,
+  output logic [6:0] request_slot
+);
+
+  localparam int LEAD_LIMIT = 16383;
+  localparam int QUEUE_DEPTH = 4;
+
+  // row being walked
+  logic row_active;
+  logic [31:0] group_u;
+  logic [31:0] group_v;
+  logic [31:0] row_du;
+  logic [31:0] row_dv;
+  logic [31:0] step_u;
+  logic [31:0] step_v;
+  logic [10:0] column;
+  logic [10:0] width;
+  logic [2:0] level;
+  logic frame;
+
+  logic group_ready;
+  logic group_send;
+  logic row_last_group;
+
+  assign row_ready = !row_active;
+  assign group_send = row_active && group_ready;
+  assign row_last_group = ({1'b0, column} + 12'(LANES)) >= {1'b0, width};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_active <= 1'b0;
+    end else if (row_valid && row_ready) begin
+      row_active <= 1'b1;
+    end else if (group_send && row_last_group) begin
+      row_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_valid && row_ready) begin
+      group_u <= row.u;
+      group_v <= row.v;
+      row_du <= row.du;
+      row_dv <= row.dv;
+      step_u <= row.du * LANES;
+      step_v <= row.dv * LANES;
+      column <= 11'd0;
+      width <= row.width;
+      level <= row.level;
+      frame <= row.set_index;
+    end else if (group_send) begin
+      group_u <= group_u + step_u;
+      group_v <= group_v + step_v;
+      column <= column + 11'(LANES);
+    end
+  end
+
+  // passes of each group, as the lanes will take them
+  logic pass_valid;
+  logic pass_take;
+  logic [12:0] tile_x_lo;
+  logic [12:0] tile_x_hi;
+  logic [12:0] tile_y_lo;
+  logic [12:0] tile_y_hi;
+  logic [3:0] need;
+  logic pass_last;
+  logic [3:0] pass_side;
+
+  dir_pass #(
+    .LANES(LANES),
+    .SIDE_WIDTH(4)
+  ) u_pass (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(row_active),
+    .in_ready(group_ready),
+    .in_u(group_u),
+    .in_v(group_v),
+    .in_du(row_du),
+    .in_dv(row_dv),
+    .in_side({level, frame}),
+    .out_valid(pass_valid),
+    .out_take(pass_take),
+    .out_tile_x_lo(tile_x_lo),
+    .out_tile_x_hi(tile_x_hi),
+    .out_tile_y_lo(tile_y_lo),
+    .out_tile_y_hi(tile_y_hi),
+    .out_need(need),
+    .out_wx(),
+    .out_wy(),
+    .out_ax(),
+    .out_ay(),
+    .out_lanes(),
+    .out_dx(),
+    .out_dy(),
+    .out_fx(),
+    .out_fy(),
+    .out_bdx(),
+    .out_bdy(),
+    .out_pair(),
+    .out_last(pass_last),
+    .out_side(pass_side)
+  );
+
+  // walk lookup
+  logic [14:0] credit;
+  logic lead_full;
+  logic [3:0][12:0] tile_x;
+  logic [3:0][12:0] tile_y;
+
+  assign lead_full = credit >= 15'(LEAD_LIMIT);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic column_hi;
+      logic row_hi;
+      column_hi = tile_x_lo[0] != k[0];
+      row_hi = tile_y_lo[0] != k[1];
+      tile_x[k] = column_hi ? tile_x_hi : tile_x_lo;
+      tile_y[k] = row_hi ? tile_y_hi : tile_y_lo;
+      walk_tag_x[k] = tile_x[k][12:1];
+      walk_tag_y[k] = tile_y[k][12:1];
+      walk_need[k] = need[{row_hi, column_hi}];
+    end
+  end
+
+  assign walk_valid = pass_valid && !lead_full;
+  assign walk_level = pass_side[3:1];
+  assign walk_frame = pass_side[0];
+  assign pass_take = walk_done;
+
+  // group numbers and credit
+  logic group_walked;
+
+  assign group_walked = walk_done && pass_last;
+  assign credit_ok = credit != 15'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_group <= 16'd0;
+      credit <= 15'd0;
+    end else begin
+      if (group_walked) begin
+        walk_group <= walk_group + 16'd1;
+      end
+      credit <= credit + {14'd0, group_walked} - {14'd0, credit_take};
+    end
+  end
+
+  // request queue
+  logic [QUEUE_DEPTH-1:0][12:0] queue_x;
+  logic [QUEUE_DEPTH-1:0][12:0] queue_y;
+  logic [QUEUE_DEPTH-1:0][2:0] queue_level;
+  logic [QUEUE_DEPTH-1:0][6:0] queue_slot;
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic [2:0] queue_count;
+  logic queue_pop;
+
+  assign walk_can_allocate = queue_count != 3'(QUEUE_DEPTH);
+  assign fill_req_valid = (queue_count != 3'd0) && !request_full;
+  assign fill_req_tile_x = queue_x[queue_head];
+  assign fill_req_tile_y = queue_y[queue_head];
+  assign fill_req_level = queue_level[queue_head];
+  assign queue_pop = fill_req_valid && fill_req_ready;
+  assign request_push = queue_pop;
+  assign request_slot = queue_slot[queue_head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (walk_allocate) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + {2'd0, walk_allocate} - {2'd0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_allocate) begin
+      queue_x[queue_tail] <= tile_x[walk_allocate_set];
+      queue_y[queue_tail] <= tile_y[walk_allocate_set];
+      queue_level[queue_tail] <= walk_level;
+      queue_slot[queue_tail] <= walk_allocate_slot;
+    end
+  end
+
+endmodule

@@ -1,0 +1,194 @@
+module tile_dir
+  import trg_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // lane lookup at stage 2
+  input  logic [3:0][11:0] look_tag_x,
+  input  logic [3:0][11:0] look_tag_y,
+  input  logic [2:0] look_level,
+  input  logic look_frame,
+  output logic [3:0] look_hit,
+  output logic [3:0][4:0] look_way,
+
+  // prefetcher lookup, touch and allocation
+  input  logic walk_valid,
+  input  logic [3:0][11:0] walk_tag_x,
+  input  logic [3:0][11:0] walk_tag_y,
+  input  logic [3:0] walk_need,
+  input  logic [2:0] walk_level,
+  input  logic walk_frame,
+  input  logic [15:0] walk_group,
+  input  logic walk_can_allocate,
+  output logic walk_done,
+  output logic walk_allocate,
+  output logic [1:0] walk_allocate_set,
+  output logic [6:0] walk_allocate_slot,
+
+  // tile end from the fill unit
+  input  logic done_valid,
+  input  logic [6:0] done_slot,
+  input  logic done_bad,
+
+  // groups leaving stage 5
+  input  logic release_valid,
+  input  logic [15:0] release_group,
+  input  logic release_frame_end,
+  input  logic release_frame,
+
+  output logic [SLOTS-1:0] slot_valid,
+  output logic [SLOTS-1:0] slot_bad
+);
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] FILLING = 2'd1;
+  localparam logic [1:0] VALID = 2'd2;
+
+  logic [3:0][WAYS-1:0][1:0] state;
+  logic [3:0][WAYS-1:0][11:0] tag_x;
+  logic [3:0][WAYS-1:0][11:0] tag_y;
+  logic [3:0][WAYS-1:0][2:0] level;
+  logic [3:0][WAYS-1:0] frame;
+  logic [3:0][WAYS-1:0] bad;
+  logic [3:0][WAYS-1:0] held;
+  logic [3:0][WAYS-1:0][15:0] last;
+
+  // compares
+  logic [3:0][WAYS-1:0] look_match;
+  logic [3:0][WAYS-1:0] walk_match;
+  logic [3:0][WAYS-1:0] spare;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        logic used;
+        used = state[k][w] != FREE;
+        look_match[k][w] = used && (tag_x[k][w] == look_tag_x[k]) && (tag_y[k][w] == look_tag_y[k])
+          && (level[k][w] == look_level) && (frame[k][w] == look_frame);
+        walk_match[k][w] = used && (tag_x[k][w] == walk_tag_x[k]) && (tag_y[k][w] == walk_tag_y[k])
+          && (level[k][w] == walk_level) && (frame[k][w] == walk_frame);
+        spare[k][w] = (state[k][w] == FREE) || ((state[k][w] == VALID) && !held[k][w]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      look_hit[k] = look_match[k] != '0;
+      look_way[k] = 5'd0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (look_match[k][w]) begin
+          look_way[k] = look_way[k] | 5'(w);
+        end
+      end
+    end
+  end
+
+  // walk: touch every hit, take one spare entry for the first miss that has one
+  logic [3:0] walk_hit;
+  logic [3:0] spare_any;
+  logic [3:0][4:0] spare_way;
+  logic [3:0] walk_miss;
+  logic [3:0] allocate_set;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      walk_hit[k] = walk_match[k] != '0;
+      spare_any[k] = spare[k] != '0;
+      spare_way[k] = 5'd0;
+      for (int w = WAYS - 1; w >= 0; w--) begin
+        if (spare[k][w]) begin
+          spare_way[k] = 5'(w);
+        end
+      end
+      walk_miss[k] = walk_valid && walk_need[k] && !walk_hit[k];
+    end
+    allocate_set = 4'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (walk_miss[k] && spare_any[k] && walk_can_allocate) begin
+        allocate_set = 4'd0;
+        allocate_set[k] = 1'b1;
+      end
+    end
+  end
+
+  assign walk_done = walk_valid && (walk_miss == 4'd0);
+  assign walk_allocate = allocate_set != 4'd0;
+
+  always_comb begin
+    walk_allocate_set = 2'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (allocate_set[k]) begin
+        walk_allocate_set = 2'(k);
+      end
+    end
+    walk_allocate_slot = {walk_allocate_set, spare_way[walk_allocate_set]};
+  end
+
+  // entry updates, each entry on its own gated clock
+  for (genvar k = 0; k < 4; k++) begin : g_set
+    for (genvar w = 0; w < WAYS; w++) begin : g_way
+      logic allocate;
+      logic touch;
+      logic filled;
+      logic released;
+      logic freed;
+      logic enable;
+      logic gated_clk;
+
+      assign allocate = allocate_set[k] && (spare_way[k] == 5'(w));
+      assign touch = walk_valid && walk_need[k] && walk_match[k][w];
+      assign filled = done_valid && (done_slot == 7'(k * WAYS + w)) && (state[k][w] == FILLING);
+      assign released = release_valid && (state[k][w] == VALID) && held[k][w] && (last[k][w] == release_group);
+      assign freed = release_valid && release_frame_end && (state[k][w] == VALID) && (frame[k][w] == release_frame);
+      assign enable = allocate || touch || filled || released || freed;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          state[k][w] <= FREE;
+          held[k][w] <= 1'b0;
+          bad[k][w] <= 1'b0;
+        end else if (allocate) begin
+          state[k][w] <= FILLING;
+          held[k][w] <= 1'b1;
+          bad[k][w] <= 1'b0;
+        end else if (filled) begin
+          state[k][w] <= VALID;
+          bad[k][w] <= done_bad;
+        end else if (touch) begin
+          held[k][w] <= 1'b1;
+        end else if (freed) begin
+          state[k][w] <= FREE;
+          held[k][w] <= 1'b0;
+        end else if (released) begin
+          held[k][w] <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        if (allocate) begin
+          tag_x[k][w] <= walk_tag_x[k];
+          tag_y[k][w] <= walk_tag_y[k];
+          level[k][w] <= walk_level;
+          frame[k][w] <= walk_frame;
+          last[k][w] <= walk_group;
+        end else if (touch) begin
+          last[k][w] <= walk_group;
+        end
+      end
+
+      assign slot_valid[k * WAYS + w] = state[k][w] == VALID;
+      assign slot_bad[k * WAYS + w] = bad[k][w];
+    end
+  end
+
+endmodule
