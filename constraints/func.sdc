@@ -5,10 +5,15 @@ set_clock_uncertainty -setup 0.28 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # functional mode
-# scan is off in functional operation. The flow sets flow_scan_free to leave both pins free, so that
-# the shift paths are timed and get hold repair together with the functional ones.
+# the reset synchronizers drive their domains, as outside scan test
+set_case_analysis 0 [get_ports scan_mode]
+# scan shift is off. The flow sets flow_scan_free to leave the pin free, so that the shift paths are
+# timed and get hold repair together with the functional ones; the enable itself is timed in no mode,
+# since each mode holds it constant, so the flow gives it no bound either.
 if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en]
 }
 
 # neighbors

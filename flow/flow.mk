@@ -1,0 +1,91 @@
+FLOW := $(BUILD)/flow
+FLOW_LOGS := $(FLOW)/logs
+RTL_SOURCES := rtl/trg_pkg.sv $(filter-out rtl/trg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+STAMP := python3 flow/stamp.py
+PNR = FLOW_BUILD=$(FLOW) FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN)
+FLOW_COMMON := flow/common.tcl flow/settings/kit.tcl constraints/func.sdc $(PNR_HOOKS) $(FLOW)/kit.sum
+
+# stable paths for sign-off and the early run
+SYNTH_NETLIST := $(FLOW)/synth/trg.v
+EARLY_DEF := $(FLOW)/place.def
+FINAL_DEF := $(FLOW)/final/trg.def
+FINAL_GDS := $(FLOW)/final/trg.gds
+FINAL_NETLIST := $(FLOW)/final/trg.v
+
+.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check pictures eqcheck flow-clean FORCE
+FORCE:
+
+# each stage runs again only when the contents of its inputs change
+$(FLOW)/%.sum: FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# SRAM views for the flow
+$(FLOW)/kit.sum: flow/kit_views.py
+$(FLOW)/kit/done: $(FLOW)/kit.sum
+	python3 flow/kit_views.py $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW)/kit $(SRAM_MASTERS)
+	touch $@
+
+# synthesis
+$(FLOW)/synth.sum: $(RTL_SOURCES) $(SYNTH_INPUTS) flow/settings/kit.tcl constraints/func.sdc
+$(SYNTH_NETLIST): $(FLOW)/synth.sum
+	mkdir -p $(FLOW_LOGS)
+	$(SYNTH_RUN) $(FLOW)/synth $(RTL_SOURCES) > $(FLOW_LOGS)/synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/synth.log; false)
+	python3 flow/cell_counts.py $(SYNTH_NETLIST) $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib > $(FLOW)/synth/units.txt
+synth: $(SYNTH_NETLIST)
+
+# layout stages: NAME.odb from NAME.tcl and the stage before
+define stage
+$(FLOW)/$(1).sum: $(2) flow/$(1).tcl $(3) $(FLOW_COMMON)
+$(FLOW)/$(1).odb: $(FLOW)/$(1).sum $(FLOW)/kit/done
+	mkdir -p $(FLOW_LOGS)
+	$(PNR) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -20 $(FLOW_LOGS)/$(1).log; false)
+endef
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST),flow/settings/floorplan.tcl flow/scan.tcl))
+$(eval $(call stage,grid,$(FLOW)/floorplan.odb,flow/settings/grid.tcl))
+$(eval $(call stage,place,$(FLOW)/grid.odb,flow/settings/place.tcl flow/scan.tcl))
+$(eval $(call stage,grt,$(FLOW)/place.odb,flow/settings/grt.tcl))
+$(eval $(call stage,cts,$(FLOW)/place.odb,flow/settings/cts.tcl))
+$(eval $(call stage,route,$(FLOW)/cts.odb,flow/settings/grt.tcl flow/settings/route.tcl))
+$(eval $(call stage,final,$(FLOW)/route.odb,flow/settings/final.tcl))
+
+floorplan: $(FLOW)/floorplan.odb
+grid: $(FLOW)/grid.odb
+place: $(FLOW)/place.odb
+early-def: $(FLOW)/place.odb
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+final: $(FLOW)/final.odb
+
+# the floorplan gate: global route of the placed netlist, held to the floorplan and scan targets
+grt: $(FLOW)/grt.odb
+	python3 checks/floorplan_check.py --flow $(FLOW) --def $(FLOW)/place.def --guides $(FLOW)/grt.guide \
+	  --grt-log $(FLOW_LOGS)/grt.log --report $(FLOW)/reports/floorplan_check.txt
+
+floorplan-check: $(FLOW)/place.odb
+	python3 checks/floorplan_check.py --flow $(FLOW) --def $(FLOW)/place.def --report $(FLOW)/reports/floorplan_check.txt
+
+# views for the GDS merge and the pictures
+KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
+comma := ,
+empty :=
+space := $(empty) $(empty)
+LAYOUT_LEFS := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sky130_sram_macros/lef/$(master).lef)
+LAYOUT_GDS := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sky130_sram_macros/gds/$(master).gds)
+KLAYOUT_TECH := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech
+
+$(FINAL_GDS): $(FLOW)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(FINAL_DEF) -rd gds_out=$@ -rd lefs=$(subst $(space),$(comma),$(LAYOUT_LEFS)) \
+	  -rd gds_in=$(subst $(space),$(comma),$(LAYOUT_GDS)) -rd tech=$(KLAYOUT_TECH)/sky130A.lyt -rd map=$(KLAYOUT_TECH)/sky130A.map \
+	  > $(FLOW_LOGS)/gds.log 2>&1 || (tail -5 $(FLOW_LOGS)/gds.log; false)
+final: $(FINAL_GDS)
+
+pictures: $(FLOW)/grt.odb
+	python3 flow/congestion.py $(FLOW)/grt.guide $(FLOW)/place.def $(FLOW)/reports/congestion.png
+	klayout -zz -r flow/pictures.py -rd def=$(FLOW)/place.def -rd png=$(FLOW)/reports/layout.png \
+	  -rd lefs=$(subst $(space),$(comma),$(LAYOUT_LEFS))
+
+flow-clean:
+	rm -rf $(FLOW)
