@@ -117,9 +117,13 @@ pass's elevation window, one lookup in each set that the window touches.
 
 Requests leave in the order of allocation, at most one a cycle, while fewer
 than 16 requests are outstanding. A request is outstanding from the cycle in
-which ``fill_req_ready`` takes it until its tile ends. The walk stops while
-the request queue (4 entries) is full, and while it is 16,384 groups ahead
-of stage 2, which keeps every group number in flight unique.
+which ``fill_req_ready`` takes it until its last beat has been taken. The
+walk does not wait for a request to be sent. It stops only while the request
+queue (16 entries) is full, while a set is full, and while it is 16,383
+groups ahead of stage 2, which keeps every group number in flight unique.
+The queue lets the walk allocate the 40 or more tiles of a new tile row at
+once, so that the fetch latency overlaps the rows that the lanes still have
+in the cache.
 
 The row descriptors of the next frame arrive as soon as its register set is
 taken, so the walk goes on from the last row of one frame into the first
@@ -128,8 +132,12 @@ rows of the next without a gap.
 Allocation and eviction
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A missing tile takes the lowest-numbered entry of its set that is free, or
-valid and not held. An entry is held from its allocation or its last touch
+A missing tile takes the lowest-numbered free entry of its set. If there is
+none, it takes a valid entry that is not held, searching from a per-set
+pointer that moves past each entry so taken. Free entries go first because a
+released entry often holds a tile that the next row will touch again, and
+the pointer spreads the evictions over the set in the order of their
+allocation. An entry is held from its allocation or its last touch
 by the walk until the group named by its last field has left stage 5, the
 SRAM read stage. No group at or before stage 5 can read an entry that is
 not held, because every group that reads an entry was walked before it was

@@ -39,7 +39,7 @@ module prefetch
 );
 
   localparam int LEAD_LIMIT = 16383;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 16;
 
   // row being walked
   logic row_active;
@@ -188,13 +188,13 @@ module prefetch
   logic [QUEUE_DEPTH-1:0][12:0] queue_y;
   logic [QUEUE_DEPTH-1:0][2:0] queue_level;
   logic [QUEUE_DEPTH-1:0][6:0] queue_slot;
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
+  logic [3:0] queue_head;
+  logic [3:0] queue_tail;
+  logic [4:0] queue_count;
   logic queue_pop;
 
-  assign walk_can_allocate = queue_count != 3'(QUEUE_DEPTH);
-  assign fill_req_valid = (queue_count != 3'd0) && !request_full;
+  assign walk_can_allocate = queue_count != 5'(QUEUE_DEPTH);
+  assign fill_req_valid = (queue_count != 5'd0) && !request_full;
   assign fill_req_tile_x = queue_x[queue_head];
   assign fill_req_tile_y = queue_y[queue_head];
   assign fill_req_level = queue_level[queue_head];
@@ -204,17 +204,17 @@ module prefetch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-      queue_count <= 3'd0;
+      queue_head <= 4'd0;
+      queue_tail <= 4'd0;
+      queue_count <= 5'd0;
     end else begin
       if (walk_allocate) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 4'd1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 4'd1;
       end
-      queue_count <= queue_count + {2'd0, walk_allocate} - {2'd0, queue_pop};
+      queue_count <= queue_count + {4'd0, walk_allocate} - {4'd0, queue_pop};
     end
   end
 

@@ -58,7 +58,6 @@ module tile_dir
   // compares
   logic [3:0][WAYS-1:0] look_match;
   logic [3:0][WAYS-1:0] walk_match;
-  logic [3:0][WAYS-1:0] spare;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -69,7 +68,6 @@ module tile_dir
           && (level[k][w] == look_level) && (frame[k][w] == look_frame);
         walk_match[k][w] = used && (tag_x[k][w] == walk_tag_x[k]) && (tag_y[k][w] == walk_tag_y[k])
           && (level[k][w] == walk_level) && (frame[k][w] == walk_frame);
-        spare[k][w] = (state[k][w] == FREE) || ((state[k][w] == VALID) && !held[k][w]);
       end
     end
   end
@@ -86,22 +84,53 @@ module tile_dir
     end
   end
 
-  // walk: touch every hit, take one spare entry for the first miss that has one
+  // walk: touch every hit, take one spare entry for the first miss that has one.
+  // free entries go first, then released ones in turn from a pointer, so that
+  // a tile the next rows will read again is not the first one taken
   logic [3:0] walk_hit;
   logic [3:0] spare_any;
   logic [3:0][4:0] spare_way;
+  logic [3:0] spare_free;
+  logic [3:0][4:0] turn;
   logic [3:0] walk_miss;
   logic [3:0] allocate_set;
 
+  function automatic logic [5:0] lowest(input logic [WAYS-1:0] candidates);
+    logic [5:0] found;
+    found = 6'd0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (candidates[w]) begin
+        found = {1'b1, 5'(w)};
+      end
+    end
+    return found;
+  endfunction
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      logic [WAYS-1:0] free_ways;
+      logic [WAYS-1:0] released_ways;
+      logic [WAYS-1:0] after_turn;
+      logic [5:0] first_free;
+      logic [5:0] first_after;
+      logic [5:0] first_released;
       walk_hit[k] = walk_match[k] != '0;
-      spare_any[k] = spare[k] != '0;
-      spare_way[k] = 5'd0;
-      for (int w = WAYS - 1; w >= 0; w--) begin
-        if (spare[k][w]) begin
-          spare_way[k] = 5'(w);
-        end
+      for (int w = 0; w < WAYS; w++) begin
+        free_ways[w] = state[k][w] == FREE;
+        released_ways[w] = (state[k][w] == VALID) && !held[k][w];
+        after_turn[w] = 5'(w) >= turn[k];
+      end
+      first_free = lowest(free_ways);
+      first_after = lowest(released_ways & after_turn);
+      first_released = lowest(released_ways);
+      spare_any[k] = first_free[5] || first_released[5];
+      spare_free[k] = first_free[5];
+      if (first_free[5]) begin
+        spare_way[k] = first_free[4:0];
+      end else if (first_after[5]) begin
+        spare_way[k] = first_after[4:0];
+      end else begin
+        spare_way[k] = first_released[4:0];
       end
       walk_miss[k] = walk_valid && walk_need[k] && !walk_hit[k];
     end
@@ -110,6 +139,18 @@ module tile_dir
       if (walk_miss[k] && spare_any[k] && walk_can_allocate) begin
         allocate_set = 4'd0;
         allocate_set[k] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (allocate_set[k] && !spare_free[k]) begin
+          turn[k] <= spare_way[k] + 5'd1;
+        end
       end
     end
   end
