@@ -69,10 +69,15 @@ registers and sets ``has_set``. The held data of a channel therefore change
 only at the edge that leaves ``idle``.
 
 ``resend`` is set in every ``pclk`` cycle in which ``core_alive`` is seen as
-0, for every head channel with ``has_set`` and for channel 6. It is cleared
-when the channel leaves ``idle``. A write to ``CTRL`` sets a flag ``dirty``,
-which is set by ``presetn`` and cleared when channel 6 leaves ``idle``, where
-the held enable is written from ``CTRL``. A ``CTRL`` write while channel 6 is
+0, for every head channel with ``has_set`` (or a commit in that cycle) and
+for channel 6. It is cleared when the channel leaves ``idle``, unless it is
+set in the same cycle. A set can therefore be sent twice, for example a
+commit accepted while ``core_alive`` is still seen as 0 after either reset.
+The second transfer carries the same whole set, and taking a set has no
+effect beyond writing the copy, so the repeat is harmless. A write to ``CTRL`` sets a flag ``dirty``,
+which is set by ``presetn`` and cleared when channel 6 leaves ``idle``. The
+held enable is written from ``CTRL`` whenever channel 6 leaves ``idle``,
+for a resend as well. A ``CTRL`` write while channel 6 is
 busy is therefore sent when it is next idle, and the value 0 that ``CTRL``
 takes at ``presetn`` is always sent to the core.
 
@@ -126,7 +131,8 @@ event                     effect on the crossings
 ``presetn`` alone         Every channel returns to ``idle`` with its request at 0, and ``has_set`` is
                           cleared. The core sees the request fall and clears its acknowledge. A
                           request already seen by the core together with ``apb_alive`` may still be
-                          taken whole, and is otherwise dropped. The core keeps its copies, ``holds``
+                          taken whole, at most three ``clk`` cycles after ``presetn`` falls, and is
+                          otherwise dropped. The order is free. The core keeps its copies, ``holds``
                           bits and enable vector, and goes on rendering. Once out of reset the APB side
                           sends ``CTRL`` (0), so no frame starts after that until ``CTRL`` is written
                           again. The core's status channel waits in ``request`` or returns to
@@ -146,9 +152,16 @@ as the interface document states. The design needs less.
   cycles after it, and the synchronizer needs two ``pclk`` cycles (40 ns) to
   pass it.
 * After ``presetn`` falls, the core may still take a request that was in
-  its synchronizer, at most three ``clk`` cycles (28 ns) later. The held data
-  cannot change before the APB side has left reset and accepted a commit,
-  which is at least the reset length plus two ``pclk`` cycles later.
+  its synchronizer, at most three ``clk`` cycles (28 ns) later, and clears
+  the acknowledge of that take one cycle after that (four ``clk`` cycles,
+  37 ns). The APB side must not leave reset before then, or it could see
+  the stale acknowledge and complete a handshake that the core never took.
+  The held data cannot change before the APB side has left reset and
+  accepted a commit, which is at least the reset length plus two ``pclk``
+  cycles later.
+* ``rst_n`` must span at least one ``pclk`` edge for the same reason in the
+  other direction, so that the APB side never completes a handshake against
+  an acknowledge from before the core reset.
 * After ``rst_n`` falls, the ``pclk`` side may still take the status
   snapshot for two ``pclk`` cycles (40 ns). The core writes a new snapshot
   only after it has left reset.

@@ -75,13 +75,18 @@ event                     outcome
                           APB registers keep their values. After release every committed set
                           is sent again, and no frame starts until every enabled head has
                           one. The fetch unit must be reset with ``rst_n``.
-``presetn`` alone         The APB registers return to their reset values and every commit in
-                          progress is dropped. The core ignores the APB side until it leaves
-                          reset, keeps the sets that it holds and goes on rendering.
+``presetn`` alone         The APB registers return to their reset values. A commit in progress
+                          is either taken whole or dropped, and the order is free. The core
+                          ignores the APB side until it leaves reset, keeps the sets that it
+                          holds and goes on rendering. When the APB side leaves reset, ``CTRL``
+                          (0) is sent to the core, so no frame starts after that until
+                          ``CTRL`` is written.
 both                      Each domain as above. Rendering starts once a set has been
                           committed for every enabled head.
 access after release      An APB access in the first ``pclk`` cycle after ``presetn`` is
-                          released completes normally. The first beat after ``rst_n`` is
+                          released completes normally. ``apb_pready`` is 0 until the
+                          synchronizer has released, so such an access takes up to two wait
+                          states. The first beat after ``rst_n`` is
                           released is taken on the fill link once ``fill_rsp_ready`` is 1.
 ========================= ==================================================================
 
