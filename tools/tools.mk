@@ -6,8 +6,7 @@ SYNTH_INPUTS = tools/synth.tcl
 PNR_RUN = laypnr -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
 
-# equivalence of the last netlist with the RTL
-EQ_REFERENCE = gatesyn ref
-EQ_RUN = eqcheck --config
+# equivalence of the last netlist with the RTL: tools/eqcheck.sh NETLIST STAGES OUT_DIR SOURCES...
+EQ_RUN = tools/eqcheck.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version
