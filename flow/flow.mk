@@ -87,5 +87,10 @@ pictures: $(FLOW)/grt.odb
 	klayout -zz -r flow/pictures.py -rd def=$(FLOW)/place.def -rd png=$(FLOW)/reports/layout.png \
 	  -rd lefs=$(subst $(space),$(comma),$(LAYOUT_LEFS))
 
+# the routed netlist against the RTL, with scan held off
+eqcheck: $(FLOW)/route.odb
+	$(EQ_RUN) $(FLOW)/route.v $(FLOW)/synth/stages $(FLOW)/eqcheck $(RTL_SOURCES) > $(FLOW_LOGS)/eqcheck.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/eqcheck.log; false)
+
 flow-clean:
 	rm -rf $(FLOW)

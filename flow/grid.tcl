@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/grid.tcl
 load_stage floorplan
 
@@ -12,8 +13,9 @@ add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch -off
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# the met5 straps join each SRAM's met4 supply pins
-define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary
+# the met5 straps join each SRAM's met4 supply pins; the core straps stop at the keep-out, which leaves
+# the router room to reach the pins on the macros' edges
+define_pdn_grid -name sram -macro -cells $sram_masters -halo [list $halo $halo $halo $halo] -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

@@ -14,10 +14,17 @@ repair_timing -setup
 repair_timing -hold
 detailed_placement
 global_route
-repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+repair_antennas -ratio_margin $antenna_margin
 
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $build_dir/reports/route.drc.rpt
+
+# antenna repair on the routed wires, and routing again where it changed them
+for {set round 0} {$round < $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
+  repair_antennas -ratio_margin $antenna_margin
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $build_dir/reports/route.drc.rpt
+}
 check_antennas -report_file $build_dir/reports/route.antenna.rpt
+write_verilog $build_dir/route.v
 
 report_stage route
 save_stage route
