@@ -44,7 +44,7 @@ module post_fetch
   logic [3:0] walk_need;
   logic [2:0] walk_level;
   logic walk_frame;
-  logic [15:0] walk_group;
+  logic [11:0] walk_group;
   logic walk_can_allocate;
   logic walk_done;
   logic walk_allocate;
@@ -56,7 +56,7 @@ module post_fetch
   logic release_valid;
   logic release_frame_end;
   logic release_frame;
-  logic [15:0] release_group;
+  logic [11:0] release_group;
   logic [SLOTS-1:0] slot_valid;
   logic [SLOTS-1:0] slot_bad;
 
@@ -346,9 +346,9 @@ module post_fetch
   // group numbers at stage 5, in step with the walk's
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_group <= 16'd0;
+      release_group <= 12'd0;
     end else if (release_valid) begin
-      release_group <= release_group + 16'd1;
+      release_group <= release_group + 12'd1;
     end
   end
 

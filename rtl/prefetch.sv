@@ -16,7 +16,7 @@ module prefetch
   output logic [3:0] walk_need,
   output logic [2:0] walk_level,
   output logic walk_frame,
-  output logic [15:0] walk_group,
+  output logic [11:0] walk_group,
   output logic walk_can_allocate,
   input  logic walk_done,
   input  logic walk_allocate,
@@ -38,7 +38,7 @@ module prefetch
   output logic [6:0] request_slot
 );
 
-  localparam int LEAD_LIMIT = 16383;
+  localparam int LEAD_LIMIT = 4000;
   localparam int QUEUE_DEPTH = 16;
 
   // row being walked
@@ -139,12 +139,12 @@ module prefetch
   );
 
   // walk lookup
-  logic [14:0] credit;
+  logic [11:0] credit;
   logic lead_full;
   logic [3:0][12:0] tile_x;
   logic [3:0][12:0] tile_y;
 
-  assign lead_full = credit >= 15'(LEAD_LIMIT);
+  assign lead_full = credit >= 12'(LEAD_LIMIT);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -169,17 +169,17 @@ module prefetch
   logic group_walked;
 
   assign group_walked = walk_done && pass_last;
-  assign credit_ok = credit != 15'd0;
+  assign credit_ok = credit != 12'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_group <= 16'd0;
-      credit <= 15'd0;
+      walk_group <= 12'd0;
+      credit <= 12'd0;
     end else begin
       if (group_walked) begin
-        walk_group <= walk_group + 16'd1;
+        walk_group <= walk_group + 12'd1;
       end
-      credit <= credit + {14'd0, group_walked} - {14'd0, credit_take};
+      credit <= credit + {11'd0, group_walked} - {11'd0, credit_take};
     end
   end
 

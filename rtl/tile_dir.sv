@@ -20,7 +20,7 @@ module tile_dir
   input  logic [3:0] walk_need,
   input  logic [2:0] walk_level,
   input  logic walk_frame,
-  input  logic [15:0] walk_group,
+  input  logic [11:0] walk_group,
   input  logic walk_can_allocate,
   output logic walk_done,
   output logic walk_allocate,
@@ -34,7 +34,7 @@ module tile_dir
 
   // groups leaving stage 5
   input  logic release_valid,
-  input  logic [15:0] release_group,
+  input  logic [11:0] release_group,
   input  logic release_frame_end,
   input  logic release_frame,
 
@@ -53,7 +53,7 @@ module tile_dir
   logic [3:0][WAYS-1:0] frame;
   logic [3:0][WAYS-1:0] bad;
   logic [3:0][WAYS-1:0] held;
-  logic [3:0][WAYS-1:0][15:0] last;
+  logic [3:0][WAYS-1:0][11:0] last;
 
   // compares
   logic [3:0][WAYS-1:0] look_match;
@@ -168,7 +168,8 @@ module tile_dir
     walk_allocate_slot = {walk_allocate_set, spare_way[walk_allocate_set]};
   end
 
-  // entry updates, each entry on its own gated clock
+  // entry updates, on gated clocks: the tag loads only at allocation and the
+  // last group at allocation or touch, so neither needs a hold multiplexer
   for (genvar k = 0; k < 4; k++) begin : g_set
     for (genvar w = 0; w < WAYS; w++) begin : g_way
       logic allocate;
@@ -176,57 +177,87 @@ module tile_dir
       logic filled;
       logic released;
       logic freed;
-      logic enable;
-      logic gated_clk;
+      logic state_clk;
+      logic tag_clk;
+      logic last_clk;
 
       assign allocate = allocate_set[k] && (spare_way[k] == 5'(w));
       assign touch = walk_valid && walk_need[k] && walk_match[k][w];
       assign filled = done_valid && (done_slot == 7'(k * WAYS + w)) && (state[k][w] == FILLING);
       assign released = release_valid && (state[k][w] == VALID) && held[k][w] && (last[k][w] == release_group);
       assign freed = release_valid && release_frame_end && (state[k][w] == VALID) && (frame[k][w] == release_frame);
-      assign enable = allocate || touch || filled || released || freed;
 
-      clock_gate u_gate (
+      clock_gate u_state_gate (
         .clk(clk),
-        .enable(enable),
+        .enable(allocate || touch || filled || released || freed),
         .test_enable(scan_en),
-        .gated_clk(gated_clk)
+        .gated_clk(state_clk)
       );
 
-      always_ff @(posedge gated_clk or negedge rst_n) begin
+      clock_gate u_tag_gate (
+        .clk(clk),
+        .enable(allocate),
+        .test_enable(scan_en),
+        .gated_clk(tag_clk)
+      );
+
+      clock_gate u_last_gate (
+        .clk(clk),
+        .enable(allocate || touch),
+        .test_enable(scan_en),
+        .gated_clk(last_clk)
+      );
+
+      logic [1:0] entry_state;
+      logic entry_held;
+      logic entry_bad;
+      logic [11:0] entry_tag_x;
+      logic [11:0] entry_tag_y;
+      logic [2:0] entry_level;
+      logic entry_frame;
+      logic [11:0] entry_last;
+
+      always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
-          state[k][w] <= FREE;
-          held[k][w] <= 1'b0;
-          bad[k][w] <= 1'b0;
+          entry_state <= FREE;
+          entry_held <= 1'b0;
+          entry_bad <= 1'b0;
         end else if (allocate) begin
-          state[k][w] <= FILLING;
-          held[k][w] <= 1'b1;
-          bad[k][w] <= 1'b0;
+          entry_state <= FILLING;
+          entry_held <= 1'b1;
+          entry_bad <= 1'b0;
         end else if (filled) begin
-          state[k][w] <= VALID;
-          bad[k][w] <= done_bad;
+          entry_state <= VALID;
+          entry_bad <= done_bad;
         end else if (touch) begin
-          held[k][w] <= 1'b1;
+          entry_held <= 1'b1;
         end else if (freed) begin
-          state[k][w] <= FREE;
-          held[k][w] <= 1'b0;
+          entry_state <= FREE;
+          entry_held <= 1'b0;
         end else if (released) begin
-          held[k][w] <= 1'b0;
+          entry_held <= 1'b0;
         end
       end
 
-      always_ff @(posedge gated_clk) begin
-        if (allocate) begin
-          tag_x[k][w] <= walk_tag_x[k];
-          tag_y[k][w] <= walk_tag_y[k];
-          level[k][w] <= walk_level;
-          frame[k][w] <= walk_frame;
-          last[k][w] <= walk_group;
-        end else if (touch) begin
-          last[k][w] <= walk_group;
-        end
+      always_ff @(posedge tag_clk) begin
+        entry_tag_x <= walk_tag_x[k];
+        entry_tag_y <= walk_tag_y[k];
+        entry_level <= walk_level;
+        entry_frame <= walk_frame;
       end
 
+      always_ff @(posedge last_clk) begin
+        entry_last <= walk_group;
+      end
+
+      assign state[k][w] = entry_state;
+      assign held[k][w] = entry_held;
+      assign bad[k][w] = entry_bad;
+      assign tag_x[k][w] = entry_tag_x;
+      assign tag_y[k][w] = entry_tag_y;
+      assign level[k][w] = entry_level;
+      assign frame[k][w] = entry_frame;
+      assign last[k][w] = entry_last;
       assign slot_valid[k * WAYS + w] = state[k][w] == VALID;
       assign slot_bad[k * WAYS + w] = bad[k][w];
     end
