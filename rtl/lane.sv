@@ -14,7 +14,6 @@ module lane #(
   input  logic [4:0] density [5],
   input  logic [16:0] negative_floor [5],
 
-  output logic code_valid,
   output logic [7:0] code
 );
 
@@ -41,12 +40,10 @@ module lane #(
       valid8 <= 1'b0;
       valid9 <= 1'b0;
       valid10 <= 1'b0;
-      code_valid <= 1'b0;
     end else begin
       valid8 <= post_valid;
       valid9 <= valid8;
       valid10 <= valid9;
-      code_valid <= valid10;
     end
   end
 
