@@ -61,7 +61,7 @@ tag         27     tile_x[12:1], tile_y[12:1], map level
 frame       1      set index of the frame that allocated the entry
 bad         1      the tile's fill ended in error
 held        1      a group at or before the SRAM read stage may still read it
-last        16     group number of the last group that reads it
+last        12     group number of the last group that reads it
 =========== ====== ===============================================================
 
 A lookup of tile (tx, ty) at level l for a frame with set index f matches
@@ -69,7 +69,7 @@ entry w of set (tx[0], ty[0]) when the entry is not free and its tag and
 frame equal (tx[12:1], ty[12:1], l) and f. Entries of the other set index
 never match, so every frame fetches its own alert bits.
 
-Group numbers count groups modulo 2^16 from reset. The prefetcher numbers
+Group numbers count groups modulo 4096 from reset. The prefetcher numbers
 the groups that it walks, and the pipeline numbers the groups that leave
 the SRAM read stage. Both see the same sequence of groups, so the two
 counts name the same group.
@@ -119,8 +119,9 @@ Requests leave in the order of allocation, at most one a cycle, while fewer
 than 16 requests are outstanding. A request is outstanding from the cycle in
 which ``fill_req_ready`` takes it until its last beat has been taken. The
 walk does not wait for a request to be sent. It stops only while the request
-queue (16 entries) is full, while a set is full, and while it is 16,383
-groups ahead of stage 2, which keeps every group number in flight unique.
+queue (16 entries) is full, while a set is full, and while it is 4,000
+groups ahead of stage 2. Stages 2 to 5 hold at most five groups,
+so every group number between stage 5 and the walk is unique.
 The queue lets the walk allocate the 40 or more tiles of a new tile row at
 once, so that the fetch latency overlaps the rows that the lanes still have
 in the cache.

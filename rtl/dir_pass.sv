@@ -51,8 +51,19 @@ module dir_pass #(
   logic [31:0] src_dv;
   logic [SIDE_WIDTH-1:0] src_side;
 
-  assign in_ready = !buf_valid;
-  assign src_valid = buf_valid || in_valid;
+  // nothing is taken while the reset is on
+  logic alive;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alive <= 1'b0;
+    end else begin
+      alive <= 1'b1;
+    end
+  end
+
+  assign in_ready = alive && !buf_valid;
+  assign src_valid = buf_valid || (in_valid && alive);
   assign src_u = buf_valid ? buf_u : in_u;
   assign src_v = buf_valid ? buf_v : in_v;
   assign src_du = buf_valid ? buf_du : in_du;
@@ -276,7 +287,7 @@ module dir_pass #(
     end else if (buf_valid) begin
       buf_valid <= !s1_load;
     end else begin
-      buf_valid <= in_valid && !s1_load;
+      buf_valid <= in_valid && alive && !s1_load;
     end
   end
 

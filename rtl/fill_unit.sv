@@ -111,7 +111,17 @@ module fill_unit
 
   // beats with no request outstanding are taken and dropped
   assign discard = (queue_count == 5'd0) || overrun;
-  assign fill_rsp_ready = rst_n && (discard || (have_tile && buffers_free));
+  logic alive;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alive <= 1'b0;
+    end else begin
+      alive <= 1'b1;
+    end
+  end
+
+  assign fill_rsp_ready = alive && (discard || (have_tile && buffers_free));
   assign take = fill_rsp_valid && fill_rsp_ready;
   assign write_beat = take && !discard;
 

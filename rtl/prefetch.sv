@@ -58,7 +58,17 @@ module prefetch
   logic group_send;
   logic row_last_group;
 
-  assign row_ready = !row_active;
+  logic alive;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alive <= 1'b0;
+    end else begin
+      alive <= 1'b1;
+    end
+  end
+
+  assign row_ready = alive && !row_active;
   assign group_send = row_active && group_ready;
   assign row_last_group = ({1'b0, column} + 12'(LANES)) >= {1'b0, width};
 
