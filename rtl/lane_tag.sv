@@ -111,16 +111,29 @@ module lane_tag (
     pixels8 <= pixels7;
   end
 
-  // band parameters of the group in stage 9, negated for the lanes' stage 10
-  trg_pkg::head_set_t set_of8;
+  // band parameters of the group, taken with it into stage 8 and negated for the lanes' stage 10
+  trg_pkg::head_set_t set_of7;
+  logic [15:0] altitude8;
+  logic [15:0] floor8 [5];
+  logic [4:0] density8 [5];
 
-  assign set_of8 = active_set[set8];
+  assign set_of7 = active_set[posts_tag.set_index];
 
-  assign density[0] = set_of8.red_density;
-  assign density[1] = set_of8.yellow_high_density;
-  assign density[2] = set_of8.yellow_low_density;
-  assign density[3] = set_of8.green_high_density;
-  assign density[4] = set_of8.green_low_density;
+  always_ff @(posedge gated_clk8) begin
+    altitude8 <= set_of7.altitude;
+    floor8[0] <= set_of7.red_floor;
+    floor8[1] <= set_of7.yellow_high_floor;
+    floor8[2] <= set_of7.yellow_low_floor;
+    floor8[3] <= set_of7.green_high_floor;
+    floor8[4] <= set_of7.green_low_floor;
+    density8[0] <= set_of7.red_density;
+    density8[1] <= set_of7.yellow_high_density;
+    density8[2] <= set_of7.yellow_low_density;
+    density8[3] <= set_of7.green_high_density;
+    density8[4] <= set_of7.green_low_density;
+  end
+
+  assign density = density8;
 
   always_ff @(posedge gated_clk9) begin
     set9 <= set8;
@@ -129,12 +142,10 @@ module lane_tag (
     frame_start9 <= frame_start8;
     frame_end9 <= frame_end8;
     pixels9 <= pixels8;
-    negative_altitude <= 17'd0 - {set_of8.altitude[15], set_of8.altitude};
-    negative_floor[0] <= 17'd0 - {set_of8.red_floor[15], set_of8.red_floor};
-    negative_floor[1] <= 17'd0 - {set_of8.yellow_high_floor[15], set_of8.yellow_high_floor};
-    negative_floor[2] <= 17'd0 - {set_of8.yellow_low_floor[15], set_of8.yellow_low_floor};
-    negative_floor[3] <= 17'd0 - {set_of8.green_high_floor[15], set_of8.green_high_floor};
-    negative_floor[4] <= 17'd0 - {set_of8.green_low_floor[15], set_of8.green_low_floor};
+    negative_altitude <= 17'd0 - {altitude8[15], altitude8};
+    for (int k = 0; k < 5; k++) begin
+      negative_floor[k] <= 17'd0 - {floor8[k][15], floor8[k]};
+    end
   end
 
   always_ff @(posedge gated_clk10) begin

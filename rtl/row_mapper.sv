@@ -208,13 +208,12 @@ module row_mapper (
   logic [17:0] row_distance;
 
   assign row_source = active_set[row_set];
-  assign row_distance = {7'd0, row_source.origin_row} - {7'd0, row_next};
 
   logic row_begin;
   logic row_load;
   logic row_claimed [2];
 
-  assign row_begin = row_active && !row_computing && !row_result && row_next != row_source.height;
+  assign row_begin = row_active && !row_computing && !row_result;
   assign row_load = row_result && (!row_valid || row_ready);
 
   assign multiply_start[ROW_U] = row_begin;
@@ -229,6 +228,7 @@ module row_mapper (
       row_set <= 1'b0;
       row_active <= 1'b0;
       row_next <= 11'd0;
+      row_distance <= 18'd0;
       row_computing <= 1'b0;
       row_result <= 1'b0;
       row_valid <= 1'b0;
@@ -245,6 +245,7 @@ module row_mapper (
           row_active <= 1'b1;
           row_claimed[row_set] <= 1'b1;
           row_next <= 11'd0;
+          row_distance <= {7'd0, row_source.origin_row};
         end
       end
       if (row_begin) begin
@@ -260,6 +261,7 @@ module row_mapper (
         row_valid <= 1'b1;
         row_result <= 1'b0;
         row_next <= row_next + 11'd1;
+        row_distance <= row_distance - 18'd1;
         if (row_next + 11'd1 == row_source.height) begin
           row_active <= 1'b0;
           row_set <= !row_set;
@@ -320,11 +322,10 @@ module row_mapper (
   logic [17:0] next_distance;
 
   assign group_source = active_set[group_set];
-  assign next_distance = {7'd0, group_source.origin_row} - {7'd0, next_row};
 
   logic next_begin;
 
-  assign next_begin = group_frame_active && !next_computing && !next_ready && next_row != group_source.height;
+  assign next_begin = group_frame_active && !next_computing && !next_ready;
 
   assign multiply_start[GROUP_U] = next_begin;
   assign multiply_a[GROUP_U] = kv[group_set];
@@ -334,23 +335,24 @@ module row_mapper (
   assign multiply_b[GROUP_V] = next_distance;
 
   // pixel credits: eight a cycle, so no more than a beat a cycle on average
+  // the issue condition is kept in registers, so that the stage 0 load enable is a short AND
   logic [4:0] credits;
   logic [5:0] credits_sum;
+  logic credits_ok;
   logic [1:0] group_frame;
-  logic [1:0] frame_lead;
+  logic [1:0] group_frame_next;
   logic group_claimed [2];
-  logic row_was_sent;
+  logic row_sent;
   logic [10:0] remaining;
   logic last_group;
+  logic last_row;
   logic load_group;
   logic take_next;
+  logic frame_done;
 
-  assign frame_lead = sent_frame - group_frame;
-  assign row_was_sent = frame_lead == 2'd1 || (frame_lead == 2'd0 && current_row < sent_rows);
-  assign remaining = group_source.width - column;
-  assign last_group = remaining <= 11'(LANES);
-  assign load_group = row_open && row_was_sent && credits >= 5'(LANES) && room && (!group_valid || group_ready);
+  assign load_group = row_open && row_sent && credits_ok && room && (!group_valid || group_ready);
   assign take_next = next_ready && (!row_open || (load_group && last_group));
+  assign frame_done = load_group && last_group && last_row;
 
   assign issue = load_group;
   assign issue_pixels = last_group ? remaining[3:0] : 4'(LANES);
@@ -360,10 +362,33 @@ module row_mapper (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 5'd0;
+      credits_ok <= 1'b0;
     end else if (credits_sum > 6'(CREDIT_CAP)) begin
       credits <= 5'(CREDIT_CAP);
+      credits_ok <= 1'b1;
     end else begin
       credits <= credits_sum[4:0];
+      credits_ok <= credits_sum >= 6'(LANES);
+    end
+  end
+
+  // the row of the next cycle's group has had its descriptor taken
+  logic [10:0] current_row_next;
+  logic [1:0] sent_frame_next;
+  logic [10:0] sent_rows_next;
+  logic [1:0] lead_next;
+
+  assign current_row_next = take_next ? next_row : current_row;
+  assign group_frame_next = group_frame + (frame_done ? 2'd1 : 2'd0);
+  assign sent_frame_next = (row_valid && row_ready && row.frame_start) ? sent_frame + 2'd1 : sent_frame;
+  assign sent_rows_next = !(row_valid && row_ready) ? sent_rows : (row.frame_start ? 11'd1 : sent_rows + 11'd1);
+  assign lead_next = sent_frame_next - group_frame_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_sent <= 1'b0;
+    end else begin
+      row_sent <= lead_next == 2'd1 || (lead_next == 2'd0 && current_row_next < sent_rows_next);
     end
   end
 
@@ -372,16 +397,21 @@ module row_mapper (
       group_set <= 1'b0;
       group_frame_active <= 1'b0;
       next_row <= 11'd0;
+      next_distance <= 18'd0;
       next_computing <= 1'b0;
       next_ready <= 1'b0;
       row_open <= 1'b0;
       current_row <= 11'd0;
       column <= 11'd0;
+      remaining <= 11'd0;
+      last_group <= 1'b0;
+      last_row <= 1'b0;
       group_valid <= 1'b0;
       group_frame <= 2'd0;
       group_claimed[0] <= 1'b0;
       group_claimed[1] <= 1'b0;
     end else begin
+      group_frame <= group_frame_next;
       for (int s = 0; s < 2; s++) begin
         if (!set_ready[s]) begin
           group_claimed[s] <= 1'b0;
@@ -392,6 +422,7 @@ module row_mapper (
           group_frame_active <= 1'b1;
           group_claimed[group_set] <= 1'b1;
           next_row <= 11'd0;
+          next_distance <= {7'd0, group_source.origin_row};
         end
       end
       if (next_begin) begin
@@ -406,12 +437,13 @@ module row_mapper (
       if (load_group) begin
         group_valid <= 1'b1;
         column <= column + 11'(LANES);
+        remaining <= remaining - 11'(LANES);
+        last_group <= remaining - 11'(LANES) <= 11'(LANES);
         if (last_group) begin
           row_open <= 1'b0;
-          if (current_row + 11'd1 == group_source.height) begin
-            group_set <= !group_set;
-            group_frame <= group_frame + 2'd1;
-          end
+        end
+        if (frame_done) begin
+          group_set <= !group_set;
         end
       end
       if (take_next) begin
@@ -419,7 +451,11 @@ module row_mapper (
         row_open <= 1'b1;
         current_row <= next_row;
         column <= 11'd0;
+        remaining <= group_source.width;
+        last_group <= group_source.width <= 11'(LANES);
+        last_row <= next_row + 11'd1 == group_source.height;
         next_row <= next_row + 11'd1;
+        next_distance <= next_distance - 18'd1;
         if (next_row + 11'd1 == group_source.height) begin
           group_frame_active <= 1'b0;
         end
@@ -449,7 +485,7 @@ module row_mapper (
       group.row <= current_row;
       group.column <= column;
       group.frame_start <= current_row == 11'd0 && column == 11'd0;
-      group.frame_end <= last_group && current_row + 11'd1 == group_source.height;
+      group.frame_end <= last_group && last_row;
       group.row_end <= last_group;
       group.u <= current_u;
       group.v <= current_v;
