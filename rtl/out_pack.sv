@@ -31,20 +31,26 @@ module out_pack (
   localparam int QUEUE = 4;
 
   // pixels reserved from issue at stage 0 until their beat leaves on the stream
+  // pix_tready arrives late in the cycle, so both outcomes are formed first and it only selects
   logic [11:0] reserved;
-  logic [11:0] reserved_next;
+  logic [11:0] reserved_kept;
+  logic [11:0] reserved_popped;
   logic pop;
 
   assign pop = pix_tvalid & pix_tready;
-  assign reserved_next = reserved + (issue ? {8'd0, issue_pixels} : 12'd0) - (pop ? 12'd8 : 12'd0);
+  assign reserved_kept = reserved + (issue ? {8'd0, issue_pixels} : 12'd0);
+  assign reserved_popped = reserved_kept - 12'd8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= 12'd0;
       room <= 1'b0;
+    end else if (pop) begin
+      reserved <= reserved_popped;
+      room <= reserved_popped <= 12'(CAPACITY - LANES);
     end else begin
-      reserved <= reserved_next;
-      room <= reserved_next <= 12'(CAPACITY - LANES);
+      reserved <= reserved_kept;
+      room <= reserved_kept <= 12'(CAPACITY - LANES);
     end
   end
 
@@ -246,57 +252,61 @@ module out_pack (
     .dout1(read_high)
   );
 
-  // output queue, entry 0 drives the stream
+  // output queue, a ring of four entries
   logic [63:0] queue_data [QUEUE];
   logic queue_last [QUEUE];
   logic queue_user [QUEUE];
   logic [2:0] queue_dest [QUEUE];
   logic [63:0] arriving_data;
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
 
   for (genvar k = 0; k < 4; k++) begin : g_unpack
     assign arriving_data[8 * k +: 8] = {4'd0, read_low[4 * k +: 4]};
     assign arriving_data[32 + 8 * k +: 8] = {4'd0, read_high[4 * k +: 4]};
   end
 
-  logic [2:0] queue_after_pop;
+  logic [2:0] queue_kept;
+  logic [2:0] queue_popped;
 
-  assign queue_after_pop = queue_count - (pop ? 3'd1 : 3'd0);
+  assign queue_kept = queue_count + (read_sampled ? 3'd1 : 3'd0);
+  assign queue_popped = queue_kept - 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 3'd0;
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      pix_tvalid <= 1'b0;
     end else begin
-      queue_count <= queue_after_pop + (read_sampled ? 3'd1 : 3'd0);
+      if (read_sampled) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (pop) begin
+        queue_read <= queue_read + 2'd1;
+        queue_count <= queue_popped;
+        pix_tvalid <= queue_popped != 3'd0;
+      end else begin
+        queue_count <= queue_kept;
+        pix_tvalid <= queue_kept != 3'd0;
+      end
     end
   end
 
   for (genvar q = 0; q < QUEUE; q++) begin : g_queue
     always_ff @(posedge clk) begin
-      if (read_sampled && 3'(q) == queue_after_pop) begin
+      if (read_sampled && queue_write == 2'(q)) begin
         queue_data[q] <= arriving_data;
         queue_last[q] <= read_low[16];
         queue_user[q] <= read_low[17];
         queue_dest[q] <= read_low[20:18];
-      end else if (pop && q < QUEUE - 1) begin
-        queue_data[q] <= queue_data[q + 1];
-        queue_last[q] <= queue_last[q + 1];
-        queue_user[q] <= queue_user[q + 1];
-        queue_dest[q] <= queue_dest[q + 1];
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pix_tvalid <= 1'b0;
-    end else begin
-      pix_tvalid <= (queue_after_pop != 3'd0) || read_sampled;
-    end
-  end
-
-  assign pix_tdata = queue_data[0];
-  assign pix_tlast = queue_last[0];
-  assign pix_tuser = queue_user[0];
-  assign pix_tdest = queue_dest[0];
+  assign pix_tdata = queue_data[queue_read];
+  assign pix_tlast = queue_last[queue_read];
+  assign pix_tuser = queue_user[queue_read];
+  assign pix_tdest = queue_dest[queue_read];
 
 endmodule

@@ -38,12 +38,16 @@ module row_mapper (
   logic multiply_done [UNITS];
   logic [31:0] product [UNITS];
 
+  // the Booth multiple is chosen one cycle ahead of the addition
   for (genvar k = 0; k < UNITS; k++) begin : g_multiply
     logic [31:0] multiplicand;
     logic [18:0] factor;
     logic [3:0] digit;
     logic [31:0] addend;
     logic negate;
+    logic [31:0] addend_q;
+    logic negate_q;
+    logic adding;
 
     always_comb begin
       addend = 32'd0;
@@ -67,14 +71,16 @@ module row_mapper (
       if (!rst_n) begin
         multiply_busy[k] <= 1'b0;
         multiply_done[k] <= 1'b0;
+        adding <= 1'b0;
         digit <= 4'd0;
       end else begin
-        multiply_done[k] <= multiply_busy[k] && digit == 4'd8;
+        multiply_done[k] <= multiply_busy[k] && digit == 4'd9;
+        adding <= multiply_busy[k] && digit != 4'd9;
         if (multiply_start[k]) begin
           multiply_busy[k] <= 1'b1;
           digit <= 4'd0;
         end else if (multiply_busy[k]) begin
-          if (digit == 4'd8) begin
+          if (digit == 4'd9) begin
             multiply_busy[k] <= 1'b0;
           end
           digit <= digit + 4'd1;
@@ -87,10 +93,16 @@ module row_mapper (
         multiplicand <= multiply_a[k];
         factor <= {multiply_b[k], 1'b0};
         product[k] <= 32'd0;
-      end else if (multiply_busy[k]) begin
-        multiplicand <= {multiplicand[29:0], 2'b00};
-        factor <= {{2{factor[18]}}, factor[18:2]};
-        product[k] <= product[k] + addend + {31'd0, negate};
+      end else begin
+        if (multiply_busy[k]) begin
+          multiplicand <= {multiplicand[29:0], 2'b00};
+          factor <= {{2{factor[18]}}, factor[18:2]};
+          addend_q <= addend;
+          negate_q <= negate;
+        end
+        if (adding) begin
+          product[k] <= product[k] + addend_q + {31'd0, negate_q};
+        end
       end
     end
   end
