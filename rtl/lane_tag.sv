@@ -10,9 +10,8 @@ module lane_tag (
   output logic lane_valid [trg_pkg::LANES],
   output logic [1:0] row_phase,
   output logic [1:0] column_phase,
-  output logic [16:0] negative_altitude,
   output logic [4:0] density [5],
-  output logic [16:0] negative_floor [5],
+  output logic [17:0] negative_threshold [5],
 
   output logic group_done,
   output logic [3:0] group_pixels,
@@ -111,7 +110,8 @@ module lane_tag (
     pixels8 <= pixels7;
   end
 
-  // band parameters of the group, taken with it into stage 8 and negated for the lanes' stage 10
+  // band parameters of the group, taken with it into stage 8, and for stage 10 each band's
+  // threshold -(altitude + floor + 32768), the offset matching that of the lanes' elevations
   trg_pkg::head_set_t set_of7;
   logic [15:0] altitude8;
   logic [15:0] floor8 [5];
@@ -142,9 +142,8 @@ module lane_tag (
     frame_start9 <= frame_start8;
     frame_end9 <= frame_end8;
     pixels9 <= pixels8;
-    negative_altitude <= 17'd0 - {altitude8[15], altitude8};
     for (int k = 0; k < 5; k++) begin
-      negative_floor[k] <= 17'd0 - {floor8[k][15], floor8[k]};
+      negative_threshold[k] <= 18'h38000 - {{2{altitude8[15]}}, altitude8} - {{2{floor8[k][15]}}, floor8[k]};
     end
   end
 

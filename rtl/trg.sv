@@ -210,9 +210,8 @@ module trg (
   logic lane_valid [LANES];
   logic [1:0] row_phase;
   logic [1:0] column_phase;
-  logic [16:0] negative_altitude;
   logic [4:0] density [5];
-  logic [16:0] negative_floor [5];
+  logic [17:0] negative_threshold [5];
   logic group_done;
   logic [3:0] group_pixels;
   logic group_row_end;
@@ -231,9 +230,8 @@ module trg (
     .lane_valid(lane_valid),
     .row_phase(row_phase),
     .column_phase(column_phase),
-    .negative_altitude(negative_altitude),
     .density(density),
-    .negative_floor(negative_floor),
+    .negative_threshold(negative_threshold),
     .group_done(group_done),
     .group_pixels(group_pixels),
     .group_row_end(group_row_end),
@@ -260,9 +258,8 @@ module trg (
       .post(posts[i]),
       .row_phase(row_phase),
       .column_phase(column_phase),
-      .negative_altitude(negative_altitude),
       .density(density),
-      .negative_floor(negative_floor),
+      .negative_threshold(negative_threshold),
       .code(code[i])
     );
   end
