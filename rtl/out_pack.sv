@@ -31,26 +31,30 @@ module out_pack (
   localparam int QUEUE = 4;
 
   // pixels reserved from issue at stage 0 until their beat leaves on the stream
-  // pix_tready arrives late in the cycle, so both outcomes are formed first and it only selects
+  // issue and pix_tready arrive late in the cycle, so the four outcomes are formed first and
+  // these two only select
   logic [11:0] reserved;
-  logic [11:0] reserved_kept;
-  logic [11:0] reserved_popped;
+  logic [11:0] reserved_next [4];
+  logic room_next [4];
   logic pop;
 
   assign pop = pix_tvalid & pix_tready;
-  assign reserved_kept = reserved + (issue ? {8'd0, issue_pixels} : 12'd0);
-  assign reserved_popped = reserved_kept - 12'd8;
+  assign reserved_next[0] = reserved;
+  assign reserved_next[1] = reserved + {8'd0, issue_pixels};
+  assign reserved_next[2] = reserved - 12'd8;
+  assign reserved_next[3] = reserved + {8'd0, issue_pixels} - 12'd8;
+
+  for (genvar k = 0; k < 4; k++) begin : g_room
+    assign room_next[k] = reserved_next[k] <= 12'(CAPACITY - LANES);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= 12'd0;
       room <= 1'b0;
-    end else if (pop) begin
-      reserved <= reserved_popped;
-      room <= reserved_popped <= 12'(CAPACITY - LANES);
     end else begin
-      reserved <= reserved_kept;
-      room <= reserved_kept <= 12'(CAPACITY - LANES);
+      reserved <= reserved_next[{pop, issue}];
+      room <= room_next[{pop, issue}];
     end
   end
 
