@@ -64,7 +64,11 @@ state        request level     next state
 A commit of head h is accepted only in ``idle``. ``COMMIT`` reads 1 for a
 head whose channel is not in ``idle``. A write to ``COMMIT`` that names any
 head whose channel is not in ``idle`` completes with ``apb_pslverr`` and
-commits no head. An accepted commit writes the committed set from the staged
+commits no head. The slave decides this in the setup phase, because it
+answers without wait states, and no head channel starts a resend while a
+write to ``COMMIT`` is on the bus, so a channel found idle in the setup
+phase is still idle when the commit takes effect at the end of the access
+phase. An accepted commit writes the committed set from the staged
 registers and sets ``has_set``. The held data of a channel therefore change
 only at the edge that leaves ``idle``.
 
