@@ -297,10 +297,20 @@ module out_pack (
     end
   end
 
+  // the side band is reset, so that no control output of the stream is unknown after reset
   for (genvar q = 0; q < QUEUE; q++) begin : g_queue
     always_ff @(posedge clk) begin
       if (read_sampled && queue_write == 2'(q)) begin
         queue_data[q] <= arriving_data;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_last[q] <= 1'b0;
+        queue_user[q] <= 1'b0;
+        queue_dest[q] <= 3'd0;
+      end else if (read_sampled && queue_write == 2'(q)) begin
         queue_last[q] <= read_low[16];
         queue_user[q] <= read_low[17];
         queue_dest[q] <= read_low[20:18];
