@@ -2,7 +2,7 @@
 MODEL_OUT := $(BUILD)/model
 MODEL_THREADS ?= 3
 
-.PHONY: model model-cache model-transfer
+.PHONY: model model-cache model-transfer model-seeded
 
 model:
 	python3 model/murphi/check.py --out $(MODEL_OUT) --threads $(MODEL_THREADS)
@@ -12,3 +12,7 @@ model-cache:
 
 model-transfer:
 	python3 model/murphi/check.py --out $(MODEL_OUT) --threads $(MODEL_THREADS) config_transfer
+
+# each seeded fault must make its model fail
+model-seeded:
+	python3 model/murphi/check.py --out $(MODEL_OUT)/seeded --threads $(MODEL_THREADS) --seeded

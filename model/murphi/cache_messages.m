@@ -127,14 +127,28 @@ begin
   return WAYS;
 end;
 
-function victim(): 0..WAYS;
+-- the lowest free entry, else a valid entry that is not held, pick if it is one
+function victim(pick: way_t): 0..WAYS;
 begin
   for w: way_t do
-    if entry[w].state = FREE | (entry[w].state = VALID & !entry[w].held) then
+    if entry[w].state = FREE then
+      return w;
+    end;
+  end;
+  if entry[pick].state = VALID & !entry[pick].held then
+    return pick;
+  end;
+  for w: way_t do
+    if entry[w].state = VALID & !entry[w].held then
       return w;
     end;
   end;
   return WAYS;
+end;
+
+function any_free(): boolean;
+begin
+  return exists w: way_t do entry[w].state = FREE end;
 end;
 
 -- a way that a walked group, or a pass between stage 3 and stage 5, still has to read
@@ -265,10 +279,12 @@ ruleset t0: tile_t; t1: tile_t; wide: boolean do
 end;
 
 -- prefetch walk; a frame does not start on a set index before the previous frame on it
--- has released its entries
+-- has released its entries, and touches go on while the request queue is full
+ruleset pick: way_t do
 rule "walk looks up a pass"
-  walk_group < GROUPS & !isundefined(workload[walk_group].passes) & queued < QUEUE
+  walk_group < GROUPS & !isundefined(workload[walk_group].passes)
   & (frame_of(walk_group) < 2 | released[frame_of(walk_group) - 2])
+  & (pick = 0 | !any_free())
 ==>
 var
   g: group_t;
@@ -287,8 +303,8 @@ begin
       walk_pass := 0;
       walk_group := walk_group + 1;
     end;
-  else
-    w := victim();
+  elsif queued < QUEUE then
+    w := victim(pick);
     if w < WAYS then
       if entry[w].state = VALID then
         assert !needed(w) "eviction of an entry still needed";
@@ -305,6 +321,7 @@ begin
       queued := queued + 1;
     end;
   end;
+end;
 end;
 
 -- fill link

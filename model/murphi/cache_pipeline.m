@@ -155,10 +155,19 @@ begin
   return WAYS;
 end;
 
-function victim(d: directory_t): 0..WAYS;
+-- the lowest free entry, else a valid entry that is not held, pick if it is one
+function victim(d: directory_t; pick: way_t): 0..WAYS;
 begin
   for w: way_t do
-    if d[w].state = FREE | (d[w].state = VALID & !d[w].held) then
+    if d[w].state = FREE then
+      return w;
+    end;
+  end;
+  if d[pick].state = VALID & !d[pick].held then
+    return pick;
+  end;
+  for w: way_t do
+    if d[w].state = VALID & !d[w].held then
       return w;
     end;
   end;
@@ -212,7 +221,7 @@ begin
 end;
 
 procedure cycle(request_ready: boolean; beat_valid: boolean; fault: fault_t;
-                write_now: boolean; other_ready: boolean);
+                write_now: boolean; other_ready: boolean; pick: way_t);
 var
   before: directory_t;
   w: 0..WAYS;
@@ -399,8 +408,8 @@ begin
   end;
 
   -- walk: one lookup a cycle; a touch wins over the release, an allocation over the
-  -- frame release
-  if walk_group < GROUPS & queued < QUEUE & walk_group < spent_before + AHEAD
+  -- frame release, and touches go on while the request queue is full
+  if walk_group < GROUPS & walk_group < spent_before + AHEAD
      & (frame_of(walk_group) < 2 | released_before[frame_of(walk_group) - 2]) then
     g := walk_group;
     t := workload[g].tile[walk_pass];
@@ -415,8 +424,8 @@ begin
         walk_pass := 0;
         walk_group := walk_group + 1;
       end;
-    else
-      w := victim(before);
+    elsif queued < QUEUE then
+      w := victim(before, pick);
       if w < WAYS then
         if before[w].state = VALID then
           assert !needed(w) "eviction of an entry still needed";
@@ -583,7 +592,7 @@ ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GRO
 end;
 
 ruleset request_ready: boolean; beat_valid: boolean; fault: fault_t;
-        write_now: boolean; other_ready: boolean do
+        write_now: boolean; other_ready: boolean; pick: way_t do
   rule "clk cycle"
     read_group < GROUPS
     & (!request_ready | (queued > 0 & sent < OUTSTANDING))
@@ -591,9 +600,10 @@ ruleset request_ready: boolean; beat_valid: boolean; fault: fault_t;
     & (fault = GOOD | (beat_valid & response_beat = 0 & faults < FAULTS))
     & (!write_now | buffer_full)
     & (!other_ready | (stage3.full & stage3.other_lanes))
+    & (pick = 0 | forall w: way_t do directory[w].state != FREE end)
   ==>
   begin
-    cycle(request_ready, beat_valid, fault, write_now, other_ready);
+    cycle(request_ready, beat_valid, fault, write_now, other_ready, pick);
   end;
 end;
 

@@ -18,12 +18,43 @@ DEADLOCK = {
 
 TIME_LIMIT = 300
 
+# seeded faults: each must make its model fail, or the checks that should catch it are blind
+SEEDED = [
+    ("cache_messages", "eviction ignores held",
+     "VALID & !entry[pick].held", "VALID"),
+    ("cache_messages", "release on the first pass",
+     "if r.pass + 1 = workload[r.group].passes then", "if r.pass = 0 then"),
+    ("cache_messages", "no frame gate",
+     "  & (frame_of(walk_group) < 2 | released[frame_of(walk_group) - 2])\n", ""),
+    ("cache_pipeline", "stage 2 ignores the registered stall",
+     "g < walk_group & !stall_before;", "g < walk_group;"),
+    ("cache_pipeline", "grant on a filling slot",
+     "before[stage3.way].state = VALID & !port_taken", "!port_taken"),
+    ("cache_pipeline", "release on the first pass",
+     "stage3_done & stage3.pass + 1 = workload[stage3.group].passes;", "stage3_done & stage3.pass = 0;"),
+    ("cache_pipeline", "stage 2 without credit",
+     "stage2_match < WAYS & g < walk_group", "stage2_match < WAYS"),
+    ("cache_pipeline", "release wins over a touch",
+     "      directory[w].held := true;\n      directory[w].last := g;\n      if walk_pass",
+     "      directory[w].held := before[w].held & !(leaving.full & leaving.completes"
+     " & before[w].last = leaving.group);\n      directory[w].last := g;\n      if walk_pass"),
+    ("config_transfer", "presetn of three clk edges",
+     "PRESET_CLK_EDGES: 4;", "PRESET_CLK_EDGES: 3;"),
+    ("config_transfer", "rst_n of one pclk edge",
+     "  RESET_PCLK_EDGES: 2;", "  RESET_PCLK_EDGES: 1;"),
+    ("config_transfer", "no resend after a core reset",
+     "(!seen_core_alive & has_set) | ", ""),
+    ("config_transfer", "release ends without the acknowledge falling",
+     "    if !seen_ack[HEAD] then\n      apb[HEAD].state := IDLE;", "    if true then\n      apb[HEAD].state := IDLE;"),
+]
 
-def run(name, out, threads):
-    source = HERE / f"{name}.m"
-    c_file = out / f"{name}.c"
-    binary = out / name
-    log = out / f"{name}.log"
+
+def run(name, out, threads, source=None, label=None):
+    label = label or name
+    source = source or HERE / f"{name}.m"
+    c_file = out / f"{label}.c"
+    binary = out / label
+    log = out / f"{label}.log"
 
     subprocess.run(
         ["rumur", "--quiet", "--threads", str(threads),
@@ -54,13 +85,31 @@ def run(name, out, threads):
         reason = re.search(r"error trace for the error:\s*\n\s*(.+)", text)
         verdict = "FAIL " + (reason.group(1).strip() if reason else f"exit code {code}")
     count = states[-1][0] if states else "?"
-    return f"{name:16s} {count:>10s} states {seconds:7.1f} s  {verdict}"
+    return f"{label:16s} {count:>10s} states {seconds:7.1f} s  {verdict}"
+
+
+def seeded(out, threads):
+    lines = []
+    for number, (name, fault, old, new) in enumerate(SEEDED):
+        text = (HERE / f"{name}.m").read_text()
+        if old not in text:
+            lines.append(f"seeded {number:2d} {name}: {fault}: FAIL the seeded text is gone")
+            continue
+        source = out / f"seeded_{number}.m"
+        source.write_text(text.replace(old, new))
+        line = run(name, out, threads, source, f"seeded_{number}")
+        caught = "FAIL" in line and "time-out" not in line
+        result = "PASS caught:" + line.split("FAIL", 1)[1] if caught else "FAIL not caught"
+        lines.append(f"seeded {number:2d} {name}: {fault}: {result}")
+    return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description="run the protocol models with rumur")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--seeded", action="store_true",
+                        help="run the seeded faults instead, each of which must fail")
     parser.add_argument("models", nargs="*", default=sorted(DEADLOCK))
     args = parser.parse_args()
 
@@ -68,9 +117,12 @@ def main():
         sys.exit("rumur not found: install the Debian package rumur")
 
     args.out.mkdir(parents=True, exist_ok=True)
-    lines = [run(name, args.out.resolve(), args.threads) for name in args.models]
+    if args.seeded:
+        lines = seeded(args.out.resolve(), args.threads)
+    else:
+        lines = [run(name, args.out.resolve(), args.threads) for name in args.models]
     summary = "\n".join(lines) + "\n"
-    (args.out / "summary.txt").write_text(summary)
+    (args.out / ("seeded.txt" if args.seeded else "summary.txt")).write_text(summary)
     print(summary, end="")
     failed = sum("PASS" not in line for line in lines)
     print(f"model: {len(lines) - failed} passed, {failed} failed")

@@ -4,8 +4,10 @@ const
   COMMITS: 2;
   CTRL_WRITES: 1;
   CTRL_VALUES: 1;
+  PRESET_PCLK_EDGES: 0;
+  PRESET_CLK_EDGES: 4;
   RESET_PCLK_EDGES: 2;
-  RESET_CLK_EDGES: 4;
+  RESET_CLK_EDGES: 0;
   HEAD: 0;
   ENABLE: 1;
 
@@ -45,8 +47,8 @@ type
 var
   -- pclk domain
   preset_pin: boolean;
-  preset_pclk_edges: 0..RESET_PCLK_EDGES;
-  preset_clk_edges: 0..RESET_CLK_EDGES;
+  preset_pclk_edges: 0..PRESET_PCLK_EDGES;
+  preset_clk_edges: 0..PRESET_CLK_EDGES;
   preset_release: stages_t;
   apb_alive: boolean;
   core_alive_sync: sync_t;
@@ -170,7 +172,6 @@ var
   seen_core_alive: boolean;
   seen_ack: array[channel_t] of boolean;
   resend_before: array[channel_t] of boolean;
-  has_set_before: boolean;
   leave: array[channel_t] of boolean;
   commit_ok: boolean;
 begin
@@ -181,7 +182,7 @@ begin
   end;
 
   if preset_pin then
-    if preset_pclk_edges < RESET_PCLK_EDGES then
+    if preset_pclk_edges < PRESET_PCLK_EDGES then
       preset_pclk_edges := preset_pclk_edges + 1;
     end;
     return;
@@ -195,7 +196,6 @@ begin
 
   -- values before the edge
   seen_core_alive := seen(core_alive_sync);
-  has_set_before := has_set;
   for c: channel_t do
     seen_ack[c] := seen(apb[c].ack_sync);
     resend_before[c] := apb[c].resend;
@@ -273,7 +273,7 @@ begin
   end;
 
   -- a set of resend has priority over its clear on leaving idle
-  apb[HEAD].resend := (!seen_core_alive & has_set_before) | (resend_before[HEAD] & !leave[HEAD]);
+  apb[HEAD].resend := (!seen_core_alive & has_set) | (resend_before[HEAD] & !leave[HEAD]);
   apb[ENABLE].resend := !seen_core_alive | (resend_before[ENABLE] & !leave[ENABLE]);
 end;
 
@@ -316,7 +316,7 @@ begin
     end;
   end;
   if preset_pin then
-    if preset_clk_edges < RESET_CLK_EDGES then
+    if preset_clk_edges < PRESET_CLK_EDGES then
       preset_clk_edges := preset_clk_edges + 1;
     end;
   end;
@@ -446,7 +446,7 @@ begin
 end;
 
 rule "presetn released"
-  preset_pin & preset_pclk_edges = RESET_PCLK_EDGES & preset_clk_edges = RESET_CLK_EDGES
+  preset_pin & preset_pclk_edges = PRESET_PCLK_EDGES & preset_clk_edges = PRESET_CLK_EDGES
 ==>
 begin
   preset_pin := false;

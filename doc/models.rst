@@ -1,0 +1,324 @@
+TRG protocol models
+===================
+
+Two protocols of ``trg`` are model-checked: the tile cache, which the
+prefetcher, the fill unit and the post fetch pipeline share, and the register
+set transfer between ``pclk`` and ``clk``. Each is written in Murphi and
+checked exhaustively by rumur at the smallest sizes at which its requests
+collide. The tile cache has two models, one of its messages and one of its
+pipeline cycle by cycle. The models follow TRG tile cache and TRG register
+set transfer, and every choice that those documents leave open is listed
+below.
+
+Running the models
+------------------
+
+``make model`` runs the three models and ``make model-seeded`` runs the
+seeded faults. Neither runs in CI. The driver (``model/murphi/check.py``)
+translates each model with rumur (Debian package ``rumur``), compiles the
+verifier with ``-O2 -mcx16``, runs it on three threads with a limit of five
+minutes, and fails on an error, a time-out or a missing tool. Logs,
+counterexample traces and ``summary.txt`` are written to ``build/model``.
+Idle fields (free entries, empty queue places, pipeline registers that hold
+no pass, groups that have left stage 5) are undefined, so that states that
+differ only in dead data are stored once.
+
+======================= =========== ======== =======
+model                   states      time     verdict
+======================= =========== ======== =======
+``cache_messages.m``    851,202     24 s     pass
+``cache_pipeline.m``    297,882     76 s     pass
+``config_transfer.m``   217,774     20 s     pass
+======================= =========== ======== =======
+
+Times include the liveness pass, which runs on one thread and takes most of
+the time.
+
+Each model checks safety with assertions and invariants, and liveness with a
+property that must be reachable from every reachable state. The cache models
+also fail on a state with no enabled rule.
+
+Tile cache messages
+-------------------
+
+``cache_messages.m`` models one directory set with its walk, the request
+queue, the fetch unit, the fill unit and the reads at stage 5. Each rule is
+one message or one step of a unit, taken atomically in any order.
+
+============================ ==========================================================
+item                         modeled
+============================ ==========================================================
+directory set                2 entries: free, filling or valid, with tag, set index,
+                             bad, held and last group
+tiles                        3 tiles of the set (a symmetric type)
+workload                     5 groups in 3 frames (3, 1 and 1 groups), so the third frame
+                             reuses the first frame's set index; each group has one
+                             pass, or two passes on any two tiles, chosen by the model
+walk                         touch on a match, allocation of the lowest free entry or of
+                             any valid entry that is not held, touches go on while the
+                             request queue is full; a frame does not start on a set
+                             index before the previous frame on it has released its
+                             entries
+fill link                    request queue of 2, 2 requests outstanding, tiles of 2 beats
+                             in request order; one response may end early (last on
+                             beat 0) or late (no last on beat 1, last on beat 2); one beat
+                             may arrive with no request outstanding
+pipeline                     stage 2 needs a match and a credit, up to 2 passes between
+                             stage 3 and stage 5, a pass is read when its entry is valid,
+                             the last pass of a group releases the entries whose last
+                             group it is, and the group with ``frame_end`` frees the
+                             valid entries of its set index
+============================ ==========================================================
+
+A message that the receiving state does not expect stops the model: a beat
+or a tile end for an entry that is not filling, a read of an entry that is
+not valid, a release or a frame release of a filling entry.
+
+==================== ======================================================================
+check                meaning
+==================== ======================================================================
+ownership            one entry per tile and set index; every filling entry has exactly one
+                     request queued or outstanding, and every request names a filling
+                     entry; no eviction or frame release of an entry that a walked group
+                     or a pass in flight still reads
+data                 a read at stage 5 finds the tile that the pass needs; unless the tile
+                     is bad, the slot holds that tile's beats only, written for the
+                     group's own frame
+order                responses fill the slots in request order; a good tile holds no
+                     beat of another tile
+liveness             from every reachable state every group can still be served
+==================== ======================================================================
+
+Post fetch pipeline
+-------------------
+
+``cache_pipeline.m`` models the same directory set and units cycle by cycle:
+one rule firing is one ``clk`` cycle, and all registers change together from
+the values before the edge. The inputs of a cycle are chosen freely:
+``fill_req_ready``, ``fill_rsp_valid``, a fault on a new response, whether a
+fill write takes port 0 now or waits, whether the lanes of the pass that read
+other sets are served, and which valid entry that is not held is evicted.
+
+=================== =================================================================
+item                modeled
+=================== =================================================================
+stage 1             the group register; a pass after the first costs one rebase
+                    cycle before it issues; it sees the stall one cycle late
+stage 2             compare against the directory before the edge, a credit for the
+                    group, the registered stall; the last pass spends the credit
+skid buffer         one pass, loaded when stage 2 moves in a stall cycle
+stage 3             lanes of the modeled tile are served when its entry is valid and
+                    no fill write takes port 0, the lanes of other sets when the
+                    input says so; a command goes to stage 4 for every cycle that
+                    serves lanes, and the pass leaves when all lanes are served
+stages 4 and 5      command flight and the read; the command that completes a group
+                    releases its entries and, with ``frame_end``, the frame's
+walk                one lookup a cycle, at most 2 groups ahead of stage 2, touches
+                    and allocations as in the message model, a touch wins over a
+                    release in the same cycle and an allocation over a frame release
+fill unit           request queue of 1, 2 outstanding, beats taken only when the
+                    write buffer is empty, the buffer written when the arbiter leaves
+                    port 0 or after 1 cycle of waiting, valid set after the tile's
+                    last buffer write, the next tile's beats only after that
+workload            5 groups in 3 frames; group g reads tile tg, and at most one group
+                    has a second pass on tile t1, over every choice of the tiles
+=================== =================================================================
+
+The checks are those of the message model, read at stage 5, and in addition:
+the skid buffer never overflows, a pass in stage 3 still finds the entry that
+it compared at stage 2, and no group leaves stage 5 while one of its passes
+is still in the pipeline.
+
+One directory set stands for the four. The sets share only the walk order and
+the wait of a pass for all its tiles, and a pass needs at most one tile of
+each set, so every collision inside a set appears with one set. A set of 32
+entries is modeled with 2 because the protocol treats all entries of a set
+alike and the size matters only through the full set. With 2 entries the
+set is full when two groups ahead of the walk hold it, and a wide group needs
+both entries for its own two passes, which is the limiting case (C3 below).
+
+Register set transfer
+---------------------
+
+``config_transfer.m`` models one head channel and channel 6 (the enable
+vector) on both sides, with the request and acknowledge flops, the
+``idle``, ``load``, ``request`` and ``release`` states, ``resend``,
+``has_set``, ``dirty``, ``apb_alive``, ``core_alive``, every two-stage
+synchronizer and both reset synchronizers. Each rule is one edge of ``pclk``
+or ``clk`` in any interleaving, so the clocks have no fixed ratio. A
+synchronizer's first stage may resolve a change one edge late, independently
+of the others, so two levels launched together can arrive a cycle apart.
+Either reset is asserted at any moment, held for a minimum number of edges
+of each clock (``PRESET_PCLK_EDGES``, ``PRESET_CLK_EDGES``,
+``RESET_PCLK_EDGES``, ``RESET_CLK_EDGES``) and then for as long as the model
+likes, and released through its synchronizer. Both resets start asserted.
+Software makes up to 2 commits and 1 ``CTRL`` write, each at any ``pclk``
+edge outside reset.
+
+The held data are two fields written together. A field that changed since
+the last ``clk`` edge may be captured old or new, so a take during a change
+shows as a mixture.
+
+==================== ======================================================================
+check                meaning
+==================== ======================================================================
+stable held data     held data are never written while the request flop or either stage
+                     of the core's request synchronizer is 1
+whole sets           every take is one committed set, never a mixture, never a head that
+                     was never committed, never older than the copy it replaces; a take
+                     of the same set again only comes from a resend
+APB reset            a take while the APB side is in reset happens at most three ``clk``
+                     edges after ``presetn`` falls
+settled state        when both sides are out of reset, every synchronizer agrees with its
+                     source, every channel is idle and nothing is pending, the core's copy
+                     equals the committed set of a head with ``has_set`` and its enable
+                     vector equals ``CTRL``
+liveness             from every reachable state the settled state can be reached
+==================== ======================================================================
+
+Findings
+--------
+
+Each counterexample was traced and settled. TRG register set transfer and
+the interface document were changed for T1 to T3.
+
+=== =============================================================================== ======================================
+ref finding                                                                         outcome
+=== =============================================================================== ======================================
+T1  A reset of three ``clk`` edges lets the APB side see a stale ``config_ack``.    Minimum lengths found by the model:
+    ``presetn`` falls while channel 6 is in request, the core's synchronizer        ``presetn`` 4 ``clk`` edges, ``rst_n``
+    resolves the fall late and the core takes the held data whole at the second     2 ``pclk`` edges. The specified 200 ns
+    edge. It clears the acknowledge at the fourth. Released after three edges,      covers both.
+    the APB side samples the old acknowledge, completes its next handshake
+    against it, and rewrites the held data while the core's synchronizer still
+    holds the request. With ``rst_n`` held for one ``pclk`` edge the same
+    happens the other way: the APB side's synchronizer keeps an acknowledge from
+    before the core reset.
+T2  A set is taken twice: a commit accepted while the APB side still sees           Accepted. The repeat carries the same
+    ``core_alive`` as 0 (first cycles after ``presetn`` or power-on) sets           whole set, and a take has no effect
+    ``resend``; a request pending at ``rst_n`` is taken after the reset and then    beyond writing the copy. Setting
+    sent again.                                                                     ``resend`` only on a fall of
+                                                                                    ``core_alive`` seen by the APB side
+                                                                                    was tried and loses a commit.
+T3  The core takes a request up to three ``clk`` edges after ``presetn`` falls,     The interface document says a commit
+    while the interface document said every commit in progress is dropped.          in progress is taken whole or dropped.
+T4  ``apb_alive`` in the core's take condition is redundant: without it every       Information only.
+    check passes, because ``presetn`` clears the request flop, which reaches the
+    core through a synchronizer as deep as that of ``apb_alive``.
+C1  The tile cache protocol as documented passes every check in both models.        No change.
+C2  The models assume that the first beat of a response comes at the earliest in    To be stated in the interface
+    the cycle after its request is taken, and that no beat arrives without a        document, Fill link.
+    request while one is outstanding. Such a beat is written as a beat of the
+    outstanding tile. With ``fill_rsp_last`` it ends that tile bad, and every
+    later response then lands in the slot after its own with a good last.
+C3  A group must never need more tiles of one set than the set has entries. With    Safe: 32 entries against at most ten
+    2 entries and a group of three passes on three tiles of the set, the walk       tiles of a set per group (one a lane).
+    waits on the third tile while the group's own entries stay held, and the        ``WAYS`` must stay at least ``LANES``.
+    liveness check fails.
+C4  Each same-cycle rule of TRG tile cache is needed: reversed, it fails (see       The RTL gives a touch priority over
+    the seeded faults).                                                             the release and an allocation over
+                                                                                    the frame release, as documented.
+=== =============================================================================== ======================================
+
+Decisions made where the documents are silent:
+
+* A ``resend`` set in the cycle that the channel leaves ``idle`` wins over the
+  clear. TRG register set transfer now says so.
+* A tile ends at its ``fill_rsp_last``, also after a late last, and its entry
+  becomes valid at the edge of its last buffer write.
+* The walk of a frame may start on a set index one cycle after the previous
+  frame on that index has released its entries. The design waits until that
+  frame has left the lanes, which is later, so the model covers it.
+* Group numbers do not wrap in the models. The 12-bit numbers of the design
+  stay unique because the walk is at most 4,000 groups ahead of stage 2 and
+  stages 2 to 5 hold at most five groups. That bound is argued, not checked.
+
+Seeded faults
+-------------
+
+A model whose checks never fail proves little, so ``make model-seeded`` runs
+each model with one fault written into it, and passes only if every faulty
+model fails.
+
+===================== ================================================ ===============================================
+model                 fault                                            caught by
+===================== ================================================ ===============================================
+cache messages        eviction ignores ``held``                        eviction of an entry still needed
+cache messages        release on a group's first pass                  release of a filling entry
+cache messages        no frame gate on a reused set index              frame release of an entry still needed
+cache pipeline        stage 2 ignores the registered stall             skid buffer overflow
+cache pipeline        grant on a filling slot                          read of an entry that is not valid
+cache pipeline        release on a group's first pass                  group leaves stage 5 with a pass still to read
+cache pipeline        stage 2 moves without a credit                   groups leave stage 5 in order
+cache pipeline        release wins over a touch in the same cycle      eviction of an entry still needed
+register transfer     ``presetn`` of three ``clk`` edges               held data changed while the core could take
+register transfer     ``rst_n`` of one ``pclk`` edge                   held data changed while the core could take
+register transfer     no resend after a core reset                     core holds the committed set
+register transfer     ``release`` ends without the acknowledge falling held data changed while the core could take
+===================== ================================================ ===============================================
+
+What the models leave out
+-------------------------
+
+* Tile data, post mapping, bank and alert words, windows and the lane
+  datapath. A tile is 2 beats instead of 18, and a slot records only which
+  tile and frame wrote it and whether every beat came from that tile.
+* Three of the four directory sets, the per-lane split of a pass beyond two
+  lane groups (lanes on the modeled tile and lanes on other sets), the group
+  buffer in front of stage 1, stages 6 and 7 and the lanes.
+* The sizes of the design: 32 entries, 16 outstanding requests, a request
+  queue of 16, 4,000 groups of walk lead and a 16-cycle write wait are 2, 2,
+  2 (1 in the pipeline model), 2 and 1.
+* Core resets in the cache models. A core reset frees every entry and resets
+  the fetch unit with the core, so it only restarts from the cold start that
+  both models begin with.
+* The status channel of the register transfer, which runs the same four
+  states with the roles swapped, heads beyond one, and frame starts.
+* Fairness. Liveness is checked as reachability from every state, so a cycle
+  that only an unfair choice of inputs keeps going is not reported.
+
+Testbench cases
+---------------
+
+Each counterexample and each collision that the models reach is a testbench
+case. The cases check the core's set, the enable vector and the pixels
+against the reference model.
+
+======= =========================================================================================
+case    description
+======= =========================================================================================
+TC-T1a  Hold ``presetn`` low for exactly 200 ns, starting 0, 1, 2 and 3 ``clk`` cycles after
+        channel 6 enters ``request`` (after a ``CTRL`` write), then write ``CTRL`` and ``COMMIT``
+        in the first ``pclk`` cycle after release. The core's enable vector and sets must equal
+        the registers once the transfers settle, with no mixture.
+TC-T1b  Hold ``rst_n`` low for exactly 200 ns, starting in each ``pclk`` cycle of a head
+        transfer (``load``, ``request``, ``release``) with a ``CTRL`` write pending. The next
+        frame must use the committed set whole.
+TC-T2   Write ``COMMIT`` in the first ``pclk`` cycle after ``presetn`` is released, and assert
+        ``rst_n`` while a head channel is in ``request``. The set is taken twice; the
+        following frames must be identical to those with one take, and ``STATUS`` must show the
+        head holding its set.
+TC-T3   Assert ``presetn`` in each ``clk`` cycle from the commit's request to its acknowledge.
+        The next frame of the head uses the old set or the new one, whole.
+TC-C1   Cold start: the first group of a frame after reset and after a head change to disjoint
+        tiles waits at stage 2 until its tiles are allocated; a watchdog on the first beat.
+TC-C2   Full set: one post per pixel at heading 0, so a row needs far more than 32 tiles of a
+        set. The walk waits on a full set and every row completes with the right pixels.
+TC-C3   Wide groups: below four pixels per post, groups of two or more passes whose windows
+        read two tiles of one set, with the fill latency at 500 cycles.
+TC-C4   Frame changes: two heads that read the same tiles, so the next frame allocates its own
+        entries for tiles that the ending frame still holds, and a third frame on the first
+        frame's set index. Checks the pixels of the last row and the first beat of each frame.
+TC-C5   Bad tiles: ``fill_rsp_last`` on beat 0 and beat 16, no last on beat 17 with the last on
+        beat 18 or 19, and a beat with no request outstanding, each followed by good tiles. The
+        bad tile draws the no-data code, later tiles are correct, and ``FILL_STATUS`` counts.
+======= =========================================================================================
+
+The races that a testbench reaches only by chance are best kept as RTL
+assertions, which the workload runs then check in every cycle:
+
+* a slot read at stage 5 is valid and holds the tag that its pass compared;
+* a fill write goes to a filling slot only;
+* a frame release finds no filling entry of its set index;
+* at most one entry of a set matches a lookup;
+* an entry that a pass in stages 2 to 5 compared stays held.
