@@ -225,14 +225,30 @@ module row_mapper (
   logic row_load;
   logic row_claimed [2];
 
+  // constants of the current set, copied each cycle so that no set choice lies before an adder;
+  // a set changes only between frames, many cycles before its first use
+  logic [31:0] row_ku;
+  logic [31:0] row_kv;
+  logic [31:0] row_kv_negative;
+  logic [31:0] row_base_u;
+  logic [31:0] row_base_v;
+
+  always_ff @(posedge clk) begin
+    row_ku <= ku[row_set];
+    row_kv <= kv[row_set];
+    row_kv_negative <= 32'd0 - kv[row_set];
+    row_base_u <= base_u[row_set];
+    row_base_v <= base_v[row_set];
+  end
+
   assign row_begin = row_active && !row_computing && !row_result;
   assign row_load = row_result && (!row_valid || row_ready);
 
   assign multiply_start[ROW_U] = row_begin;
-  assign multiply_a[ROW_U] = kv[row_set];
+  assign multiply_a[ROW_U] = row_kv;
   assign multiply_b[ROW_U] = row_distance;
   assign multiply_start[ROW_V] = row_begin;
-  assign multiply_a[ROW_V] = ku[row_set];
+  assign multiply_a[ROW_V] = row_ku;
   assign multiply_b[ROW_V] = row_distance;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -291,10 +307,10 @@ module row_mapper (
       row.width <= row_source.width;
       row.frame_start <= row_next == 11'd0;
       row.frame_end <= row_next + 11'd1 == row_source.height;
-      row.u <= base_u[row_set] + product[ROW_U];
-      row.v <= base_v[row_set] + product[ROW_V];
-      row.du <= ku[row_set];
-      row.dv <= 32'd0 - kv[row_set];
+      row.u <= row_base_u + product[ROW_U];
+      row.v <= row_base_v + product[ROW_V];
+      row.du <= row_ku;
+      row.dv <= row_kv_negative;
     end
   end
 
@@ -339,11 +355,29 @@ module row_mapper (
 
   assign next_begin = group_frame_active && !next_computing && !next_ready;
 
+  logic [31:0] group_ku;
+  logic [31:0] group_kv;
+  logic [31:0] group_kv_negative;
+  logic [31:0] group_step_u;
+  logic [31:0] group_step_v;
+  logic [31:0] group_base_u;
+  logic [31:0] group_base_v;
+
+  always_ff @(posedge clk) begin
+    group_ku <= ku[group_set];
+    group_kv <= kv[group_set];
+    group_kv_negative <= 32'd0 - kv[group_set];
+    group_step_u <= group_du[group_set];
+    group_step_v <= group_dv[group_set];
+    group_base_u <= base_u[group_set];
+    group_base_v <= base_v[group_set];
+  end
+
   assign multiply_start[GROUP_U] = next_begin;
-  assign multiply_a[GROUP_U] = kv[group_set];
+  assign multiply_a[GROUP_U] = group_kv;
   assign multiply_b[GROUP_U] = next_distance;
   assign multiply_start[GROUP_V] = next_begin;
-  assign multiply_a[GROUP_V] = ku[group_set];
+  assign multiply_a[GROUP_V] = group_ku;
   assign multiply_b[GROUP_V] = next_distance;
 
   // pixel credits: eight a cycle, so no more than a beat a cycle on average
@@ -480,12 +514,12 @@ module row_mapper (
       current_u <= next_u;
       current_v <= next_v;
     end else if (load_group) begin
-      current_u <= current_u + group_du[group_set];
-      current_v <= current_v - group_dv[group_set];
+      current_u <= current_u + group_step_u;
+      current_v <= current_v - group_step_v;
     end
     if (multiply_done[GROUP_U]) begin
-      next_u <= base_u[group_set] + product[GROUP_U];
-      next_v <= base_v[group_set] + product[GROUP_V];
+      next_u <= group_base_u + product[GROUP_U];
+      next_v <= group_base_v + product[GROUP_V];
     end
   end
 
@@ -501,8 +535,8 @@ module row_mapper (
       group.row_end <= last_group;
       group.u <= current_u;
       group.v <= current_v;
-      group.du <= ku[group_set];
-      group.dv <= 32'd0 - kv[group_set];
+      group.du <= group_ku;
+      group.dv <= group_kv_negative;
       for (int i = 0; i < LANES; i++) begin
         group.lane_mask[i] <= 11'(i) < remaining;
       end
