@@ -52,16 +52,16 @@ directory set                2 entries: free, filling or valid, with tag, set in
                              bad, held and last group
 tiles                        3 tiles of the set (a symmetric type)
 workload                     5 groups in 3 frames (3, 1 and 1 groups), so the third frame
-                             reuses the first frame's set index; each group has one
+                             reuses the first frame's set index. Each group has one
                              pass, or two passes on any two tiles, chosen by the model
 walk                         touch on a match, allocation of the lowest free entry or of
                              any valid entry that is not held, touches go on while the
-                             request queue is full; a frame does not start on a set
+                             request queue is full. A frame does not start on a set
                              index before the previous frame on it has released its
                              entries
 fill link                    request queue of 2, 2 requests outstanding, tiles of 2 beats
-                             in request order; one response may end early (last on
-                             beat 0) or late (no last on beat 1, last on beat 2); one beat
+                             in request order. One response may end early (last on
+                             beat 0) or late (no last on beat 1, last on beat 2). One beat
                              may arrive with no request outstanding
 pipeline                     stage 2 needs a match and a credit, up to 2 passes between
                              stage 3 and stage 5, a pass is read when its entry is valid,
@@ -77,14 +77,14 @@ not valid, a release or a frame release of a filling entry.
 ==================== ======================================================================
 check                meaning
 ==================== ======================================================================
-ownership            one entry per tile and set index; every filling entry has exactly one
+ownership            one entry per tile and set index. Every filling entry has exactly one
                      request queued or outstanding, and every request names a filling
-                     entry; no eviction or frame release of an entry that a walked group
+                     entry. No eviction or frame release of an entry that a walked group
                      or a pass in flight still reads
-data                 a read at stage 5 finds the tile that the pass needs; unless the tile
+data                 a read at stage 5 finds the tile that the pass needs. Unless the tile
                      is bad, the slot holds that tile's beats only, written for the
                      group's own frame
-order                responses fill the slots in request order; a good tile holds no
+order                responses fill the slots in request order. A good tile holds no
                      beat of another tile
 liveness             from every reachable state every group can still be served
 ==================== ======================================================================
@@ -102,16 +102,16 @@ other sets are served, and which valid entry that is not held is evicted.
 =================== =================================================================
 item                modeled
 =================== =================================================================
-stage 1             the group register; a pass after the first costs one rebase
-                    cycle before it issues; it sees the stall one cycle late
+stage 1             the group register. A pass after the first costs one rebase
+                    cycle before it issues. It sees the stall one cycle late
 stage 2             compare against the directory before the edge, a credit for the
-                    group, the registered stall; the last pass spends the credit
+                    group, the registered stall. The last pass spends the credit
 skid buffer         one pass, loaded when stage 2 moves in a stall cycle
 stage 3             lanes of the modeled tile are served when its entry is valid and
                     no fill write takes port 0, the lanes of other sets when the
-                    input says so; a command goes to stage 4 for every cycle that
+                    input says so. A command goes to stage 4 for every cycle that
                     serves lanes, and the pass leaves when all lanes are served
-stages 4 and 5      command flight and the read; the command that completes a group
+stages 4 and 5      command flight and the read. The command that completes a group
                     releases its entries and, with ``frame_end``, the frame's
 walk                one lookup a cycle, at most 2 groups ahead of stage 2, touches
                     and allocations as in the message model, a touch wins over a
@@ -120,7 +120,7 @@ fill unit           request queue of 1, 2 outstanding, beats taken only when the
                     write buffer is empty, the buffer written when the arbiter leaves
                     port 0 or after 1 cycle of waiting, valid set after the tile's
                     last buffer write, the next tile's beats only after that
-workload            5 groups in 3 frames; group g reads tile tg, and at most one group
+workload            5 groups in 3 frames. Group g reads tile tg, and at most one group
                     has a second pass on tile t1, over every choice of the tiles
 =================== =================================================================
 
@@ -165,7 +165,7 @@ check                meaning
 stable held data     held data are never written while the request flop or either stage
                      of the core's request synchronizer is 1
 whole sets           every take is one committed set, never a mixture, never a head that
-                     was never committed, never older than the copy it replaces; a take
+                     was never committed, never older than the copy it replaces. A take
                      of the same set again only comes from a resend
 APB reset            a take while the APB side is in reset happens at most three ``clk``
                      edges after ``presetn`` falls
@@ -180,7 +180,9 @@ Findings
 --------
 
 Each counterexample was traced and settled. TRG register set transfer and
-the interface document were changed for T1 to T3.
+the interface document were changed for T1 to T3. The transfer document
+still gives one ``pclk`` edge as the shortest ``rst_n``, and the model shows
+that two are needed.
 
 === =============================================================================== ======================================
 ref finding                                                                         outcome
@@ -196,7 +198,7 @@ T1  A reset of three ``clk`` edges lets the APB side see a stale ``config_ack``.
     before the core reset.
 T2  A set is taken twice: a commit accepted while the APB side still sees           Accepted. The repeat carries the same
     ``core_alive`` as 0 (first cycles after ``presetn`` or power-on) sets           whole set, and a take has no effect
-    ``resend``; a request pending at ``rst_n`` is taken after the reset and then    beyond writing the copy. Setting
+    ``resend``. A request pending at ``rst_n`` is taken after the reset and then    beyond writing the copy. Setting
     sent again.                                                                     ``resend`` only on a fall of
                                                                                     ``core_alive`` seen by the APB side
                                                                                     was tried and loses a commit.
@@ -295,13 +297,13 @@ TC-T1b  Hold ``rst_n`` low for exactly 200 ns, starting in each ``pclk`` cycle o
         transfer (``load``, ``request``, ``release``) with a ``CTRL`` write pending. The next
         frame must use the committed set whole.
 TC-T2   Write ``COMMIT`` in the first ``pclk`` cycle after ``presetn`` is released, and assert
-        ``rst_n`` while a head channel is in ``request``. The set is taken twice; the
+        ``rst_n`` while a head channel is in ``request``. The set is taken twice. The
         following frames must be identical to those with one take, and ``STATUS`` must show the
         head holding its set.
 TC-T3   Assert ``presetn`` in each ``clk`` cycle from the commit's request to its acknowledge.
         The next frame of the head uses the old set or the new one, whole.
 TC-C1   Cold start: the first group of a frame after reset and after a head change to disjoint
-        tiles waits at stage 2 until its tiles are allocated; a watchdog on the first beat.
+        tiles waits at stage 2 until its tiles are allocated. A watchdog on the first beat.
 TC-C2   Full set: one post per pixel at heading 0, so a row needs far more than 32 tiles of a
         set. The walk waits on a full set and every row completes with the right pixels.
 TC-C3   Wide groups: below four pixels per post, groups of two or more passes whose windows
@@ -317,8 +319,8 @@ TC-C5   Bad tiles: ``fill_rsp_last`` on beat 0 and beat 16, no last on beat 17 w
 The races that a testbench reaches only by chance are best kept as RTL
 assertions, which the workload runs then check in every cycle:
 
-* a slot read at stage 5 is valid and holds the tag that its pass compared;
-* a fill write goes to a filling slot only;
-* a frame release finds no filling entry of its set index;
-* at most one entry of a set matches a lookup;
-* an entry that a pass in stages 2 to 5 compared stays held.
+* A slot read at stage 5 is valid and holds the tag that its pass compared.
+* A fill write goes to a filling slot only.
+* A frame release finds no filling entry of its set index.
+* At most one entry of a set matches a lookup.
+* An entry that a pass in stages 2 to 5 compared stays held.
