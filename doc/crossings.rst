@@ -41,6 +41,26 @@ domain's reset and set in the first cycle after it is released. The
 synchronizers in each domain are cleared by that domain's reset. Held data
 registers have no reset, and are never sampled by a synchronizer.
 
+Every path between the two clocks starts at a flop and ends either at the
+first stage of a ``sync_bit`` or at a register that loads only while the
+synchronized request of its channel says the data are held.
+
+=================================== ========================================= =====================================
+source (``cfg_cdc``)                destination                               qualified by
+=================================== ========================================= =====================================
+``apb_alive``, ``config_request``,  ``u_sync_apb_alive``,                     two-stage synchronizer
+``status_ack``                      ``g_channel_sync[c].u_sync_request``,
+                                    ``u_sync_status_ack``
+``core_alive``, ``config_ack``,     ``u_sync_core_alive``,                    two-stage synchronizer
+``status_request``                  ``g_channel_sync[c].u_sync_ack``,
+                                    ``u_sync_status_request``
+``g_committed[h].value``            ``g_core_set[h].value``                   ``take[h]``, through its clock gate
+``held_enable``                     ``enable``                                ``take[6]``
+``snapshot_holds``,                 ``status_holds``, ``status_discarded``,   ``status_take``
+``snapshot_discarded``,             ``status_bad``
+``snapshot_bad``
+=================================== ========================================= =====================================
+
 Configuration channels
 ----------------------
 
