@@ -183,9 +183,10 @@ as the interface document states. The design needs less.
   The held data cannot change before the APB side has left reset and
   accepted a commit, which is at least the reset length plus two ``pclk``
   cycles later.
-* ``rst_n`` must span at least one ``pclk`` edge for the same reason in the
-  other direction, so that the APB side never completes a handshake against
-  an acknowledge from before the core reset.
+* ``rst_n`` must span at least two ``pclk`` edges (40 ns), the depth of the
+  acknowledge synchronizer, for the same reason in the other direction, so
+  that the APB side never completes a handshake against an acknowledge from
+  before the core reset.
 * After ``rst_n`` falls, the ``pclk`` side may still take the status
   snapshot for two ``pclk`` cycles (40 ns). The core writes a new snapshot
   only after it has left reset.
