@@ -7,6 +7,7 @@ module bank_arbiter
   // pass from stage 2
   input  logic pass_valid,
   output logic pass_ready,
+  output logic stall,
   input  logic [3:0][6:0] pass_slot,
   input  logic [3:0] pass_need,
   input  logic [2:0] pass_wx,
@@ -184,6 +185,15 @@ module bank_arbiter
   assign pass_done = arb_valid && ((remaining & ~grant) == '0);
   assign arb_free = !arb_valid || pass_done;
   assign arb_load = arb_free && (skid_valid || accept);
+
+  // stages 1 and 2 see the stall a cycle late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= arb_valid && !pass_done;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -24,6 +24,7 @@ module dir_lookup
   // pass to the arbiter
   output logic pass_valid,
   input  logic pass_ready,
+  input  logic pass_stall,
   output logic [3:0][6:0] pass_slot,
   output logic [3:0] pass_need,
   output logic [2:0] pass_wx,
@@ -60,6 +61,7 @@ module dir_lookup
 
   logic look_valid;
   logic look_take;
+  logic look_wait;
   logic [12:0] tile_x_lo;
   logic [12:0] tile_x_hi;
   logic [12:0] tile_y_lo;
@@ -88,6 +90,7 @@ module dir_lookup
     .rst_n(rst_n),
     .in_valid(group_valid),
     .in_ready(group_ready),
+    .in_hold(look_wait || pass_stall),
     .in_u(group.u),
     .in_v(group.v),
     .in_du(group.du),
@@ -142,6 +145,14 @@ module dir_lookup
   assign look_take = look_valid && allocated && credit_ok && pass_ready;
   assign pass_valid = look_valid && allocated && credit_ok;
   assign credit_take = look_take && last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_wait <= 1'b0;
+    end else begin
+      look_wait <= look_valid && !look_take;
+    end
+  end
 
   // slots by quadrant {row, column} of the window's tiles
   always_comb begin

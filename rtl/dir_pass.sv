@@ -7,6 +7,7 @@ module dir_pass #(
 
   input  logic in_valid,
   output logic in_ready,
+  input  logic in_hold,
   input  logic [31:0] in_u,
   input  logic [31:0] in_v,
   input  logic [31:0] in_du,
@@ -62,8 +63,9 @@ module dir_pass #(
     end
   end
 
-  assign in_ready = alive && !buf_valid;
-  assign src_valid = buf_valid || (in_valid && alive);
+  // the source also sees a pass that waits downstream, or a split, one cycle late
+  assign in_ready = alive && !buf_valid && !in_hold && !s1_rebase;
+  assign src_valid = buf_valid || (in_valid && in_ready);
   assign src_u = buf_valid ? buf_u : in_u;
   assign src_v = buf_valid ? buf_v : in_v;
   assign src_du = buf_valid ? buf_du : in_du;
@@ -287,7 +289,7 @@ module dir_pass #(
     end else if (buf_valid) begin
       buf_valid <= !s1_load;
     end else begin
-      buf_valid <= in_valid && alive && !s1_load;
+      buf_valid <= in_valid && in_ready && !s1_load;
     end
   end
 

@@ -69,6 +69,7 @@ module post_fetch
   // stage 1 and 2
   logic pass_valid;
   logic pass_ready;
+  logic pass_stall;
   logic [3:0][6:0] pass_slot;
   logic [3:0] pass_need;
   logic [2:0] pass_wx;
@@ -103,6 +104,7 @@ module post_fetch
     .credit_take(credit_take),
     .pass_valid(pass_valid),
     .pass_ready(pass_ready),
+    .pass_stall(pass_stall),
     .pass_slot(pass_slot),
     .pass_need(pass_need),
     .pass_wx(pass_wx),
@@ -254,6 +256,7 @@ module post_fetch
     .rst_n(rst_n),
     .pass_valid(pass_valid),
     .pass_ready(pass_ready),
+    .stall(pass_stall),
     .pass_slot(pass_slot),
     .pass_need(pass_need),
     .pass_wx(pass_wx),
