@@ -70,8 +70,8 @@ event                     outcome
 ========================= ==================================================================
 ``rst_n`` alone           The core stops at once. ``pix_tvalid``, ``fill_req_valid`` and
                           ``fill_rsp_ready`` are 0 while ``rst_n`` is low and its synchronizer
-                          has not released. The tile cache, the output FIFO, the core's copies
-                          of the register sets and the fill status counters are cleared. The
+                          has not released. The tile cache, the output FIFO and the fill status
+                          counters are cleared, and the core holds no register set. The
                           APB registers keep their values. After release every committed set
                           is sent again, and no frame starts until every enabled head has
                           one. The fetch unit must be reset with ``rst_n``.
