@@ -56,9 +56,10 @@ bench-lanes:
 	done; \
 	exit $$status
 
-# the reference model recomputes the frames of the basic run
+# the reference model recomputes the frames of the basic and small-scale runs
 model-check: bench-build
 	$(BENCH_DIR)/verilator/trg_tb +test=basic +period_ns=9.259 > $(BENCH_DIR)/model_check.log 2>&1
+	$(BENCH_DIR)/verilator/trg_tb +test=small_scale +print_frames +period_ns=9.259 >> $(BENCH_DIR)/model_check.log 2>&1
 	python3 model/trg_model.py check $(BENCH_DIR)/model_check.log
 	@if python3 model/trg_model.py check --perturb $(BENCH_DIR)/model_check.log > $(BENCH_DIR)/model_check_perturbed.log; then \
 	  echo "the model check passed frames moved by one post"; exit 1; \

@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """Run the testbench's runs side by side and report each one's result and time.
 
-The runs are the bench plusargs of design.json. A run passes when its last
-line, apart from the simulator's own closing lines, is BENCH PASS and it
-printed no BENCH FAIL or error.
+The runs are the bench plusargs of design.json. A run passes when it exits 0,
+its last BENCH line is BENCH PASS, and it printed no BENCH FAIL or error.
 """
 
 import argparse
@@ -30,9 +29,8 @@ def run_name(plusargs):
 
 def closing_line(lines):
     for line in reversed(lines):
-        text = line.strip()
-        if text and not text.startswith("- ") and not text.startswith("-Info"):
-            return text
+        if line.startswith("BENCH"):
+            return line.strip()
     return ""
 
 

@@ -68,6 +68,7 @@ module trg_tb_scoreboard
   function automatic bit pixel_allowed(head_regs_t regs, int column, int row, logic [7:0] observed, output bit missing);
     pixel_eval_t pixel;
     longint keys [5];
+    delivery_t list [$];
     bit bad_possible;
     bit good_possible;
     bit allowed;
@@ -88,10 +89,11 @@ module trg_tb_scoreboard
       tile_good = 0;
       tile_seen = 0;
       if (deliveries.exists(keys[k])) begin
-        foreach (deliveries[keys[k]][d]) begin
-          if (deliveries[keys[k]][d].requested >= frame_floor_time && deliveries[keys[k]][d].done <= $realtime) begin
+        list = deliveries[keys[k]];
+        foreach (list[d]) begin
+          if (list[d].requested >= frame_floor_time && list[d].done <= $realtime) begin
             tile_seen = 1;
-            if (deliveries[keys[k]][d].bad)
+            if (list[d].bad)
               bad_possible = 1;
             else
               tile_good = 1;
@@ -107,9 +109,10 @@ module trg_tb_scoreboard
     if (bad_possible && observed == CODE_NO_DATA)
       allowed = 1;
     if (good_possible && deliveries.exists(keys[4])) begin
-      foreach (deliveries[keys[4]][d]) begin
-        if (deliveries[keys[4]][d].requested >= frame_floor_time && deliveries[keys[4]][d].done <= $realtime && !deliveries[keys[4]][d].bad) begin
-          if (observed == final_code(pixel.lit_code, post_alert(deliveries[keys[4]][d].version, pixel.level, pixel.near_x, pixel.near_y), 1'b0))
+      list = deliveries[keys[4]];
+      foreach (list[d]) begin
+        if (list[d].requested >= frame_floor_time && list[d].done <= $realtime && !list[d].bad) begin
+          if (observed == final_code(pixel.lit_code, post_alert(list[d].version, pixel.level, pixel.near_x, pixel.near_y), 1'b0))
             allowed = 1;
         end
       end
@@ -279,10 +282,11 @@ module trg_tb_scoreboard
       regs = set_history[frame_head][set_index].regs;
       expected = expected_beat(frame_head, set_index, frame_row, frame_beat);
       void'(beat_matches(frame_head, set_index, frame_row, frame_beat, pix_tdata, first_bad, missing));
-      report_error($sformatf("head %0d frame %0d row %0d beat %0d: got %016x last %0d, expected %016x last %0d (set %0d, first pixel off %0d%s)",
+      report_error($sformatf("head %0d frame %0d row %0d beat %0d: got %016x last %0d, expected %016x last %0d (set %0d, first pixel off %0d)%s%s",
                              frame_head, frames_done + 1, frame_row, frame_beat, pix_tdata, pix_tlast, expected,
                              frame_beat == frame_width(regs) / 8 - 1, set_index, first_bad,
-                             missing ? ", a tile with no delivery for this frame" : ""));
+                             history_exact ? "" : " with alert version 0 and no bad tile shown",
+                             missing ? ", and a tile has no delivery since the frame's set was taken" : ""));
     end else begin
       candidates = keep;
     end
