@@ -31,6 +31,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# optimised across module borders, with each cell named under its module for counts by unit
+set_keep_hierarchy -all -across
+
 # sources, package first
 foreach module $blackboxes {
   read_rtl -blackbox $module
@@ -39,6 +42,14 @@ read_rtl -top trg $sources
 
 # the functional constraints, as sign-off reads them
 read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# margin for what the layout adds after synthesis: scan flops (setup and clock to output, about
+# 0.5 ns), long wires around the macros, and sizing; env(SYNTH_MARGIN) overrides it for trials
+set margin 1.0
+if {[info exists ::env(SYNTH_MARGIN)]} {
+  set margin $::env(SYNTH_MARGIN)
+}
+set_clock_uncertainty -setup [expr {0.28 + $margin}] [all_clocks]
 
 # clock gates stay, also where a gate is always open
 set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
@@ -52,4 +63,4 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
-write_netlist $out_dir/trg.v
+write_netlist -flat -paths $out_dir/trg.v
