@@ -231,14 +231,12 @@ def run(args, check):
     if len(macros) != 12:
         check.item("macros", False, f"{len(macros)} SRAM macros placed, 12 expected")
 
-    slot_pattern = dict(zip(*[iter(tcl_list(settings["slot_pattern"]))] * 2))
+    slot_instance = dict(zip(*[iter(tcl_list(settings["slot_instance"]))] * 2))
 
     def slot_macro(slot):
-        kind, index = slot.split()
-        pattern = slot_pattern[kind].replace("%d", index)
-        found = [n for n in macros if re.search(pattern, n)]
+        found = [n for n in macros if re.search(slot_instance[slot], n)]
         if len(found) != 1:
-            raise Fail(f"{kind} {index} matches {len(found)} macros")
+            raise Fail(f"{slot} matches {len(found)} macros")
         return found[0]
 
     rows = {}

@@ -51,6 +51,10 @@ proc load_stage {stage {tree_built 0}} {
   read_constraints
 }
 
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

@@ -10,31 +10,29 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
-proc dbu {value} { expr {round($value * $::dbu)} }
 
 set site_master [[lindex [$db getLibs] 0] findSite $site]
 set row_height [um [$site_master getHeight]]
 set site_width [um [$site_master getWidth]]
 
 # macros by slot
-proc slot_instance {slot} {
-  global block slot_pattern sram_masters
-  lassign $slot kind index
-  set pattern [format [dict get $slot_pattern $kind] $index]
+proc find_slot {slot} {
+  global block slot_instance sram_masters
+  set pattern [dict get $slot_instance $slot]
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $sram_masters && [regexp $pattern [$inst getName]]} {
+    if {[[$inst getMaster] getName] in $sram_masters && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    error "floorplan: $kind $index matches [llength $found] SRAM instances by /$pattern/"
+    error "floorplan: $slot matches [llength $found] SRAM instances by /$pattern/"
   }
   return [lindex $found 0]
 }
 foreach slot [concat $north_row $south_row] {
   if {$slot ne "lane_zone"} {
-    set slot_inst($slot) [slot_instance $slot]
+    set slot_inst($slot) [find_slot $slot]
   }
 }
 proc width_of {slot} { um [[$::slot_inst($slot) getMaster] getWidth] }

@@ -7,8 +7,13 @@ load_stage grid
 global_placement -density $density -skip_io
 scan_stitch $scan_chains $scan_band $sync_first_stage
 
-# placement with timing and routes in view
-global_placement -density $density -timing_driven -routability_driven -incremental
+# trees for the reset, the scan enable and other wide nets before placement looks at timing
+estimate_parasitics -placement
+repair_design
+
+# placement with timing in view; the placer's own room for routes raised the density to 0.99 in the
+# crowded places and made the overflow worse, so it is left out
+global_placement -density $density -timing_driven -skip_routability -incremental
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 $tie_cell/HI

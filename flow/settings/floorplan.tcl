@@ -27,12 +27,21 @@ set south_row {{bank 2} {bank 3} {fifo 0} lane_zone {fifo 1} {bank 6} {bank 7}}
 set north_orient {bank MX alert MX}
 set south_orient {bank R0 fifo MX}
 
-# instance of each slot: a regular expression on the RTL's names, with the index in place of %d;
-# the database writes brackets of escaped names with a backslash
-set slot_pattern {
-  bank  {bank[^.]*\\?\[%d\\?\]}
-  alert {alert[^.]*\\?\[%d\\?\]}
-  fifo  {fifo[^.]*\\?\[%d\\?\]}
+# instance of each slot, a regular expression on the flattened RTL names (brackets without escapes);
+# each side of the crossbar holds one row parity: four banks by pair class and one alert macro
+set slot_instance {
+  {bank 0}  {g_side\[0\]\.u_side\.g_bank\[0\]\.}
+  {bank 1}  {g_side\[0\]\.u_side\.g_bank\[1\]\.}
+  {bank 2}  {g_side\[0\]\.u_side\.g_bank\[2\]\.}
+  {bank 3}  {g_side\[0\]\.u_side\.g_bank\[3\]\.}
+  {bank 4}  {g_side\[1\]\.u_side\.g_bank\[0\]\.}
+  {bank 5}  {g_side\[1\]\.u_side\.g_bank\[1\]\.}
+  {bank 6}  {g_side\[1\]\.u_side\.g_bank\[2\]\.}
+  {bank 7}  {g_side\[1\]\.u_side\.g_bank\[3\]\.}
+  {alert 0} {g_side\[0\]\.u_side\.u_alert\.}
+  {alert 1} {g_side\[1\]\.u_side\.u_alert\.}
+  {fifo 0}  {u_fifo_low\.}
+  {fifo 1}  {u_fifo_high\.}
 }
 
 # pins: fill_ over the lane zone on the north edge, pix_ under it on the south edge, the rest on the

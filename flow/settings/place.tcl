@@ -1,6 +1,7 @@
-# target density of global placement; the cells take 56% of the free core, so this leaves each region
-# a little room over its share for repair and the clock tree
-set density 0.62
+# target density of global placement. The cells take 56% of the free core at the start, and an even
+# spread at that density smears the post fetch units along the whole spine, whose east-west tracks then
+# overflow; at 0.8 they gather round the lane zone and the global route has a fifth less wire
+set density 0.80
 
 # scan chains by clock port: eight on clk, one on pclk
 set scan_chains {clk 8 pclk 1}
