@@ -124,14 +124,20 @@ module trg_tb;
   int apb_quiet_edges = 0;
   bit apb_waits_allowed = 0;
 
+  // a random power-up state may give a synchronized reset without an edge, which the
+  // first clock edge then applies, so the first edge after power-on is not judged
+  int armed_edges = 0;
+
   always @(posedge clk) begin
+    if (armed && armed_edges < 2)
+      armed_edges <= armed_edges + 1;
     if (!armed)
       core_quiet_edges <= 0;
     else if (!rst_n)
       core_quiet_edges <= 2;
     else if (core_quiet_edges > 0)
       core_quiet_edges <= core_quiet_edges - 1;
-    if (!armed) begin
+    if (armed_edges < 1) begin
     end else if (!rst_n || core_quiet_edges > 0) begin
       if (pix_tvalid !== 1'b0 || fill_req_valid !== 1'b0 || fill_rsp_ready !== 1'b0)
         report_error($sformatf("core port active in reset: pix_tvalid %b fill_req_valid %b fill_rsp_ready %b",
@@ -143,7 +149,7 @@ module trg_tb;
 
   always @(negedge rst_n) begin
     #0.5;
-    if (armed)
+    if (armed && armed_edges >= 2)
     if (pix_tvalid !== 1'b0 || fill_req_valid !== 1'b0 || fill_rsp_ready !== 1'b0)
       report_error("core ports did not stop when rst_n fell");
   end
@@ -418,6 +424,7 @@ module trg_tb;
       waited++;
       if (waited > limit_cycles) begin
         report_error($sformatf("%s: no beat within %0d cycles", what, limit_cycles));
+        show_status();
         finish_bench();
       end
     end
@@ -443,6 +450,19 @@ module trg_tb;
       report_error($sformatf("%s: STATUS %03x, expected heads %b and the core out of reset", what, data[8:0], holds));
   endtask
 
+  task automatic show_status();
+    logic [31:0] status;
+    logic [31:0] pending;
+    logic [31:0] fill;
+    logic [31:0] enable;
+    apb_read(REG_STATUS, status);
+    apb_read(REG_COMMIT, pending);
+    apb_read(REG_FILL_STATUS, fill);
+    apb_read(REG_CTRL, enable);
+    $display("CTRL %02x, STATUS %03x, COMMIT %02x, FILL_STATUS %08x, %0d tile requests taken", enable[5:0], status[8:0],
+             pending[5:0], fill, requests_taken);
+  endtask
+
   task automatic quiet_until_idle(input int limit_cycles);
     int idle;
     int waited;
@@ -460,6 +480,7 @@ module trg_tb;
       report_error("no frame was drawn");
     $display("frames %0d, beats %0d, frames cut by reset %0d, tile requests %0d, no-data pixels %0d, warning pixels %0d",
              frames_done, beats_taken, frames_cut, requests_taken, no_data_pixels, warning_pixels);
+    $display("longest gap from the last beat of a frame to the first beat of the next: %0d cycles", max_frame_gap);
     $display("simulated %0.1f us, %0d clk cycles", $realtime / 1000.0, cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -263,6 +263,7 @@ package trg_tb_pkg;
   int frames_done = 0;
   int frames_done_head [HEADS] = '{default: 0};
   int frames_cut = 0;
+  int max_frame_gap = 0;
   longint beats_taken = 0;
   int no_data_pixels = 0;
   int warning_pixels = 0;

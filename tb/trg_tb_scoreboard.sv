@@ -27,6 +27,7 @@ module trg_tb_scoreboard
 
   // frames since the last core reset
   real frame_start_times [$];
+  longint frame_end_cycle;
   longint cycle;
 
   // throughput over rows
@@ -166,6 +167,8 @@ module trg_tb_scoreboard
       frame_floor_time = core_release_time;
     if (count >= lag_frames + 1 && last_control_event < frame_start_times[count - 1 - lag_frames] && !round_robin_due(head))
       report_error($sformatf("frame of head %0d out of round-robin order after head %0d (enable %b)", head, last_head, ctrl_value));
+    if (frame_start_times.size() > 0 && cycle - frame_end_cycle > longint'(max_frame_gap))
+      max_frame_gap = int'(cycle - frame_end_cycle);
     frame_start_times.push_back($realtime);
     frame_active = 1;
     frame_head = head;
@@ -216,6 +219,7 @@ module trg_tb_scoreboard
       $display("FRAME %0d head %0d crc %08x alert %0d regs%s", frames_done, frame_head, ~frame_crc, history_exact ? 0 : -1, words);
     end
     frame_active = 0;
+    frame_end_cycle = cycle;
   endfunction
 
   function automatic void row_done();

@@ -91,6 +91,10 @@
     end
     expect_status(6'b000011, "basic");
     expect_fill_status(0, 0, "basic");
+
+    // each head change goes to disjoint tiles, so every frame starts cold
+    if (max_frame_gap > 2000)
+      report_error($sformatf("%0d cycles between two frames at a fetch latency of %0d", max_frame_gap, fetch_latency));
   endtask
 
   // workload: headings around the circle at four pixels per post, three heads, fetch latency 500
@@ -517,7 +521,7 @@
   // random register sets, latencies, ready patterns, commits and enables
   task automatic test_random();
     logic [5:0] enable;
-    read_run_options(0, 0, 30);
+    read_run_options(0, 0, 60);
     lag_frames = 4;
     fetch_latency = 10 + $urandom_range(190);
     fetch_request_ready_percent = 60 + $urandom_range(40);
