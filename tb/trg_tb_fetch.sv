@@ -119,10 +119,11 @@ module trg_tb_fetch
         end
       end
 
-      // unrequested beat: hold requests off, wait for an empty queue, send one beat
-      if ((inject_unrequested || (unrequested_after_reset && after_reset)) && !injecting) begin
+      // unrequested beat: hold requests off, let the queue drain, then send one beat
+      if ((inject_unrequested || (unrequested_after_reset && after_reset)) && !injecting)
         request_hold <= 1'b1;
-        if (pending.size() == 0 && !(fill_req_valid && fill_req_ready) && !(fill_rsp_valid && !fill_rsp_ready)) begin
+      if ((inject_unrequested || (unrequested_after_reset && after_reset)) && !injecting && pending.size() == 0) begin
+        if (!(fill_req_valid && fill_req_ready) && !(fill_rsp_valid && !fill_rsp_ready)) begin
           injecting <= 1'b1;
           inject_unrequested <= 1'b0;
           unrequested_sent <= unrequested_sent + 1;

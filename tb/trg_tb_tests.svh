@@ -370,7 +370,14 @@
       wait_frames(1, 60000, "fill faults");
     wait_frames(2, 60000, "fill faults");
     inject_unrequested = 1;
-    wait (unrequested_sent == 1);
+    for (int waited = 0; unrequested_sent == 0; waited++) begin
+      @(posedge clk);
+      if (waited > 20000) begin
+        report_error($sformatf("the unrequested beat was not sent: %0d requests outstanding, fill_rsp_valid %b fill_rsp_ready %b",
+                               fetch.pending.size(), fill_rsp_valid, fill_rsp_ready));
+        finish_bench();
+      end
+    end
     wait_frames(3, 60000, "after an unrequested beat");
     expect_fill_status(1, 4, "fill faults");
     if (bad_sent != 4)
