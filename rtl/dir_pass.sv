@@ -1,6 +1,9 @@
 module dir_pass #(
   parameter int LANES = trg_pkg::LANES,
-  parameter int SIDE_WIDTH = 1
+  parameter int SIDE_WIDTH = 1,
+  // largest post offset in a pass; 2 gives the 4x4 read window, 6 the 2x2 tiles of a walk
+  parameter int SPAN = 2,
+  parameter bit TILES_ONLY = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -13,6 +16,7 @@ module dir_pass #(
   input  logic [31:0] in_du,
   input  logic [31:0] in_dv,
   input  logic [SIDE_WIDTH-1:0] in_side,
+  input  logic [LANES-1:0] in_skip,
 
   output logic out_valid,
   input  logic out_take,
@@ -44,6 +48,7 @@ module dir_pass #(
   logic [31:0] buf_du;
   logic [31:0] buf_dv;
   logic [SIDE_WIDTH-1:0] buf_side;
+  logic [LANES-1:0] buf_skip;
 
   logic src_valid;
   logic [31:0] src_u;
@@ -51,6 +56,7 @@ module dir_pass #(
   logic [31:0] src_du;
   logic [31:0] src_dv;
   logic [SIDE_WIDTH-1:0] src_side;
+  logic [LANES-1:0] src_skip;
 
   // nothing is taken while the reset is on
   logic alive;
@@ -71,6 +77,7 @@ module dir_pass #(
   assign src_du = buf_valid ? buf_du : in_du;
   assign src_dv = buf_valid ? buf_dv : in_dv;
   assign src_side = buf_valid ? buf_side : in_side;
+  assign src_skip = buf_valid ? buf_skip : in_skip;
 
   // lane offsets from lane 0, in whole posts, and fractions
   logic [LANES-1:0][7:0] load_dx;
@@ -132,12 +139,8 @@ module dir_pass #(
   logic [LANES-1:0] fit;
   logic [LANES-1:0] run;
 
-  function automatic logic within_two(input logic [7:0] offset);
-    logic low;
-    logic high;
-    low = (offset[7:2] == 6'b000000) && (offset[1:0] != 2'b11);
-    high = (offset[7:2] == 6'b111111) && offset[1];
-    return low || high;
+  function automatic logic within_span(input logic [7:0] offset);
+    return ($signed(offset) >= -$signed(8'(SPAN))) && ($signed(offset) <= $signed(8'(SPAN)));
   endfunction
 
   function automatic logic [3:0] near_block(input logic [7:0] offset, input logic round_up, input logic base_odd);
@@ -152,8 +155,8 @@ module dir_pass #(
     first_bx = 1'b0;
     first_by = 1'b0;
     for (int i = 0; i < LANES; i++) begin
-      in_x[i] = within_two(s1_dx[i]);
-      in_y[i] = within_two(s1_dy[i]);
+      in_x[i] = within_span(s1_dx[i]);
+      in_y[i] = within_span(s1_dy[i]);
       near_bx[i] = near_block(s1_dx[i], s1_fx[i][7], s1_xb[0]);
       near_by[i] = near_block(s1_dy[i], s1_fy[i][7], s1_yb[0]);
       if (first[i]) begin
@@ -166,48 +169,38 @@ module dir_pass #(
       logic block_y_ok;
       block_x_ok = !((near_bx[i] == 4'd2) && !first_bx) && !((near_bx[i] == 4'hf) && first_bx);
       block_y_ok = !((near_by[i] == 4'd2) && !first_by) && !((near_by[i] == 4'hf) && first_by);
-      fit[i] = in_x[i] && in_y[i] && block_x_ok && block_y_ok;
+      fit[i] = in_x[i] && in_y[i] && ((block_x_ok && block_y_ok) || TILES_ONLY);
       run[i] = fit[i] && !s1_served[i];
     end
   end
 
   // window extent of the run
-  logic x_minus2;
-  logic x_minus1;
-  logic x_plus1;
-  logic x_plus2;
-  logic y_minus2;
-  logic y_minus1;
-  logic y_plus1;
-  logic y_plus2;
+  logic [SPAN:1] x_below;
+  logic [SPAN:1] x_above;
+  logic [SPAN:1] y_below;
+  logic [SPAN:1] y_above;
   logic bx_minus1;
   logic bx_zero;
   logic by_minus1;
   logic by_zero;
 
   always_comb begin
-    x_minus2 = 1'b0;
-    x_minus1 = 1'b0;
-    x_plus1 = 1'b0;
-    x_plus2 = 1'b0;
-    y_minus2 = 1'b0;
-    y_minus1 = 1'b0;
-    y_plus1 = 1'b0;
-    y_plus2 = 1'b0;
+    x_below = '0;
+    x_above = '0;
+    y_below = '0;
+    y_above = '0;
     bx_minus1 = 1'b0;
     bx_zero = 1'b0;
     by_minus1 = 1'b0;
     by_zero = 1'b0;
     for (int i = 0; i < LANES; i++) begin
       if (run[i]) begin
-        x_minus2 = x_minus2 || (s1_dx[i][2:0] == 3'b110);
-        x_minus1 = x_minus1 || (s1_dx[i][2:0] == 3'b111);
-        x_plus1 = x_plus1 || (s1_dx[i][2:0] == 3'b001);
-        x_plus2 = x_plus2 || (s1_dx[i][2:0] == 3'b010);
-        y_minus2 = y_minus2 || (s1_dy[i][2:0] == 3'b110);
-        y_minus1 = y_minus1 || (s1_dy[i][2:0] == 3'b111);
-        y_plus1 = y_plus1 || (s1_dy[i][2:0] == 3'b001);
-        y_plus2 = y_plus2 || (s1_dy[i][2:0] == 3'b010);
+        for (int k = 1; k <= SPAN; k++) begin
+          x_below[k] = x_below[k] || (s1_dx[i][3:0] == 4'(-k));
+          x_above[k] = x_above[k] || (s1_dx[i][3:0] == 4'(k));
+          y_below[k] = y_below[k] || (s1_dy[i][3:0] == 4'(-k));
+          y_above[k] = y_above[k] || (s1_dy[i][3:0] == 4'(k));
+        end
         bx_minus1 = bx_minus1 || (near_bx[i] == 4'hf);
         bx_zero = bx_zero || (near_bx[i] == 4'd0);
         by_minus1 = by_minus1 || (near_by[i] == 4'hf);
@@ -234,10 +227,24 @@ module dir_pass #(
   logic [3:0] ay_sum;
 
   always_comb begin
-    x_min = x_minus2 ? 4'hE : (x_minus1 ? 4'hF : 4'h0);
-    x_max = x_plus2 ? 4'h2 : (x_plus1 ? 4'h1 : 4'h0);
-    y_min = y_minus2 ? 4'hE : (y_minus1 ? 4'hF : 4'h0);
-    y_max = y_plus2 ? 4'h2 : (y_plus1 ? 4'h1 : 4'h0);
+    x_min = 4'h0;
+    x_max = 4'h0;
+    y_min = 4'h0;
+    y_max = 4'h0;
+    for (int k = 1; k <= SPAN; k++) begin
+      if (x_below[k]) begin
+        x_min = 4'(-k);
+      end
+      if (x_above[k]) begin
+        x_max = 4'(k);
+      end
+      if (y_below[k]) begin
+        y_min = 4'(-k);
+      end
+      if (y_above[k]) begin
+        y_max = 4'(k);
+      end
+    end
     bx_min = bx_minus1 ? 4'hF : (bx_zero ? 4'h0 : 4'h1);
     by_min = by_minus1 ? 4'hF : (by_zero ? 4'h0 : 4'h1);
     x_start = {1'b0, s1_xb[2:0]} + x_min;
@@ -300,6 +307,7 @@ module dir_pass #(
       buf_du <= in_du;
       buf_dv <= in_dv;
       buf_side <= in_side;
+      buf_skip <= in_skip;
     end
   end
 
@@ -311,7 +319,7 @@ module dir_pass #(
     end else if (s1_load) begin
       s1_valid <= 1'b1;
       s1_rebase <= 1'b0;
-      s1_served <= '0;
+      s1_served <= src_skip;
     end else if (issue) begin
       s1_valid <= !pass_last;
       s1_rebase <= !pass_last;

@@ -39,6 +39,9 @@ module prefetch
 );
 
   localparam int LEAD_LIMIT = 4000;
+
+  // the walk takes two groups at a time, so that it gains on the lanes after every wait
+  localparam int UNIT = 2 * LANES;
   localparam int QUEUE_DEPTH = 16;
 
   // row being walked
@@ -70,7 +73,10 @@ module prefetch
 
   assign row_ready = alive && !row_active;
   assign group_send = row_active && group_ready;
-  assign row_last_group = ({1'b0, column} + 12'(LANES)) >= {1'b0, width};
+  logic pair;
+
+  assign pair = ({1'b0, column} + 12'(LANES)) < {1'b0, width};
+  assign row_last_group = ({1'b0, column} + 12'(UNIT)) >= {1'b0, width};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,8 +94,8 @@ module prefetch
       group_v <= row.v;
       row_du <= row.du;
       row_dv <= row.dv;
-      step_u <= row.du * LANES;
-      step_v <= row.dv * LANES;
+      step_u <= row.du * UNIT;
+      step_v <= row.dv * UNIT;
       column <= 11'd0;
       width <= row.width;
       level <= row.level;
@@ -97,7 +103,7 @@ module prefetch
     end else if (group_send) begin
       group_u <= group_u + step_u;
       group_v <= group_v + step_v;
-      column <= column + 11'(LANES);
+      column <= column + 11'(UNIT);
     end
   end
 
@@ -110,21 +116,28 @@ module prefetch
   logic [12:0] tile_y_hi;
   logic [3:0] need;
   logic pass_last;
-  logic [3:0] pass_side;
+  logic [4:0] pass_side;
+  logic [UNIT-1:0] skip;
+
+  assign skip = pair ? '0 : {{LANES{1'b1}}, {LANES{1'b0}}};
 
   dir_pass #(
-    .LANES(LANES),
-    .SIDE_WIDTH(4)
+    .LANES(UNIT),
+    .SIDE_WIDTH(5),
+    .SPAN(6),
+    .TILES_ONLY(1'b1)
   ) u_pass (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(row_active),
     .in_ready(group_ready),
+    .in_hold(1'b0),
     .in_u(group_u),
     .in_v(group_v),
     .in_du(row_du),
     .in_dv(row_dv),
-    .in_side({level, frame}),
+    .in_side({pair, level, frame}),
+    .in_skip(skip),
     .out_valid(pass_valid),
     .out_take(pass_take),
     .out_tile_x_lo(tile_x_lo),
@@ -150,6 +163,8 @@ module prefetch
 
   // walk lookup
   logic [11:0] credit;
+  logic [11:0] group_count;
+  logic [1:0] groups;
   logic lead_full;
   logic [3:0][12:0] tile_x;
   logic [3:0][12:0] tile_y;
@@ -171,11 +186,13 @@ module prefetch
   end
 
   assign walk_valid = pass_valid && !lead_full;
+  assign walk_group = group_count + {10'd0, groups} - 12'd1;
   assign walk_level = pass_side[3:1];
+  assign groups = pass_side[4] ? 2'd2 : 2'd1;
   assign walk_frame = pass_side[0];
   assign pass_take = walk_done;
 
-  // group numbers and credit
+  // group numbers and credit; the tiles of a unit are held up to its second group
   logic group_walked;
 
   assign group_walked = walk_done && pass_last;
@@ -183,13 +200,13 @@ module prefetch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_group <= 12'd0;
+      group_count <= 12'd0;
       credit <= 12'd0;
     end else begin
       if (group_walked) begin
-        walk_group <= walk_group + 12'd1;
+        group_count <= group_count + {10'd0, groups};
       end
-      credit <= credit + {11'd0, group_walked} - {11'd0, credit_take};
+      credit <= credit + (group_walked ? {10'd0, groups} : 12'd0) - {11'd0, credit_take};
     end
   end
 
