@@ -99,21 +99,29 @@ Prefetch walk
 -------------
 
 The prefetcher takes the row descriptors in frame and row order and walks
-each row in the order in which the lanes will read it: group by group from
-column 0 in steps of ``LANES`` columns while the column is below the row's
-width, and in each group pass by pass, exactly as the pipeline splits the
-group. It walks every lane of a group, including lanes that the row's width
-masks off at the end of the row. For each pass it looks up the tiles of the
-pass's elevation window, one lookup in each set that the window touches.
+each row in the order in which the lanes will read it. It steps from column
+0 in units of two groups (2 ``LANES`` columns) while the column is below the
+row's width, and walks every lane of a unit, including lanes that the row's
+width masks off in the last group. A unit whose second group lies beyond
+the row's width is walked as one group. Each unit is split into walk passes
+by the rule of the pass split below, with a span of six posts instead of two
+and no alert block test, so that a walk pass covers at most 2x2 tiles and
+usually one or two of the lanes' passes at once. For each walk pass it looks
+up the tiles of the pass's rectangle of posts, one lookup in each set that
+the rectangle touches.
 
 * A tile that matches an entry marks the entry held and sets its last
-  group to the group being walked.
+  group to the unit's last group.
 * A tile that misses takes a slot in its set. The walk takes one such slot
-  a cycle, in set order, and the pass is looked up again each cycle until
-  all its tiles match. The new entry is filling and held, and its tile is
-  queued for a request.
-* When every pass of a group has matched, the group is walked, and the
-  pipeline gains one credit.
+  a cycle, in set order, and the walk pass is looked up again each cycle
+  until all its tiles match. The new entry is filling and held, and its tile
+  is queued for a request.
+* When every walk pass of a unit has matched, its one or two groups are
+  walked, and the pipeline gains one credit for each.
+
+The walk runs at up to two groups a cycle and the lanes at one, so the walk
+gains on the lanes after every wait. Every tile that a lane's 2x2
+neighbourhood touches lies in the rectangle of some walk pass of its unit.
 
 Requests leave in the order of allocation, at most one a cycle, while fewer
 than 16 requests are outstanding. A request is outstanding from the cycle in
@@ -241,6 +249,11 @@ stages 1 and 2 one cycle later, through a registered ready, and a skid
 buffer in front of stage 3 takes the pass that left stage 2 in the meantime.
 Stages 4 to 7 never stall.
 
+``group_ready`` is 0 while the group buffer is full, in the cycle after a
+pass waited at stage 2 or stalled at stage 3, while stage 1 rebases a split
+group, and until the cycle after reset. It is 1 otherwise, so a group that
+waits anywhere in stages 1 to 3 is seen at stage 0 one cycle later.
+
 Pass split
 ~~~~~~~~~~
 
@@ -260,10 +273,13 @@ pass's first lane and one cycle to issue, at stage 1.
 Lookup at stage 2
 ~~~~~~~~~~~~~~~~~
 
-The pass compares its tiles in all four sets in one cycle. It moves on to
-stage 3 when every tile it needs matches an entry (filling or valid) and the
-prefetcher holds a credit for its group. Otherwise it compares again in the
-next cycle and holds stage 1. The last pass of a group spends the credit.
+The pass compares its tiles in all four sets in one cycle. It needs only the
+tiles that its lanes' neighbourhoods touch, not every corner of its window,
+because the walk covers the same lanes in wider windows and need not have
+taken such a corner. The pass moves on to stage 3 when every tile it needs
+matches an entry (filling or valid) and the prefetcher holds a credit for
+its group. Otherwise it compares again in the next cycle and holds stage 1.
+The last pass of a group spends the credit.
 
 Arbitration at stage 3
 ~~~~~~~~~~~~~~~~~~~~~~
