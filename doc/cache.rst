@@ -156,9 +156,9 @@ later one.
 If the set has no such entry, the set is full. The walk then waits on that
 pass and retries each cycle. Groups ahead of the walk keep moving, because
 their tiles are all allocated, and each group that leaves stage 5 releases
-the entries whose last group it is. A group touches at most ten tiles of one
-set (one per lane), so a full set always drains to make room for the pass
-that waits.
+the entries whose last group it is. A walk unit touches at most 20 tiles of
+one set (one per lane), so a full set always drains to make room for the
+walk pass that waits.
 
 Fill
 ----
