@@ -126,9 +126,10 @@ neighbourhood touches lies in the rectangle of some walk pass of its unit.
 Requests leave in the order of allocation, at most one a cycle, while fewer
 than 16 requests are outstanding. A request is outstanding from the cycle in
 which ``fill_req_ready`` takes it until its last beat has been taken. The
-walk does not wait for a request to be sent. It stops only while the request
-queue (16 entries) is full, while a set is full, and while it is 4,000
-groups ahead of stage 2. Stages 2 to 5 hold at most five groups,
+walk does not wait for a request to be sent. While the request queue (16
+entries) is full or a set is full, it goes on touching the tiles of its walk
+pass but allocates nothing and does not move on. It stops altogether while
+it is 4,000 groups ahead of stage 2. Stages 2 to 5 hold at most five groups,
 so every group number between stage 5 and the walk is unique.
 The queue lets the walk allocate the 40 or more tiles of a new tile row at
 once, so that the fetch latency overlaps the rows that the lanes still have
@@ -158,7 +159,7 @@ pass and retries each cycle. Groups ahead of the walk keep moving, because
 their tiles are all allocated, and each group that leaves stage 5 releases
 the entries whose last group it is. A walk unit touches at most 20 tiles of
 one set (one per lane), so a full set always drains to make room for the
-walk pass that waits.
+walk pass that waits. This needs at least 2 ``LANES`` entries in a set.
 
 Fill
 ----

@@ -116,7 +116,12 @@ is marked bad: beats after the eighteenth are discarded until the one with
 ``fill_rsp_last``, and the next beat is beat 0 of the next tile. A bad tile
 is valid in the cache, and every pixel whose posts lie in it is drawn with
 the no-data code. A beat that arrives with no request outstanding is
-discarded. Both events are counted in ``FILL_STATUS``.
+discarded. Both events are counted in ``FILL_STATUS``. A request is
+outstanding from the cycle after ``fill_req_ready`` takes it, so the first
+beat of a response may come at the earliest in the next cycle. The fetch unit
+must send no beat without a request. A stray beat while a request is
+outstanding cannot be told apart from that request's response and is taken
+as its beat.
 
 The throughput bar holds for a fetch latency (from the request to the first
 beat of its response) of up to 500 cycles, with the fetch unit returning one
