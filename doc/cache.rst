@@ -124,8 +124,8 @@ gains on the lanes after every wait. Every tile that a lane's 2x2
 neighbourhood touches lies in the rectangle of some walk pass of its unit.
 
 Requests leave in the order of allocation, at most one a cycle, while fewer
-than 16 requests are outstanding. A request is outstanding from the cycle in
-which ``fill_req_ready`` takes it until its last beat has been taken. The
+than 16 requests are outstanding. A request is outstanding from the cycle
+after ``fill_req_ready`` takes it until its last beat has been taken. The
 walk does not wait for a request to be sent. While the request queue (16
 entries) is full or a set is full, it goes on touching the tiles of its walk
 pass but allocates nothing and does not move on. It stops altogether while
