@@ -125,7 +125,7 @@ neighbourhood touches lies in the rectangle of some walk pass of its unit.
 
 Requests leave in the order of allocation, at most one a cycle, while fewer
 than 16 requests are outstanding. A request is outstanding from the cycle
-after ``fill_req_ready`` takes it until its last beat has been taken. The
+after ``fill_req_ready`` takes it until its tile has been written. The
 walk does not wait for a request to be sent. While the request queue (16
 entries) is full or a set is full, it goes on touching the tiles of its walk
 pass but allocates nothing and does not move on. It stops altogether while
