@@ -144,6 +144,8 @@ module trg_tb;
                                pix_tvalid, fill_req_valid, fill_rsp_ready));
     end else if ($isunknown({fill_req_valid, fill_rsp_ready})) begin
       report_error("fill link control unknown out of reset");
+    end else if (fill_req_valid && $isunknown({fill_req_tile_x, fill_req_tile_y, fill_req_level})) begin
+      report_error("tile request with unknown bits");
     end
   end
 
@@ -520,7 +522,7 @@ module trg_tb;
     void'($urandom(seed));
     print_frames = $test$plusargs("print_frames");
     trace = $test$plusargs("trace");
-    limit_us = 4000.0;
+    limit_us = (test_name == "workload" || test_name == "latency") ? 3000.0 : 1000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     $display("test %s, seed %0d, LANES %0d, clk period %0.3f ns", test_name, seed, LANES, period_ns);
     run_test(test_name);

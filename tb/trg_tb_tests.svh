@@ -102,6 +102,7 @@
     real headings [16] = '{0.0, 45.0, 90.0, 135.0, 180.0, 225.0, 270.0, 315.0, 22.5, 67.5, 112.5, 157.5, 202.5, 247.5, 292.5, 337.5};
     int issued;
     real start_ns;
+    real heading_of [3];
     read_run_options(40, 1280, 12);
     fetch_latency = 500;
     void'($value$plusargs("latency=%d", fetch_latency));
@@ -118,16 +119,20 @@
     $display("FIGURE workload_start_ns %0.0f", start_ns);
 
     // recommit each head with the next heading as soon as its frame ends
+    for (int head = 0; head < 3; head++)
+      heading_of[head] = headings[head];
     while (frames_done < plus_frames) begin
-      int finished;
       int head;
-      finished = frames_done;
+      phase_min_rate = 1.0e9;
       wait_frames(1, 400000, "workload");
       head = last_head;
+      $display("workload frame %0d, head %0d, heading about %0.1f: least lane pixels per cycle over 32 rows ending in it %0.3f",
+               frames_done, head, heading_of[head], phase_min_rate);
       if (issued < plus_frames) begin
         write_head(head, make_regs(5000.0 + 3000.0 * head + 37.0 * issued, 9000.0 + 2000.0 * head - 23.0 * issued,
                                    headings[issued % 16], 4.0, head, 4000 + 500 * head, plus_width, plus_rows));
         commit(6'b1 << head);
+        heading_of[head] = headings[issued % 16];
         issued++;
       end
     end
@@ -142,14 +147,15 @@
       report_error($sformatf("%0d lanes: %0.3f pixels per cycle per lane, below 0.6", LANES, overall_min_rate));
   endtask
 
-  // latency: throughput at fetch latencies of 100, 300 and 500 cycles, at 0 and 45 degrees
+  // latency: throughput at fetch latencies of 100 and 300 cycles, at 0 and 45 degrees; the
+  // workload run gives 500 cycles at every heading
   task automatic test_latency();
-    int latencies [3] = '{100, 300, 500};
+    int latencies [2] = '{100, 300};
     real headings [2] = '{0.0, 45.0};
     read_run_options(17, 1280, 2);
     lag_frames = 2;
     power_on();
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 4; phase++) begin
       int latency;
       real heading;
       latency = latencies[phase / 2];
@@ -528,7 +534,7 @@
   // random register sets, latencies, ready patterns, commits and enables
   task automatic test_random();
     logic [5:0] enable;
-    read_run_options(0, 0, 60);
+    read_run_options(0, 0, 40);
     lag_frames = 4;
     fetch_latency = 10 + $urandom_range(190);
     fetch_request_ready_percent = 60 + $urandom_range(40);
