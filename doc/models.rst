@@ -26,13 +26,13 @@ differ only in dead data are stored once.
 ======================= =========== ======== =======
 model                   states      time     verdict
 ======================= =========== ======== =======
-``cache_messages.m``    851,202     24 s     pass
-``cache_pipeline.m``    297,882     76 s     pass
-``config_transfer.m``   217,774     20 s     pass
+``cache_messages.m``    851,202     29 s     pass
+``cache_pipeline.m``    134,404     43 s     pass
+``config_transfer.m``   217,774     21 s     pass
 ======================= =========== ======== =======
 
 Times include the liveness pass, which runs on one thread and takes most of
-the time.
+the time, and were taken while other jobs shared the machine.
 
 Each model checks safety with assertions and invariants, and liveness with a
 property that must be reachable from every reachable state. The cache models
@@ -95,17 +95,21 @@ Post fetch pipeline
 ``cache_pipeline.m`` models the same directory set and units cycle by cycle:
 one rule firing is one ``clk`` cycle, and all registers change together from
 the values before the edge. The inputs of a cycle are chosen freely:
-``fill_req_ready``, ``fill_rsp_valid``, a fault on a new response, whether a
-fill write takes port 0 now or waits, whether the lanes of the pass that read
-other sets are served, and which valid entry that is not held is evicted.
+``fill_req_ready``, ``fill_rsp_valid``, whether a fill write takes port 0 now
+or waits, whether the lanes of the pass that read other sets are served,
+which valid entry that is not held is evicted, and whether the stall of the
+cycle before holds stage 2.
 
 =================== =================================================================
 item                modeled
 =================== =================================================================
-stage 1             the group register. A pass after the first costs one rebase
-                    cycle before it issues. It sees the stall one cycle late
-stage 2             compare against the directory before the edge, a credit for the
-                    group, the registered stall. The last pass spends the credit
+stage 1             the group register, loaded with the next group as soon as it is
+                    free. A pass after the first issues two cycles after the one
+                    before (rebase, then issue)
+stage 2             compare against the directory before the edge and a credit for
+                    the group. The pass moves while the skid buffer is empty, and
+                    the stall of the cycle before may hold it. The last pass spends
+                    the credit
 skid buffer         one pass, loaded when stage 2 moves in a stall cycle
 stage 3             lanes of the modeled tile are served when its entry is valid and
                     no fill write takes port 0, the lanes of other sets when the
@@ -119,10 +123,18 @@ walk                one lookup a cycle, at most 2 groups ahead of stage 2, touch
 fill unit           request queue of 1, 2 outstanding, beats taken only when the
                     write buffer is empty, the buffer written when the arbiter leaves
                     port 0 or after 1 cycle of waiting, valid set after the tile's
-                    last buffer write, the next tile's beats only after that
+                    last buffer write, the next tile's beats only after that. Fill
+                    faults are off (``FAULTS`` = 0), because they change only when
+                    an entry becomes valid and the message model checks them. With
+                    ``FAULTS`` = 1 the model takes under four minutes
 workload            5 groups in 3 frames. Group g reads tile tg, and at most one group
                     has a second pass on tile t1, over every choice of the tiles
 =================== =================================================================
+
+TRG tile cache says that stages 1 and 2 see the stall through a registered
+ready. The RTL takes that ready from the skid buffer (ready while it is
+empty), which lets stage 2 move one cycle earlier after a stall. The optional
+hold covers both forms in one run.
 
 The checks are those of the message model, read at stage 5, and in addition:
 the skid buffer never overflows, a pass in stage 3 still finds the entry that
@@ -220,6 +232,9 @@ C3  A group must never need more tiles of one set than the set has entries. With
 C4  Each same-cycle rule of TRG tile cache is needed: reversed, it fails (see       The RTL gives a touch priority over
     the seeded faults).                                                             the release and an allocation over
                                                                                     the frame release, as documented.
+C5  The RTL takes the ready of stage 2 from the skid buffer, where TRG tile cache   Both pass. The document may name the
+    describes the stall seen one cycle late. The skid form lets stage 2 move one    skid buffer's ready.
+    cycle earlier after a stall.
 === =============================================================================== ======================================
 
 Decisions made where the documents are silent:
@@ -248,7 +263,7 @@ model                 fault                                            caught by
 cache messages        eviction ignores ``held``                        eviction of an entry still needed
 cache messages        release on a group's first pass                  release of a filling entry
 cache messages        no frame gate on a reused set index              frame release of an entry still needed
-cache pipeline        stage 2 ignores the registered stall             skid buffer overflow
+cache pipeline        stage 2 ignores the skid buffer                  skid buffer overflow
 cache pipeline        grant on a filling slot                          read of an entry that is not valid
 cache pipeline        release on a group's first pass                  group leaves stage 5 with a pass still to read
 cache pipeline        stage 2 moves without a credit                   groups leave stage 5 in order
@@ -263,7 +278,11 @@ What the models leave out
 -------------------------
 
 * Tile data, post mapping, bank and alert words, windows and the lane
-  datapath. A tile is 2 beats instead of 18, and a slot records only which
+  datapath.
+* Fill faults in the pipeline model, which the message model covers.
+* The arrival time of groups at stage 1, which the pipeline model loads as
+  soon as it is free. A free choice of arrival makes it run past five
+  minutes. A tile is 2 beats instead of 18, and a slot records only which
   tile and frame wrote it and whether every beat came from that tile.
 * Three of the four directory sets, the per-lane split of a pass beyond two
   lane groups (lanes on the modeled tile and lanes on other sets), the group

@@ -205,6 +205,9 @@ begin
     released[frame_of(g)] := true;
   end;
 
+  assert g = read_group "groups leave stage 5 out of order";
+  assert stage2_group > g & !(exists k: 0..INFLIGHT-1 do k < flying & flight[k].group = g end)
+    "group leaves stage 5 with a pass still to read";
   undefine workload[g];
   read_group := read_group + 1;
 end;

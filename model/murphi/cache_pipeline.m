@@ -12,7 +12,7 @@ const
   OUTSTANDING: 2;
   BEATS: 2;
   AHEAD: 2;
-  FAULTS: 1;
+  FAULTS: 0;
   WRITE_WAIT: 1;
 
 type
@@ -221,7 +221,8 @@ begin
 end;
 
 procedure cycle(request_ready: boolean; beat_valid: boolean; fault: fault_t;
-                write_now: boolean; other_ready: boolean; pick: way_t);
+                write_now: boolean; other_ready: boolean; pick: way_t;
+                hold: boolean);
 var
   before: directory_t;
   w: 0..WAYS;
@@ -242,6 +243,7 @@ var
   new_command: command_t;
   leaving: command_t;
   stall_before: boolean;
+  rebase_before: boolean;
   spent_before: group_count_t;
   released_before: array[frame_t] of boolean;
   beat_ready: boolean;
@@ -250,6 +252,7 @@ begin
   before := directory;
   leaving := stage5;
   stall_before := stall_seen;
+  rebase_before := stage1_rebase;
   spent_before := spent_group;
   released_before := released;
   beat_ready := !buffer_full & !fill_ended;
@@ -301,17 +304,19 @@ begin
     new_command.completes := stage3_done & stage3.pass + 1 = workload[stage3.group].passes;
   end;
 
-  -- stage 2: compare, credit, registered ready
+  -- stage 2: compare and credit. It moves while the skid buffer is empty, and may
+  -- also be held by the stall of the cycle before, so that both the registered
+  -- stall and a ready taken from the skid buffer are covered
   stage2_moves := false;
   stage2_match := WAYS;
   if stage2.full then
     g := stage2.group;
     stage2_match := match(before, workload[g].tile[stage2.pass], index_of(g));
-    stage2_moves := stage2_match < WAYS & g < walk_group & !stall_before;
+    stage2_moves := stage2_match < WAYS & g < walk_group & !skid.full & !(hold & stall_before);
   end;
 
   -- stage 1 issues a pass when stage 2 is free or moving
-  stage1_issues := stage1_full & !stage1_rebase & !stall_before & (!stage2.full | stage2_moves);
+  stage1_issues := stage1_full & !rebase_before & (!stage2.full | stage2_moves);
 
   -- stage 3 and the skid buffer
   clear_pass(new_stage3);
@@ -336,12 +341,9 @@ begin
       skid := new_stage3;
     end;
   elsif skid.full then
+    assert !stage2_moves "skid buffer overflow";
     stage3 := skid;
-    if stage2_moves then
-      skid := new_stage3;
-    else
-      clear_pass(skid);
-    end;
+    clear_pass(skid);
   else
     stage3 := new_stage3;
   end;
@@ -365,10 +367,10 @@ begin
   elsif stage2_moves then
     clear_pass(stage2);
   end;
-  if stage1_full & stage1_rebase & !stall_before then
+  if rebase_before then
     stage1_rebase := false;
   end;
-  if !stage1_full & next_group < GROUPS & !stall_before then
+  if !stage1_full & next_group < GROUPS then
     stage1_full := true;
     stage1_group := next_group;
     stage1_pass := 0;
@@ -592,7 +594,7 @@ ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GRO
 end;
 
 ruleset request_ready: boolean; beat_valid: boolean; fault: fault_t;
-        write_now: boolean; other_ready: boolean; pick: way_t do
+        write_now: boolean; other_ready: boolean; pick: way_t; hold: boolean do
   rule "clk cycle"
     read_group < GROUPS
     & (!request_ready | (queued > 0 & sent < OUTSTANDING))
@@ -601,9 +603,10 @@ ruleset request_ready: boolean; beat_valid: boolean; fault: fault_t;
     & (!write_now | buffer_full)
     & (!other_ready | (stage3.full & stage3.other_lanes))
     & (pick = 0 | forall w: way_t do directory[w].state != FREE end)
+    & (!hold | (stall_seen & stage2.full & !skid.full))
   ==>
   begin
-    cycle(request_ready, beat_valid, fault, write_now, other_ready, pick);
+    cycle(request_ready, beat_valid, fault, write_now, other_ready, pick, hold);
   end;
 end;
 
