@@ -308,10 +308,11 @@ against the reference model.
 ======= =========================================================================================
 case    description
 ======= =========================================================================================
-TC-T1a  Hold ``presetn`` low for exactly 200 ns, starting 0, 1, 2 and 3 ``clk`` cycles after
-        channel 6 enters ``request`` (after a ``CTRL`` write), then write ``CTRL`` and ``COMMIT``
-        in the first ``pclk`` cycle after release. The core's enable vector and sets must equal
-        the registers once the transfers settle, with no mixture.
+TC-T1a  Write ``CTRL``. Its request rises at the second ``pclk`` edge after the access phase.
+        Hold ``presetn`` low for exactly 200 ns, starting 0, 1, 2, 3 and 4 ``clk`` cycles after
+        that edge, then write ``CTRL`` and ``COMMIT`` in the first ``pclk`` cycle after release.
+        The core's enable vector and sets must equal the registers once the transfers settle,
+        with no mixture.
 TC-T1b  Hold ``rst_n`` low for exactly 200 ns, starting in each ``pclk`` cycle of a head
         transfer (``load``, ``request``, ``release``) with a ``CTRL`` write pending. The next
         frame must use the committed set whole.
