@@ -107,8 +107,8 @@ the row's width is walked as one group. Each unit is split into walk passes
 by the rule of the pass split below, with a span of six posts instead of two
 and no alert block test, so that a walk pass covers at most 2x2 tiles and
 usually one or two of the lanes' passes at once. For each walk pass it looks
-up the tiles of the pass's rectangle of posts, one lookup in each set that
-the rectangle touches.
+up the tiles that the 2x2 neighbourhoods of its lanes touch, one lookup in
+each set.
 
 * A tile that matches an entry marks the entry held and sets its last
   group to the unit's last group.
@@ -121,7 +121,8 @@ the rectangle touches.
 
 The walk runs at up to two groups a cycle and the lanes at one, so the walk
 gains on the lanes after every wait. Every tile that a lane's 2x2
-neighbourhood touches lies in the rectangle of some walk pass of its unit.
+neighbourhood touches is looked up by the walk pass of its unit that holds
+the lane.
 
 Requests leave in the order of allocation, at most one a cycle, while fewer
 than 16 requests are outstanding. A request is outstanding from the cycle
@@ -276,8 +277,8 @@ Lookup at stage 2
 
 The pass compares its tiles in all four sets in one cycle. It needs only the
 tiles that its lanes' neighbourhoods touch, not every corner of its window,
-because the walk covers the same lanes in wider windows and need not have
-taken such a corner. The pass moves on to stage 3 when every tile it needs
+because the walk covers the same lanes in wider windows and takes no tile
+that no lane touches. The pass moves on to stage 3 when every tile it needs
 matches an entry (filling or valid) and the prefetcher holds a credit for
 its group. Otherwise it compares again in the next cycle and holds stage 1.
 The last pass of a group spends the credit.

@@ -120,19 +120,10 @@ module dir_lookup
     .out_side(side)
   );
 
-  // tiles by directory set, set = {tile_y[0], tile_x[0]}. A pass needs only the
-  // tiles that its lanes touch, not every corner of its window, because the walk
-  // covers the lanes in other windows and may not have taken such a corner.
-  logic [3:0] lane_need;
+  // tiles by directory set, set = {tile_y[0], tile_x[0]}
   logic [3:0] set_need;
 
   always_comb begin
-    lane_need = 4'd0;
-    for (int i = 0; i < LANES; i++) begin
-      if (lanes[i]) begin
-        lane_need = lane_need | pass_quad_use[i];
-      end
-    end
     for (int k = 0; k < 4; k++) begin
       logic column_hi;
       logic row_hi;
@@ -140,7 +131,7 @@ module dir_lookup
       row_hi = tile_y_lo[0] != k[1];
       look_tag_x[k] = column_hi ? tile_x_hi[12:1] : tile_x_lo[12:1];
       look_tag_y[k] = row_hi ? tile_y_hi[12:1] : tile_y_lo[12:1];
-      set_need[k] = lane_need[{row_hi, column_hi}];
+      set_need[k] = need[{row_hi, column_hi}];
     end
   end
 
@@ -203,7 +194,7 @@ module dir_lookup
     end
   end
 
-  assign pass_need = lane_need;
+  assign pass_need = need;
   assign pass_wx = wx;
   assign pass_wy = wy;
   assign pass_ax = ax;

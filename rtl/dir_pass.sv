@@ -176,9 +176,7 @@ module dir_pass #(
 
   // window extent of the run
   logic [SPAN:1] x_below;
-  logic [SPAN:1] x_above;
   logic [SPAN:1] y_below;
-  logic [SPAN:1] y_above;
   logic bx_minus1;
   logic bx_zero;
   logic by_minus1;
@@ -186,9 +184,7 @@ module dir_pass #(
 
   always_comb begin
     x_below = '0;
-    x_above = '0;
     y_below = '0;
-    y_above = '0;
     bx_minus1 = 1'b0;
     bx_zero = 1'b0;
     by_minus1 = 1'b0;
@@ -197,9 +193,7 @@ module dir_pass #(
       if (run[i]) begin
         for (int k = 1; k <= SPAN; k++) begin
           x_below[k] = x_below[k] || (s1_dx[i][3:0] == 4'(-k));
-          x_above[k] = x_above[k] || (s1_dx[i][3:0] == 4'(k));
           y_below[k] = y_below[k] || (s1_dy[i][3:0] == 4'(-k));
-          y_above[k] = y_above[k] || (s1_dy[i][3:0] == 4'(k));
         end
         bx_minus1 = bx_minus1 || (near_bx[i] == 4'hf);
         bx_zero = bx_zero || (near_bx[i] == 4'd0);
@@ -210,53 +204,58 @@ module dir_pass #(
   end
 
   logic [3:0] x_min;
-  logic [3:0] x_max;
   logic [3:0] y_min;
-  logic [3:0] y_max;
   logic [3:0] bx_min;
   logic [3:0] by_min;
   logic [3:0] x_start;
-  logic [3:0] x_end;
   logic [3:0] y_start;
-  logic [3:0] y_end;
   logic x_borrow;
-  logic x_carry;
   logic y_borrow;
-  logic y_carry;
   logic [3:0] ax_sum;
   logic [3:0] ay_sum;
 
   always_comb begin
     x_min = 4'h0;
-    x_max = 4'h0;
     y_min = 4'h0;
-    y_max = 4'h0;
     for (int k = 1; k <= SPAN; k++) begin
       if (x_below[k]) begin
         x_min = 4'(-k);
       end
-      if (x_above[k]) begin
-        x_max = 4'(k);
-      end
       if (y_below[k]) begin
         y_min = 4'(-k);
-      end
-      if (y_above[k]) begin
-        y_max = 4'(k);
       end
     end
     bx_min = bx_minus1 ? 4'hF : (bx_zero ? 4'h0 : 4'h1);
     by_min = by_minus1 ? 4'hF : (by_zero ? 4'h0 : 4'h1);
     x_start = {1'b0, s1_xb[2:0]} + x_min;
-    x_end = {1'b0, s1_xb[2:0]} + x_max + 4'd1;
     y_start = {1'b0, s1_yb[2:0]} + y_min;
-    y_end = {1'b0, s1_yb[2:0]} + y_max + 4'd1;
     x_borrow = x_start[3];
-    x_carry = x_end[3];
     y_borrow = y_start[3];
-    y_carry = y_end[3];
     ax_sum = {2'b00, s1_xb[2:1]} + bx_min + (x_borrow ? 4'd4 : 4'd0);
     ay_sum = {2'b00, s1_yb[2:1]} + by_min + (y_borrow ? 4'd4 : 4'd0);
+  end
+
+  // tiles that the run's 2x2 neighbourhoods touch, by quadrant {row, column} of the window
+  function automatic logic tile_high(input logic [2:0] base, input logic [7:0] offset, input logic plus_one,
+                                     input logic borrow);
+    logic [5:0] position;
+    position = {3'b000, base} + {offset[4], offset[4:0]} + {5'd0, plus_one};
+    return borrow ? !position[5] : (!position[5] && position[3]);
+  endfunction
+
+  logic [3:0] touch;
+
+  always_comb begin
+    touch = 4'd0;
+    for (int i = 0; i < LANES; i++) begin
+      if (run[i]) begin
+        for (int r = 0; r < 2; r++) begin
+          for (int c = 0; c < 2; c++) begin
+            touch[{tile_high(s1_yb[2:0], s1_dy[i], r[0], y_borrow), tile_high(s1_xb[2:0], s1_dx[i], c[0], x_borrow)}] = 1'b1;
+          end
+        end
+      end
+    end
   end
 
   // pass issue and rebase
@@ -375,10 +374,7 @@ module dir_pass #(
       out_tile_x_hi <= x_borrow ? s1_tx : s1_tx_inc;
       out_tile_y_lo <= y_borrow ? s1_ty_dec : s1_ty;
       out_tile_y_hi <= y_borrow ? s1_ty : s1_ty_inc;
-      out_need[0] <= 1'b1;
-      out_need[1] <= x_borrow || x_carry;
-      out_need[2] <= y_borrow || y_carry;
-      out_need[3] <= (x_borrow || x_carry) && (y_borrow || y_carry);
+      out_need <= touch;
       out_wx <= x_start[2:0];
       out_wy <= y_start[2:0];
       out_ax <= ax_sum[2:0];
