@@ -1,5 +1,3 @@
-  // runs of the testbench, selected by +test=NAME
-
   int plus_rows;
   int plus_width;
   int plus_frames;
