@@ -26,8 +26,8 @@ differ only in dead data are stored once.
 ======================= =========== ======== =======
 model                   states      time     verdict
 ======================= =========== ======== =======
-``cache_messages.m``    851,202     29 s     pass
-``cache_pipeline.m``    134,404     43 s     pass
+``cache_messages.m``    576,348     18 s     pass
+``cache_pipeline.m``    98,126      29 s     pass
 ``config_transfer.m``   217,774     21 s     pass
 ======================= =========== ======== =======
 
@@ -53,12 +53,16 @@ directory set                2 entries: free, filling or valid, with tag, set in
 tiles                        3 tiles of the set (a symmetric type)
 workload                     5 groups in 3 frames (3, 1 and 1 groups), so the third frame
                              reuses the first frame's set index. Each group has one
-                             pass, or two passes on any two tiles, chosen by the model
-walk                         touch on a match, allocation of the lowest free entry or of
-                             any valid entry that is not held, touches go on while the
-                             request queue is full. A frame does not start on a set
-                             index before the previous frame on it has released its
-                             entries
+                             pass, or two passes on any two tiles, chosen by the model,
+                             as long as a walk unit needs at most 2 tiles of the set
+walk                         units of two groups from the first group of a frame (the
+                             first frame has one unit of two and one of one). A touch
+                             on a match or an allocation of the lowest free entry, or of
+                             any valid entry that is not held, names the unit's last
+                             group, and the unit's groups gain their credits together.
+                             Touches go on while the request queue is full. A frame
+                             does not start on a set index before the previous frame on
+                             it has released its entries
 fill link                    request queue of 2, 2 requests outstanding, tiles of 2 beats
                              in request order. One response may end early (last on
                              beat 0) or late (no last on beat 1, last on beat 2). One beat
@@ -117,9 +121,10 @@ stage 3             lanes of the modeled tile are served when its entry is valid
                     serves lanes, and the pass leaves when all lanes are served
 stages 4 and 5      command flight and the read. The command that completes a group
                     releases its entries and, with ``frame_end``, the frame's
-walk                one lookup a cycle, at most 2 groups ahead of stage 2, touches
-                    and allocations as in the message model, a touch wins over a
-                    release in the same cycle and an allocation over a frame release
+walk                one lane pass a cycle, at most 2 credits ahead of stage 2, units,
+                    touches and allocations as in the message model, a touch wins
+                    over a release in the same cycle and an allocation over a frame
+                    release
 fill unit           request queue of 1, 2 outstanding, beats taken only when the
                     write buffer is empty, the buffer written when the arbiter leaves
                     port 0 or after 1 cycle of waiting, valid set after the tile's
@@ -146,8 +151,8 @@ the wait of a pass for all its tiles, and a pass needs at most one tile of
 each set, so every collision inside a set appears with one set. A set of 32
 entries is modeled with 2 because the protocol treats all entries of a set
 alike and the size matters only through the full set. With 2 entries the
-set is full when two groups ahead of the walk hold it, and a wide group needs
-both entries for its own two passes, which is the limiting case (C3 below).
+set is full when two groups ahead of the walk hold it, and a walk unit can
+need both entries for itself, which is the limiting case (C3 below).
 
 Register set transfer
 ---------------------
@@ -220,15 +225,16 @@ T4  ``apb_alive`` in the core's take condition is redundant: without it every   
     check passes, because ``presetn`` clears the request flop, which reaches the
     core through a synchronizer as deep as that of ``apb_alive``.
 C1  The tile cache protocol as documented passes every check in both models.        No change.
-C2  The models assume that the first beat of a response comes at the earliest in    To be stated in the interface
-    the cycle after its request is taken, and that no beat arrives without a        document, Fill link.
+C2  The models assume that the first beat of a response comes at the earliest in    The interface document, Fill link,
+    the cycle after its request is taken, and that no beat arrives without a        now states both.
     request while one is outstanding. Such a beat is written as a beat of the
     outstanding tile. With ``fill_rsp_last`` it ends that tile bad, and every
     later response then lands in the slot after its own with a good last.
-C3  A group must never need more tiles of one set than the set has entries. With    Safe: 32 entries against at most ten
-    2 entries and a group of three passes on three tiles of the set, the walk       tiles of a set per group (one a lane).
-    waits on the third tile while the group's own entries stay held, and the        ``WAYS`` must stay at least ``LANES``.
-    liveness check fails.
+C3  A walk unit must never need more tiles of one set than the set has entries.     Safe: 32 entries against at most 2
+    With 2 entries and a unit whose two groups need three tiles of the set, the     ``LANES`` tiles of a set per unit (one
+    walk waits on the third tile while the unit's own entries stay held. They are   a lane), 16 at 8 lanes and 20 at 10.
+    released only when its last group leaves stage 5, which needs the credit that   TRG tile cache states the bound.
+    the walk gives at the end of the unit, and the liveness check fails.
 C4  Each same-cycle rule of TRG tile cache is needed: reversed, it fails (see       The RTL gives a touch priority over
     the seeded faults).                                                             the release and an allocation over
                                                                                     the frame release, as documented.
@@ -268,6 +274,7 @@ cache pipeline        grant on a filling slot                          read of a
 cache pipeline        release on a group's first pass                  group leaves stage 5 with a pass still to read
 cache pipeline        stage 2 moves without a credit                   groups leave stage 5 in order
 cache pipeline        release wins over a touch in the same cycle      eviction of an entry still needed
+cache pipeline        walk misses the second pass of a wide group      eviction of an entry still needed
 register transfer     ``presetn`` of three ``clk`` edges               held data changed while the core could take
 register transfer     ``rst_n`` of one ``pclk`` edge                   held data changed while the core could take
 register transfer     no resend after a core reset                     core holds the committed set
@@ -279,6 +286,11 @@ What the models leave out
 
 * Tile data, post mapping, bank and alert words, windows and the lane
   datapath.
+* The walk's passes over 2x2 tile rectangles. The models walk the lanes'
+  passes, one a cycle in the pipeline model, and so assume what TRG tile
+  cache states, that every tile a lane touches lies in a walk pass of its
+  unit. The seeded fault that skips a pass shows what follows when it does
+  not: the lanes read an entry that nothing holds for them.
 * Fill faults in the pipeline model, which the message model covers.
 * The arrival time of groups at stage 1, which the pipeline model loads as
   soon as it is free. A free choice of arrival makes it run past five
@@ -343,4 +355,5 @@ assertions, which the workload runs then check in every cycle:
 * A fill write goes to a filling slot only.
 * A frame release finds no filling entry of its set index.
 * At most one entry of a set matches a lookup.
-* An entry that a pass in stages 2 to 5 compared stays held.
+* An entry that a pass in stages 2 to 5 compared stays held, and the last
+  group it names is not older than the pass's group.

@@ -63,8 +63,10 @@ var
   content: array[way_t] of content_t;
   workload: array[group_t] of group_rec_t;
 
-  -- walk
+  -- walk: groups below walk_group have their credits, walk_cursor is the group whose
+  -- passes the walk looks up
   walk_group: group_count_t;
+  walk_cursor: group_count_t;
   walk_pass: pass_t;
 
   -- request queue, then requests outstanding at the fetch unit, both oldest first
@@ -117,6 +119,48 @@ begin
   return frame_of(g) % 2;
 end;
 
+-- the walk takes the groups of a frame in units of two from the frame's first group
+function unit_last(g: group_t): group_t;
+begin
+  if frame_of(g) = 0 & g % 2 = 0 & g + 1 < GROUPS - 2 then
+    return g + 1;
+  end;
+  return g;
+end;
+
+function second_of_unit(g: group_t): boolean;
+begin
+  return frame_of(g) = 0 & g % 2 = 1;
+end;
+
+-- a unit must not need more tiles of the set than the set has entries
+function unit_fits(g: group_t; t0: tile_t; t1: tile_t; wide: boolean): boolean;
+var
+  f0: tile_t;
+  f1: tile_t;
+  count: 0..4;
+begin
+  if !second_of_unit(g) then
+    return true;
+  end;
+  f0 := workload[g - 1].tile[0];
+  f1 := f0;
+  if workload[g - 1].passes = 2 then
+    f1 := workload[g - 1].tile[1];
+  end;
+  count := 1;
+  if f1 != f0 then
+    count := 2;
+  end;
+  if t0 != f0 & t0 != f1 then
+    count := count + 1;
+  end;
+  if wide & t1 != f0 & t1 != f1 & t1 != t0 then
+    count := count + 1;
+  end;
+  return count <= WAYS;
+end;
+
 function match(t: tile_t; i: index_t): 0..WAYS;
 begin
   for w: way_t do
@@ -163,9 +207,10 @@ begin
     return false;
   end;
   for g: group_t do
-    if g >= stage2_group & g < walk_group then
+    if g >= stage2_group & g <= walk_cursor & !isundefined(workload[g].passes) then
       for p: pass_t do
         if p < workload[g].passes & (g > stage2_group | p >= stage2_pass)
+           & (g < walk_cursor | p < walk_pass)
            & workload[g].tile[p] = entry[w].tile & index_of(g) = entry[w].index then
           return true;
         end;
@@ -242,6 +287,7 @@ begin
   end;
   undefine workload;
   walk_group := 0;
+  walk_cursor := 0;
   walk_pass := 0;
   undefine queue;
   queued := 0;
@@ -267,26 +313,28 @@ end;
 -- row mapper: the groups of the workload, one or two passes, each pass one tile of the set
 ruleset t0: tile_t; t1: tile_t; wide: boolean do
   rule "row mapper gives a group"
-    walk_group < GROUPS & isundefined(workload[walk_group].passes)
-    & (wide | t0 = t1)
+    walk_cursor < GROUPS & isundefined(workload[walk_cursor].passes)
+    & (wide | t0 = t1) & unit_fits(walk_cursor, t0, t1, wide)
   ==>
   begin
     if wide then
-      workload[walk_group].passes := 2;
-      workload[walk_group].tile[1] := t1;
+      workload[walk_cursor].passes := 2;
+      workload[walk_cursor].tile[1] := t1;
     else
-      workload[walk_group].passes := 1;
+      workload[walk_cursor].passes := 1;
     end;
-    workload[walk_group].tile[0] := t0;
+    workload[walk_cursor].tile[0] := t0;
   end;
 end;
 
--- prefetch walk; a frame does not start on a set index before the previous frame on it
--- has released its entries, and touches go on while the request queue is full
+-- prefetch walk: a touch or an allocation names the unit's last group, and the unit's
+-- groups gain their credits together. A frame does not start on a set index before the
+-- previous frame on it has released its entries, and touches go on while the request
+-- queue is full
 ruleset pick: way_t do
 rule "walk looks up a pass"
-  walk_group < GROUPS & !isundefined(workload[walk_group].passes)
-  & (frame_of(walk_group) < 2 | released[frame_of(walk_group) - 2])
+  walk_cursor < GROUPS & !isundefined(workload[walk_cursor].passes)
+  & (frame_of(walk_cursor) < 2 | released[frame_of(walk_cursor) - 2])
   & (pick = 0 | !any_free())
 ==>
 var
@@ -294,17 +342,20 @@ var
   t: tile_t;
   w: 0..WAYS;
 begin
-  g := walk_group;
+  g := walk_cursor;
   t := workload[g].tile[walk_pass];
   w := match(t, index_of(g));
   if w < WAYS then
     entry[w].held := true;
-    entry[w].last := g;
+    entry[w].last := unit_last(g);
     if walk_pass + 1 < workload[g].passes then
       walk_pass := walk_pass + 1;
     else
       walk_pass := 0;
-      walk_group := walk_group + 1;
+      walk_cursor := walk_cursor + 1;
+      if unit_last(g) = g then
+        walk_group := g + 1;
+      end;
     end;
   elsif queued < QUEUE then
     w := victim(pick);
@@ -316,7 +367,7 @@ begin
       entry[w].tile := t;
       entry[w].index := index_of(g);
       entry[w].held := true;
-      entry[w].last := g;
+      entry[w].last := unit_last(g);
       undefine entry[w].bad;
       queue[queued].way := w;
       queue[queued].tile := t;

@@ -81,8 +81,10 @@ var
   content: array[way_t] of content_t;
   workload: array[group_t] of group_rec_t;
 
-  -- walk
+  -- walk: groups below walk_group have their credits, walk_cursor is the group whose
+  -- passes the walk looks up
   walk_group: group_count_t;
+  walk_cursor: group_count_t;
   walk_pass: pass_t;
 
   -- requests, oldest first
@@ -145,6 +147,15 @@ begin
   return frame_of(g) % 2;
 end;
 
+-- the walk takes the groups of a frame in units of two from the frame's first group
+function unit_last(g: group_t): group_t;
+begin
+  if frame_of(g) = 0 & g % 2 = 0 & g + 1 < GROUPS - 2 then
+    return g + 1;
+  end;
+  return g;
+end;
+
 function match(d: directory_t; t: tile_t; i: index_t): 0..WAYS;
 begin
   for w: way_t do
@@ -186,9 +197,9 @@ begin
     return false;
   end;
   for g: group_t do
-    if g >= spent_group & g < walk_group then
+    if g >= spent_group & g <= walk_cursor then
       for p: pass_t do
-        if p < workload[g].passes
+        if p < workload[g].passes & (g < walk_cursor | p < walk_pass)
            & workload[g].tile[p] = directory[w].tile & index_of(g) = directory[w].index then
           return true;
         end;
@@ -409,22 +420,27 @@ begin
     read_group := read_group + 1;
   end;
 
-  -- walk: one lookup a cycle; a touch wins over the release, an allocation over the
-  -- frame release, and touches go on while the request queue is full
-  if walk_group < GROUPS & walk_group < spent_before + AHEAD
-     & (frame_of(walk_group) < 2 | released_before[frame_of(walk_group) - 2]) then
-    g := walk_group;
+  -- walk: one lane pass a cycle, a touch or an allocation names the unit's last group,
+  -- and the unit's groups gain their credits together. A touch wins over the release,
+  -- an allocation over the frame release, and touches go on while the request queue
+  -- is full
+  if walk_cursor < GROUPS & walk_group < spent_before + AHEAD
+     & (frame_of(walk_cursor) < 2 | released_before[frame_of(walk_cursor) - 2]) then
+    g := walk_cursor;
     t := workload[g].tile[walk_pass];
     w := match(before, t, index_of(g));
     if w < WAYS then
       assert directory[w].state != FREE "walk touches an entry freed by the frame release";
       directory[w].held := true;
-      directory[w].last := g;
+      directory[w].last := unit_last(g);
       if walk_pass + 1 < workload[g].passes then
         walk_pass := walk_pass + 1;
       else
         walk_pass := 0;
-        walk_group := walk_group + 1;
+        walk_cursor := walk_cursor + 1;
+        if unit_last(g) = g then
+          walk_group := g + 1;
+        end;
       end;
     elsif queued < QUEUE then
       w := victim(before, pick);
@@ -436,7 +452,7 @@ begin
         directory[w].tile := t;
         directory[w].index := index_of(g);
         directory[w].held := true;
-        directory[w].last := g;
+        directory[w].last := unit_last(g);
         undefine directory[w].bad;
         queue[queued].way := w;
         queue[queued].tile := t;
@@ -560,6 +576,7 @@ ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GRO
       undefine content[w];
     end;
     walk_group := 0;
+    walk_cursor := 0;
     walk_pass := 0;
     undefine queue;
     queued := 0;
