@@ -26,7 +26,10 @@ gatesyn ref --top trg "${lib_args[@]}" --remove-port scan_out --findings "$work/
 python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-text = re.sub(r"\bscan_out\s*,\s*", "", text, count=1)
+end = text.index(";", text.index("module trg"))
+ports = [p.strip() for p in text[text.index("(", text.index("module trg")) + 1:text.rindex(")", 0, end)].split(",")]
+header = text[:text.index("module trg")] + "module trg(" + ", ".join(p for p in ports if p != "scan_out") + ")"
+text = header + text[end:]
 text = re.sub(r"\boutput\s*(\[8:0\])\s*scan_out\s*;", r"wire \1 scan_out;", text)
 open(sys.argv[2], "w").write(text)
 PY
@@ -34,7 +37,9 @@ cp -r "$(realpath "$stages")" "$work/in/stages"
 
 quoted=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<YAML
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'trg'
 verilog_design2_top: 'trg'
 liberty_files: [${quoted%, }]

@@ -1,4 +1,4 @@
-# steps aim at sign-off's reading of the layout, after the constraints are read
-proc hook_constraints {} {
-  set_signoff_aim
+# where each failing register's time goes (logic, wire or skew), for the run records
+proc hook_report {stage} {
+  report_failing_paths -max_count 2000 -file $::build_dir/reports/$stage.failing.json
 }
