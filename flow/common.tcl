@@ -5,13 +5,12 @@ source $flow_dir/settings/kit.tcl
 set_thread_count 8
 
 # tool hooks, named by the make include of the tools
-set hooks {}
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }
-proc hook {name} {
+proc hook {name args} {
   if {[info procs ::hook_$name] ne ""} {
-    ::hook_$name
+    ::hook_$name {*}$args
   }
 }
 
@@ -39,7 +38,6 @@ proc read_constraints {} {
   read_sdc [file join [file dirname $flow_dir] constraints func.sdc]
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   set_routing_layers -signal met1-met4 -clock met3-met4
-  hook constraints
 }
 
 # behind the tree the port budgets count from the registers' mean clock arrival
@@ -71,4 +69,5 @@ proc report_stage {stage} {
   report_worst_slack -min -digits 3 >> $reports/$stage.timing.txt
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/$stage.setup.txt
   report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/$stage.hold.txt
+  hook report $stage
 }

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/cts.tcl
 load_stage place
 
-clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size
 set_propagated_clock [all_clocks]
 
 # the constraints again, now counting port budgets from the tree's mean arrival

@@ -7,21 +7,24 @@ foreach {layer share} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# repair on global routes, then route again on the legal placement
-global_route
+# repair on global routes, then route again on the legal placement; a route that overflows goes on to
+# detailed routing, whose violations then show where
+global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold
 detailed_placement
-global_route
+global_route -allow_congestion
 repair_antennas -ratio_margin $antenna_margin
 
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $build_dir/reports/route.drc.rpt
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit \
+  -output_drc $build_dir/reports/route.drc.rpt
 
 # antenna repair on the routed wires, and routing again where it changed them
 for {set round 0} {$round < $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
   repair_antennas -ratio_margin $antenna_margin
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $build_dir/reports/route.drc.rpt
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit \
+  -output_drc $build_dir/reports/route.drc.rpt
 }
 check_antennas -report_file $build_dir/reports/route.antenna.rpt
 write_verilog $build_dir/route.v

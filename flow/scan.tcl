@@ -113,6 +113,7 @@ proc scan_stitch {domains band_um first_stage} {
   }
 
   set chain 0
+  set record [open $::build_dir/scan_chains.txt w]
   foreach {port count} $domains {
     if {![dict exists $flops $port]} {
       error "scan: no flops on $port"
@@ -131,9 +132,11 @@ proc scan_stitch {domains band_um first_stage} {
         set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
       }
       stitch_chain $chain $order
+      puts $record [list $chain $port [llength $order] [llength $falling] [[lindex $order 0] getName] [[lindex $order end] getName]]
       incr chain
     }
   }
+  close $record
   puts "scan: $chain chains stitched"
 }
 
