@@ -9,7 +9,7 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 # equivalence of the last netlist with the RTL: tools/eqcheck.sh NETLIST STAGES OUT_DIR SOURCES...
 EQ_RUN = tools/eqcheck.sh
 
-# gate-level simulation: the cells' functional models without timing, at most 8 threads
-SIM_RUN = poppy sim -nospecify -notimingchecks -DFUNCTIONAL -DUNIT_DELAY= --threads 8
+# gate-level simulation: the cells' models with the delays of an SDF file, without timing checks
+SIM_RUN = poppy sim -notimingchecks -DUNIT_DELAY= --threads 8
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
