@@ -497,9 +497,31 @@ module trg_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     armed = 1;
-    #(length_ns);
-    core_reset_end();
-    apb_reset_end();
+
+    // A reset synchronizer that powers up at 0 holds its domain in reset with no falling edge.
+    // Silicon clears every flop by level, but simulation clears a flop on a gated clock only at
+    // an edge, so each pin first rises until its synchronizer has released and falls again
+    // before the next edge of that clock. No flop is clocked out of reset in between.
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(posedge clk);
+        #1.0;
+        rst_n = 1'b0;
+        #(length_ns);
+        core_reset_end();
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        presetn = 1'b1;
+        repeat (2) @(posedge pclk);
+        #1.0;
+        presetn = 1'b0;
+        #(length_ns);
+        apb_reset_end();
+      end
+    join
     wait_cycles(4);
   endtask
 

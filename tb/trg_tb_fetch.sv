@@ -27,7 +27,7 @@ module trg_tb_fetch
   request_t pending [$];
   longint cycle;
   int beat;
-  int request_number;
+  int request_number = 0;
   logic request_hold;
   logic injecting;
   logic ready_random;

@@ -14,7 +14,7 @@ module trg_tb_scoreboard
 );
 
   // frame in progress
-  bit frame_active;
+  bit frame_active = 0;
   int frame_head;
   int frame_row;
   int frame_beat;
