@@ -56,6 +56,7 @@ module trg_tb;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
+  logic scan_mode = 1'b0;
   logic [8:0] scan_out;
 
   trg dut (
@@ -87,7 +88,7 @@ module trg_tb;
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(9'd0),
     .scan_out(scan_out)
   );
@@ -160,7 +161,7 @@ module trg_tb;
     if (!armed)
       apb_quiet_edges <= 0;
     else if (!presetn)
-      apb_quiet_edges <= 2;
+      apb_quiet_edges <= scan_mode ? 0 : 2;
     else if (apb_quiet_edges > 0)
       apb_quiet_edges <= apb_quiet_edges - 1;
     if ((!presetn || apb_quiet_edges > 0) && apb_psel && apb_penable && apb_pready !== 1'b0)

@@ -59,11 +59,14 @@ package trg_tb_pkg;
     return int'(value);
   endfunction
 
+  // version 2 inverts version 0 at every post, so every tile changes between the two
   function automatic logic [1:0] post_alert(int version, int level, int x, int y);
     int index;
     index = table_index(level, x, y);
     if (version == 0)
       return alert_table_a[index][1:0];
+    if (version == 2)
+      return ~alert_table_a[index][1:0];
     return alert_table_b[index][1:0];
   endfunction
 

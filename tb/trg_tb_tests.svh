@@ -54,14 +54,19 @@
     apb_read(HEAD_BASE + 12'h30, data, 1);
     apb_read(12'hffc, data, 1);
 
-    // staged registers read back what was written
-    for (int index = 0; index < HEAD_REGISTERS; index++)
-      regs[32 * index +: 32] = $urandom;
-    write_head(2, regs);
-    foreach (masks[index]) begin
-      apb_read(HEAD_BASE + HEAD_STRIDE * 2 + 12'(4 * index), data);
-      if ((data & masks[index]) != (head_register(regs, index) & masks[index]))
-        report_error($sformatf("head 2 register %0d reads %08x, written %08x", index, data, head_register(regs, index)));
+    // staged registers of every head read back what was written
+    for (int head = 0; head < HEADS; head++) begin
+      for (int index = 0; index < HEAD_REGISTERS; index++)
+        regs[32 * index +: 32] = $urandom;
+      write_head(head, regs);
+    end
+    for (int head = 0; head < HEADS; head++) begin
+      foreach (masks[index]) begin
+        apb_read(HEAD_BASE + HEAD_STRIDE * 12'(head) + 12'(4 * index), data);
+        if ((data & masks[index]) != (head_register(staged[head], index) & masks[index]))
+          report_error($sformatf("head %0d register %0d reads %08x, written %08x", head, index, data,
+                                 head_register(staged[head], index)));
+      end
     end
     apb_expect(REG_COMMIT, 32'h0000_003f, 32'h0, "COMMIT after staged writes");
   endtask
@@ -277,6 +282,21 @@
       wait_head_frames(0, 3, 40000, "after an APB reset and new commits");
       wait_head_frames(1, 3, 40000, "after an APB reset and new commits");
     end
+
+    // with scan_mode at 1 the pin drives the domain, so the access right after release
+    // needs no wait state, and the synchronizer has released before scan_mode falls again
+    @(negedge pclk);
+    scan_mode = 1'b1;
+    apb_expect(REG_ID, 32'hffff_ffff, {16'h5452, 8'(HEADS), 8'(LANES)}, "ID with scan_mode at 1");
+    apb_reset_begin();
+    probe_apb_in_reset();
+    #(200.0 - 100.0);
+    apb_reset_end();
+    apb_expect(REG_CTRL, 32'h0000_003f, 32'h0, "CTRL right after an APB reset with scan_mode at 1");
+    apb_expect(REG_ID, 32'hffff_ffff, {16'h5452, 8'(HEADS), 8'(LANES)}, "ID after an APB reset with scan_mode at 1");
+    @(negedge pclk);
+    scan_mode = 1'b0;
+    apb_expect(REG_ID, 32'hffff_ffff, {16'h5452, 8'(HEADS), 8'(LANES)}, "ID after scan_mode fell");
   endtask
 
   // both resets at their minimum length, alone and together, swept over a set transfer
@@ -448,6 +468,19 @@
     wait_frames(3, 40000, "after the alert change");
     $display("alert change: %0d new warning pixels a frame, %0d warning pixels in the last three frames",
              expected_new, warning_pixels - warnings_before);
+
+    // 16 tile columns by 4 tile rows at one pixel per post take 16 entries of every set, so
+    // two frames in flight fill each set without an eviction and every entry is freed at the
+    // end of its frame. Then every alert bit changes, and an entry that outlived its frame
+    // shows the old bits after the frames that could still hold them.
+    regs = make_regs(802.25, 2026.25, 0.0, 1.0, 1, 2500, 120, 24);
+    regs.origin = '0;
+    alert_version = 0;
+    write_head(0, regs);
+    commit(6'b000001);
+    wait_frames(4, 40000, "frames over 16 tiles of each set");
+    alert_version = 2;
+    wait_frames(6, 40000, "frames over 16 tiles of each set after every alert bit changed");
   endtask
 
   // below four pixels per post: groups that span three tile columns
@@ -460,7 +493,10 @@
     power_on();
     for (int step = 0; step < 5; step++) begin
       head_regs_t regs;
-      regs = make_regs(x_posts[step], 500.5 + 64.0 * step, headings[step], scales[step], step, 3200, 256, 4);
+      // at heading 0 every row lies one step below half a post, so a lane whose v step is
+      // off by one takes the nearest post of the next row
+      regs = make_regs(x_posts[step], 500.5 + 64.0 * step - ((headings[step] == 0.0) ? 1.0 / 65536.0 : 0.0),
+                       headings[step], scales[step], step, 3200, 256, 4);
       regs.origin = '0;
       write_head(0, regs);
       commit_and_wait(6'b000001);
