@@ -72,9 +72,9 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=reset_sweep",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=apb_reset +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
       "+test=fill_faults",
       "+test=backpressure",
       "+test=alert_update",
