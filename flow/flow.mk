@@ -13,7 +13,7 @@ FINAL_DEF := $(FLOW)/final/trg.def
 FINAL_GDS := $(FLOW)/final/trg.gds
 FINAL_NETLIST := $(FLOW)/final/trg.v
 
-.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check pictures eqcheck flow-clean FORCE
+.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check pictures eqcheck scan-shift flow-clean FORCE
 FORCE:
 
 # each stage runs again only when the contents of its inputs change
@@ -91,6 +91,13 @@ pictures: $(FLOW)/grt.odb
 eqcheck: $(FLOW)/route.odb
 	$(EQ_RUN) $(FLOW)/route.v $(FLOW)/synth/stages $(FLOW)/eqcheck $(RTL_SOURCES) > $(FLOW_LOGS)/eqcheck.log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/eqcheck.log; false)
+
+# every scan chain shifts a stream through the routed netlist
+SCAN_MODELS := $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(wildcard tb/models/sky130_sram_*.v)
+scan-shift: $(FLOW)/final.odb
+	python3 checks/scan_shift/scan_shift.py --netlist $(FINAL_NETLIST) --sdf $(FLOW)/final/trg.sdf --chains $(FLOW)/scan_chains.txt \
+	  --out $(FLOW)/scan_shift --simulator "$(SIM_RUN)" --models $(SCAN_MODELS)
 
 flow-clean:
 	rm -rf $(FLOW)
