@@ -365,7 +365,11 @@ def run(args, check):
     scan(design, lef, settings, check)
 
     if args.guides:
-        met3_cuts(args.guides, lane_west, lane_east, core, macros.values(), check)
+        # the cuts at the lane zone's boundaries pass through the macros of both rows beside it, so that
+        # only the spine and the bands carry wires across them
+        west_cut = min(macros[beside("north", -1)][3], macros[beside("south", -1)][3]) - 1.0
+        east_cut = max(macros[beside("north", 1)][1], macros[beside("south", 1)][1]) + 1.0
+        met3_cuts(args.guides, west_cut, east_cut, core, macros.values(), check)
     if args.grt_log:
         overflow(args.grt_log, check)
 
