@@ -47,41 +47,41 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   reg csb1_reg;
   reg [ADDR_WIDTH-1:0] addr1_reg;
 
-  // inputs sampled at the rising edge, outputs unknown until the falling edge
-  always @(posedge clk0) begin
-    csb0_reg <= csb0;
-    web0_reg <= web0;
-    wmask0_reg <= wmask0;
-    addr0_reg <= addr0;
-    din0_reg <= din0;
-    dout0 <= {DATA_WIDTH{1'bx}};
-  end
-
-  always @(posedge clk1) begin
-    csb1_reg <= csb1;
-    addr1_reg <= addr1;
-    dout1 <= {DATA_WIDTH{1'bx}};
-  end
-
-  // port 0 write with byte mask, or read
-  always @(negedge clk0) begin
-    if (!csb0_reg && !web0_reg) begin
-      if (wmask0_reg[0])
-        mem[addr0_reg][7:0] <= din0_reg[7:0];
-      if (wmask0_reg[1])
-        mem[addr0_reg][15:8] <= din0_reg[15:8];
-      if (wmask0_reg[2])
-        mem[addr0_reg][23:16] <= din0_reg[23:16];
-      if (wmask0_reg[3])
-        mem[addr0_reg][31:24] <= din0_reg[31:24];
+  // Inputs are sampled at the rising edge and outputs are unknown until the falling edge.
+  // One process drives each output at both edges, because Verilator can misorder an output
+  // that a rising-edge and a falling-edge process both assign, and then drop a read.
+  always @(posedge clk0 or negedge clk0) begin
+    if (clk0) begin
+      csb0_reg <= csb0;
+      web0_reg <= web0;
+      wmask0_reg <= wmask0;
+      addr0_reg <= addr0;
+      din0_reg <= din0;
+      dout0 <= {DATA_WIDTH{1'bx}};
+    end else begin
+      // port 0 write with byte mask, or read
+      if (!csb0_reg && !web0_reg) begin
+        if (wmask0_reg[0])
+          mem[addr0_reg][7:0] <= din0_reg[7:0];
+        if (wmask0_reg[1])
+          mem[addr0_reg][15:8] <= din0_reg[15:8];
+        if (wmask0_reg[2])
+          mem[addr0_reg][23:16] <= din0_reg[23:16];
+        if (wmask0_reg[3])
+          mem[addr0_reg][31:24] <= din0_reg[31:24];
+      end
+      if (!csb0_reg && web0_reg)
+        dout0 <= mem[addr0_reg];
     end
-    if (!csb0_reg && web0_reg)
-      dout0 <= mem[addr0_reg];
   end
 
   // a read of the word that port 0 writes in the same cycle is undefined
-  always @(negedge clk1) begin
-    if (!csb1_reg) begin
+  always @(posedge clk1 or negedge clk1) begin
+    if (clk1) begin
+      csb1_reg <= csb1;
+      addr1_reg <= addr1;
+      dout1 <= {DATA_WIDTH{1'bx}};
+    end else if (!csb1_reg) begin
       if (!csb0_reg && !web0_reg && addr0_reg == addr1_reg)
         dout1 <= {DATA_WIDTH{1'bx}};
       else
