@@ -39,7 +39,7 @@ bench-sim: $(BENCH_DIR)/sim/files.f
 
 # the workload at 9 and 10 lanes, on a copy of the RTL with the package constant changed
 BENCH_LANES ?= 9 10
-BENCH_LANES_RUN ?= +test=workload +rows=40 +frames=6 +lanes_check
+BENCH_LANES_RUN ?= +test=workload +rows=40 +frames=6
 
 bench-lanes:
 	@status=0; \

@@ -145,8 +145,8 @@
              frames_done, plus_width, plus_rows, fetch_latency, overall_min_rate);
     $display("FIGURE lane_pixels_per_cycle %0.3f", overall_min_rate);
 
-    // at 9 and 10 lanes the bar still holds, and a packer overflow shows as lost or shifted pixels
-    if ($test$plusargs("lanes_check") && overall_min_rate < 0.6)
+    // the bar holds at every lane count, and at 9 and 10 lanes a packer overflow shows as lost or shifted pixels
+    if (overall_min_rate < 0.6)
       report_error($sformatf("%0d lanes: %0.3f pixels per cycle per lane, below 0.6", LANES, overall_min_rate));
   endtask
 
@@ -178,6 +178,8 @@
       wait_frames(plus_frames, 400000, "latency");
       measure_active = 0;
       $display("latency %0d heading %0.0f: least lane pixels per cycle over 32 rows %0.3f", latency, heading, phase_min_rate);
+      if (phase_min_rate < 0.6)
+        report_error($sformatf("fetch latency %0d, heading %0.0f: %0.3f pixels per cycle per lane, below 0.6", latency, heading, phase_min_rate));
     end
   endtask
 
