@@ -17,9 +17,12 @@ $(FOUR_STATE_DIR)/files.f: design.json checks/four_state/four_state.mk
 	printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(foreach cell,$(FOUR_STATE_CELLS),"-v $(cell)") $(FOUR_STATE_SOURCES) > $@
 
 four-state: $(FOUR_STATE_DIR)/files.f
-	$(FOUR_STATE_RUN) --log $(FOUR_STATE_DIR)/four_state.log
+	@test -n "$(strip $(FOUR_STATE_SIM))" || { echo "four-state check FAIL: SIM_CMD is not set, the tools' make include defines it"; exit 1; }
+	$(FOUR_STATE_RUN) --log $(FOUR_STATE_DIR)/four_state.log $(if $(FOUR_STATE_PLUSARGS),--plusargs "$(FOUR_STATE_PLUSARGS)")
 
+# make four-state FOUR_STATE_PLUSARGS=+hold_off=presetn shows the check failing on a bad start
 # each reset pin held inactive in turn: its domain starts unknown, and the check must fail
 four-state-selftest: $(FOUR_STATE_DIR)/files.f
+	@test -n "$(strip $(FOUR_STATE_SIM))" || { echo "four-state self-test FAIL: SIM_CMD is not set, the tools' make include defines it"; exit 1; }
 	$(FOUR_STATE_RUN) --log $(FOUR_STATE_DIR)/selftest_presetn.log --plusargs +hold_off=presetn --expect-fail
 	$(FOUR_STATE_RUN) --log $(FOUR_STATE_DIR)/selftest_rst_n.log --plusargs +hold_off=rst_n --expect-fail
