@@ -177,16 +177,55 @@ beat       written to
            in each alert macro.
 ========== ===================================================================
 
-Each elevation bank and each alert macro has a write buffer in front of
-port 0 (one word for a bank, four for an alert macro). A beat is taken
-(``fill_rsp_ready`` = 1) when the buffers it writes are empty. When the tile
-ends, the fill unit waits until every buffer of the tile has been written,
-then sets the entry valid and pops the queue. The next tile's beats are
-taken only after that, which keeps one tile in the buffers at a time.
+Fill writes are staged beside the macros that they write. Each side of the
+crossbar holds one staged word for each of its four elevation banks and
+four for its alert macro. The fill unit registers every beat that it takes
+and sends it on one beat bus with its slot, the word address y[2:1] within
+the tile and the half of the tile row (for an alert beat, which four rows).
+An elevation beat goes to the side of its row parity and loads the two
+banks of its half. An alert beat goes to both sides, and each side takes
+the posts of its own alert macro. The side loads the beat one cycle after
+the fill unit took it.
+
+The fill unit keeps the state of every staged word: whether it waits for
+port 0 and for how long. It raises a request for port 0 of each bank and
+alert macro that has a word waiting, and a beat is taken
+(``fill_rsp_ready`` = 1) only when the words that it replaces have been
+written. The arbiter answers with grants alone, in the stage 4 command, and
+the side writes its staged word in that cycle. The alert words of a macro
+are written in order, so the side counts them itself. A grant comes at the
+earliest in the cycle after the beat was taken, when the side loads it, so
+the side always holds the word by the time the grant reaches it.
+
+When the tile ends, the fill unit waits until every staged word of the tile
+has been written, then sets the entry valid and pops the queue. The next
+tile's beats are taken only after that, which keeps one tile in the staging
+at a time.
 
 Port 0 of a bank goes to the fill write when the group in arbitration reads
 nothing on that port this cycle, or when the write has waited 16 cycles.
 In the second case the lanes that need the port wait one cycle.
+
+Side buses
+~~~~~~~~~~
+
+Each side of the crossbar stands beside its banks, outside the lane zone,
+and forms its own port addresses. The buses that join a side to the rest
+of the pipeline are these.
+
+============================ ====== ==================================================
+bus                          wires  contents
+============================ ====== ==================================================
+command, arbiter to side     55     four slot numbers (28), window base wx, wy and
+                                    alert base ax, ay (12), read enables of both ports
+                                    (10), fill write grants (5)
+fill beat, fill unit to side 76     data (64), slot (7), word (2), half, alert, valid
+read data, side to lane zone 144    rotated rows of both ports (128), alert bytes (16)
+============================ ====== ==================================================
+
+Nothing that belongs to one lane travels to a side. The lane positions,
+fractions and alert selections go from the arbiter to the lane post select
+in the lane zone.
 
 Bad tiles
 ~~~~~~~~~

@@ -33,13 +33,9 @@ module bank_arbiter
   // fill writes waiting for port 0
   input  logic [7:0] write_request,
   input  logic [7:0] write_force,
-  input  logic [7:0][8:0] write_address,
-  input  logic [7:0][31:0] write_data,
   output logic [7:0] write_grant,
   input  logic [1:0] alert_write_request,
   input  logic [1:0] alert_write_force,
-  input  logic [1:0][9:0] alert_write_address,
-  input  logic [1:0][7:0] alert_write_data,
   output logic [1:0] alert_write_grant,
 
   // stage 4 command
@@ -52,11 +48,7 @@ module bank_arbiter
   output logic [15:0] cmd_read,
   output logic [3:0] cmd_alert_read,
   output logic [7:0] cmd_write,
-  output logic [7:0][8:0] cmd_write_address,
-  output logic [7:0][31:0] cmd_write_data,
   output logic [1:0] cmd_alert_write,
-  output logic [1:0][9:0] cmd_alert_write_address,
-  output logic [1:0][7:0] cmd_alert_write_data,
   output logic [LANES-1:0] cmd_lanes,
   output logic [LANES-1:0][1:0] cmd_dx,
   output logic [LANES-1:0][1:0] cmd_dy,
@@ -264,18 +256,6 @@ module bank_arbiter
     cmd_alert_sel <= arb.alert_sel;
     cmd_bad <= bad;
     cmd_tag <= arb.tag;
-    for (int b = 0; b < 8; b++) begin
-      if (write_grant[b]) begin
-        cmd_write_address[b] <= write_address[b];
-        cmd_write_data[b] <= write_data[b];
-      end
-    end
-    for (int m = 0; m < 2; m++) begin
-      if (alert_write_grant[m]) begin
-        cmd_alert_write_address[m] <= alert_write_address[m];
-        cmd_alert_write_data[m] <= alert_write_data[m];
-      end
-    end
   end
 
 endmodule

@@ -15,16 +15,20 @@ module fill_unit
   input  logic [63:0] fill_rsp_data,
   input  logic fill_rsp_last,
 
+  // beat to the write staging of each side
+  output logic [1:0] beat_valid,
+  output logic beat_alert,
+  output logic beat_half,
+  output logic [6:0] beat_slot,
+  output logic [1:0] beat_word,
+  output logic [63:0] beat_data,
+
   // port 0 writes, elevation bank {parity, class} and alert macro
   output logic [7:0] write_request,
   output logic [7:0] write_force,
-  output logic [7:0][8:0] write_address,
-  output logic [7:0][31:0] write_data,
   input  logic [7:0] write_grant,
   output logic [1:0] alert_write_request,
   output logic [1:0] alert_write_force,
-  output logic [1:0][9:0] alert_write_address,
-  output logic [1:0][7:0] alert_write_data,
   input  logic [1:0] alert_write_grant,
 
   // tile end
@@ -69,14 +73,12 @@ module fill_unit
     end
   end
 
-  // write buffers in front of port 0
+  // occupancy of the write staging in front of port 0
   logic [7:0] bank_full;
   logic [7:0][4:0] bank_wait;
   logic [1:0][3:0] alert_full;
   logic [1:0][1:0] alert_next;
   logic [1:0][4:0] alert_wait;
-  logic [1:0][3:0][9:0] alert_address;
-  logic [1:0][3:0][7:0] alert_data;
 
   // beat position in the tile
   logic [4:0] beat;
@@ -162,13 +164,13 @@ module fill_unit
     end
   end
 
-  // the tile is valid once its buffers have drained
+  // the tile is valid once its staged words are written
   assign queue_pop = draining && buffers_empty;
   assign done_valid = queue_pop;
   assign done_slot = slot;
   assign done_bad = tile_bad;
 
-  // elevation buffers
+  // elevation staging, occupancy and wait
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_full <= 8'd0;
@@ -187,15 +189,6 @@ module fill_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (write_beat && !beat_is_alert && beat_banks[b]) begin
-        write_address[b] <= {slot, beat_row[2:1]};
-        write_data[b] <= b[0] ? fill_rsp_data[63:32] : fill_rsp_data[31:0];
-      end
-    end
-  end
-
   assign write_request = bank_full;
 
   always_comb begin
@@ -204,7 +197,7 @@ module fill_unit
     end
   end
 
-  // alert buffers, four words per macro and beat
+  // alert staging, four words per macro and beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alert_full <= '0;
@@ -227,28 +220,33 @@ module fill_unit
     end
   end
 
-  // word w = {y[1], x[2]} of the beat's four rows; bit pair {y[0], x[0]}
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 2; m++) begin
-      for (int w = 0; w < 4; w++) begin
-        if (write_beat && beat_is_alert) begin
-          alert_address[m][w] <= {slot, beat[0], w[1], w[0]};
-          for (int p = 0; p < 4; p++) begin
-            int post;
-            post = (w / 2 * 2 + p / 2) * 8 + (w % 2) * 4 + m * 2 + p % 2;
-            alert_data[m][w][2*p +: 2] <= fill_rsp_data[2*post +: 2];
-          end
-        end
-      end
-    end
-  end
-
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       alert_write_request[m] = alert_full[m][alert_next[m]];
       alert_write_force[m] = alert_wait[m][4];
-      alert_write_address[m] = alert_address[m][alert_next[m]];
-      alert_write_data[m] = alert_data[m][alert_next[m]];
+    end
+  end
+
+  // beat register; an elevation beat goes to the side of its row parity, an alert beat to both
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 2'd0;
+    end else if (!write_beat) begin
+      beat_valid <= 2'd0;
+    end else if (beat_is_alert) begin
+      beat_valid <= 2'b11;
+    end else begin
+      beat_valid <= beat_row[0] ? 2'b10 : 2'b01;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_beat) begin
+      beat_alert <= beat_is_alert;
+      beat_half <= beat[0];
+      beat_slot <= slot;
+      beat_word <= beat_row[2:1];
+      beat_data <= fill_rsp_data;
     end
   end
 

@@ -187,16 +187,18 @@ module post_fetch
     .request_slot(request_slot)
   );
 
-  // fill writes
+  // fill beats to the sides, port 0 requests to the arbiter
+  logic [1:0] beat_valid;
+  logic beat_alert;
+  logic beat_half;
+  logic [6:0] beat_slot;
+  logic [1:0] beat_word;
+  logic [63:0] beat_data;
   logic [7:0] write_request;
   logic [7:0] write_force;
-  logic [7:0][8:0] write_address;
-  logic [7:0][31:0] write_data;
   logic [7:0] write_grant;
   logic [1:0] alert_write_request;
   logic [1:0] alert_write_force;
-  logic [1:0][9:0] alert_write_address;
-  logic [1:0][7:0] alert_write_data;
   logic [1:0] alert_write_grant;
 
   fill_unit u_fill (
@@ -209,15 +211,17 @@ module post_fetch
     .fill_rsp_ready(fill_rsp_ready),
     .fill_rsp_data(fill_rsp_data),
     .fill_rsp_last(fill_rsp_last),
+    .beat_valid(beat_valid),
+    .beat_alert(beat_alert),
+    .beat_half(beat_half),
+    .beat_slot(beat_slot),
+    .beat_word(beat_word),
+    .beat_data(beat_data),
     .write_request(write_request),
     .write_force(write_force),
-    .write_address(write_address),
-    .write_data(write_data),
     .write_grant(write_grant),
     .alert_write_request(alert_write_request),
     .alert_write_force(alert_write_force),
-    .alert_write_address(alert_write_address),
-    .alert_write_data(alert_write_data),
     .alert_write_grant(alert_write_grant),
     .done_valid(done_valid),
     .done_slot(done_slot),
@@ -236,11 +240,7 @@ module post_fetch
   logic [15:0] cmd_read;
   logic [3:0] cmd_alert_read;
   logic [7:0] cmd_write;
-  logic [7:0][8:0] cmd_write_address;
-  logic [7:0][31:0] cmd_write_data;
   logic [1:0] cmd_alert_write;
-  logic [1:0][9:0] cmd_alert_write_address;
-  logic [1:0][7:0] cmd_alert_write_data;
   logic [LANES-1:0] cmd_lanes;
   logic [LANES-1:0][1:0] cmd_dx;
   logic [LANES-1:0][1:0] cmd_dy;
@@ -278,13 +278,9 @@ module post_fetch
     .slot_bad(slot_bad),
     .write_request(write_request),
     .write_force(write_force),
-    .write_address(write_address),
-    .write_data(write_data),
     .write_grant(write_grant),
     .alert_write_request(alert_write_request),
     .alert_write_force(alert_write_force),
-    .alert_write_address(alert_write_address),
-    .alert_write_data(alert_write_data),
     .alert_write_grant(alert_write_grant),
     .cmd_valid(cmd_valid),
     .cmd_slot(cmd_slot),
@@ -295,11 +291,7 @@ module post_fetch
     .cmd_read(cmd_read),
     .cmd_alert_read(cmd_alert_read),
     .cmd_write(cmd_write),
-    .cmd_write_address(cmd_write_address),
-    .cmd_write_data(cmd_write_data),
     .cmd_alert_write(cmd_alert_write),
-    .cmd_alert_write_address(cmd_alert_write_address),
-    .cmd_alert_write_data(cmd_alert_write_data),
     .cmd_lanes(cmd_lanes),
     .cmd_dx(cmd_dx),
     .cmd_dy(cmd_dy),
@@ -324,11 +316,7 @@ module post_fetch
     .cmd_read(cmd_read),
     .cmd_alert_read(cmd_alert_read),
     .cmd_write(cmd_write),
-    .cmd_write_address(cmd_write_address),
-    .cmd_write_data(cmd_write_data),
     .cmd_alert_write(cmd_alert_write),
-    .cmd_alert_write_address(cmd_alert_write_address),
-    .cmd_alert_write_data(cmd_alert_write_data),
     .cmd_lanes(cmd_lanes),
     .cmd_dx(cmd_dx),
     .cmd_dy(cmd_dy),
@@ -338,6 +326,12 @@ module post_fetch
     .cmd_bad(cmd_bad),
     .cmd_group_done(cmd_group_done),
     .cmd_tag(cmd_tag),
+    .beat_valid(beat_valid),
+    .beat_alert(beat_alert),
+    .beat_half(beat_half),
+    .beat_slot(beat_slot),
+    .beat_word(beat_word),
+    .beat_data(beat_data),
     .release_valid(release_valid),
     .release_frame_end(release_frame_end),
     .release_frame(release_frame),

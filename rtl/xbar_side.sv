@@ -15,11 +15,15 @@ module xbar_side #(
   input  logic cmd_alert_read1,
   input  logic cmd_alert_read0,
   input  logic [3:0] cmd_write,
-  input  logic [3:0][8:0] cmd_write_address,
-  input  logic [3:0][31:0] cmd_write_data,
   input  logic cmd_alert_write,
-  input  logic [9:0] cmd_alert_write_address,
-  input  logic [7:0] cmd_alert_write_data,
+
+  // fill beat for this side
+  input  logic beat_valid,
+  input  logic beat_alert,
+  input  logic beat_half,
+  input  logic [6:0] beat_slot,
+  input  logic [1:0] beat_word,
+  input  logic [63:0] beat_data,
 
   // stage 6 rotated rows, window columns 0 to 3
   output logic [3:0][15:0] row1,
@@ -55,6 +59,45 @@ module xbar_side #(
     alert_address0 = {cmd_slot[{block_y0[2], block_x[2]}], block_y0[1:0], block_x[1]};
   end
 
+  // fill write staging; the fill unit sends a beat here only when the words it replaces are written
+  logic [3:0][31:0] stage_data;
+  logic [1:0][8:0] stage_address;
+  logic [3:0][7:0] alert_stage_data;
+  logic [7:0] alert_stage_base;
+  logic [1:0] alert_stage_next;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && !beat_alert) begin
+      stage_address[beat_half] <= {beat_slot, beat_word};
+      for (int c = 0; c < 4; c++) begin
+        if (c[1] == beat_half) begin
+          stage_data[c] <= c[0] ? beat_data[63:32] : beat_data[31:0];
+        end
+      end
+    end
+    if (beat_valid && beat_alert) begin
+      alert_stage_base <= {beat_slot, beat_half};
+      for (int w = 0; w < 4; w++) begin
+        for (int p = 0; p < 4; p++) begin
+          int post;
+          post = (w / 2 * 2 + p / 2) * 8 + (w % 2) * 4 + int'(SIDE) * 2 + p % 2;
+          alert_stage_data[w][2*p +: 2] <= beat_data[2*post +: 2];
+        end
+      end
+    end
+  end
+
+  // alert words are written in order, word w = {y[1], x[2]} of the beat's four rows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alert_stage_next <= 2'd0;
+    end else if (beat_valid && beat_alert) begin
+      alert_stage_next <= 2'd0;
+    end else if (cmd_alert_write) begin
+      alert_stage_next <= alert_stage_next + 2'd1;
+    end
+  end
+
   // macros and bank registers
   logic [3:0][31:0] dout1;
   logic [3:0][31:0] dout0;
@@ -67,8 +110,8 @@ module xbar_side #(
       .csb0(!(cmd_read0[c] || cmd_write[c])),
       .web0(!cmd_write[c]),
       .wmask0(4'hf),
-      .addr0(cmd_write[c] ? cmd_write_address[c] : address0[c]),
-      .din0(cmd_write_data[c]),
+      .addr0(cmd_write[c] ? stage_address[c / 2] : address0[c]),
+      .din0(stage_data[c]),
       .dout0(dout0[c]),
       .clk1(clk),
       .csb1(!cmd_read1[c]),
@@ -82,8 +125,8 @@ module xbar_side #(
     .csb0(!(cmd_alert_read0 || cmd_alert_write)),
     .web0(!cmd_alert_write),
     .wmask0(1'b1),
-    .addr0(cmd_alert_write ? cmd_alert_write_address : alert_address0),
-    .din0(cmd_alert_write_data),
+    .addr0(cmd_alert_write ? {alert_stage_base, alert_stage_next} : alert_address0),
+    .din0(alert_stage_data[alert_stage_next]),
     .dout0(alert_dout0),
     .clk1(clk),
     .csb1(!cmd_alert_read1),
