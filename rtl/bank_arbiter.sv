@@ -210,7 +210,14 @@ module bank_arbiter
       remaining <= '0;
     end else if (arb_free) begin
       arb_valid <= skid_valid || accept;
-      remaining <= skid_valid ? skid_lanes : pass_lanes;
+      // an empty stage 3 serves no lanes, so an idle cycle never reads the last pass's slots again
+      if (skid_valid) begin
+        remaining <= skid_lanes;
+      end else if (accept) begin
+        remaining <= pass_lanes;
+      end else begin
+        remaining <= '0;
+      end
     end else begin
       remaining <= remaining & ~grant;
     end

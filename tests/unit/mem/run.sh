@@ -45,6 +45,7 @@ done <<'CASES'
 +reset_at=300 +scale=60000 +angle=20
 +reset_at=1000 +scale=16384 +angle=45 +latency=300 +width=640 +rows=20
 +scale=16384 +angle=45 +latency=500 +rows=40 +width=1280 +frames=4 +max_cycles=2000000
++scale=16384 +angle=90 +width=640 +rows=20 +frames=3 +latency=20 +min_forced=100
 CASES
 
 if [ $fail -ne 0 ]; then

@@ -20,6 +20,7 @@ module tb_post_fetch;
   int same = 0;              // every frame at the same place and level
   int stall_every = 0;       // gaps between groups
   int max_cycles = 200000;
+  int min_forced = 0;        // port 0 writes that must have waited the full 16 cycles
   int seed = 1;
 
   logic fill_req_valid;
@@ -276,6 +277,109 @@ module tb_post_fetch;
     end
   end
 
+  // port 0 writes against the tile that each slot was requested for
+  int slot_tx [SLOTS];
+  int slot_ty [SLOTS];
+  int slot_level [SLOTS];
+  int slot_writes [SLOTS];
+  int writes = 0;
+  int forced_writes = 0;
+  int reads = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && dut.request_push) begin
+      slot_tx[dut.request_slot] = fill_req_tile_x;
+      slot_ty[dut.request_slot] = fill_req_tile_y;
+      slot_level[dut.request_slot] = fill_req_level;
+      slot_writes[dut.request_slot] = 0;
+    end
+    if (rst_n && dut.done_valid && !dut.done_bad && slot_writes[dut.done_slot] != 48) begin
+      $display("ERROR slot %0d ended its tile after %0d writes", dut.done_slot, slot_writes[dut.done_slot]);
+      errors = errors + 1;
+    end
+    if (rst_n) begin
+      forced_writes = forced_writes + $countones({dut.write_grant & dut.write_force, dut.alert_write_grant & dut.alert_write_force});
+    end
+  end
+
+  function automatic void check_write(input int slot, input int x, input int y, input logic [15:0] got, input logic is_alert);
+    logic [15:0] expected;
+    int tx;
+    int ty;
+    tx = slot_tx[slot] * 8 + x;
+    ty = slot_ty[slot] * 8 + y;
+    expected = is_alert ? {14'd0, alert(tx, ty, slot_level[slot])} : elevation(tx, ty, slot_level[slot]);
+    if (got != expected) begin
+      if (errors < 20) begin
+        $display("ERROR %s write to slot %0d post %0d %0d got %h expected %h", is_alert ? "alert" : "elevation", slot, x, y, got, expected);
+      end
+      errors = errors + 1;
+    end
+  endfunction
+
+  function automatic void check_access(input int slot, input logic write, input string what);
+    if (write && dut.slot_valid[slot]) begin
+      $display("ERROR %s writes slot %0d while it is valid", what, slot);
+      errors = errors + 1;
+    end
+    if (!write && !dut.slot_valid[slot]) begin
+      $display("ERROR %s reads slot %0d while it is not valid, cycle %0d", what, slot, cycle);
+      errors = errors + 1;
+    end
+  endfunction
+
+  for (genvar s = 0; s < 2; s++) begin : g_side_monitor
+    for (genvar c = 0; c < 4; c++) begin : g_bank_monitor
+      always_ff @(posedge clk) begin
+        if (rst_n && !dut.u_xbar.g_side[s].u_side.g_bank[c].u_bank.csb0) begin
+          logic [8:0] address;
+          logic [31:0] data;
+          address = dut.u_xbar.g_side[s].u_side.g_bank[c].u_bank.addr0;
+          data = dut.u_xbar.g_side[s].u_side.g_bank[c].u_bank.din0;
+          if (!dut.u_xbar.g_side[s].u_side.g_bank[c].u_bank.web0) begin
+            check_access(int'(address[8:2]), 1'b1, "bank port 0");
+            check_write(int'(address[8:2]), 2 * c, 2 * int'(address[1:0]) + s, data[15:0], 1'b0);
+            check_write(int'(address[8:2]), 2 * c + 1, 2 * int'(address[1:0]) + s, data[31:16], 1'b0);
+            slot_writes[address[8:2]] = slot_writes[address[8:2]] + 1;
+            writes = writes + 1;
+          end else begin
+            check_access(int'(address[8:2]), 1'b0, "bank port 0");
+            reads = reads + 1;
+          end
+        end
+        if (rst_n && !dut.u_xbar.g_side[s].u_side.g_bank[c].u_bank.csb1) begin
+          check_access(int'(dut.u_xbar.g_side[s].u_side.g_bank[c].u_bank.addr1[8:2]), 1'b0, "bank port 1");
+          reads = reads + 1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && !dut.u_xbar.g_side[s].u_side.u_alert.csb0) begin
+        logic [9:0] address;
+        logic [7:0] data;
+        address = dut.u_xbar.g_side[s].u_side.u_alert.addr0;
+        data = dut.u_xbar.g_side[s].u_side.u_alert.din0;
+        if (!dut.u_xbar.g_side[s].u_side.u_alert.web0) begin
+          check_access(int'(address[9:3]), 1'b1, "alert port 0");
+          for (int i = 0; i < 4; i++) begin
+            check_write(int'(address[9:3]), 4 * int'(address[0]) + 2 * s + i % 2, 2 * int'(address[2:1]) + i / 2,
+              {14'd0, data[2*i +: 2]}, 1'b1);
+          end
+          slot_writes[address[9:3]] = slot_writes[address[9:3]] + 1;
+          writes = writes + 1;
+        end else begin
+          check_access(int'(address[9:3]), 1'b0, "alert port 0");
+          reads = reads + 1;
+        end
+      end
+      if (rst_n && !dut.u_xbar.g_side[s].u_side.u_alert.csb1) begin
+        check_access(int'(dut.u_xbar.g_side[s].u_side.u_alert.addr1[9:3]), 1'b0, "alert port 1");
+        reads = reads + 1;
+      end
+    end
+  end
+
   // checker
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -350,6 +454,7 @@ module tb_post_fetch;
     void'($value$plusargs("bad_every=%d", bad_every));
     void'($value$plusargs("stall_every=%d", stall_every));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("min_forced=%d", min_forced));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("late=%d", late));
     void'($value$plusargs("junk=%d", junk));
@@ -421,6 +526,11 @@ module tb_post_fetch;
     end
     $display("groups %0d cycles %0d first %0d tiles %0d bad posts %0d discarded %0d bad tiles %0d",
       groups_out, cycle, first_post_cycle, tile_count, bad_posts, discarded_count, bad_count);
+    $display("port 0 writes %0d, of them forced %0d, reads %0d", writes, forced_writes, reads);
+    if (writes == 0 || reads == 0 || forced_writes < min_forced) begin
+      $display("ERROR too few writes, forced writes or reads at the macros");
+      errors = errors + 1;
+    end
     if (discarded_count != 16'(junk)) begin
       $display("ERROR discarded %0d expected %0d", discarded_count, junk);
       errors = errors + 1;
