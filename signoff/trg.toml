@@ -35,3 +35,58 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# apb_paddr[1:0]: word addresses only
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte address bits are ignored as the interface states"
+
+# crossings between pclk and clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first", "u_core_reset.second"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first", "u_apb_reset.second"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode is 1 while shifting, so the reset synchronizers pass the pins straight through and both pins are held inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.config_request", "u_cfg_cdc.config_ack", "u_cfg_cdc.status_request", "u_cfg_cdc.status_ack"]
+reason = "four-phase request and acknowledge levels of the register set and status channels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_cdc.apb_alive", "u_cfg_cdc.core_alive"]
+reason = "out-of-reset levels of each domain, set after the domain's reset is released and passed through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.g_committed[*].value"]
+to = ["u_cfg_cdc.g_core_set[*].value"]
+reason = "committed register set, held on pclk while its channel requests; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_enable"]
+to = ["u_cfg_cdc.enable"]
+reason = "head enable vector, held on pclk while channel 6 requests; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.snapshot_holds", "u_cfg_cdc.snapshot_discarded", "u_cfg_cdc.snapshot_bad"]
+to = ["u_cfg_cdc.status_holds", "u_cfg_cdc.status_discarded", "u_cfg_cdc.status_bad"]
+reason = "status snapshot, held on clk while the status channel requests; the APB side loads it on the synchronized request"
