@@ -331,7 +331,15 @@ side enables exactly the words that the served lanes read, so no word of a
 filling slot is ever read. Lanes that are not served stay in the stage 3
 register and are arbitrated again in the next cycle. The pass leaves stage
 3 in the cycle in which its last lanes are served. Each command carries the
-lanes served, whether it completes its group, and the group's tag.
+lanes served, whether it completes its group, and the group's tag. A cycle
+with no pass in stage 3 serves no lanes and reads nothing.
+
+The arbiter does not look up the directory at stage 3. The pass carries the
+state (filling or valid, and bad) of each entry that its stage 2 lookup hit,
+and the skid buffer and the stage 3 register update it from the fill unit's
+tile ends in every cycle that the pass waits. An entry that a pass holds can
+only go from filling to valid, so this copy always equals the directory's
+state, and the four tile states reach the grant logic from registers.
 
 Stage 7 emission
 ~~~~~~~~~~~~~~~~

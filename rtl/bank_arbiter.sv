@@ -26,9 +26,12 @@ module bank_arbiter
   input  logic pass_group_last,
   input  group_tag_t pass_tag,
 
-  // slot state
-  input  logic [SLOTS-1:0] slot_valid,
-  input  logic [SLOTS-1:0] slot_bad,
+  // state of the entries that the pass's lookups hit, and tile ends
+  input  logic [3:0] pass_tile_valid,
+  input  logic [3:0] pass_tile_bad,
+  input  logic done_valid,
+  input  logic [6:0] done_slot,
+  input  logic done_bad,
 
   // fill writes waiting for port 0
   input  logic [7:0] write_request,
@@ -118,16 +121,42 @@ module bank_arbiter
   assign pass_ready = !skid_valid;
   assign accept = pass_valid && pass_ready;
 
-  // tiles valid and bad, by quadrant
-  logic [3:0] quad_valid;
-  logic [3:0] quad_bad;
+  // Tile state by quadrant, taken with the pass and updated by the fill unit's tile ends, so that it
+  // always equals the directory's state of the slot. An entry that a pass holds only goes from filling
+  // to valid while the pass waits, which is the one change that these registers follow.
+  logic [3:0] skid_tile_valid;
+  logic [3:0] skid_tile_bad;
+  logic [3:0] tile_valid;
+  logic [3:0] tile_bad;
+  logic [3:0] in_valid_next;
+  logic [3:0] in_bad_next;
+  logic [3:0] skid_valid_next;
+  logic [3:0] skid_bad_next;
+  logic [3:0] arb_valid_next;
+  logic [3:0] arb_bad_next;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      quad_valid[q] = !arb.need[q] || slot_valid[arb.slot[q]];
-      quad_bad[q] = arb.need[q] && slot_bad[arb.slot[q]];
+      logic in_done;
+      logic skid_done;
+      logic arb_done;
+      in_done = done_valid && (pass_slot[q] == done_slot);
+      skid_done = done_valid && (skid.slot[q] == done_slot);
+      arb_done = done_valid && (arb.slot[q] == done_slot);
+      in_valid_next[q] = pass_tile_valid[q] || in_done;
+      in_bad_next[q] = in_done ? done_bad : pass_tile_bad[q];
+      skid_valid_next[q] = skid_tile_valid[q] || skid_done;
+      skid_bad_next[q] = skid_done ? done_bad : skid_tile_bad[q];
+      arb_valid_next[q] = tile_valid[q] || arb_done;
+      arb_bad_next[q] = arb_done ? done_bad : tile_bad[q];
     end
   end
+
+  logic [3:0] quad_valid;
+  logic [3:0] quad_bad;
+
+  assign quad_valid = ~arb.need | tile_valid;
+  assign quad_bad = arb.need & tile_bad;
 
   // lanes whose tiles are ready, and the port-0 words they read
   logic [LANES-1:0] ready_lanes;
@@ -201,6 +230,11 @@ module bank_arbiter
     if (!skid_valid) begin
       skid <= in_pass;
       skid_lanes <= pass_lanes;
+      skid_tile_valid <= in_valid_next;
+      skid_tile_bad <= in_bad_next;
+    end else begin
+      skid_tile_valid <= skid_valid_next;
+      skid_tile_bad <= skid_bad_next;
     end
   end
 
@@ -226,6 +260,16 @@ module bank_arbiter
   always_ff @(posedge clk) begin
     if (arb_load) begin
       arb <= skid_valid ? skid : in_pass;
+    end
+    if (!arb_load) begin
+      tile_valid <= arb_valid_next;
+      tile_bad <= arb_bad_next;
+    end else if (skid_valid) begin
+      tile_valid <= skid_valid_next;
+      tile_bad <= skid_bad_next;
+    end else begin
+      tile_valid <= in_valid_next;
+      tile_bad <= in_bad_next;
     end
   end
 

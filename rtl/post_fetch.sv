@@ -230,6 +230,23 @@ module post_fetch
     .bad_count(bad_count)
   );
 
+  // state of the entry that each set's lookup hit, for the quadrant that the set serves
+  logic [3:0] hit_valid;
+  logic [3:0] hit_bad;
+  logic [3:0] pass_tile_valid;
+  logic [3:0] pass_tile_bad;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      hit_valid[k] = slot_valid[{2'(k), look_way[k]}];
+      hit_bad[k] = slot_bad[{2'(k), look_way[k]}];
+    end
+    for (int q = 0; q < 4; q++) begin
+      pass_tile_valid[q] = hit_valid[pass_slot[q][6:5]];
+      pass_tile_bad[q] = hit_bad[pass_slot[q][6:5]];
+    end
+  end
+
   // stage 3
   logic cmd_valid;
   logic [3:0][6:0] cmd_slot;
@@ -274,8 +291,11 @@ module post_fetch
     .pass_alert_sel(pass_alert_sel),
     .pass_group_last(pass_group_last),
     .pass_tag(pass_tag),
-    .slot_valid(slot_valid),
-    .slot_bad(slot_bad),
+    .pass_tile_valid(pass_tile_valid),
+    .pass_tile_bad(pass_tile_bad),
+    .done_valid(done_valid),
+    .done_slot(done_slot),
+    .done_bad(done_bad),
     .write_request(write_request),
     .write_force(write_force),
     .write_grant(write_grant),

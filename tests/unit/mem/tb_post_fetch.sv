@@ -300,6 +300,17 @@ module tb_post_fetch;
     if (rst_n) begin
       forced_writes = forced_writes + $countones({dut.write_grant & dut.write_force, dut.alert_write_grant & dut.alert_write_force});
     end
+    // the arbiter's copy of its tiles' state against the directory
+    if (rst_n && dut.u_arbiter.arb_valid) begin
+      for (int q = 0; q < 4; q++) begin
+        if (dut.u_arbiter.arb.need[q] && ({dut.u_arbiter.tile_valid[q], dut.u_arbiter.tile_bad[q]}
+            != {dut.slot_valid[dut.u_arbiter.arb.slot[q]], dut.slot_bad[dut.u_arbiter.arb.slot[q]]})) begin
+          $display("ERROR arbiter holds quadrant %0d slot %0d as valid %b bad %b", q, dut.u_arbiter.arb.slot[q],
+            dut.u_arbiter.tile_valid[q], dut.u_arbiter.tile_bad[q]);
+          errors = errors + 1;
+        end
+      end
+    end
   end
 
   function automatic void check_write(input int slot, input int x, input int y, input logic [15:0] got, input logic is_alert);
