@@ -230,7 +230,8 @@ module post_fetch
     .bad_count(bad_count)
   );
 
-  // state of the entry that each set's lookup hit, for the quadrant that the set serves
+  // state of the entry that each set's lookup hit, for the quadrant that the set serves; quadrant q
+  // lies in set s ^ q when quadrant 0 lies in set s
   logic [3:0] hit_valid;
   logic [3:0] hit_bad;
   logic [3:0] pass_tile_valid;
@@ -242,8 +243,8 @@ module post_fetch
       hit_bad[k] = slot_bad[{2'(k), look_way[k]}];
     end
     for (int q = 0; q < 4; q++) begin
-      pass_tile_valid[q] = hit_valid[pass_slot[q][6:5]];
-      pass_tile_bad[q] = hit_bad[pass_slot[q][6:5]];
+      pass_tile_valid[q] = hit_valid[pass_slot[0][6:5] ^ 2'(q)];
+      pass_tile_bad[q] = hit_bad[pass_slot[0][6:5] ^ 2'(q)];
     end
   end
 
