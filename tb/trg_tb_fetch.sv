@@ -25,6 +25,7 @@ module trg_tb_fetch
   } request_t;
 
   request_t pending [$];
+  longint last_requested [longint];
   longint cycle;
   int beat;
   int request_number = 0;
@@ -85,6 +86,11 @@ module trg_tb_fetch
         request.last_beat = 17;
         if (fault_plan.exists(request_number))
           request.last_beat = fault_plan[request_number];
+        if (repeat_window_cycles > 0 && last_requested.exists(tile_key(request.level, request.tile_x * 8, request.tile_y * 8))
+            && cycle - last_requested[tile_key(request.level, request.tile_x * 8, request.tile_y * 8)] < longint'(repeat_window_cycles))
+          report_error($sformatf("tile %0d,%0d of level %0d requested again within %0d cycles", request.tile_x, request.tile_y,
+                                 request.level, repeat_window_cycles));
+        last_requested[tile_key(request.level, request.tile_x * 8, request.tile_y * 8)] = cycle;
         request_number <= request_number + 1;
         requests_taken <= requests_taken + 1;
         pending.push_back(request);

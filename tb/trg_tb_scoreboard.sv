@@ -27,6 +27,7 @@ module trg_tb_scoreboard
 
   // frames since the last core reset
   real frame_start_times [$];
+  real frame_end_times [$];
   longint frame_end_cycle;
   longint cycle;
 
@@ -165,6 +166,8 @@ module trg_tb_scoreboard
       frame_floor_time = frame_start_times[count - lag_frames];
     else
       frame_floor_time = core_release_time;
+    if (floor_from_end && frame_end_times.size() >= lag_frames)
+      frame_floor_time = frame_end_times[frame_end_times.size() - lag_frames] - floor_margin_ns;
     if (count >= lag_frames + 1 && last_control_event < frame_start_times[count - 1 - lag_frames] && !round_robin_due(head))
       report_error($sformatf("frame of head %0d out of round-robin order after head %0d (enable %b)", head, last_head, ctrl_value));
     if (frame_start_times.size() > 0 && cycle - frame_end_cycle > longint'(max_frame_gap))
@@ -220,6 +223,7 @@ module trg_tb_scoreboard
     end
     frame_active = 0;
     frame_end_cycle = cycle;
+    frame_end_times.push_back($realtime);
   endfunction
 
   function automatic void row_done();
@@ -338,6 +342,7 @@ module trg_tb_scoreboard
         frames_cut++;
       frame_active = 0;
       frame_start_times.delete();
+      frame_end_times.delete();
       measure_ends.delete();
       measure_widths.delete();
       held_valid <= 1'b0;

@@ -477,6 +477,8 @@
     // shows the old bits after the frames that could still hold them.
     regs = make_regs(802.25, 2026.25, 0.0, 1.0, 1, 2500, 120, 24);
     regs.origin = '0;
+    floor_from_end = 1;
+    repeat_window_cycles = 300;
     alert_version = 0;
     write_head(0, regs);
     commit(6'b000001);
