@@ -59,7 +59,7 @@ module xbar_side #(
     alert_address0 = {cmd_slot[{block_y0[2], block_x[2]}], block_y0[1:0], block_x[1]};
   end
 
-  // fill write staging; the fill unit sends a beat here only when the words it replaces are written
+  // fill write staging, loaded only when the words that a beat replaces have been written
   logic [3:0][31:0] stage_data;
   logic [1:0][8:0] stage_address;
   logic [3:0][7:0] alert_stage_data;
@@ -87,7 +87,7 @@ module xbar_side #(
     end
   end
 
-  // alert words are written in order, word w = {y[1], x[2]} of the beat's four rows
+  // alert words go out in order, word w = {y[1], x[2]} of the beat's four rows
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alert_stage_next <= 2'd0;
