@@ -6,7 +6,7 @@ SYNTH_INPUTS = tools/synth.tcl
 PNR_RUN = laypnr -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
 
-# equivalence of the last netlist with the RTL: tools/eqcheck.sh NETLIST STAGES OUT_DIR SOURCES...
+# equivalence of the last netlist with the RTL: tools/eqcheck.sh NETLIST SYNTH_NETLIST STAGES OUT_DIR SOURCES...
 EQ_RUN = tools/eqcheck.sh
 
 # gate-level simulation: the cells' models with the delays of an SDF file, without timing checks
