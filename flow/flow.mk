@@ -93,7 +93,7 @@ pictures: $(FLOW)/grt.odb
 
 # the routed netlist against the RTL, with scan held off
 eqcheck: $(FLOW)/route.odb
-	$(EQ_RUN) $(FLOW)/route.v $(FLOW)/synth/stages $(FLOW)/eqcheck $(RTL_SOURCES) > $(FLOW_LOGS)/eqcheck.log 2>&1 \
+	$(EQ_RUN) $(FLOW)/route.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(FLOW)/eqcheck $(RTL_SOURCES) > $(FLOW_LOGS)/eqcheck.log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/eqcheck.log; false)
 
 # every scan chain shifts a stream through the routed netlist
