@@ -2,16 +2,24 @@ Runs
 ====
 
 Each run that decided something, with its record. Timing is at the slow
-corner (ss_100C_1v60) in the functional mode, hold at the fast corner
-(ff_n40C_1v95), both from the flow's own timer on estimated wires. Overflow
-is the global router's count of overflowing gcell edges; area is the
-standard-cell utilization by the specification's definition.
+corner (ss_100C_1v60) in the functional mode and hold at the fast corner
+(ff_n40C_1v95), both from the flow's own timer: placed figures on placement
+estimates, global-route figures on global-route wires. Overflow is the
+global router's count of overflowing gcell edges, DRC the detailed router's
+violations, and area the standard-cell utilization by the specification's
+definition.
 
-===== ============================ =========== ========== ========== ======== ========== ======== ======================
-run   record                       stage       WNS (ns)   TNS (ns)   hold     overflow   DRC      area
-===== ============================ =========== ========== ========== ======== ========== ======== ======================
-001   001-first-synthesis          synthesis   0.005 est. 0          -        -          -        0.969 mm2 of cells
-002   002-first-floorplan-gate     global rte  -4.364     -10,729    +0.011   174,393    -        56.0% start, 67.9% placed
-003   003-placement-density        global rte  +0.585 pl.            -        63,581     -        62.7% placed
-004   004-floorplan-check-bad-input check      -          -          -        -          -        -
-===== ============================ =========== ========== ========== ======== ========== ======== ======================
+===== ================================= ============ ========== ========= ======== ========= ========= ====================
+run   record                            stage        WNS (ns)   TNS (ns)  hold     overflow  DRC       area
+===== ================================= ============ ========== ========= ======== ========= ========= ====================
+001   001-first-synthesis               synthesis    +0.005     0         -        -         -         0.969 mm2 of cells
+002   002-first-floorplan-gate          placed       -2.057     -4,698    +0.064   174,393   -         56.0% start, 67.9%
+003   003-placement-density             placed       +0.585     0         -        63,581    -         62.7%
+004   004-floorplan-check-bad-input     check        -          -         -        -         -         -
+005   005-first-route                   routed       -0.660     -46.6     +0.035   100,252   133,226   65.9%
+006   006-larger-outline                placed       +0.866     0         +0.156   51,578    -         45.1% start, 50.3%
+007   007-gate-cut-traffic              placed       +0.810     0         +0.161   117,673   -         56.1% start, 62.9%
+===== ================================= ============ ========== ========= ======== ========= ========= ====================
+
+Run 003's row is its best setting (density 0.8, global route with 20% held
+back on every layer). Run 006 is a trial outside the specification.
