@@ -9,23 +9,34 @@ SIGNOFF_JOBS ?= 8
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/murphi.mk
+-include checks/four_state/four_state.mk
+-include checks/scan_capture/scan_capture.mk
 
-.PHONY: help check check-function check-early signoff
+.PHONY: help check check-function check-early flow-gate signoff signoff-run own-checks
 
 help:
 	@echo "make check      function sign-off, flow at full size, early sign-off, floorplan check, equivalence"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off"
 	@echo "make model      protocol models (outside CI)"
 
-# function checks: lock, design.json, bench and mutants
+# function checks: lock, design.json, bench, coverage and mutants
 check-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed database
 check-early: early-def
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
-check: check-function route floorplan-check check-early eqcheck
+# routed layout: router violations, antennas, slack and unrouted nets, against signoff/pending
+flow-gate: route
+	python3 checks/flow_gate.py --flow $(BUILD)/flow --report $(BUILD)/flow/reports/flow_gate.txt
 
-signoff: final
+check: check-function flow-gate floorplan-check check-early eqcheck
+
+# the whole sign-off, then the project's own checks of what it does not measure
+signoff-run: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trg
+
+own-checks: flow-gate floorplan-check scan-shift scan-capture four-state
+
+signoff: signoff-run own-checks
