@@ -59,6 +59,9 @@ input_paths:
 verilog_design1_top: 'trg'
 verilog_design2_top: 'trg'
 mode: replace
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 4
+unset_registers: chosen_after_reset
 coarse_cells: true
 hints: ['in/stages']
 $common
