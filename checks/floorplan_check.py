@@ -16,6 +16,9 @@ from collections import defaultdict
 from fnmatch import fnmatch
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import pending
+
 ROOT = Path(__file__).resolve().parent.parent
 SETTINGS = ROOT / "flow" / "settings"
 ZONE_LIMIT = 0.60
@@ -149,15 +152,20 @@ def unescape(name):
 
 class Check:
     def __init__(self):
-        self.lines = []
-        self.failed = False
+        self.results = []
+        self.notes = {}
 
     def item(self, name, ok, detail):
-        self.lines.append(f"{'pass' if ok else 'FAIL'}  {name}: {detail}")
-        self.failed |= not ok
+        self.results.append((slug(name), ok, detail))
 
     def note(self, text):
-        self.lines.append(f"      {text}")
+        if self.results:
+            self.notes.setdefault(self.results[-1][0], []).append(f"      {text}")
+
+
+# an item's key in signoff/pending: floorplan_check.NAME
+def slug(name):
+    return re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
 
 
 def rect_overlap(a, b):
@@ -184,12 +192,18 @@ def main():
     except (OSError, ValueError, KeyError, subprocess.CalledProcessError, Fail) as error:
         print(f"floorplan check could not run: {error}", file=sys.stderr)
         return 2
-    text = "\n".join(check.lines) + "\n"
+    code, judged = pending.judge("floorplan_check", check.results)
+    lines = []
+    for line, (key, _, _) in zip(judged, check.results):
+        lines.append(line)
+        lines.extend(check.notes.get(key, []))
+    lines.extend(judged[len(check.results):])
+    text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
         Path(args.report).write_text(text)
-    return 1 if check.failed else 0
+    return code
 
 
 def run(args, check):
