@@ -1,23 +1,34 @@
 #!/usr/bin/env python3
 import argparse
+import random
 import re
 import subprocess
 import sys
 import time
 from pathlib import Path
 
-RESET_PINS = ("RESET_B", "SET_B")
 CELL_PREFIX = "sky130_fd_sc_hd__"
+RESET_PINS = ("RESET_B", "SET_B")
+CELL_OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
+MEMORY_OUTPUTS = {"dout0", "dout1"}
 MARGIN = 16
 REPORT_LIMIT = 40
+PHASES = ("first load", "first capture", "first unload", "second capture", "second unload")
 
 TESTBENCH = """`timescale 1ns/1ps
 module scan_capture_tb;
   localparam int CHAINS = {chains};
   localparam int LOAD = {load};
   localparam int NETS = {nets};
+  localparam int FLOPS = {flops};
   localparam int REPORT_LIMIT = {report_limit};
   localparam int LENGTH [CHAINS] = '{{{lengths}}};
+  localparam int START [CHAINS] = '{{{starts}}};
+  localparam int COUNT [CHAINS] = '{{{counts}}};
+  localparam logic [CHAINS-1:0] THROUGH = {chains}'b{through};
+{streams}
+{expects}
+{down}
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -63,7 +74,11 @@ module scan_capture_tb;
 
   // asynchronous reset and set nets of every flop
   wire [NETS-1:0] reset_nets;
-{probes}
+{reset_probes}
+
+  // every chain flop, in chain order from scan_in
+  wire [FLOPS-1:0] flop_q;
+{flop_probes}
 
   // phases: 0 first load, 1 first capture, 2 first unload and second load, 3 second capture, 4 second unload
   int phase = 0;
@@ -104,35 +119,14 @@ module scan_capture_tb;
     end
   end
 
+  logic [FLOPS-1:0] captured;
   logic [CHAINS-1:0] sent [LOAD];
-  int known [CHAINS];
-  int zeros [CHAINS];
-  int wrong [CHAINS];
-  logic [31:0] state = 32'h1;
-
-  function automatic logic next_bit();
-    state = {{state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]}};
-    return state[0];
-  endfunction
-
-  // a chain's last LENGTH bits of the second load alternate, and the bits ahead of them are random,
-  // so that the first unload shows the chain's length exactly
-  function automatic logic [CHAINS-1:0] pattern(input int load, input int cycle);
-    logic [CHAINS-1:0] bits;
-    for (int c = 0; c < CHAINS; c++) begin
-      if (load == 0) begin
-        bits[c] = 1'b0;
-      end else if (load == 1 && cycle >= LOAD - LENGTH[c]) begin
-        bits[c] = (cycle + c) % 2;
-      end else begin
-        bits[c] = next_bit();
-      end
-    end
-    return bits;
-  endfunction
 
   // the edge that shifts in the load's last bit, then one edge with scan_en at 0
-  task automatic capture();
+  task automatic capture(input int index);
+    int wrong;
+    int first;
+    int sources_wrong;
     @(posedge clk);
     #1;
     if (phase == 0) begin
@@ -145,14 +139,39 @@ module scan_capture_tb;
     if (drop_scan_mode) begin
       scan_mode = 1'b0;
     end
+    #25;
+    for (int c = 0; c < CHAINS; c++) begin
+      wrong = 0;
+      first = -1;
+      sources_wrong = 0;
+      for (int p = 0; p < COUNT[c]; p++) begin
+        if (MASK[START[c] + p] && flop_q[START[c] + p] !== EXPECT[index][START[c] + p]) begin
+          wrong++;
+          if (first < 0) begin
+            first = p;
+          end
+          if (SOURCE[START[c] + p]) begin
+            sources_wrong++;
+          end
+        end
+      end
+      $display("LOAD %0d CHAIN %0d WRONG %0d FIRST %0d SOURCES %0d", index, c, wrong, first, sources_wrong);
+    end
   endtask
 
-  // the first sample is taken just after the capture edge, before any shift
-  task automatic unload(input int index, input int next_load);
+  // bit t of a chain's unload is its last flop but t; the first is taken before any shift
+  task automatic unload(input int index);
+    int known [CHAINS];
+    int expected [CHAINS];
+    int wrong [CHAINS];
+    int shifted [CHAINS];
+    logic bit_value;
+    int flop;
     for (int c = 0; c < CHAINS; c++) begin
       known[c] = 0;
-      zeros[c] = 0;
+      expected[c] = 0;
       wrong[c] = 0;
+      shifted[c] = 0;
     end
     for (int t = 0; t < LOAD; t++) begin
       @(posedge clk);
@@ -162,41 +181,60 @@ module scan_capture_tb;
         scan_en = 1'b1;
         scan_mode = 1'b1;
       end
-      scan_in = pattern(next_load, t);
+      for (int c = 0; c < CHAINS; c++) begin
+        scan_in[c] = STREAM[index + 1][c][t];
+      end
       sent[t] = scan_in;
-      #30;
+      #25;
+      if (t == 0) begin
+        captured = flop_q;
+      end
+      #5;
       for (int c = 0; c < CHAINS; c++) begin
         if (t < LENGTH[c]) begin
+          flop = START[c] + COUNT[c] - 1 - t;
+          bit_value = captured[flop] ^ DOWN[flop];
           if (scan_out[c] === 1'b0 || scan_out[c] === 1'b1) begin
             known[c]++;
           end
-          if (scan_out[c] === 1'b0) begin
-            zeros[c]++;
+          if (bit_value === 1'b0 || bit_value === 1'b1) begin
+            expected[c]++;
+          end else begin
+            $display("UNKNOWN %0d FLOP %0d", index, flop);
           end
-        end else if (scan_out[c] !== sent[t - LENGTH[c]][c]) begin
-          wrong[c]++;
+          if (scan_out[c] !== bit_value) begin
+            wrong[c]++;
+          end
+        end else begin
+          shifted[c]++;
+          if (scan_out[c] !== (sent[t - LENGTH[c]][c] ^ THROUGH[c])) begin
+            wrong[c]++;
+          end
         end
       end
     end
     for (int c = 0; c < CHAINS; c++) begin
-      $display("UNLOAD %0d CHAIN %0d KNOWN %0d ZEROS %0d SHIFTED %0d WRONG %0d", index, c, known[c], zeros[c],
-               LOAD - LENGTH[c], wrong[c]);
+      $display("UNLOAD %0d CHAIN %0d KNOWN %0d EXPECTED %0d SHIFTED %0d WRONG %0d", index, c, known[c], expected[c],
+               shifted[c], wrong[c]);
     end
   endtask
 
   initial begin
     drop_scan_mode = $test$plusargs("drop_scan_mode");
 
-    // first load, all zeros
+    // first load, a 0 in every flop
     for (int t = 0; t < LOAD; t++) begin
       @(posedge clk);
       #5;
-      scan_in = pattern(0, t);
+      for (int c = 0; c < CHAINS; c++) begin
+        scan_in[c] = STREAM[0][c][t];
+      end
     end
-    capture();
-    unload(0, 1);
-    capture();
-    unload(1, 2);
+
+    capture(0);
+    unload(0);
+    capture(1);
+    unload(1);
     for (int p = 0; p < 5; p++) begin
       $display("PHASE %0d EDGE_FAULTS %0d CHANGE_FAULTS %0d", p, edge_faults[p], change_faults[p]);
     end
@@ -207,17 +245,13 @@ module scan_capture_tb;
 endmodule
 """
 
-PHASES = ("first load", "first capture", "first unload", "second capture", "second unload")
-
 
 def read_chains(path):
     chains = []
     for line in Path(path).read_text().splitlines():
         fields = line.split()
-        if not fields:
-            continue
-        index, port, flops, falling = fields[:4]
-        chains.append((int(index), port, int(flops), int(falling)))
+        if fields:
+            chains.append((int(fields[0]), fields[1], int(fields[2]), int(fields[3])))
     return chains
 
 
@@ -230,27 +264,142 @@ def net_name(text):
     return text
 
 
-def reset_nets(netlist):
-    text = Path(netlist).read_text()
+def read_netlist(path):
+    text = Path(path).read_text()
+    if len(re.findall(r"^\s*module\s", text, re.M)) != 1:
+        raise ValueError(f"{path} is not a flat netlist of one module")
     body = text[text.index(";") + 1:]
-    instance = re.compile(r"\s*(" + CELL_PREFIX + r"\w+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+    instance = re.compile(r"\s*(\w+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
     pin = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
-    nets = {}
-    cells = {}
+    alias = re.compile(r"\s*assign\s+(\\\S+\s|[^\s=]+)\s*=\s*(\\\S+\s|[^\s;]+)\s*$")
+    instances = []
     for statement in body.split(";"):
-        if "SET_B" not in statement:
+        if statement.lstrip().startswith("assign"):
+            # a net joined to another acts as a buffer
+            match = alias.match(statement)
+            if not match:
+                raise ValueError(f"{path} has an assignment that is not one net to another: {statement.strip()}")
+            instances.append((CELL_PREFIX + "assign", "assign", {"A": net_name(match.group(2)),
+                                                                 "X": net_name(match.group(1))}))
             continue
         match = instance.match(statement)
-        if not match:
+        if not match or match.group(1) in ("wire", "input", "output"):
             continue
         cell, name, connections = match.groups()
+        pins = {}
         for pin_name, net in pin.findall(connections):
-            if pin_name in RESET_PINS:
-                nets.setdefault(net_name(net), []).append(name)
+            net = net.strip()
+            if net.startswith("{"):
+                pins[pin_name] = [net_name(part) for part in net.strip("{}").split(",")]
+            elif net:
+                pins[pin_name] = net_name(net)
+        instances.append((cell, name, pins))
+    reset_pins = len(re.findall(r"\.(?:RESET_B|SET_B)\s*\(", body))
+    return instances, reset_pins
+
+
+def find_reset_nets(instances):
+    nets = {}
+    cells = {}
+    for cell, name, pins in instances:
+        if not cell.startswith(CELL_PREFIX):
+            continue
+        for pin_name in RESET_PINS:
+            if pin_name in pins:
+                nets.setdefault(pins[pin_name], []).append(name)
                 kind = re.sub(r"_\d+$", "", cell)
                 cells[kind] = cells.get(kind, 0) + 1
-    pins = len(re.findall(r"\.(?:RESET_B|SET_B)\s*\(", body))
-    return nets, cells, pins
+    return nets, cells
+
+
+def trace_chains(instances, chains):
+    # walk back from each scan_out through buffers and inverters to scan_in, flop by flop
+    by_output = {}
+    for number, (cell, name, pins) in enumerate(instances):
+        if not cell.startswith(CELL_PREFIX):
+            continue
+        if "SCD" in pins:
+            if "Q" in pins:
+                by_output[pins["Q"]] = ("flop", number, 0)
+            if "Q_N" in pins:
+                by_output[pins["Q_N"]] = ("flop", number, 1)
+        elif set(pins) == {"A", "X"}:
+            by_output[pins["X"]] = ("buffer", number, 0)
+        elif set(pins) == {"A", "Y"}:
+            by_output[pins["Y"]] = ("buffer", number, 1)
+    traced = []
+    for index, port, flops, falling in chains:
+        net = f"scan_out[{index}]"
+        parity = 0
+        order = []
+        while net != f"scan_in[{index}]":
+            if net not in by_output or len(order) > flops + 1:
+                raise ValueError(f"chain {index} stops at net {net.strip()} after {len(order)} flops")
+            kind, number, inverting = by_output[net]
+            pins = instances[number][2]
+            if kind == "flop":
+                order.append((number, parity ^ inverting))
+                parity ^= inverting
+                net = pins["SCD"]
+            else:
+                parity ^= inverting
+                net = pins["A"]
+        order.reverse()
+        down = [flop_parity for _, flop_parity in order]
+        # parity from scan_in to a flop's output is the chain's whole parity less the part after it
+        upstream = [parity ^ flop_parity for flop_parity in down]
+        falling_edge = ["CLK_N" in instances[number][2] for number, _ in order]
+        traced.append({"flops": [number for number, _ in order], "down": down, "up": upstream, "through": parity,
+                       "falling": falling_edge})
+    return traced
+
+
+def drivers(instances):
+    driver = {}
+    memory_nets = set()
+    for number, (cell, name, pins) in enumerate(instances):
+        if cell.startswith(CELL_PREFIX):
+            for pin_name, net in pins.items():
+                if pin_name in CELL_OUTPUTS:
+                    driver[net] = number
+        else:
+            for pin_name in MEMORY_OUTPUTS:
+                nets = pins.get(pin_name, [])
+                memory_nets.update(nets if isinstance(nets, list) else [nets])
+    return driver, memory_nets
+
+
+def cone(instances, driver, memory_nets, nets):
+    # the flops and memory outputs that reach the nets through logic alone
+    pending = list(nets)
+    seen = set(pending)
+    flops = set()
+    memory = False
+    while pending:
+        net = pending.pop()
+        if net in memory_nets:
+            memory = True
+            continue
+        number = driver.get(net)
+        if number is None:
+            continue
+        if "SCD" in instances[number][2]:
+            flops.add(number)
+            continue
+        for pin_name, source in instances[number][2].items():
+            if pin_name not in CELL_OUTPUTS and source not in seen:
+                seen.add(source)
+                pending.append(source)
+    return flops, memory
+
+
+def wanted(load_index, position, chain):
+    # the first load puts 0 into every flop, the second alternates along each chain
+    return 0 if load_index == 0 else (position + chain) % 2
+
+
+def bits(values):
+    return "".join(str(value) for value in reversed(values))
 
 
 def main():
@@ -265,6 +414,7 @@ def main():
     parser.add_argument("--selftest", action="store_true",
                         help="drop scan_mode to 0 in each capture cycle and pass only if the check fails")
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     name = "scan capture self-test" if args.selftest else "scan capture"
 
@@ -280,39 +430,113 @@ def main():
         print(f"{name} FAIL: no simulator command is set")
         return 2
 
+    # reset nets
     chains = read_chains(args.chains)
-    nets, cells, pins = reset_nets(args.netlist)
-    constants = {net: names for net, names in nets.items() if re.fullmatch(r"\d*'[bh][0-9a-fA-FxzXZ]+", net)}
-    probed = [net for net in sorted(nets) if net not in constants]
-    flops = sum(len(names) for names in nets.values())
-    if flops != pins:
-        print(f"{name} FAIL: the netlist has {pins} reset and set pins, but only {flops} were read")
+    try:
+        instances, reset_pins = read_netlist(args.netlist)
+    except ValueError as error:
+        print(f"{name} FAIL: {error}")
         return 2
-    print(f"{name}: {flops} flops with an asynchronous reset or set pin "
+    nets, cells = find_reset_nets(instances)
+    constants = {net: names for net, names in nets.items() if re.fullmatch(r"\d*'[bh][0-9a-fA-FxzXZ]+", net)}
+    tied_low = [net for net in constants if not re.fullmatch(r"\d*'b1+", net)]
+    probed = [net for net in sorted(nets) if net not in constants]
+    pins_read = sum(len(names) for names in nets.values())
+    if pins_read != reset_pins:
+        print(f"{name} FAIL: the netlist has {reset_pins} reset and set pins, but {pins_read} were read")
+        return 2
+    print(f"{name}: {pins_read} flops with an asynchronous reset or set pin "
           f"({', '.join(f'{count} {cell}' for cell, count in sorted(cells.items()))}) on {len(probed)} nets")
     for net, names in constants.items():
         print(f"{name}: {len(names)} flops have the constant {net} on their reset or set pin")
-    if not probed or len(chains) == 0:
+    if not probed or not chains:
         print(f"{name} FAIL: no reset nets or no scan chains found")
         return 2
 
+    # chains
+    try:
+        traced = trace_chains(instances, chains)
+    except ValueError as error:
+        print(f"{name} FAIL: {error}")
+        return 2
+    for (index, port, flops, falling), chain in zip(chains, traced):
+        if len(chain["flops"]) != flops or sum(chain["falling"]) != falling:
+            print(f"{name} FAIL: chain {index} has {len(chain['flops'])} flops and {sum(chain['falling'])} on the "
+                  f"falling edge in the netlist, against {flops} and {falling} in {args.chains}")
+            return 2
     # a chain's falling-edge flops, which come first, shorten its delay by one cycle, as in the shift check
     lengths = [flops - (1 if falling else 0) for _, _, flops, falling in chains]
     load = max(lengths) + MARGIN
-    probes = "\n".join(f"  assign reset_nets[{index}] = dut.{net};" for index, net in enumerate(probed))
+
+    # load streams: bit t of a load lands in the flop load - 1 - t places from scan_in (one place further on
+    # a chain that starts on a falling edge), through the chain's inverters; bits that only pass through are random
+    generator = random.Random(args.seed)
+    streams = [[], [], []]
+    expects = [[], []]
+    masks = []
+    for load_index in range(3):
+        for number, chain in enumerate(traced):
+            count = len(chain["flops"])
+            offset = 1 if chain["falling"][0] else 0
+            stream = []
+            for t in range(load):
+                position = load - 1 - t + offset
+                if load_index < 2 and position < count:
+                    stream.append(wanted(load_index, position, number) ^ chain["up"][position])
+                else:
+                    stream.append(generator.randint(0, 1))
+            streams[load_index].append(stream)
+            if load_index < 2:
+                expects[load_index].extend(wanted(load_index, position, number) for position in range(count))
+            if load_index == 0:
+                # a falling-edge flop has captured again by the time the load is read
+                masks.extend(0 if falling else 1 for falling in chain["falling"])
+    flop_order = [number for chain in traced for number in chain["flops"]]
+    driver, memory_nets = drivers(instances)
+    reset_sources, _ = cone(instances, driver, memory_nets, probed)
+    unchained = sorted(reset_sources - set(flop_order))
+    if unchained:
+        print(f"{name} FAIL: {len(unchained)} flops that drive reset nets are in no chain, "
+              f"first {instances[unchained[0]][1]}")
+        return 2
+    print(f"{name}: {len(reset_sources)} chain flops drive reset or set nets through logic: "
+          f"{', '.join(sorted(instances[number][1].strip() for number in reset_sources)[:6])}")
+    starts = []
+    for chain in traced:
+        starts.append(sum(len(previous["flops"]) for previous in traced[:len(starts)]))
+    down = [value for chain in traced for value in chain["down"]]
+
+    stream_text = (f"  localparam logic [LOAD-1:0] STREAM [3][CHAINS] = '{{\n" + ",\n".join(
+        "    '{" + ", ".join(f"{load}'b{bits(stream)}" for stream in streams[load_index]) + "}"
+        for load_index in range(3)) + "\n  };")
+    expect_text = (f"  localparam logic [FLOPS-1:0] EXPECT [2] = '{{" +
+                   ", ".join(f"{len(flop_order)}'b{bits(values)}" for values in expects) + "};")
+    sources = [1 if number in reset_sources else 0 for number in flop_order]
+    down_text = (f"  localparam logic [FLOPS-1:0] DOWN = {len(flop_order)}'b{bits(down)};\n"
+                 f"  localparam logic [FLOPS-1:0] MASK = {len(flop_order)}'b{bits(masks)};\n"
+                 f"  localparam logic [FLOPS-1:0] SOURCE = {len(flop_order)}'b{bits(sources)};")
+    reset_probes = "\n".join(f"  assign reset_nets[{index}] = dut.{net};" for index, net in enumerate(probed))
+    flop_probes = "\n".join(f"  assign flop_q[{index}] = " + (f"dut.{instances[number][2]['Q']};" if "Q" in
+                            instances[number][2] else f"~dut.{instances[number][2]['Q_N']};")
+                            for index, number in enumerate(flop_order))
+
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "reset_nets.txt").write_text("".join(f"{index} {net.strip()} {len(nets[net])}\n"
                                                 for index, net in enumerate(probed)))
     bench = out / "scan_capture_tb.sv"
-    bench.write_text(TESTBENCH.format(chains=len(chains), load=load, nets=len(probed), report_limit=REPORT_LIMIT,
-                                      lengths=", ".join(str(length) for length in lengths),
-                                      sdf=Path(args.sdf).resolve(), probes=probes))
+    bench.write_text(TESTBENCH.format(
+        chains=len(chains), load=load, nets=len(probed), flops=len(flop_order), report_limit=REPORT_LIMIT,
+        lengths=", ".join(str(length) for length in lengths),
+        starts=", ".join(str(start) for start in starts),
+        counts=", ".join(str(len(chain["flops"])) for chain in traced),
+        through=bits([chain["through"] for chain in traced]), streams=stream_text, expects=expect_text,
+        down=down_text, sdf=Path(args.sdf).resolve(), reset_probes=reset_probes, flop_probes=flop_probes))
 
     command = args.simulator.split() + args.models + [args.netlist, str(bench), "--top", "scan_capture_tb"]
     if args.selftest:
         command.append("+drop_scan_mode")
-    log = out / ("selftest.log" if args.selftest else "simulation.log")
+    log = out / "simulation.log"
     start = time.time()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
@@ -324,52 +548,71 @@ def main():
     log.write_text(" ".join(command) + "\n" + output)
     seconds = time.time() - start
 
-    unloads = {(int(u), int(c)): tuple(int(v) for v in rest) for u, c, *rest in
-               re.findall(r"UNLOAD (\d+) CHAIN (\d+) KNOWN (\d+) ZEROS (\d+) SHIFTED (\d+) WRONG (\d+)", output)}
-    phases = {int(p): (int(e), int(c)) for p, e, c in re.findall(r"PHASE (\d+) EDGE_FAULTS (\d+) CHANGE_FAULTS (\d+)",
-                                                                 output)}
+    loads = {(int(u), int(c)): (int(w), int(f), int(r)) for u, c, w, f, r in re.findall(
+        r"LOAD (\d+) CHAIN (\d+) WRONG (\d+) FIRST (-?\d+) SOURCES (\d+)", output)}
+    unloads = {(int(u), int(c)): tuple(int(v) for v in rest) for u, c, *rest in re.findall(
+        r"UNLOAD (\d+) CHAIN (\d+) KNOWN (\d+) EXPECTED (\d+) SHIFTED (\d+) WRONG (\d+)", output)}
+    phases = {int(p): (int(e), int(c)) for p, e, c in re.findall(
+        r"PHASE (\d+) EDGE_FAULTS (\d+) CHANGE_FAULTS (\d+)", output)}
     edges = re.findall(r"EDGES (\d+)", output)
-    if returncode != 0 or "SCAN_CAPTURE_DONE" not in output or len(unloads) != 2 * len(chains) or len(phases) != 5:
+    complete = len(loads) == len(unloads) == 2 * len(chains) and len(phases) == 5 and edges
+    if returncode != 0 or "SCAN_CAPTURE_DONE" not in output or not complete:
         print(f"{name} FAIL: the simulation failed (exit {returncode}) after {seconds:.0f} s, see {log}")
         return 2
     print(f"{name}: simulation {seconds:.0f} s, {edges[0]} clock edges watched after the first load, log {log}")
 
-    # reset nets
+    # reset and set nets
     reset_faults = 0
     for phase, (edge_faults, change_faults) in sorted(phases.items()):
         if edge_faults or change_faults:
             reset_faults += edge_faults + change_faults
             print(f"FAIL  {PHASES[phase]}: a reset or set net was 0 or unknown at {edge_faults} clock edges "
-                  f"and {change_faults} changes between them")
+                  f"and {change_faults} times between them")
         else:
             print(f"pass  {PHASES[phase]}: every reset and set net stayed at 1")
-    for index, kind, phase, value, when in re.findall(r"RESET_NET (\d+) (\w+) PHASE (\d+) VALUE (\w) TIME ([\d.]+)",
-                                                      output):
+    for index, kind, phase, value, when in re.findall(
+            r"RESET_NET (\d+) (\w+) PHASE (\d+) VALUE (\w) TIME ([\d.]+)", output):
         net = probed[int(index)]
         print(f"      {net.strip()} ({len(nets[net])} flops, first {nets[net][0]}) was {value} at {when} ns "
               f"in the {PHASES[int(phase)]} ({kind})")
+    for net in tied_low:
+        print(f"FAIL  {len(nets[net])} flops have {net} on their reset or set pin")
 
-    # unload
+    # loads and unloads
     unload_faults = 0
     for unload in range(2):
         for position, (index, port, flops, falling) in enumerate(chains):
-            known, zeros, shifted, wrong = unloads[(unload, position)]
-            length = lengths[position]
-            ok = known == length and wrong == 0
+            wrong_load, first, sources_wrong = loads[(unload, position)]
+            known, expected, shifted, wrong = unloads[(unload, position)]
+            ok = wrong_load == 0 and known == expected and wrong == 0
             unload_faults += not ok
-            print(f"{'pass' if ok else 'FAIL'}  unload {unload + 1}, chain {index} on {port}: {known} of {length} "
-                  f"captured bits known ({zeros} zeros), {wrong} of the {shifted} following bits wrong")
+            print(f"{'pass' if ok else 'FAIL'}  pattern {unload + 1}, chain {index} on {port}: {wrong_load} flops "
+                  f"loaded wrong, {known} of {lengths[position]} unloaded bits known ({expected} known when "
+                  f"captured), {wrong} of {lengths[position] + shifted} bits unlike the captured state and "
+                  f"the next load")
+            if wrong_load:
+                flop = instances[traced[position]["flops"][first]][1].strip()
+                print(f"      first wrong flop {first} from scan_in ({flop}), {sources_wrong} of them drive reset nets")
 
-    tied_low = [net for net in constants if not re.fullmatch(r"\d*'b1+|\d*'h[fF]+", net)]
-    failed = reset_faults > 0 or unload_faults > 0 or len(tied_low) > 0
+    # unknown captures
+    unknown = sorted({int(flop) for flop in re.findall(r"UNKNOWN \d+ FLOP (\d+)", output)})
+    unexplained = [flop for flop in unknown if not cone(instances, driver, memory_nets, [
+        net for pin_name, net in instances[flop_order[flop]][2].items() if pin_name not in CELL_OUTPUTS])[1]]
+    if unknown:
+        print(f"{'FAIL' if unexplained else 'note'}  {len(unknown)} flops captured an unknown value, "
+              f"{len(unknown) - len(unexplained)} of them read a memory output through logic")
+        for flop in (unexplained or unknown)[:10]:
+            print(f"      {instances[flop_order[flop]][1]}")
+
+    failed = reset_faults > 0 or unload_faults > 0 or len(tied_low) > 0 or len(unexplained) > 0
     if args.selftest:
         if reset_faults > 0:
             print(f"{name} PASS: with scan_mode at 0 in capture the check saw {reset_faults} reset faults and fails")
             return 0
         print(f"{name} FAIL: with scan_mode at 0 in capture the check saw no reset fault")
         return 1
-    print(f"{name} {'FAIL' if failed else 'PASS'}: {len(probed)} reset and set nets, "
-          f"{reset_faults} reset faults, {unload_faults} malformed unloads")
+    print(f"{name} {'FAIL' if failed else 'PASS'}: {len(probed)} reset and set nets, {reset_faults} reset faults, "
+          f"{unload_faults} faulty loads or unloads, {len(unexplained)} unexplained unknown captures")
     return 1 if failed else 0
 
 
