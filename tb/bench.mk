@@ -27,14 +27,16 @@ bench: bench-build
 	python3 tb/run_bench.py --command "$(BENCH_DIR)/verilator/trg_tb $(BENCH_PLUSARGS)" \
 	  --jobs $(BENCH_JOBS) --log-dir $(BENCH_DIR)/logs $(if $(TESTS),--only $(TESTS))
 
-# four-state runs in the simulator; SIM_CMD comes from the tools' make include
+# four-state runs in the simulator; its command comes from the tools' make include
+BENCH_SIM = $(or $(SIM_CMD),$(SIM_RUN))
+
 $(BENCH_DIR)/sim/files.f: design.json
 	mkdir -p $(dir $@)
 	printf '%s\n' +incdir+tb +define+FUNCTIONAL +define+UNIT_DELAY= $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $@
 
 bench-sim: $(BENCH_DIR)/sim/files.f
-	@test -n "$(SIM_CMD)" || { echo "SIM_CMD is not set: the tools' make include defines it"; exit 1; }
-	python3 tb/run_bench.py --command "$(SIM_CMD) -f $(BENCH_DIR)/sim/files.f --top trg_tb --seed $(BENCH_SEED)" \
+	@test -n "$(strip $(BENCH_SIM))" || { echo "SIM_CMD is not set: the tools' make include defines it"; exit 1; }
+	python3 tb/run_bench.py --command "$(BENCH_SIM) -f $(BENCH_DIR)/sim/files.f --top trg_tb --seed $(BENCH_SEED)" \
 	  --jobs $(BENCH_JOBS) --log-dir $(BENCH_DIR)/sim/logs --timeout 3600 $(if $(TESTS),--only $(TESTS))
 
 # the workload at 9 and 10 lanes, on a copy of the RTL with the package constant changed

@@ -502,10 +502,12 @@ module trg_tb;
     // A reset synchronizer that powers up at 0 holds its domain in reset with no falling edge.
     // Silicon clears every flop by level, but simulation clears a flop on a gated clock only at
     // an edge, so each pin first rises until its synchronizer has released and falls again
-    // before the next edge of that clock. No flop is clocked out of reset in between.
+    // before the next edge of that clock. No flop is clocked out of reset in between. The core
+    // pin is held for 12 edges first, so that the assertions' $past history, 11 cycles deep,
+    // holds reset values when the domain leaves reset for that moment.
     fork
       begin
-        repeat (2) @(posedge clk);
+        repeat (12) @(posedge clk);
         rst_n = 1'b1;
         repeat (2) @(posedge clk);
         #1.0;
