@@ -206,14 +206,22 @@ Track budget
 ~~~~~~~~~~~~
 
 Each side sends the lane zone its rotated read data (two rows of four posts,
-128 bits). The lane zone sends each side one compact command (slot numbers,
-window base and port enables, about 45 bits), and the side forms its own port
-addresses. Across each boundary of the lane zone the spine and bands carry
-about 300 wires: read data 128, command 45, the alert and FIFO halves 48,
-fill data about 45, configuration 32. Outside the macros such a cut crosses
-about 320 um (spine and both bands), or about 470 met3 tracks at a pitch of
-0.68 um. Met1 is left to local wiring. Global routing must show no overflow
-and under 75% of met3 use at these cuts before detailed routing starts.
+128 bits and 16 alert bits). The lane zone sends each side one compact
+command of 55 wires (slot numbers, window and alert bases, read enables and
+fill write grants), and the side forms its own port addresses. Fill writes
+are staged beside the banks. The fill unit sends each beat once on a shared
+bus of 76 wires (data, slot, word, half, alert and valid), and only requests
+and grants pass through the arbiter. Across each boundary of the lane zone
+the plan counts about 300 wires: read data 144, command 55, fill beats 76,
+and the configuration bus. Outside the macros such a cut crosses about 320
+um (spine and both bands), or about 470 met3 tracks at a pitch of 0.68 um.
+Met1 is left to local wiring. Global routing must show no overflow and
+under 75% of met3 use at these cuts before detailed routing starts.
+
+The count holds only while every unit stays in its zone. The run records
+show the placed design over it, because the lane zone's units need about
+0.9 mm2 at 60% and the zone offers about 0.8 mm2, so the placer spreads them
+and the directory across the cuts.
 
 Signals use met1 to met4, and the power grid met4 and met5.
 
