@@ -93,8 +93,8 @@ pictures: $(FLOW)/grt.odb
 
 # the routed netlist against the RTL, with scan held off
 eqcheck: $(FLOW)/route.odb
-	$(EQ_RUN) $(FLOW)/route.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(FLOW)/eqcheck $(RTL_SOURCES) > $(FLOW_LOGS)/eqcheck.log 2>&1 \
-	  || (tail -20 $(FLOW_LOGS)/eqcheck.log; false)
+	$(EQ_RUN) $(FLOW)/route.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(FLOW)/equivalence $(RTL_SOURCES) > $(FLOW_LOGS)/equivalence.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/equivalence.log; false)
 
 # every scan chain shifts a stream through the routed netlist
 SCAN_MODELS := $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
