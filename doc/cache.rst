@@ -113,14 +113,15 @@ each set.
 * A tile that matches an entry marks the entry held and sets its last
   group to the unit's last group.
 * A tile that misses takes a slot in its set. The walk takes one such slot
-  a cycle, in set order, and the walk pass is looked up again each cycle
-  until all its tiles match. The new entry is filling and held, and its tile
-  is queued for a request.
-* When every walk pass of a unit has matched, its one or two groups are
-  walked, and the pipeline gains one credit for each.
+  a cycle, in set order, and the walk pass stays at the allocate stage
+  until all its tiles match or are allocated. The new entry is filling and
+  held, and its tile is queued for a request.
+* When every walk pass of a unit has been written to the directory, its one
+  or two groups are walked, and the pipeline gains one credit for each.
 
-The walk runs at up to two groups a cycle and the lanes at one, so the walk
-gains on the lanes after every wait. Every tile that a lane's 2x2
+The walk takes one walk pass a cycle while no pass waits, so it runs at up
+to two groups a cycle and the lanes at one, and it gains on the lanes after
+every wait. Every tile that a lane's 2x2
 neighbourhood touches is looked up by the walk pass of its unit that holds
 the lane.
 
@@ -128,13 +129,62 @@ Requests leave in the order of allocation, at most one a cycle, while fewer
 than 16 requests are outstanding. A request is outstanding from the cycle
 after ``fill_req_ready`` takes it until its tile has been written. The
 walk does not wait for a request to be sent. While the request queue (16
-entries) is full or a set is full, it goes on touching the tiles of its walk
-pass but allocates nothing and does not move on. It stops altogether while
-it is 4,000 groups ahead of stage 2. Stages 2 to 5 hold at most five groups,
-so every group number between stage 5 and the walk is unique.
+entries) is full or a set is full, the walk pass waits at the allocate stage
+and allocates nothing. It touches its matching entries when it completes.
+No other pass allocates while it waits, so these entries cannot be taken
+over in the meantime. The walk stops presenting passes while the credit
+reaches 4,000 groups. Up to eight more groups are numbered in the walk
+pipeline, and stages 2 to 5 hold at most five groups, so every group number
+between stage 5 and the walk is unique.
 The queue lets the walk allocate the 40 or more tiles of a new tile row at
 once, so that the fetch latency overlaps the rows that the lanes still have
 in the cache.
+
+Walk pipeline
+~~~~~~~~~~~~~
+
+The walk is pipelined so that the directory compare, the allocation choice
+and the entry writes each take a whole cycle.
+
+========== =================================================================
+stage      work
+========== =================================================================
+pass       walk pass split, tile numbers of the pass (register in the
+           prefetcher's pass split)
+present    tile numbers by directory set, need, level, frame and the unit's
+           last group number (walk register in the prefetcher)
+compare    compare of the presented pass with every entry of its sets, hit
+           and way of each set (compare register, with a skid register)
+allocate   spare entry of each set, allocation of the first missing set,
+           completion of the pass (allocate register)
+write      one-hot allocate and touch vectors that enable the entries' clock
+           gates, tag and last group data, allocation to the request queue,
+           pass done (write register)
+========== =================================================================
+
+The directory takes the presented pass (``walk_valid`` = 1) in every cycle in
+which fewer than three passes are in flight or ``walk_done`` is 1. A pass is
+in flight from the cycle after it was taken until the cycle in which the
+write register reports it done with ``walk_done``. The prefetcher counts the
+passes in flight by the same rule, so no ready signal is needed, and it keeps
+the tiles and credit of each pass in flight until ``walk_done`` reports it.
+Passes complete in the order in which they were taken. In steady state one
+pass is taken, one is decided and one is written in every cycle.
+
+An allocation or touch decided at the allocate stage is written to the
+entry at the end of the next cycle. The compare of a later pass therefore
+misses an allocation that is still in the write register. Every pass in the
+compare, skid and allocate registers takes in the write register's
+allocation in every cycle: a miss on the same tile becomes a hit on the new
+entry, and a hit on the entry that the allocation takes over becomes a miss.
+The spare choice leaves out every entry that the write register allocates or
+touches. The allocate stage reads ``walk_can_allocate``, which counts the
+allocation in the write register as a queue entry already taken.
+
+The lane lookup sees an allocation or touch from the cycle after the write
+register, and the credit of a unit from the same cycle, because the
+prefetcher adds it on ``walk_done``. A lane pass therefore never relies on an
+entry that its unit's walk has not yet marked held.
 
 The row descriptors of the next frame arrive as soon as its register set is
 taken, so the walk goes on from the last row of one frame into the first
@@ -390,10 +440,18 @@ lane lookup misses                               The pass waits at stage 2 and c
 set full at allocation                           The walk waits on the pass and retries each
                                                  cycle until a group leaves stage 5 and
                                                  releases an entry.
-walk allocates a tile in the cycle a lane        The lookup misses and succeeds a cycle later.
-lookup compares it
+walk allocates a tile in the cycle a lane        The lookup misses until the entry is written,
+lookup compares it                               one cycle after the decision, and matches from
+                                                 the cycle after that.
+walk pass compared while an allocation waits in  The pass takes in the allocation: the same tile
+the write register                               hits the new entry, and a hit on the entry taken
+                                                 over becomes a miss.
+allocation choice while the write register       The entry is left out of the spare choice.
+allocates or touches an entry
 walk touches an entry in the cycle its last      The touch wins: the entry stays held with the
-group leaves stage 5                             new last group.
+group leaves stage 5                             new last group. A release between the compare
+                                                 and the write leaves the entry unheld for a few
+                                                 cycles, in which no other pass can take it.
 allocation and frame release on one entry        The allocation wins.
 fill end and frame release on one entry          Cannot meet: a frame's entries are all valid
                                                  when its last group leaves stage 5.

@@ -161,56 +161,118 @@ module prefetch
     .out_side(pass_side)
   );
 
-  // walk lookup
+  // walk register: the pass with its tiles by directory set, so that the
+  // directory compares from flops
   logic [11:0] credit;
   logic [11:0] group_count;
   logic [1:0] groups;
   logic lead_full;
-  logic [3:0][12:0] tile_x;
-  logic [3:0][12:0] tile_y;
+  logic w2_valid;
+  logic [12:0] w2_tile_x_lo;
+  logic [12:0] w2_tile_x_hi;
+  logic [12:0] w2_tile_y_lo;
+  logic [12:0] w2_tile_y_hi;
+  logic [1:0] w2_credit;
+  logic take;
 
+  assign groups = pass_side[4] ? 2'd2 : 2'd1;
   assign lead_full = credit >= 12'(LEAD_LIMIT);
+  assign walk_valid = w2_valid && !lead_full;
+  assign pass_take = pass_valid && (!w2_valid || take);
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic column_hi;
-      logic row_hi;
-      column_hi = tile_x_lo[0] != k[0];
-      row_hi = tile_y_lo[0] != k[1];
-      tile_x[k] = column_hi ? tile_x_hi : tile_x_lo;
-      tile_y[k] = row_hi ? tile_y_hi : tile_y_lo;
-      walk_tag_x[k] = tile_x[k][12:1];
-      walk_tag_y[k] = tile_y[k][12:1];
-      walk_need[k] = need[{row_hi, column_hi}];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w2_valid <= 1'b0;
+      group_count <= 12'd0;
+    end else begin
+      if (pass_take) begin
+        w2_valid <= 1'b1;
+      end else if (take) begin
+        w2_valid <= 1'b0;
+      end
+      if (pass_take && pass_last) begin
+        group_count <= group_count + {10'd0, groups};
+      end
     end
   end
 
-  assign walk_valid = pass_valid && !lead_full;
-  assign walk_group = group_count + {10'd0, groups} - 12'd1;
-  assign walk_level = pass_side[3:1];
-  assign groups = pass_side[4] ? 2'd2 : 2'd1;
-  assign walk_frame = pass_side[0];
-  assign pass_take = walk_done;
+  always_ff @(posedge clk) begin
+    if (pass_take) begin
+      for (int k = 0; k < 4; k++) begin
+        logic column_hi;
+        logic row_hi;
+        column_hi = tile_x_lo[0] != k[0];
+        row_hi = tile_y_lo[0] != k[1];
+        walk_tag_x[k] <= column_hi ? tile_x_hi[12:1] : tile_x_lo[12:1];
+        walk_tag_y[k] <= row_hi ? tile_y_hi[12:1] : tile_y_lo[12:1];
+        walk_need[k] <= need[{row_hi, column_hi}];
+      end
+      w2_tile_x_lo <= tile_x_lo;
+      w2_tile_x_hi <= tile_x_hi;
+      w2_tile_y_lo <= tile_y_lo;
+      w2_tile_y_hi <= tile_y_hi;
+      walk_level <= pass_side[3:1];
+      walk_frame <= pass_side[0];
+      walk_group <= group_count + {10'd0, groups} - 12'd1;
+      w2_credit <= pass_last ? groups : 2'd0;
+    end
+  end
 
-  // group numbers and credit; the tiles of a unit are held up to its second group
-  logic group_walked;
+  // passes in flight in the directory, counted as the directory counts them;
+  // each keeps its tiles for the requests and its credit for the end of its
+  // walk, both reported by the directory in pass order
+  logic [1:0] in_flight;
+  logic [1:0] flight_head;
+  logic [1:0] flight_tail;
+  logic [3:0][12:0] flight_tile_x_lo;
+  logic [3:0][12:0] flight_tile_x_hi;
+  logic [3:0][12:0] flight_tile_y_lo;
+  logic [3:0][12:0] flight_tile_y_hi;
+  logic [3:0][2:0] flight_level;
+  logic [3:0][1:0] flight_credit;
 
-  assign group_walked = walk_done && pass_last;
+  assign take = walk_valid && ((in_flight != 2'd3) || walk_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= 2'd0;
+      flight_head <= 2'd0;
+      flight_tail <= 2'd0;
+    end else begin
+      in_flight <= in_flight + {1'b0, take} - {1'b0, walk_done};
+      if (take) begin
+        flight_tail <= flight_tail + 2'd1;
+      end
+      if (walk_done) begin
+        flight_head <= flight_head + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      flight_tile_x_lo[flight_tail] <= w2_tile_x_lo;
+      flight_tile_x_hi[flight_tail] <= w2_tile_x_hi;
+      flight_tile_y_lo[flight_tail] <= w2_tile_y_lo;
+      flight_tile_y_hi[flight_tail] <= w2_tile_y_hi;
+      flight_level[flight_tail] <= walk_level;
+      flight_credit[flight_tail] <= w2_credit;
+    end
+  end
+
+  // credit for the lane lookup, given when the directory has written the
+  // last pass of a unit, so that the lookup sees its tiles with its credit
   assign credit_ok = credit != 12'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_count <= 12'd0;
       credit <= 12'd0;
     end else begin
-      if (group_walked) begin
-        group_count <= group_count + {10'd0, groups};
-      end
-      credit <= credit + (group_walked ? {10'd0, groups} : 12'd0) - {11'd0, credit_take};
+      credit <= credit + (walk_done ? {10'd0, flight_credit[flight_head]} : 12'd0) - {11'd0, credit_take};
     end
   end
 
-  // request queue
+  // request queue, written from the directory's write register
   logic [QUEUE_DEPTH-1:0][12:0] queue_x;
   logic [QUEUE_DEPTH-1:0][12:0] queue_y;
   logic [QUEUE_DEPTH-1:0][2:0] queue_level;
@@ -219,8 +281,11 @@ module prefetch
   logic [3:0] queue_tail;
   logic [4:0] queue_count;
   logic queue_pop;
+  logic [12:0] allocate_x;
+  logic [12:0] allocate_y;
 
-  assign walk_can_allocate = queue_count != 5'(QUEUE_DEPTH);
+  // the allocation in the directory's write register is not yet counted
+  assign walk_can_allocate = (queue_count + {4'd0, walk_allocate}) < 5'(QUEUE_DEPTH);
   assign fill_req_valid = (queue_count != 5'd0) && !request_full;
   assign fill_req_tile_x = queue_x[queue_head];
   assign fill_req_tile_y = queue_y[queue_head];
@@ -228,6 +293,15 @@ module prefetch
   assign queue_pop = fill_req_valid && fill_req_ready;
   assign request_push = queue_pop;
   assign request_slot = queue_slot[queue_head];
+
+  always_comb begin
+    logic column_hi;
+    logic row_hi;
+    column_hi = flight_tile_x_lo[flight_head][0] != walk_allocate_set[0];
+    row_hi = flight_tile_y_lo[flight_head][0] != walk_allocate_set[1];
+    allocate_x = column_hi ? flight_tile_x_hi[flight_head] : flight_tile_x_lo[flight_head];
+    allocate_y = row_hi ? flight_tile_y_hi[flight_head] : flight_tile_y_lo[flight_head];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,9 +321,9 @@ module prefetch
 
   always_ff @(posedge clk) begin
     if (walk_allocate) begin
-      queue_x[queue_tail] <= tile_x[walk_allocate_set];
-      queue_y[queue_tail] <= tile_y[walk_allocate_set];
-      queue_level[queue_tail] <= walk_level;
+      queue_x[queue_tail] <= allocate_x;
+      queue_y[queue_tail] <= allocate_y;
+      queue_level[queue_tail] <= flight_level[flight_head];
       queue_slot[queue_tail] <= walk_allocate_slot;
     end
   end

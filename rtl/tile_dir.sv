@@ -84,55 +84,161 @@ module tile_dir
     end
   end
 
-  // walk: touch every hit, take one spare entry for the first miss that has one.
-  // free entries go first, then released ones in turn from a pointer, so that
-  // a tile the next rows will read again is not the first one taken
-  logic [3:0] walk_hit;
-  logic [3:0] spare_any;
-  logic [3:0][4:0] spare_way;
-  logic [3:0] spare_free;
-  logic [3:0][4:0] turn;
-  logic [3:0] walk_miss;
-  logic [3:0] allocate_set;
+  // walk compare. The entries change one cycle after each decision, so every
+  // pass that waits takes in the allocation of the write register each cycle
+  logic [3:0] cmp_hit;
+  logic [3:0][4:0] cmp_way;
 
-  function automatic logic [5:0] lowest(input logic [WAYS-1:0] candidates);
-    logic [5:0] found;
-    found = 6'd0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (candidates[w]) begin
-        found = {1'b1, 5'(w)};
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      cmp_hit[k] = walk_match[k] != '0;
+      cmp_way[k] = 5'd0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (walk_match[k][w]) begin
+          cmp_way[k] = cmp_way[k] | 5'(w);
+        end
       end
     end
-    return found;
+  end
+
+  // write register
+  logic w_allocate;
+  logic [1:0] w_set;
+  logic [4:0] w_way;
+  logic [11:0] w_tag_x;
+  logic [11:0] w_tag_y;
+  logic [2:0] w_level;
+  logic w_frame;
+  logic [11:0] w_group;
+  logic w_done;
+  logic [3:0][WAYS-1:0] w_allocate_way;
+  logic [3:0][WAYS-1:0] w_touch_way;
+
+  // pass registers: compare, skid and allocate stage
+  logic cr_valid;
+  logic [3:0][11:0] cr_tag_x;
+  logic [3:0][11:0] cr_tag_y;
+  logic [3:0] cr_need;
+  logic [2:0] cr_level;
+  logic cr_frame;
+  logic [11:0] cr_group;
+  logic [3:0] cr_hit;
+  logic [3:0][4:0] cr_way;
+
+  logic sk_valid;
+  logic [3:0][11:0] sk_tag_x;
+  logic [3:0][11:0] sk_tag_y;
+  logic [3:0] sk_need;
+  logic [2:0] sk_level;
+  logic sk_frame;
+  logic [11:0] sk_group;
+  logic [3:0] sk_hit;
+  logic [3:0][4:0] sk_way;
+
+  logic a_valid;
+  logic [3:0][11:0] a_tag_x;
+  logic [3:0][11:0] a_tag_y;
+  logic [3:0] a_need;
+  logic [2:0] a_level;
+  logic a_frame;
+  logic [11:0] a_group;
+  logic [3:0] a_hit;
+  logic [3:0][4:0] a_way;
+
+  // the allocation in the write register turns a miss of the same tile into a hit,
+  // and a hit on the entry that it takes over into a miss
+  function automatic logic [5:0] fold(input logic hit, input logic [4:0] way, input int k,
+                                      input logic [11:0] tag_x, input logic [11:0] tag_y,
+                                      input logic [2:0] tag_level, input logic tag_frame,
+                                      input logic allocate, input logic [1:0] set, input logic [4:0] new_way,
+                                      input logic [11:0] new_x, input logic [11:0] new_y,
+                                      input logic [2:0] new_level, input logic new_frame);
+    logic same;
+    logic [5:0] result;
+    same = (new_x == tag_x) && (new_y == tag_y) && (new_level == tag_level) && (new_frame == tag_frame);
+    result = {hit, way};
+    if (allocate && (set == 2'(k))) begin
+      if (same) begin
+        result = {1'b1, new_way};
+      end else if (hit && (way == new_way)) begin
+        result = {1'b0, way};
+      end
+    end
+    return result;
+  endfunction
+
+  logic [3:0] cmp_hit_fold;
+  logic [3:0][4:0] cmp_way_fold;
+  logic [3:0] cr_hit_fold;
+  logic [3:0][4:0] cr_way_fold;
+  logic [3:0] sk_hit_fold;
+  logic [3:0][4:0] sk_way_fold;
+  logic [3:0] a_hit_fold;
+  logic [3:0][4:0] a_way_fold;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      {cmp_hit_fold[k], cmp_way_fold[k]} = fold(cmp_hit[k], cmp_way[k], k, walk_tag_x[k], walk_tag_y[k],
+        walk_level, walk_frame, w_allocate, w_set, w_way, w_tag_x, w_tag_y, w_level, w_frame);
+      {cr_hit_fold[k], cr_way_fold[k]} = fold(cr_hit[k], cr_way[k], k, cr_tag_x[k], cr_tag_y[k],
+        cr_level, cr_frame, w_allocate, w_set, w_way, w_tag_x, w_tag_y, w_level, w_frame);
+      {sk_hit_fold[k], sk_way_fold[k]} = fold(sk_hit[k], sk_way[k], k, sk_tag_x[k], sk_tag_y[k],
+        sk_level, sk_frame, w_allocate, w_set, w_way, w_tag_x, w_tag_y, w_level, w_frame);
+      {a_hit_fold[k], a_way_fold[k]} = fold(a_hit[k], a_way[k], k, a_tag_x[k], a_tag_y[k],
+        a_level, a_frame, w_allocate, w_set, w_way, w_tag_x, w_tag_y, w_level, w_frame);
+    end
+  end
+
+  // spare entries. One that the write register allocates or touches is not yet
+  // written, so it is left out. free entries go first, then released ones in
+  // turn from a pointer, so that a tile the next rows read again stays longest
+  logic [3:0] spare_any;
+  logic [3:0] spare_free;
+  logic [3:0][WAYS-1:0] spare_onehot;
+  logic [3:0][4:0] spare_way;
+  logic [3:0][WAYS-1:0] after_turn;
+  logic [3:0] walk_miss;
+  logic [3:0] allocate_set;
+  logic complete;
+
+  function automatic logic [WAYS-1:0] lowest(input logic [WAYS-1:0] candidates);
+    logic [WAYS-1:0] below;
+    for (int w = 0; w < WAYS; w++) begin
+      below[w] = (candidates & ((WAYS'(1) << w) - WAYS'(1))) != '0;
+    end
+    return candidates & ~below;
   endfunction
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [WAYS-1:0] free_ways;
       logic [WAYS-1:0] released_ways;
-      logic [WAYS-1:0] after_turn;
-      logic [5:0] first_free;
-      logic [5:0] first_after;
-      logic [5:0] first_released;
-      walk_hit[k] = walk_match[k] != '0;
+      logic [WAYS-1:0] first_free;
+      logic [WAYS-1:0] first_after;
+      logic [WAYS-1:0] first_released;
       for (int w = 0; w < WAYS; w++) begin
-        free_ways[w] = state[k][w] == FREE;
-        released_ways[w] = (state[k][w] == VALID) && !held[k][w];
-        after_turn[w] = 5'(w) >= turn[k];
+        free_ways[w] = (state[k][w] == FREE) && !w_allocate_way[k][w];
+        released_ways[w] = (state[k][w] == VALID) && !held[k][w] && !w_allocate_way[k][w] && !w_touch_way[k][w];
       end
       first_free = lowest(free_ways);
-      first_after = lowest(released_ways & after_turn);
+      first_after = lowest(released_ways & after_turn[k]);
       first_released = lowest(released_ways);
-      spare_any[k] = first_free[5] || first_released[5];
-      spare_free[k] = first_free[5];
-      if (first_free[5]) begin
-        spare_way[k] = first_free[4:0];
-      end else if (first_after[5]) begin
-        spare_way[k] = first_after[4:0];
+      spare_free[k] = free_ways != '0;
+      spare_any[k] = spare_free[k] || (released_ways != '0);
+      if (spare_free[k]) begin
+        spare_onehot[k] = first_free;
+      end else if (first_after != '0) begin
+        spare_onehot[k] = first_after;
       end else begin
-        spare_way[k] = first_released[4:0];
+        spare_onehot[k] = first_released;
       end
-      walk_miss[k] = walk_valid && walk_need[k] && !walk_hit[k];
+      spare_way[k] = 5'd0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (spare_onehot[k][w]) begin
+          spare_way[k] = spare_way[k] | 5'(w);
+        end
+      end
+      walk_miss[k] = a_valid && a_need[k] && !a_hit_fold[k];
     end
     allocate_set = 4'd0;
     for (int k = 3; k >= 0; k--) begin
@@ -141,32 +247,145 @@ module tile_dir
         allocate_set[k] = 1'b1;
       end
     end
+    complete = a_valid && ((walk_miss & ~allocate_set) == 4'd0);
   end
 
+  // the pointer moves past each entry taken from the released ones
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= '0;
+      after_turn <= '1;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (allocate_set[k] && !spare_free[k]) begin
-          turn[k] <= spare_way[k] + 5'd1;
+          for (int w = 0; w < WAYS; w++) begin
+            after_turn[k][w] <= (spare_onehot[k] & ((WAYS'(1) << w) - WAYS'(1))) != '0;
+          end
         end
       end
     end
   end
 
-  assign walk_done = walk_valid && (walk_miss == 4'd0);
-  assign walk_allocate = allocate_set != 4'd0;
+  // passes in flight, counted alike by the prefetcher: one is taken in every
+  // cycle with a pass presented and fewer than three in flight or one done
+  logic [1:0] in_flight;
+  logic take;
+  logic cr_move;
+  logic cr_open;
 
-  always_comb begin
-    walk_allocate_set = 2'd0;
-    for (int k = 0; k < 4; k++) begin
-      if (allocate_set[k]) begin
-        walk_allocate_set = 2'(k);
+  assign take = walk_valid && ((in_flight != 2'd3) || w_done);
+  assign cr_move = cr_valid && (!a_valid || complete);
+  assign cr_open = !cr_valid || cr_move;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= 2'd0;
+      cr_valid <= 1'b0;
+      sk_valid <= 1'b0;
+      a_valid <= 1'b0;
+    end else begin
+      in_flight <= in_flight + {1'b0, take} - {1'b0, w_done};
+      if (cr_open) begin
+        cr_valid <= sk_valid || take;
+        sk_valid <= sk_valid && take;
+      end else begin
+        sk_valid <= sk_valid || take;
+      end
+      if (cr_move) begin
+        a_valid <= 1'b1;
+      end else if (complete) begin
+        a_valid <= 1'b0;
       end
     end
-    walk_allocate_slot = {walk_allocate_set, spare_way[walk_allocate_set]};
   end
+
+  always_ff @(posedge clk) begin
+    if (cr_move) begin
+      a_tag_x <= cr_tag_x;
+      a_tag_y <= cr_tag_y;
+      a_need <= cr_need;
+      a_level <= cr_level;
+      a_frame <= cr_frame;
+      a_group <= cr_group;
+      a_hit <= cr_hit_fold;
+      a_way <= cr_way_fold;
+    end else begin
+      a_hit <= a_hit_fold;
+      a_way <= a_way_fold;
+    end
+    if (cr_open && sk_valid) begin
+      cr_tag_x <= sk_tag_x;
+      cr_tag_y <= sk_tag_y;
+      cr_need <= sk_need;
+      cr_level <= sk_level;
+      cr_frame <= sk_frame;
+      cr_group <= sk_group;
+      cr_hit <= sk_hit_fold;
+      cr_way <= sk_way_fold;
+    end else if (cr_open) begin
+      cr_tag_x <= walk_tag_x;
+      cr_tag_y <= walk_tag_y;
+      cr_need <= walk_need;
+      cr_level <= walk_level;
+      cr_frame <= walk_frame;
+      cr_group <= walk_group;
+      cr_hit <= cmp_hit_fold;
+      cr_way <= cmp_way_fold;
+    end else begin
+      cr_hit <= cr_hit_fold;
+      cr_way <= cr_way_fold;
+    end
+    if (take && !(cr_open && !sk_valid)) begin
+      sk_tag_x <= walk_tag_x;
+      sk_tag_y <= walk_tag_y;
+      sk_need <= walk_need;
+      sk_level <= walk_level;
+      sk_frame <= walk_frame;
+      sk_group <= walk_group;
+      sk_hit <= cmp_hit_fold;
+      sk_way <= cmp_way_fold;
+    end else begin
+      sk_hit <= sk_hit_fold;
+      sk_way <= sk_way_fold;
+    end
+  end
+
+  // write register: one-hot allocate and touch of every entry, touches when the pass completes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_allocate <= 1'b0;
+      w_done <= 1'b0;
+      w_allocate_way <= '0;
+      w_touch_way <= '0;
+    end else begin
+      w_allocate <= allocate_set != 4'd0;
+      w_done <= complete;
+      for (int k = 0; k < 4; k++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          w_allocate_way[k][w] <= allocate_set[k] && spare_onehot[k][w];
+          w_touch_way[k][w] <= complete && a_need[k] && a_hit_fold[k] && (a_way_fold[k] == 5'(w));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (allocate_set[k]) begin
+        w_set <= 2'(k);
+        w_way <= spare_way[k];
+        w_tag_x <= a_tag_x[k];
+        w_tag_y <= a_tag_y[k];
+      end
+    end
+    w_level <= a_level;
+    w_frame <= a_frame;
+    w_group <= a_group;
+  end
+
+  assign walk_done = w_done;
+  assign walk_allocate = w_allocate;
+  assign walk_allocate_set = w_set;
+  assign walk_allocate_slot = {w_set, w_way};
 
   // entry updates, on gated clocks: the tag loads only at allocation and the
   // last group at allocation or touch, so neither needs a hold multiplexer
@@ -181,8 +400,8 @@ module tile_dir
       logic tag_clk;
       logic last_clk;
 
-      assign allocate = allocate_set[k] && (spare_way[k] == 5'(w));
-      assign touch = walk_valid && walk_need[k] && walk_match[k][w];
+      assign allocate = w_allocate_way[k][w];
+      assign touch = w_touch_way[k][w];
       assign filled = done_valid && (done_slot == 7'(k * WAYS + w)) && (state[k][w] == FILLING);
       assign released = release_valid && (state[k][w] == VALID) && held[k][w] && (last[k][w] == release_group);
       assign freed = release_valid && release_frame_end && (state[k][w] == VALID) && (frame[k][w] == release_frame);
@@ -240,14 +459,14 @@ module tile_dir
       end
 
       always_ff @(posedge tag_clk) begin
-        entry_tag_x <= walk_tag_x[k];
-        entry_tag_y <= walk_tag_y[k];
-        entry_level <= walk_level;
-        entry_frame <= walk_frame;
+        entry_tag_x <= w_tag_x;
+        entry_tag_y <= w_tag_y;
+        entry_level <= w_level;
+        entry_frame <= w_frame;
       end
 
       always_ff @(posedge last_clk) begin
-        entry_last <= walk_group;
+        entry_last <= w_group;
       end
 
       assign state[k][w] = entry_state;
