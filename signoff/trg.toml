@@ -16,17 +16,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# memories
+# memories: the flow's copies of the LEFs give the inputs an antenna gate area
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # scan
@@ -90,3 +93,8 @@ scheme = "qualified"
 from = ["u_cfg_cdc.snapshot_holds", "u_cfg_cdc.snapshot_discarded", "u_cfg_cdc.snapshot_bad"]
 to = ["u_cfg_cdc.status_holds", "u_cfg_cdc.status_discarded", "u_cfg_cdc.status_bad"]
 reason = "status snapshot, held on clk while the status channel requests; the APB side loads it on the synchronized request"
+
+# the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit drives
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the typical-only SRAM view sets a 0.04 ns transition limit on address and mask pins that no sky130_fd_sc_hd cell meets; these pins are held to the constraints' 0.75 ns instead"
