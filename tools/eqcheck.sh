@@ -49,7 +49,7 @@ control_rule: off
 constants: {scan_en: 0}
 supply_pins: {VPWR: 1, VPB: 1, VGND: 0, VNB: 0}
 ignored_cells: ['sky130_fd_sc_hd__tapvpwrvgnd_1', 'sky130_fd_sc_hd__fill_*', 'sky130_fd_sc_hd__decap_*']
-budget_wall_s: 1800
+budget_wall_s: ${EQ_BUDGET_S:-1800}
 threads: 8"
 
 cat > "$work/rtl.yaml" <<YAML
