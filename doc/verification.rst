@@ -1,0 +1,86 @@
+TRG verification
+================
+
+The block is verified at three levels: protocol models of the tile cache and
+the register set transfer, a self-checking testbench of the whole ``trg``
+top, and checks of the netlist and layout. Sign-off runs the testbench on the
+RTL, measures coverage and mutants, and simulates the synthesized and final
+netlists. The project's own checks cover what sign-off does not measure.
+
+Testbench
+---------
+
+The testbench instantiates ``trg`` with an APB master, an AXI4-Stream sink
+with programmable ready, and a fetch unit model that answers each tile
+request with 18 beats after a programmable latency, up to 16 outstanding. It
+reads elevations and alert bits from the generated terrain in the test cases
+(a 256 by 256 post table with two alert versions). A scoreboard computes every
+pixel from the interface document's pixel function and checks each beat,
+``pix_tlast``, ``pix_tuser`` and ``pix_tdest``. Where the specification
+leaves an order free, it accepts each allowed outcome and no other. Every run
+has a watchdog and ends with BENCH PASS or BENCH FAIL.
+
+========================== ==========================================================================
+run                        what it checks
+========================== ==========================================================================
+``test=workload``          three heads, 1280 by 40 pixels, headings every 22.5 degrees, four pixels per
+                           post, fetch latency 500 cycles; prints the least pixels per cycle per lane
+                           over any 32 rows as ``FIGURE lane_pixels_per_cycle``
+``test=basic``             register rules and ID, seven scale and heading steps, two heads on different
+                           map levels and altitudes, cold start with a watchdog on the first beat
+``test=core_reset``        core resets in mid-traffic, one with a commit in progress, with the fetch model
+                           reset alike; a commit and an unrequested beat in the first cycle after
+``test=apb_reset``         APB reset in mid-traffic, an access in the first cycle after it, the core
+                           keeping its sets
+``test=reset_sweep``       both resets at their minimum length, alone and together, from a random start
+                           state, started in each cycle of a set transfer
+``test=fill_faults``       ``fill_rsp_last`` on beats 10, 16, 18 and 19, an unrequested beat,
+                           ``FILL_STATUS`` read back, the no-data code on the bad tile's pixels
+``test=backpressure``      random ready, a 3,000-cycle stall, 30% ready
+``test=alert_update``      alert bits changed between frames at 32 pixels per post, while the frame stays
+                           in the cache
+``test=small_scale``       0.5, 0.9 and 1 pixel per post, groups that span three tile columns
+``test=commits``           a commit once and twice, refused commits, commits near frame starts
+``test=latency``           fetch latency 100 and 300 cycles at 0 and 45 degrees, with the bar checked
+``test=random``            random register sets, latency, ready and head enables
+========================== ==========================================================================
+
+``make bench-lanes`` builds the bench with ``LANES`` at 9 and 10 and runs the
+workload with ready held high. It is outside sign-off, whose bench does not
+override parameters. ``make model-check`` compares frames of the bench with
+the Python reference model.
+
+Protocol models
+---------------
+
+``make model`` runs the Murphi models of the tile cache messages, the post
+fetch pipeline and the register set transfer with rumur. Their scope, sizes
+and findings are given in TRG protocol models. The models were written while
+the RTL of the same units was being written, not before it, and were then
+brought into line with the RTL's final rules.
+
+Netlist and layout checks
+-------------------------
+
+=============================== ======================================================================
+check                           what it does
+=============================== ======================================================================
+floorplan check                 outline, macro rows and orientation, keep-outs, starting utilization by
+                                the specification's definition, per-zone utilization, pin sides, scan
+                                chains, routing layers, met3 use at the lane zone's cuts, global route
+                                overflow
+flow gate                       router violations, antenna violations, slack and unrouted nets of the
+                                routed database
+four-state simulation           ``trg`` from an unknown start; after both resets no control output is
+                                unknown
+scan shift                      a stream through every chain of the routed netlist with its delays
+scan capture                    load, capture and unload with ``scan_mode`` held at 1; no asynchronous
+                                reset or set net of a flop falls
+clock tree                      skew and insertion delay over every sink, SRAM clock pins included, at
+                                each corner and mode
+equivalence                     the routed netlist against the RTL, through the synthesized netlist
+=============================== ======================================================================
+
+Each of these checks has been seen to fail, on a deliberately bad input or
+on a real fault that the run records describe. A check that cannot run fails. A miss that stands is listed with its
+figure in the sign-off pending list, and the check then reports it as open.
