@@ -11,6 +11,7 @@ SIGNOFF_JOBS ?= 8
 -include model/murphi.mk
 -include checks/four_state/four_state.mk
 -include checks/scan_capture/scan_capture.mk
+-include checks/clock_tree/clock_tree.mk
 
 .PHONY: help check check-function check-early flow-gate signoff signoff-run own-checks
 
@@ -37,6 +38,6 @@ check: check-function flow-gate floorplan-check check-early eqcheck
 signoff-run: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trg
 
-own-checks: flow-gate floorplan-check scan-shift scan-capture four-state
+own-checks: flow-gate floorplan-check scan-shift scan-capture four-state clock-tree
 
 signoff: signoff-run own-checks
