@@ -554,12 +554,47 @@
       int head;
       int frames;
       head = round % 2;
-      write_head(head, make_regs(500.0 + 400.0 * head, 500.0 + 400.0 * head, 10.0 + 90.0 * head, 8.0, head,
-                                 2000 + 97 * round, 64, 8));
-      frames = frames_done;
-      while (frames_done == frames)
-        @(posedge clk);
-      wait_cycles($urandom_range(120));
+      if (round < 24) begin
+        int beats;
+        int before_end;
+        int turn;
+        head_regs_t regs;
+
+        // successive sets of a head differ in every word, so a set copied half before and
+        // half after the core took the new one matches neither
+        turn = (round / 2) % 2;
+        regs = make_regs(500.0 + 400.0 * head + 24.0 * turn, 500.0 + 400.0 * head - 16.0 * turn,
+                         10.0 + 90.0 * head + 25.0 * turn, (turn == 1) ? 6.0 : 8.0, head + 2 * turn,
+                         2000 + 97 * round + 1500 * turn, 64, 8);
+        if (turn == 1) begin
+          regs.origin = {5'h0, 11'd2, 5'h0, 11'd24};
+          regs.band_a = {16'(200), 16'(700)};
+          regs.band_b = {16'(-300), 16'(100)};
+          regs.band_c = {16'h0, 16'(-700)};
+          regs.density = {3'h0, 5'd12, 3'h0, 5'd6, 3'h0, 5'd10, 3'h0, 5'd14};
+          regs.density_b = {27'h0, 5'd5};
+        end
+        write_head(head, regs);
+
+        // The next frame's copy of a head's set is loaded as its last frame leaves the lanes,
+        // so these rounds commit 1 to 12 beats before the end of a frame of that head and
+        // the core takes the new set while the copy is made.
+        before_end = 1 + round / 2;
+        @(posedge clk iff (pix_tvalid === 1'b1 && pix_tready && pix_tuser && pix_tdest == 3'(head)));
+        beats = 1;
+        while (beats < 64 - before_end) begin
+          @(posedge clk);
+          if (pix_tvalid === 1'b1 && pix_tready)
+            beats++;
+        end
+      end else begin
+        write_head(head, make_regs(500.0 + 400.0 * head, 500.0 + 400.0 * head, 10.0 + 90.0 * head, 8.0, head,
+                                   2000 + 97 * round, 64, 8));
+        frames = frames_done;
+        while (frames_done == frames)
+          @(posedge clk);
+        wait_cycles($urandom_range(120));
+      end
       commit(6'b1 << head);
       wait_commit(6'b1 << head);
     end
