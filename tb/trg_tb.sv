@@ -499,10 +499,10 @@ module trg_tb;
     presetn = 1'b0;
     armed = 1;
 
-    // A reset synchronizer that powers up at 0 holds its domain in reset with no falling edge.
-    // Silicon clears every flop by level, but simulation clears a flop on a gated clock only at
+    // a reset synchronizer that powers up at 0 holds its domain in reset with no falling edge.
+    // silicon clears every flop by level, but simulation clears a flop on a gated clock only at
     // an edge, so each pin first rises until its synchronizer has released and falls again
-    // before the next edge of that clock. No flop is clocked out of reset in between. The core
+    // before the next edge of that clock. no flop is clocked out of reset in between. the core
     // pin is held for 12 edges first, so that the assertions' $past history, 11 cycles deep,
     // holds reset values when the domain leaves reset for that moment.
     fork

@@ -250,12 +250,12 @@ package trg_tb_pkg;
   int requests_taken = 0;
   int tready_percent = 100;
   int lag_frames = 2;
-  // With one head a frame's walk starts only after the frame lag_frames before it has left
+  // with one head a frame's walk starts only after the frame lag_frames before it has left
   // the lanes, so its tiles are requested no earlier than that frame's last beat less the
   // margin, which covers the packer and the output FIFO.
   bit floor_from_end = 0;
   real floor_margin_ns = 600.0;
-  // With one head and frames of at least this many beats, a walk allocates each tile once and
+  // with one head and frames of at least this many beats, a walk allocates each tile once and
   // the next walk starts a frame later, so a tile requested again this soon was allocated twice.
   int repeat_window_cycles = 0;
   bit history_exact = 1;

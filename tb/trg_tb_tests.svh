@@ -473,7 +473,7 @@
 
     // 16 tile columns by 4 tile rows at one pixel per post take 16 entries of every set, so
     // two frames in flight fill each set without an eviction and every entry is freed at the
-    // end of its frame. Then every alert bit changes, and an entry that outlived its frame
+    // end of its frame. then every alert bit changes, and an entry that outlived its frame
     // shows the old bits after the frames that could still hold them.
     regs = make_regs(802.25, 2026.25, 0.0, 1.0, 1, 2500, 120, 24);
     regs.origin = '0;
@@ -576,7 +576,7 @@
         end
         write_head(head, regs);
 
-        // The next frame's copy of a head's set is loaded as its last frame leaves the lanes,
+        // the next frame's copy of a head's set is loaded as its last frame leaves the lanes,
         // so these rounds commit 1 to 12 beats before the end of a frame of that head and
         // the core takes the new set while the copy is made.
         before_end = 1 + round / 2;

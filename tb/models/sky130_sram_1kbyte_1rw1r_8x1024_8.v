@@ -47,8 +47,8 @@ module sky130_sram_1kbyte_1rw1r_8x1024_8 (
   reg csb1_reg;
   reg [ADDR_WIDTH-1:0] addr1_reg;
 
-  // Inputs are sampled at the rising edge, and read data appear at the falling edge and are
-  // unknown again from the next rising edge. Each variable is assigned by one process, because
+  // inputs are sampled at the rising edge, and read data appear at the falling edge and are
+  // unknown again from the next rising edge. each variable is assigned by one process, because
   // a variable that processes on both edges assign can be misordered by Verilator, which then
   // drops a read.
   reg rise0 = 1'b0;
