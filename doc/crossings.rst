@@ -110,8 +110,14 @@ On the ``clk`` side each channel has the acknowledge flop, cleared by
 synchronized ``apb_alive`` and ``ack`` the acknowledge:
 
 * the core takes the held data in a cycle where ``request``, ``alive`` and
-  not ``ack`` hold, and sets ``ack``;
+  not ``ack`` hold, and the frame sequencer is not copying that head's set
+  into an active set, and sets ``ack``;
 * ``ack`` is cleared in a cycle where ``request`` is 0.
+
+The frame sequencer copies a head's set to the lane zone one 32-bit word a
+cycle. A take during the copy would give the frame half of each set, so a
+request that meets a copy of its head waits until the copy ends, at most
+ten cycles.
 
 Taking a head's data writes the core's copy of that head's set and sets the
 head's ``holds`` bit. Taking channel 6 writes the core's enable vector. The

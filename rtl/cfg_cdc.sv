@@ -22,6 +22,7 @@ module cfg_cdc (
   output logic [trg_pkg::HEADS-1:0] holds,
   output logic [trg_pkg::HEADS-1:0] enable,
   output logic enable_valid,
+  input  logic [trg_pkg::HEADS-1:0] copy_busy,
   input  logic [15:0] discarded_count,
   input  logic [15:0] bad_count
 );
@@ -193,7 +194,12 @@ module cfg_cdc (
   // configuration channels, core side
   logic [CHANNELS-1:0] take;
 
-  assign take = request_seen & ~config_ack & {CHANNELS{apb_alive_seen}};
+  // a head's set is not replaced while the frame sequencer copies it, so the copy is never torn;
+  // the request simply waits, and the acknowledge follows the take
+  logic [CHANNELS-1:0] hold;
+
+  assign hold = {1'b0, copy_busy};
+  assign take = request_seen & ~config_ack & {CHANNELS{apb_alive_seen}} & ~hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,7 +208,7 @@ module cfg_cdc (
       enable <= '0;
       enable_valid <= 1'b0;
     end else begin
-      config_ack <= request_seen & (config_ack | {CHANNELS{apb_alive_seen}});
+      config_ack <= request_seen & (config_ack | take);
       holds <= holds | take[HEADS-1:0];
       if (take[CONTROL]) begin
         enable <= held_enable;

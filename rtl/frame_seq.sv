@@ -13,7 +13,8 @@ module frame_seq (
 
   output trg_pkg::head_set_t active_set [2],
   output logic [2:0] set_head [2],
-  output logic set_ready [2]
+  output logic set_ready [2],
+  output logic [trg_pkg::HEADS-1:0] copy_busy
 );
 
   localparam int HEADS = trg_pkg::HEADS;
@@ -67,6 +68,11 @@ module frame_seq (
 
   // the set crosses to the lane zone a word a cycle, through one bus register
   logic [WORDS*32-1:0] source;
+
+  always_comb begin
+    copy_busy = '0;
+    copy_busy[load_head] = loading;
+  end
 
   assign source = {{(WORDS * 32 - SET_BITS){1'b0}}, core_set[load_head]};
 

@@ -97,6 +97,7 @@ module trg (
 
   head_set_t core_set [HEADS];
   logic [HEADS-1:0] holds;
+  logic [HEADS-1:0] copy_busy;
   logic [HEADS-1:0] enable;
   logic enable_valid;
   logic [15:0] discarded_count;
@@ -122,6 +123,7 @@ module trg (
     .holds(holds),
     .enable(enable),
     .enable_valid(enable_valid),
+    .copy_busy(copy_busy),
     .discarded_count(discarded_count),
     .bad_count(bad_count)
   );
@@ -145,7 +147,8 @@ module trg (
     .set_release_index(set_release_index),
     .active_set(active_set),
     .set_head(set_head),
-    .set_ready(set_ready)
+    .set_ready(set_ready),
+    .copy_busy(copy_busy)
   );
 
   logic row_valid;
