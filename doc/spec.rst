@@ -163,10 +163,15 @@ Outline derivation
 ~~~~~~~~~~~~~~~~~~
 
 The twelve macros cover 3.064 mm2: 8 x 683.1 x 416.54 um, 2 x 455.3 x 446.46
-um and 2 x 479.78 x 397.5 um. With about 0.3 mm2 of keep-outs and a cell area
-of A mm2, the core is 3.364 + A / 0.56 mm2. The plan's estimate of 1.1 mm2
-gives 5.33 mm2, or 4.62 mm by 1.15 mm, within the 7 mm2 limit. The final
-figure is taken from the frozen netlist and recorded with the RTL freeze.
+um and 2 x 479.78 x 397.5 um. Their 10 um keep-outs add 0.234 mm2, less
+where a macro stands on the core edge. The RTL was frozen at commit 4c6d972.
+Its synthesized netlist has 1.228 mm2 of standard cells, with every flip-flop
+counted at the area of its scan twin, and taps take 1.64% of the row area.
+At 56% the cells and taps need 2.259 mm2, so the core is 5.559 mm2. At 4:1
+with margins of 15 um east and west and 5 um north and south, the core is
+4,720.06 by 1,177.76 um (433 rows) and the die 4,750.42 by 1,188.64 um, or
+5.647 mm2, within the 7 mm2 limit. The floorplan script holds this outline
+from the freeze on.
 
 Macro rows
 ~~~~~~~~~~

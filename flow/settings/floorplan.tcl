@@ -1,9 +1,9 @@
 # outline
-# empty until RTL freeze: the floorplan derives the core from the netlist's cell area at this utilization,
+# die width and height fixed at RTL freeze from the frozen netlist at this utilization (empty: derive it),
 # by the specification's definition (cells and taps over core less macros and keep-outs)
 set utilization 0.56
 set aspect_ratio 4.0
-set frozen_outline {}
+set frozen_outline {4750.42 1188.64}
 
 # space between core and die, um; the row end macros stand on the core edge, and their edge pins are
 # reached through this margin
