@@ -80,12 +80,12 @@ if {[llength $frozen_outline]} {
   set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
   set die_width [expr {$a * $die_height}]
 }
-set rows [expr {round(($die_height - 2 * $die_margin_y) / $row_height)}]
-set sites [expr {round(($die_width - 2 * $die_margin_x) / $site_width)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$sites * $site_width}]
 set core_x [expr {round($die_margin_x / $site_width) * $site_width}]
 set core_y [expr {round($die_margin_y / $row_height) * $row_height}]
+set rows [expr {round(($die_height - 2 * $core_y) / $row_height)}]
+set sites [expr {round(($die_width - 2 * $core_x) / $site_width)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
 
