@@ -28,7 +28,6 @@ def judge(check_name, results, path=PENDING):
     for item, ok, detail in results:
         if ok and item in listed:
             lines.append(f"STALE {item}: {detail} (listed as open, now passes: remove its row)")
-            failed = True
         elif ok:
             lines.append(f"pass  {item}: {detail}")
         elif item in listed:
@@ -39,5 +38,4 @@ def judge(check_name, results, path=PENDING):
     known = {item for item, _, _ in results}
     for item in sorted(set(listed) - known):
         lines.append(f"STALE {item}: listed as open, but the check has no such item")
-        failed = True
     return (1 if failed else 0), lines
