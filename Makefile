@@ -16,7 +16,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: help check check-function check-early flow-gate signoff signoff-run own-checks
 
 help:
-	@echo "make check      function sign-off, flow at full size, early sign-off, floorplan check, equivalence"
+	@echo "make check      function sign-off, flow at full size with the floorplan gate and routed-layout gate, early sign-off, equivalence"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off"
 	@echo "make model      protocol models (outside CI)"
 
@@ -32,12 +32,12 @@ check-early: early-def
 flow-gate: route
 	python3 checks/flow_gate.py --flow $(BUILD)/flow --report $(BUILD)/flow/reports/flow_gate.txt
 
-check: check-function flow-gate floorplan-check check-early eqcheck
+check: check-function grt flow-gate check-early eqcheck
 
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff-run: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trg
 
-own-checks: flow-gate floorplan-check scan-shift scan-capture four-state clock-tree
+own-checks: grt flow-gate scan-shift scan-capture four-state clock-tree
 
 signoff: signoff-run own-checks
