@@ -20,6 +20,7 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 006   006-larger-outline                placed       +0.866     0         +0.156   51,578    -         45.1% start, 50.3%
 007   007-gate-cut-traffic              placed       +0.810     0         +0.161   117,673   -         56.1% start, 62.9%
 008   008-route-scan-equivalence        routed       -0.872     -155.0    +0.016   117,673   178,313   62.9% placed
+009   009-frozen-rtl                    routed       -0.641     -3.17     -0.023   104,808   123,175   56.0% start, 62.2%
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
 Run 003's row is its best setting (density 0.8, global route with 20% held
