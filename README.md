@@ -12,17 +12,32 @@ sky130_sram_macros) for 108 MHz on a 4:1 outline.
 
 ![layout](doc/images/trg_layout.png)
 
-The design is not signed off. The table gives each target with the figure
-that was measured and the run that gave it.
+**The design is not signed off.** The layout does not route: global routing
+overflows in the spine beside the lane zone, and the router leaves about
+123,000 violations. Everything that follows from that (routed timing,
+antennas, DRC, LVS) is open, and every miss stands with its figure in
+[signoff/pending](signoff/pending). The RTL is frozen at commit 4c6d972.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C | 9.259 ns, WNS >= 0 | see runs/ | |
-| throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.67 | bench `test=workload`, sign-off bench |
-| pipeline latency | <= 14 cycles | 12 cycles (assertion in `trg`) | bench, every run |
-| outline | 4:1, <= 7 mm2 | 4661 x 1167 um die, 5.44 mm2 | runs/001 |
-| starting utilization | 56% | 56.0% | floorplan check |
-| standard cells | about 90,000 | 89,995 at first synthesis | runs/001 |
+| core clock at ss, 1.60 V, 100 C, placed | 9.259 ns | WNS +0.754 ns | runs/009 |
+| core clock at ss, routed (global-route wires) | WNS >= 0 | -0.641 ns, TNS -3.17 ns | runs/009 |
+| hold at ff, routed | >= 0 | -0.023 ns | runs/009 |
+| throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.666 | sign-off bench, `test=workload` |
+| pipeline latency | <= 14 cycles | 12 cycles, checked by assertion | every bench run |
+| outline | 4:1, <= 7 mm2 | 4,750.42 x 1,188.64 um, 5.647 mm2 | runs/009 |
+| starting utilization | 56% | 56.0% (62.2% placed) | floorplan check, runs/009 |
+| standard cells | about 90,000 | 89,995 at first synthesis, 102,848 frozen | runs/001, runs/009 |
+| floorplan gate | no overflow, met3 < 75% at the cuts | 104,808 gcell edges, 166% and 113% | runs/009 |
+| coverage | 90% lines and branches | 99.9% and 99.6% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 24 of 30, 14 of 20 | sign-off mutants |
+
+Closed: the full-size RTL with every unit and all twelve macros, the bench
+with its throughput figure, coverage, the protocol models, the constraints
+of both modes, early sign-off of the placed layout, the designed floorplan
+and the flow through GDS. Open: routing (and with it routed timing, hold,
+antennas, DRC and LVS), the floorplan gate, one mutant short of the bar, and
+the equivalence proof, which ends without an answer.
 
 ## Using it
 
@@ -32,15 +47,18 @@ Verilator and Python 3.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: function sign-off (lock, design, bench, mutants), the flow at full size, the floorplan and scan check, early sign-off on the placed layout, and equivalence of the last netlist with the RTL |
+| `make check` | the test command that CI runs: function sign-off (lock, design, bench, coverage, mutants), the flow at full size through detailed routing with the floorplan gate and the routed-layout gate, early sign-off on the placed layout, and equivalence of the routed netlist with the RTL |
 | `make bench` | the testbench's twelve runs in Verilator |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off, then the own checks: floorplan gate, routed-layout gate, scan shift, scan capture, four-state reset check, clock tree |
 
-Open items stand in [signoff/pending](signoff/pending), each with its figure.
+Open items stand in [signoff/pending](signoff/pending): a row with a colon
+in its key is a sign-off item, one without is an item of the project's own
+checks, which then report it as open.
 
 ## Documents
 
-The specification, interface, tile cache, register set transfer, protocol
-models, integration notes and design review are in doc/. The run records are
-in runs/.
+doc/ holds the specification, the interface, the tile cache, the register
+set transfer, the protocol models, verification, integration notes and the
+design review. runs/ holds the table of runs and a record of each run that
+decided something.
