@@ -58,15 +58,17 @@ Plan review
      - high
      - The synchronizer wrapper passes the reset pin through in scan mode.
        The bypass follows ``scan_mode`` (second review, case 3).
-     - scan shift simulation of the netlist through every chain
+     - scan shift simulation of the routed netlist through every chain
+       (``make scan-shift``) and the scan capture simulation
+       (``make scan-capture``)
    * - 5
      - The alert macro over a bank with two bands and the spine is 1,163 um,
        more than the 1,135 um core that 56% gave.
      - high
      - The alert macros stand over the FIFO macros (844 um), and the spine is
        what the outline leaves.
-     - floorplan script at the derived outline; the floorplan check (macro
-       stack against the core height); the sign-off macro check
+     - the floorplan check's macro stack item (``make grt``); the sign-off
+       macro check; runs/009
    * - 6
      - A 220 um spine has 323 met3 tracks, and the cut beside a central
        window carried about 620 wires.
@@ -74,8 +76,9 @@ Plan review
      - A full-height lane zone holds the window, lane post select and lanes.
        Each side sends 128 bits of rotated data and receives a 45-bit
        command, about 300 wires a boundary against about 470 tracks.
-     - global route of the placed netlist, with overflow and met3 use at the
-       lane zone's boundaries
+     - the floorplan gate (``make grt``): global route overflow and met3 use
+       at the lane zone's cuts. It still fails (runs 007 and 009), and the
+       item is open.
    * - 7
      - Directory, arbiter, crossbar, lanes and packer did not fit the spine
        (72%, 80% with keep-outs), and the directory overlapped the lanes.
@@ -83,8 +86,8 @@ Plan review
      - The lane zone holds the row mapper, arbiter, window, lanes and packer.
        The directory, prefetcher, fill unit and frame sequencer stand in the
        spine beside it.
-     - per-zone utilization of the placed netlist in the floorplan check
-       (at most 60%)
+     - per-zone utilization in the floorplan check (``make grt``). The lane
+       zone and the spine stand at 66 to 72%, and the items are open.
    * - 8
      - At a head change the last groups of one frame took the next head's
        altitude, map level and ``pix_tdest``.
@@ -114,8 +117,8 @@ Plan review
        31,000 cells, against the 14,000 planned.
      - medium
      - Four sets of 32 chosen by (tile_x[0], tile_y[0]).
-     - cell count by unit at the first synthesis (run records); the cache
-       protocol model's full-set case
+     - cell count by unit at the first synthesis (runs/001); the cache
+       protocol models' full-set case
 
 Second review
 -------------
@@ -152,7 +155,8 @@ Second review
      - high
      - A ``scan_mode`` input, held through load, capture and unload, selects
        the bypass.
-     - scan load, capture and unload simulation of the netlist
+     - scan load, capture and unload simulation of the routed netlist
+       (``make scan-capture``, with a self-test that drops ``scan_mode``)
    * - 4
      - An APB reset during a set transfer cleared the held registers while
        the core captured them, so the core could take a mixture.
