@@ -309,6 +309,12 @@ What the models leave out
   states with the roles swapped, heads beyond one, and frame starts.
 * Fairness. Liveness is checked as reachability from every state, so a cycle
   that only an unfair choice of inputs keeps going is not reported.
+* The latest RTL changes. The models were written while the RTL of the same
+  units was being written, not before it, and were brought in line with the
+  RTL's rules afterwards. The walk's pipeline of present, compare, allocate
+  and write stages, and the hold of a set transfer while the frame sequencer
+  copies that head's set, came after the last model run and are not
+  modeled.
 
 Testbench cases
 ---------------
