@@ -61,12 +61,6 @@ modes = ["func"]
 reason = "APB reset pin, asserted asynchronously and released through the two-stage reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode is 1 while shifting, so the reset synchronizers pass the pins straight through and both pins are held inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.config_request", "u_cfg_cdc.config_ack", "u_cfg_cdc.status_request", "u_cfg_cdc.status_ack"]
 reason = "four-phase request and acknowledge levels of the register set and status channels, each through a two-stage synchronizer"
