@@ -21,7 +21,9 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 007   007-gate-cut-traffic              placed       +0.810     0         +0.161   117,673   -         56.1% start, 62.9%
 008   008-route-scan-equivalence        routed       -0.872     -155.0    +0.016   117,673   178,313   62.9% placed
 009   009-frozen-rtl                    routed       -0.641     -3.17     -0.023   104,808   123,175   56.0% start, 62.2%
+010   010-first-signoff                 sign-off     -0.559     -2.07     +0.006   104,808   123,175   1.456 mm2 of cells
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
+Run 010's timing is sign-off's, on extracted parasitics at every corner.
 Run 003's row is its best setting (density 0.8, global route with 20% held
 back on every layer). Run 006 is a trial outside the specification.
