@@ -13,7 +13,7 @@ FINAL_DEF := $(FLOW)/final/trg.def
 FINAL_GDS := $(FLOW)/final/trg.gds
 FINAL_NETLIST := $(FLOW)/final/trg.v
 
-.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check pictures eqcheck scan-shift flow-clean FORCE
+.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check pictures eqcheck scan-shift scan-shift-selftest flow-clean FORCE
 FORCE:
 
 # each stage runs again only when the contents of its inputs change
@@ -105,6 +105,17 @@ SCAN_MODELS := $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130
 scan-shift: $(FLOW)/final.odb
 	python3 checks/scan_shift/scan_shift.py --netlist $(FINAL_NETLIST) --sdf $(FLOW)/final/trg.sdf --chains $(FLOW)/scan_chains.txt \
 	  --out $(FLOW)/scan_shift --simulator "$(SIM_RUN)" --models $(SCAN_MODELS)
+
+# the same simulation with chain 3 cut at its first flop must fail on that chain
+SELFTEST := $(FLOW)/scan_shift_selftest
+scan-shift-selftest: $(FLOW)/final.odb
+	mkdir -p $(SELFTEST)
+	python3 checks/scan_shift/break_chain.py $(FINAL_NETLIST) $(FLOW)/scan_chains.txt 3 $(SELFTEST)/trg.v
+	python3 checks/scan_shift/scan_shift.py --netlist $(SELFTEST)/trg.v --sdf $(FLOW)/final/trg.sdf --chains $(FLOW)/scan_chains.txt \
+	  --out $(SELFTEST)/run --simulator "$(SIM_RUN)" --models $(SCAN_MODELS) > $(SELFTEST)/check.log 2>&1; \
+	  status=$$?; grep "chain 3 " $(SELFTEST)/check.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  chain 3 " $(SELFTEST)/check.log; then echo "scan shift self-test PASS: the cut chain fails"; \
+	  else echo "scan shift self-test FAIL: the check did not catch the cut chain (exit $$status)"; false; fi
 
 flow-clean:
 	rm -rf $(FLOW)
