@@ -32,7 +32,7 @@ check-early: early-def
 flow-gate: route
 	python3 checks/flow_gate.py --flow $(BUILD)/flow --report $(BUILD)/flow/reports/flow_gate.txt
 
-check: check-function grt flow-gate check-early eqcheck
+check: check-function grt flow-gate check-early equivalence
 
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff-run: final

@@ -13,7 +13,7 @@ FINAL_DEF := $(FLOW)/final/trg.def
 FINAL_GDS := $(FLOW)/final/trg.gds
 FINAL_NETLIST := $(FLOW)/final/trg.v
 
-.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check pictures eqcheck scan-shift scan-shift-selftest flow-clean FORCE
+.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check pictures equivalence scan-shift scan-shift-selftest flow-clean FORCE
 FORCE:
 
 # each stage runs again only when the contents of its inputs change
@@ -94,7 +94,7 @@ pictures: $(FLOW)/grt.odb
 # the routed netlist against the RTL, with scan held off
 # an unproved or failed equivalence passes only while signoff/pending lists it
 EQ_BUDGET_S ?= 900
-eqcheck: $(FLOW)/route.odb
+equivalence: $(FLOW)/route.odb
 	EQ_BUDGET_S=$(EQ_BUDGET_S) $(EQ_RUN) $(FLOW)/route.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(FLOW)/equivalence $(RTL_SOURCES) \
 	  > $(FLOW_LOGS)/equivalence.log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/equivalence.log; python3 checks/open_item.py equivalence "routed netlist against the RTL not proved")
