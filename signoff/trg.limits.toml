@@ -96,3 +96,9 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
 [[goal]]
 figure = "bench_lane_pixels_per_cycle"
 min = 0.6
+
+# outline fixed at RTL freeze: 4,750.42 by 1,188.64 um from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5646000
+max = 5647000
