@@ -10,7 +10,7 @@ ECO_DEF ?= $(FLOW)/eco/trg.def
 ECO_NETLIST ?= $(FLOW)/eco/trg.v
 ECO_RC_DIR ?= $(BUILD)/kit_update
 
-.PHONY: views views-eco
+.PHONY: views views-eco views-check views-check-eco views-check-selftest
 
 # hand-off views of one routed design: NAME, database, netlist, GDS, folder of extraction rules (empty: the kit's)
 define handoff_views
@@ -57,3 +57,31 @@ $(VIEWS)/trg_eco/work/merged.gds: $(ECO_DB) flow/gds.py
 views: $(trg_VIEWS)
 views-eco: $(trg_eco_VIEWS)
 
+# the abstract's pins against the RTL's ports and the floorplan's sides and layers
+views-check: $(VIEWS)/trg/trg.lef
+	python3 checks/lef_pins.py --lef $< --rtl rtl/trg.sv --settings flow/settings --report $(VIEWS)/trg/lef_pins.txt
+
+# the same check on three copies of the abstract: one pin moved to the south edge, one pin renamed, and a
+# statement it does not know; each must fail and name its fault, and the abstract as written must pass
+LEF_SELFTEST := $(VIEWS)/lef_pins_selftest
+LEF_CHECK = python3 checks/lef_pins.py --rtl rtl/trg.sv --settings flow/settings
+views-check-selftest: $(VIEWS)/trg/trg.lef
+	mkdir -p $(LEF_SELFTEST)
+	sed '/^  PIN fill_req_valid$$/,/^  END fill_req_valid$$/s/RECT .*/RECT  2400 0 2400.28 1 ;/' $< > $(LEF_SELFTEST)/moved.lef
+	sed 's/\<pix_tlast\>/pix_tlst/' $< > $(LEF_SELFTEST)/renamed.lef
+	sed 's/^\(  PIN scan_en\)$$/\1\n    TAPERRULE wide ;/' $< > $(LEF_SELFTEST)/unknown.lef
+	@status=0; \
+	$(LEF_CHECK) --lef $< > $(LEF_SELFTEST)/good.log 2>&1 || { echo "the abstract as written fails"; status=1; }; \
+	$(LEF_CHECK) --lef $(LEF_SELFTEST)/moved.lef > $(LEF_SELFTEST)/moved.log 2>&1; \
+	  [ $$? -eq 1 ] && grep "^FAIL  pin fill_req_valid .*south edge, wanted north" $(LEF_SELFTEST)/moved.log || status=1; \
+	$(LEF_CHECK) --lef $(LEF_SELFTEST)/renamed.lef > $(LEF_SELFTEST)/renamed.log 2>&1; \
+	  [ $$? -eq 1 ] && grep "^FAIL  port pix_tlast  in the RTL, not in the LEF" $(LEF_SELFTEST)/renamed.log \
+	  && grep "^FAIL  port pix_tlst  in the LEF, not in the RTL" $(LEF_SELFTEST)/renamed.log || status=1; \
+	$(LEF_CHECK) --lef $(LEF_SELFTEST)/unknown.lef > $(LEF_SELFTEST)/unknown.log 2>&1; \
+	  [ $$? -eq 2 ] && grep "^FAIL  LEF pin check could not run: .*'TAPERRULE' not understood in PIN" $(LEF_SELFTEST)/unknown.log || status=1; \
+	if [ $$status -eq 0 ]; then echo "LEF pin check self-test PASS: each fault is named and the abstract passes"; \
+	else echo "LEF pin check self-test FAIL: a fault not named, or the abstract as written fails"; false; fi
+
+# the ECO keeps the frozen design's pins
+views-check-eco: $(VIEWS)/trg_eco/trg.lef
+	python3 checks/lef_pins.py --lef $< --rtl rtl/trg.sv --settings flow/settings --report $(VIEWS)/trg_eco/lef_pins.txt
