@@ -10,7 +10,7 @@ ECO_DEF ?= $(FLOW)/eco/trg.def
 ECO_NETLIST ?= $(FLOW)/eco/trg.v
 ECO_RC_DIR ?= $(BUILD)/kit_update
 
-.PHONY: views views-eco views-check views-check-eco views-check-selftest
+.PHONY: views views-eco views-check views-check-eco views-check-selftest views-doc
 
 # hand-off views of one routed design: NAME, database, netlist, GDS, folder of extraction rules (empty: the kit's)
 define handoff_views
@@ -85,3 +85,8 @@ views-check-selftest: $(VIEWS)/trg/trg.lef
 # the ECO keeps the frozen design's pins
 views-check-eco: $(VIEWS)/trg_eco/trg.lef
 	python3 checks/lef_pins.py --lef $< --rtl rtl/trg.sv --settings flow/settings --report $(VIEWS)/trg_eco/lef_pins.txt
+
+# clock and port figures of the frozen design's Liberty views, written into the integration notes
+VIEWS_RUN ?=
+views-doc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/trg/trg_$(corner).lib)
+	python3 flow/view_figures.py --views $(VIEWS)/trg --run "$(VIEWS_RUN)" --doc doc/integration.rst
