@@ -1,40 +1,238 @@
 TRG integration notes
 =====================
 
-``trg`` is delivered as a hardened block with its GDS, LEF, Liberty views at
-the slow, typical and fast corners, the routed netlist, SPEF and the SDC of
-each mode. This page lists what the chip integration must provide around
-it.
+``trg`` is delivered as a hardened block of 4,750.42 by 1,188.64 um in
+sky130_fd_sc_hd with twelve SRAM macros inside. It routes its signals on met1
+to met4, and its power grid on met4 and met5. Its views are built by make from
+the routed database, and every figure on this page names the run that
+produced it.
 
-Placement and neighbors
------------------------
-
-The block is a 4:1 strip, wide east to west. The fetch unit sits against the
-north edge, where the ``fill_`` pins stand over the middle of the strip. The
-display compositor sits against the south edge under the ``pix_`` pins. The
-APB, clock, reset and scan pins are on the west edge. The block routes its
-signals on met1 to met4 only, so the chip may route over it on met5 away from
-the block's met5 straps.
-
-Power
+Views
 -----
 
-The block's grid has met4 straps running north to south and met5 straps
-running east to west. The chip grid feeds it at the strap ends on the die
-boundary: met4 on the north and south edges and met5 on the west and east
-edges. The static IR drop limit of 3% per rail is shared between the levels,
-so the chip grid's own drop up to the block's boundary must be added to the
-block's figure. The supplies are ``vccd1`` and ``vssd1``, the SRAM macros'
-supply names.
+``make views`` writes the frozen design's views into ``build/views/trg/``, and
+``make views-eco`` writes those of the kit update ECO into
+``build/views/trg_eco/``. Each folder holds the same files:
+
+========================== ==================================================================
+file                       contents
+========================== ==================================================================
+``trg.gds``                layout, with every pin shape also drawn on its metal (datatype 20)
+``trg.lef``                abstract: size, pins with their antenna figures, obstructions
+``trg.v``                  routed netlist
+``trg.pg.v``               routed netlist with the supply connections, for the chip's LVS
+``trg_<corner>.lib``       timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+``trg_<corner>.spef``      extracted parasitics at the same corners
+``trg_func.sdc``           constraints of the functional mode, as this layout resolves them
+``trg_shift.sdc``          constraints of the scan shift mode, as this layout resolves them
+``logs/``                  the log of each step
+========================== ==================================================================
+
+Each timing model is written in a session that holds only its own corner's
+cell library and parasitics. With several corners loaded, a fast model takes
+the slow corner's clock-to-output times and hides hold misses at the chip
+level. The models are written from the functional constraints without their
+``set_driving_cell`` lines, because that driver is a slow-corner buffer whose
+delay the model would add to every arc. Times in a model count from the edge
+at the block's clock pin, so they include the block's own clock tree and the
+constraints' derates. ``scan_en`` and ``scan_mode`` are held at 0 in the
+models. The shift mode is timed from the netlist, the SPEF and
+``trg_shift.sdc``. The crossings between ``clk`` and ``pclk`` are path
+exceptions inside the block and are not part of the models.
+
+The SRAM macros have a typical view only. Every corner uses it under a derate
+of 10%, so every figure that passes through an SRAM is an estimate.
+
+Parasitics are extracted with the kit's rules for each corner:
+
+============= ============================================
+corner        extraction rules
+============= ============================================
+ss_100C_1v60  ``rules.openrcx.sky130A.max.calibre``
+tt_025C_1v80  ``rules.openrcx.sky130A.nom.calibre``
+ff_n40C_1v95  ``rules.openrcx.sky130A.min.calibre``
+============= ============================================
+
+The ECO's views take the same files from the kit update's copy of the rules
+(``ECO_RC_DIR``, by default ``build/kit_update``), which carry its higher
+wire capacitance. The ECO's database, netlist and DEF are named by
+``ECO_DB``, ``ECO_NETLIST`` and ``ECO_DEF``, and its GDS is merged from its
+DEF as the flow merges the frozen design's.
+
+The SDC of each mode names each port budget's reference register, the clock
+pin nearest the mean clock arrival at all three corners, and names the SRAM
+libraries by their typical library names.
+
+``make views-check`` holds the abstract's pins to the RTL's ports (names,
+directions and bus widths), to the edges and layers of the floorplan
+settings, and holds each supply to strap ends on all four edges.
+``make views-check-eco`` does the same for the ECO, whose pins must not move.
+``make views-check-selftest`` shows the check failing on an abstract with a
+pin moved to another edge, a pin renamed or a statement it does not know.
+
+Pins
+----
+
+Pins stand on the die edge as the floorplan settings place them. The spans
+below are those of run 010's abstract.
+
+====== ================================================== ======= ===== ===================== =============
+edge   ports                                              layer   pins  span (um)             shape (um)
+====== ================================================== ======= ===== ===================== =============
+north  ``fill_*``                                         met2    98    x 1,991.50 - 2,758.92 0.14 x 0.49
+south  ``pix_*``                                          met2    71    x 2,486.46 - 2,758.92 0.14 x 0.48
+west   ``apb_*``, ``scan_*``, ``clk``, ``pclk``,          met3    105   y 473.47 - 638.33     0.80 x 0.30
+       ``rst_n``, ``presetn``
+east   supply strap ends only
+====== ================================================== ======= ===== ===================== =============
+
+The north and south pins stand over and under the lane zone in the middle of
+the strip. The west pins stand within the spine between the macro rows.
+
+Placement and keep-outs
+-----------------------
+
+The abstract keeps its shapes as drawn within 20 um of the die edge, where
+the chip's wires reach the pins, and closes every layer from li1 to met5
+beyond that. Nothing of the chip is placed or routed over the block. The
+core stands 15 um inside the die on the west and east edges and 5 um on the
+north and south edges.
+
+The SRAM macros lie inside the block in two rows, with a placement keep-out
+of 10 um round each macro and channels of 60 um between them. They block
+met1 to met4 over their whole area, which the abstract already covers. They
+need nothing from the chip.
 
 Clocks and resets
 -----------------
 
-``clk`` and ``pclk`` are asynchronous and need no phase relation. Port
-budgets are counted from the mean clock arrival at the block's registers,
-which the Liberty views state as the clock pins' insertion delay. Each reset
-must be held low for at least 200 ns with both clocks running, and the fetch
-unit must be reset together with ``rst_n``.
+``clk`` (108 MHz) and ``pclk`` (50 MHz) are asynchronous and need no phase
+relation. Both run at 25 MHz in the shift mode. The block's own tree carries
+each clock from its pin to the registers, and the chip's tree must allow for
+that insertion delay, which the timing models state at each corner (see the
+figures below). Port budgets count from the mean clock arrival at the
+block's registers, so a neighbor whose registers are clocked ahead of the
+block's loses that difference from its budget.
+
+``rst_n`` and ``presetn`` are active low, asserted asynchronously and
+released through a synchronizer in the block. Each must be held low for at
+least 200 ns with both clocks running. The fetch unit must be reset together
+with ``rst_n``. Inside the block each reset pin's wire is bounded to one core
+period and has no hold check.
+
+Port budgets
+------------
+
+The chip must meet the specification's port budgets, counted from the mean
+clock arrival at the block's registers. The block meets the rest of each
+cycle with a ``sky130_fd_sc_hd__buf_2`` driving each input and 10 fF on each
+output.
+
+====================================== ======== ==================== ====================
+ports                                  clock    input delay (ns)     output delay (ns)
+                                                min / max            min / max
+====================================== ======== ==================== ====================
+``fill_*``                             ``clk``  0.1 / 4.2            0.0 / 3.7
+``pix_tready``                         ``clk``  0.1 / 4.6
+``pix_*`` outputs                      ``clk``                       0.0 / 3.7
+``apb_*``                              ``pclk`` 0.1 / 9.0            0.0 / 9.0
+``scan_in[7:0]``, ``scan_out[7:0]``    ``clk``  0.0 / 25% of period  0.0 / 25% of period
+``scan_in[8]``, ``scan_out[8]``        ``pclk`` 0.0 / 25% of period  0.0 / 25% of period
+every functional port, shift mode      either   0.1 / 10.0           0.0 / 10.0
+====================================== ======== ==================== ====================
+
+The clock uncertainty is 0.28 ns for setup and 0.05 ns for hold on both
+clocks.
+
+Figures of the views
+--------------------
+
+The figures below are read from the timing models at a transition of 0.1 ns
+on clock and data pins and at 10 fF on outputs. Insertion is the delay from
+the clock pin to the registers. Setup and hold are the requirements at the
+block's input pins, and output min and max the delay from the clock pin to
+the output pins, each the worst over the interface's pins. A negative setup
+means that data may arrive after the edge at the block's clock pin, because
+the registers are clocked later.
+
+.. begin figures of the views
+
+Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 010.
+
+======== ============ ================== ================== ===================
+clock    corner       insertion min (ns) insertion max (ns) minimum period (ns)
+======== ============ ================== ================== ===================
+``clk``  ss_100C_1v60 5.003              5.988              9.838
+``pclk`` ss_100C_1v60 2.550              3.081              9.578
+``clk``  tt_025C_1v80 2.800              3.272              5.387
+``pclk`` tt_025C_1v80 1.424              1.692              5.612
+``clk``  ff_n40C_1v95 1.883              2.126              4.206
+``pclk`` ff_n40C_1v95 0.956              1.089              3.997
+======== ============ ================== ================== ===================
+
+============ ======== ============ ========== ========= =============== ===============
+interface    clock    corner       setup (ns) hold (ns) output min (ns) output max (ns)
+============ ======== ============ ========== ========= =============== ===============
+fill link    ``clk``  ss_100C_1v60 -1.825     5.652     7.333           10.484
+pixel stream ``clk``  ss_100C_1v60 -2.518     4.869     6.723           9.978
+APB          ``pclk`` ss_100C_1v60 4.812      2.701     4.128           6.110
+scan         ``clk``  ss_100C_1v60 -1.551     4.795     6.911           11.076
+scan         ``pclk`` ss_100C_1v60 -0.319     1.082     4.970           5.196
+resets       ``clk``  ss_100C_1v60 -5.517     -         -               -
+resets       ``pclk`` ss_100C_1v60 -2.874     -         -               -
+fill link    ``clk``  tt_025C_1v80 -1.077     3.141     3.968           5.641
+pixel stream ``clk``  tt_025C_1v80 -1.508     2.657     3.602           5.396
+APB          ``pclk`` tt_025C_1v80 2.320      1.506     2.233           3.227
+scan         ``clk``  tt_025C_1v80 -0.849     2.649     3.770           5.971
+scan         ``pclk`` tt_025C_1v80 -0.272     0.670     2.731           2.773
+resets       ``clk``  tt_025C_1v80 -3.018     -         -               -
+resets       ``pclk`` tt_025C_1v80 -1.575     -         -               -
+fill link    ``clk``  ff_n40C_1v95 -0.716     2.065     2.574           3.641
+pixel stream ``clk``  ff_n40C_1v95 -1.062     1.755     2.342           3.503
+APB          ``pclk`` ff_n40C_1v95 1.343      0.992     1.452           2.041
+scan         ``clk``  ff_n40C_1v95 -0.589     1.746     2.469           3.805
+scan         ``pclk`` ff_n40C_1v95 -0.210     0.468     1.780           1.791
+resets       ``clk``  ff_n40C_1v95 -1.956     -         -               -
+resets       ``pclk`` ff_n40C_1v95 -1.026     -         -               -
+============ ======== ============ ========== ========= =============== ===============
+
+.. end figures of the views
+
+A layout that does not route clean, as run 010's does not, is extracted with
+the router's shorts read as they are drawn. A slow-corner minimum period of
+``clk`` above 9.259 ns shows the setup miss that the run's sign-off lists.
+
+Power
+-----
+
+The block has one supply, ``vccd1``, and one ground, ``vssd1``, named as the
+SRAM macros name theirs. The chip grid feeds the block at the strap ends on
+the die boundary: met4 straps on the north and south edges and met5 straps on
+the west and east edges, each 1.6 um wide at a pitch of 27 um for each net.
+``make final`` writes every feed point to
+``build/flow/final/power_sources.toml`` (``flow/power_sources.py``), which is
+where sign-off feeds the grid for its IR-drop check.
+
+=========== ============ ============ =========== ===========
+net         north (met4) south (met4) west (met5) east (met5)
+=========== ============ ============ =========== ===========
+``vccd1``   175          175          44          44
+``vssd1``   175          175          43          43
+=========== ============ ============ =========== ===========
+
+The static IR-drop limit of 3% on each rail covers the chip grid and the
+block together, since their drops add. The chip grid's share is what remains
+after the block's own drop, at the load that sign-off models (the workload's
+activity, each 512x32 macro at 9 mW and every other macro at 6 mW).
+
+=========== ================== ======================== ======== ======
+rail        block's drop       left for the chip grid   power    run
+=========== ================== ======================== ======== ======
+``vccd1``   0.95%              2.05%                    351.2 mW 010
+``vssd1``   0.98%              2.02%                    351.2 mW 010
+=========== ================== ======================== ======== ======
+
+At 1.8 V run 010's figure is about 195 mA on each rail.
 
 Test
 ----
@@ -43,3 +241,18 @@ Test
 ``scan_en`` at 1 during shift only. The nine chains run from ``scan_in[i]``
 to ``scan_out[i]``. Chains 0 to 7 are clocked by ``clk`` and chain 8 by
 ``pclk``. Shift runs at 25 MHz on both clocks.
+
+Kit update ECO
+--------------
+
+The ECO keeps the frozen design's outline, macro placement and pins, so the
+chip's floorplan and routing to the block stand as they are. Its views
+replace the frozen design's, and their timing and parasitics carry the kit
+update's wire capacitance.
+
+Not covered
+-----------
+
+The pin check does not hold a pin's position along its edge. The timing
+models cover the functional mode only. The power netlist and the SDC files
+are written without a check of their own.
