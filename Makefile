@@ -20,6 +20,7 @@ help:
 	@echo "make check      function sign-off, flow at full size with the floorplan gate and routed-layout gate, early sign-off, equivalence"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make views      hand-off views of the routed design in build/views/trg (views-eco for the ECO, views-check for the pins)"
 
 # function checks: lock, design.json, bench, coverage and mutants
 check-function:
