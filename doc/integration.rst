@@ -129,16 +129,18 @@ cycle with a ``sky130_fd_sc_hd__buf_2`` driving each input and 10 fF on each
 output.
 
 ====================================== ======== ==================== ====================
-ports                                  clock    input delay (ns)     output delay (ns)
+ports                                  clock    input delay          output delay
                                                 min / max            min / max
 ====================================== ======== ==================== ====================
-``fill_*``                             ``clk``  0.1 / 4.2            0.0 / 3.7
-``pix_tready``                         ``clk``  0.1 / 4.6
-``pix_*`` outputs                      ``clk``                       0.0 / 3.7
-``apb_*``                              ``pclk`` 0.1 / 9.0            0.0 / 9.0
-``scan_in[7:0]``, ``scan_out[7:0]``    ``clk``  0.0 / 25% of period  0.0 / 25% of period
-``scan_in[8]``, ``scan_out[8]``        ``pclk`` 0.0 / 25% of period  0.0 / 25% of period
-every functional port, shift mode      either   0.1 / 10.0           0.0 / 10.0
+``fill_*``                             ``clk``  0.1 / 4.2 ns         0.0 / 3.7 ns
+``pix_tready``                         ``clk``  0.1 / 4.6 ns
+``pix_*`` outputs                      ``clk``                       0.0 / 3.7 ns
+``apb_*``                              ``pclk`` 0.1 / 9.0 ns         0.0 / 9.0 ns
+``scan_in[7:0]``, ``scan_out[7:0]``    ``clk``  0.25% / 25% of the   0% / 25% of the
+                                                period               period
+``scan_in[8]``, ``scan_out[8]``        ``pclk`` 0.25% / 25% of the   0% / 25% of the
+                                                period               period
+every functional port, shift mode      either   0.1 / 10.0 ns        0.0 / 10.0 ns
 ====================================== ======== ==================== ====================
 
 The clock uncertainty is 0.28 ns for setup and 0.05 ns for hold on both
