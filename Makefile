@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 8
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/kit_update.mk
 -include tb/bench.mk
 -include model/murphi.mk
 -include checks/four_state/four_state.mk
