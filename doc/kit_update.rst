@@ -12,7 +12,7 @@ Nothing of the kit is kept in the repository.
 
    make kit-update          # writes build/kit_update
    make kit-update-check    # compares the copy with the installed kit
-   make kit-update-selftest # the check must fail on a copy with met2 unscaled
+   make kit-update-selftest # the check must fail on a copy with four faults
 
 The copy is rebuilt when the contents of the script or of any kit file that
 it reads change (``build/kit_update/inputs.sum``). ``build/kit_update/done``
@@ -137,7 +137,10 @@ LEF and the SRAM views hold no capacitance.
 Use in the ECO
 --------------
 
-The ECO reads the copy in place of the installed files:
+The ECO reads the copy in place of the installed files. Its sign-off
+configuration gives each corner the rules and Liberty copy of the second
+table below, and a configuration of that form reads without error in
+``signoff validate``.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +175,11 @@ The ECO reads the copy in place of the installed files:
      - ``build/kit_update/rules.openrcx.sky130A.min.calibre``
      - ``build/kit_update/sky130_fd_sc_hd__ff_n40C_1v95.lib``
 
+A step that loads the frozen database keeps the layer capacitance that
+the database took from the installed LEF, and ``setRC.tcl`` sets the
+figures that its estimates use. The technology LEF copy serves the steps
+that read the LEF afresh, such as synthesis.
+
 Note that the frozen layout stages never call ``set_dont_use``, so the
 banned cells are kept out of the ECO's repair only where it reads the
 Liberty copies or sets ``banned_cells`` itself. A project check that reads
@@ -185,10 +193,11 @@ Check
 by line and field by field. It keeps its own table of factors and patterns,
 typed from the update, rather than the script's. It fails when:
 
-* a file of the copy or of the kit is missing, or a line of either cannot
-  be classified,
-* a capacitance differs from the kit's times its layer's factor by more than
-  half a unit in the last written digit,
+* a file of the copy or of the kit is missing,
+* a line that the check reads as a field cannot be parsed (every line of the
+  rules and of ``setRC.tcl``, the capacitance lines of the technology LEF
+  and the wire-load models of the Liberty files),
+* a capacitance is not the kit's times its layer's factor,
 * a resistance, or any other field, differs from the kit's,
 * a banned cell lacks ``dont_use : true`` in any Liberty copy, or an allowed
   cell has it,
@@ -196,6 +205,14 @@ typed from the update, rather than the script's. It fails when:
   exactly the four patterns, or ``banned_cells.txt`` does not list exactly
   the cells that they match.
 
+A capacitance passes within half a unit in the last digit that the copy
+writes, and never looser than six significant digits.
+
 The self-test writes a second copy in ``build/kit_update_selftest`` with
-met2 left at the kit's capacitance in the ``max`` rules only, and passes
-only if the check fails there and names that layer.
+four faults: met2 left at the kit's capacitance in the ``max`` rules,
+``dont_use`` taken off ``sky130_fd_sc_hd__a2111o_1`` at ss, added to
+``sky130_fd_sc_hd__inv_1`` at tt, and the met1 resistance changed in
+``setRC.tcl``. It passes only if the check fails, names each fault, and
+passes the ``nom`` rules and the ff Liberty copy, which carry none. On the
+installed kit the check passes every file and the self-test passes, with
+315 faults in the ``max`` rules (the met2 capacitances that are not zero).
