@@ -128,6 +128,9 @@ def main():
     parser.add_argument("--unscaled", metavar="RULES:LAYER",
                         help="leave one layer of one set of rules at the kit's capacitance, for the check's self-test")
     args = parser.parse_args()
+    unscaled = tuple(args.unscaled.split(":")) if args.unscaled else None
+    if unscaled and (len(unscaled) != 2 or unscaled[0] not in RULES or unscaled[1] not in FACTORS):
+        sys.exit(f"--unscaled {args.unscaled} names no rules and layer")
     kit = Path(args.pdk_root, "sky130A")
     cell_dir = kit / "libs.ref" / "sky130_fd_sc_hd"
     out = Path(args.out)
@@ -143,8 +146,8 @@ def main():
     # extraction rules
     for rules in RULES:
         factors = dict(FACTORS)
-        if args.unscaled and args.unscaled.split(":")[0] == rules:
-            factors[args.unscaled.split(":")[1]] = 1.0
+        if unscaled and unscaled[0] == rules:
+            factors[unscaled[1]] = 1.0
         name = f"rules.openrcx.sky130A.{rules}.calibre"
         text = (kit / "libs.tech" / "openlane" / name).read_text()
         (out / name).write_text(rules_copy(text, layers, factors))
