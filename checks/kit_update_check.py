@@ -408,6 +408,9 @@ def main():
         name = f"rules.openrcx.sky130A.{rules}.calibre"
         if layers:
             run(name, check_rules, kit / "libs.tech" / "openlane" / name, copy / name, layers)
+        else:
+            results.append(File(name))
+            results[-1].fault("not compared, because the technology LEF's routing layers could not be read")
     run("setRC.tcl", check_layer_rc, Path(args.flow_home, "platforms", "sky130hd", "setRC.tcl"), copy / "setRC.tcl")
     banned_by_corner = {}
     for corner in CORNERS:
