@@ -31,8 +31,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# optimised across module borders, with each cell named under its module for counts by unit
-set_keep_hierarchy -all -across
+# each unit built in place with the whole design's times, nothing crossing its ports, so that every cell
+# stays under its unit for the placement fences and the nets between units are the RTL's ports; modules
+# under 500 gates are optimised with their parent
+set_keep_hierarchy -all -min_size 500 -in_place
 
 # sources, package first
 foreach module $blackboxes {
@@ -43,9 +45,10 @@ read_rtl -top trg $sources
 # the functional constraints, as sign-off reads them
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-# margin for what the layout adds after synthesis: scan flops (setup and clock to output, about
-# 0.5 ns), long wires around the macros, and sizing; env(SYNTH_MARGIN) overrides it for trials
-set margin 1.0
+# margin for the scan flops (setup and clock to output, about 0.2 ns at the slow corner) and sizing; the
+# long wires between regions are repaired at placement, where their lengths are known, because 1.0 ns
+# on every path bought upsized cells and 0.75 ns of placed slack; env(SYNTH_MARGIN) overrides it for trials
+set margin 0.3
 if {[info exists ::env(SYNTH_MARGIN)]} {
   set margin $::env(SYNTH_MARGIN)
 }
