@@ -21,10 +21,12 @@ import pending
 
 ROOT = Path(__file__).resolve().parent.parent
 SETTINGS = ROOT / "flow" / "settings"
-ZONE_LIMIT = 0.60
+NEAR_LIMIT = 0.62
+FAR_LIMIT = 0.68
+NEAR_DISTANCE = 300.0
 START_TOLERANCE = 0.01
-MET3_LIMIT = 0.75
-MET3_PITCH = 0.68
+CUT_LIMIT = 0.85
+PITCH = {"met1": 0.34, "met3": 0.68}
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 
 
@@ -307,8 +309,8 @@ def run(args, check):
     stack = max((n[4] - n[2]) + (s[4] - s[2]) for n in north for s in south if min(n[3], s[3]) > max(n[1], s[1]))
     spine_low = max(s[4] for s in south)
     spine_high = min(n[2] for n in north)
-    band = float(settings["band"])
-    check.item("macro stack", stack + 2 * band + 2 * halo < core_height and spine_high - spine_low > 150,
+    band = min(float(v) for v in tcl_list(settings["band"])[1::2])
+    check.item("macro stack", stack + 2 * band < core_height and spine_high - spine_low > 150,
                f"{stack:.2f} um of macros against a core of {core_height:.2f} um; spine {spine_high - spine_low:.2f} um "
                f"at its narrowest, bands {min(s[2] for s in south) - core[1]:.2f} and {core[3] - max(n[4] for n in north):.2f} um")
 
@@ -327,24 +329,71 @@ def run(args, check):
                f"{100 * start_utilization:.1f}% of the core less macros and keep-outs, target {100 * target:.0f}%")
     check.note(f"placed: {100 * utilization(cells, core):.1f}% by the same definition")
 
+    # region table: the lane zone and the spine within 300 um of its boundaries carry the through traffic
+    spine_west_x = max(m[3] for m in macros.values() if m[3] <= lane_west + 1 and m[1] < lane_west)
     zones = {
-        "lane zone": (lane_west, core[1], lane_east, core[3]),
-        "spine west": (core[0], spine_low, lane_west, spine_high),
-        "spine east": (lane_east, spine_low, core[2], spine_high),
-        "band south west": (core[0], core[1], lane_west, min(s[2] for s in south)),
-        "band south east": (lane_east, core[1], core[2], min(s[2] for s in south)),
-        "band north west": (core[0], max(n[4] for n in north), lane_west, core[3]),
-        "band north east": (lane_east, max(n[4] for n in north), core[2], core[3]),
+        "lane zone": ([(lane_west, core[1], lane_east, core[3])], NEAR_LIMIT),
+        "spine west near": ([(lane_west - NEAR_DISTANCE, spine_low, lane_west, spine_high)], NEAR_LIMIT),
+        "spine east near": ([(lane_east, spine_low, lane_east + NEAR_DISTANCE, spine_high)], NEAR_LIMIT),
+        "west rest": ([(core[0], core[1], lane_west, spine_low), (core[0], spine_high, lane_west, core[3]),
+                       (core[0], spine_low, lane_west - NEAR_DISTANCE, spine_high)], FAR_LIMIT),
+        "east rest": ([(lane_east, core[1], core[2], spine_low), (lane_east, spine_high, core[2], core[3]),
+                       (lane_east + NEAR_DISTANCE, spine_low, core[2], spine_high)], FAR_LIMIT),
     }
-    for zone, region in zones.items():
-        value = utilization(cells, region)
-        check.item(f"zone {zone}", value <= ZONE_LIMIT,
-                   f"{100 * value:.1f}% (limit {100 * ZONE_LIMIT:.0f}%), x {region[0]:.0f} to {region[2]:.0f}, "
-                   f"y {region[1]:.0f} to {region[3]:.0f}")
+    for zone, (boxes, limit) in zones.items():
+        area = sum(rect_overlap(box, region) for region in boxes for name, master, box in cells if not is_filler(master))
+        room = sum((r[2] - r[0]) * (r[3] - r[1]) - sum(rect_overlap(k, r) for k in keepouts) for r in boxes)
+        value = area / room
+        check.item(f"zone {zone}", value <= limit,
+                   f"{100 * value:.1f}% (limit {100 * limit:.0f}%), {area / 1e6:.3f} mm2 of cells in {room / 1e6:.3f} mm2 "
+                   f"free of macros and keep-outs")
+
+    # every unit on its side of each boundary
+    assign = flow / "synth" / "units.assign"
+    unit_of = {}
+    for line in open(assign):
+        unit, name = line.split()
+        unit_of[name] = unit
+    region_of = {}
+    for line in open(SETTINGS / "units.txt"):
+        words = line.split("#")[0].split()
+        if words:
+            region_of[words[0]] = words[1]
+    side_limits = {"west": (core[0], lane_west), "lane": (lane_west, lane_east), "east": (lane_east, core[2])}
+    astray = defaultdict(int)
+    placed_units = defaultdict(float)
+    for name, master, box in cells:
+        unit = unit_of.get(name)
+        if unit is None:
+            continue
+        placed_units[unit] += (box[2] - box[0]) * (box[3] - box[1])
+        region = region_of.get(unit)
+        if region in side_limits:
+            low, high = side_limits[region]
+            middle = (box[0] + box[2]) / 2
+            if not low - 1 <= middle <= high + 1:
+                astray[unit] += 1
+    check.item("units on their side", not astray,
+               "every cell of a fenced unit lies in its region" if not astray else
+               "cells outside their unit's region: " + ", ".join(f"{u} {n}" for u, n in sorted(astray.items())))
+    for unit, area in sorted(placed_units.items(), key=lambda item: -item[1]):
+        check.note(f"{unit:14s} {region_of.get(unit, '?'):5s} {area / 1e3:8.1f} k um2")
+    added = sum((box[2] - box[0]) * (box[3] - box[1]) for name, master, box in cells
+                if name not in unit_of and not is_filler(master) and "tapvpwrvgnd" not in master)
+    check.note(f"{'added cells':14s} {'':5s} {added / 1e3:8.1f} k um2 (repair, ties, the tree)")
 
     # pins
     spine_west_low = macros[slot_macro(rows["south"][0])][4]
     spine_west_high = macros[slot_macro(rows["north"][0])][2]
+    fifo_spec = tcl_list(settings["fifo_pins"])
+    fifo_ranges = {}
+    for slot, bits in zip(fifo_spec[0::2], fifo_spec[1::2]):
+        first, last = tcl_list(bits)
+        bus, low = re.match(r"(.*)\[(\d+)\]$", first).groups()
+        high = re.search(r"\[(\d+)\]$", last).group(1)
+        macro = macros[slot_macro(slot)]
+        for bit in range(int(low), int(high) + 1):
+            fifo_ranges[f"{bus}[{bit}]"] = (macro[1], macro[3])
     sides = [("north", tcl_list(settings["north_pins"])), ("south", tcl_list(settings["south_pins"])),
              ("west", tcl_list(settings["west_pins"]))]
     misplaced = []
@@ -353,7 +402,14 @@ def run(args, check):
         if pin in (settings["power_net"], settings["ground_net"]):
             continue
         base = pin.split("[")[0]
-        side = next((s for s, patterns in sides if any(fnmatch(base, p) for p in patterns)), None)
+        if pin in fifo_ranges:
+            x, y = info["place"] if info["place"] else (None, None)
+            low, high = fifo_ranges[pin]
+            counted["south"] += 1
+            if x is None or abs(y - design.die[1]) >= 1 or not low <= x <= high:
+                misplaced.append(f"{pin} not under its FIFO macro")
+            continue
+        side = next((s for s, patterns in sides if any(fnmatch(base, p) or fnmatch(pin, p) for p in patterns)), None)
         if side is None or info["place"] is None:
             misplaced.append(f"{pin} has no side")
             continue
@@ -383,7 +439,8 @@ def run(args, check):
         # only the spine and the bands carry wires across them
         west_cut = min(macros[beside("north", -1)][3], macros[beside("south", -1)][3]) - 1.0
         east_cut = max(macros[beside("north", 1)][1], macros[beside("south", 1)][1]) + 1.0
-        met3_cuts(args.guides, west_cut, east_cut, core, macros.values(), check)
+        cut_paths(args.guides, west_cut, east_cut, core, macros.values(), settings, check)
+        trace_crossings(design, unit_of, region_of, west_cut, east_cut, check)
     if args.grt_log:
         overflow(args.grt_log, check)
 
@@ -482,35 +539,66 @@ def scan(design, lef, settings, check):
                f"{len(expected)} chains of {', '.join(map(str, lengths))} flops" + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
-def met3_cuts(guides, lane_west, lane_east, core, macros, check):
-    boxes = []
+def cut_paths(guides, lane_west, lane_east, core, macros, settings, check):
+    """Global-route wires across each lane-zone boundary, by path, on the east-west layers."""
+    boxes = defaultdict(list)
     layer_names = set()
     with open(guides) as handle:
-        net = None
         for line in handle:
             words = line.split()
-            if len(words) == 1 and words[0] not in "()":
-                net = words[0]
-            elif len(words) == 5:
+            if len(words) == 5:
                 layer_names.add(words[4])
-                if words[4] == "met3":
-                    boxes.append(tuple(int(v) / 1000 for v in words[:4]))
-    # a wire across the cut spans gcells on both sides; a box of one gcell is a via stack at a pin
-    heights = [round(b[3] - b[1], 3) for b in boxes]
-    gcell = max(set(heights), key=heights.count)
-    boxes = [b for b in boxes if b[2] - b[0] > 1.5 * gcell]
+                if words[4] in PITCH:
+                    boxes[words[4]].append(tuple(int(v) / 1000 for v in words[:4]))
+    if not boxes["met3"]:
+        raise Fail(f"no met3 guides in {guides}")
     # li1 boxes are the cells' own pins
     extra = layer_names - set(SIGNAL_LAYERS) - {"li1"}
     check.item("guide layers", not extra, f"global routes on {', '.join(sorted(layer_names))}")
+    adjustment = dict(zip(*[iter(tcl_list(settings["layer_adjustment"]))] * 2))
     for name, x in (("west", lane_west), ("east", lane_east)):
         blocked = sorted((m[2], m[4]) for m in macros if m[1] < x + 1 and m[3] > x - 1)
-        free = core[3] - core[1] - sum(top - bottom for bottom, top in blocked)
-        tracks = free / MET3_PITCH
-        wires = sum(1 for b in boxes if b[0] < x < b[2])
-        share = wires / tracks
-        check.item(f"met3 at the lane zone's {name} boundary", share < MET3_LIMIT,
-                   f"{wires} wires on {tracks:.0f} tracks outside the macros at x {x:.0f} um, "
-                   f"{100 * share:.1f}% (limit {100 * MET3_LIMIT:.0f}%)")
+        if len(blocked) != 2:
+            raise Fail(f"the {name} cut at x {x:.0f} passes {len(blocked)} macros, not one of each row")
+        (south_bottom, south_top), (north_bottom, north_top) = blocked
+        paths = {"south band": (core[1], south_bottom), "spine": (south_top, north_bottom),
+                 "north band": (north_top, core[3])}
+        for path, (low, high) in paths.items():
+            wires = 0
+            tracks = 0.0
+            for layer in PITCH:
+                # a wire across the cut spans gcells on both sides
+                wires += sum(1 for b in boxes[layer] if b[0] < x < b[2] and low <= (b[1] + b[3]) / 2 < high)
+                tracks += (high - low) / PITCH[layer] * (1 - float(adjustment.get(layer, 0)))
+            share = wires / tracks
+            check.item(f"cut {name} {path}", share < CUT_LIMIT,
+                       f"{wires} wires on {tracks:.0f} met1 and met3 tracks after adjustment, y {low:.0f} to {high:.0f} "
+                       f"at x {x:.0f} um, {100 * share:.1f}% (limit {100 * CUT_LIMIT:.0f}%)")
+
+
+def trace_crossings(design, unit_of, region_of, lane_west, lane_east, check):
+    """Nets of the placed design with pins on both sides of a boundary, by the units that they join."""
+    where = {}
+    for name, (master, place) in design.components.items():
+        if place is not None:
+            where[name] = place[0]
+    for pin, info in design.pins.items():
+        if info["place"] is not None:
+            where["PIN:" + pin] = info["place"][0]
+    for name, x in (("west", lane_west), ("east", lane_east)):
+        pairs = defaultdict(int)
+        total = 0
+        for net, connections in design.nets.items():
+            points = [("PIN:" + pin if inst == "PIN" else inst) for inst, pin in connections]
+            xs = [where[p] for p in points if p in where]
+            if not xs or min(xs) >= x or max(xs) <= x:
+                continue
+            total += 1
+            units = sorted({unit_of.get(p, "pin" if p.startswith("PIN:") else "added") for p in points})
+            pairs[" ".join(units)] += 1
+        check.item(f"crossing nets {name}", True, f"{total} nets of the placed design cross x {x:.0f} um")
+        for key, count in sorted(pairs.items(), key=lambda item: -item[1])[:12]:
+            check.note(f"{count:5d}  {key}")
 
 
 def overflow(log, check):

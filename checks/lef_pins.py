@@ -171,6 +171,8 @@ def check(lef, ports, settings):
     report = Report()
     power, ground = settings["power_net"], settings["ground_net"]
     sides = {side: tcl_list(settings[f"{side}_pins"]) for side in ("north", "south", "west")}
+    # each half of a bus under its FIFO macro stands on the south edge
+    sides["south"] += sorted({word.split("[")[0].strip("{}") for word in settings.get("fifo_pins", "").split() if "[" in word})
     layers = {"north": settings["pin_layer_vertical"], "south": settings["pin_layer_vertical"],
               "west": settings["pin_layer_horizontal"]}
 

@@ -71,3 +71,61 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/$stage.hold.txt
   hook report $stage
 }
+
+# cells that repair, ties and the tree add join the region that they were put in, or the nearest, so
+# that legalizing keeps them there and every unit stays on its side of the lane-zone boundaries
+proc fence_new_cells {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIXED FIRM LOCKED NONE}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set distance inf
+    foreach entry $boxes {
+      lassign $entry group x1 y1 x2 y2
+      set dx [expr {$x < $x1 ? $x1 - $x : ($x >= $x2 ? $x - $x2 + 1 : 0)}]
+      set dy [expr {$y < $y1 ? $y1 - $y : ($y >= $y2 ? $y - $y2 + 1 : 0)}]
+      if {$dx + $dy < $distance} {
+        set distance [expr {$dx + $dy}]
+        set nearest $group
+      }
+    }
+    $nearest addInst $inst
+    incr joined
+  }
+  puts "fences: $joined new cells joined their regions"
+  set dbu [$block getDbUnitsPerMicron]
+  foreach group [$block getGroups] {
+    set area 0.0
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    puts [format "fences: region %-6s %6d cells, %.0f um2" [$group getName] [llength [$group getInsts]] [expr {$area / $dbu / $dbu}]]
+  }
+  set loose 0
+  set loose_area 0.0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} {
+      incr loose
+      set master [$inst getMaster]
+      set loose_area [expr {$loose_area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  puts [format "fences: %d cells in no region, %.0f um2" $loose [expr {$loose_area / $dbu / $dbu}]]
+}

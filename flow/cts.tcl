@@ -11,6 +11,7 @@ read_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+fence_new_cells
 detailed_placement
 check_placement
 

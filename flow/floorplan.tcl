@@ -136,9 +136,9 @@ proc place_row {row side orient} {
   foreach {slot x} $placed {
     set height [height_of $slot]
     if {$side eq "south"} {
-      set top [grid_top [expr {$core_y + $band + $height}] 1]
+      set top [grid_top [expr {$core_y + [dict get $band [lindex $slot 0]] + $height}] 1]
     } else {
-      set top [grid_top [expr {$core_y + $core_height - $band}] -1]
+      set top [grid_top [expr {$core_y + $core_height - [dict get $band [lindex $slot 0]]}] -1]
     }
     set x [expr {round($x * 200) / 200.0}]
     place_macro -macro_name [$slot_inst($slot) getName] -location [list $x [expr {$top - $height}]] \
@@ -186,10 +186,37 @@ foreach row [list $north_row $south_row] {
   }
 }
 
+# the thin bands between the core edge and the banks and alert macros carry wires only: rows there are
+# too short for taps
+foreach slot [lsearch -all -inline -not [concat $north_row $south_row] lane_zone] {
+  if {[dict get $band [lindex $slot 0]] >= 2 * $halo} {
+    continue
+  }
+  lassign [edges $slot] x1 y1 x2 y2
+  set x1 [expr {max($core_x, $x1 - $halo)}]
+  set x2 [expr {min($core_x + $core_width, $x2 + $halo)}]
+  if {$y1 - $core_y < $core_y + $core_height - $y2} {
+    set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $core_y] [dbu $x2] [dbu $y1]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y2] [dbu $x2] [dbu [expr {$core_y + $core_height}]]]
+  }
+}
+
 # pins
 set margin 10.0
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:[expr {$lane_west + $margin}]-[expr {$lane_east - $margin}]
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:[expr {$lane_west + $margin}]-[expr {$lane_east - $margin}]
+foreach {slot range} $fifo_pins {
+  lassign [edges $slot] x1 -> x2
+  lassign $range first last
+  regexp {^(.*)\[(\d+)\]$} $first -> bus low
+  regexp {\[(\d+)\]$} $last -> high
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names [get_ports $names] -region bottom:[expr {$x1 + $margin}]-[expr {$x2 - $margin}]
+}
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[expr {$spine_south + $margin}]-[expr {$spine_north - $margin}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
@@ -198,6 +225,83 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $halo -h
 
 # scan flops
 scan_swap
+
+# placement regions, one exclusive region a side of each lane-zone boundary, on the row grid, and one
+# for the output queue in the bands under the FIFO macros; a margin strip along each boundary stays
+# open, because timing-driven placement and the tree builder need rows outside every region for
+# buffers that no region holds yet
+proc snap {value pitch origin} {
+  expr {$origin + round(($value - $origin) / $pitch) * $pitch}
+}
+set core_right [expr {$core_x + $core_width}]
+set core_top [expr {$core_y + $core_height}]
+set west_x [snap $lane_west $site_width $core_x]
+set east_x [snap $lane_east $site_width $core_x]
+set strip_west [snap [expr {$lane_west - $margin_strip / 2}] $site_width $core_x]
+set strip_east [snap [expr {$lane_east + $margin_strip / 2}] $site_width $core_x]
+set lane_west_x [snap [expr {$lane_west + $margin_strip / 2}] $site_width $core_x]
+set lane_east_x [snap [expr {$lane_east - $margin_strip / 2}] $site_width $core_x]
+lassign [edges {fifo 0}] fifo0_left fifo0_bottom
+lassign [edges {fifo 1}] -> fifo1_bottom fifo1_right
+set fifo0_left [snap $fifo0_left $site_width $core_x]
+set fifo1_right [snap $fifo1_right $site_width $core_x]
+set fifo0_band [snap [expr {$fifo0_bottom - $halo}] $row_height $core_y]
+set fifo1_band [snap [expr {$fifo1_bottom - $halo}] $row_height $core_y]
+set region_boxes [dict create \
+  west [list $core_x $core_y $fifo0_left $core_top  $fifo0_left $fifo0_band $strip_west $core_top] \
+  lane [list $lane_west_x $core_y $lane_east_x $core_top] \
+  east [list $strip_east $fifo1_band $fifo1_right $core_top  $fifo1_right $core_y $core_right $core_top] \
+  pix [list $fifo0_left $core_y $strip_west $fifo0_band  $strip_east $core_y $fifo1_right $fifo1_band]]
+
+foreach {name boxes} $region_boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach {x1 y1 x2 y2} $boxes {
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  }
+  set group($name) [odb::dbGroup_create $region $name]
+}
+
+# units by the table; the assignment of each cell comes from the synthesized netlist
+set unit_region [dict create]
+set table [open $unit_table]
+foreach line [split [read $table] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  dict set unit_region [lindex $line 0] [lindex $line 1]
+}
+close $table
+set cell_unit [dict create]
+set assignment [open $build_dir/synth/units.assign]
+while {[gets $assignment line] >= 0} {
+  dict set cell_unit [lindex $line 1] [lindex $line 0]
+}
+close $assignment
+set fenced [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  if {![dict exists $cell_unit $name]} {
+    error "floorplan: $name has no placement unit"
+  }
+  set region [dict get $unit_region [dict get $cell_unit $name]]
+  # the few glue cells that no unit claims, such as constant drivers, stand in the lane zone
+  if {$region eq "auto"} {
+    set region lane
+  }
+  if {[info exists group($region)]} {
+    $group($region) addInst $inst
+    dict incr fenced $region
+  }
+}
+set report [open $build_dir/reports/outline.txt a]
+dict for {name boxes} $region_boxes {
+  puts $report [format "region %-6s %6d cells, boxes %s" $name [dict get $fenced $name] $boxes]
+}
+close $report
 
 # supplies
 add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power

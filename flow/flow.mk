@@ -34,6 +34,10 @@ $(SYNTH_NETLIST): $(FLOW)/synth.sum
 	python3 flow/cell_counts.py $(SYNTH_NETLIST) $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib > $(FLOW)/synth/units.txt
 synth: $(SYNTH_NETLIST)
 
+# placement unit of every cell, and the nets that the region assignment sends across each boundary
+$(FLOW)/synth/units.assign: $(SYNTH_NETLIST) flow/unit_traffic.py flow/settings/units.txt
+	python3 flow/unit_traffic.py $(SYNTH_NETLIST) flow/settings/units.txt --assign $@ > $(FLOW)/synth/traffic.txt
+
 # layout stages: NAME.odb from NAME.tcl and the stage before
 define stage
 $(FLOW)/$(1).sum: $(2) flow/$(1).tcl $(3) $(FLOW_COMMON)
@@ -41,12 +45,12 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).sum $(FLOW)/kit/done
 	mkdir -p $(FLOW_LOGS)
 	$(PNR) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -20 $(FLOW_LOGS)/$(1).log; false)
 endef
-$(eval $(call stage,floorplan,$(SYNTH_NETLIST),flow/settings/floorplan.tcl flow/scan.tcl))
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST) $(FLOW)/synth/units.assign,flow/settings/floorplan.tcl flow/settings/units.txt flow/scan.tcl))
 $(eval $(call stage,grid,$(FLOW)/floorplan.odb,flow/settings/grid.tcl))
 $(eval $(call stage,place,$(FLOW)/grid.odb,flow/settings/place.tcl flow/scan.tcl))
 $(eval $(call stage,grt,$(FLOW)/place.odb,flow/settings/grt.tcl))
 $(eval $(call stage,cts,$(FLOW)/place.odb,flow/settings/cts.tcl))
-$(eval $(call stage,route,$(FLOW)/cts.odb,flow/settings/grt.tcl flow/settings/route.tcl))
+$(eval $(call stage,route,$(FLOW)/cts.odb,flow/settings/grt.tcl flow/settings/route.tcl flow/settings/cts.tcl))
 $(eval $(call stage,final,$(FLOW)/route.odb,flow/settings/final.tcl))
 
 floorplan: $(FLOW)/floorplan.odb

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/grt.tcl
 source $flow_dir/settings/route.tcl
+source $flow_dir/settings/cts.tcl
 load_stage cts 1
 
 foreach {layer share} $layer_adjustment {
@@ -11,8 +12,9 @@ foreach {layer share} $layer_adjustment {
 # detailed routing, whose violations then show where
 global_route -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+fence_new_cells
 detailed_placement
 global_route -allow_congestion
 repair_antennas -ratio_margin $antenna_margin

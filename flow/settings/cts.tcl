@@ -6,6 +6,7 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew 0.4
 set cts_cluster_size 24
 
-# repair behind the tree
+# repair behind the tree; hold is repaired 30 ps beyond zero at the fast corner, because extracted
+# wires moved the worst hold path by up to 29 ps against the global-route estimate in the first pass
 set setup_margin 0.05
-set hold_margin 0.0
+set hold_margin 0.03

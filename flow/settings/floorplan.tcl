@@ -13,7 +13,10 @@ set die_margin_y 5.0
 # macro keep-outs and channels, um
 set halo 10.0
 set channel 60.0
-set band 40.0
+# space between the core edge and each kind of macro, um; the banks and alert macros stand 15 um from it,
+# so that the spine gains the height that the bands left unused in the first pass (their rows stood at
+# 30% or less), while the FIFO macros keep 40 um for the output queue under them
+set band {bank 15.0 alert 15.0 fifo 40.0}
 # SRAM top edges sit this far above a multiple of the grid, where their pins routed clean
 set sram_grid 6.9
 set sram_grid_offset 0.8
@@ -22,7 +25,9 @@ set mouth_depth 40.0
 
 # macro rows, west to east; lane_zone splits each row
 # each slot is {kind index}: bank 0 to 7 (0 to 3 even rows, 4 to 7 odd rows), alert 0 and 1, fifo 0 and 1
-set north_row {{bank 0} {bank 1} {alert 0} lane_zone {alert 1} {bank 4} {bank 5}}
+# the alert macros stand at the row ends, so that a bank stands over each FIFO macro beside the lane zone
+# and the spine there is 30 um taller
+set north_row {{alert 0} {bank 0} {bank 1} lane_zone {bank 4} {bank 5} {alert 1}}
 set south_row {{bank 2} {bank 3} {fifo 0} lane_zone {fifo 1} {bank 6} {bank 7}}
 set north_orient {bank MX alert MX}
 set south_orient {bank R0 fifo MX}
@@ -44,13 +49,20 @@ set slot_instance {
   {fifo 1}  {u_fifo_high\.}
 }
 
-# pins: fill_ over the lane zone on the north edge, pix_ under it on the south edge, the rest on the
-# west edge within the spine
+# pins: fill_ over the lane zone on the north edge, each half of pix_tdata under the FIFO macro that holds
+# it and the other pix_ pins under the lane zone on the south edge, the rest on the west edge within the spine
 set north_pins {fill_*}
-set south_pins {pix_*}
+set south_pins {pix_tvalid pix_tready pix_tlast pix_tuser pix_tdest*}
+set fifo_pins {{fifo 0} {pix_tdata[0] pix_tdata[31]} {fifo 1} {pix_tdata[32] pix_tdata[63]}}
 set west_pins {apb_* scan_* clk pclk rst_n presetn}
 set pin_layer_vertical met2
 set pin_layer_horizontal met3
 
 # taps: no cell farther than 15 um from one
 set tap_distance 14.0
+
+# placement regions: every unit in an exclusive region on one side of each lane-zone boundary; the bands
+# under the FIFO macros stay free for the output queue that drives the pix_tdata pins there
+set unit_table $flow_dir/settings/units.txt
+# width of the open strip along each lane-zone boundary, um
+set margin_strip 10.0

@@ -9,3 +9,7 @@ set scan_chains {clk 8 pclk 1}
 set scan_band 20.0
 # a chain may not end on the first stage of a synchronizer
 set sync_first_stage {*first*}
+
+# cells placed with room beside them, in sites
+set padded_cells {u_post_fetch.u_xbar.u_select.*}
+set padding 1
