@@ -22,7 +22,7 @@ for lib in "${libs[@]}"; do
 done
 quoted=$(printf "'%s', " "${libs[@]}")
 
-gatesyn ref --top trg "${lib_args[@]}" --remove-port scan_out --findings "$work/in/ref.findings" \
+gatesyn ref --top trg "${lib_args[@]}" --threads "${EQ_THREADS:-4}" --remove-port scan_out --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 # the netlists without their scan outputs, which the RTL ties low
@@ -43,15 +43,16 @@ without_scan_out "$netlist" "$work/in/net.v"
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
 common="liberty_files: [${quoted%, }]
-golden_x: free
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
 supply_pins: {VPWR: 1, VPB: 1, VGND: 0, VNB: 0}
 ignored_cells: ['sky130_fd_sc_hd__tapvpwrvgnd_1', 'sky130_fd_sc_hd__fill_*', 'sky130_fd_sc_hd__decap_*']
 budget_wall_s: ${EQ_BUDGET_S:-1800}
-threads: 8"
+threads: ${EQ_THREADS:-4}"
 
+# the reference holds x where the RTL reads past the end of an array (SV-276 in ref.log), and the
+# netlist may take any value there, so the RTL step takes an x of the reference as a don't-care
 cat > "$work/rtl.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -64,6 +65,7 @@ reset_cycles: 4
 unset_registers: chosen_after_reset
 coarse_cells: true
 hints: ['in/stages']
+golden_x: dont_care
 $common
 report_json: 'rtl.json'
 log_file: 'rtl.log'
@@ -76,13 +78,25 @@ input_paths:
 verilog_design1_top: 'trg'
 verilog_design2_top: 'trg'
 registers: paired
+golden_x: free
 $common
 report_json: 'layout.json'
 log_file: 'layout.log'
 YAML
 
+# only exit 0 is a proof: 1 is a difference, 2 no answer, 3 to 5 a refused or failed run
+prove() {
+  local job=$1 title=$2 status=0
+  eqcheck --config "$job.yaml" || status=$?
+  case $status in
+    0) echo "$title: equivalent" ;;
+    1) echo "$title: not equivalent" ;;
+    2) echo "$title: no answer" ;;
+    *) echo "$title: not run (exit $status)" ;;
+  esac
+  return $status
+}
+
 cd "$work"
-echo "RTL against the synthesized netlist"
-eqcheck --config rtl.yaml
-echo "synthesized netlist against the layout's"
-eqcheck --config layout.yaml
+prove rtl "RTL against the synthesized netlist"
+prove layout "synthesized netlist against the layout's"
