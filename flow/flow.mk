@@ -13,7 +13,7 @@ FINAL_DEF := $(FLOW)/final/trg.def
 FINAL_GDS := $(FLOW)/final/trg.gds
 FINAL_NETLIST := $(FLOW)/final/trg.v
 
-.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check pictures equivalence scan-shift scan-shift-selftest flow-clean FORCE
+.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check pictures equivalence equivalence-selftest scan-shift scan-shift-selftest flow-clean FORCE
 FORCE:
 
 # each stage runs again only when the contents of its inputs change
@@ -94,10 +94,26 @@ pictures: $(FLOW)/grt.odb
 # the routed netlist against the RTL, with scan held off
 # an unproved or failed equivalence passes only while signoff/pending lists it
 EQ_BUDGET_S ?= 900
+EQ_THREADS ?= 4
+EQ = EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(EQ_THREADS) $(EQ_RUN)
 equivalence: $(FLOW)/route.odb
-	EQ_BUDGET_S=$(EQ_BUDGET_S) $(EQ_RUN) $(FLOW)/route.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(FLOW)/equivalence $(RTL_SOURCES) \
+	mkdir -p $(FLOW_LOGS)
+	$(EQ) $(FLOW)/route.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(FLOW)/equivalence $(RTL_SOURCES) \
 	  > $(FLOW_LOGS)/equivalence.log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/equivalence.log; python3 checks/open_item.py equivalence "routed netlist against the RTL not proved")
+
+# the same proof on the routed netlist with one NAND2 before a flip-flop made a NOR2 must find the difference
+EQ_SELFTEST := $(FLOW)/equivalence_selftest
+equivalence-selftest: $(FLOW)/route.odb
+	mkdir -p $(EQ_SELFTEST)
+	python3 checks/equivalence/change_gate.py $(FLOW)/route.v $(EQ_SELFTEST)/trg.v
+	$(EQ) $(EQ_SELFTEST)/trg.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(EQ_SELFTEST)/run $(RTL_SOURCES) \
+	  > $(EQ_SELFTEST)/check.log 2>&1; \
+	  status=$$?; grep -E ": (equivalent|not equivalent|no answer|not run)" $(EQ_SELFTEST)/check.log; \
+	  if [ $$status -eq 1 ] && grep -q "^RTL against the synthesized netlist: equivalent" $(EQ_SELFTEST)/check.log \
+	    && grep -q "^synthesized netlist against the layout's: not equivalent" $(EQ_SELFTEST)/check.log; \
+	  then echo "equivalence self-test PASS: the changed gate is found"; \
+	  else echo "equivalence self-test FAIL: the changed gate was not found (exit $$status)"; false; fi
 
 # every scan chain shifts a stream through the routed netlist
 SCAN_MODELS := $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
