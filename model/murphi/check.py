@@ -47,6 +47,8 @@ SEEDED = [
      "  RESET_PCLK_EDGES: 2;", "  RESET_PCLK_EDGES: 1;"),
     ("config_transfer", "no resend after a core reset",
      "(!seen_core_alive & has_set) | ", ""),
+    ("config_transfer", "take while the frame sequencer copies the set",
+     "COPY_HOLD: 1;", "COPY_HOLD: 0;", "frame copy took a mixture of two sets"),
     ("config_transfer", "release ends without the acknowledge falling",
      "    if !seen_ack[HEAD] then\n      apb[HEAD].state := IDLE;", "    if true then\n      apb[HEAD].state := IDLE;"),
 ]
@@ -91,9 +93,11 @@ def run(name, out, threads, source=None, label=None):
     return f"{label:16s} {count:>10s} states {seconds:7.1f} s  {verdict}"
 
 
-def seeded(out, threads):
+def seeded(out, threads, models):
     lines = []
-    for number, (name, fault, old, new) in enumerate(SEEDED):
+    for number, (name, fault, old, new, *expect) in enumerate(SEEDED):
+        if name not in models:
+            continue
         text = (HERE / f"{name}.m").read_text()
         if old not in text:
             lines.append(f"seeded {number:2d} {name}: {fault}: FAIL the seeded text is gone")
@@ -101,8 +105,13 @@ def seeded(out, threads):
         source = out / f"seeded_{number}.m"
         source.write_text(text.replace(old, new))
         line = run(name, out, threads, source, f"seeded_{number}")
-        caught = "FAIL" in line and "time-out" not in line
-        result = "PASS caught:" + line.split("FAIL", 1)[1] if caught else "FAIL not caught"
+        caught = "FAIL" in line and "time-out" not in line and all(text in line for text in expect)
+        if caught:
+            result = "PASS caught:" + line.split("FAIL", 1)[1]
+        elif "FAIL" in line and "time-out" not in line:
+            result = "FAIL caught by another check:" + line.split("FAIL", 1)[1]
+        else:
+            result = "FAIL not caught"
         lines.append(f"seeded {number:2d} {name}: {fault}: {result}")
     return lines
 
@@ -121,7 +130,7 @@ def main():
 
     args.out.mkdir(parents=True, exist_ok=True)
     if args.seeded:
-        lines = seeded(args.out.resolve(), args.threads)
+        lines = seeded(args.out.resolve(), args.threads, args.models)
     else:
         lines = [run(name, args.out.resolve(), args.threads) for name in args.models]
     summary = "\n".join(lines) + "\n"

@@ -10,6 +10,7 @@ const
   RESET_CLK_EDGES: 0;
   HEAD: 0;
   ENABLE: 1;
+  COPY_HOLD: 1;
 
 type
   channel_t: 0..1;
@@ -66,6 +67,11 @@ var
   apb_alive_sync: sync_t;
   core: array[channel_t] of core_channel_t;
   holds: boolean;
+
+  -- frame sequencer's copy of the head's set into an active set, one field an edge
+  copying: boolean;
+  copy_field: field_t;
+  active: data_t;
 
   -- checker state
   commits: 0..COMMITS;
@@ -157,6 +163,9 @@ begin
     core[c].copy[1] := 0;
   end;
   holds := false;
+  copying := false;
+  undefine copy_field;
+  undefine active;
 end;
 
 procedure write_held(c: channel_t; v: value_t);
@@ -305,10 +314,11 @@ begin
   core[c].copy := captured;
 end;
 
-procedure clk_edge(pick: pick_t; late: late_t);
+procedure clk_edge(pick: pick_t; late: late_t; start_copy: boolean);
 var
   seen_alive: boolean;
   seen_request: array[channel_t] of boolean;
+  busy: boolean;
 begin
   if preset_pin | !preset_release[1] then
     if clk_edges_since_preset < 4 then
@@ -340,10 +350,31 @@ begin
     end;
     core_alive := true;
 
+    -- frame copy reads the core's set as it was before the edge
+    busy := copying;
+    if copying then
+      active[copy_field] := core[HEAD].copy[copy_field];
+      if copy_field = 1 then
+        assert whole(active) "frame copy took a mixture of two sets";
+        assert active[0] > 0 "frame copy of a head that was never committed";
+        copying := false;
+        undefine copy_field;
+        undefine active;
+      else
+        copy_field := copy_field + 1;
+      end;
+    elsif start_copy then
+      copying := true;
+      copy_field := 0;
+    end;
+
+    -- a take of the head waits while its set is being copied
     for c: channel_t do
       if seen_request[c] & seen_alive & !core[c].ack then
-        take(c, pick);
-        core[c].ack := true;
+        if c = ENABLE | COPY_HOLD = 0 | !busy then
+          take(c, pick);
+          core[c].ack := true;
+        end;
       elsif !seen_request[c] then
         core[c].ack := false;
       end;
@@ -422,12 +453,13 @@ ruleset v: 0..CTRL_VALUES; late: late_t do
   end;
 end;
 
-ruleset pick: pick_t; late: late_t do
+ruleset pick: pick_t; late: late_t; start_copy: boolean do
   rule "clk edge"
-    pick = 0 | held_changing()
+    (pick = 0 | held_changing())
+    & (!start_copy | (holds & !copying & !core_in_reset()))
   ==>
   begin
-    clk_edge(pick, late);
+    clk_edge(pick, late, start_copy);
   end;
 end;
 
