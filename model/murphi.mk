@@ -8,7 +8,7 @@ model:
 	python3 model/murphi/check.py --out $(MODEL_OUT) --threads $(MODEL_THREADS)
 
 model-cache:
-	python3 model/murphi/check.py --out $(MODEL_OUT) --threads $(MODEL_THREADS) cache_messages cache_pipeline
+	python3 model/murphi/check.py --out $(MODEL_OUT) --threads $(MODEL_THREADS) cache_messages cache_pipeline walk_pipeline
 
 model-transfer:
 	python3 model/murphi/check.py --out $(MODEL_OUT) --threads $(MODEL_THREADS) config_transfer

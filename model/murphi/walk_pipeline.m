@@ -1,0 +1,806 @@
+-- prefetch walk cycle by cycle: row descriptors in order, the pass split, the walk
+-- register, the directory's compare, skid, allocate and write registers of one directory
+-- set, the request queue, the fill link and the lane lookup; one rule firing is one clk
+-- cycle
+
+const
+  WAYS: 2;
+  TILES: 3;
+  UNITS: 4;
+  GROUPS: 5;
+  FRAMES: 3;
+  PASSES: 2;
+  QUEUE: 2;
+  OUTSTANDING: 1;
+  LEAD: 2;
+  IN_FLIGHT: 3;
+
+type
+  way_t: 0..WAYS-1;
+  tile_t: scalarset(TILES);
+  unit_t: 0..UNITS-1;
+  unit_count_t: 0..UNITS;
+  group_t: 0..GROUPS-1;
+  group_count_t: 0..GROUPS;
+  frame_t: 0..FRAMES-1;
+  index_t: 0..1;
+  pass_t: 0..PASSES-1;
+  flight_count_t: 0..IN_FLIGHT+1;
+  state_t: enum { FREE, FILLING, VALID };
+
+  entry_t: record
+    state: state_t;
+    tile: tile_t;
+    index: index_t;
+    held: boolean;
+    last: group_t;
+  end;
+
+  directory_t: array[way_t] of entry_t;
+
+  content_t: record
+    tile: tile_t;
+    frame: frame_t;
+  end;
+
+  unit_rec_t: record
+    passes: 1..PASSES;
+    tile: array[pass_t] of tile_t;
+  end;
+
+  -- a walk pass; hit and way are the compare result for the modeled set
+  walk_pass_t: record
+    full: boolean;
+    unit: unit_t;
+    pass: pass_t;
+    hit: boolean;
+    way: way_t;
+  end;
+
+  label_t: record
+    unit: unit_t;
+    pass: pass_t;
+  end;
+
+  -- other marks a request of another directory set
+  request_t: record
+    other: boolean;
+    way: way_t;
+    tile: tile_t;
+    frame: frame_t;
+  end;
+
+  lane_pass_t: record
+    full: boolean;
+    group: group_t;
+    pass: pass_t;
+    way: way_t;
+  end;
+
+var
+  directory: directory_t;
+  content: array[way_t] of content_t;
+  workload: array[unit_t] of unit_rec_t;
+
+  -- prefetcher: pass split and the walk register
+  rows_taken: unit_count_t;
+  split: walk_pass_t;
+  split_rebase: boolean;
+  present: walk_pass_t;
+  credit: 0..GROUPS;
+
+  -- labels of the passes in flight, oldest first, kept for the requests and credits
+  labels: array[0..IN_FLIGHT] of label_t;
+  in_flight: flight_count_t;
+
+  -- directory walk registers
+  compare: walk_pass_t;
+  skid: walk_pass_t;
+  allocate: walk_pass_t;
+  write_allocate: boolean;
+  write_other: boolean;
+  write_touch: boolean;
+  write_done: boolean;
+  write_way: way_t;
+  write_touch_way: way_t;
+  write_label: label_t;
+
+  -- walk passes written, in order
+  done_unit: unit_count_t;
+  done_pass: pass_t;
+
+  -- requests, oldest first
+  queue: array[0..QUEUE-1] of request_t;
+  queued: 0..QUEUE;
+  outstanding: array[0..OUTSTANDING-1] of request_t;
+  sent: 0..OUTSTANDING;
+
+  -- lanes: stage 2 and the pass granted to the banks (stages 3 to 5 as one)
+  lookup: lane_pass_t;
+  reading: lane_pass_t;
+  next_group: group_count_t;
+  read_group: group_count_t;
+  released: array[frame_t] of boolean;
+
+function frame_of_unit(u: unit_t): frame_t;
+begin
+  if u < 2 then
+    return 0;
+  end;
+  return u - 1;
+end;
+
+function index_of_unit(u: unit_t): index_t;
+begin
+  return frame_of_unit(u) % 2;
+end;
+
+-- unit 0 is a unit of two groups, every other unit one group
+function unit_of(g: group_t): unit_t;
+begin
+  if g < 2 then
+    return 0;
+  end;
+  return g - 1;
+end;
+
+function unit_last(u: unit_t): group_t;
+begin
+  return u + 1;
+end;
+
+function unit_groups(u: unit_t): 1..2;
+begin
+  if u = 0 then
+    return 2;
+  end;
+  return 1;
+end;
+
+function frame_of(g: group_t): frame_t;
+begin
+  return frame_of_unit(unit_of(g));
+end;
+
+function index_of(g: group_t): index_t;
+begin
+  return frame_of(g) % 2;
+end;
+
+function frame_end(g: group_t): boolean;
+begin
+  return g >= 2;
+end;
+
+-- the lanes of group 0 touch the tile of the unit's first walk pass, those of group 1 the
+-- tile of its last; group 2 reads a tile in each pass of its unit
+function lane_passes(g: group_t): 1..PASSES;
+begin
+  if g = 2 then
+    return workload[1].passes;
+  end;
+  return 1;
+end;
+
+function walk_pass_of(g: group_t; p: pass_t): pass_t;
+begin
+  if g = 1 then
+    return workload[0].passes - 1;
+  elsif g = 2 then
+    return p;
+  end;
+  return 0;
+end;
+
+function lane_tile(g: group_t; p: pass_t): tile_t;
+begin
+  return workload[unit_of(g)].tile[walk_pass_of(g, p)];
+end;
+
+function pass_tile(p: walk_pass_t): tile_t;
+begin
+  return workload[p.unit].tile[p.pass];
+end;
+
+function match(d: directory_t; t: tile_t; i: index_t): 0..WAYS;
+begin
+  for w: way_t do
+    if d[w].state != FREE & d[w].tile = t & d[w].index = i then
+      return w;
+    end;
+  end;
+  return WAYS;
+end;
+
+function walk_done_before(u: unit_t; p: pass_t): boolean;
+begin
+  return u < done_unit | (u = done_unit & p < done_pass);
+end;
+
+-- an entry that the lanes still read: the granted pass, or a lane pass not yet past
+-- stage 2 whose walk pass has been written
+function needed(w: way_t): boolean;
+var
+  cursor_group: group_count_t;
+  cursor_pass: pass_t;
+begin
+  if reading.full & reading.way = w then
+    return true;
+  end;
+  if directory[w].state = FREE then
+    return false;
+  end;
+  if lookup.full then
+    cursor_group := lookup.group;
+    cursor_pass := lookup.pass;
+  else
+    cursor_group := next_group;
+    cursor_pass := 0;
+  end;
+  for g: group_t do
+    for p: pass_t do
+      if p < lane_passes(g) & (g > cursor_group | (g = cursor_group & p >= cursor_pass))
+         & walk_done_before(unit_of(g), walk_pass_of(g, p))
+         & lane_tile(g, p) = directory[w].tile & index_of(g) = directory[w].index then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- the allocation in the write register turns a miss of the same tile into a hit, and a
+-- hit on the entry that it takes over into a miss
+procedure fold(var p: walk_pass_t; way: way_t; t: tile_t; i: index_t);
+begin
+  if p.full then
+    if pass_tile(p) = t & index_of_unit(p.unit) = i then
+      p.hit := true;
+      p.way := way;
+    elsif p.hit & p.way = way then
+      p.hit := false;
+      undefine p.way;
+    end;
+  end;
+end;
+
+procedure clear_pass(var p: walk_pass_t);
+begin
+  undefine p;
+  p.full := false;
+end;
+
+procedure clear_lane(var p: lane_pass_t);
+begin
+  undefine p;
+  p.full := false;
+end;
+
+procedure clear_entry(w: way_t);
+begin
+  directory[w].state := FREE;
+  undefine directory[w].tile;
+  undefine directory[w].index;
+  undefine directory[w].held;
+  undefine directory[w].last;
+  undefine content[w];
+end;
+
+procedure cycle(row_valid: boolean; other: 0..2; request_ready: boolean;
+                fill_end: boolean; serve: boolean; pick: way_t);
+var
+  before: directory_t;
+  credit_before: 0..GROUPS;
+  flight_before: flight_count_t;
+  w: 0..WAYS;
+  g: group_t;
+  folded: walk_pass_t;
+  taken: walk_pass_t;
+  allocating: boolean;
+  other_allocating: boolean;
+  touching: boolean;
+  finishing: boolean;
+  allocate_way: way_t;
+  touch_way: way_t;
+  write_tile: tile_t;
+  write_index: index_t;
+  write_group: group_t;
+  head: label_t;
+  walk_valid: boolean;
+  take: boolean;
+  miss: boolean;
+  spare: 0..WAYS;
+  free_way: array[way_t] of boolean;
+  released_way: array[way_t] of boolean;
+  can_allocate: boolean;
+  allocate_now: boolean;
+  complete: boolean;
+  compare_move: boolean;
+  compare_open: boolean;
+  issue: boolean;
+  split_last: boolean;
+  split_free: boolean;
+  release: boolean;
+  release_group: group_t;
+  lane_read: boolean;
+  lookup_moves: boolean;
+  credit_take: boolean;
+  credit_gain: 0..2;
+  filled: boolean;
+  filled_way: way_t;
+  k: 0..QUEUE;
+  j: 0..OUTSTANDING;
+begin
+  -- values before the edge
+  before := directory;
+  credit_before := credit;
+  flight_before := in_flight;
+  allocating := write_allocate;
+  other_allocating := write_other;
+  touching := write_touch;
+  finishing := write_done;
+  if allocating then
+    allocate_way := write_way;
+  end;
+  if touching then
+    touch_way := write_touch_way;
+  end;
+  if allocating | touching then
+    write_tile := workload[write_label.unit].tile[write_label.pass];
+    write_index := index_of_unit(write_label.unit);
+    write_group := unit_last(write_label.unit);
+  end;
+  head := labels[0];
+
+  -- lanes: the granted pass reads when its entry is valid
+  lane_read := false;
+  release := false;
+  if reading.full & serve then
+    w := reading.way;
+    g := reading.group;
+    assert before[w].state = VALID "read of an entry that is not valid";
+    assert before[w].tile = lane_tile(g, reading.pass) & before[w].index = index_of(g)
+      "read of an entry that holds another tile";
+    assert content[w].tile = lane_tile(g, reading.pass) & content[w].frame = frame_of(g)
+      "read returns another tile";
+    lane_read := true;
+    if reading.pass + 1 = lane_passes(g) then
+      release := true;
+      release_group := g;
+    end;
+  end;
+
+  -- lane lookup at stage 2: a match and a credit
+  lookup_moves := false;
+  credit_take := false;
+  if lookup.full then
+    g := lookup.group;
+    w := match(before, lane_tile(g, lookup.pass), index_of(g));
+    lookup_moves := w < WAYS & credit_before > 0 & (!reading.full | lane_read);
+    if lookup_moves then
+      assert before[w].held & before[w].last >= g
+        "lane lookup relies on an entry that the walk has not held";
+      credit_take := lookup.pass + 1 = lane_passes(g);
+    end;
+  end;
+
+  -- allocate stage: spare entry, allocation and completion
+  folded := allocate;
+  if allocating then
+    fold(folded, allocate_way, write_tile, write_index);
+  end;
+  miss := folded.full & !folded.hit;
+  for v: way_t do
+    free_way[v] := before[v].state = FREE & !(allocating & allocate_way = v);
+    released_way[v] := before[v].state = VALID & !before[v].held
+      & !(allocating & allocate_way = v) & !(touching & touch_way = v);
+  end;
+  spare := WAYS;
+  for v: way_t do
+    if spare = WAYS & free_way[v] then
+      spare := v;
+    end;
+  end;
+  if spare = WAYS & released_way[pick] then
+    spare := pick;
+  end;
+  for v: way_t do
+    if spare = WAYS & released_way[v] then
+      spare := v;
+    end;
+  end;
+  can_allocate := queued + (allocating | other_allocating ? 1 : 0) < QUEUE;
+  -- other = 1: another set takes the allocation this cycle; other = 2: another set of
+  -- the pass still misses
+  allocate_now := miss & spare < WAYS & can_allocate & other != 1;
+  complete := folded.full & (!miss | allocate_now) & other = 0;
+
+  -- take of the presented pass, with its compare
+  compare_move := compare.full & (!allocate.full | complete);
+  compare_open := !compare.full | compare_move;
+  walk_valid := present.full & credit_before < LEAD;
+  take := walk_valid & (flight_before != IN_FLIGHT | finishing);
+  if take then
+    taken := present;
+    w := match(before, pass_tile(present), index_of_unit(present.unit));
+    taken.hit := w < WAYS;
+    if w < WAYS then
+      taken.way := w;
+    else
+      undefine taken.way;
+    end;
+    if allocating then
+      fold(taken, allocate_way, write_tile, write_index);
+    end;
+  end;
+  if allocating then
+    fold(compare, allocate_way, write_tile, write_index);
+    fold(skid, allocate_way, write_tile, write_index);
+  end;
+
+  -- write register
+  write_done := complete;
+  write_allocate := allocate_now;
+  write_other := other = 1;
+  write_touch := complete & folded.hit;
+  if allocate_now then
+    write_way := spare;
+  else
+    undefine write_way;
+  end;
+  if write_touch then
+    write_touch_way := folded.way;
+  else
+    undefine write_touch_way;
+  end;
+  if allocate_now | write_touch then
+    write_label.unit := folded.unit;
+    write_label.pass := folded.pass;
+  else
+    undefine write_label;
+  end;
+
+  -- allocate, compare and skid registers
+  if compare_move then
+    allocate := compare;
+  elsif complete then
+    clear_pass(allocate);
+  else
+    allocate := folded;
+  end;
+
+  if compare_open then
+    if skid.full then
+      compare := skid;
+      if take then
+        skid := taken;
+      else
+        clear_pass(skid);
+      end;
+    elsif take then
+      compare := taken;
+    else
+      clear_pass(compare);
+    end;
+  elsif take then
+    assert !skid.full "walk pass lost in the skid register";
+    skid := taken;
+  end;
+
+  -- passes in flight: labels pushed on a take and popped on walk done, with the credit
+  credit_gain := 0;
+  if finishing then
+    assert flight_before > 0 "walk done with no pass in flight";
+    if head.pass + 1 = workload[head.unit].passes then
+      credit_gain := unit_groups(head.unit);
+    end;
+    assert head.unit = done_unit & head.pass = done_pass "walk passes done out of order";
+    if done_pass + 1 = workload[done_unit].passes then
+      done_unit := done_unit + 1;
+      done_pass := 0;
+    else
+      done_pass := done_pass + 1;
+    end;
+    for j: 0..IN_FLIGHT-1 do
+      labels[j] := labels[j + 1];
+    end;
+    undefine labels[IN_FLIGHT];
+  end;
+  if take then
+    assert flight_before - (finishing ? 1 : 0) < IN_FLIGHT + 1 "flight labels overflow";
+    labels[flight_before - (finishing ? 1 : 0)].unit := present.unit;
+    labels[flight_before - (finishing ? 1 : 0)].pass := present.pass;
+  end;
+  in_flight := flight_before + (take ? 1 : 0) - (finishing ? 1 : 0);
+  credit := credit_before + credit_gain - (credit_take ? 1 : 0);
+
+  -- request queue, written from the write register with the tile of the oldest label
+  if other_allocating then
+    assert queued < QUEUE "request queue overflow";
+    undefine queue[queued];
+    queue[queued].other := true;
+    queued := queued + 1;
+  end;
+  if allocating then
+    assert queued < QUEUE "request queue overflow";
+    queue[queued].other := false;
+    queue[queued].way := allocate_way;
+    queue[queued].tile := workload[head.unit].tile[head.pass];
+    queue[queued].frame := frame_of_unit(head.unit);
+    queued := queued + 1;
+  end;
+
+  -- walk register and pass split. A row descriptor is taken when the pass split is free,
+  -- and a frame's rows come only after the frame before on its set index has left the lanes
+  issue := split.full & !split_rebase & (!present.full | take);
+  split_last := split.full & split.pass + 1 = workload[split.unit].passes;
+  split_free := !split.full | (issue & split_last);
+  if issue then
+    present := split;
+  elsif take then
+    clear_pass(present);
+  end;
+  if split_rebase then
+    split_rebase := false;
+  elsif issue & !split_last then
+    split.pass := split.pass + 1;
+    split_rebase := true;
+  end;
+  if split_free then
+    if row_valid then
+      split.full := true;
+      split.unit := rows_taken;
+      split.pass := 0;
+      rows_taken := rows_taken + 1;
+    else
+      clear_pass(split);
+    end;
+  end;
+
+  -- lane stage 2 and the granted pass
+  if lane_read then
+    clear_lane(reading);
+  end;
+  if lookup_moves then
+    reading.full := true;
+    reading.group := lookup.group;
+    reading.pass := lookup.pass;
+    reading.way := match(before, lane_tile(lookup.group, lookup.pass), index_of(lookup.group));
+    if lookup.pass + 1 < lane_passes(lookup.group) then
+      lookup.pass := lookup.pass + 1;
+    else
+      clear_lane(lookup);
+    end;
+  end;
+  if !lookup.full & next_group < GROUPS then
+    lookup.full := true;
+    lookup.group := next_group;
+    lookup.pass := 0;
+    undefine lookup.way;
+    next_group := next_group + 1;
+  end;
+
+  -- fill: the oldest outstanding tile ends
+  filled := false;
+  if fill_end & !outstanding[0].other then
+    filled := true;
+    filled_way := outstanding[0].way;
+    assert before[filled_way].state = FILLING "tile end for an entry that is not filling";
+    assert before[filled_way].tile = outstanding[0].tile
+      & before[filled_way].index = outstanding[0].frame % 2
+      "request names another tile than its entry";
+  end;
+
+  -- entry updates: allocate, then fill end, touch, frame release, release
+  if release & frame_end(release_group) then
+    assert !exists u: unit_t do
+        index_of_unit(u) = index_of(release_group) & !walk_done_before(u, workload[u].passes - 1)
+        & u < rows_taken end
+      "frame release while a walk pass of its set index is under way";
+    for v: way_t do
+      if before[v].state != FREE & before[v].index = index_of(release_group) then
+        assert before[v].state = VALID "frame release of a filling entry";
+        assert !(touching & touch_way = v) "walk touches an entry that a frame release frees";
+      end;
+    end;
+  end;
+  for v: way_t do
+    if allocating & allocate_way = v then
+      assert before[v].state = FREE | (before[v].state = VALID & !before[v].held)
+        "allocation of an entry that is filling or held";
+      if before[v].state = VALID then
+        assert !needed(v) "eviction of an entry still needed";
+      end;
+      directory[v].state := FILLING;
+      directory[v].tile := write_tile;
+      directory[v].index := write_index;
+      directory[v].held := true;
+      directory[v].last := write_group;
+      undefine content[v];
+    elsif filled & filled_way = v then
+      directory[v].state := VALID;
+      content[v].tile := outstanding[0].tile;
+      content[v].frame := outstanding[0].frame;
+      if touching & touch_way = v then
+        directory[v].last := write_group;
+      end;
+    elsif touching & touch_way = v then
+      assert before[v].state != FREE & before[v].tile = write_tile & before[v].index = write_index
+        "touch of an entry that holds another tile";
+      directory[v].held := true;
+      directory[v].last := write_group;
+    elsif release & frame_end(release_group) & before[v].state != FREE
+          & before[v].index = index_of(release_group) then
+      assert before[v].state = VALID "frame release of a filling entry";
+      assert !needed(v) "frame release of an entry still needed";
+      clear_entry(v);
+    elsif release & before[v].state = VALID & before[v].held & before[v].last = release_group then
+      directory[v].held := false;
+      undefine directory[v].last;
+    end;
+  end;
+
+  -- group leaves stage 5
+  if release then
+    assert release_group = read_group "groups leave stage 5 out of order";
+    if frame_end(release_group) then
+      released[frame_of(release_group)] := true;
+    end;
+    read_group := read_group + 1;
+  end;
+
+  if fill_end then
+    j := 0;
+    while j + 1 < OUTSTANDING do
+      outstanding[j] := outstanding[j + 1];
+      j := j + 1;
+    end;
+    undefine outstanding[OUTSTANDING-1];
+    sent := sent - 1;
+  end;
+
+  -- request taken by the fetch unit
+  if request_ready then
+    outstanding[sent] := queue[0];
+    sent := sent + 1;
+    k := 0;
+    while k + 1 < QUEUE do
+      queue[k] := queue[k + 1];
+      k := k + 1;
+    end;
+    undefine queue[QUEUE-1];
+    queued := queued - 1;
+  end;
+end;
+
+ruleset n0: 1..PASSES; n1: 1..PASSES; t00: tile_t; t01: tile_t; t10: tile_t; t11: tile_t;
+        t2: tile_t; t3: tile_t do
+  startstate "cold start"
+  begin
+    -- the walk passes of each unit and their tiles in the modeled set
+    undefine workload;
+    workload[0].passes := n0;
+    workload[0].tile[0] := t00;
+    if n0 = 2 then
+      workload[0].tile[1] := t01;
+    end;
+    workload[1].passes := n1;
+    workload[1].tile[0] := t10;
+    if n1 = 2 then
+      workload[1].tile[1] := t11;
+    end;
+    workload[2].passes := 1;
+    workload[2].tile[0] := t2;
+    workload[3].passes := 1;
+    workload[3].tile[0] := t3;
+
+    for w: way_t do
+      clear_entry(w);
+    end;
+    rows_taken := 0;
+    clear_pass(split);
+    split_rebase := false;
+    clear_pass(present);
+    credit := 0;
+    undefine labels;
+    in_flight := 0;
+    clear_pass(compare);
+    clear_pass(skid);
+    clear_pass(allocate);
+    write_allocate := false;
+    write_other := false;
+    write_touch := false;
+    write_done := false;
+    undefine write_way;
+    undefine write_touch_way;
+    undefine write_label;
+    done_unit := 0;
+    done_pass := 0;
+    undefine queue;
+    queued := 0;
+    undefine outstanding;
+    sent := 0;
+    clear_lane(lookup);
+    clear_lane(reading);
+    next_group := 0;
+    read_group := 0;
+    for f: frame_t do
+      released[f] := false;
+    end;
+  end;
+end;
+
+ruleset row_valid: boolean; other: 0..2; request_ready: boolean; fill_end: boolean;
+        serve: boolean; pick: way_t do
+  rule "clk cycle"
+    read_group < GROUPS
+    & (!row_valid | (rows_taken < UNITS
+                     & (frame_of_unit(rows_taken) < 2 | released[frame_of_unit(rows_taken) - 2])))
+    & (other = 0 | allocate.full)
+    & (other != 1 | queued + (write_allocate | write_other ? 1 : 0) < QUEUE)
+    & (!request_ready | (queued > 0 & sent < OUTSTANDING))
+    & (!fill_end | sent > 0)
+    & (!serve | (reading.full & directory[reading.way].state = VALID))
+    & (pick = 0 | forall w: way_t do directory[w].state != FREE end)
+  ==>
+  begin
+    cycle(row_valid, other, request_ready, fill_end, serve, pick);
+  end;
+end;
+
+rule "all groups read"
+  read_group = GROUPS
+==>
+begin
+end;
+
+invariant "one entry per tile and set index"
+  forall v: way_t do forall w: way_t do
+    (v != w & directory[v].state != FREE & directory[w].state != FREE)
+      -> !(directory[v].tile = directory[w].tile & directory[v].index = directory[w].index)
+  end end;
+
+invariant "every filling entry has exactly one request"
+  forall w: way_t do
+    directory[w].state = FILLING ->
+      ((exists k: 0..QUEUE-1 do k < queued & !queue[k].other & queue[k].way = w end)
+       != (exists k: 0..OUTSTANDING-1 do k < sent & !outstanding[k].other
+                                          & outstanding[k].way = w end))
+  end;
+
+invariant "every request names a filling entry with its tile"
+  (forall k: 0..QUEUE-1 do (k < queued & !queue[k].other) ->
+     (directory[queue[k].way].state = FILLING & directory[queue[k].way].tile = queue[k].tile
+      & directory[queue[k].way].index = queue[k].frame % 2) end)
+  & (forall k: 0..OUTSTANDING-1 do (k < sent & !outstanding[k].other) ->
+     (directory[outstanding[k].way].state = FILLING
+      & directory[outstanding[k].way].tile = outstanding[k].tile
+      & directory[outstanding[k].way].index = outstanding[k].frame % 2) end);
+
+invariant "no two requests for one entry"
+  forall j: 0..QUEUE-1 do forall k: 0..QUEUE-1 do
+    (j != k & j < queued & k < queued & !queue[j].other & !queue[k].other)
+      -> queue[j].way != queue[k].way end end
+  & forall j: 0..OUTSTANDING-1 do forall k: 0..OUTSTANDING-1 do
+    (j != k & j < sent & k < sent & !outstanding[j].other & !outstanding[k].other)
+      -> outstanding[j].way != outstanding[k].way end end;
+
+invariant "passes in flight agree with the directory's registers"
+  in_flight = (compare.full ? 1 : 0) + (skid.full ? 1 : 0) + (allocate.full ? 1 : 0)
+              + (write_done ? 1 : 0);
+
+invariant "at most three passes in flight"
+  in_flight <= IN_FLIGHT;
+
+invariant "a pass in the skid register has one ahead of it"
+  skid.full -> compare.full;
+
+invariant "the granted pass reads the entry it compared"
+  reading.full ->
+    (directory[reading.way].state != FREE
+     & directory[reading.way].tile = lane_tile(reading.group, reading.pass)
+     & directory[reading.way].index = index_of(reading.group)
+     & directory[reading.way].held);
+
+liveness "every group is read"
+  read_group = GROUPS;
