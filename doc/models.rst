@@ -5,20 +5,21 @@ Two protocols of ``trg`` are model-checked: the tile cache, which the
 prefetcher, the fill unit and the post fetch pipeline share, and the register
 set transfer between ``pclk`` and ``clk``. Each is written in Murphi and
 checked exhaustively by rumur at the smallest sizes at which its requests
-collide. The tile cache has two models, one of its messages and one of its
-pipeline cycle by cycle. The models follow TRG tile cache and TRG register
-set transfer, and every choice that those documents leave open is listed
-below.
+collide. The tile cache has three models: one of its messages, one of the
+post fetch pipeline cycle by cycle, and one of the prefetch walk cycle by
+cycle. The models follow TRG tile cache and TRG register set transfer, and
+every choice that those documents leave open is listed below.
 
 Running the models
 ------------------
 
-``make model`` runs the three models and ``make model-seeded`` runs the
+``make model`` runs the four models and ``make model-seeded`` runs the
 seeded faults. Neither runs in CI. The driver (``model/murphi/check.py``)
 translates each model with rumur (Debian package ``rumur``), compiles the
-verifier with ``-O2 -mcx16``, runs it on three threads with a limit of five
-minutes, and fails on an error, a time-out or a missing tool. Logs,
-counterexample traces and ``summary.txt`` are written to ``build/model``.
+verifier with ``-O2 -mcx16``, runs it on ``MODEL_THREADS`` threads (3 unless
+given) with a limit of five minutes, and fails on an error, a time-out or a
+missing tool. Logs, counterexample traces and ``summary.txt`` are written to
+``build/model``.
 Idle fields (free entries, empty queue places, pipeline registers that hold
 no pass, groups that have left stage 5) are undefined, so that states that
 differ only in dead data are stored once.
@@ -26,13 +27,17 @@ differ only in dead data are stored once.
 ======================= =========== ======== =======
 model                   states      time     verdict
 ======================= =========== ======== =======
-``cache_messages.m``    576,348     18 s     pass
-``cache_pipeline.m``    98,126      29 s     pass
-``config_transfer.m``   217,774     21 s     pass
+``cache_messages.m``    576,348     19 s     pass
+``cache_pipeline.m``    98,126      26 s     pass
+``walk_pipeline.m``     815,836     155 s    pass
+``config_transfer.m``   309,903     39 s     pass
 ======================= =========== ======== =======
 
-Times include the liveness pass, which runs on one thread and takes most of
-the time, and were taken while other jobs shared the machine.
+The figures are from ``make model MODEL_THREADS=2`` on the commit that added
+the walk model. Times include the liveness pass, which runs on one thread
+and takes most of the time, and were taken while other jobs shared the
+machine (load average about 17 on 15 cores). The walk model is the one
+near the limit. Its safety pass takes about a minute.
 
 Each model checks safety with assertions and invariants, and liveness with a
 property that must be reachable from every reachable state. The cache models
@@ -154,6 +159,89 @@ alike and the size matters only through the full set. With 2 entries the
 set is full when two groups ahead of the walk hold it, and a walk unit can
 need both entries for itself, which is the limiting case (C3 below).
 
+Prefetch walk
+-------------
+
+``walk_pipeline.m`` models the walk of TRG tile cache, Walk pipeline,
+cycle by cycle for one directory set, with the directory states that it
+reads and writes and the lane lookup that depends on them. One rule firing
+is one ``clk`` cycle, and every register changes together from the values
+before the edge. The inputs of a cycle are chosen freely: the arrival of the
+next row descriptor, whether another directory set takes the cycle's
+allocation or still misses, ``fill_req_ready``, the end of the oldest
+outstanding tile, whether the lanes of the granted pass are served, and
+which valid entry that is not held is evicted.
+
+=================== =================================================================
+item                modeled
+=================== =================================================================
+row descriptors     4 rows in 3 frames, each row one walk unit, taken in order by the
+                    pass split whenever it is free, at any time after the one before.
+                    A row of the third frame arrives only after the first frame has
+                    left the lanes
+walk units          unit 0 holds groups 0 and 1, units 1 to 3 one group each, so that
+                    the last group of a unit is the one a touch names
+pass split          1 or 2 walk passes for units 0 and 1, 1 for units 2 and 3, with one
+                    rebase cycle between the passes of a unit, into the walk register
+                    (present stage)
+walk register       presented while the credit is below ``LEAD`` (2 groups), taken
+                    while fewer than 3 passes are in flight or the write register
+                    reports one done
+compare, skid       compare against the entries before the edge, with the fold of the
+                    write register's allocation, a skid register behind the compare
+                    register, and the fold again in every cycle that a pass waits
+allocate            spare entry (lowest free, then a valid entry that is not held,
+                    leaving out the entries that the write register allocates or
+                    touches), room in the request queue counting the write register's
+                    allocation, completion when nothing misses
+write               allocation and touch written at the edge that ends the cycle,
+                    priority allocate, tile end, touch, frame release, release.
+                    ``walk_done`` pops the oldest pass and adds its unit's credit
+request queue       2 entries, 1 request outstanding. A request takes its tile from the
+                    oldest pass in flight, as the prefetcher does. Another set's
+                    allocation places a request that only fills the queue and the link
+lane lookup         stage 2 needs a match and a credit, the last pass of a group takes
+                    the credit. Stages 3 to 5 are one step that reads when the entry is
+                    valid, and the group that completes there releases its entries and,
+                    at a frame end, its frame's
+workload            unit 0 with tiles t00 and t01, unit 1 with t10 and t11, units 2 and
+                    3 with t2 and t3, over every choice of the 3 tiles. Group 0 reads the
+                    first tile of unit 0, group 1 its last tile, group 2 every tile of
+                    unit 1
+=================== =================================================================
+
+The model takes the rows from the row mapper as descriptors that arrive in
+order, each at any cycle after the one before. It therefore holds whether
+the descriptors come over a parallel register or over the serial link of
+the floorplan's second revision, whatever the link's latency, as long as the
+order is kept. The fill link ends a tile in one step, so the split of the
+fill beats into two 32-bit halves does not change it either. No model
+covers the halves themselves or their staging beside the banks, which are
+left to the testbench.
+
+==================== ======================================================================
+check                meaning
+==================== ======================================================================
+ownership            one entry per tile and set index. An allocation takes only a free
+                     entry or a valid entry that is not held, and no entry that a walked
+                     group or the granted pass still reads. A touch finds the tile it
+                     compared
+requests             every filling entry has exactly one request queued or outstanding,
+                     every request names a filling entry with its tile and set index, no
+                     entry has two, and the queue never overflows
+passes               no walk pass is lost in the skid register, at most 3 are in flight,
+                     the prefetcher's count agrees with the directory's registers, and
+                     passes complete in the order in which they were taken
+residency            the lane lookup matches only entries that the walk holds for a group
+                     at or after its own, the granted pass reads a held entry, and the
+                     read at stage 5 finds a valid entry with the tile that the fill
+                     wrote for that frame
+frame release        no frame release of a filling entry or of an entry still needed, no
+                     touch of an entry that the frame release frees, and no walk pass of
+                     that set index under way at the release
+liveness             from every reachable state every group can still be read
+==================== ======================================================================
+
 Register set transfer
 ---------------------
 
@@ -172,6 +260,16 @@ likes, and released through its synchronizer. Both resets start asserted.
 Software makes up to 2 commits and 1 ``CTRL`` write, each at any ``pclk``
 edge outside reset.
 
+The frame sequencer's copy of the head's set into an active set is a
+multi-step action. At any ``clk`` edge outside the core reset at which the
+core holds a set and no copy is running, a copy may start. It reads one
+field of the core's set at each of the next two edges, from the value before
+the edge, as ``frame_seq`` reads one 32-bit word a cycle into its bus
+register. While the copy runs (``copy_busy``) the take of the head channel
+and its acknowledge wait. ``rst_n`` ends a copy without a result. The switch
+``COPY_HOLD`` = 0 removes the wait and gives the transfer of the RTL before
+the hold.
+
 The held data are two fields written together. A field that changed since
 the last ``clk`` edge may be captured old or new, so a take during a change
 shows as a mixture.
@@ -186,6 +284,8 @@ whole sets           every take is one committed set, never a mixture, never a h
                      of the same set again only comes from a resend
 APB reset            a take while the APB side is in reset happens at most three ``clk``
                      edges after ``presetn`` falls
+whole copies         every copy that the frame sequencer completes holds both fields of
+                     one committed set
 settled state        when both sides are out of reset, every synchronizer agrees with its
                      source, every channel is idle and nothing is pending, the core's copy
                      equals the committed set of a head with ``has_set`` and its enable
@@ -241,6 +341,28 @@ C4  Each same-cycle rule of TRG tile cache is needed: reversed, it fails (see   
 C5  The RTL takes the ready of stage 2 from the skid buffer, where TRG tile cache   Both pass. The document may name the
     describes the stall seen one cycle late. The skid form lets stage 2 move one    skid buffer's ready.
     cycle earlier after a stall.
+W1  The walk pipeline as in the RTL passes every check of the walk model. Each of   No change.
+    its same-cycle rules is needed: without the fold of the write register's
+    allocation a tile is allocated twice, without the takeover fold a touch lands
+    on an entry that now holds another tile, and a spare choice that does not leave
+    out the write register's entries takes an entry that is filling or held (see
+    the seeded faults).
+W2  With a request queue of one entry the walk never allocates in two consecutive   The walk model has a queue of 2 and
+    cycles, because the room check counts the allocation in the write register. A   requests of other sets, so that both
+    first version of the model had such a queue, and the seeded fault that drops    the back-to-back allocations and the
+    the write register from the spare choice then passed. With a queue of 2 and one full queue are reached. Both seeded
+    set of 2 entries alone the queue can never fill, so the queue check was blind   faults fail it.
+    until the requests of other sets were added.
+W3  The credit that the lane lookup needs is added by ``walk_done`` of a unit's     Correct as built. A credit on the
+    last walk pass, at the same edge as its last touch. A credit on an earlier pass first pass fails the model.
+    lets a lane pass move on with an entry that the walk has not yet marked held
+    for its group.
+T5  Without the hold of the take during the frame sequencer's copy, the core takes  The RTL's hold passes. The switch
+    a new commit between the two fields of a copy, and the active set holds one     ``COPY_HOLD`` = 0 is a seeded fault.
+    field of each commit. This is the torn set of the commits run. With the hold no
+    copy sees two commits, the transfer still settles after every sequence of
+    commits and resets, and a take after ``presetn`` still comes at most three
+    ``clk`` edges after it.
 === =============================================================================== ======================================
 
 Decisions made where the documents are silent:
@@ -261,13 +383,18 @@ Seeded faults
 
 A model whose checks never fail proves little, so ``make model-seeded`` runs
 each model with one fault written into it, and passes only if every faulty
-model fails.
+model fails. The fault that removes the hold of the transfer passes only if
+the model fails on a torn copy. With ``MODEL_THREADS=2`` the 23 faults were
+all caught in about seven minutes, each by the check below. The torn copy
+is found in 27 steps: the core takes the first commit, a copy starts and
+reads field 0, and the take of the second commit at the same edge puts the
+second commit into field 1.
 
 ===================== ================================================ ===============================================
 model                 fault                                            caught by
 ===================== ================================================ ===============================================
 cache messages        eviction ignores ``held``                        eviction of an entry still needed
-cache messages        release on a group's first pass                  release of a filling entry
+cache messages        release on a group's first pass                  group leaves stage 5 with a pass still to read
 cache messages        no frame gate on a reused set index              frame release of an entry still needed
 cache pipeline        stage 2 ignores the skid buffer                  skid buffer overflow
 cache pipeline        grant on a filling slot                          read of an entry that is not valid
@@ -279,6 +406,22 @@ register transfer     ``presetn`` of three ``clk`` edges               held data
 register transfer     ``rst_n`` of one ``pclk`` edge                   held data changed while the core could take
 register transfer     no resend after a core reset                     core holds the committed set
 register transfer     ``release`` ends without the acknowledge falling held data changed while the core could take
+register transfer     take during the frame copy (``COPY_HOLD`` = 0)   frame copy took a mixture of two sets (this
+                                                                       message is required, not only a failure)
+walk                  write register's allocation not folded           one entry per tile and set index
+walk                  hit on an entry taken over stays a hit           touch of an entry that holds another tile
+walk                  spare choice ignores the write register's        allocation of an entry that is filling or held
+                      allocation
+walk                  spare choice ignores the write register's touch  allocation of an entry that is filling or held
+walk                  queue room ignores the write register's          request queue overflow
+                      allocation
+walk                  take ignores the limit of passes in flight       walk pass lost in the skid register
+walk                  credit on the first walk pass of a unit          lane lookup relies on an entry that the walk
+                                                                       has not held
+walk                  release wins over a touch in the same cycle      lane lookup relies on an entry that the walk
+                                                                       has not held
+walk                  no frame gate on the row descriptors             frame release while a walk pass of its set
+                                                                       index is under way
 ===================== ================================================ ===============================================
 
 What the models leave out
@@ -309,12 +452,28 @@ What the models leave out
   states with the roles swapped, heads beyond one, and frame starts.
 * Fairness. Liveness is checked as reachability from every state, so a cycle
   that only an unfair choice of inputs keeps going is not reported.
+* In the walk model: three of the four directory sets, whose allocations
+  appear only as a cycle taken from the modeled set, a pass that does not
+  complete and a request in the queue. Their spare choice and their own
+  fills are not modeled. The walk pass covers one tile of the modeled set,
+  and the lanes read only tiles of their own unit's walk passes, which is
+  what TRG tile cache states and the seeded fault of the pipeline model
+  checks.
+* In the walk model: the fill beats, fill faults and the write wait (a tile
+  ends in one step), the lanes' stages 3 to 5 as separate stages and the
+  skid buffer of stage 3 (the pipeline model has them), rows of more than
+  one unit, the lead limit of 4,000 groups (2 here), 16 requests
+  outstanding (1) and a queue of 16 (2). The dir_pass input buffer and its
+  output register are left out, because the free arrival of rows covers
+  their timing.
+* In the transfer model: a copy of two fields instead of ten words, and no
+  gap between copies. The RTL leaves at least one cycle between the end of
+  a copy and the next, which the model does not need, so it covers more
+  orders than the RTL allows.
 * The latest RTL changes. The models were written while the RTL of the same
   units was being written, not before it, and were brought in line with the
-  RTL's rules afterwards. The walk's pipeline of present, compare, allocate
-  and write stages, and the hold of a set transfer while the frame sequencer
-  copies that head's set, came after the last model run and are not
-  modeled.
+  RTL's rules afterwards. The walk pipeline and the hold of a set transfer
+  during the frame sequencer's copy were modeled after the RTL had them.
 
 Testbench cases
 ---------------
@@ -340,6 +499,9 @@ TC-T2   Write ``COMMIT`` in the first ``pclk`` cycle after ``presetn`` is releas
         head holding its set.
 TC-T3   Assert ``presetn`` in each ``clk`` cycle from the commit's request to its acknowledge.
         The next frame of the head uses the old set or the new one, whole.
+TC-T4   Commits that meet a frame start (``test=commits``): a commit of a head 1 to 12
+        beats before a frame of the same head ends, with successive sets that differ in
+        every word. Every frame must use one committed set whole (T5).
 TC-C1   Cold start: the first group of a frame after reset and after a head change to disjoint
         tiles waits at stage 2 until its tiles are allocated. A watchdog on the first beat.
 TC-C2   Full set: one post per pixel at heading 0, so a row needs far more than 32 tiles of a
@@ -363,3 +525,8 @@ assertions, which the workload runs then check in every cycle:
 * At most one entry of a set matches a lookup.
 * An entry that a pass in stages 2 to 5 compared stays held, and the last
   group it names is not older than the pass's group.
+* The queue of requests never takes a push while full, and no walk pass is
+  taken while the compare and skid registers are both full and the compare
+  register does not move.
+* A touch from the write register finds the entry with the tag that the
+  pass compared.
