@@ -54,7 +54,7 @@ Protocol models
 ---------------
 
 ``make model`` runs the Murphi models of the tile cache messages, the post
-fetch pipeline and the register set transfer with rumur. Their scope, sizes
+fetch pipeline, the prefetch walk and the register set transfer with rumur. Their scope, sizes
 and findings are given in TRG protocol models. The models were written while
 the RTL of the same units was being written, not before it, and were then
 brought into line with the RTL's final rules.
