@@ -14,6 +14,7 @@ DEADLOCK = {
     "cache_messages": "stuck",
     "cache_pipeline": "stuck",
     "config_transfer": "off",
+    "walk_pipeline": "stuck",
 }
 
 TIME_LIMIT = 300
@@ -41,12 +42,37 @@ SEEDED = [
     ("cache_pipeline", "walk misses the second pass of a wide group",
      "      if walk_pass + 1 < workload[g].passes then\n        walk_pass := walk_pass + 1;",
      "      if false then\n        walk_pass := walk_pass + 1;"),
+    ("walk_pipeline", "the write register's allocation is not folded",
+     "  if p.full then\n    if pass_tile(p) = t", "  if false then\n    if pass_tile(p) = t"),
+    ("walk_pipeline", "a hit on an entry taken over stays a hit",
+     "    elsif p.hit & p.way = way then", "    elsif false then"),
+    ("walk_pipeline", "spare choice ignores the write register's allocation",
+     "free_way[v] := before[v].state = FREE & !(allocating & allocate_way = v);",
+     "free_way[v] := before[v].state = FREE;"),
+    ("walk_pipeline", "spare choice ignores the write register's touch",
+     "      & !(allocating & allocate_way = v) & !(touching & touch_way = v);",
+     "      & !(allocating & allocate_way = v);"),
+    ("walk_pipeline", "queue room ignores the write register's allocation",
+     "queued + (allocating | other_allocating ? 1 : 0) < QUEUE", "queued < QUEUE"),
+    ("walk_pipeline", "take ignores the limit of passes in flight",
+     "take := walk_valid & (flight_before != IN_FLIGHT | finishing);", "take := walk_valid;"),
+    ("walk_pipeline", "credit on the first walk pass of a unit",
+     "    if head.pass + 1 = workload[head.unit].passes then\n      credit_gain",
+     "    if head.pass = 0 then\n      credit_gain"),
+    ("walk_pipeline", "release wins over a touch in the same cycle",
+     "      directory[v].held := true;\n      directory[v].last := write_group;\n    elsif release",
+     "      directory[v].held := !(release & before[v].held & before[v].last = release_group);\n"
+     "      directory[v].last := write_group;\n    elsif release"),
+    ("walk_pipeline", "no frame gate on the row descriptors",
+     "\n                     & (frame_of_unit(rows_taken) < 2 | released[frame_of_unit(rows_taken) - 2])", ""),
     ("config_transfer", "presetn of three clk edges",
      "PRESET_CLK_EDGES: 4;", "PRESET_CLK_EDGES: 3;"),
     ("config_transfer", "rst_n of one pclk edge",
      "  RESET_PCLK_EDGES: 2;", "  RESET_PCLK_EDGES: 1;"),
     ("config_transfer", "no resend after a core reset",
      "(!seen_core_alive & has_set) | ", ""),
+    ("config_transfer", "take while the frame sequencer copies the set",
+     "COPY_HOLD: 1;", "COPY_HOLD: 0;", "frame copy took a mixture of two sets"),
     ("config_transfer", "release ends without the acknowledge falling",
      "    if !seen_ack[HEAD] then\n      apb[HEAD].state := IDLE;", "    if true then\n      apb[HEAD].state := IDLE;"),
 ]
@@ -91,9 +117,11 @@ def run(name, out, threads, source=None, label=None):
     return f"{label:16s} {count:>10s} states {seconds:7.1f} s  {verdict}"
 
 
-def seeded(out, threads):
+def seeded(out, threads, models):
     lines = []
-    for number, (name, fault, old, new) in enumerate(SEEDED):
+    for number, (name, fault, old, new, *expect) in enumerate(SEEDED):
+        if name not in models:
+            continue
         text = (HERE / f"{name}.m").read_text()
         if old not in text:
             lines.append(f"seeded {number:2d} {name}: {fault}: FAIL the seeded text is gone")
@@ -101,8 +129,13 @@ def seeded(out, threads):
         source = out / f"seeded_{number}.m"
         source.write_text(text.replace(old, new))
         line = run(name, out, threads, source, f"seeded_{number}")
-        caught = "FAIL" in line and "time-out" not in line
-        result = "PASS caught:" + line.split("FAIL", 1)[1] if caught else "FAIL not caught"
+        caught = "FAIL" in line and "time-out" not in line and all(text in line for text in expect)
+        if caught:
+            result = "PASS caught:" + line.split("FAIL", 1)[1]
+        elif "FAIL" in line and "time-out" not in line:
+            result = "FAIL caught by another check:" + line.split("FAIL", 1)[1]
+        else:
+            result = "FAIL not caught"
         lines.append(f"seeded {number:2d} {name}: {fault}: {result}")
     return lines
 
@@ -121,7 +154,7 @@ def main():
 
     args.out.mkdir(parents=True, exist_ok=True)
     if args.seeded:
-        lines = seeded(args.out.resolve(), args.threads)
+        lines = seeded(args.out.resolve(), args.threads, args.models)
     else:
         lines = [run(name, args.out.resolve(), args.threads) for name in args.models]
     summary = "\n".join(lines) + "\n"
