@@ -166,8 +166,8 @@ module out_pack (
   logic [8:0] read_pointer;
   logic write_select_n;
   logic [7:0] write_address;
-  logic [31:0] write_low;
-  logic [31:0] write_high;
+  logic [20:0] write_low;
+  logic [15:0] write_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,10 +184,10 @@ module out_pack (
   always_ff @(posedge clk) begin
     if (beat_ready) begin
       write_address <= write_pointer[7:0];
-      write_low <= {11'd0, beat_dest[read_beat], beat_user[read_beat], beat_last[read_beat],
+      write_low <= {beat_dest[read_beat], beat_user[read_beat], beat_last[read_beat],
                     pixel[8 * read_beat + 3], pixel[8 * read_beat + 2],
                     pixel[8 * read_beat + 1], pixel[8 * read_beat]};
-      write_high <= {16'd0, pixel[8 * read_beat + 7], pixel[8 * read_beat + 6],
+      write_high <= {pixel[8 * read_beat + 7], pixel[8 * read_beat + 6],
                      pixel[8 * read_beat + 5], pixel[8 * read_beat + 4]};
     end
   end
@@ -228,13 +228,15 @@ module out_pack (
   logic [31:0] unused_low;
   logic [31:0] unused_high;
 
+  // a beat needs 37 of the 64 bits, so the bytes that no read uses are masked and tied off,
+  // and bits 23:21 are written as zeros only because they share a mask byte with bit 20
   sram_256x32 u_fifo_low (
     .clk0(clk),
     .csb0(write_select_n),
     .web0(1'b0),
-    .wmask0(4'hf),
+    .wmask0(4'b0111),
     .addr0(write_address),
-    .din0(write_low),
+    .din0({11'd0, write_low}),
     .dout0(unused_low),
     .clk1(clk),
     .csb1(read_select_n),
@@ -246,9 +248,9 @@ module out_pack (
     .clk0(clk),
     .csb0(write_select_n),
     .web0(1'b0),
-    .wmask0(4'hf),
+    .wmask0(4'b0011),
     .addr0(write_address),
-    .din0(write_high),
+    .din0({16'd0, write_high}),
     .dout0(unused_high),
     .clk1(clk),
     .csb1(read_select_n),
