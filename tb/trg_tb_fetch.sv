@@ -91,6 +91,8 @@ module trg_tb_fetch
           report_error($sformatf("tile %0d,%0d of level %0d requested again within %0d cycles", request.tile_x, request.tile_y,
                                  request.level, repeat_window_cycles));
         last_requested[tile_key(request.level, request.tile_x * 8, request.tile_y * 8)] = cycle;
+        if (trace)
+          $display("%0t request %0d tile %0d,%0d level %0d", $time, request_number, request.tile_x, request.tile_y, request.level);
         request_number <= request_number + 1;
         requests_taken <= requests_taken + 1;
         pending.push_back(request);

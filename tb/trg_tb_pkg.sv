@@ -255,6 +255,9 @@ package trg_tb_pkg;
   // margin, which covers the packer and the output FIFO.
   bit floor_from_end = 0;
   real floor_margin_ns = 600.0;
+  // once every frame has left the lanes, every entry is free, so no later frame may use a
+  // tile requested before this time
+  real floor_all_left = 0.0;
   // with one head and frames of at least this many beats, a walk allocates each tile once and
   // the next walk starts a frame later, so a tile requested again this soon was allocated twice.
   int repeat_window_cycles = 0;

@@ -168,6 +168,8 @@ module trg_tb_scoreboard
       frame_floor_time = core_release_time;
     if (floor_from_end && frame_end_times.size() >= lag_frames)
       frame_floor_time = frame_end_times[frame_end_times.size() - lag_frames] - floor_margin_ns;
+    if (frame_floor_time < floor_all_left)
+      frame_floor_time = floor_all_left;
     if (count >= lag_frames + 1 && last_control_event < frame_start_times[count - 1 - lag_frames] && !round_robin_due(head))
       report_error($sformatf("frame of head %0d out of round-robin order after head %0d (enable %b)", head, last_head, ctrl_value));
     if (frame_start_times.size() > 0 && cycle - frame_end_cycle > longint'(max_frame_gap))

@@ -485,6 +485,26 @@
     wait_frames(4, 40000, "frames over 16 tiles of each set");
     alert_version = 2;
     wait_frames(6, 40000, "frames over 16 tiles of each set after every alert bit changed");
+
+    // with no frame behind it, the walk idles on its last pass while that frame's entries are
+    // freed. the frame ends on a tile corner, so that pass holds an entry of every set. every
+    // frame after a restart must fetch each of its tiles again, with the bits of the new
+    // version. both sets are free at the restart, so the two first frames request the same
+    // tiles close together
+    regs = make_regs(800.25, 2030.25, 0.0, 1.0, 1, 2500, 120, 24);
+    regs.origin = '0;
+    write_head(0, regs);
+    commit(6'b000001);
+    wait_frames(4, 40000, "frames that end on a tile corner");
+    repeat_window_cycles = 0;
+    fetch_latency = 150;
+    set_ctrl(6'b000000);
+    quiet_until_idle(40000);
+    wait_cycles(400);
+    alert_version = 0;
+    floor_all_left = $realtime;
+    set_ctrl(6'b000001);
+    wait_frames(4, 60000, "frames after the walk stopped and restarted");
   endtask
 
   // below four pixels per post: groups that span three tile columns
@@ -510,6 +530,42 @@
       end
       wait_head_frames(0, 2, 200000, "small scale");
     end
+    row_wrap_frames();
+  endtask
+
+  // rows of three tile columns at two posts a pixel. each row ends by allocating the tile of
+  // the set in which the next row begins, so the next row's first walk pass hits the entry
+  // allocated just before, one way below, in the cycle after the allocation. no tile is
+  // requested twice within the fetch latency, because a later frame of the head walks only
+  // after this frame has left the lanes
+  task automatic row_wrap_frames();
+    real headings [2] = '{0.0, 180.0};
+    int requests_before;
+    requests_before = requests_taken;
+    repeat_window_cycles = fetch_latency;
+    for (int step = 0; step < 4; step++) begin
+      real heading;
+      heading = headings[step % 2];
+      for (int head = 0; head < 2; head++) begin
+        head_regs_t regs;
+        real x;
+        real y;
+        // rows run over posts 8 tx + 1 to 8 tx + 16 with tx even, the first row in one tile
+        // row and the second across two
+        x = 1600.0 + 800.0 * head + 64.0 * step + ((heading == 0.0) ? 1.25 : 15.25);
+        y = 2400.0 + 800.0 * head + 64.0 * step + 8.0 * (step / 2) + ((heading == 0.0) ? 1.5 : 5.5);
+        regs = make_regs(x, y, heading, 0.5, 1 + head, 3000 + 200 * head, 8, 4);
+        regs.origin = '0;
+        write_head(head, regs);
+      end
+      commit_and_wait(6'b000011);
+      if (step == 0)
+        set_ctrl(6'b000011);
+      wait_head_frames(0, lag_frames + 1, 40000, "rows that wrap onto the entry beside an allocation");
+      wait_head_frames(1, lag_frames + 1, 40000, "rows that wrap onto the entry beside an allocation");
+    end
+    repeat_window_cycles = 0;
+    $display("row wrap: %0d tile requests", requests_taken - requests_before);
   endtask
 
   // commits once and twice, refused commits, and commits that meet a frame start
