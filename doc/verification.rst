@@ -38,8 +38,13 @@ run                        what it checks
                            ``FILL_STATUS`` read back, the no-data code on the bad tile's pixels
 ``test=backpressure``      random ready, a 3,000-cycle stall, 30% ready
 ``test=alert_update``      alert bits changed between frames at 32 pixels per post, while the frame stays
-                           in the cache
-``test=small_scale``       0.5, 0.9 and 1 pixel per post, groups that span three tile columns
+                           in the cache; every alert bit inverted over frames of 16 tiles in each set;
+                           rendering stopped on a frame that ends on a tile corner and restarted with new
+                           alert bits, after which no frame may use a tile fetched before the restart
+``test=small_scale``       0.5, 0.9 and 1 pixel per post, groups that span three tile columns; rows of three
+                           tile columns at headings 0 and 180 degrees, whose next row begins on the entry
+                           beside the last allocation, with no tile requested twice within the fetch
+                           latency
 ``test=commits``           a commit once and twice, refused commits, commits near frame starts
 ``test=latency``           fetch latency 100 and 300 cycles at 0 and 45 degrees, with the bar checked
 ``test=random``            random register sets, latency, ready and head enables
@@ -49,6 +54,25 @@ run                        what it checks
 workload with ready held high. It is outside sign-off, whose bench does not
 override parameters. ``make model-check`` compares frames of the bench with
 the Python reference model.
+
+Mutants
+-------
+
+The two stop and restart and row wrap phases above were written for the tile
+directory's touch and allocation fold. Each was seen to fail on the mutated
+design before it passed on the RTL. Some mutants of the directory and the fill
+unit change nothing that the ports show under the specification's rules, and
+the bench cannot reach them.
+
+* The reset value of an entry's bad flag is never read, because the flag is
+  written at allocation and read only for an entry that a lookup matches.
+* The order in which the fill unit clears its four staged alert words only
+  delays some alert writes by a cycle. The side writes the words in its own
+  order, so contents and pixels are unchanged, and the specification sets no
+  cycle count for ``fill_rsp_ready``.
+* Which released entry is evicted, and how long an entry stays held, can change
+  the order of tile requests under eviction, but not a pixel. Only a
+  cycle-exact model of the directory could predict that order.
 
 Protocol models
 ---------------
