@@ -64,10 +64,10 @@ design before it passed on the RTL. Some mutants of the directory and the fill
 unit change nothing that the ports show under the specification's rules, and
 the bench cannot reach them.
 
-* The reset value of an entry's bad flag is never read, because the flag is
-  written at allocation and read only for an entry that a lookup matches.
+* The reset value of an entry's bad flag is never used, because the flag is
+  written at allocation and counts only for an entry that a lookup matches.
 * The order in which the fill unit clears its four staged alert words only
-  delays some alert writes by a cycle. The side writes the words in its own
+  delays some alert writes. The side writes the words in its own
   order, so contents and pixels are unchanged, and the specification sets no
   cycle count for ``fill_rsp_ready``.
 * Which released entry is evicted, and how long an entry stays held, can change
