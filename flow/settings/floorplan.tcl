@@ -68,5 +68,5 @@ set unit_table $flow_dir/settings/units.txt
 set margin_strip 10.0
 # the directory's region in the east spine: its length from the lane zone and the strips left for the
 # bank registers along the macro edges above and below it, um
-set directory_length 1650.0
-set edge_strip 15.0
+set directory_length 1350.0
+set edge_strip 20.0
