@@ -247,32 +247,10 @@ set fifo0_left [snap $fifo0_left $site_width $core_x]
 set fifo1_right [snap $fifo1_right $site_width $core_x]
 set fifo0_band [snap [expr {$fifo0_bottom - $halo}] $row_height $core_y]
 set fifo1_band [snap [expr {$fifo1_bottom - $halo}] $row_height $core_y]
-
-# the directory stands in the east spine next to the lane zone, between strips along the macro edges
-# that keep the bank registers beside their pins, because its lookup goes there and back in one cycle
-set directory_end [snap [expr {$lane_east + $directory_length}] $site_width $core_x]
-set directory_bottom $core_y
-set directory_top $core_top
-foreach slot [lsearch -all -inline -not [concat $north_row $south_row] lane_zone] {
-  lassign [edges $slot] x1 y1 x2 y2
-  if {$x2 <= $strip_east || $x1 >= $directory_end} {
-    continue
-  }
-  if {$slot in $south_row} {
-    set directory_bottom [expr {max($directory_bottom, $y2 + $halo + $edge_strip)}]
-  } else {
-    set directory_top [expr {min($directory_top, $y1 - $halo - $edge_strip)}]
-  }
-}
-set directory_bottom [snap $directory_bottom $row_height $core_y]
-set directory_top [snap $directory_top $row_height $core_y]
-
 set region_boxes [dict create \
   west [list $core_x $core_y $fifo0_left $core_top  $fifo0_left $fifo0_band $strip_west $core_top] \
   lane [list $lane_west_x $core_y $lane_east_x $core_top] \
-  dir [list $strip_east $directory_bottom $directory_end $directory_top] \
-  east [list $strip_east $fifo1_band $fifo1_right $directory_bottom  $fifo1_right $core_y $directory_end $directory_bottom \
-    $strip_east $directory_top $directory_end $core_top  $directory_end $core_y $core_right $core_top] \
+  east [list $strip_east $fifo1_band $fifo1_right $core_top  $fifo1_right $core_y $core_right $core_top] \
   pix [list $fifo0_left $core_y $strip_west $fifo0_band  $strip_east $core_y $fifo1_right $fifo1_band]]
 
 foreach {name boxes} $region_boxes {

@@ -66,7 +66,3 @@ set tap_distance 14.0
 set unit_table $flow_dir/settings/units.txt
 # width of the open strip along each lane-zone boundary, um
 set margin_strip 10.0
-# the directory's region in the east spine: its length from the lane zone and the strips left for the
-# bank registers along the macro edges above and below it, um
-set directory_length 1350.0
-set edge_strip 20.0
