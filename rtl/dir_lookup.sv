@@ -10,8 +10,8 @@ module dir_lookup
   output logic group_ready,
 
   // directory compare, one tile per set
-  output logic [3:0][11:0] look_tag_x,
-  output logic [3:0][11:0] look_tag_y,
+  output logic [12:0] look_tile_x,
+  output logic [12:0] look_tile_y,
   output logic [2:0] look_level,
   output logic look_frame,
   input  logic [3:0] look_hit,
@@ -123,14 +123,17 @@ module dir_lookup
   // tiles by directory set, set = {tile_y[0], tile_x[0]}
   logic [3:0] set_need;
 
+  // the directory takes the window's first tile and forms the other three itself, since the second
+  // column and row are always one tile on; this keeps the bus across the lane zone's east boundary narrow
+  assign look_tile_x = tile_x_lo;
+  assign look_tile_y = tile_y_lo;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic column_hi;
       logic row_hi;
       column_hi = tile_x_lo[0] != k[0];
       row_hi = tile_y_lo[0] != k[1];
-      look_tag_x[k] = column_hi ? tile_x_hi[12:1] : tile_x_lo[12:1];
-      look_tag_y[k] = row_hi ? tile_y_hi[12:1] : tile_y_lo[12:1];
       set_need[k] = need[{row_hi, column_hi}];
     end
   end

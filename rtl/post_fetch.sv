@@ -32,8 +32,8 @@ module post_fetch
 );
 
   // directory ports
-  logic [3:0][11:0] look_tag_x;
-  logic [3:0][11:0] look_tag_y;
+  logic [12:0] look_tile_x;
+  logic [12:0] look_tile_y;
   logic [2:0] look_level;
   logic look_frame;
   logic [3:0] look_hit;
@@ -94,8 +94,8 @@ module post_fetch
     .group_valid(group_valid),
     .group(group),
     .group_ready(group_ready),
-    .look_tag_x(look_tag_x),
-    .look_tag_y(look_tag_y),
+    .look_tile_x(look_tile_x),
+    .look_tile_y(look_tile_y),
     .look_level(look_level),
     .look_frame(look_frame),
     .look_hit(look_hit),
@@ -128,8 +128,8 @@ module post_fetch
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .look_tag_x(look_tag_x),
-    .look_tag_y(look_tag_y),
+    .look_tile_x(look_tile_x),
+    .look_tile_y(look_tile_y),
     .look_level(look_level),
     .look_frame(look_frame),
     .look_hit(look_hit),

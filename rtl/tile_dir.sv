@@ -6,8 +6,8 @@ module tile_dir
   input  logic scan_en,
 
   // lane lookup at stage 2
-  input  logic [3:0][11:0] look_tag_x,
-  input  logic [3:0][11:0] look_tag_y,
+  input  logic [12:0] look_tile_x,
+  input  logic [12:0] look_tile_y,
   input  logic [2:0] look_level,
   input  logic look_frame,
   output logic [3:0] look_hit,
@@ -54,6 +54,23 @@ module tile_dir
   logic [3:0][WAYS-1:0] bad;
   logic [3:0][WAYS-1:0] held;
   logic [3:0][WAYS-1:0][11:0] last;
+
+  // the lookup's four tiles from its first: set k holds the tile of the window's column and row whose
+  // lowest bits are k
+  logic [12:0] look_tile_x_next;
+  logic [12:0] look_tile_y_next;
+  logic [3:0][11:0] look_tag_x;
+  logic [3:0][11:0] look_tag_y;
+
+  assign look_tile_x_next = look_tile_x + 13'd1;
+  assign look_tile_y_next = look_tile_y + 13'd1;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      look_tag_x[k] = (look_tile_x[0] != k[0]) ? look_tile_x_next[12:1] : look_tile_x[12:1];
+      look_tag_y[k] = (look_tile_y[0] != k[1]) ? look_tile_y_next[12:1] : look_tile_y[12:1];
+    end
+  end
 
   // compares
   logic [3:0][WAYS-1:0] look_match;
