@@ -12,6 +12,7 @@ foreach {layer share} $layer_adjustment {
 # detailed routing, whose violations then show where
 global_route -allow_congestion
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 fence_new_cells
