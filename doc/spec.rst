@@ -60,6 +60,18 @@ from 3 to 10. It is set from the first full synthesis to bring the block
 nearest 90,000 standard cells. The cell counts by unit are recorded in the
 run records.
 
+The throughput bar holds from 3 to 9 lanes. A group of ``LANES`` adjacent
+pixels at four pixels per post spans ``LANES``/4 posts along the row, and
+interpolation needs one post more on each axis. At 8 lanes that is at most
+three posts plus the alignment of the first post within its tile pair, which
+fits the 4x4 window at every heading. At 9 lanes the span reaches four posts
+only for a few alignments, and ``make bench-lanes`` measures 0.628 pixels
+per cycle per lane. At 10 lanes a group spans 3.5 posts before alignment, so
+most groups at headings away from the axes need a second pass through the
+window, and the same run gives 0.344 against 0.6. Ten lanes is therefore
+outside the bar, and ``make bench-lanes`` keeps the 10-lane case as a listed
+miss rather than dropping it.
+
 Clocks, resets and modes
 ------------------------
 
