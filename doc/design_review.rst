@@ -174,3 +174,74 @@ Second review
        contiguous lanes, each within one window, and the prefetcher follows
        the same order.
      - bench run ``test=small_scale``; request pipeline model
+
+Floorplan revision
+------------------
+
+The second floorplan (the plan's Revision 2) was reviewed by recomputing its
+budgets against the run records of the first full pass. The table gives each
+finding, what this repository changed for it, and the run or test that
+measures the result. Where the measured figure still misses its limit, the
+miss is listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The region table did not close: at 62% the lane zone holds
+       0.546 mm2, and outside it 0.930 mm2 of room met 0.996 mm2 of cells,
+       with no room left for margin strips or the ECO's 3%.
+     - high
+     - The fill unit stands in the lane zone. The frame sequencer stays in
+       the west spine beside the register sets, because its active sets feed
+       the row mapper there; the lane zone's share of each set travels on the
+       row link. The synthesis margin fell from 1.0 to 0.3 ns. Every unit is
+       fenced, and margin strips are left along both boundaries.
+     - floorplan check, region items (runs 011 to 014); the lane zone and the
+       east region still stand above their limits
+   * - R2-2
+     - The directory group did not fit one side's spine: 0.41 mm2 at 88% of
+       the east spine.
+     - high
+     - The directory and the prefetcher stand in the east region, which
+       takes in the east spine, channels and bands. The prefetcher's walk
+       pass (0.09 mm2) moved to the lane zone. A fence that held the
+       directory within 1,650 um of the boundary was tried and taken out.
+     - floorplan check (runs 012 and 013); the directory's lookup round trip
+       is the worst setup path of the layout
+   * - R2-3
+     - The fill beats did not fit the bands: each band needed the 76-wire
+       beat bus against 48 to 51 usable tracks.
+     - high
+     - Beats cross to the staging as two 32-bit halves on consecutive
+       cycles (45 wires to each side), the next tile's beats are taken while
+       the last tile's words drain, and the eight alert words of a tile are
+       staged together, so a tile takes 36 cycles. Each half of
+       ``pix_tdata`` leaves under its FIFO macro.
+     - workload throughput figure (0.657 before the other changes),
+       ``test=fill_faults``, ``test=alert_update``, ``test=latency``,
+       ``tests/unit/fill``; cut items of the floorplan check
+   * - R2-4
+     - The west boundary exceeded its tracks: 489 wires against 367.
+     - high
+     - The row descriptors and the lane zone's share of each active set
+       cross on a 16-bit row link, and the alert macros moved to the row
+       ends.
+     - nets across the west boundary 870 to 317, spine cut 182% to 60%
+       (runs 011 and 012); ``test=small_scale``, ``test=commits``
+   * - R2-5
+     - The east boundary left out the buses that cross it: 649 wires
+       against 367.
+     - high
+     - The fill unit stands under the ``fill_`` pins, the directory takes
+       the window's first tile (30 wires instead of 100) and the row link
+       replaces the row descriptor bus. The bands beside the banks were
+       thinned from 40 to 15 um, which gave the spine 41 um.
+     - floorplan check, east cut items (runs 011 to 014); the east spine
+       still carries about twice its tracks
