@@ -10,6 +10,7 @@
     "rtl/dir_pass.sv",
     "rtl/fill_unit.sv",
     "rtl/frame_seq.sv",
+    "rtl/group_walk.sv",
     "rtl/lane.sv",
     "rtl/lane_csa.sv",
     "rtl/lane_reduce9.sv",
@@ -19,6 +20,8 @@
     "rtl/prefetch.sv",
     "rtl/read_xbar.sv",
     "rtl/reset_sync.sv",
+    "rtl/row_link_receive.sv",
+    "rtl/row_link_send.sv",
     "rtl/row_mapper.sv",
     "rtl/sram_1024x8.sv",
     "rtl/sram_256x32.sv",

@@ -5,7 +5,9 @@ module lane_tag (
 
   input  logic posts_valid,
   input  trg_pkg::group_tag_t posts_tag,
-  input  trg_pkg::head_set_t active_set [2],
+  input  logic link_valid,
+  input  logic [1:0] link_kind,
+  input  logic [trg_pkg::LINK_WIDTH-1:0] link_data,
 
   output logic lane_valid [trg_pkg::LANES],
   output logic [1:0] row_phase,
@@ -23,6 +25,92 @@ module lane_tag (
 );
 
   localparam int LANES = trg_pkg::LANES;
+  localparam int LINK_WIDTH = trg_pkg::LINK_WIDTH;
+  localparam int SET_FLITS = trg_pkg::SET_FLITS;
+
+  // set packets from the row link: bit 0 is the set index, the band parameters follow
+  logic flit_valid;
+  logic [1:0] flit_kind;
+  logic [LINK_WIDTH-1:0] flit_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flit_valid <= 1'b0;
+    end else begin
+      flit_valid <= link_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flit_kind <= link_kind;
+    flit_data <= link_data;
+  end
+
+  logic set_flit;
+  logic [3:0] flit;
+  logic target;
+  logic loaded [2];
+  logic release_set;
+
+  assign set_flit = flit_valid && flit_kind == trg_pkg::LINK_SET;
+  assign release_set = group_done && group_frame_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flit <= 4'd0;
+      target <= 1'b0;
+      loaded[0] <= 1'b0;
+      loaded[1] <= 1'b0;
+    end else begin
+      if (set_flit) begin
+        flit <= flit == 4'(SET_FLITS - 1) ? 4'd0 : flit + 4'd1;
+      end
+      if (set_flit && flit == 4'd0) begin
+        target <= flit_data[0];
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (set_flit && flit == 4'(SET_FLITS - 1) && target == 1'(s)) begin
+          loaded[s] <= 1'b1;
+        end else if (release_set && group_set == 1'(s)) begin
+          loaded[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // a copy of each set, one clock gate for each flit
+  logic [SET_FLITS*LINK_WIDTH-1:0] held [2];
+  trg_pkg::lane_set_t lane_set [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_sets
+    for (genvar f = 0; f < SET_FLITS; f++) begin : g_flits
+      logic gated_clk;
+      logic selected;
+
+      if (f == 0) begin : g_first
+        assign selected = flit_data[0] == 1'(s);
+      end else begin : g_rest
+        assign selected = target == 1'(s);
+      end
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(set_flit && flit == 4'(f) && selected),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      logic [LINK_WIDTH-1:0] value;
+
+      always_ff @(posedge gated_clk) begin
+        value <= flit_data;
+      end
+
+      assign held[s][LINK_WIDTH * f +: LINK_WIDTH] = value;
+    end
+
+    assign lane_set[s] = held[s][$bits(trg_pkg::lane_set_t):1];
+  end
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane_valid
     assign lane_valid[i] = posts_valid & posts_tag.lane_mask[i];
@@ -112,12 +200,12 @@ module lane_tag (
 
   // band parameters of the group, taken with it into stage 8, and for stage 10 each band's
   // threshold -(altitude + floor + 32768), the offset matching that of the lanes' elevations
-  trg_pkg::head_set_t set_of7;
+  trg_pkg::lane_set_t set_of7;
   logic [15:0] altitude8;
   logic [15:0] floor8 [5];
   logic [4:0] density8 [5];
 
-  assign set_of7 = active_set[posts_tag.set_index];
+  assign set_of7 = lane_set[posts_tag.set_index];
 
   always_ff @(posedge gated_clk8) begin
     altitude8 <= set_of7.altitude;
@@ -182,5 +270,9 @@ module lane_tag (
     group_head <= head10;
     group_set <= set10;
   end
+
+  // the set packet goes ahead of the rows of its frame, and a copy is written only after its release
+  a_set_loaded: assert property (@(posedge clk) disable iff (!rst_n)
+    posts_valid |-> loaded[posts_tag.set_index]);
 
 endmodule

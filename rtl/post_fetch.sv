@@ -15,9 +15,10 @@ module post_fetch
   input  logic [63:0] fill_rsp_data,
   input  logic fill_rsp_last,
 
-  input  logic row_valid,
-  input  row_desc_t row,
-  output logic row_ready,
+  input  logic link_valid,
+  input  logic [1:0] link_kind,
+  input  logic [LINK_WIDTH-1:0] link_data,
+  output logic link_credit,
 
   input  logic group_valid,
   input  group_desc_t group,
@@ -160,9 +161,11 @@ module post_fetch
   prefetch u_prefetch (
     .clk(clk),
     .rst_n(rst_n),
-    .row_valid(row_valid),
-    .row(row),
-    .row_ready(row_ready),
+    .scan_en(scan_en),
+    .link_valid(link_valid),
+    .link_kind(link_kind),
+    .link_data(link_data),
+    .link_credit(link_credit),
     .walk_valid(walk_valid),
     .walk_tag_x(walk_tag_x),
     .walk_tag_y(walk_tag_y),

@@ -3,11 +3,13 @@ module prefetch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
-  // row descriptors
-  input  logic row_valid,
-  input  row_desc_t row,
-  output logic row_ready,
+  // row descriptors over the row link
+  input  logic link_valid,
+  input  logic [1:0] link_kind,
+  input  logic [LINK_WIDTH-1:0] link_data,
+  output logic link_credit,
 
   // directory
   output logic walk_valid,
@@ -43,6 +45,26 @@ module prefetch
   // the walk takes two groups at a time, so that it gains on the lanes after every wait
   localparam int UNIT = 2 * LANES;
   localparam int QUEUE_DEPTH = 16;
+
+  logic row_valid;
+  row_desc_t row;
+  logic row_ready;
+
+  row_link_receive #(
+    .KIND(LINK_PREFETCH_ROW),
+    .DEPTH(PREFETCH_ROWS)
+  ) u_receive (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .link_valid(link_valid),
+    .link_kind(link_kind),
+    .link_data(link_data),
+    .row_valid(row_valid),
+    .row(row),
+    .row_ready(row_ready),
+    .credit(link_credit)
+  );
 
   // row being walked
   logic row_active;

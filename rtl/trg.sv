@@ -154,12 +154,9 @@ module trg (
   logic row_valid;
   row_desc_t row;
   logic row_ready;
-  logic group_valid;
-  group_desc_t group;
-  logic group_ready;
-  logic room;
-  logic issue;
-  logic [3:0] issue_pixels;
+  logic walk_valid;
+  row_desc_t walk;
+  logic walk_ready;
 
   row_mapper u_row_mapper (
     .clk(clk),
@@ -170,6 +167,52 @@ module trg (
     .row_valid(row_valid),
     .row(row),
     .row_ready(row_ready),
+    .walk_valid(walk_valid),
+    .walk(walk),
+    .walk_ready(walk_ready)
+  );
+
+  // row link from the west spine: set packets for the lane tags, rows for the prefetcher and the group walk
+  logic link_valid;
+  logic [1:0] link_kind;
+  logic [LINK_WIDTH-1:0] link_data;
+  logic prefetch_credit;
+  logic walk_credit;
+
+  row_link_send u_row_link (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .active_set(active_set),
+    .set_ready(set_ready),
+    .row_valid(row_valid),
+    .row(row),
+    .row_ready(row_ready),
+    .walk_valid(walk_valid),
+    .walk(walk),
+    .walk_ready(walk_ready),
+    .prefetch_credit(prefetch_credit),
+    .walk_credit(walk_credit),
+    .link_valid(link_valid),
+    .link_kind(link_kind),
+    .link_data(link_data)
+  );
+
+  // groups, stage 0
+  logic group_valid;
+  group_desc_t group;
+  logic group_ready;
+  logic room;
+  logic issue;
+  logic [3:0] issue_pixels;
+
+  group_walk u_group_walk (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .link_valid(link_valid),
+    .link_kind(link_kind),
+    .link_data(link_data),
+    .walk_credit(walk_credit),
     .group_valid(group_valid),
     .group(group),
     .group_ready(group_ready),
@@ -196,9 +239,10 @@ module trg (
     .fill_rsp_ready(fill_rsp_ready),
     .fill_rsp_data(fill_rsp_data),
     .fill_rsp_last(fill_rsp_last),
-    .row_valid(row_valid),
-    .row(row),
-    .row_ready(row_ready),
+    .link_valid(link_valid),
+    .link_kind(link_kind),
+    .link_data(link_data),
+    .link_credit(prefetch_credit),
     .group_valid(group_valid),
     .group(group),
     .group_ready(group_ready),
@@ -229,7 +273,9 @@ module trg (
     .scan_en(scan_en),
     .posts_valid(posts_valid),
     .posts_tag(posts_tag),
-    .active_set(active_set),
+    .link_valid(link_valid),
+    .link_kind(link_kind),
+    .link_data(link_data),
     .lane_valid(lane_valid),
     .row_phase(row_phase),
     .column_phase(column_phase),

@@ -52,7 +52,7 @@ package trg_pkg;
     logic [4:0] green_low_density;
   } head_set_t;
 
-  // row descriptor, row mapper to prefetcher
+  // row descriptor, row mapper to the prefetcher and to the group walk
   typedef struct packed {
     logic set_index;
     logic [2:0] head;
@@ -66,6 +66,34 @@ package trg_pkg;
     logic [31:0] du;
     logic [31:0] dv;
   } row_desc_t;
+
+  // band parameters of a set, the only fields that the lane zone reads
+  typedef struct packed {
+    logic signed [15:0] altitude;
+    logic signed [15:0] red_floor;
+    logic signed [15:0] yellow_high_floor;
+    logic signed [15:0] yellow_low_floor;
+    logic signed [15:0] green_high_floor;
+    logic signed [15:0] green_low_floor;
+    logic [4:0] red_density;
+    logic [4:0] yellow_high_density;
+    logic [4:0] yellow_low_density;
+    logic [4:0] green_high_density;
+    logic [4:0] green_low_density;
+  } lane_set_t;
+
+  // row link: packets of 16-bit flits, lowest bits first, one kind on each packet
+  localparam int LINK_WIDTH = 16;
+  localparam logic [1:0] LINK_SET = 2'd0;
+  localparam logic [1:0] LINK_PREFETCH_ROW = 2'd1;
+  localparam logic [1:0] LINK_WALK_ROW = 2'd2;
+  localparam int ROW_FLITS = ($bits(row_desc_t) + LINK_WIDTH - 1) / LINK_WIDTH;
+  localparam int SET_FLITS = ($bits(lane_set_t) + 1 + LINK_WIDTH - 1) / LINK_WIDTH;
+  localparam int PACKET_BITS = ROW_FLITS * LINK_WIDTH;
+
+  // row descriptors that each receiver can hold, and so the credits that the sender starts with
+  localparam int PREFETCH_ROWS = 2;
+  localparam int WALK_ROWS = 2;
 
   // group descriptor, stage 0
   typedef struct packed {
