@@ -331,7 +331,7 @@ stage  work
 
 Stage 0 to stage 1 forms, for every lane i, the offsets of its post from
 lane 0's post, floor((u[15:0] + i du) / 2^16) and the same for v, and its
-fractions. The row mapper's stage 0 register feeds these adders directly.
+fractions. The group walk's stage 0 register feeds these adders directly.
 ``group_ready`` comes from a register: a group buffer in front of stage 1
 takes a group offered in a cycle in which stage 1 stays full.
 
@@ -478,9 +478,10 @@ fill_rsp_valid     in    1                       response beat, as the interface
 fill_rsp_ready     out   1
 fill_rsp_data      in    64
 fill_rsp_last      in    1
-row_valid          in    1                       row descriptor from the row mapper
-row                in    ``row_desc_t``
-row_ready          out   1
+link_valid         in    1                       row link, as the specification
+link_kind          in    2
+link_data          in    16
+link_credit        out   1                       a prefetch row taken
 group_valid        in    1                       stage 0 group
 group              in    ``group_desc_t``
 group_ready        out   1                       from a register

@@ -24,8 +24,9 @@ the current frame is still being drawn, so that the prefetcher can load the
 first rows of the next frame early.
 
 Each screen row is swept left to right in groups of ``LANES`` adjacent
-pixels, one group a cycle. The row mapper gives every pixel of the group its
-grid coordinate. Each lane fetches the four posts around its coordinate,
+pixels, one group a cycle. The row mapper gives each row its grid coordinate
+and step, and the group walk steps along the row to give every group its
+coordinates. Each lane fetches the four posts around its coordinate,
 interpolates, subtracts own altitude, bands, dithers, masks and emits an
 8-bit color code. Groups are packed into 64-bit beats of eight pixels,
 buffered in the output FIFO and sent on the pixel stream.
@@ -120,6 +121,71 @@ clock, so the bank registers sit at the dout pins and get half a cycle.
 A group whose posts do not fit one window of 4x4 posts (below four pixels
 per post, or at 9 and 10 lanes) is served in passes, each of a contiguous
 run of lanes whose posts fit one window, as TRG tile cache describes.
+
+Row mapper and row link
+-----------------------
+
+The row mapper stands in the west spine beside the register sets and the
+frame sequencer. For each register set it derives the per-frame constants
+once (du and dv, and the grid coordinate of column 0 on the origin row) and
+then the start of every row, u and v at column 0. It runs two sequences of
+the same row descriptors. Prefetch rows go to the prefetcher as soon as it
+has room, and walk rows go to the group walk in the lane zone as it takes
+them. A walk row is sent only after the prefetch row of the same frame and
+row, so no group is issued for a row that the prefetcher has not been
+given.
+
+Everything reaches the lane zone and the prefetcher over one row link, a
+bus of 16 data wires with a valid wire and two kind wires. The sender and
+every receiver register the link, so it takes one cycle of flight. Each
+packet goes out whole, a 16-bit flit a cycle, lowest bits first.
+
+============ ===== ======== =======================================================
+kind         code  flits    content
+============ ===== ======== =======================================================
+set          0     8        set index (bit 0), then ``lane_set_t``: altitude, the
+                            five band floors and the five dot densities (121 bits)
+prefetch row 1     10       ``row_desc_t`` (159 bits), taken by the prefetcher
+walk row     2     10       ``row_desc_t``, taken by the group walk
+============ ===== ======== =======================================================
+
+``row_desc_t`` holds the set index, head, level, row, width, frame start and
+frame end flags, and u, v, du and dv (32 bits each). The prefetcher and the
+group walk each hold two row descriptors, and the sender holds a credit for
+each of them. A receiver returns a credit on its own wire when it takes a
+descriptor. The sender gives a set packet first, then alternates between
+prefetch and walk rows that have a credit. A set packet goes out when the
+frame sequencer has loaded the set, at least four multiplications (about 48
+cycles) before the row mapper can give the first row of that frame, so the
+set always reaches the lane zone first. The lane tags keep a copy of the
+band fields of each of the two sets. A copy is written only after the last
+group of the frame that used it has left the lane output register.
+
+A walk row takes about 14 cycles from the sender's packet register to the
+group walk's row buffer (10 flits, the two link registers and the buffer
+write). A row of 1,280 pixels takes 160 cycles to issue, so the link runs
+well ahead of the walk, and the two buffered rows cover the credit's return.
+
+Group walk
+~~~~~~~~~~
+
+The group walk stands in the lane zone. It takes the next walk row in the
+cycle in which the last group of the current row is issued, so rows follow
+each other without a gap, and so do frames. From the row it steps u and v
+by ``LANES`` du and ``LANES`` dv for each group and loads the stage 0
+register. A group is issued only when the front end holds ``LANES`` pixel
+credits and the output FIFO has room for every pixel in flight.
+
+Short rows
+~~~~~~~~~~
+
+Every row costs the link 20 cycles, 10 for its prefetch row and 10 for its
+walk row, so rows narrower than 160 pixels (20 groups) are limited by the
+link rather than by the pixel credits. A row of one group then issues once
+in 20 cycles, which is 0.4 pixels a cycle, or 0.05 per lane at eight lanes.
+Before the link the same row was limited by the row start multiplication to
+one in 13 cycles. The throughput bar is stated for full rows and is not
+affected.
 
 Memories
 --------

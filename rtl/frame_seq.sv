@@ -66,7 +66,7 @@ module frame_seq (
 
   assign begin_load = !loading && !writing && state[load_set] == SET_FREE && may_start;
 
-  // the set crosses to the lane zone a word a cycle, through one bus register
+  // the set is copied a word a cycle, through one bus register
   logic [WORDS*32-1:0] source;
 
   always_comb begin
