@@ -99,7 +99,7 @@ module row_link_send
         flits_left <= 4'(SET_FLITS - 1);
       end else if (send_row || send_walk) begin
         sending <= 1'b1;
-        flits_left <= 4'(ROW_FLITS - 1);
+        flits_left <= row_long ? 4'(ROW_FLITS - 1) : 4'(START_FLITS - 1);
       end else if (sending && flits_left == 4'd0) begin
         sending <= 1'b0;
       end else if (sending) begin
@@ -108,6 +108,26 @@ module row_link_send
       link_valid <= send_set || send_row || send_walk || (sending && flits_left != 4'd0);
     end
   end
+
+  // row packets, the frame's fields only on its first row
+  row_desc_t row_source;
+  row_start_t row_start;
+  row_frame_t row_frame;
+  logic row_long;
+
+  assign row_source = send_row ? row : walk;
+  assign row_long = row_source.frame_start;
+  assign row_start.v = row_source.v;
+  assign row_start.u = row_source.u;
+  assign row_start.row = row_source.row;
+  assign row_start.set_index = row_source.set_index;
+  assign row_start.frame_end = row_source.frame_end;
+  assign row_start.frame_start = row_source.frame_start;
+  assign row_frame.head = row_source.head;
+  assign row_frame.level = row_source.level;
+  assign row_frame.width = row_source.width;
+  assign row_frame.du = row_source.du;
+  assign row_frame.dv = row_source.dv;
 
   // packet register, shifted out a flit a cycle
   head_set_t set_source;
@@ -131,12 +151,9 @@ module row_link_send
     if (send_set) begin
       packet <= PACKET_BITS'({set_fields, send_set_index});
       link_kind <= LINK_SET;
-    end else if (send_row) begin
-      packet <= PACKET_BITS'(row);
-      link_kind <= LINK_PREFETCH_ROW;
-    end else if (send_walk) begin
-      packet <= PACKET_BITS'(walk);
-      link_kind <= LINK_WALK_ROW;
+    end else if (send_row || send_walk) begin
+      packet <= {(FRAME_FLITS * LINK_WIDTH)'(row_frame), (START_FLITS * LINK_WIDTH)'(row_start)};
+      link_kind <= send_row ? LINK_PREFETCH_ROW : LINK_WALK_ROW;
     end else if (sending) begin
       packet <= {LINK_WIDTH'(0), packet[PACKET_BITS-1:LINK_WIDTH]};
     end

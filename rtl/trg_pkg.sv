@@ -87,8 +87,30 @@ package trg_pkg;
   localparam logic [1:0] LINK_SET = 2'd0;
   localparam logic [1:0] LINK_PREFETCH_ROW = 2'd1;
   localparam logic [1:0] LINK_WALK_ROW = 2'd2;
-  localparam int ROW_FLITS = ($bits(row_desc_t) + LINK_WIDTH - 1) / LINK_WIDTH;
+
+  // a row packet carries the fields that change from row to row, and on the first row of a
+  // frame also the fields that hold for the whole frame; frame_start comes first, in bit 0
+  typedef struct packed {
+    logic [31:0] v;
+    logic [31:0] u;
+    logic [10:0] row;
+    logic set_index;
+    logic frame_end;
+    logic frame_start;
+  } row_start_t;
+
+  typedef struct packed {
+    logic [2:0] head;
+    logic [2:0] level;
+    logic [10:0] width;
+    logic [31:0] du;
+    logic [31:0] dv;
+  } row_frame_t;
+
   localparam int SET_FLITS = ($bits(lane_set_t) + 1 + LINK_WIDTH - 1) / LINK_WIDTH;
+  localparam int START_FLITS = ($bits(row_start_t) + LINK_WIDTH - 1) / LINK_WIDTH;
+  localparam int FRAME_FLITS = ($bits(row_frame_t) + LINK_WIDTH - 1) / LINK_WIDTH;
+  localparam int ROW_FLITS = START_FLITS + FRAME_FLITS;
   localparam int PACKET_BITS = ROW_FLITS * LINK_WIDTH;
 
   // row descriptors that each receiver can hold, and so the credits that the sender starts with
