@@ -145,26 +145,38 @@ kind         code  flits    content
 ============ ===== ======== =======================================================
 set          0     8        set index (bit 0), then ``lane_set_t``: altitude, the
                             five band floors and the five dot densities (121 bits)
-prefetch row 1     10       ``row_desc_t`` (159 bits), taken by the prefetcher
-walk row     2     10       ``row_desc_t``, taken by the group walk
+prefetch row 1     5 or 11  ``row_start_t`` in flits 0 to 4, and on the first row of
+                            a frame ``row_frame_t`` in flits 5 to 10
+walk row     2     5 or 11  the same, for the group walk
 ============ ===== ======== =======================================================
 
-``row_desc_t`` holds the set index, head, level, row, width, frame start and
-frame end flags, and u, v, du and dv (32 bits each). The prefetcher and the
-group walk each hold two row descriptors, and the sender holds a credit for
-each of them. A receiver returns a credit on its own wire when it takes a
-descriptor. The sender gives a set packet first, then alternates between
+``row_start_t`` holds what changes from row to row: frame start (bit 0),
+frame end, set index, row, and u and v at column 0 (32 bits each), 78 bits
+in all. ``row_frame_t`` holds what stays for the frame: head, level, width,
+du and dv, 81 bits. A row packet is long exactly when its frame start bit is
+set, so a receiver knows the length from the first flit. Each receiver keeps
+the frame fields of both sets and joins them to every row of that set. The
+frame fields of a set are written only by the first row of its next frame.
+The frame between them has at least one row, and a receiver holds two rows,
+so no waiting row still reads the fields being written (assertion
+``a_frame_free``).
+
+The prefetcher and the group walk each hold two rows, and the sender holds a
+credit for each of them. A receiver returns a credit on its own wire when it
+takes a row. The sender gives a set packet first, then alternates between
 prefetch and walk rows that have a credit. A set packet goes out when the
 frame sequencer has loaded the set, at least four multiplications (about 48
 cycles) before the row mapper can give the first row of that frame, so the
 set always reaches the lane zone first. The lane tags keep a copy of the
 band fields of each of the two sets. A copy is written only after the last
-group of the frame that used it has left the lane output register.
+group of the frame that used it has left the lane output register
+(assertion ``a_set_loaded``).
 
-A walk row takes about 14 cycles from the sender's packet register to the
-group walk's row buffer (10 flits, the two link registers and the buffer
-write). A row of 1,280 pixels takes 160 cycles to issue, so the link runs
-well ahead of the walk, and the two buffered rows cover the credit's return.
+A walk row takes about 8 cycles from the sender's packet register to the
+group walk's row buffer (5 flits, the two link registers and the buffer
+write), and a first row about 14. A row of 1,280 pixels takes 160 cycles to
+issue, so the link runs well ahead of the walk, and the two buffered rows
+cover the return of the credit.
 
 Group walk
 ~~~~~~~~~~
@@ -179,13 +191,29 @@ credits and the output FIFO has room for every pixel in flight.
 Short rows
 ~~~~~~~~~~
 
-Every row costs the link 20 cycles, 10 for its prefetch row and 10 for its
-walk row, so rows narrower than 160 pixels (20 groups) are limited by the
-link rather than by the pixel credits. A row of one group then issues once
-in 20 cycles, which is 0.4 pixels a cycle, or 0.05 per lane at eight lanes.
-Before the link the same row was limited by the row start multiplication to
-one in 13 cycles. The throughput bar is stated for full rows and is not
-affected.
+Every row costs the link 10 cycles, 5 for its prefetch row and 5 for its
+walk row, and each of the row mapper's two sequences needs about 13 cycles
+to multiply a row start, so a row of one group issues about once in 16
+cycles (15 before the link). The workload run of the testbench with 64 rows
+and six frames (``+test=workload +width=W +rows=64
++frames=6``) gives the least pixels per cycle per lane over 32 rows:
+
+======== ============= ===========
+width    without link  with link
+======== ============= ===========
+8        0.067         0.063
+16       0.138         0.130
+64       0.542         0.528
+96       0.676         0.662
+160      0.865         0.879
+320      0.873         0.876
+1280     0.666         0.666
+======== ============= ===========
+
+The row of 1,280 pixels is the standard workload run (40 rows, 12 frames),
+which gives the figure that sign-off reads. Rows narrower than about 96
+pixels stay below 0.6 pixels per cycle per lane, as rows narrower than about
+80 pixels did before the link.
 
 Memories
 --------
