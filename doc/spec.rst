@@ -157,13 +157,13 @@ du and dv, 81 bits. A row packet is long exactly when its frame start bit is
 set, so a receiver knows the length from the first flit. Each receiver keeps
 the frame fields of both sets and joins them to every row of that set. The
 frame fields of a set are written only by the first row of its next frame.
-The frame between them has at least one row, and a receiver holds two rows,
-so no waiting row still reads the fields being written (assertion
+The frame between them has at least one row, and a receiver holds at most
+two rows, so no waiting row still reads the fields being written (assertion
 ``a_frame_free``).
 
-The prefetcher and the group walk each hold two rows, and the sender holds a
-credit for each of them. A receiver returns a credit on its own wire when it
-takes a row. The sender gives a set packet first, then alternates between
+The prefetcher and the group walk each hold one row from the link besides
+the row they are working on, and the sender holds one credit for each. A
+receiver returns the credit on its own wire when its row is taken. The sender gives a set packet first, then alternates between
 prefetch and walk rows that have a credit. A set packet goes out when the
 frame sequencer has loaded the set, at least four multiplications (about 48
 cycles) before the row mapper can give the first row of that frame, so the
@@ -175,8 +175,9 @@ group of the frame that used it has left the lane output register
 A walk row takes about 8 cycles from the sender's packet register to the
 group walk's row buffer (5 flits, the two link registers and the buffer
 write), and a first row about 14. A row of 1,280 pixels takes 160 cycles to
-issue, so the link runs well ahead of the walk, and the two buffered rows
-cover the return of the credit.
+issue, so the next row is waiting long before the current one ends. The
+credit comes back in 3 cycles, so a row that the group walk takes is
+replaced about 10 cycles later.
 
 Group walk
 ~~~~~~~~~~
@@ -193,27 +194,28 @@ Short rows
 
 Every row costs the link 10 cycles, 5 for its prefetch row and 5 for its
 walk row, and each of the row mapper's two sequences needs about 13 cycles
-to multiply a row start, so a row of one group issues about once in 16
-cycles (15 before the link). The workload run of the testbench with 64 rows
-and six frames (``+test=workload +width=W +rows=64
-+frames=6``) gives the least pixels per cycle per lane over 32 rows:
+to multiply a row start, so the row mapper sets the pace of short rows, as
+it did before the link. A row of one group issues about once in 15 cycles.
+The workload run of the testbench with 64 rows and six frames
+(``+test=workload +width=W +rows=64 +frames=6``) gives the least pixels per
+cycle per lane over 32 rows:
 
 ======== ============= ===========
 width    without link  with link
 ======== ============= ===========
-8        0.067         0.063
-16       0.138         0.130
-64       0.542         0.528
-96       0.676         0.662
+8        0.067         0.066
+16       0.138         0.137
+64       0.542         0.548
+72       0.613         0.611
+96       0.676         0.686
 160      0.865         0.879
 320      0.873         0.876
 1280     0.666         0.666
 ======== ============= ===========
 
 The row of 1,280 pixels is the standard workload run (40 rows, 12 frames),
-which gives the figure that sign-off reads. Rows narrower than about 96
-pixels stay below 0.6 pixels per cycle per lane, as rows narrower than about
-80 pixels did before the link.
+which gives the figure that sign-off reads. Rows narrower than 72 pixels
+stay below 0.6 pixels per cycle per lane, with or without the link.
 
 Memories
 --------

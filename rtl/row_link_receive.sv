@@ -114,7 +114,7 @@ module row_link_receive
   end
 
   // the previous frame of a set has left the entries before the next one's first row arrives,
-  // because the frame between them has at least one row and there are two entries
+  // because the frame between them has at least one row and there are at most two entries
   for (genvar s = 0; s < 2; s++) begin : g_frames
     for (genvar f = 0; f < FRAME_FLITS; f++) begin : g_flits
       logic gated_clk;

@@ -114,8 +114,8 @@ package trg_pkg;
   localparam int PACKET_BITS = ROW_FLITS * LINK_WIDTH;
 
   // row descriptors that each receiver can hold, and so the credits that the sender starts with
-  localparam int PREFETCH_ROWS = 2;
-  localparam int WALK_ROWS = 2;
+  localparam int PREFETCH_ROWS = 1;
+  localparam int WALK_ROWS = 1;
 
   // group descriptor, stage 0
   typedef struct packed {
