@@ -24,8 +24,9 @@ the current frame is still being drawn, so that the prefetcher can load the
 first rows of the next frame early.
 
 Each screen row is swept left to right in groups of ``LANES`` adjacent
-pixels, one group a cycle. The row mapper gives every pixel of the group its
-grid coordinate. Each lane fetches the four posts around its coordinate,
+pixels, one group a cycle. The row mapper gives each row its grid coordinate
+and step, and the group walk steps along the row to give every group its
+coordinates. Each lane fetches the four posts around its coordinate,
 interpolates, subtracts own altitude, bands, dithers, masks and emits an
 8-bit color code. Groups are packed into 64-bit beats of eight pixels,
 buffered in the output FIFO and sent on the pixel stream.
@@ -132,6 +133,101 @@ clock, so the bank registers sit at the dout pins and get half a cycle.
 A group whose posts do not fit one window of 4x4 posts (below four pixels
 per post, or at 9 and 10 lanes) is served in passes, each of a contiguous
 run of lanes whose posts fit one window, as TRG tile cache describes.
+
+Row mapper and row link
+-----------------------
+
+The row mapper stands in the west spine beside the register sets and the
+frame sequencer. For each register set it derives the per-frame constants
+once (du and dv, and the grid coordinate of column 0 on the origin row) and
+then the start of every row, u and v at column 0. It runs two sequences of
+the same row descriptors. Prefetch rows go to the prefetcher as soon as it
+has room, and walk rows go to the group walk in the lane zone as it takes
+them. A walk row is sent only after the prefetch row of the same frame and
+row, so no group is issued for a row that the prefetcher has not been
+given.
+
+Everything reaches the lane zone and the prefetcher over one row link, a
+bus of 16 data wires with a valid wire and two kind wires. The sender and
+every receiver register the link, so it takes one cycle of flight. Each
+packet goes out whole, a 16-bit flit a cycle, lowest bits first.
+
+============ ===== ======== =======================================================
+kind         code  flits    content
+============ ===== ======== =======================================================
+set          0     8        set index (bit 0), then ``lane_set_t``: altitude, the
+                            five band floors and the five dot densities (121 bits)
+prefetch row 1     5 or 11  ``row_start_t`` in flits 0 to 4, and on the first row of
+                            a frame ``row_frame_t`` in flits 5 to 10
+walk row     2     5 or 11  the same, for the group walk
+============ ===== ======== =======================================================
+
+``row_start_t`` holds what changes from row to row: frame start (bit 0),
+frame end, set index, row, and u and v at column 0 (32 bits each), 78 bits
+in all. ``row_frame_t`` holds what stays for the frame: head, level, width,
+du and dv, 81 bits. A row packet is long exactly when its frame start bit is
+set, so a receiver knows the length from the first flit. Each receiver keeps
+the frame fields of both sets and joins them to every row of that set. The
+frame fields of a set are written only by the first row of its next frame.
+The frame between them has at least one row, and a receiver holds at most
+two rows, so no waiting row still reads the fields being written (assertion
+``a_frame_free``).
+
+The prefetcher and the group walk each hold one row from the link besides
+the row they are working on, and the sender holds one credit for each. A
+receiver returns the credit on its own wire when its row is taken. The sender gives a set packet first, then alternates between
+prefetch and walk rows that have a credit. A set packet goes out when the
+frame sequencer has loaded the set, at least four multiplications (about 48
+cycles) before the row mapper can give the first row of that frame, so the
+set always reaches the lane zone first. The lane tags keep a copy of the
+band fields of each of the two sets. A copy is written only after the last
+group of the frame that used it has left the lane output register
+(assertion ``a_set_loaded``).
+
+A walk row takes about 8 cycles from the sender's packet register to the
+group walk's row buffer (5 flits, the two link registers and the buffer
+write), and a first row about 14. A row of 1,280 pixels takes 160 cycles to
+issue, so the next row is waiting long before the current one ends. The
+credit comes back in 3 cycles, so a row that the group walk takes is
+replaced about 10 cycles later.
+
+Group walk
+~~~~~~~~~~
+
+The group walk stands in the lane zone. It takes the next walk row in the
+cycle in which the last group of the current row is issued, so rows follow
+each other without a gap, and so do frames. From the row it steps u and v
+by ``LANES`` du and ``LANES`` dv for each group and loads the stage 0
+register. A group is issued only when the front end holds ``LANES`` pixel
+credits and the output FIFO has room for every pixel in flight.
+
+Short rows
+~~~~~~~~~~
+
+Every row costs the link 10 cycles, 5 for its prefetch row and 5 for its
+walk row, and each of the row mapper's two sequences needs about 13 cycles
+to multiply a row start, so the row mapper sets the pace of short rows, as
+it did before the link. A row of one group issues about once in 15 cycles.
+The workload run of the testbench with 64 rows and six frames
+(``+test=workload +width=W +rows=64 +frames=6``) gives the least pixels per
+cycle per lane over 32 rows:
+
+======== ============= ===========
+width    without link  with link
+======== ============= ===========
+8        0.067         0.066
+16       0.138         0.137
+64       0.542         0.548
+72       0.613         0.611
+96       0.676         0.686
+160      0.865         0.879
+320      0.873         0.876
+1280     0.666         0.666
+======== ============= ===========
+
+The row of 1,280 pixels is the standard workload run (40 rows, 12 frames),
+which gives the figure that sign-off reads. Rows narrower than 72 pixels
+stay below 0.6 pixels per cycle per lane, with or without the link.
 
 Memories
 --------
