@@ -15,13 +15,14 @@ module fill_unit
   input  logic [63:0] fill_rsp_data,
   input  logic fill_rsp_last,
 
-  // beat to the write staging of each side
+  // half-beats to the write staging of each side, lower half first
   output logic [1:0] beat_valid,
   output logic beat_alert,
   output logic beat_half,
+  output logic beat_upper,
   output logic [6:0] beat_slot,
   output logic [1:0] beat_word,
-  output logic [63:0] beat_data,
+  output logic [31:0] beat_data,
 
   // port 0 writes, elevation bank {parity, class} and alert macro
   output logic [7:0] write_request,
@@ -46,10 +47,8 @@ module fill_unit
   logic [3:0] queue_tail;
   logic [4:0] queue_count;
   logic queue_pop;
-  logic [6:0] slot;
 
   assign request_full = (queue_count == 5'(OUTSTANDING));
-  assign slot = queue[queue_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,35 +72,52 @@ module fill_unit
     end
   end
 
+  // A tile that has ended waits at the head of the queue until its staged words are written, while
+  // the next tile's beats are taken. At most two tiles are in the staging, so each staged word
+  // carries the parity of its tile.
+  logic head_ended;
+  logic head_bad;
+  logic head_parity;
+  logic next_ended;
+  logic next_bad;
+  logic fill_parity;
+  logic [6:0] head_slot;
+  logic [6:0] fill_slot;
+
+  assign head_slot = queue[queue_head];
+  assign fill_slot = queue[queue_head + {3'd0, head_ended}];
+
   // occupancy of the write staging in front of port 0
   logic [7:0] bank_full;
+  logic [7:0] bank_parity;
   logic [7:0][4:0] bank_wait;
-  logic [1:0][3:0] alert_full;
-  logic [1:0][1:0] alert_next;
+  logic [1:0][7:0] alert_full;
+  logic alert_parity;
+  logic [1:0][2:0] alert_next;
   logic [1:0][4:0] alert_wait;
+  logic upper_pending;
+  logic upper_parity;
 
   // beat position in the tile
   logic [4:0] beat;
   logic overrun;
-  logic draining;
-  logic tile_bad;
 
   logic have_tile;
   logic [2:0] beat_row;
   logic beat_is_alert;
   logic [7:0] beat_banks;
+  logic [7:0] alert_replaced;
   logic buffers_free;
-  logic buffers_empty;
+  logic head_busy;
   logic take;
   logic write_beat;
   logic discard;
   logic tile_end;
   logic end_bad;
 
-  assign have_tile = (queue_count != 5'd0) && !draining;
+  assign have_tile = (queue_count > {4'd0, head_ended}) && !next_ended;
   assign beat_row = beat[3:1];
   assign beat_is_alert = beat[4];
-  assign buffers_empty = (bank_full == 8'd0) && (alert_full == 8'd0);
 
   always_comb begin
     beat_banks = 8'd0;
@@ -109,7 +125,21 @@ module fill_unit
     beat_banks[{beat_row[0], beat[0], 1'b1}] = 1'b1;
   end
 
-  assign buffers_free = beat_is_alert ? (alert_full == 8'd0) : ((bank_full & beat_banks) == 8'd0);
+  // beat 16 restarts the alert word count, so it waits for an empty alert staging
+  assign alert_replaced = beat[0] ? 8'hf0 : 8'hff;
+  assign buffers_free = beat_is_alert ? (((alert_full[0] | alert_full[1]) & alert_replaced) == 8'd0)
+                                      : ((bank_full & beat_banks) == 8'd0);
+
+  // banks of the lower half (posts x[1] = 0) and the upper half
+  logic [7:0] lower_bank;
+  logic [7:0] upper_bank;
+
+  always_comb begin
+    lower_bank = 8'd0;
+    lower_bank[{beat_row[0], beat[0], 1'b0}] = 1'b1;
+    upper_bank = 8'd0;
+    upper_bank[{beat_valid[1], beat_half, 1'b1}] = 1'b1;
+  end
 
   // beats with no request outstanding are taken and dropped
   assign discard = (queue_count == 5'd0) || overrun;
@@ -123,7 +153,8 @@ module fill_unit
     end
   end
 
-  assign fill_rsp_ready = alive && (discard || (have_tile && buffers_free));
+  // a kept beat takes two cycles to send, so none is taken while an upper half waits
+  assign fill_rsp_ready = alive && (discard || (have_tile && buffers_free && !upper_pending));
   assign take = fill_rsp_valid && fill_rsp_ready;
   assign write_beat = take && !discard;
 
@@ -143,42 +174,73 @@ module fill_unit
     if (!rst_n) begin
       beat <= 5'd0;
       overrun <= 1'b0;
-      draining <= 1'b0;
-      tile_bad <= 1'b0;
-    end else begin
-      if (tile_end) begin
-        overrun <= 1'b0;
-        draining <= 1'b1;
-        tile_bad <= end_bad;
-      end else if (write_beat && (beat == 5'd17)) begin
+    end else if (tile_end) begin
+      beat <= 5'd0;
+      overrun <= 1'b0;
+    end else if (write_beat) begin
+      if (beat == 5'd17) begin
         overrun <= 1'b1;
-      end
-      if (write_beat && (beat != 5'd17)) begin
+      end else begin
         beat <= beat + 5'd1;
-      end
-      if (queue_pop) begin
-        draining <= 1'b0;
-        beat <= 5'd0;
-        tile_bad <= 1'b0;
       end
     end
   end
 
-  // the tile is valid once its staged words are written
-  assign queue_pop = draining && buffers_empty;
+  // the head tile is valid once its staged words are written
+  assign head_busy = ((bank_full & ~(bank_parity ^ {8{head_parity}})) != 8'd0)
+                  || ((alert_full != 16'd0) && (alert_parity == head_parity))
+                  || (upper_pending && (upper_parity == head_parity));
+  assign queue_pop = head_ended && !head_busy;
   assign done_valid = queue_pop;
-  assign done_slot = slot;
-  assign done_bad = tile_bad;
+  assign done_slot = head_slot;
+  assign done_bad = head_bad;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_ended <= 1'b0;
+      head_bad <= 1'b0;
+      head_parity <= 1'b0;
+      next_ended <= 1'b0;
+      next_bad <= 1'b0;
+      fill_parity <= 1'b0;
+    end else begin
+      if (tile_end) begin
+        fill_parity <= !fill_parity;
+      end
+      if (queue_pop) begin
+        head_parity <= !head_parity;
+      end
+      if (queue_pop && tile_end) begin
+        head_bad <= end_bad;
+      end else if (queue_pop) begin
+        head_ended <= next_ended;
+        head_bad <= next_bad;
+        next_ended <= 1'b0;
+      end else if (tile_end && head_ended) begin
+        next_ended <= 1'b1;
+        next_bad <= end_bad;
+      end else if (tile_end) begin
+        head_ended <= 1'b1;
+        head_bad <= end_bad;
+      end
+    end
+  end
 
   // elevation staging, occupancy and wait
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_full <= 8'd0;
+      bank_parity <= 8'd0;
       bank_wait <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        if (write_beat && !beat_is_alert && beat_banks[b]) begin
+        if (write_beat && !beat_is_alert && lower_bank[b]) begin
           bank_full[b] <= 1'b1;
+          bank_parity[b] <= fill_parity;
+          bank_wait[b] <= 5'd0;
+        end else if (upper_pending && !beat_alert && upper_bank[b]) begin
+          bank_full[b] <= 1'b1;
+          bank_parity[b] <= upper_parity;
           bank_wait[b] <= 5'd0;
         end else if (write_grant[b]) begin
           bank_full[b] <= 1'b0;
@@ -197,23 +259,34 @@ module fill_unit
     end
   end
 
-  // alert staging, four words per macro and beat
+  // alert staging, the eight words of a tile per macro, two from each half-beat in word order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alert_full <= '0;
+      alert_parity <= 1'b0;
       alert_next <= '0;
       alert_wait <= '0;
     end else begin
+      if (write_beat && beat_is_alert) begin
+        alert_parity <= fill_parity;
+      end
       for (int m = 0; m < 2; m++) begin
         if (write_beat && beat_is_alert) begin
-          alert_full[m] <= 4'hf;
-          alert_next[m] <= 2'd0;
-          alert_wait[m] <= 5'd0;
-        end else if (alert_write_grant[m]) begin
+          alert_full[m][{beat[0], 2'd0}] <= 1'b1;
+          alert_full[m][{beat[0], 2'd1}] <= 1'b1;
+          if (!beat[0]) begin
+            alert_next[m] <= 3'd0;
+          end
+        end
+        if (upper_pending && beat_alert) begin
+          alert_full[m][{beat_half, 2'd2}] <= 1'b1;
+          alert_full[m][{beat_half, 2'd3}] <= 1'b1;
+        end
+        if (alert_write_grant[m]) begin
           alert_full[m][alert_next[m]] <= 1'b0;
-          alert_next[m] <= alert_next[m] + 2'd1;
+          alert_next[m] <= alert_next[m] + 3'd1;
           alert_wait[m] <= 5'd0;
-        end else if ((alert_full[m] != 4'd0) && !alert_wait[m][4]) begin
+        end else if ((alert_full[m] != 8'd0) && !alert_wait[m][4]) begin
           alert_wait[m] <= alert_wait[m] + 5'd1;
         end
       end
@@ -227,26 +300,41 @@ module fill_unit
     end
   end
 
-  // beat register; an elevation beat goes to the side of its row parity, an alert beat to both
+  // half-beat register; an elevation beat goes to the side of its row parity, an alert beat to both
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 2'd0;
-    end else if (!write_beat) begin
-      beat_valid <= 2'd0;
-    end else if (beat_is_alert) begin
-      beat_valid <= 2'b11;
+      upper_pending <= 1'b0;
+      upper_parity <= 1'b0;
+    end else if (write_beat) begin
+      upper_pending <= 1'b1;
+      upper_parity <= fill_parity;
+      if (beat_is_alert) begin
+        beat_valid <= 2'b11;
+      end else begin
+        beat_valid <= beat_row[0] ? 2'b10 : 2'b01;
+      end
+    end else if (upper_pending) begin
+      upper_pending <= 1'b0;
     end else begin
-      beat_valid <= beat_row[0] ? 2'b10 : 2'b01;
+      beat_valid <= 2'd0;
     end
   end
+
+  logic [31:0] upper_data;
 
   always_ff @(posedge clk) begin
     if (write_beat) begin
       beat_alert <= beat_is_alert;
       beat_half <= beat[0];
-      beat_slot <= slot;
+      beat_upper <= 1'b0;
+      beat_slot <= fill_slot;
       beat_word <= beat_row[2:1];
-      beat_data <= fill_rsp_data;
+      beat_data <= fill_rsp_data[31:0];
+      upper_data <= fill_rsp_data[63:32];
+    end else if (upper_pending) begin
+      beat_upper <= 1'b1;
+      beat_data <= upper_data;
     end
   end
 
@@ -259,7 +347,7 @@ module fill_unit
       if (take && (queue_count == 5'd0) && (discarded_count != 16'hffff)) begin
         discarded_count <= discarded_count + 16'd1;
       end
-      if (queue_pop && tile_bad && (bad_count != 16'hffff)) begin
+      if (queue_pop && head_bad && (bad_count != 16'hffff)) begin
         bad_count <= bad_count + 16'd1;
       end
     end

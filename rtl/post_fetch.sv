@@ -191,9 +191,10 @@ module post_fetch
   logic [1:0] beat_valid;
   logic beat_alert;
   logic beat_half;
+  logic beat_upper;
   logic [6:0] beat_slot;
   logic [1:0] beat_word;
-  logic [63:0] beat_data;
+  logic [31:0] beat_data;
   logic [7:0] write_request;
   logic [7:0] write_force;
   logic [7:0] write_grant;
@@ -214,6 +215,7 @@ module post_fetch
     .beat_valid(beat_valid),
     .beat_alert(beat_alert),
     .beat_half(beat_half),
+    .beat_upper(beat_upper),
     .beat_slot(beat_slot),
     .beat_word(beat_word),
     .beat_data(beat_data),
@@ -350,6 +352,7 @@ module post_fetch
     .beat_valid(beat_valid),
     .beat_alert(beat_alert),
     .beat_half(beat_half),
+    .beat_upper(beat_upper),
     .beat_slot(beat_slot),
     .beat_word(beat_word),
     .beat_data(beat_data),

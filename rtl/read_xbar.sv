@@ -25,13 +25,14 @@ module read_xbar
   input  logic cmd_group_done,
   input  group_tag_t cmd_tag,
 
-  // fill beat
+  // fill half-beat
   input  logic [1:0] beat_valid,
   input  logic beat_alert,
   input  logic beat_half,
+  input  logic beat_upper,
   input  logic [6:0] beat_slot,
   input  logic [1:0] beat_word,
-  input  logic [63:0] beat_data,
+  input  logic [31:0] beat_data,
 
   output logic release_valid,
   output logic release_frame_end,
@@ -68,6 +69,7 @@ module read_xbar
       .beat_valid(beat_valid[s]),
       .beat_alert(beat_alert),
       .beat_half(beat_half),
+      .beat_upper(beat_upper),
       .beat_slot(beat_slot),
       .beat_word(beat_word),
       .beat_data(beat_data),

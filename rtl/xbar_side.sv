@@ -17,13 +17,14 @@ module xbar_side #(
   input  logic [3:0] cmd_write,
   input  logic cmd_alert_write,
 
-  // fill beat for this side
+  // fill half-beat for this side
   input  logic beat_valid,
   input  logic beat_alert,
   input  logic beat_half,
+  input  logic beat_upper,
   input  logic [6:0] beat_slot,
   input  logic [1:0] beat_word,
-  input  logic [63:0] beat_data,
+  input  logic [31:0] beat_data,
 
   // stage 6 rotated rows, window columns 0 to 3
   output logic [3:0][15:0] row1,
@@ -59,42 +60,44 @@ module xbar_side #(
     alert_address0 = {cmd_slot[{block_y0[2], block_x[2]}], block_y0[1:0], block_x[1]};
   end
 
-  // fill write staging, loaded only when the words that a beat replaces have been written
+  // fill write staging, loaded only when the words that a beat replaces have been written; each half
+  // of an elevation beat loads one bank
   logic [3:0][31:0] stage_data;
   logic [1:0][8:0] stage_address;
-  logic [3:0][7:0] alert_stage_data;
-  logic [7:0] alert_stage_base;
-  logic [1:0] alert_stage_next;
+  logic [7:0][7:0] alert_stage_data;
+  logic [6:0] alert_stage_slot;
+  logic [2:0] alert_stage_next;
 
   always_ff @(posedge clk) begin
     if (beat_valid && !beat_alert) begin
-      stage_address[beat_half] <= {beat_slot, beat_word};
-      for (int c = 0; c < 4; c++) begin
-        if (c[1] == beat_half) begin
-          stage_data[c] <= c[0] ? beat_data[63:32] : beat_data[31:0];
-        end
+      if (!beat_upper) begin
+        stage_address[beat_half] <= {beat_slot, beat_word};
       end
+      stage_data[{beat_half, beat_upper}] <= beat_data;
     end
     if (beat_valid && beat_alert) begin
-      alert_stage_base <= {beat_slot, beat_half};
-      for (int w = 0; w < 4; w++) begin
+      if (!beat_half && !beat_upper) begin
+        alert_stage_slot <= beat_slot;
+      end
+      for (int w = 0; w < 2; w++) begin
         for (int p = 0; p < 4; p++) begin
           int post;
-          post = (w / 2 * 2 + p / 2) * 8 + (w % 2) * 4 + int'(SIDE) * 2 + p % 2;
-          alert_stage_data[w][2*p +: 2] <= beat_data[2*post +: 2];
+          post = (p / 2) * 8 + w * 4 + int'(SIDE) * 2 + p % 2;
+          alert_stage_data[{beat_half, beat_upper, 1'(w)}][2*p +: 2] <= beat_data[2*post +: 2];
         end
       end
     end
   end
 
-  // alert words go out in order, word w = {y[1], x[2]} of the beat's four rows
+  // alert words go out in order, word {y[2:1], x[2]} of the tile, which makes each half-beat two
+  // consecutive words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alert_stage_next <= 2'd0;
-    end else if (beat_valid && beat_alert) begin
-      alert_stage_next <= 2'd0;
+      alert_stage_next <= 3'd0;
+    end else if (beat_valid && beat_alert && !beat_half && !beat_upper) begin
+      alert_stage_next <= 3'd0;
     end else if (cmd_alert_write) begin
-      alert_stage_next <= alert_stage_next + 2'd1;
+      alert_stage_next <= alert_stage_next + 3'd1;
     end
   end
 
@@ -125,7 +128,7 @@ module xbar_side #(
     .csb0(!(cmd_alert_read0 || cmd_alert_write)),
     .web0(!cmd_alert_write),
     .wmask0(1'b1),
-    .addr0(cmd_alert_write ? {alert_stage_base, alert_stage_next} : alert_address0),
+    .addr0(cmd_alert_write ? {alert_stage_slot, alert_stage_next} : alert_address0),
     .din0(alert_stage_data[alert_stage_next]),
     .dout0(alert_dout0),
     .clk1(clk),
