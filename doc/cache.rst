@@ -216,7 +216,8 @@ Fill
 ----
 
 The fill unit keeps a queue of the slots of outstanding requests. Beats
-belong to the slot at the head of that queue and are counted from 0.
+belong to the oldest request whose tile has not ended and are counted
+from 0.
 
 ========== ===================================================================
 beat       written to
@@ -228,29 +229,45 @@ beat       written to
 ========== ===================================================================
 
 Fill writes are staged beside the macros that they write. Each side of the
-crossbar holds one staged word for each of its four elevation banks and
-four for its alert macro. The fill unit registers every beat that it takes
-and sends it on one beat bus with its slot, the word address y[2:1] within
-the tile and the half of the tile row (for an alert beat, which four rows).
-An elevation beat goes to the side of its row parity and loads the two
-banks of its half. An alert beat goes to both sides, and each side takes
-the posts of its own alert macro. The side loads the beat one cycle after
-the fill unit took it.
+crossbar holds one staged word for each of its four elevation banks and all
+eight words of a tile for its alert macro. The fill unit registers every
+beat that it takes and sends it to the sides as two 32-bit halves in
+consecutive cycles, bits 31:0 first. Each half travels on one half-beat bus
+with the beat's slot, the word address y[2:1] within the tile, the half of
+the tile row (for an alert beat, which four rows) and a flag that marks the
+upper half. The bus runs along the bands beside the banks, where a whole
+64-bit beat with its tags (76 wires) does not fit. An elevation beat goes to
+the side of its row parity, and each half loads one bank of the beat's pair:
+the lower half the bank of posts x[1] = 0, the upper half the bank of
+x[1] = 1. An alert beat goes to both sides, and each side takes the posts of
+its own alert macro. Alert word {y[2:1], x[2]} of the tile is staged word
+{y[2:1], x[2]}, so each half of an alert beat loads two consecutive words.
+The side loads the lower half one cycle after the fill unit took the beat,
+and the upper half a cycle later.
 
 The fill unit keeps the state of every staged word: whether it waits for
-port 0 and for how long. It raises a request for port 0 of each bank and
-alert macro that has a word waiting, and a beat is taken
-(``fill_rsp_ready`` = 1) only when the words that it replaces have been
-written. The arbiter answers with grants alone, in the stage 4 command, and
-the side writes its staged word in that cycle. The alert words of a macro
-are written in order, so the side counts them itself. A grant comes at the
-earliest in the cycle after the beat was taken, when the side loads it, so
-the side always holds the word by the time the grant reaches it.
+port 0 and for how long. A word waits from the cycle in which its half is
+sent. The unit raises a request for port 0 of each bank and alert macro that
+has a word waiting, and a beat is taken (``fill_rsp_ready`` = 1) only when
+the words that it replaces have been written and no upper half is still to
+be sent. ``fill_rsp_ready`` is therefore 0 in the cycle after every beat
+that is kept, and the link carries at most one beat every two cycles, or a
+tile in 36 cycles. Beats that are discarded are taken in any cycle. Beat 16
+also waits for an empty alert staging, because it restarts the side's count
+of alert words. The arbiter answers with grants alone, in the stage 4
+command, and the side writes its staged word in that cycle. The alert words
+of a macro are written in order, so the side counts them itself. A grant
+comes at the earliest in the cycle after the word's half was sent, when the
+side loads it, so the side always holds the word by the time the grant
+reaches it.
 
-When the tile ends, the fill unit waits until every staged word of the tile
-has been written, then sets the entry valid and pops the queue. The next
-tile's beats are taken only after that, which keeps one tile in the staging
-at a time.
+When a tile ends, it waits at the head of the queue until every staged word
+of the tile has been written, and the fill unit then sets the entry valid
+and pops the queue. The next tile's beats are taken meanwhile, but a third
+tile's beats wait until the first has been popped, so the staging holds
+words of at most two tiles. Each staged word is marked with the parity of
+its tile's place in the queue, which tells the ended tile's words from the
+next tile's.
 
 Port 0 of a bank goes to the fill write when the group in arbitration reads
 nothing on that port this cycle, or when the write has waited 16 cycles.
@@ -269,7 +286,7 @@ bus                          wires  contents
 command, arbiter to side     55     four slot numbers (28), window base wx, wy and
                                     alert base ax, ay (12), read enables of both ports
                                     (10), fill write grants (5)
-fill beat, fill unit to side 76     data (64), slot (7), word (2), half, alert, valid
+half-beat, fill unit to side 45     data (32), slot (7), word (2), half, upper, alert, valid
 read data, side to lane zone 144    rotated rows of both ports (128), alert bytes (16)
 ============================ ====== ==================================================
 

@@ -214,11 +214,12 @@ Each side sends the lane zone its rotated read data (two rows of four posts,
 128 bits and 16 alert bits). The lane zone sends each side one compact
 command of 55 wires (slot numbers, window and alert bases, read enables and
 fill write grants), and the side forms its own port addresses. Fill writes
-are staged beside the banks. The fill unit sends each beat once on a shared
-bus of 76 wires (data, slot, word, half, alert and valid), and only requests
-and grants pass through the arbiter. Across each boundary of the lane zone
-the plan counts about 300 wires: read data 144, command 55, fill beats 76,
-and the configuration bus. Outside the macros such a cut crosses about 320
+are staged beside the banks. The fill unit sends each beat as two 32-bit
+halves in consecutive cycles on a shared bus of 45 wires (data, slot, word,
+half, upper half, alert and valid), and only requests and grants pass
+through the arbiter. Across each boundary of the lane zone the plan counts
+about 280 wires: read data 144, command 55, fill half-beats 45, and the
+configuration bus. Outside the macros such a cut crosses about 320
 um (spine and both bands), or about 470 met3 tracks at a pitch of 0.68 um.
 Met1 is left to local wiring. Global routing must show no overflow and
 under 75% of met3 use at these cuts before detailed routing starts.
