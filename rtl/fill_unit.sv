@@ -186,10 +186,10 @@ module fill_unit
     end
   end
 
-  // the head tile is valid once its staged words are written
+  // The head tile is valid once its staged words are written. An upper half still to be sent
+  // needs no term here, because the word of its lower half is still staged in that cycle.
   assign head_busy = ((bank_full & ~(bank_parity ^ {8{head_parity}})) != 8'd0)
-                  || ((alert_full != 16'd0) && (alert_parity == head_parity))
-                  || (upper_pending && (upper_parity == head_parity));
+                  || ((alert_full != 16'd0) && (alert_parity == head_parity));
   assign queue_pop = head_ended && !head_busy;
   assign done_valid = queue_pop;
   assign done_slot = head_slot;
