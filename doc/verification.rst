@@ -74,6 +74,19 @@ the bench cannot reach them.
   the order of tile requests under eviction, but not a pixel. Only a
   cycle-exact model of the directory could predict that order.
 
+Simulator fault
+---------------
+
+Verilator 5.046, which sign-off uses for the testbench, dropped a falling
+edge of ``clk`` in ``test=commits`` once the row link and the fill halves
+were merged: the gap between two falling edges read 18.52 ns at 149,003,960
+ps, where the APB task woke from its 1 ns delay after a ``pclk`` edge at the
+same instant, and the run failed five cycles later. The four-state simulator
+passed the same run. The clock now starts 3 ps off the 10 ps grid on which
+every ``pclk`` event and the APB task's delays fall, so no ``clk`` edge
+coincides with them, and the run passes in both simulators. Other
+coincidences of timed events in Verilator are not excluded.
+
 Protocol models
 ---------------
 
@@ -90,8 +103,9 @@ Netlist and layout checks
 check                           what it does
 =============================== ======================================================================
 floorplan check                 outline, macro rows and orientation, keep-outs, starting utilization by
-                                the specification's definition, per-zone utilization, pin sides, scan
-                                chains, routing layers, met3 use at the lane zone's cuts, global route
+                                the specification's definition, the region table, units on their side of
+                                each lane-zone boundary, pin sides, scan chains, routing layers, met1 and
+                                met3 use by path at each boundary, crossing nets by unit, global route
                                 overflow
 flow gate                       router violations, antenna violations, slack and unrouted nets of the
                                 routed database

@@ -13,7 +13,9 @@ module trg_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    #1.3;
+    // off the 10 ps grid of the pclk events, because Verilator dropped a clk edge that fell on the
+    // same instant as the APB task's wake-up
+    #1.303;
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
