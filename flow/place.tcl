@@ -18,11 +18,10 @@ estimate_parasitics -placement
 repair_design
 fence_new_cells
 
-# placement again with the buffers in their regions, by wire length; the timing-driven mode buffers
-# nets virtually and puts those buffers, which belong to no region, into the open strips, where they
-# piled up and left 19% overflow, so timing is left to the repair that follows. The placer's own room
-# for routes raised the density to 0.99 in the crowded places and made the overflow worse
-global_placement -density $density -skip_routability -incremental
+# placement again with the buffers in their regions and the nets weighted by timing; the placer's own
+# buffering is kept off, because its buffers belong to no region and piled up in the open strips (19%
+# overflow), and so is its room for routes, which raised the density to 0.99 in the crowded places
+global_placement -density $density -timing_driven -keep_resize_below_overflow 0 -skip_routability -incremental
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 $tie_cell/HI
