@@ -84,7 +84,10 @@ $(FINAL_GDS): $(FLOW)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(FINAL_DEF) -rd gds_out=$@ -rd lefs=$(subst $(space),$(comma),$(LAYOUT_LEFS)) \
 	  -rd gds_in=$(subst $(space),$(comma),$(LAYOUT_GDS)) -rd tech=$(KLAYOUT_TECH)/sky130A.lyt -rd map=$(KLAYOUT_TECH)/sky130A.map \
 	  > $(FLOW_LOGS)/gds.log 2>&1 || (tail -5 $(FLOW_LOGS)/gds.log; false)
-final: $(FINAL_GDS) $(FLOW)/final/power_sources.toml
+final: $(FINAL_GDS) $(FLOW)/final/power_sources.toml $(FLOW)/reports/area_by_stage.txt
+
+$(FLOW)/reports/area_by_stage.txt: $(FLOW)/final.odb flow/area_by_stage.py
+	python3 flow/area_by_stage.py $(FLOW) > $@
 
 # the strap ends on the die boundary, where sign-off feeds the grid
 $(FLOW)/final/power_sources.toml: $(FLOW)/final.odb flow/power_sources.py
