@@ -13,7 +13,7 @@ FINAL_DEF := $(FLOW)/final/trg.def
 FINAL_GDS := $(FLOW)/final/trg.gds
 FINAL_NETLIST := $(FLOW)/final/trg.v
 
-.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check pictures equivalence equivalence-selftest scan-shift scan-shift-selftest flow-clean FORCE
+.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check floorplan-check-selftest pictures equivalence equivalence-selftest scan-shift scan-shift-selftest flow-clean FORCE
 FORCE:
 
 # each stage runs again only when the contents of its inputs change
@@ -65,6 +65,17 @@ final: $(FLOW)/final.odb
 grt: $(FLOW)/grt.odb
 	python3 checks/floorplan_check.py --flow $(FLOW) --def $(FLOW)/place.def --guides $(FLOW)/grt.guide \
 	  --grt-log $(FLOW_LOGS)/grt.log --report $(FLOW)/reports/floorplan_check.txt
+
+# a lane cell moved into the west region must fail the check
+floorplan-check-selftest: $(FLOW)/grt.odb
+	mkdir -p $(FLOW)/floorplan_selftest
+	python3 checks/move_cell.py $(FLOW)/place.def $(FLOW)/floorplan_selftest/place.def '^g_lane\[3\]\.' 500
+	python3 checks/floorplan_check.py --flow $(FLOW) --def $(FLOW)/floorplan_selftest/place.def \
+	  --report $(FLOW)/floorplan_selftest/report.txt > $(FLOW)/floorplan_selftest/check.log 2>&1; status=$$?; \
+	  grep "units_on_their_side" $(FLOW)/floorplan_selftest/check.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  units_on_their_side: .*lane 1" $(FLOW)/floorplan_selftest/check.log; then \
+	    echo "floorplan check self-test PASS: the moved cell fails"; \
+	  else echo "floorplan check self-test FAIL: the moved cell was not caught (exit $$status)"; false; fi
 
 floorplan-check: $(FLOW)/place.odb
 	python3 checks/floorplan_check.py --flow $(FLOW) --def $(FLOW)/place.def --report $(FLOW)/reports/floorplan_check.txt
