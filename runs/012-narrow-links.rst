@@ -10,18 +10,18 @@ tags. The prefetcher's walk pass stands in the lane zone.
 Result
 ------
 
-=============================== ============ ============
-item                            run 011      this run
-=============================== ============ ============
-nets across the west boundary   870          317
-nets across the east boundary   634          676
-west cut, spine                 1,774 (182%) 586 (60%)
-east cut, spine                 2,094 (215%) 1,992 (204%)
-lane zone                       68.2%        71.2%
-rest of the east                73.6%        74.4%
-global-route overflow           57,651       47,387
-placed WNS / TNS (ss)           -1.108 / -451 -3.192 / -1,278
-=============================== ============ ============
+=============================== =============== ================
+item                            run 011         this run
+=============================== =============== ================
+nets across the west boundary   870             317
+nets across the east boundary   634             676
+west cut, spine                 1,774 (182%)    586 (60%)
+east cut, spine                 2,094 (215%)    1,992 (204%)
+lane zone                       68.2%           71.2%
+rest of the east                73.6%           74.4%
+global-route overflow           57,651          47,387
+placed WNS / TNS (ss)           -1.108 / -451   -3.192 / -1,278
+=============================== =============== ================
 
 The net counts are those of the synthesized netlist by unit
 (flow/unit_traffic.py); the east count includes the 185 nets between the
