@@ -290,52 +290,132 @@ lie west of it and the odd-row banks east of it, in two rows.
 =============== =====================================================================================
 row             west to east
 =============== =====================================================================================
-north (MX)      even banks 0 and 1, alert macro 0, lane zone, alert macro 1, odd banks 0 and 1
+north (MX)      alert macro 0, even banks 0 and 1, lane zone, odd banks 0 and 1, alert macro 1
 south           even banks 2 and 3 (R0), FIFO macro 0 (MX), lane zone, FIFO macro 1 (MX), odd banks 2 and 3 (R0)
 =============== =====================================================================================
 
 The north row is mirrored so that every port 1 faces the central spine and
-every port 0 faces an outer band. The FIFO macros are mirrored so that their
-write ports face the spine and their read ports the south edge. The alert
-macros stand over the FIFO macros, 844 um together, and each pair of banks
-takes 833 um, so at a core height of 1,154 um the spine is about 241 um high
-at the banks and 230 um beside the alert and FIFO macros, with bands of
-about 40 um along the north and south edges. The rows are about 3.95 mm
-long with 60 um channels, which leaves the lane zone about 0.65 mm wide.
+every port 0 faces the north or south edge. The FIFO macros are mirrored so
+that their write ports face the spine and their read ports the south edge,
+where each half of ``pix_tdata`` leaves under the macro that holds it. The
+alert macros stand at the row ends, so that beside the lane zone a bank
+stands over each FIFO macro (814 um together). The banks and alert macros
+stand 15 um from the core edge and the FIFO macros 40 um, which leaves room
+for the output queue under them. The spine is then 271 um high at its
+narrowest (beside the alert macros) and 290 um beside the lane zone. The
+channels between macros are 60 um wide, and the lane zone is 788 um wide.
 
-============================ ============================================================
-zone                         contents
-============================ ============================================================
-lane zone                    row mapper, arbiter, window register, lane post select, lanes,
-                             packer; ``fill_`` pins above, ``pix_`` pins below
-spine, beside the lane zone  directory, prefetcher, fill unit, frame sequencer
-spine, each side             side address logic, port-1 bank registers, side rotator
-spine, west end              APB slave, register sets, crossings; ``apb_``, ``scan_`` and
-                             clock pins on the west edge
-bands                        port-0 bank registers, fill write staging
-============================ ============================================================
+Regions
+~~~~~~~
+
+Every unit is placed in an exclusive region on one side of each lane-zone
+boundary, so that no unit straddles a boundary. Cells that repair, ties and
+the clock tree add join the region in which they are put. A 10 um margin
+strip along each boundary belongs to no region, because the placer needs
+rows outside every region for buffers that it has not yet assigned.
+
+=============== ======================================================================================
+region          units
+=============== ======================================================================================
+west            APB slave, register sets and crossings, frame sequencer, row mapper, row link sender,
+                side 0 (address logic, bank registers, rotator, fill staging)
+lane            group walk, lookup and its pass, the prefetcher's walk pass, arbiter, window register
+                and lane post select, lane tags, lanes, packer and FIFO control, fill unit
+east            directory, prefetcher, side 1
+bands under the output queue for each half of ``pix_tdata``
+FIFO macros
+=============== ======================================================================================
+
+The frame sequencer stays in the west region beside the register sets,
+because its two active sets feed the row mapper there. The lane zone needs
+only the lane tags' fields of each set, which travel on the row link. The
+prefetcher's walk pass stands in the lane zone, because the directory and
+the rest of the prefetcher already fill the east region.
+
+The region table of the last layout (run 015) is below. Densities count
+standard cells, taps included, over the area free of macros and keep-outs.
+
+===================================== ========= ========== ======== =======
+zone                                  cells     free area  density  limit
+                                      mm2       mm2
+===================================== ========= ========== ======== =======
+lane zone                             0.659     0.920      71.7%    62%
+west spine within 300 um of the zone  0.026     0.078      32.8%    62%
+east spine within 300 um of the zone  0.061     0.078      77.4%    62%
+rest of the west                      0.342     0.592      57.7%    68%
+rest of the east                      0.442     0.592      74.6%    68%
+===================================== ========= ========== ======== =======
+
+By unit, the placed areas (after scan and repair) are 0.343 mm2 for the
+directory, 0.223 for the lanes, 0.107 for the lane post select, 0.096 for
+the register sets' crossings, 0.093 and 0.064 for the prefetcher's walk pass
+and the rest of it, 0.079 for the row mapper, 0.069 for the APB slave, and
+0.057 for the lookup's pass, with 0.129 mm2 of cells added by repair and
+ties. The ECO's 3% (0.04 mm2) and the margin strips are not left free in the
+east region or the lane zone, which stand above their limits. Run 011 to run
+014 record the attempts.
+
+Area by stage
+~~~~~~~~~~~~~
+
+=============================== ============= ========
+stage                           cell area mm2 growth
+=============================== ============= ========
+synthesis                       1.160
+scan flops and taps             1.357         +17.0%
+placement and repair            1.530         +12.7%
+clock tree and hold             1.612         +5.4%
+routing repair and hold         1.636         +1.5%
+=============================== ============= ========
+
+The figures are run 014's (``make final`` writes them to
+``build/flow/reports/area_by_stage.txt``). Synthesis keeps a margin of 0.3 ns
+for the scan flops (about 0.2 ns of setup and clock to output at the slow
+corner) and sizing. The long wires between regions are repaired at placement,
+where their lengths are known. Placed, the design needs 1.53 mm2 against the
+1.36 mm2 that the revision's region table assumes.
 
 Track budget
 ~~~~~~~~~~~~
 
 Each side sends the lane zone its rotated read data (two rows of four posts,
 128 bits and 16 alert bits). The lane zone sends each side one compact
-command of 55 wires (slot numbers, window and alert bases, read enables and
-fill write grants), and the side forms its own port addresses. Fill writes
-are staged beside the banks. The fill unit sends each beat as two 32-bit
-halves in consecutive cycles on a shared bus of 45 wires (data, slot, word,
-half, upper half, alert and valid), and only requests and grants pass
-through the arbiter. Across each boundary of the lane zone the plan counts
-about 280 wires: read data 144, command 55, fill half-beats 45, and the
-configuration bus. Outside the macros such a cut crosses about 320
-um (spine and both bands), or about 470 met3 tracks at a pitch of 0.68 um.
-Met1 is left to local wiring. Global routing must show no overflow and
-under 75% of met3 use at these cuts before detailed routing starts.
+command of 55 wires, and the fill unit sends each beat as two 32-bit halves
+on a shared bus of 45 wires. The row descriptors and the lane zone's set
+fields cross the west boundary on the 19-wire row link, which the
+prefetcher also receives. The directory takes the window's first tile (30
+wires) and returns hits, ways and the hit entries' state.
 
-The count holds only while every unit stays in its zone. The run records
-show the placed design over it, because the lane zone's units need about
-0.9 mm2 at 60% and the zone offers about 0.8 mm2, so the placer spreads them
-and the directory across the cuts.
+The cut at each boundary passes through the macros beside the lane zone, so
+only the south band, the spine and the north band carry wires across it.
+Each path is held to 85% of its met1 and met3 tracks after the global
+router's adjustments (30% of met1 and 20% of met3 held back). The planned
+nets are counted by unit in the synthesized netlist
+(``build/flow/synth/traffic.txt``), the measured ones in the placed design
+and its global routes (floorplan check, run 015).
+
+====================== ======= ========= =============== ======== ====== ======
+boundary and path      planned placed    global-route    tracks   use    limit
+                       nets    nets      wires
+====================== ======= ========= =============== ======== ====== ======
+west, south band                         191             150      127%   85%
+west, spine                              486             974      50%    85%
+west, north band                         49              53       93%    85%
+west, all              317     563
+east, south band                         233             150      155%   85%
+east, spine                              1,979           974      203%   85%
+east, north band                         72              53       136%   85%
+east, all              676     1,088
+====================== ======= ========= =============== ======== ====== ======
+
+At the west boundary the planned buses are the read data and command of
+side 0 (about 200 nets), the fill halves, the row link and the status
+counters. At the east boundary they are the same side buses, the
+prefetcher's walk pass outputs (185 nets), the directory's lookup (about 60),
+the fill requests and the row link. The placed design carries more because
+repair buffers split long nets and the directory and the prefetcher fill the
+east spine up to the boundary. Global routing of run 015 overflows on 52,954
+gcell edges, most of them in the east spine and the lane zone's east half.
 
 Signals use met1 to met4, and the power grid met4 and met5.
 
