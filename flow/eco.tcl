@@ -1,0 +1,243 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings/grt.tcl
+source $flow_dir/settings/route.tcl
+source $flow_dir/settings/final.tcl
+source $flow_dir/settings/eco.tcl
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+}
+
+# the frozen layout under the updated kit
+load_stage $eco_start 1
+set_propagated_clock [all_clocks]
+source $kit_update_layer_rc
+set kit_banned [split [string trim [read [open $kit_update_dont_use]]] "\n"]
+if {[llength $kit_banned] == 0} {
+  error "eco: no banned cells in $kit_update_dont_use"
+}
+set_dont_use [concat $dont_use $kit_banned]
+foreach {corner rules} $eco_corner_rules {
+  read_spef -corner $corner $build_dir/eco/start/$corner.spef
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set eco_dir $build_dir/eco
+set eco_reports $build_dir/reports
+file mkdir $eco_dir $eco_reports
+
+# start state of every cell, to tell new, resized and moved cells apart later
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc master {name} {
+  set found [$::db findMaster sky130_fd_sc_hd__$name]
+  if {$found eq "NULL"} {
+    error "eco: no cell sky130_fd_sc_hd__$name"
+  }
+  return $found
+}
+
+proc place_at {inst place offset} {
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation [expr {$x + $offset}] $y
+  $inst setPlacementStatus PLACED
+}
+
+proc banned {name} {
+  foreach pattern $::kit_banned {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# setup slack at an input pin, for the choice of the short path; unknown pins come last
+proc pin_slack {inst pin} {
+  set found [get_pins -quiet [$inst getName]/$pin]
+  if {[llength $found] != 1} {
+    return 1e9
+  }
+  set slack [get_property $found slack_max]
+  if {![string is double -strict $slack]} {
+    return 1e9
+  }
+  return $slack
+}
+
+remove_fillers
+foreach {layer share} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -start_incremental -allow_congestion
+
+# banned gates: split into two allowed gates, the input with the least slack on the second
+set split_count 0
+set split_log [open $eco_reports/eco.split.txt w]
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__([ao]2111(?:oi|o|ai|a))_(\d+)$} $cell -> function drive]} {
+    continue
+  }
+  if {![dict exists $decomposition $function]} {
+    error "eco: no decomposition for $cell"
+  }
+  lassign [dict get $decomposition $function] first_function second_function
+  set second_drive [expr {$drive < 1 ? 1 : $drive}]
+  set first [master ${first_function}_$first_drive]
+  set second [master ${second_function}_$second_drive]
+
+  set direct D1
+  set least 1e9
+  foreach pin {B1 C1 D1} {
+    set slack [pin_slack $inst $pin]
+    if {$slack < $least} {
+      set least $slack
+      set direct $pin
+    }
+  }
+  set others [lsearch -all -inline -not -exact {B1 C1 D1} $direct]
+
+  set inputs [dict create]
+  foreach pin {A1 A2 B1 C1 D1} {
+    dict set inputs $pin [[$inst findITerm $pin] getNet]
+  }
+  set output [[$inst findITerm [expr {[string match *i $function] ? "Y" : "X"}]] getNet]
+  set second_output [expr {$second_function in {nor2 nand2} ? "Y" : "X"}]
+
+  set name [$inst getName]
+  set place [list {*}[$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+
+  # the first gate takes the banned cell's name and place, so the frozen placement sees a resized cell
+  set first_inst [odb::dbInst_create $block $first $name]
+  set second_inst [odb::dbInst_create $block $second eco_split_$split_count]
+  set middle [odb::dbNet_create $block eco_split_${split_count}_net]
+  place_at $first_inst $place 0
+  place_at $second_inst $place [$first getWidth]
+
+  [$first_inst findITerm A1] connect [dict get $inputs A1]
+  [$first_inst findITerm A2] connect [dict get $inputs A2]
+  [$first_inst findITerm B1] connect [dict get $inputs [lindex $others 0]]
+  [$first_inst findITerm C1] connect [dict get $inputs [lindex $others 1]]
+  [$first_inst findITerm X] connect $middle
+  [$second_inst findITerm A] connect $middle
+  [$second_inst findITerm B] connect [dict get $inputs $direct]
+  [$second_inst findITerm $second_output] connect $output
+  puts $split_log "$name $cell [$first getName] [$second getName] direct $direct"
+  incr split_count
+}
+close $split_log
+puts "eco: $split_count banned gates split"
+
+# delay cells: the first replacement takes the cell's name and place, and any second one goes ahead of it
+set delay_count 0
+set delay_added 0
+foreach inst [$block getInsts] {
+  set cell [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+  if {![dict exists $delay_replacement $cell]} {
+    continue
+  }
+  set chain [dict get $delay_replacement $cell]
+  $inst swapMaster [master [lindex $chain 0]]
+  foreach extra [lrange $chain 1 end] {
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set added [odb::dbInst_create $block [master $extra] eco_delay_$delay_added]
+    set link [odb::dbNet_create $block eco_delay_${delay_added}_net]
+    place_at $added [list {*}[$inst getLocation] [$inst getOrient]] [[$inst getMaster] getWidth]
+    $input disconnect
+    [$added findITerm A] connect $net
+    [$added findITerm X] connect $link
+    $input connect $link
+    incr delay_added
+  }
+  incr delay_count
+}
+puts "eco: $delay_count delay cells replaced, $delay_added cells added"
+
+foreach inst [$block getInsts] {
+  if {[banned [[$inst getMaster] getName]]} {
+    error "eco: banned cell left: [$inst getName]"
+  }
+}
+global_connect
+
+# repair with the allowed cells; the tree and the unchanged cells keep their places
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+
+# legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} {
+    continue
+  }
+  if {[lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# nets on new, resized or moved cells lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+repair_antennas -ratio_margin $antenna_margin
+
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $eco_route_time_limit \
+  -output_drc $eco_reports/eco.drc.rpt
+for {set round 0} {$round < $eco_antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
+  repair_antennas -ratio_margin $antenna_margin
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $eco_route_time_limit \
+    -output_drc $eco_reports/eco.drc.rpt
+}
+check_antennas -report_file $eco_reports/eco.antenna.rpt
+
+filler_placement $fill_order
+global_connect
+check_placement
+
+# the database and views first, since extraction drops the router's patches
+file mkdir $eco_dir
+write_db $build_dir/eco.odb
+write_def $eco_dir/trg.def
+write_verilog $eco_dir/trg.v
+
+# delays at the slow corner with the updated rules, for the gate-level simulations
+extract_parasitics -ext_model_file $kit_update_rules(max) -allow_connection_faults
+write_sdf -corner slow $eco_dir/trg.sdf

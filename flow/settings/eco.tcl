@@ -1,0 +1,48 @@
+# kit update, as make kit-update writes it
+set kit_update_dir $::env(KIT_UPDATE)
+set kit_update_rules(max) $kit_update_dir/rules.openrcx.sky130A.max.calibre
+set kit_update_rules(nom) $kit_update_dir/rules.openrcx.sky130A.nom.calibre
+set kit_update_rules(min) $kit_update_dir/rules.openrcx.sky130A.min.calibre
+set kit_update_layer_rc $kit_update_dir/layer_rc.tcl
+set kit_update_dont_use $kit_update_dir/dont_use.txt
+set cell_libs(slow) $kit_update_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_libs(typical) $kit_update_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+set cell_libs(fast) $kit_update_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# extraction rules of each analysis corner
+set eco_corner_rules {slow max fast min}
+
+# the frozen routed database, with its fill
+set eco_start final
+
+# banned functions as two allowed gates: the first takes A1, A2 and two of B1, C1, D1, and the second joins
+# its output with the third, so that the latest of these symmetric inputs takes the short path
+set decomposition {
+  a2111o  {a211o or2}
+  a2111oi {a211o nor2}
+  o2111a  {o211a and2}
+  o2111ai {o211a nand2}
+}
+set first_drive 1
+
+# delay cells as clock delay buffers of at least the same delay at the fast corner (0.05 ns input slew,
+# 5 fF load), so that each hold path keeps its margin
+set delay_replacement {
+  dlygate4sd1_1  {clkdlybuf4s25_1}
+  dlygate4sd2_1  {clkdlybuf4s25_1}
+  dlygate4sd3_1  {clkdlybuf4s50_1 clkdlybuf4s15_1}
+  dlymetal6s2s_1 {clkdlybuf4s15_1}
+  dlymetal6s4s_1 {clkdlybuf4s25_1}
+  dlymetal6s6s_1 {clkdlybuf4s50_1}
+}
+
+# repair after the replacements, at the flow's margins
+set eco_hold_margin 0.0
+set eco_setup_margin 0.0
+
+# wall time of each detailed routing pass; ECO_ROUTE_TIME_LIMIT shortens it for trials
+set eco_route_time_limit 1800
+if {[info exists ::env(ECO_ROUTE_TIME_LIMIT)]} {
+  set eco_route_time_limit $::env(ECO_ROUTE_TIME_LIMIT)
+}
+set eco_antenna_rounds 2
