@@ -119,3 +119,35 @@ scan-shift-selftest: $(FLOW)/final.odb
 
 flow-clean:
 	rm -rf $(FLOW)
+
+# kit update ECO on the frozen routed database; make kit-update writes the updated kit to KIT_UPDATE
+KIT_UPDATE ?= $(BUILD)/kit_update
+ECO_DIR := $(FLOW)/eco
+ECO_DEF := $(ECO_DIR)/trg.def
+ECO_GDS := $(ECO_DIR)/trg.gds
+ECO_NETLIST := $(ECO_DIR)/trg.v
+ECO_PNR = KIT_UPDATE=$(KIT_UPDATE) $(PNR)
+ECO_COMMON := flow/eco_rc.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(KIT_UPDATE)/done $(wildcard $(KIT_UPDATE)/*.*)
+
+# the frozen layout's parasitics with the updated rules, and its timing under them
+$(FLOW)/eco_start.sum: $(FLOW)/final.odb $(ECO_COMMON)
+$(ECO_DIR)/start/slow.spef: $(FLOW)/eco_start.sum $(FLOW)/kit/done
+	mkdir -p $(FLOW_LOGS)
+	ECO_STAGE=final ECO_TAG=start $(ECO_PNR) flow/eco_rc.tcl > $(FLOW_LOGS)/eco_start.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/eco_start.log; false)
+
+$(FLOW)/eco.sum: $(ECO_DIR)/start/slow.spef flow/eco.tcl flow/settings/grt.tcl flow/settings/route.tcl \
+  flow/settings/final.tcl $(ECO_COMMON)
+$(FLOW)/eco.odb: $(FLOW)/eco.sum $(FLOW)/kit/done
+	$(ECO_PNR) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; false)
+
+# the ECO layout with the updated rules
+$(FLOW)/eco_after.sum: $(FLOW)/eco.odb $(ECO_COMMON)
+$(ECO_DIR)/after/slow.spef: $(FLOW)/eco_after.sum
+	ECO_STAGE=eco ECO_TAG=after $(ECO_PNR) flow/eco_rc.tcl > $(FLOW_LOGS)/eco_after.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/eco_after.log; false)
+
+$(ECO_GDS): $(FLOW)/eco.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(ECO_DEF) -rd gds_out=$@ -rd lefs=$(subst $(space),$(comma),$(LAYOUT_LEFS)) \
+	  -rd gds_in=$(subst $(space),$(comma),$(LAYOUT_GDS)) -rd tech=$(KLAYOUT_TECH)/sky130A.lyt -rd map=$(KLAYOUT_TECH)/sky130A.map \
+	  > $(FLOW_LOGS)/eco_gds.log 2>&1 || (tail -5 $(FLOW_LOGS)/eco_gds.log; false)
