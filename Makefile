@@ -14,11 +14,13 @@ SIGNOFF_JOBS ?= 8
 -include checks/clock_tree/clock_tree.mk
 
 .PHONY: help check check-function check-early flow-gate signoff signoff-run own-checks
+.PHONY: eco eco-checks eco-checks-selftest signoff-eco
 
 help:
 	@echo "make check      function sign-off, flow at full size with the floorplan gate and routed-layout gate, early sign-off, equivalence"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make eco        the kit update ECO on the frozen routed database, to GDS"
 
 # function checks: lock, design.json, bench, coverage and mutants
 check-function:
@@ -40,4 +42,25 @@ signoff-run: final
 
 own-checks: grt flow-gate scan-shift scan-capture four-state clock-tree
 
-signoff: signoff-run own-checks
+# kit update ECO: the stage, its sign-off and its own checks against the frozen layout
+eco: $(ECO_GDS) $(ECO_DIR)/after/slow.spef
+
+signoff-eco: eco
+	signoff run signoff/trg_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trg_eco
+
+ECO_LIB := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+eco-checks: eco
+	python3 checks/eco/mapping_check.py --settings flow/settings/eco.tcl --lib $(ECO_LIB)
+	python3 checks/eco/eco_check.py --frozen $(FINAL_DEF) --eco $(ECO_DEF) --lef $(LAYOUT_LEFS) \
+	  --report $(FLOW)/reports/eco_check.txt
+
+# a sound ECO must pass, and one that breaks each item must fail it, as must a wrong mapping
+eco-checks-selftest:
+	python3 checks/eco/selftest.py --out $(BUILD)/eco_selftest --lef $(LAYOUT_LEFS)
+	python3 checks/eco/mapping_check.py --settings tests/cases/eco/wrong_mapping.tcl --lib $(ECO_LIB) \
+	  > $(BUILD)/eco_selftest/mapping.log; status=$$?; cat $(BUILD)/eco_selftest/mapping.log; \
+	  if [ $$status -eq 1 ] && [ $$(grep -c "^FAIL" $(BUILD)/eco_selftest/mapping.log) -eq 2 ]; then \
+	  echo "PASS  mapping check self-test: both wrong entries fail"; \
+	  else echo "FAIL  mapping check self-test: the wrong entries were not both caught (exit $$status)"; false; fi
+
+signoff: signoff-run own-checks signoff-eco eco-checks
