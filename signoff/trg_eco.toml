@@ -1,0 +1,123 @@
+include = ["signoff/trg_eco.limits.toml", "signoff/power_sources.toml"]
+design = "design.json"
+patience = 4
+
+# where make kit-update writes the updated kit
+[vars]
+kit_update = "build/kit_update"
+
+# the netlist of the frozen synthesis: the ECO changes no function
+[files]
+synth = "build/flow/synth/trg.v"
+def = "build/flow/eco/trg.def"
+gds = "build/flow/eco/trg.gds"
+
+# extraction rules with the kit update's wire capacitance, and its Liberty copies with the banned cells barred
+[[corner]]
+name = "ss_100C_1v60"
+rcx = "$kit_update/rules.openrcx.sky130A.max.calibre"
+lib = "$kit_update/sky130_fd_sc_hd__ss_100C_1v60.lib"
+
+[[corner]]
+name = "tt_025C_1v80"
+rcx = "$kit_update/rules.openrcx.sky130A.nom.calibre"
+lib = "$kit_update/sky130_fd_sc_hd__tt_025C_1v80.lib"
+
+[[corner]]
+name = "ff_n40C_1v95"
+rcx = "$kit_update/rules.openrcx.sky130A.min.calibre"
+lib = "$kit_update/sky130_fd_sc_hd__ff_n40C_1v95.lib"
+
+# the ECO starts from the frozen routed layout and keeps its floorplan, macros, pins and upper grid
+[frozen]
+start = "build/flow/final/trg.def"
+keep = ["outline", "placement", "pins", "pin_order", "ports"]
+layers = ["met5", "via4"]
+except = []
+reason = "the kit update bans the a2111, o2111 and delay cells: the ECO removes the banned gates and changes the delay cells' masters"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# memories: the flow's copies of the LEFs give the inputs an antenna gate area
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# apb_paddr[1:0]: word addresses only
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte address bits are ignored as the interface states"
+
+# crossings between pclk and clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first", "u_core_reset.second"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first", "u_apb_reset.second"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.config_request", "u_cfg_cdc.config_ack", "u_cfg_cdc.status_request", "u_cfg_cdc.status_ack"]
+reason = "four-phase request and acknowledge levels of the register set and status channels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_cdc.apb_alive", "u_cfg_cdc.core_alive"]
+reason = "out-of-reset levels of each domain, set after the domain's reset is released and passed through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.g_committed[*].value"]
+to = ["u_cfg_cdc.g_core_set[*].value"]
+reason = "committed register set, held on pclk while its channel requests; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_enable"]
+to = ["u_cfg_cdc.enable"]
+reason = "head enable vector, held on pclk while channel 6 requests; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.snapshot_holds", "u_cfg_cdc.snapshot_discarded", "u_cfg_cdc.snapshot_bad"]
+to = ["u_cfg_cdc.status_holds", "u_cfg_cdc.status_discarded", "u_cfg_cdc.status_bad"]
+reason = "status snapshot, held on clk while the status channel requests; the APB side loads it on the synchronized request"
+
+# the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit drives
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the typical-only SRAM view sets a 0.04 ns transition limit on address and mask pins that no sky130_fd_sc_hd cell meets; these pins are held to the constraints' 0.75 ns instead"
