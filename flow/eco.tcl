@@ -172,9 +172,11 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# repair with the allowed cells; the tree and the unchanged cells keep their places
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+# repair with the allowed cells; the tree and the unchanged cells keep their places, and the tools'
+# hooks name any options that their repair needs for that
+set keep_places [hook eco_repair_options]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$keep_places
+repair_timing -hold -hold_margin $eco_hold_margin {*}$keep_places
 
 # legalize new and resized cells only
 set locked {}
@@ -196,11 +198,22 @@ check_placement
 
 # nets on new, resized or moved cells lose their wires and are routed again
 set touched [dict create]
+set changes [open $eco_reports/eco.changes.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $now} {
+  if {![dict exists $start_cells $name]} {
+    puts $changes "added $name [lindex $now 0]"
+  } elseif {[dict get $start_cells $name] eq $now} {
     continue
+  } else {
+    set was [dict get $start_cells $name]
+    if {[lindex $was 0] ne [lindex $now 0]} {
+      puts $changes "resized $name [lindex $was 0] [lindex $now 0]"
+    }
+    if {[lrange $was 1 end] ne [lrange $now 1 end]} {
+      puts $changes "moved $name [lrange $was 1 end] [lrange $now 1 end]"
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -215,6 +228,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
+close $changes
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 repair_antennas -ratio_margin $antenna_margin
