@@ -136,6 +136,11 @@ $(ECO_DIR)/start/slow.spef: $(FLOW)/eco_start.sum $(FLOW)/kit/done
 	ECO_STAGE=final ECO_TAG=start $(ECO_PNR) flow/eco_rc.tcl > $(FLOW_LOGS)/eco_start.log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/eco_start.log; false)
 
+# the same with the kit's own rules, for the figures before the update
+$(ECO_DIR)/frozen/slow.spef: $(FLOW)/eco_start.sum $(FLOW)/kit/done
+	ECO_STAGE=final ECO_TAG=frozen ECO_RULES=kit $(ECO_PNR) flow/eco_rc.tcl > $(FLOW_LOGS)/eco_frozen.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/eco_frozen.log; false)
+
 $(FLOW)/eco.sum: $(ECO_DIR)/start/slow.spef flow/eco.tcl flow/settings/grt.tcl flow/settings/route.tcl \
   flow/settings/final.tcl $(ECO_COMMON)
 $(FLOW)/eco.odb: $(FLOW)/eco.sum $(FLOW)/kit/done
