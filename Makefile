@@ -43,7 +43,7 @@ signoff-run: final
 own-checks: grt flow-gate scan-shift scan-capture four-state clock-tree
 
 # kit update ECO: the stage, its sign-off and its own checks against the frozen layout
-eco: $(ECO_GDS) $(ECO_DIR)/after/slow.spef
+eco: $(ECO_GDS) $(ECO_DIR)/after/slow.spef $(ECO_DIR)/frozen/slow.spef
 
 signoff-eco: eco
 	signoff run signoff/trg_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trg_eco
