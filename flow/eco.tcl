@@ -178,7 +178,8 @@ set keep_places [hook eco_repair_options]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$keep_places
 repair_timing -hold -hold_margin $eco_hold_margin {*}$keep_places
 
-# legalize new and resized cells only
+# legalize new and resized cells only; the rest stay locked through routing too, because the detailed
+# router otherwise shifts neighbours and clock buffers to make room
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -191,9 +192,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement
 
 # nets on new, resized or moved cells lose their wires and are routed again
@@ -235,13 +233,21 @@ repair_antennas -ratio_margin $antenna_margin
 
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $eco_route_time_limit \
   -output_drc $eco_reports/eco.drc.rpt
-for {set round 0} {$round < $eco_antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
+# the antenna count is only set by check_antennas, so each round checks first
+for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
+  check_antennas
+  if {[ant::antenna_violation_count] == 0} {
+    break
+  }
   repair_antennas -ratio_margin $antenna_margin
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $eco_route_time_limit \
     -output_drc $eco_reports/eco.drc.rpt
 }
 check_antennas -report_file $eco_reports/eco.antenna.rpt
 
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 filler_placement $fill_order
 global_connect
 check_placement
