@@ -36,12 +36,13 @@ set delay_replacement {
   dlymetal6s6s_1 {clkdlybuf4s50_1}
 }
 
-# repair after the replacements, at the flow's margins
+# repair after the replacements, at the margins of the repair behind the clock tree
 set eco_hold_margin 0.0
-set eco_setup_margin 0.0
+set eco_setup_margin 0.05
 
-# wall time of each detailed routing pass; ECO_ROUTE_TIME_LIMIT shortens it for trials
-set eco_route_time_limit 1800
+# wall time of each detailed routing pass, as in the flow's routing; ECO_ROUTE_TIME_LIMIT shortens it for
+# trials on a layout that does not route clean
+set eco_route_time_limit 900
 if {[info exists ::env(ECO_ROUTE_TIME_LIMIT)]} {
   set eco_route_time_limit $::env(ECO_ROUTE_TIME_LIMIT)
 }
