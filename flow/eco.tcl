@@ -178,17 +178,21 @@ set keep_places [hook eco_repair_options]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$keep_places
 repair_timing -hold -hold_margin $eco_hold_margin {*}$keep_places
 
-# legalize new and resized cells only; the rest stay locked through routing too, because the detailed
-# router otherwise shifts neighbours and clock buffers to make room
+# the repair shifts neighbours to make room for its buffers, so every cell of the frozen layout goes back
+# to its place, and all but the resized ones are locked; legalization then moves only new and resized
+# cells, and the lock holds through routing, where the router would shift neighbours too
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} {
     continue
   }
-  if {[lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+  lassign [dict get $start_cells $name] start_master x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  if {$start_master eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked $name
   }
 }
 detailed_placement
@@ -245,8 +249,11 @@ for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
 }
 check_antennas -report_file $eco_reports/eco.antenna.rpt
 
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 filler_placement $fill_order
 global_connect
