@@ -179,8 +179,8 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$keep_pl
 repair_timing -hold -hold_margin $eco_hold_margin {*}$keep_places
 
 # the repair shifts neighbours to make room for its buffers, so every cell of the frozen layout goes back
-# to its place, and all but the resized ones are locked; legalization then moves only new and resized
-# cells, and the lock holds through routing, where the router would shift neighbours too
+# to its place, locked unless it grew; legalization then moves only new and grown cells, and the lock
+# holds through routing, where the router would shift neighbours too
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -190,7 +190,7 @@ foreach inst [$block getInsts] {
   lassign [dict get $start_cells $name] start_master x y orient
   $inst setOrient $orient
   $inst setLocation $x $y
-  if {$start_master eq [[$inst getMaster] getName]} {
+  if {[[$inst getMaster] getWidth] <= [[$db findMaster $start_master] getWidth]} {
     $inst setPlacementStatus LOCKED
     lappend locked $name
   }
