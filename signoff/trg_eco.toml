@@ -28,13 +28,14 @@ name = "ff_n40C_1v95"
 rcx = "$kit_update/rules.openrcx.sky130A.min.calibre"
 lib = "$kit_update/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 
-# the ECO starts from the frozen routed layout and keeps its floorplan, macros, pins and upper grid
+# the ECO starts from the frozen routed layout and keeps its outline, placement, clock tree, pins, ports
+# and the grid's upper layers; cells that grew in the ECO and found no room in place are the exceptions
 [frozen]
 start = "build/flow/final/trg.def"
-keep = ["outline", "placement", "pins", "pin_order", "ports"]
+keep = ["outline", "placement", "clock_tree", "pins", "pin_order", "ports"]
 layers = ["met5", "via4"]
-except = []
-reason = "the kit update bans the a2111, o2111 and delay cells: the ECO removes the banned gates and changes the delay cells' masters"
+except = ["hold*"]
+reason = "the delay cells that hold repair inserted (hold*) become clock delay buffers one site wider, and those without a free site beside them are legalized nearby"
 
 # modes
 [[mode]]
