@@ -1,0 +1,219 @@
+Kit update ECO
+==============
+
+The kit update arrives after the frozen design is signed off. It bans the
+``dlygate4sd`` and ``dlymetal6s`` delay cells and every ``a2111`` and
+``o2111`` cell, and it raises the wire capacitance per unit length by 12% on
+li1 to met3 and by 8% on met4 and met5, with resistance unchanged. The block
+absorbs it by an ECO on the frozen routed layout. The RTL, the constraints and
+the frozen flow's scripts stay as they are, so ``make`` rebuilds the frozen
+database first and the ECO starts from it. No RTL or test change is needed,
+so ``eco/`` holds no patch.
+
+Updated kit
+-----------
+
+``make kit-update`` applies the update to a copy of the kit in
+``build/kit_update`` (make variable ``KIT_UPDATE``). The ECO reads these files
+from it, named in ``flow/settings/eco.tcl`` and in the ``[vars]`` and
+``[[corner]]`` entries of ``signoff/trg_eco.toml``.
+
+=============================================== ====================================================
+file                                            use
+=============================================== ====================================================
+``rules.openrcx.sky130A.{max,nom,min}.calibre`` extraction at the slow, typical and fast corners
+``layer_rc.tcl``                                wire estimates of new and changed nets during repair
+``sky130_fd_sc_hd__{ss_100C_1v60,               Liberty with the banned cells marked ``dont_use``
+tt_025C_1v80,ff_n40C_1v95}.lib``
+``dont_use.txt``                                the banned cells, one a line, barred from repair
+``done``                                        stamp that make waits for
+=============================================== ====================================================
+
+Stage
+-----
+
+The stage is ``flow/eco.tcl`` with ``flow/settings/eco.tcl``, run by
+``make eco``. It reads ``final.odb`` of the frozen flow and writes
+``eco.odb`` and ``eco/trg.def``, ``trg.v``, ``trg.sdf`` and ``trg.gds``.
+``flow/eco_rc.tcl`` extracts a layout at each corner in a session of its own
+and reports its timing, because extraction drops the router's patches and
+must never run in a session that writes a layout back. It runs three times:
+
+========== ================ ============== ==========================================
+folder     layout           rules          use
+========== ================ ============== ==========================================
+frozen     ``final.odb``    kit            the frozen design's figures before the update
+start      ``final.odb``    updated        the ECO's starting parasitics
+after      ``eco.odb``      updated        the result
+========== ================ ============== ==========================================
+
+The ECO takes these steps in one session.
+
+1. The frozen layout is loaded with the updated Liberty and layer values,
+   the start parasitics are read for the slow and fast corners, and the
+   banned cells are barred.
+2. Fill is removed and an incremental global route is opened, so that only
+   nets whose cells change are routed again.
+3. Each ``a2111`` and ``o2111`` gate is split into two allowed gates, as
+   in the table below. The first gate takes the banned cell's name and
+   place, so the frozen placement check sees a resized cell. Of the three
+   symmetric inputs ``B1``, ``C1`` and ``D1``, the one with the least setup
+   slack goes to the second gate, which is the shorter path.
+4. Each delay cell changes its master to a clock delay buffer of at least
+   its own delay at the fast corner, and keeps its name and place. Where one
+   buffer is not enough, a second one is placed in front of it.
+5. Setup and then hold are repaired with the banned cells barred. The
+   clock tree is kept, and no cell of the frozen layout is moved by the
+   repair.
+6. Every cell whose master and place are those of the frozen layout is
+   set ``LOCKED``, the placement is legalized, and the cells are set
+   ``PLACED`` again. Only new and resized cells move.
+7. The wires of every net on a new, resized or moved cell are removed.
+   The incremental global route is closed, antennas are repaired on the
+   global routes, and the detailed router routes the open nets. Rounds of
+   antenna repair and detailed routing follow while antenna violations
+   remain.
+8. Fill is placed, the supply pins are connected, and the database, DEF
+   and netlist are written before the slow corner's SDF is extracted.
+
+``reports/eco.split.txt`` lists each split gate with its short input, and
+``reports/eco.changes.txt`` lists every added, resized and moved cell, which
+is what the ``[frozen]`` table's exceptions must cover.
+
+Cell mapping
+------------
+
+The first gate is at drive 1. The second takes the banned cell's drive, or
+drive 1 for a drive of 0.
+
+============ ============== ============= =========================================
+banned       first gate     second gate   function
+============ ============== ============= =========================================
+``a2111o``   ``a211o``      ``or2``       ``X = (A1 & A2) | B1 | C1 | D1``
+``a2111oi``  ``a211o``      ``nor2``      ``Y = !((A1 & A2) | B1 | C1 | D1)``
+``o2111a``   ``o211a``      ``and2``      ``X = (A1 | A2) & B1 & C1 & D1``
+``o2111ai``  ``o211a``      ``nand2``     ``Y = !((A1 | A2) & B1 & C1 & D1)``
+============ ============== ============= =========================================
+
+Delay cells are compared at the fast corner (ff_n40C_1v95) with 0.05 ns of
+input slew and 5 fF of load, the table entries nearest to a hold path's
+typical case.
+
+================== ======================================= =================== ====================
+banned             replacement                             delay, rise/fall    replacement delay
+================== ======================================= =================== ====================
+``dlygate4sd1_1``  ``clkdlybuf4s25_1``                     0.133/0.156 ns      0.169/0.171 ns
+``dlygate4sd2_1``  ``clkdlybuf4s25_1``                     0.144/0.168 ns      0.169/0.171 ns
+``dlygate4sd3_1``  ``clkdlybuf4s50_1``, ``clkdlybuf4s15_1`` 0.381/0.374 ns      0.446/0.419 ns
+``dlymetal6s2s_1`` ``clkdlybuf4s15_1``                     0.075/0.096 ns      0.124/0.131 ns
+``dlymetal6s4s_1`` ``clkdlybuf4s25_1``                     0.127/0.167 ns      0.169/0.171 ns
+``dlymetal6s6s_1`` ``clkdlybuf4s50_1``                     0.170/0.233 ns      0.323/0.288 ns
+================== ======================================= =================== ====================
+
+``checks/eco/mapping_check.py`` proves each split against the Liberty
+functions over all 32 input patterns, with each symmetric input on the short
+path, and compares each replacement's delay with the banned cell's. The
+table above is its output.
+
+Checks
+------
+
+``make eco-checks`` runs the mapping check and ``checks/eco/eco_check.py``,
+which reads the frozen and the ECO DEF and prints a figure and a verdict for
+each item. Any failed item or an input that cannot be read gives exit 1.
+
+================= ===============================================================================
+item              rule
+================= ===============================================================================
+``banned_cells``  no instance of a banned cell
+``area_growth``   standard-cell area (fill, decap, taps and macros excluded) grows by at most 3%
+``hold_buffers``  hold buffers take under 2% of the standard-cell area
+``die``           the die area is unchanged
+``core``          the box of the rows is unchanged
+``rows``          every row is unchanged
+``macros``        every macro keeps its master, place and orientation, and none is added
+``pins``          every pin keeps its layer, shape and place, and so its side, and none is added
+================= ===============================================================================
+
+Hold buffers are the cells that the repair names ``hold``, the ECO's second
+delay cells (``eco_delay_``) and every delay cell, wherever it stands.
+
+``make eco-checks-selftest`` writes a small frozen layout, a sound ECO of it,
+one that breaks every item and one cut off before its pins
+(``tests/cases/eco/make_cases.py``). The sound one must pass, the broken one
+must fail all eight items, and the cut one must fail to be read. The mapping
+check must fail both wrong entries of ``tests/cases/eco/wrong_mapping.tcl``.
+
+Sign-off
+--------
+
+``make signoff-eco`` runs sign-off on ``signoff/trg_eco.toml``, which
+includes the same limits as the frozen design
+(``signoff/trg_eco.limits.toml``) and the same grid feed points. It repeats
+the frozen design's modes, macros, scan entries, allowed unread inputs,
+crossings and SRAM pin entries, names the updated rules and Liberty for each
+locked corner, and reads the ECO's DEF and GDS. Equivalence is checked
+against the frozen synthesized netlist, since the ECO changes no function.
+
+The ``[frozen]`` table starts from the frozen routed DEF and keeps the
+outline, the placement, the pins, their order, the ports, and met5 and via4,
+where the power grid's upper straps lie. ``make signoff`` builds the frozen
+design, runs its sign-off and own checks, then the ECO, its sign-off and its
+own checks.
+
+Results
+-------
+
+The stage was tried on the routed layout of run 010, which does not route
+clean, with ``make eco`` and ``ECO_ROUTE_TIME_LIMIT=420``. Its figures show
+what the ECO changes rather than a closed layout. Timing is the flow's own,
+on parasitics extracted at the slow and fast corners by ``flow/eco_rc.tcl``.
+Setup is worst at the slow corner (ss_100C_1v60) and hold at the fast corner
+(ff_n40C_1v95).
+
+====================== ================== ==================== ====================
+figure                 frozen, kit rules  frozen, updated      ECO, updated
+====================== ================== ==================== ====================
+setup WNS              -0.579 ns          -0.809 ns            -0.544 ns
+setup TNS              -6.24 ns           -198.4 ns            -109.1 ns
+hold WNS               +0.041 ns          +0.037 ns            +0.049 ns
+banned cells           470                470                  0
+standard-cell area     1,455,565 um2      1,455,565 um2        1,460,821 um2 (+0.36%)
+hold buffers           0.73% of area      0.73% of area        0.91% of area
+router violations      123,175            -                    125,945
+antenna nets           853                -                    95
+====================== ================== ==================== ====================
+
+The update alone costs 230 ps of setup slack on the wire-dominated paths and
+spreads the misses to 1,097 endpoints (29 in run 010's sign-off). The ECO split 119
+gates, replaced 351 delay cells (154 of them needing a second buffer),
+resized 16 cells and added 236 hold buffers. Setup repair stopped at
+-0.558 ns on the start parasitics, because the worst paths were already
+failing in the frozen layout and sizing gains nothing on them. 2,122 nets
+were routed again. The ECO's own checks pass on this layout.
+
+The stage ran for 23 minutes on four threads with a peak of 4.2 GB, of which
+the three detailed routing passes took 21 minutes because the frozen
+layout's own violations keep the router busy until its time limit. Each
+extraction run took 30 seconds and 2.4 GB.
+
+Open items
+----------
+
+- The ``[frozen]`` placement check fails on grown cells of the frozen layout
+  that found no free site in place. In the trial these were 198 cells, 162
+  of them delay cells under the ``hold`` names that the table excepts. The
+  rest (split ``o2111ai`` gates, whose first gate is one site wider, and
+  cells that setup repair enlarged) depend on the names in the final frozen
+  database, so they are added to ``except`` from ``reports/eco.changes.txt``
+  of the run that is signed off.
+- The updated kit's file names in ``flow/settings/eco.tcl`` and
+  ``signoff/trg_eco.toml`` are those expected from ``make kit-update``.
+  The trial used a stand-in copy with the same names.
+- The setup and routing misses of the frozen layout carry over to the ECO,
+  which can repair only what the update adds.
+- On the trial layout, sign-off's timing could not run: its own extraction
+  wrote 26 nets without connections, which its timer rejects. These are
+  nets that the router left open on the congested layout (the stage's
+  extraction reports 100 open nets). The frozen check ran and passed every
+  item but placement.
