@@ -63,4 +63,4 @@ eco-checks-selftest:
 	  echo "PASS  mapping check self-test: both wrong entries fail"; \
 	  else echo "FAIL  mapping check self-test: the wrong entries were not both caught (exit $$status)"; false; fi
 
-signoff: signoff-run own-checks signoff-eco eco-checks
+signoff: signoff-run own-checks signoff-eco eco-checks eco-checks-selftest
