@@ -11,11 +11,11 @@ if {[info exists ::env(FLOW_THREADS)]} {
 load_stage $eco_start 1
 set_propagated_clock [all_clocks]
 source $kit_update_layer_rc
-set kit_banned [split [string trim [read [open $kit_update_dont_use]]] "\n"]
-if {[llength $kit_banned] == 0} {
+source $kit_update_dont_use
+if {[llength $banned_cells] == 0} {
   error "eco: no banned cells in $kit_update_dont_use"
 }
-set_dont_use [concat $dont_use $kit_banned]
+set_dont_use [concat $dont_use $banned_cells]
 foreach {corner rules} $eco_corner_rules {
   read_spef -corner $corner $build_dir/eco/start/$corner.spef
 }
@@ -48,7 +48,7 @@ proc place_at {inst place offset} {
 }
 
 proc banned {name} {
-  foreach pattern $::kit_banned {
+  foreach pattern $::banned_cells {
     if {[string match $pattern $name]} {
       return 1
     }

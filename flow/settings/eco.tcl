@@ -3,8 +3,8 @@ set kit_update_dir $::env(KIT_UPDATE)
 set kit_update_rules(max) $kit_update_dir/rules.openrcx.sky130A.max.calibre
 set kit_update_rules(nom) $kit_update_dir/rules.openrcx.sky130A.nom.calibre
 set kit_update_rules(min) $kit_update_dir/rules.openrcx.sky130A.min.calibre
-set kit_update_layer_rc $kit_update_dir/layer_rc.tcl
-set kit_update_dont_use $kit_update_dir/dont_use.txt
+set kit_update_layer_rc $kit_update_dir/setRC.tcl
+set kit_update_dont_use $kit_update_dir/dont_use.tcl
 set cell_libs(slow) $kit_update_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set cell_libs(typical) $kit_update_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 set cell_libs(fast) $kit_update_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
