@@ -22,10 +22,10 @@ from it, named in ``flow/settings/eco.tcl`` and in the ``[vars]`` and
 file                                            use
 =============================================== ====================================================
 ``rules.openrcx.sky130A.{max,nom,min}.calibre`` extraction at the slow, typical and fast corners
-``layer_rc.tcl``                                wire estimates of new and changed nets during repair
+``setRC.tcl``                                   wire estimates of new and changed nets during repair
 ``sky130_fd_sc_hd__{ss_100C_1v60,               Liberty with the banned cells marked ``dont_use``
 tt_025C_1v80,ff_n40C_1v95}.lib``
-``dont_use.txt``                                the banned cells, one a line, barred from repair
+``dont_use.tcl``                                the banned cells' patterns, barred from repair
 ``done``                                        stamp that make waits for
 =============================================== ====================================================
 
@@ -165,35 +165,35 @@ Results
 -------
 
 The stage was tried on the routed layout of run 010, which does not route
-clean, with ``make eco`` and ``ECO_ROUTE_TIME_LIMIT=420``. Its figures show
+clean, with ``make eco`` and ``ECO_ROUTE_TIME_LIMIT=300``. Its figures show
 what the ECO changes rather than a closed layout. Timing is the flow's own,
 on parasitics extracted at the slow and fast corners by ``flow/eco_rc.tcl``.
 Setup is worst at the slow corner (ss_100C_1v60) and hold at the fast corner
 (ff_n40C_1v95).
 
-====================== ================== ==================== ====================
+====================== ================== ==================== ========================
 figure                 frozen, kit rules  frozen, updated      ECO, updated
-====================== ================== ==================== ====================
-setup WNS              -0.579 ns          -0.809 ns            -0.544 ns
-setup TNS              -6.24 ns           -198.4 ns            -109.1 ns
-hold WNS               +0.041 ns          +0.037 ns            +0.049 ns
+====================== ================== ==================== ========================
+setup WNS              -0.579 ns          -0.809 ns            -0.562 ns
+setup TNS              -6.24 ns           -198.4 ns            -141.6 ns
+hold WNS               +0.041 ns          +0.037 ns            +0.044 ns
 banned cells           470                470                  0
-standard-cell area     1,455,565 um2      1,455,565 um2        1,460,821 um2 (+0.36%)
+standard-cell area     1,455,565 um2      1,455,565 um2        1,460,875 um2 (+0.36%)
 hold buffers           0.73% of area      0.73% of area        0.91% of area
-router violations      123,175            -                    125,945
-antenna nets           853                -                    95
-====================== ================== ==================== ====================
+router violations      123,175            -                    112,693
+antenna nets           853                -                    77
+====================== ================== ==================== ========================
 
 The update alone costs 230 ps of setup slack on the wire-dominated paths and
-spreads the misses to 1,097 endpoints (29 in run 010's sign-off). The ECO split 119
-gates, replaced 351 delay cells (154 of them needing a second buffer),
-resized 16 cells and added 236 hold buffers. Setup repair stopped at
--0.558 ns on the start parasitics, because the worst paths were already
+spreads the setup misses to 1,192 endpoints (29 in run 010's sign-off). The
+ECO split 119 gates, replaced 351 delay cells (154 of them needing a second
+buffer), resized 15 cells and added 236 hold buffers. Setup repair stopped
+at -0.558 ns on the start parasitics, because the worst paths were already
 failing in the frozen layout and sizing gains nothing on them. 2,122 nets
 were routed again. The ECO's own checks pass on this layout.
 
-The stage ran for 23 minutes on four threads with a peak of 4.2 GB, of which
-the three detailed routing passes took 21 minutes because the frozen
+The stage ran for 18 minutes on four threads with a peak of 4.1 GB, of which
+the three detailed routing passes took 16 minutes because the frozen
 layout's own violations keep the router busy until its time limit. Each
 extraction run took 30 seconds and 2.4 GB.
 
@@ -201,19 +201,16 @@ Open items
 ----------
 
 - The ``[frozen]`` placement check fails on grown cells of the frozen layout
-  that found no free site in place. In the trial these were 198 cells, 162
+  that found no free site in place. In the trial these were 182 cells, 162
   of them delay cells under the ``hold`` names that the table excepts. The
   rest (split ``o2111ai`` gates, whose first gate is one site wider, and
   cells that setup repair enlarged) depend on the names in the final frozen
   database, so they are added to ``except`` from ``reports/eco.changes.txt``
   of the run that is signed off.
-- The updated kit's file names in ``flow/settings/eco.tcl`` and
-  ``signoff/trg_eco.toml`` are those expected from ``make kit-update``.
-  The trial used a stand-in copy with the same names.
 - The setup and routing misses of the frozen layout carry over to the ECO,
   which can repair only what the update adds.
 - On the trial layout, sign-off's timing could not run: its own extraction
   wrote 26 nets without connections, which its timer rejects. These are
   nets that the router left open on the congested layout (the stage's
-  extraction reports 100 open nets). The frozen check ran and passed every
-  item but placement.
+  extraction reported 100 open nets there, and 14 in the last trial). The
+  frozen check ran and passed every item but placement.
