@@ -201,7 +201,7 @@ Open items
 ----------
 
 - The ``[frozen]`` placement check fails on grown cells of the frozen layout
-  that found no free site in place. In the trial these were 182 cells, 162
+  that found no free site in place. In the trial these were 182 cells, 147
   of them delay cells under the ``hold`` names that the table excepts. The
   rest (split ``o2111ai`` gates, whose first gate is one site wider, and
   cells that setup repair enlarged) depend on the names in the final frozen
