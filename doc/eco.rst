@@ -210,7 +210,7 @@ Open items
 - The setup and routing misses of the frozen layout carry over to the ECO,
   which can repair only what the update adds.
 - On the trial layout, sign-off's timing could not run: its own extraction
-  wrote 26 nets without connections, which its timer rejects. These are
-  nets that the router left open on the congested layout (the stage's
-  extraction reported 100 open nets there, and 14 in the last trial). The
-  frozen check ran and passed every item but placement.
+  wrote 2 nets without connections, which its timer rejects. These are
+  nets that the router left open on the congested layout, where the
+  stage's own extraction reports 14 open nets. The frozen check ran and
+  passed every item but placement.
