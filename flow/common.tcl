@@ -47,6 +47,10 @@ proc load_stage {stage {tree_built 0}} {
   read_views
   read_db $build_dir/$stage.odb
   read_constraints
+  # the constraints set ideal clocks, and a database read back keeps no clock propagation
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc dbu {microns} {

@@ -6,12 +6,13 @@ filler_placement $fill_order
 global_connect
 check_placement
 
-# delays of the routed netlist at the slow corner, for the scan shift simulation; shorts that the router
-# left are read as they are drawn
 file mkdir $build_dir/final
-extract_parasitics -ext_model_file $rc_rules(max) -allow_connection_faults
-write_sdf -corner slow $build_dir/final/trg.sdf
-
 write_def $build_dir/final/trg.def
 write_verilog $build_dir/final/trg.v
 write_db $build_dir/final.odb
+
+# delays of the routed netlist at the slow corner, for the scan shift simulation; shorts that the router
+# left are read as they are drawn. The layout is written first, because extraction drops the router's
+# patches from the database
+extract_parasitics -ext_model_file $rc_rules(max) -allow_connection_faults
+write_sdf -corner slow $build_dir/final/trg.sdf

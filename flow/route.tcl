@@ -23,8 +23,13 @@ repair_antennas -ratio_margin $antenna_margin
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit \
   -output_drc $build_dir/reports/route.drc.rpt
 
-# antenna repair on the routed wires, and routing again where it changed them
-for {set round 0} {$round < $antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
+# antenna repair on the routed wires, and routing again where it changed them; the violation count is
+# set only by a check, so each round checks first
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  check_antennas
+  if {[ant::antenna_violation_count] == 0} {
+    break
+  }
   repair_antennas -ratio_margin $antenna_margin
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit \
   -output_drc $build_dir/reports/route.drc.rpt
