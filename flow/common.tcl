@@ -86,6 +86,10 @@ proc fence_new_cells {} {
       lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  if {$boxes eq {}} {
+    puts "fences: no regions, new cells stay where they are"
+    return
+  }
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIXED FIRM LOCKED NONE}} {
