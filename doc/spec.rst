@@ -242,6 +242,55 @@ macro is modelled at 9 mW and every other macro at 6 mW, and the limit is 3%
 on each rail. The macros block met4, so the spine draws its current along
 met5, and the met5 straps are sized for that.
 
+Clock tree
+----------
+
+Both clocks enter on the west edge, and each gets its own tree of
+sky130_fd_sc_hd__clkbuf_8 and clkbuf_16 cells, built after placement. Leaf
+clusters hold up to 32 sinks, and the tree's skew bound is 0.2 ns. The clock
+gates are sinks of the tree, and the branch behind each gate is balanced
+against the ungated branches, so a gate takes its clock about 2 ns before
+the registers. The SRAM clock pins are sinks of the ``clk`` tree like the
+registers.
+Clock nets are routed on met3 and met4.
+
+=================== ==================================================================
+sink                limit
+=================== ==================================================================
+register clock pin  within 3% of the period of the mean arrival of its clock's
+                    registers (278 ps for ``clk``, 600 ps for ``pclk``)
+SRAM clock pin      within 500 ps of the ``clk`` register mean
+=================== ==================================================================
+
+The limits apply at every corner and mode on extracted wires, and
+``make clock-tree`` measures them. The port budgets of the constraints count
+from the same register mean.
+
+The tree stage keeps part of the window for routing. When the tree is
+built, the ``clk`` registers lie within about 200 ps of their mean on the
+flow's placement estimate at the slow corner, which leaves about 80 ps for
+routing. The skew bound is far below the window because the builder holds
+back about 0.5 ns of any bound for legalizing and routing. A bound of 0.4 ns
+was therefore never enforced, and the builder left 485 to 690 ps between
+registers.
+
+Run 011 built the tree on the placement of run 010 and measured it at the
+slow corner on the placement estimate:
+
+=================================== ===================
+figure                              ``clk``
+=================================== ===================
+tree skew, by the builder           360 ps
+insertion delay, by the builder     5.38 to 5.74 ns
+registers against their mean        -191 to +193 ps
+SRAM clock pins against that mean   -247 to +61 ps
+clock buffers, both trees           2,722 (48,172 um2)
+=================================== ===================
+
+Routing on an overflowing global route moves single branches by up to
+340 ps against this estimate (run 011), so the window holds after routing
+only on a layout whose global route does not overflow.
+
 Test
 ----
 
