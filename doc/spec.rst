@@ -287,9 +287,9 @@ SRAM clock pins against that mean   -247 to +61 ps
 clock buffers, both trees           2,722 (48,172 um2)
 =================================== ===================
 
-Routing on an overflowing global route moves single branches by up to
-340 ps against this estimate (run 011), so the window holds after routing
-only on a layout whose global route does not overflow.
+Routing on an overflowing global route moved single branches by 0.3 to
+1.1 ns against this estimate (run 011), so the window is not yet shown to
+hold after routing.
 
 Test
 ----

@@ -121,14 +121,46 @@ design area                           4,509,358 um2      4,512,665 um2
 tree stage. The largest gap is at ss (+193 ps), against +125 ps at tt and
 +92 ps at ff.
 
+After routing
+-------------
+
+The route stage was run on the new tree, and both routed databases (run 010's
+and the new one) were extracted with the flow's own extraction at the slow
+corner (the maximum rules of the final stage, routed database without fill)
+and measured by ``make clock-tree``. This extraction is harsher than
+sign-off's, which found 51 registers over on run 010's layout:
+
+===================================== ================== ==================
+figure, ``clk`` at ss                 before             after
+===================================== ================== ==================
+register mean                         6.248 ns           6.552 ns
+registers over 3%                     106                278
+earliest register                     -420 ps            -313 ps
+latest register                       +268 ps            +1,137 ps
+SRAM clock pins against the mean      -486 to +111 ps    -352 to +141 ps
+===================================== ================== ==================
+
+On the new tree 266 registers are early by 280 to 313 ps, in the crossbar's
+post select, the lookup pass and the arbiter, and 12 registers behind the
+clock gate ``u_dir.g_set[0].g_way[3].u_last_gate`` are 1.14 ns late. That
+gate is fed by the leaf buffer ``clkbuf_leaf_41_clk``, which legalizing put
+in the north band at (754, 1153) um, about 1 mm of wire from the gate at
+(1248, 661) um. The route stage ended at -0.156 ns of setup (TNS -1.12 ns)
+and -0.522 ns of hold, which were not traced further.
+
 Open
 ----
 
-The routed spread is not yet measured on the new tree. Routing on this
-placement moved single registers by up to 344 ps, more than the window of
-278 ps, so no tree setting can hold the 3% target after routing while the
-global route overflows. The target is met at the tree stage with about
-85 ps to spare on each side. The 51 registers are internal and none is a
-port register, and their paths are timed with the propagated tree, so the
-spread itself did not cause run 010's setup misses. The sign-off entry stays
-open until a routed layout of the new floorplan is measured.
+The tree settings narrow the tree at the tree stage but do not close the
+spread after routing on this placement. Routing moved single registers by up
+to 344 ps on run 010's tree and by up to 1.14 ns on the new one, more than
+the window of 278 ps, so no tree setting can be shown to hold the 3% target
+while the global route overflows. The far leaf buffer of a directory clock
+gate is a second cause that the tree settings do not reach, and it needs a
+check of leaf-to-sink distance after the tree is legalized.
+
+The 51 registers of run 010 are internal, none is a port register, and
+their paths are timed with the propagated tree, so the spread itself did not
+cause run 010's setup misses. The port budgets count from the register mean,
+so the 3% window matters for timing at the port registers. The sign-off
+entry stays open until a routed layout of the new floorplan is measured.
