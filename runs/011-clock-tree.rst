@@ -145,7 +145,9 @@ post select, the lookup pass and the arbiter, and 12 registers behind the
 clock gate ``u_dir.g_set[0].g_way[3].u_last_gate`` are 1.14 ns late. That
 gate is fed by the leaf buffer ``clkbuf_leaf_41_clk``, which legalizing put
 in the north band at (754, 1153) um, about 1 mm of wire from the gate at
-(1248, 661) um. The route stage ended at -0.156 ns of setup (TNS -1.12 ns)
+(1248, 661) um. The new tree drives three directory gates from leaf buffers
+more than 500 um away (985, 523 and 519 um), and run 010's tree none, so the
+new settings brought this fault in. The route stage ended at -0.156 ns of setup (TNS -1.12 ns)
 and -0.522 ns of hold, which were not traced further.
 
 Open
@@ -155,9 +157,10 @@ The tree settings narrow the tree at the tree stage but do not close the
 spread after routing on this placement. Routing moved single registers by up
 to 344 ps on run 010's tree and by up to 1.14 ns on the new one, more than
 the window of 278 ps, so no tree setting can be shown to hold the 3% target
-while the global route overflows. The far leaf buffer of a directory clock
-gate is a second cause that the tree settings do not reach, and it needs a
-check of leaf-to-sink distance after the tree is legalized.
+while the global route overflows. The far leaf buffers of the directory clock
+gates are a second fault, which a leaf-to-sink distance check after the tree
+is legalized would catch, and which should be mended before this setting is
+taken into the flow.
 
 The 51 registers of run 010 are internal, none is a port register, and
 their paths are timed with the propagated tree, so the spread itself did not
