@@ -146,8 +146,9 @@ clock gate ``u_dir.g_set[0].g_way[3].u_last_gate`` are 1.14 ns late. That
 gate is fed by the leaf buffer ``clkbuf_leaf_41_clk``, which legalizing put
 in the north band at (754, 1153) um, about 1 mm of wire from the gate at
 (1248, 661) um. The new tree drives three directory gates from leaf buffers
-more than 500 um away (985, 523 and 519 um), and run 010's tree none, so the
-new settings brought this fault in. The route stage ended at -0.156 ns of setup (TNS -1.12 ns)
+more than 500 um away (985, 523 and 519 um). Run 010's tree drives no clock
+gate from that far (its farthest, a lane gate, is 463 um away), so the new
+settings made this fault worse. The route stage ended at -0.156 ns of setup (TNS -1.12 ns)
 and -0.522 ns of hold, which were not traced further.
 
 Open
