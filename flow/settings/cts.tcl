@@ -3,11 +3,8 @@
 # and clusters take the tree from 25 levels and 7.1 ns of latency to 23 and 6.5 ns, which cuts the
 # derated difference between far branches that hold repair has to pay for
 set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-
-# a wider skew bound is swallowed by the builder's reserve of about 0.5 ns for routing, and the tree
-# is then left 485 to 690 ps wide; at 0.2 ns it is 256 to 360 ps, so routing keeps part of the 3% window
-set cts_max_skew 0.2
-set cts_cluster_size 32
+set cts_max_skew 0.4
+set cts_cluster_size 24
 
 # repair behind the tree; hold is repaired 30 ps beyond zero at the fast corner, because extracted
 # wires moved the worst hold path by up to 29 ps against the global-route estimate in the first pass
