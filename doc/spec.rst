@@ -436,7 +436,7 @@ Clock tree
 
 Both clocks enter on the west edge, and each gets its own tree of
 sky130_fd_sc_hd__clkbuf_8 and clkbuf_16 cells, built after placement. Leaf
-clusters hold up to 32 sinks, and the tree's skew bound is 0.2 ns. The clock
+clusters hold up to 24 sinks, and the tree's skew bound is 0.4 ns. The clock
 gates are sinks of the tree, and the branch behind each gate is balanced
 against the ungated branches, so a gate takes its clock about 2 ns before
 the registers. The SRAM clock pins are sinks of the ``clk`` tree like the
@@ -455,30 +455,16 @@ The limits apply at every corner and mode on extracted wires, and
 ``make clock-tree`` measures them. The port budgets of the constraints count
 from the same register mean.
 
-The tree stage keeps part of the window for routing. When the tree is
-built, the ``clk`` registers lie within about 200 ps of their mean on the
-flow's placement estimate at the slow corner, which leaves about 80 ps for
-routing. The skew bound is far below the window because the builder holds
-back about 0.5 ns of any bound for legalizing and routing. A bound of 0.4 ns
-was therefore never enforced, and the builder left 485 to 690 ps between
-registers.
-
-Run 011 built the tree on the placement of run 010 and measured it at the
-slow corner on the placement estimate:
-
-=================================== ===================
-figure                              ``clk``
-=================================== ===================
-tree skew, by the builder           360 ps
-insertion delay, by the builder     5.38 to 5.74 ns
-registers against their mean        -191 to +193 ps
-SRAM clock pins against that mean   -247 to +61 ps
-clock buffers, both trees           2,722 (48,172 um2)
-=================================== ===================
-
-Routing on an overflowing global route moved single branches by 0.3 to
-1.1 ns against this estimate (run 011), so the window is not yet shown to
-hold after routing.
+The builder holds back about 0.5 ns of any skew bound for legalizing and
+routing, so the bound of 0.4 ns is not enforced, and on run 010's placement
+the ``clk`` registers came out -272 to +183 ps from their mean on the
+placement estimate at the slow corner. A bound of 0.2 ns with clusters of 32
+(run 016) brought them within -191 and +193 ps at the tree stage, but after
+routing on an overflowing global route it left 278 registers outside the
+window against 106 with the kept settings, since routing moved single
+branches by 0.3 to 1.1 ns and three clock gates of the directory took leaves
+more than 500 um away. The flow keeps the settings above until a layout
+routes, and the window is not yet shown to hold after routing.
 
 Test
 ----

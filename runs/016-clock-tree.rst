@@ -1,4 +1,4 @@
-011 Clock tree spread at the slow corner
+016 Clock tree spread at the slow corner
 ========================================
 
 Run 010's sign-off layout put 51 of the 20,004 ``clk`` registers more than
