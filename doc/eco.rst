@@ -23,8 +23,7 @@ file                                            use
 =============================================== ====================================================
 ``rules.openrcx.sky130A.{max,nom,min}.calibre`` extraction at the slow, typical and fast corners
 ``setRC.tcl``                                   wire estimates of new and changed nets during repair
-``sky130_fd_sc_hd__{ss_100C_1v60,               Liberty with the banned cells marked ``dont_use``
-tt_025C_1v80,ff_n40C_1v95}.lib``
+``sky130_fd_sc_hd__*.lib`` at the three corners   Liberty with the banned cells marked ``dont_use``
 ``dont_use.tcl``                                the banned cells' patterns, barred from repair
 ``done``                                        stamp that make waits for
 =============================================== ====================================================
@@ -99,16 +98,16 @@ Delay cells are compared at the fast corner (ff_n40C_1v95) with 0.05 ns of
 input slew and 5 fF of load, the table entries nearest to a hold path's
 typical case.
 
-================== ======================================= =================== ====================
-banned             replacement                             delay, rise/fall    replacement delay
-================== ======================================= =================== ====================
-``dlygate4sd1_1``  ``clkdlybuf4s25_1``                     0.133/0.156 ns      0.169/0.171 ns
-``dlygate4sd2_1``  ``clkdlybuf4s25_1``                     0.144/0.168 ns      0.169/0.171 ns
-``dlygate4sd3_1``  ``clkdlybuf4s50_1``, ``clkdlybuf4s15_1`` 0.381/0.374 ns      0.446/0.419 ns
-``dlymetal6s2s_1`` ``clkdlybuf4s15_1``                     0.075/0.096 ns      0.124/0.131 ns
-``dlymetal6s4s_1`` ``clkdlybuf4s25_1``                     0.127/0.167 ns      0.169/0.171 ns
-``dlymetal6s6s_1`` ``clkdlybuf4s50_1``                     0.170/0.233 ns      0.323/0.288 ns
-================== ======================================= =================== ====================
+==================== ========================================= ================== ==================
+banned               replacement                               delay, rise/fall   replacement delay
+==================== ========================================= ================== ==================
+``dlygate4sd1_1``    ``clkdlybuf4s25_1``                       0.133/0.156 ns     0.169/0.171 ns
+``dlygate4sd2_1``    ``clkdlybuf4s25_1``                       0.144/0.168 ns     0.169/0.171 ns
+``dlygate4sd3_1``    ``clkdlybuf4s50_1``, ``clkdlybuf4s15_1``  0.381/0.374 ns     0.446/0.419 ns
+``dlymetal6s2s_1``   ``clkdlybuf4s15_1``                       0.075/0.096 ns     0.124/0.131 ns
+``dlymetal6s4s_1``   ``clkdlybuf4s25_1``                       0.127/0.167 ns     0.169/0.171 ns
+``dlymetal6s6s_1``   ``clkdlybuf4s50_1``                       0.170/0.233 ns     0.323/0.288 ns
+==================== ========================================= ================== ==================
 
 ``checks/eco/mapping_check.py`` proves each split against the Liberty
 functions over all 32 input patterns, with each symmetric input on the short
