@@ -245,3 +245,49 @@ miss is listed in ``signoff/pending``.
        thinned from 40 to 15 um, which gave the spine 41 um.
      - floorplan check, east cut items (runs 011 to 014); the east spine
        still carries about twice its tracks
+
+RTL changes of the revision
+---------------------------
+
+Each change keeps the ports, the 14-cycle bound and the throughput bar, and
+landed with the bench, coverage and mutants passing (sign-off's function
+checks on the merged RTL: bench 16 of 16, coverage 99.9% and 99.7%, mutants
+27 of 30 and 14 of 20, ``bench_lane_pixels_per_cycle`` 0.657).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - change
+     - reason
+     - covered by
+   * - Row link: the row mapper, the frame sequencer and both active sets
+       stay in the west spine and send set packets (the lane tags' 121
+       bits) and row packets (5 flits, 11 on a frame's first row) over 19
+       wires; the group walk in the lane zone makes the groups, and the
+       prefetcher receives its own rows.
+     - R2-4 and R2-5: the row descriptor, the group and both active sets
+       crossed the west boundary (870 nets by the synthesized netlist, run
+       011).
+     - every bench run, with the assertions ``a_front_latency``,
+       ``a_lane_latency``, ``a_set_loaded``, ``a_frame_free`` and
+       ``a_no_overflow``; ``make model-check``; short rows of 8 to 1,280
+       pixels (specification, Short rows); 317 nets across the west
+       boundary (run 012)
+   * - Fill halves: each kept beat crosses to the staging as two 32-bit
+       halves, the next tile's beats are taken while the last tile drains,
+       and each side stages a tile's eight alert words.
+     - R2-3: the 76-wire beat bus did not fit a band.
+     - ``test=fill_faults``, ``test=alert_update``, ``test=latency``,
+       ``tests/unit/fill`` (with a broken copy of the unit that must fail);
+       throughput 0.657
+   * - Directory lookup by the window's first tile: the directory forms the
+       other three tiles, one column and one row on.
+     - R2-5: the four 24-bit tags made the lookup 100 wires across the east
+       boundary; it is 30 now.
+     - every bench run; the RTL's pass always sets the high tile one above
+       the low one (``dir_pass``, stage 1)
+   * - Output FIFO: the 27 data bits that no read uses are no longer stored.
+     - The mutant report named a FIFO data bit that no output reads; the
+       flops and macro bits served no function.
+     - ``test=fill_faults`` catches the redrawn FIFO mutant; mutants 27 of 30
