@@ -2,7 +2,8 @@
 """power_sources.py DEF OUT: the strap ends on the die boundary, as sign-off's [power] sources.
 
 The chip grid feeds the block there: met4 strap ends on the north and south edges, met5 strap ends on the
-west and east edges. Each point lies 1 um inside the die, on the strap.
+west and east edges. Each point lies 1 um inside the die, on the strap. Stubs shorter than 30 um, which
+stop at a macro's keep-out in the thin bands and join nothing, are left out.
 """
 
 import re
@@ -27,6 +28,8 @@ def main():
             bx = ax if bx == "*" else int(bx)
             by = ay if by == "*" else int(by)
             ends = [(ax, ay), (bx, by)]
+            if abs(bx - ax) + abs(by - ay) < 30 * units:
+                continue
             if layer == "met5":
                 for x, y in ends:
                     if x in (0, x2):
