@@ -195,6 +195,8 @@ foreach inst [$block getInsts] {
     lappend locked $name
   }
 }
+# new cells join the placement region that they stand in, since the regions are closed to cells of none
+fence_new_cells
 detailed_placement
 check_placement
 
