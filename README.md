@@ -12,52 +12,68 @@ sky130_sram_macros) for 108 MHz on a 4:1 outline.
 
 ![layout](doc/images/trg_layout.png)
 
-**The design is not signed off.** The whole sign-off ran once from a clean
-checkout (runs/010) and gave SIGNOFF FAIL. The layout does not route: global
-routing overflows in the spine beside the lane zone, and the router leaves
-about 123,000 violations. Routing, DRC, LVS, antennas, slew and 29 setup
-endpoints fail with it, and every miss stands with its figure in
-[signoff/pending](signoff/pending). The RTL is frozen at commit 4c6d972, and
-the figures below come from commit 04b6daa.
+**The design is not signed off.** The whole sign-off ran from a clean
+checkout of commit 0080cd4 (runs/015) and gave SIGNOFF FAIL for `trg`, with
+21 checks passed. The layout does not route: global routing overflows on
+52,954 gcell edges, most in the east spine beside the directory, and the
+router stops with about 139,000 violations. Routing, DRC, LVS, antennas,
+slew, the clock tree and setup fail with it, and every miss stands with its
+figure and cause in [signoff/pending](signoff/pending). The plan's revised
+floorplan is implemented (fenced regions, the row link, fill halves, the
+directory's narrow lookup), and the runs that tried it are runs/011 to
+runs/015.
 
-| target | required | measured | run |
-|---|---|---|---|
-| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | -0.559 ns on 29 endpoints (sign-off, extracted); +0.754 ns placed | runs/010, runs/009 |
-| hold at ff (and every corner) | >= 0 | +0.006 ns (sign-off, extracted) | runs/010 |
-| scan shift at 25 MHz | setup and hold >= 0 | +7.093 ns setup, hold met | runs/010 |
-| static IR drop per rail | <= 3% | 0.95% vccd1, 0.98% vssd1 | runs/010 |
-| throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.666 | sign-off bench, `test=workload` |
-| pipeline latency | <= 14 cycles | 12 cycles, checked by assertion | every bench run |
-| outline | 4:1, <= 7 mm2 | 4,750.42 x 1,188.64 um, 5.647 mm2 | runs/009 |
-| starting utilization | 56% | 56.0% (62.2% placed) | floorplan check, runs/009 |
-| standard cells | about 90,000 | 89,995 at first synthesis, 102,848 frozen | runs/001, runs/009 |
-| floorplan gate | no overflow, met3 < 75% at the cuts | 104,808 gcell edges, 166% and 113% | runs/009 |
-| routing, DRC, LVS, antennas | clean | 123,175 router violations, 1,029 shorts, 853 antenna nets | runs/009, runs/010 |
-| coverage | 90% lines and branches | 99.9% and 99.6% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 24 of 30, 14 of 20 | runs/010 |
+| target | required | measured (run 015 unless named) |
+|---|---|---|
+| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | -10.309 ns on 3,081 endpoints; recovery -16.589 ns |
+| setup at tt | >= 0 | -1.166 ns on 37 endpoints |
+| hold at every corner | >= 0 | -0.443 / -0.251 / -0.154 ns at ss / tt / ff, on 24 to 31 fill_rsp_data inputs |
+| scan shift at 25 MHz | setup and hold >= 0 | setup met; hold as above at the fill inputs |
+| static IR drop per rail | <= 3% | 0.81% vccd1, 0.83% vssd1 (sign-off's IR check on run 015's layout after the power sources were fixed) |
+| throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.657 |
+| pipeline latency | <= 14 cycles | checked by assertion in every bench run |
+| outline | 4:1, 5,646,000 to 5,647,000 um2 | 4,750.42 x 1,188.64 um, 5,646,540 um2 |
+| standard cells | about 90,000 | 108,255 synthesized |
+| placed cell area | <= 1.36 mm2 | 1.529 mm2 placed, 1.640 mm2 routed |
+| floorplan gate | no overflow, cuts under 85%, regions within 62% and 68% | 52,954 gcell edges; east spine cut 203%; lane zone 71.7%, east 74.6% |
+| routing, DRC, LVS, antennas | clean | 76,320 shorts, 14 DRC rules, 1,220 LVS shorts, 1,262 antenna nets |
+| clock tree | registers within 3% of the period of the mean | 6,439 of 22,071 outside at ss |
+| equivalence, routed netlist against the RTL | proved | equivalent |
+| coverage | 90% lines and branches | 99.9% and 99.7% |
+| mutants | 85% and 70% | 27 of 30, 14 of 20 |
+| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | see the ECO section below |
 
-Closed: the full-size RTL with every unit and all twelve macros, the bench
-with its throughput figure, coverage, the protocol models, the constraints
-of both modes, early sign-off of the placed layout, gate-level simulation,
-equivalence in sign-off, sign-off's clock checks, power and IR drop, scan
-shift and capture, the designed floorplan and the flow through GDS. Open: routing and what follows from it
-(DRC, LVS, antennas, slew, 29 setup endpoints), the floorplan gate, the
-mutant bar (two short), 51 registers off the clock tree's mean by more
-than 3% at the slow corner, and the team's equivalence tool, which ends
-without an answer on the full design.
+Closed: the RTL with every unit and all twelve macros and the revision's
+links, the bench and its throughput figure, coverage, mutants, the protocol
+models (now with the prefetch walk and the set transfer's hold), the
+constraints of both modes, gate-level simulation, equivalence (sign-off's
+and the team tool's), crossings, power and IR drop, scan shift and capture,
+the four-state check, the kit update with its check, the ECO stage with its
+own checks, and the hand-off views with their pin check. Open: everything
+that follows from routing, the floorplan gate's region and cut limits, the
+clock tree, setup, recovery and hold at the fill inputs, and 10 lanes
+(`make bench-lanes`, 0.344 against 0.6).
+
+### Kit update ECO
+
+ECO_SECTION
 
 ## Using it
 
-The project needs the machine's `signoff` command (the sign-off), the four
-team tools named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout,
-Verilator and Python 3.
+The project needs the machine's `signoff` command (the sign-off; only
+SIGNOFF PASS is signed off), the four team tools named in
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step, OpenROAD, KLayout, Verilator and Python 3.
 
 | command | what it does |
 |---|---|
 | `make check` | the test command that CI runs: function sign-off (lock, design, bench, coverage, mutants), the flow at full size through detailed routing with the floorplan gate and the routed-layout gate, early sign-off on the placed layout, and equivalence of the routed netlist with the RTL |
 | `make bench` | the testbench's twelve runs in Verilator |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off, then the own checks: floorplan gate, routed-layout gate, scan shift, scan capture, four-state reset check, clock tree |
+| `make -k signoff` | every stage from a clean checkout to GDS, the whole sign-off, the own checks with their self-tests (floorplan gate, routed-layout gate, scan shift and capture, four-state reset check, clock tree, equivalence), the hand-off views, the kit update ECO with its sign-off and checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make kit-update` | the updated kit copy in build/kit_update, with `kit-update-check` |
+| `make eco` | the kit update ECO on the frozen routed database |
+| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, SDC per mode) |
 
 Open items stand in [signoff/pending](signoff/pending): a row with a colon
 in its key is a sign-off item, one without is an item of the project's own
@@ -65,7 +81,8 @@ checks, which then report it as open.
 
 ## Documents
 
-doc/ holds the specification, the interface, the tile cache, the register
-set transfer, the protocol models, verification, integration notes and the
-design review. runs/ holds the table of runs and a record of each run that
+doc/ holds the specification (with the region, cut and area tables), the
+interface, the tile cache, the register set transfer, the protocol models,
+verification, integration notes for chip integration, the kit update, the
+ECO and the design review. runs/ holds the table of runs and a record of each run that
 decided something.
