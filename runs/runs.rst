@@ -22,8 +22,15 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 008   008-route-scan-equivalence        routed       -0.872     -155.0    +0.016   117,673   178,313   62.9% placed
 009   009-frozen-rtl                    routed       -0.641     -3.17     -0.023   104,808   123,175   56.0% start, 62.2%
 010   010-first-signoff                 sign-off     -0.559     -2.07     +0.006   104,808   123,175   1.456 mm2 of cells
+011   011-fenced-floorplan              placed       -1.108     -451      +0.160   57,651    -         58.0% start, 67.4%
+012   012-narrow-links                  placed       -3.192     -1,278    +0.158   47,387    -         60.0% start
+013   013-directory-fence               placed       -2.647     -1,750    +0.161   93,865    -         60.0% start
+014   014-routed-trial                  routed       -6.242     -9,000    -0.432   47,387    90,975    1.636 mm2 of cells
+015   015-signoff                       sign-off     -10.309    -12,060   -0.443   52,954    121,025   1.640 mm2 of cells
+016   016-clock-tree                    tree         +0.653     0         +0.047   -         -         run 010's placement
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
-Run 010's timing is sign-off's, on extracted parasitics at every corner.
+Run 010's and run 015's timing is sign-off's, on extracted parasitics at every
+corner; run 015's hold is at ss, where the fill inputs miss most.
 Run 003's row is its best setting (density 0.8, global route with 20% held
 back on every layer). Run 006 is a trial outside the specification.
