@@ -74,20 +74,24 @@ Pins
 ----
 
 Pins stand on the die edge as the floorplan settings place them. The spans
-below are those of run 010's abstract.
+below are those of run 015's abstract.
 
 ====== ================================================== ======= ===== ===================== =============
 edge   ports                                              layer   pins  span (um)             shape (um)
 ====== ================================================== ======= ===== ===================== =============
-north  ``fill_*``                                         met2    98    x 1,991.50 - 2,758.92 0.14 x 0.49
-south  ``pix_*``                                          met2    71    x 2,486.46 - 2,758.92 0.14 x 0.48
-west   ``apb_*``, ``scan_*``, ``clk``, ``pclk``,          met3    105   y 473.47 - 638.33     0.80 x 0.30
+north  ``fill_*``                                         met2    98    x 2,053.21 - 2,605.21 0.14 x 0.49
+south  ``pix_tdata[31:0]``, under FIFO macro 0            met2    32    x 1,769.85 - 1,970.41 0.14 x 0.48
+south  ``pix_tvalid``, ``pix_tready``, ``pix_tlast``,     met2    7     x 1,991.57 - 2,673.29 0.14 x 0.48
+       ``pix_tuser``, ``pix_tdest``
+south  ``pix_tdata[63:32]``, under FIFO macro 1           met2    32    x 2,780.01 - 2,995.29 0.14 x 0.48
+west   ``apb_*``, ``scan_*``, ``clk``, ``pclk``,          met3    105   y 453.22 - 708.90     0.80 x 0.30
        ``rst_n``, ``presetn``
 east   supply strap ends only
 ====== ================================================== ======= ===== ===================== =============
 
-The north and south pins stand over and under the lane zone in the middle of
-the strip. The west pins stand within the spine between the macro rows.
+The ``fill_`` pins stand over the lane zone in the middle of the strip, and
+each half of ``pix_tdata`` under the FIFO macro that holds it, beside the
+other ``pix_`` pins under the lane zone. The west pins stand within the spine between the macro rows.
 
 Placement and keep-outs
 -----------------------
@@ -159,48 +163,48 @@ the registers are clocked later.
 
 .. begin figures of the views
 
-Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 010.
+Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 015.
 
 ======== ============ ================== ================== ===================
 clock    corner       insertion min (ns) insertion max (ns) minimum period (ns)
 ======== ============ ================== ================== ===================
-``clk``  ss_100C_1v60 5.003              5.988              9.838
-``pclk`` ss_100C_1v60 2.550              3.081              9.578
-``clk``  tt_025C_1v80 2.800              3.272              5.387
-``pclk`` tt_025C_1v80 1.424              1.692              5.612
-``clk``  ff_n40C_1v95 1.883              2.126              4.206
-``pclk`` ff_n40C_1v95 0.956              1.089              3.997
+``clk``  ss_100C_1v60 4.816              9.787              24.904
+``pclk`` ss_100C_1v60 2.630              3.321              9.709
+``clk``  tt_025C_1v80 2.672              5.163              13.064
+``pclk`` tt_025C_1v80 1.452              1.811              5.086
+``clk``  ff_n40C_1v95 1.720              3.178              7.928
+``pclk`` ff_n40C_1v95 0.978              1.166              3.148
 ======== ============ ================== ================== ===================
 
 ============ ======== ============ ========== ========= =============== ===============
 interface    clock    corner       setup (ns) hold (ns) output min (ns) output max (ns)
 ============ ======== ============ ========== ========= =============== ===============
-fill link    ``clk``  ss_100C_1v60 -1.825     5.652     7.333           10.484
-pixel stream ``clk``  ss_100C_1v60 -2.518     4.869     6.723           9.978
-APB          ``pclk`` ss_100C_1v60 4.812      2.701     4.128           6.110
-scan         ``clk``  ss_100C_1v60 -1.551     4.795     6.911           11.076
-scan         ``pclk`` ss_100C_1v60 -0.319     1.082     4.970           5.196
-resets       ``clk``  ss_100C_1v60 -5.517     -         -               -
-resets       ``pclk`` ss_100C_1v60 -2.874     -         -               -
-fill link    ``clk``  tt_025C_1v80 -1.077     3.141     3.968           5.641
-pixel stream ``clk``  tt_025C_1v80 -1.508     2.657     3.602           5.396
-APB          ``pclk`` tt_025C_1v80 2.320      1.506     2.233           3.227
-scan         ``clk``  tt_025C_1v80 -0.849     2.649     3.770           5.971
-scan         ``pclk`` tt_025C_1v80 -0.272     0.670     2.731           2.773
-resets       ``clk``  tt_025C_1v80 -3.018     -         -               -
-resets       ``pclk`` tt_025C_1v80 -1.575     -         -               -
-fill link    ``clk``  ff_n40C_1v95 -0.716     2.065     2.574           3.641
-pixel stream ``clk``  ff_n40C_1v95 -1.062     1.755     2.342           3.503
-APB          ``pclk`` ff_n40C_1v95 1.343      0.992     1.452           2.041
-scan         ``clk``  ff_n40C_1v95 -0.589     1.746     2.469           3.805
-scan         ``pclk`` ff_n40C_1v95 -0.210     0.468     1.780           1.791
-resets       ``clk``  ff_n40C_1v95 -1.956     -         -               -
-resets       ``pclk`` ff_n40C_1v95 -1.026     -         -               -
+fill link    ``clk``  ss_100C_1v60 -0.609     5.399     8.287           15.136
+pixel stream ``clk``  ss_100C_1v60 -2.783     4.883     8.075           12.150
+APB          ``pclk`` ss_100C_1v60 5.794      2.647     4.454           7.001
+scan         ``clk``  ss_100C_1v60 6.051      4.556     9.395           11.273
+scan         ``pclk`` ss_100C_1v60 -1.666     2.414     5.166           5.484
+resets       ``clk``  ss_100C_1v60 -5.724     -         -               -
+resets       ``pclk`` ss_100C_1v60 -2.702     -         -               -
+fill link    ``clk``  tt_025C_1v80 -0.567     2.992     4.465           7.729
+pixel stream ``clk``  tt_025C_1v80 -1.626     2.671     4.332           6.434
+APB          ``pclk`` tt_025C_1v80 2.903      1.447     2.386           3.694
+scan         ``clk``  tt_025C_1v80 3.241      2.598     5.105           6.075
+scan         ``pclk`` tt_025C_1v80 -0.966     1.354     2.782           2.930
+resets       ``clk``  tt_025C_1v80 -3.126     -         -               -
+resets       ``pclk`` tt_025C_1v80 -1.471     -         -               -
+fill link    ``clk``  ff_n40C_1v95 -0.423     1.952     2.852           4.845
+pixel stream ``clk``  ff_n40C_1v95 -1.111     1.726     2.777           4.172
+APB          ``pclk`` ff_n40C_1v95 1.625      0.951     1.546           2.332
+scan         ``clk``  ff_n40C_1v95 1.991      1.636     3.264           3.905
+scan         ``pclk`` ff_n40C_1v95 -0.653     0.890     1.804           1.881
+resets       ``clk``  ff_n40C_1v95 -1.972     -         -               -
+resets       ``pclk`` ff_n40C_1v95 -0.959     -         -               -
 ============ ======== ============ ========== ========= =============== ===============
 
 .. end figures of the views
 
-A layout that does not route clean, as run 010's does not, is extracted with
+A layout that does not route clean, as run 015's does not, is extracted with
 the router's shorts read as they are drawn. A slow-corner minimum period of
 ``clk`` above 9.259 ns shows the setup miss that the run's sign-off lists.
 
@@ -218,9 +222,13 @@ where sign-off feeds the grid for its IR-drop check.
 =========== ============ ============ =========== ===========
 net         north (met4) south (met4) west (met5) east (met5)
 =========== ============ ============ =========== ===========
-``vccd1``   175          175          44          44
-``vssd1``   175          175          43          43
+``vccd1``   35           71           44          44
+``vssd1``   36           72           43          43
 =========== ============ ============ =========== ===========
+
+Over the banks and alert macros the met4 straps end at the keep-out, 15 um
+from the edge, so the north and south feed points lie over the lane zone,
+the channels and, on the south edge, the FIFO macros' bands.
 
 The static IR-drop limit of 3% on each rail covers the chip grid and the
 block together, since their drops add. The chip grid's share is what remains
@@ -230,11 +238,11 @@ activity, each 512x32 macro at 9 mW and every other macro at 6 mW).
 =========== ================== ======================== ======== ======
 rail        block's drop       left for the chip grid   power    run
 =========== ================== ======================== ======== ======
-``vccd1``   0.95%              2.05%                    351.2 mW 010
-``vssd1``   0.98%              2.02%                    351.2 mW 010
+``vccd1``   0.81%              2.19%                    361.1 mW 015
+``vssd1``   0.83%              2.17%                    361.1 mW 015
 =========== ================== ======================== ======== ======
 
-At 1.8 V run 010's figure is about 195 mA on each rail.
+At 1.8 V run 015's figure is about 201 mA on each rail.
 
 Test
 ----
