@@ -196,6 +196,39 @@ the three detailed routing passes took 16 minutes because the frozen
 layout's own violations keep the router busy until its time limit. Each
 extraction run took 30 seconds and 2.4 GB.
 
+On the layout of run 015
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` of run 015 built the frozen layout on the revised
+floorplan and then the ECO on it. The first attempt stopped in legalization
+(DPL-0038, 4,269 sites short), because the ECO's new cells belonged to no
+placement region and every row of the core lies in one. With the new cells
+joining the region they stand in, the stage ran to its GDS. Timing is the
+flow's own on its extraction, which reads the router's shorts as drawn.
+
+====================== ================== ==================== ========================
+figure                 frozen, kit rules  frozen, updated      ECO, updated
+====================== ================== ==================== ========================
+setup WNS              -15.645 ns         -17.704 ns           -54.174 ns
+setup TNS              -19,908 ns         -23,957 ns           -86,993 ns
+hold WNS               +0.067 ns          +0.065 ns            +0.086 ns
+banned cells           1,742              1,742                0
+standard-cell area     1,639,848 um2      1,639,848 um2        1,689,844 um2 (+3.05%)
+hold buffers           1.95% of area      1.95% of area        2.40% of area
+router violations      121,025            -                    1,018,349
+antenna nets           1,265              -                    198
+====================== ================== ==================== ========================
+
+The ECO split 131 gates, replaced the delay cells, resized 12,996 cells and
+added 5,926, and legalization moved 5,850 cells, some by up to 1.5 mm,
+because the regions beside the lane zone stand above 70% and leave no free
+site near the grown cells. The router rested with more than a million
+violations. The ECO's own checks find no banned cell and every outline,
+row, macro and pin unchanged, but the area growth (+3.05%) and the hold
+buffers (2.40%) miss their limits; both are listed in ``signoff/pending``.
+The figures show that the ECO cannot be judged on a frozen layout that does
+not route.
+
 Open items
 ----------
 

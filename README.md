@@ -12,6 +12,9 @@ sky130_sram_macros) for 108 MHz on a 4:1 outline.
 
 ![layout](doc/images/trg_layout.png)
 
+The routed layout of run 015; [placement units by region](doc/images/trg_units.png)
+and [global-route congestion](doc/images/trg_congestion.png) of the same run.
+
 **The design is not signed off.** The whole sign-off ran from a clean
 checkout of commit 0080cd4 (runs/015) and gave SIGNOFF FAIL for `trg`, with
 21 checks passed. The layout does not route: global routing overflows on
@@ -56,7 +59,24 @@ clock tree, setup, recovery and hold at the fill inputs, and 10 lanes
 
 ### Kit update ECO
 
-ECO_SECTION
+`make kit-update` writes the updated kit (four cell families banned,
+wire capacitance +12% on li1 to met3 and +8% on met4 and met5) to
+build/kit_update, and `make kit-update-check` holds it to the installed kit
+field by field. `make eco` replaces every banned cell on the frozen routed
+database, repairs with allowed cells, legalizes only new and resized cells
+and routes incrementally ([doc/eco.rst](doc/eco.rst)).
+
+| ECO target | required | measured (run 015) |
+|---|---|---|
+| banned cells left | 0 | 0 of 1,742 |
+| standard-cell area growth | <= 3% | +3.05% |
+| hold buffers | < 2% of cell area | 2.40% (1.95% in the frozen layout) |
+| die, core, rows, macros, pins | unchanged | unchanged |
+| setup WNS at ss, flow's extraction | - | -15.645 ns frozen, -54.174 ns after the ECO |
+| sign-off of `trg_eco` | SIGNOFF PASS | running at the time of this commit |
+
+The ECO ran on a frozen layout that does not route, so its timing and
+routing figures show what it changes, not a closed layout.
 
 ## Using it
 
