@@ -105,3 +105,43 @@ Not run
 
 ``signoff run --release`` was not run for either configuration: the
 release bars allow nothing open, and both verdicts are already FAIL.
+
+Kit update ECO
+--------------
+
+The ECO stage first stopped in legalization (DPL-0038, 4,269 sites short):
+its new cells belonged to no placement region, and every row lies in one.
+With the cells joining the region they stand in (commit "Let the ECO's new
+cells join the placement region"), ``make -k signoff-eco eco-checks
+views-eco views-check-eco`` ran on the same clone, with that fix and the
+regenerated power sources copied in.
+
+::
+
+  pass  banned_cells: 0 banned cells in the ECO layout (1742 in the frozen one)
+  FAIL  area_growth: standard-cell area 1,639,847.7 to 1,689,844.4 um2, +3.05% against 3.0%
+  FAIL  hold_buffers: hold buffers 40,497.6 um2, 2.40% of the cell area against under 2.0% (frozen 1.95%)
+  pass  die, core, rows (1723, 0 differ), macros (12, 0 moved), pins (276, 0 changed)
+
+The ECO's sign-off (``signoff/trg_eco.toml``, the updated extraction rules
+and Liberty at each corner, the frozen table on run 015's routed DEF) took
+72 minutes and gave SIGNOFF FAIL with 22 checks passed::
+
+  SIGNOFF FAIL trg_eco (not signed off): 22 passed; failed: routing, antenna,
+  drc, lvs, clocks; open: frozen, slack, electrical
+  fail placement: 5637 changes
+  fail setup/func/ss_100C_1v60: -53.623 ns; 4830 of 52143 endpoints miss
+  fail rule/m3.2: 66689 of 'm3.2 : min. m3 spacing : 0.3um'
+  pass drop/vccd1: 0.85228 % (at most 3); drop/vssd1: 0.874 %
+  figures: cell_area_um2=1.68984e+06 power_mw=376.28
+
+The ECO's hand-off views built, and their LEF passed the pin check (307
+items).
+
+The ECO split 131 gates, replaced every delay cell, resized 12,996 cells and
+added 5,926. Legalization moved 5,850 cells, some by 1.5 mm, because the
+regions stand above 70%, and the incremental route rested with more than a
+million violations. Its timing (-53.6 ns at ss) therefore shows the moved
+cells, not the update's cost, which the flow's own extraction puts at 2.1 ns
+of setup slack on the frozen layout (-15.645 ns with the kit's rules, -17.704
+ns with the updated ones).

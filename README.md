@@ -73,7 +73,7 @@ and routes incrementally ([doc/eco.rst](doc/eco.rst)).
 | hold buffers | < 2% of cell area | 2.40% (1.95% in the frozen layout) |
 | die, core, rows, macros, pins | unchanged | unchanged |
 | setup WNS at ss, flow's extraction | - | -15.645 ns frozen, -54.174 ns after the ECO |
-| sign-off of `trg_eco` | SIGNOFF PASS | running at the time of this commit |
+| sign-off of `trg_eco` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; routing, antenna, DRC, LVS, clocks, frozen placement, slack and electrical miss |
 
 The ECO ran on a frozen layout that does not route, so its timing and
 routing figures show what it changes, not a closed layout.
