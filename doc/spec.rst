@@ -363,12 +363,12 @@ stage                           cell area mm2 growth
 =============================== ============= ========
 synthesis                       1.160
 scan flops and taps             1.357         +17.0%
-placement and repair            1.530         +12.7%
-clock tree and hold             1.612         +5.4%
-routing repair and hold         1.636         +1.5%
+placement and repair            1.529         +12.7%
+clock tree and hold             1.600         +4.6%
+routing repair and hold         1.677         +4.8%
 =============================== ============= ========
 
-The figures are run 014's (``make final`` writes them to
+The figures are run 015's (``make final`` writes them to
 ``build/flow/reports/area_by_stage.txt``). Synthesis keeps a margin of 0.3 ns
 for the scan flops (about 0.2 ns of setup and clock to output at the slow
 corner) and sizing. The long wires between regions are repaired at placement,
@@ -401,11 +401,11 @@ boundary and path      planned placed    global-route    tracks   use    limit
 west, south band                         191             150      127%   85%
 west, spine                              486             974      50%    85%
 west, north band                         49              53       93%    85%
-west, all              317     563
+west, all              327     563
 east, south band                         233             150      155%   85%
 east, spine                              1,979           974      203%   85%
 east, north band                         72              53       136%   85%
-east, all              676     1,088
+east, all              637     1,088
 ====================== ======= ========= =============== ======== ====== ======
 
 At the west boundary the planned buses are the read data and command of
