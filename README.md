@@ -50,12 +50,15 @@ Closed: the RTL with every unit and all twelve macros and the revision's
 links, the bench and its throughput figure, coverage, mutants, the protocol
 models (now with the prefetch walk and the set transfer's hold), the
 constraints of both modes, gate-level simulation, equivalence (sign-off's
-and the team tool's), crossings, power and IR drop, scan shift and capture,
-the four-state check, the kit update with its check, the ECO stage with its
-own checks, and the hand-off views with their pin check. Open: everything
+and the team tool's), crossings, power, IR drop (in a run of the IR check
+alone after the power sources were fixed), scan shift and capture, the
+four-state check, the kit update with its check, the ECO stage with its own
+checks (area growth and hold buffers miss), and the hand-off views with
+their pin check. Open: everything
 that follows from routing, the floorplan gate's region and cut limits, the
 clock tree, setup, recovery and hold at the fill inputs, and 10 lanes
-(`make bench-lanes`, 0.344 against 0.6).
+(`make bench-lanes`, 0.344 against 0.6). Release 1.0 (`signoff run
+--release`) was not run, since both configurations fail.
 
 ### Kit update ECO
 
@@ -104,5 +107,5 @@ checks, which then report it as open.
 doc/ holds the specification (with the region, cut and area tables), the
 interface, the tile cache, the register set transfer, the protocol models,
 verification, integration notes for chip integration, the kit update, the
-ECO and the design review. runs/ holds the table of runs and a record of each run that
-decided something.
+ECO and the design review. runs/ holds the table of runs, a record of each
+run that decided something, and runs/signoff.csv, the figures of run 015.
