@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Run-time copies of the SRAM views for the flow.
 
-The Liberty copy drops the 0.04 ns max_transition of the address and mask
-pins, which no cell meets and which stops repair at the slow corner. The SDC
-holds every SRAM input to a limit of its own instead.
+The Liberty copy holds the address and mask pins to 0.75 ns in place of the
+view's 0.04 ns, which no cell meets and which stops repair at the slow corner.
+The other inputs keep the view's default of 0.5 ns.
 
 The LEF copy gives each input pin an ANTENNAGATEAREA, which the kit's LEF
 lacks, so that antenna checks and repair see the gates behind the pins.
@@ -17,7 +17,7 @@ GATE_AREA = 0.06
 
 
 def liberty_copy(text):
-    return re.sub(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
+    return re.sub(r"max_transition(\s*):(\s*)0\.04(\s*);", r"max_transition\1:\g<2>0.75\3;", text)
 
 
 def lef_copy(text):

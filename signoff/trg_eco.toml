@@ -121,4 +121,4 @@ reason = "status snapshot, held on clk while the status channel requests; the AP
 # the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit drives
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the typical-only SRAM view sets a 0.04 ns transition limit on address and mask pins that no sky130_fd_sc_hd cell meets; these pins are held to the constraints' 0.75 ns instead"
+reason = "the typical-only SRAM view sets a 0.04 ns transition limit on address and mask pins that no sky130_fd_sc_hd cell meets; the flow holds these pins to 0.75 ns and sign-off to the constraints' 1.2 ns"
