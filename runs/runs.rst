@@ -28,9 +28,11 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 014   014-routed-trial                  routed       -6.242     -9,000    -0.432   47,387    90,975    1.636 mm2 of cells
 015   015-signoff                       sign-off     -10.309    -12,060   -0.443   52,954    121,025   1.640 mm2 of cells
 016   016-clock-tree                    tree         +0.653     0         +0.047   -         -         run 010's placement
+017   017-wire-price-and-slew           placed       -0.656     -22.2     +0.159   27,315    -         61.3% start, 65.1%
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
 Run 010's and run 015's timing is sign-off's, on extracted parasitics at every
 corner; run 015's hold is at ss, where the fill inputs miss most.
-Run 003's row is its best setting (density 0.8, global route with 20% held
-back on every layer). Run 006 is a trial outside the specification.
+Run 017's row is its trial c, whose settings the flow kept. Run 003's row is
+its best setting (density 0.8, global route with 20% held back on every
+layer). Run 006 is a trial outside the specification.
