@@ -61,7 +61,7 @@ if {[llength $gates]} {
 }
 
 # the east spine runs short of tracks, so wire is priced against area; 0.5 gave the least global-route
-# overflow of 0.5, 1 and 2 (run 017)
+# overflow of 0.5, 1 and 2 in one placement each (run 017)
 set_layout_estimate -figures {wire_price 0.5}
 
 synthesize -effort high -stages $out_dir/stages
