@@ -74,17 +74,17 @@ Pins
 ----
 
 Pins stand on the die edge as the floorplan settings place them. The spans
-below are those of run 015's abstract.
+below are those of run 018's abstract.
 
 ====== ================================================== ======= ===== ===================== =============
 edge   ports                                              layer   pins  span (um)             shape (um)
 ====== ================================================== ======= ===== ===================== =============
-north  ``fill_*``                                         met2    98    x 2,053.21 - 2,605.21 0.14 x 0.49
-south  ``pix_tdata[31:0]``, under FIFO macro 0            met2    32    x 1,769.85 - 1,970.41 0.14 x 0.48
-south  ``pix_tvalid``, ``pix_tready``, ``pix_tlast``,     met2    7     x 1,991.57 - 2,673.29 0.14 x 0.48
+north  ``fill_*``                                         met2    98    x 1,991.57 - 2,585.89 0.14 x 0.49
+south  ``pix_tdata[31:0]``, under FIFO macro 0            met2    32    x 1,716.49 - 1,970.41 0.14 x 0.48
+south  ``pix_tvalid``, ``pix_tready``, ``pix_tlast``,     met2    7     x 1,991.57 - 2,564.73 0.14 x 0.48
        ``pix_tuser``, ``pix_tdest``
-south  ``pix_tdata[63:32]``, under FIFO macro 1           met2    32    x 2,780.01 - 2,995.29 0.14 x 0.48
-west   ``apb_*``, ``scan_*``, ``clk``, ``pclk``,          met3    105   y 453.22 - 708.90     0.80 x 0.30
+south  ``pix_tdata[63:32]``, under FIFO macro 1           met2    32    x 2,780.01 - 2,942.85 0.14 x 0.48
+west   ``apb_*``, ``scan_*``, ``clk``, ``pclk``,          met3    105   y 503.54 - 710.26     0.80 x 0.30
        ``rst_n``, ``presetn``
 east   supply strap ends only
 ====== ================================================== ======= ===== ===================== =============
@@ -163,48 +163,48 @@ the registers are clocked later.
 
 .. begin figures of the views
 
-Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 015.
+Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 018.
 
 ======== ============ ================== ================== ===================
 clock    corner       insertion min (ns) insertion max (ns) minimum period (ns)
 ======== ============ ================== ================== ===================
-``clk``  ss_100C_1v60 4.816              9.787              24.904
-``pclk`` ss_100C_1v60 2.630              3.321              9.709
-``clk``  tt_025C_1v80 2.672              5.163              13.064
-``pclk`` tt_025C_1v80 1.452              1.811              5.086
-``clk``  ff_n40C_1v95 1.720              3.178              7.928
-``pclk`` ff_n40C_1v95 0.978              1.166              3.148
+``clk``  ss_100C_1v60 4.461              7.919              26.335
+``pclk`` ss_100C_1v60 2.657              3.524              8.615
+``clk``  tt_025C_1v80 2.468              4.332              13.772
+``pclk`` tt_025C_1v80 1.474              1.905              4.398
+``clk``  ff_n40C_1v95 1.618              2.714              8.559
+``pclk`` ff_n40C_1v95 0.991              1.230              2.740
 ======== ============ ================== ================== ===================
 
 ============ ======== ============ ========== ========= =============== ===============
 interface    clock    corner       setup (ns) hold (ns) output min (ns) output max (ns)
 ============ ======== ============ ========== ========= =============== ===============
-fill link    ``clk``  ss_100C_1v60 -0.609     5.399     8.287           15.136
-pixel stream ``clk``  ss_100C_1v60 -2.783     4.883     8.075           12.150
-APB          ``pclk`` ss_100C_1v60 5.794      2.647     4.454           7.001
-scan         ``clk``  ss_100C_1v60 6.051      4.556     9.395           11.273
-scan         ``pclk`` ss_100C_1v60 -1.666     2.414     5.166           5.484
-resets       ``clk``  ss_100C_1v60 -5.724     -         -               -
-resets       ``pclk`` ss_100C_1v60 -2.702     -         -               -
-fill link    ``clk``  tt_025C_1v80 -0.567     2.992     4.465           7.729
-pixel stream ``clk``  tt_025C_1v80 -1.626     2.671     4.332           6.434
-APB          ``pclk`` tt_025C_1v80 2.903      1.447     2.386           3.694
-scan         ``clk``  tt_025C_1v80 3.241      2.598     5.105           6.075
-scan         ``pclk`` tt_025C_1v80 -0.966     1.354     2.782           2.930
-resets       ``clk``  tt_025C_1v80 -3.126     -         -               -
-resets       ``pclk`` tt_025C_1v80 -1.471     -         -               -
-fill link    ``clk``  ff_n40C_1v95 -0.423     1.952     2.852           4.845
-pixel stream ``clk``  ff_n40C_1v95 -1.111     1.726     2.777           4.172
-APB          ``pclk`` ff_n40C_1v95 1.625      0.951     1.546           2.332
-scan         ``clk``  ff_n40C_1v95 1.991      1.636     3.264           3.905
-scan         ``pclk`` ff_n40C_1v95 -0.653     0.890     1.804           1.881
-resets       ``clk``  ff_n40C_1v95 -1.972     -         -               -
-resets       ``pclk`` ff_n40C_1v95 -0.959     -         -               -
+fill link    ``clk``  ss_100C_1v60 -1.252     4.632     7.249           10.849
+pixel stream ``clk``  ss_100C_1v60 -1.911     4.333     6.574           9.907
+APB          ``pclk`` ss_100C_1v60 5.906      2.753     4.251           6.210
+scan         ``clk``  ss_100C_1v60 0.113      3.144     8.193           19.753
+scan         ``pclk`` ss_100C_1v60 -1.535     2.181     5.454           5.740
+resets       ``clk``  ss_100C_1v60 -6.505     -         -               -
+resets       ``pclk`` ss_100C_1v60 -2.790     -         -               -
+fill link    ``clk``  tt_025C_1v80 -0.696     2.540     3.829           5.788
+pixel stream ``clk``  tt_025C_1v80 -1.224     2.353     3.540           5.139
+APB          ``pclk`` tt_025C_1v80 2.838      1.493     2.303           3.293
+scan         ``clk``  tt_025C_1v80 0.171      1.693     4.437           11.332
+scan         ``pclk`` tt_025C_1v80 -0.914     1.246     2.841           3.013
+resets       ``clk``  tt_025C_1v80 -3.526     -         -               -
+resets       ``pclk`` tt_025C_1v80 -1.536     -         -               -
+fill link    ``clk``  ff_n40C_1v95 -0.472     1.656     2.441           3.707
+pixel stream ``clk``  ff_n40C_1v95 -0.872     1.536     2.289           3.279
+APB          ``pclk`` ff_n40C_1v95 1.593      0.966     1.490           2.087
+scan         ``clk``  ff_n40C_1v95 0.091      1.086     2.873           6.854
+scan         ``pclk`` ff_n40C_1v95 -0.609     0.830     1.797           1.890
+resets       ``clk``  ff_n40C_1v95 -2.228     -         -               -
+resets       ``pclk`` ff_n40C_1v95 -0.997     -         -               -
 ============ ======== ============ ========== ========= =============== ===============
 
 .. end figures of the views
 
-A layout that does not route clean, as run 015's does not, is extracted with
+A layout that does not route clean, as run 018's does not, is extracted with
 the router's shorts read as they are drawn. A slow-corner minimum period of
 ``clk`` above 9.259 ns shows the setup miss that the run's sign-off lists.
 
@@ -238,11 +238,11 @@ activity, each 512x32 macro at 9 mW and every other macro at 6 mW).
 =========== ================== ======================== ======== ======
 rail        block's drop       left for the chip grid   power    run
 =========== ================== ======================== ======== ======
-``vccd1``   0.81%              2.19%                    361.1 mW 015
-``vssd1``   0.83%              2.17%                    361.1 mW 015
+``vccd1``   0.74%              2.26%                    340.6 mW 018
+``vssd1``   0.76%              2.24%                    340.6 mW 018
 =========== ================== ======================== ======== ======
 
-At 1.8 V run 015's figure is about 201 mA on each rail.
+At 1.8 V run 018's figure is about 189 mA on each rail.
 
 Test
 ----

@@ -332,28 +332,30 @@ only the lane tags' fields of each set, which travel on the row link. The
 prefetcher's walk pass stands in the lane zone, because the directory and
 the rest of the prefetcher already fill the east region.
 
-The region table of the last layout (run 015) is below. Densities count
+The region table of the last layout (run 018) is below. Densities count
 standard cells, taps included, over the area free of macros and keep-outs.
 
 ===================================== ========= ========== ======== =======
 zone                                  cells     free area  density  limit
                                       mm2       mm2
 ===================================== ========= ========== ======== =======
-lane zone                             0.659     0.920      71.7%    62%
-west spine within 300 um of the zone  0.026     0.078      32.8%    62%
-east spine within 300 um of the zone  0.061     0.078      77.4%    62%
-rest of the west                      0.342     0.592      57.7%    68%
-rest of the east                      0.442     0.592      74.6%    68%
+lane zone                             0.643     0.920      69.9%    62%
+west spine within 300 um of the zone  0.040     0.078      50.9%    62%
+east spine within 300 um of the zone  0.059     0.078      75.3%    62%
+rest of the west                      0.313     0.592      52.8%    68%
+rest of the east                      0.418     0.592      70.6%    68%
 ===================================== ========= ========== ======== =======
 
-By unit, the placed areas (after scan and repair) are 0.343 mm2 for the
-directory, 0.223 for the lanes, 0.107 for the lane post select, 0.096 for
-the register sets' crossings, 0.093 and 0.064 for the prefetcher's walk pass
-and the rest of it, 0.079 for the row mapper, 0.069 for the APB slave, and
-0.057 for the lookup's pass, with 0.129 mm2 of cells added by repair and
+By unit, the placed areas (after scan and repair) are 0.325 mm2 for the
+directory, 0.222 for the lanes, 0.104 for the lane post select, 0.096 for
+the register sets' crossings, 0.092 and 0.066 for the prefetcher's walk pass
+and the rest of it, 0.083 for the row mapper, 0.068 for the APB slave, and
+0.055 for the lookup's pass, with 0.096 mm2 of cells added by repair and
 ties. The ECO's 3% (0.04 mm2) and the margin strips are not left free in the
 east region or the lane zone, which stand above their limits. Run 011 to run
-014 record the attempts.
+014 and run 017 record the attempts. Moving the prefetcher's walk into the
+west region brought the east region within its limit in run 017, but the
+east spine still overflowed there, and the west spine then overflowed too.
 
 Area by stage
 ~~~~~~~~~~~~~
@@ -361,19 +363,28 @@ Area by stage
 =============================== ============= ========
 stage                           cell area mm2 growth
 =============================== ============= ========
-synthesis                       1.160
-scan flops and taps             1.357         +17.0%
-placement and repair            1.529         +12.7%
-clock tree and hold             1.600         +4.6%
-routing repair and hold         1.677         +4.8%
+synthesis                       1.190
+scan flops and taps             1.387         +16.6%
+placement and repair            1.473         +6.2%
+clock tree and hold             1.532         +4.0%
+routing repair and hold         1.602         +4.6%
 =============================== ============= ========
 
-The figures are run 015's (``make final`` writes them to
+The figures are run 018's (``make final`` writes them to
 ``build/flow/reports/area_by_stage.txt``). Synthesis keeps a margin of 0.3 ns
 for the scan flops (about 0.2 ns of setup and clock to output at the slow
-corner) and sizing. The long wires between regions are repaired at placement,
-where their lengths are known. Placed, the design needs 1.53 mm2 against the
-1.36 mm2 that the revision's region table assumes.
+corner) and sizing, and prices wire against area, which took the netlist
+from 108,267 to 98,840 cells for 2.6% more cell area and halved the global-route
+overflow together with the slew limit below (run 017). The long wires
+between regions are repaired at placement, where their lengths are known.
+
+The constraints hold data pins to a slew of 1.2 ns, a fifth under the cells'
+own limit of 1.5 ns at the slow corner, which leaves room for the kit
+update's capacitance. With 0.75 ns, placement repair added 11,600 buffers
+(0.11 mm2) in run 015, and placement grew the area by 12.7% against 6.2%.
+The SRAM address and mask pins are held to 0.75 ns in the flow's copy of
+their views. Placed, the design needs 1.47 mm2 against the 1.36 mm2 that the
+revision's region table assumes.
 
 Track budget
 ~~~~~~~~~~~~
@@ -392,30 +403,31 @@ Each path is held to 85% of its met1 and met3 tracks after the global
 router's adjustments (30% of met1 and 20% of met3 held back). The planned
 nets are counted by unit in the synthesized netlist
 (``build/flow/synth/traffic.txt``), the measured ones in the placed design
-and its global routes (floorplan check, run 015).
+and its global routes (floorplan check, run 018).
 
 ====================== ======= ========= =============== ======== ====== ======
 boundary and path      planned placed    global-route    tracks   use    limit
                        nets    nets      wires
 ====================== ======= ========= =============== ======== ====== ======
-west, south band                         191             150      127%   85%
-west, spine                              486             974      50%    85%
-west, north band                         49              53       93%    85%
-west, all              327     563
-east, south band                         233             150      155%   85%
-east, spine                              1,979           974      203%   85%
-east, north band                         72              53       136%   85%
-east, all              637     1,088
+west, south band                         106             150      71%    85%
+west, spine                              454             974      47%    85%
+west, north band                         41              53       78%    85%
+west, all              326     475
+east, south band                         132             150      88%    85%
+east, spine                              1,856           974      191%   85%
+east, north band                         63              53       119%   85%
+east, all              620     1,019
 ====================== ======= ========= =============== ======== ====== ======
 
 At the west boundary the planned buses are the read data and command of
 side 0 (about 200 nets), the fill halves, the row link and the status
 counters. At the east boundary they are the same side buses, the
-prefetcher's walk pass outputs (185 nets), the directory's lookup (about 60),
+prefetcher's walk pass outputs (185 nets), the directory's lookup (65),
 the fill requests and the row link. The placed design carries more because
 repair buffers split long nets and the directory and the prefetcher fill the
-east spine up to the boundary. Global routing of run 015 overflows on 52,954
-gcell edges, most of them in the east spine and the lane zone's east half.
+east spine up to the boundary. Global routing of run 018 overflows on 27,315
+gcell edges, most of them in the east spine, where the directory's own
+wiring needs more tracks than its region holds.
 
 Signals use met1 to met4, and the power grid met4 and met5.
 

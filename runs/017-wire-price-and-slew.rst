@@ -39,8 +39,9 @@ i     c, wire price 2                99,982     38,762   66.3%  71.6%     76.8% 
 
 The slew limit alone took 0.08 mm2 off the placement and most of its setup
 miss, but not the overflow. The wire price alone took 9% of the cells and a
-third of the overflow, for 0.7% more area. Together they halved the overflow.
-Higher prices gave more overflow than 0.5 in these single placements.
+third of the overflow, for 0.7% more area with the macros (trial c: 2.6% more
+cell area). Together they halved the overflow. Higher prices gave more
+overflow than 0.5 in these single placements.
 
 Trials d and e moved the prefetcher's row walk, its tile pass and its walk
 register into the west region, where the row link comes from. The east
@@ -58,6 +59,12 @@ added capacitance, and the flow's copy of the SRAM views holds their address
 and mask pins to 0.75 ns in place of the view's 0.04 ns. Synthesis prices
 wire at 0.5. Run 018 takes them through the whole flow and sign-off.
 
+Trial c's settings were placed again with two other seeds of the global
+placer (``-random_seed`` 2 and 3): the overflow came to 29,719 and 34,466
+gcell edges, placed WNS to -0.709 and -0.364 ns, at 65.3% and 65.7%. The
+seed moves the overflow by about 12%, so the difference between prices of
+0.5 and 1 is within the spread, while every draw of trial c stays far under
+run 015's 52,954. The other trials were placed with one seed only.
+
 Not tried here: an RTL change of the directory, whose area (0.34 mm2) and
-wiring the east region cannot hold at its limit. Each trial is one
-placement, and the spread between seeds was not measured.
+wiring the east region cannot hold at its limit.
