@@ -201,10 +201,14 @@ miss is listed in ``signoff/pending``.
      - The fill unit stands in the lane zone. The frame sequencer stays in
        the west spine beside the register sets, because its active sets feed
        the row mapper there; the lane zone's share of each set travels on the
-       row link. The synthesis margin fell from 1.0 to 0.3 ns. Every unit is
-       fenced, and margin strips are left along both boundaries.
-     - floorplan check, region items (runs 011 to 014); the lane zone and the
-       east region still stand above their limits
+       row link. The synthesis margin fell from 1.0 to 0.3 ns, synthesis
+       prices wire against area, and data slew is held to 1.2 ns in place
+       of 0.75 ns, which took placement repair from +12.7% to +6.2% of
+       area. Every unit is fenced, and margin strips are left along both
+       boundaries.
+     - floorplan check, region items (runs 011 to 014, 017 and 018); placed
+       at 1.47 mm2 (run 018), the lane zone (69.9%) and the east region
+       (70.6%) still stand above their limits
    * - R2-2
      - The directory group did not fit one side's spine: 0.41 mm2 at 88% of
        the east spine.
@@ -213,8 +217,10 @@ miss is listed in ``signoff/pending``.
        takes in the east spine, channels and bands. The prefetcher's walk
        pass (0.09 mm2) moved to the lane zone. A fence that held the
        directory within 1,650 um of the boundary was tried and taken out.
-     - floorplan check (runs 012 and 013); the directory's lookup round trip
-       is the worst setup path of the layout
+     - floorplan check (runs 012, 013 and 017); the directory's lookup round
+       trip is the worst setup path of the layout, and with the prefetcher's
+       walk in the west region the east spine still overflows on the
+       directory's own wiring (run 017)
    * - R2-3
      - The fill beats did not fit the bands: each band needed the 76-wire
        beat bus against 48 to 51 usable tracks.
@@ -243,8 +249,8 @@ miss is listed in ``signoff/pending``.
        the window's first tile (30 wires instead of 100) and the row link
        replaces the row descriptor bus. The bands beside the banks were
        thinned from 40 to 15 um, which gave the spine 41 um.
-     - floorplan check, east cut items (runs 011 to 014); the east spine
-       still carries about twice its tracks
+     - floorplan check, east cut items (runs 011 to 014 and 018); the east
+       spine still carries about twice its tracks (191% in run 018)
 
 RTL changes of the revision
 ---------------------------
