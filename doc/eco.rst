@@ -229,6 +229,37 @@ buffers (2.40%) miss their limits; both are listed in ``signoff/pending``.
 The figures show that the ECO cannot be judged on a frozen layout that does
 not route.
 
+On the layout of run 018
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 018 built the frozen layout with data slew held to 1.2 ns and wire
+priced in synthesis, which took the frozen layout's router violations from
+121,025 to 32,406, and then ran the ECO on it.
+
+====================== ================== ==================== ========================
+figure                 frozen, kit rules  frozen, updated      ECO, updated
+====================== ================== ==================== ========================
+setup WNS              -17.076 ns         -19.586 ns           -9.038 ns
+setup TNS              -7,606 ns          -9,859 ns            -14,178 ns
+hold WNS               +0.050 ns          +0.042 ns            +0.035 ns
+banned cells           1,585              1,585                0
+standard-cell area     1,565,171 um2      1,565,171 um2        1,574,744 um2 (+0.61%)
+hold buffers           1.97% of area      1.97% of area        2.47% of area
+router violations      32,406             -                    86,672
+antenna nets           1,787              -                    218
+====================== ================== ==================== ========================
+
+The ECO split 117 gates, replaced 1,468 delay cells (1,185 of them needing
+a second buffer), added 2,693 buffers and resized 8,489 cells (6,389 down)
+in setup repair, and added 213 hold buffers. The worst setup path of the
+frozen layout with the updated rules is the core reset's recovery into the
+directory, which the repair shortened. Legalization still moved 1,262 cells
+by more than 12 rows, up to 620 um, and the incremental route rested with
+86,672 violations. The area growth now passes; the hold buffers miss,
+because the frozen layout's own hold repair already takes 1.97% and the
+delay cells' replacements add half a point. The ECO's sign-off figures at
+each corner and mode, before and after, are in run 018's record.
+
 Open items
 ----------
 

@@ -2,32 +2,32 @@ name,figure,value
 trg,bench_lane_pixels_per_cycle,0.657
 trg,bench_workload_end_ns,858723
 trg,bench_workload_start_ns,8562
-trg,cell_area_um2,1.63985e+06
+trg,cell_area_um2,1.56517e+06
 trg,core_area_um2,5.5591e+06
 trg,die_area_um2,5.64654e+06
 trg,excepted_endpoints,6980
 trg,exceptions,15
-trg,hold_slack_ns,-0.442803
+trg,hold_slack_ns,0.027877
 trg,max_delays_ns,9.259
 trg,period_ns,9.259
-trg,power_mw,361.146
-trg,setup_slack_ns,-16.5887
-trg,synth_cells,108255
+trg,power_mw,340.64
+trg,setup_slack_ns,-18.2228
+trg,synth_cells,98828
 trg,timed_endpoints,108018
-trg,wire_length_um,9.06089e+06
+trg,wire_length_um,8.42285e+06
 trg_eco,bench_lane_pixels_per_cycle,0.657
 trg_eco,bench_workload_end_ns,858723
 trg_eco,bench_workload_start_ns,8562
-trg_eco,cell_area_um2,1.68984e+06
+trg_eco,cell_area_um2,1.57474e+06
 trg_eco,core_area_um2,5.5591e+06
 trg_eco,die_area_um2,5.64654e+06
 trg_eco,excepted_endpoints,6980
 trg_eco,exceptions,15
-trg_eco,hold_slack_ns,-0.502857
+trg_eco,hold_slack_ns,-0.188003
 trg_eco,max_delays_ns,9.259
 trg_eco,period_ns,9.259
-trg_eco,power_mw,376.279
-trg_eco,setup_slack_ns,-53.6235
-trg_eco,synth_cells,108255
+trg_eco,power_mw,349.864
+trg_eco,setup_slack_ns,-8.81706
+trg_eco,synth_cells,98828
 trg_eco,timed_endpoints,108018
-trg_eco,wire_length_um,1.21036e+07
+trg_eco,wire_length_um,8.77354e+06

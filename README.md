@@ -12,53 +12,57 @@ sky130_sram_macros) for 108 MHz on a 4:1 outline.
 
 ![layout](doc/images/trg_layout.png)
 
-The routed layout of run 015; [placement units by region](doc/images/trg_units.png)
+The routed layout of run 018; [placement units by region](doc/images/trg_units.png)
 and [global-route congestion](doc/images/trg_congestion.png) of the same run.
 
 **The design is not signed off.** The whole sign-off ran from a clean
-checkout of commit 0080cd4 (runs/015) and gave SIGNOFF FAIL for `trg`, with
-21 checks passed. The layout does not route: global routing overflows on
-52,954 gcell edges, most in the east spine beside the directory, and the
-router stops with about 139,000 violations. Routing, DRC, LVS, antennas,
-slew, the clock tree and setup fail with it, and every miss stands with its
-figure and cause in [signoff/pending](signoff/pending). The plan's revised
-floorplan is implemented (fenced regions, the row link, fill halves, the
-directory's narrow lookup), and the runs that tried it are runs/011 to
-runs/015.
+checkout of commit 23dca80 (runs/018; the commits after it change documents,
+the pending list and comments) and gave SIGNOFF OPEN for `trg`, with
+22 checks passed and seven open: routing, antennas, DRC, LVS, slack, clocks
+and electrical. The layout still does not route: global routing overflows
+on 27,315 gcell edges, most in the east spine, where the directory's own
+wiring needs more tracks than its region holds, and the router rests with
+32,406 violations. Every miss stands with its figure and cause in
+[signoff/pending](signoff/pending). Run 018 halved the overflow of run 015
+(52,954) by pricing wire in synthesis and holding data slew to 1.2 ns
+(runs/017); the plan's revised floorplan (fenced regions, the row link,
+fill halves, the directory's narrow lookup) is implemented, and runs/011
+to runs/018 record the attempts. Closing the east spine needs a smaller or
+differently built directory, an RTL change that no run has tried yet.
 
-| target | required | measured (run 015 unless named) |
+| target | required | measured (run 018 unless named) |
 |---|---|---|
-| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | -10.309 ns on 3,081 endpoints; recovery -16.589 ns |
-| setup at tt | >= 0 | -1.166 ns on 37 endpoints |
-| hold at every corner | >= 0 | -0.443 / -0.251 / -0.154 ns at ss / tt / ff, on 24 to 31 fill_rsp_data inputs |
-| scan shift at 25 MHz | setup and hold >= 0 | setup met; hold as above at the fill inputs |
-| static IR drop per rail | <= 3% | 0.81% vccd1, 0.83% vssd1 (sign-off's IR check on run 015's layout after the power sources were fixed) |
+| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | -8.236 ns on 2,589 endpoints (the directory lookup); recovery -18.223 ns (core reset into the directory); `scan_out[7]` -8.923 ns in the functional mode |
+| setup at tt and ff | >= 0 | +0.275 and +2.142 ns; recovery -5.327 ns at tt |
+| hold at every corner | >= 0 | met, worst +0.028 ns at ff |
+| scan shift at 25 MHz | setup and hold >= 0 | met |
+| static IR drop per rail | <= 3% | 0.74% vccd1, 0.76% vssd1 |
 | throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.657 |
 | pipeline latency | <= 14 cycles | checked by assertion in every bench run |
 | outline | 4:1, 5,646,000 to 5,647,000 um2 | 4,750.42 x 1,188.64 um, 5,646,540 um2 |
-| standard cells | about 90,000 | 108,255 synthesized |
-| placed cell area | <= 1.36 mm2 | 1.529 mm2 placed, 1.640 mm2 routed |
-| floorplan gate | no overflow, cuts under 85%, regions within 62% and 68% | 52,954 gcell edges; east spine cut 203%; lane zone 71.7%, east 74.6% |
-| routing, DRC, LVS, antennas | clean | 76,320 shorts, 14 DRC rules, 1,220 LVS shorts, 1,262 antenna nets |
-| clock tree | registers within 3% of the period of the mean | 6,439 of 22,071 outside at ss |
+| standard cells | about 90,000 | 98,828 synthesized |
+| placed cell area | <= 1.36 mm2 | 1.473 mm2 placed, 1.565 mm2 at sign-off |
+| floorplan gate | no overflow, cuts under 85%, regions within 62% and 68% | 27,315 gcell edges; east spine cut 191%; lane zone 69.9%, east 70.6% and 75.3% near the zone |
+| routing, DRC, LVS, antennas | clean | 20,811 shorts, 13 DRC rules (9,885 markers), 798 LVS shorts, 1,787 antenna nets |
+| clock tree | registers within 3% of the period of the mean | 7,733 of 22,071 outside at ss, up to +2.75 ns in the directory |
 | equivalence, routed netlist against the RTL | proved | equivalent |
-| coverage | 90% lines and branches | 99.9% and 99.7% |
+| coverage | 90% lines and branches | 99.6% and 99.1% |
 | mutants | 85% and 70% | 27 of 30, 14 of 20 |
+| power, typical workload | - | 340.6 mW |
 | kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | see the ECO section below |
 
 Closed: the RTL with every unit and all twelve macros and the revision's
 links, the bench and its throughput figure, coverage, mutants, the protocol
-models (now with the prefetch walk and the set transfer's hold), the
-constraints of both modes, gate-level simulation, equivalence (sign-off's
-and the team tool's), crossings, power, IR drop (in a run of the IR check
-alone after the power sources were fixed), scan shift and capture, the
-four-state check, the kit update with its check, the ECO stage with its own
-checks (area growth and hold buffers miss), and the hand-off views with
-their pin check. Open: everything
+models, the constraints of both modes, gate-level simulation, equivalence
+(sign-off's and the team tool's), crossings, power, IR drop, hold at every
+corner, setup at tt and ff (recovery at tt still misses), scan shift and
+capture, the four-state check,
+the kit update with its check, the ECO stage with its own checks (hold
+buffers miss), and the hand-off views with their pin check. Open: everything
 that follows from routing, the floorplan gate's region and cut limits, the
-clock tree, setup, recovery and hold at the fill inputs, and 10 lanes
-(`make bench-lanes`, 0.344 against 0.6). Release 1.0 (`signoff run
---release`) was not run, since both configurations fail.
+clock tree, setup and recovery at ss, and 10 lanes (`make bench-lanes`,
+0.344 against 0.6). Release 1.0 (`signoff run --release`) was not run,
+since neither configuration is signed off.
 
 ### Kit update ECO
 
@@ -69,17 +73,18 @@ field by field. `make eco` replaces every banned cell on the frozen routed
 database, repairs with allowed cells, legalizes only new and resized cells
 and routes incrementally ([doc/eco.rst](doc/eco.rst)).
 
-| ECO target | required | measured (run 015) |
+| ECO target | required | measured (run 018) |
 |---|---|---|
-| banned cells left | 0 | 0 of 1,742 |
-| standard-cell area growth | <= 3% | +3.05% |
-| hold buffers | < 2% of cell area | 2.40% (1.95% in the frozen layout) |
+| banned cells left | 0 | 0 of 1,585 |
+| standard-cell area growth | <= 3% | +0.61% |
+| hold buffers | < 2% of cell area | 2.47% (1.97% in the frozen layout) |
 | die, core, rows, macros, pins | unchanged | unchanged |
-| setup WNS at ss, flow's extraction | - | -15.645 ns frozen, -54.174 ns after the ECO |
-| sign-off of `trg_eco` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; routing, antenna, DRC, LVS, clocks, frozen placement, slack and electrical miss |
+| setup WNS at ss, sign-off | - | -8.236 ns frozen, -8.491 ns after the ECO |
+| sign-off of `trg_eco` | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; parasitics fails on one net that the incremental route left open; frozen placement, routing, antenna, DRC, LVS, clocks, slack and electrical open |
 
 The ECO ran on a frozen layout that does not route, so its timing and
-routing figures show what it changes, not a closed layout.
+routing figures show what it changes, not a closed layout. Run 018's record
+has the timing before and after the update at each corner and mode.
 
 ## Using it
 
@@ -108,4 +113,4 @@ doc/ holds the specification (with the region, cut and area tables), the
 interface, the tile cache, the register set transfer, the protocol models,
 verification, integration notes for chip integration, the kit update, the
 ECO and the design review. runs/ holds the table of runs, a record of each
-run that decided something, and runs/signoff.csv, the figures of run 015.
+run that decided something, and runs/signoff.csv, the figures of run 018.
