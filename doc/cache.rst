@@ -3,7 +3,7 @@ TRG tile cache
 
 The tile cache holds the elevation posts and alert bits that the lanes read.
 It is filled over the fill link by a prefetcher that walks each screen row
-ahead of the lanes, and it is read by the post fetch pipeline, stages 1 to 7
+ahead of the lanes, and it is read by the post fetch pipeline, stages 1 to 9
 of the pipeline in the specification. This page gives the cache protocol,
 the pipeline that reads it and what the pipeline hands to the lanes. The
 sub-block that holds all of it is ``post_fetch``.
@@ -44,8 +44,12 @@ window, port 1 reads block row ay and port 0 block row ay+1. With these
 rules every macro port reads at most one word a cycle.
 
 A window spans at most two tile columns and two tile rows. The directory
-set of tile (tx, ty) is (tx[0], ty[0]), so the tiles of one window fall in
-different sets and each set takes one lookup for a window.
+set of tile (tx, ty) is k = {ty[0], tx[0]}, so the tiles of one window fall
+in different sets and each set holds at most one of them. The window's
+first tile is the tile of its smallest post. With first tile (tx, ty), the
+window's tile in set k is (tx + (k[0] xor tx[0]), ty + (k[1] xor ty[0])).
+The need mask of a pass has bit k set when a lane's neighbourhood touches
+the tile in set k.
 
 Directory
 ---------
@@ -59,7 +63,6 @@ field       bits   meaning
 state       2      free, filling or valid
 tag         27     tile_x[12:1], tile_y[12:1], map level
 frame       1      set index of the frame that allocated the entry
-bad         1      the tile's fill ended in error
 held        1      a group at or before the SRAM read stage may still read it
 last        12     group number of the last group that reads it
 =========== ====== ===============================================================
@@ -67,12 +70,13 @@ last        12     group number of the last group that reads it
 A lookup of tile (tx, ty) at level l for a frame with set index f matches
 entry w of set (tx[0], ty[0]) when the entry is not free and its tag and
 frame equal (tx[12:1], ty[12:1], l) and f. Entries of the other set index
-never match, so every frame fetches its own alert bits.
+never match, so every frame fetches its own alert bits. Whether a tile is
+bad is kept in the slot state table, not in the entry.
 
 Group numbers count groups modulo 4096 from reset. The prefetcher numbers
 the groups that it walks, and the pipeline numbers the groups that leave
-the SRAM read stage. Both see the same sequence of groups, so the two
-counts name the same group.
+the SRAM read stage (stage 7). Both see the same sequence of groups, so the
+two counts name the same group.
 
 Entry states
 ~~~~~~~~~~~~
@@ -80,20 +84,155 @@ Entry states
 ================ ============================================ ==================
 from             event                                        to
 ================ ============================================ ==================
-free             prefetcher allocates it for a missing tile   filling, held
-filling          fill unit ends the tile                      valid (bad if the
-                                                              tile ended in error)
-valid, held      the group named by last leaves stage 5       valid, not held
-valid            prefetcher's walk touches it again           valid, held, last
+free             walk allocates it for a missing tile         filling, held
+filling          fill unit ends the tile                      valid
+valid, held      the group named by last leaves stage 7       valid, not held
+valid            walk touches it again                        valid, held, last
                                                               set to that group
-valid, not held  prefetcher allocates it for another tile     filling, held
+valid, not held  walk allocates it for another tile           filling, held
 valid            the last group of the entry's frame leaves   free
-                 stage 5
+                 stage 7
 any              core reset                                   free
 ================ ============================================ ==================
 
 A filling entry has no exit but the end of its tile, so it is never freed,
 evicted or released while its fill is under way.
+
+Compare port
+~~~~~~~~~~~~
+
+Each set has one compare port, shared by the lane lookup and the walk. In
+every cycle one key reaches the directory on the key bus, and all four sets
+compare it. The key names the window's first tile, the map level and the
+set index, and set k compares the window's tile in set k. The lane lookup
+has priority and always gets the port, so the lanes never wait for it. The
+walk puts its key on the bus in every cycle that the lane lookup leaves
+free.
+
+Both requesters keep their last result and take the port only when the key
+changes (below). A walk pass that reuses its kept result still enters the
+directory, because it must touch its entries, but it needs no compare. It
+travels on the key bus's walk fields, which are separate from the key, so
+it can enter in the same cycle as a lane lookup. In the workload run (run
+022) the lane lookup's key changed on 56,800 of its 76,816 passes and the
+walk's on 21,875 of its 38,930, in 92,735 cycles. The port is then busy on
+85% of cycles, which would rise above 100% if every walk pass took it.
+
+Both buses are registered at both ends. The key bus runs from the key
+register in the lane zone to the directory's input register, and the result
+bus from the directory's result register to the lane zone.
+
+============== ===== ==================================================================
+key bus        bits  meaning
+============== ===== ==================================================================
+key_valid      1     the key fields hold a key to compare
+key_walk       1     requester of the key: 0 lane lookup, 1 walk pass
+key_tile_x     13    first tile of the window
+key_tile_y     13
+key_level      3     map level
+key_set_index  1     set index of the group's frame
+walk_valid     1     a walk pass enters the directory. It compares when ``key_walk`` is
+                     1 and reuses the walk's kept result otherwise
+walk_need      4     need mask of the walk pass, bit k for set k
+walk_group     12    group number of the last group of the pass's unit
+============== ===== ==================================================================
+
+The key bus has 49 wires. The lane lookup sends no need mask, because
+every set answers its key and the lane side keeps the sets that it needs.
+
+================ ===== ==================================================================
+result bus       bits  meaning
+================ ===== ==================================================================
+result_valid     1     result of a lane key, two cycles after the key register
+result_hit       4     bit k: the tile in set k matched
+result_way       20    way of the match in set k, 5 bits a set
+walk_done        1     the walk's write register completes a pass
+allocate_valid   1     the walk's write register allocates a slot
+allocate_slot    7     the slot allocated, {k, w}
+================ ===== ==================================================================
+
+The result bus has 34 wires. The result of a walk key stays in the
+directory, in the walk's compare register.
+
+Kept results
+~~~~~~~~~~~~
+
+The lane side keeps its last lookup in two registers.
+
+============ ====== ====================================================================
+register     stage  contents
+============ ====== ====================================================================
+kept key     1      valid bit, first tile, map level, set index and need mask of the
+                    last pass that took the port
+kept ways    4      way of each set in the kept need, loaded from the result of that
+                    pass
+============ ====== ====================================================================
+
+A pass reuses the kept result when the kept key is valid, its first tile,
+map level and set index equal the kept key, and its need mask has no bit
+outside the kept need. It then does not take the port. Any other pass takes
+the port, loads the kept key with its own key and need, and loads the kept
+ways with its result at stage 4. A pass that reuses changes neither. A reusing pass takes its ways
+from the kept ways at stage 4, in the same cycle in which a result from the
+port would have arrived. Passes stay in order from stage 1 to stage 4, so
+the result of the pass that set the kept key always reaches stage 4 first,
+even when it is still in flight while the reusing pass is at stage 1.
+
+The kept need is the need mask of the pass that took the port, not the set
+of its hits. A set that matched but was not needed is held for no group,
+and it may be taken over before a later pass needs it. Because a lane
+lookup is presented only after its group's credit, every tile of its need
+mask is allocated and matches. A lane result that misses a needed set is a
+design error, which an assertion reports.
+
+The reuse is sound because the walk touched each kept entry for every
+group that reuses it. Each entry records the last group that needs it, so
+it stays held until that group leaves stage 7. Every pass between the
+lookup and a pass that reuses it has the same first tile, so the walk passes
+of their units touch only tiles of that 2x2 and never take an entry of a
+set for another tile.
+
+The walk keeps its last result in the same way. The prefetcher keeps the
+first tile, map level, set index and need mask of its last pass that took
+the port, with a valid bit, and loads them when it takes such a pass. The
+directory keeps the ways of the needed sets of the last pass that compared,
+including the slots that the pass allocated, and loads them when that pass
+completes. A walk pass whose first tile, map level and set index equal the
+kept key, and whose need mask lies within the kept need, reuses the kept
+result. It passes the compare stage without a compare, takes the kept ways
+at the allocate stage (where the pass before it has completed), and touches
+its entries there by way, with its own last group. A tile that missed at
+the last compare was allocated by that pass, and only the walk allocates,
+in group order, so the reusing pass finds it in the kept ways and no tile is
+allocated twice.
+
+Core reset clears both valid bits. The kept ways take no reset, because
+they are read only behind a valid kept key. The map level and set index are
+part of both keys, and the next frame always runs on the other set index,
+so a frame start, a head change and a frame release always force a new
+lookup.
+
+Slot states
+~~~~~~~~~~~
+
+The lane zone keeps a state for each of the 128 slots, and the arbiter
+reads it by slot number. The states do not come from a lookup.
+
+=========== ================================================ ==========================
+state       written by                                       when
+=========== ================================================ ==========================
+filling     the directory's allocation (``allocate_slot``)   the walk allocates the slot
+valid       the fill unit                                    the tile ends good
+bad         the fill unit                                    the tile ends in error
+=========== ================================================ ==========================
+
+The filling write reaches the table at least 36 cycles before the tile's
+end, because the tile's request leaves after the allocation and its 18
+beats are taken at most one every two cycles. A tile's end therefore always
+follows its filling write, and a reallocation overwrites valid or bad. The
+table takes no reset. A pass names only slots that its lookup returned, and
+every such slot was written filling before its unit's credit reached
+stage 1.
 
 Prefetch walk
 -------------
@@ -107,8 +246,7 @@ the row's width is walked as one group. Each unit is split into walk passes
 by the rule of the pass split below, with a span of six posts instead of two
 and no alert block test, so that a walk pass covers at most 2x2 tiles and
 usually one or two of the lanes' passes at once. For each walk pass it looks
-up the tiles that the 2x2 neighbourhoods of its lanes touch, one lookup in
-each set.
+up the tiles of its need mask, one lookup in each set.
 
 * A tile that matches an entry marks the entry held and sets its last
   group to the unit's last group.
@@ -119,57 +257,78 @@ each set.
 * When every walk pass of a unit has been written to the directory, its one
   or two groups are walked, and the pipeline gains one credit for each.
 
-The walk takes one walk pass a cycle while no pass waits, so it runs at up
-to two groups a cycle and the lanes at one, and it gains on the lanes after
-every wait. Every tile that a lane's 2x2
-neighbourhood touches is looked up by the walk pass of its unit that holds
-the lane.
+Every tile that a lane's 2x2 neighbourhood touches is looked up by the walk
+pass of its unit that holds the lane. The first walk pass of a unit starts
+at the unit's first lane, so it covers the first lane pass of the unit's
+first group.
 
 Requests leave in the order of allocation, at most one a cycle, while fewer
 than 16 requests are outstanding. A request is outstanding from the cycle
 after ``fill_req_ready`` takes it until its tile has been written. The
-walk does not wait for a request to be sent. While the request queue (16
-entries) is full or a set is full, the walk pass waits at the allocate stage
-and allocates nothing. It touches its matching entries when it completes.
-No other pass allocates while it waits, so these entries cannot be taken
-over in the meantime. The walk stops presenting passes while the credit
-reaches 4,000 groups. Up to eight more groups are numbered in the walk
-pipeline, and stages 2 to 5 hold at most five groups, so every group number
-between stage 5 and the walk is unique.
-The queue lets the walk allocate the 40 or more tiles of a new tile row at
-once, so that the fetch latency overlaps the rows that the lanes still have
-in the cache.
+walk does not wait for a request to be sent. The queue lets the walk
+allocate the 40 or more tiles of a new tile row at once, so that the fetch
+latency overlaps the rows that the lanes still have in the cache.
+
+The walk waits in three places, and none of them repeats a compare.
+
+* A pass that must compare waits in the walk register for a cycle in which
+  the lane lookup leaves the port free.
+* Any pass waits in the walk register while four passes are in flight.
+* A pass waits at the allocate stage while the request queue (16 entries)
+  is full or a set that it misses is full. It chooses its spare entry again
+  in every cycle from the entries' states, allocates nothing meanwhile, and
+  touches its matching entries when it completes. No other pass allocates
+  while it waits, so these entries cannot be taken over in the meantime.
+
+The walk stops presenting passes while the credit reaches 4,000 groups. Up
+to ten more groups are numbered in the walk pipeline (the walk register and
+four passes in flight, two groups each), and stages 2 to 7 with the skid
+buffer hold at most seven groups. The 4,017 group numbers between stage 7
+and the walk are below 4,096, so each is unique.
 
 Walk pipeline
 ~~~~~~~~~~~~~
 
-The walk is pipelined so that the directory compare, the allocation choice
-and the entry writes each take a whole cycle.
+The walk is pipelined so that the key flight, the directory compare, the
+allocation choice and the entry writes each take a whole cycle.
 
 ========== =================================================================
 stage      work
 ========== =================================================================
 pass       walk pass split, tile numbers of the pass (register in the
            prefetcher's pass split)
-present    tile numbers by directory set, need, level, frame and the unit's
-           last group number (walk register in the prefetcher)
-compare    compare of the presented pass with every entry of its sets, hit
-           and way of each set (compare register, with a skid register)
-allocate   spare entry of each set, allocation of the first missing set,
-           completion of the pass (allocate register)
+present    first tile, need mask, level, set index and the unit's last
+           group number, kept key compare (walk register in the
+           prefetcher)
+key        key register, shared with the lane lookup, which has priority
+           for the key fields
+flight     key bus, the directory's input register
+compare    compare of the key in every set, hit and way of each set, or no
+           compare for a pass that reuses (compare register, with two skid
+           registers)
+allocate   kept ways for a pass that reuses, spare entry of each set,
+           allocation of the first missing set, completion of the pass,
+           kept ways loaded when a pass that compared completes (allocate
+           register)
 write      one-hot allocate and touch vectors that enable the entries' clock
            gates, tag and last group data, allocation to the request queue,
-           pass done (write register)
+           ``walk_done`` and ``allocate_slot`` on the result bus (write
+           register)
 ========== =================================================================
 
-The directory takes the presented pass (``walk_valid`` = 1) in every cycle in
-which fewer than three passes are in flight or ``walk_done`` is 1. A pass is
-in flight from the cycle after it was taken until the cycle in which the
-write register reports it done with ``walk_done``. The prefetcher counts the
-passes in flight by the same rule, so no ready signal is needed, and it keeps
-the tiles and credit of each pass in flight until ``walk_done`` reports it.
-Passes complete in the order in which they were taken. In steady state one
-pass is taken, one is decided and one is written in every cycle.
+The prefetcher takes the pass in its walk register into the key register
+when fewer than four passes are in flight, or when it sees ``walk_done`` in
+that cycle, and, for a pass that compares, when the lane lookup does not
+take the key fields. A pass is in flight from the cycle after its take until
+the cycle in which the prefetcher sees its ``walk_done``, one cycle after
+the write register. A pass in the key or input register moves on in every
+cycle, because it must never hold the port, and the compare register and its
+two skid registers take the passes that arrive while the allocate stage
+waits. A pass's place in the count is free again six cycles after its take,
+so the walk takes at most four passes in six cycles, or 1.33 groups a cycle
+at one walk pass a unit, against the lanes' one group a cycle. Passes complete in the order in which they were
+taken, and the prefetcher keeps the tiles and credit of each pass in flight
+until ``walk_done`` reports it.
 
 An allocation or touch decided at the allocate stage is written to the
 entry at the end of the next cycle. The compare of a later pass therefore
@@ -181,10 +340,11 @@ The spare choice leaves out every entry that the write register allocates or
 touches. The allocate stage reads ``walk_can_allocate``, which counts the
 allocation in the write register as a queue entry already taken.
 
-The lane lookup sees an allocation or touch from the cycle after the write
-register, and the credit of a unit from the same cycle, because the
-prefetcher adds it on ``walk_done``. A lane pass therefore never relies on an
-entry that its unit's walk has not yet marked held.
+The prefetcher adds a unit's credit in the cycle after it sees the
+``walk_done`` of the unit's last pass. A lane pass of that unit then
+compares at stage 3 at least three cycles after the write register's entry
+writes, so a lane lookup never relies on an entry that its unit's walk has
+not yet marked held.
 
 The row descriptors of the next frame arrive as soon as its register set is
 taken, so the walk goes on from the last row of one frame into the first
@@ -199,18 +359,19 @@ pointer that moves past each entry so taken. Free entries go first because a
 released entry often holds a tile that the next row will touch again, and
 the pointer spreads the evictions over the set in the order of their
 allocation. An entry is held from its allocation or its last touch
-by the walk until the group named by its last field has left stage 5, the
-SRAM read stage. No group at or before stage 5 can read an entry that is
+by the walk until the group named by its last field has left stage 7, the
+SRAM read stage. No group at or before stage 7 can read an entry that is
 not held, because every group that reads an entry was walked before it was
 looked up, and walking it set the entry's last field to that group or a
 later one.
 
-If the set has no such entry, the set is full. The walk then waits on that
-pass and retries each cycle. Groups ahead of the walk keep moving, because
-their tiles are all allocated, and each group that leaves stage 5 releases
-the entries whose last group it is. A walk unit touches at most 20 tiles of
-one set (one per lane), so a full set always drains to make room for the
-walk pass that waits. This needs at least 2 ``LANES`` entries in a set.
+If the set has no such entry, the set is full. The walk pass then waits at
+the allocate stage and chooses again in each cycle. Groups ahead of the walk
+keep moving, because their tiles are all allocated, and each group that
+leaves stage 7 releases the entries whose last group it is. A walk unit
+touches at most 20 tiles of one set (one per lane), so a full set always
+drains to make room for the walk pass that waits. This needs at least
+2 ``LANES`` entries in a set.
 
 Fill
 ----
@@ -254,7 +415,7 @@ be sent. ``fill_rsp_ready`` is therefore 0 in the cycle after every beat
 that is kept, and the link carries at most one beat every two cycles, or a
 tile in 36 cycles. Beats that are discarded are taken in any cycle. Beat 16
 also waits for an empty alert staging, because it restarts the side's count
-of alert words. The arbiter answers with grants alone, in the stage 4
+of alert words. The arbiter answers with grants alone, in the stage 6
 command, and the side writes its staged word in that cycle. The alert words
 of a macro are written in order, so the side counts them itself. A grant
 comes at the earliest in the cycle after the word's half was sent, when the
@@ -262,12 +423,12 @@ side loads it, so the side always holds the word by the time the grant
 reaches it.
 
 When a tile ends, it waits at the head of the queue until every staged word
-of the tile has been written, and the fill unit then sets the entry valid
-and pops the queue. The next tile's beats are taken meanwhile, but a third
-tile's beats wait until the first has been popped, so the staging holds
-words of at most two tiles. Each staged word is marked with the parity of
-its tile's place in the queue, which tells the ended tile's words from the
-next tile's.
+of the tile has been written. The fill unit then writes the slot's state
+(valid, or bad), tells the directory that the slot is valid and pops the
+queue. The next tile's beats are taken meanwhile, but a third tile's beats
+wait until the first has been popped, so the staging holds words of at most
+two tiles. Each staged word is marked with the parity of its tile's place in
+the queue, which tells the ended tile's words from the next tile's.
 
 Port 0 of a bank goes to the fill write when the group in arbitration reads
 nothing on that port this cycle, or when the write has waited 16 cycles.
@@ -305,9 +466,9 @@ Bad tiles
 * Beats after beat 17 without ``fill_rsp_last`` are discarded up to and
   including the beat that carries it.
 
-In the second and third cases the tile is made valid with its bad flag set
-and ``bad_count`` counts one. Every lane whose 2x2 neighbourhood touches a
-bad tile gets ``bad`` = 1 in its posts, and its other fields are then of no
+In the second and third cases the slot's state becomes bad and
+``bad_count`` counts one. Every lane whose 2x2 neighbourhood touches a bad
+tile gets ``bad`` = 1 in its posts, and its other fields are then of no
 use. A beat that arrives while no request is outstanding is taken, discarded
 and counted in ``discarded_count``. Both counters saturate at 65,535 and are
 cleared by the core reset.
@@ -316,7 +477,7 @@ Frames
 ~~~~~~
 
 Every entry keeps the set index of the frame whose walk allocated it. When
-the group that carries ``frame_end`` leaves stage 5, every valid entry of
+the group that carries ``frame_end`` leaves stage 7, every valid entry of
 that set index becomes free. The frame sequencer does not start another
 frame on a set index until the previous frame on it has left the lanes, so
 no walk of the next frame on that index has started by then, and no entry
@@ -327,23 +488,27 @@ Pipeline
 --------
 
 Stages are counted as in the specification. A group's data reach the lanes
-in cycle 8 when it waits nowhere, as the specification's table requires.
+in cycle 10 when it waits nowhere, as the specification's table requires.
 
 ====== ====================================================================
 stage  work
 ====== ====================================================================
 1      group register (taken from stage 0 with the lane offsets already
-       formed), pass split, window bases and tile numbers of the pass
-2      directory compare of the pass, slot numbers, lane positions in the
-       window, port use of each lane. The pass waits here until its tiles
-       are allocated and the prefetcher has walked its group.
-3      arbitration: lanes served, fill writes on port 0, stall, one command
-       for each side and the lane data for stage 7
-4      command flight, port addresses formed at each side, sampled by the
+       formed), pass split, window bases, tile numbers and need mask of the
+       pass, kept key compare, key register. The pass waits here until the
+       prefetcher holds its group's credit.
+2      key flight to the directory's input register, pass data held in the
+       lane zone
+3      directory compare, result register in the directory
+4      result flight, slot numbers, lane positions in the window, port use
+       of each lane
+5      arbitration: slot states read, lanes served, fill writes on port 0,
+       stall, one command for each side and the lane data for stage 9
+6      command flight, port addresses formed at each side, sampled by the
        SRAMs at the end of the cycle
-5      SRAM read, bank registers at the dout pins
-6      side rotators, window register in the lane zone
-7      lane post select, lane post registers
+7      SRAM read, bank registers at the dout pins
+8      side rotators, window register in the lane zone
+9      lane post select, lane post registers
 ====== ====================================================================
 
 Stage 0 to stage 1 forms, for every lane i, the offsets of its post from
@@ -352,15 +517,22 @@ fractions. The group walk's stage 0 register feeds these adders directly.
 ``group_ready`` comes from a register: a group buffer in front of stage 1
 takes a group offered in a cycle in which stage 1 stays full.
 
-The stall from stage 3 holds the stage 3 register at once. It reaches
-stages 1 and 2 one cycle later, through a registered ready, and a skid
-buffer in front of stage 3 takes the pass that left stage 2 in the meantime.
-Stages 4 to 7 never stall.
+The stall from stage 5 holds the stage 5 register at once. It reaches
+stages 1 to 4 one cycle later, through a registered ready, and a skid
+buffer in front of stage 5 takes the pass that left stage 4 in the
+meantime. Stages 6 to 9 never stall.
+
+The stall does not reach the directory. The input and result registers of
+a lane key move on in every cycle, so that a stall never holds the port.
+A result that arrives while stage 4 is held waits in a result queue of
+three entries in the lane zone, one for each key that can be in stages 2
+to 4 when the stall is seen, and stage 4 takes results from the head of the
+queue in order. Only passes that took the port have an entry.
 
 ``group_ready`` is 0 while the group buffer is full, in the cycle after a
-pass waited at stage 2 or stalled at stage 3, while stage 1 rebases a split
+pass waited at stage 1 or stalled at stage 5, while stage 1 rebases a split
 group, and until the cycle after reset. It is 1 otherwise, so a group that
-waits anywhere in stages 1 to 3 is seen at stage 0 one cycle later.
+waits anywhere in stages 1 to 5 is seen at stage 0 one cycle later.
 
 Pass split
 ~~~~~~~~~~
@@ -378,43 +550,45 @@ At four or more pixels per post, and at 8 lanes or fewer, every group is one
 pass. A pass after the first costs one cycle to rebase the offsets on the
 pass's first lane and one cycle to issue, at stage 1.
 
-Lookup at stage 2
-~~~~~~~~~~~~~~~~~
+Lookup, stages 1 to 4
+~~~~~~~~~~~~~~~~~~~~~
 
-The pass compares its tiles in all four sets in one cycle. It needs only the
-tiles that its lanes' neighbourhoods touch, not every corner of its window,
-because the walk covers the same lanes in wider windows and takes no tile
-that no lane touches. The pass moves on to stage 3 when every tile it needs
-matches an entry (filling or valid) and the prefetcher holds a credit for
-its group. Otherwise it compares again in the next cycle and holds stage 1.
-The last pass of a group spends the credit.
+A pass needs only the tiles that its lanes' neighbourhoods touch, not every
+corner of its window, because the walk covers the same lanes in wider
+windows and takes no tile that no lane touches. The pass waits at stage 1
+until the prefetcher holds a credit for its group, and the last pass of a
+group spends the credit. It then either reuses the kept result or loads the
+key register, as Kept results describes, and moves on in the same cycle.
+The lane lookup never waits for the port.
 
-Arbitration at stage 3
+A pass that took the port gets its hits and ways on the result bus in
+stage 4, or from the head of the result queue after a stall. A pass that
+reuses gets the kept ways at stage 4. In both cases the slot of set k is
+{k, way}.
+
+Arbitration at stage 5
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A lane is served in a cycle when every tile its neighbourhood touches is
-valid and no fill write takes a port 0 that it reads. The command for each
-side enables exactly the words that the served lanes read, so no word of a
-filling slot is ever read. Lanes that are not served stay in the stage 3
-register and are arbitrated again in the next cycle. The pass leaves stage
-3 in the cycle in which its last lanes are served. Each command carries the
-lanes served, whether it completes its group, and the group's tag. A cycle
-with no pass in stage 3 serves no lanes and reads nothing.
+A lane is served in a cycle when every slot its neighbourhood touches is
+valid or bad in the slot state table and no fill write takes a port 0 that
+it reads. The arbiter reads the states of the pass's slots in every cycle
+that the pass is in stage 5, so a tile end written at one edge serves lanes
+from the next cycle. The command for each side enables exactly the words
+that the served lanes read, so no word of a filling slot is ever read. Lanes
+that are not served stay in the stage 5 register and are arbitrated again in
+the next cycle. The pass leaves stage 5 in the cycle in which its last lanes
+are served. Each command carries the lanes served, whether it completes its
+group, and the group's tag. A cycle with no pass in stage 5 serves no lanes
+and reads nothing. A lane whose slot is bad is served like a valid one and
+carries ``bad`` to stage 9.
 
-The arbiter does not look up the directory at stage 3. The pass carries the
-state (filling or valid, and bad) of each entry that its stage 2 lookup hit,
-and the skid buffer and the stage 3 register update it from the fill unit's
-tile ends in every cycle that the pass waits. An entry that a pass holds can
-only go from filling to valid, so this copy always equals the directory's
-state, and the four tile states reach the grant logic from registers.
-
-Stage 7 emission
+Stage 9 emission
 ~~~~~~~~~~~~~~~~
 
 Each lane post register loads in the cycle in which a command that serves
-its lane reaches stage 7, and keeps its value otherwise. A group is emitted
+its lane reaches stage 9, and keeps its value otherwise. A group is emitted
 once: ``posts_valid`` is 1 for one cycle, the cycle after the command that
-completes the group has reached stage 7, with
+completes the group has reached stage 9, with
 
 * ``posts_tag`` the group's tag, unchanged from stage 0, including
   ``lane_mask``,
@@ -444,6 +618,41 @@ Requests that meet
 ================================================ =============================================
 case                                             outcome
 ================================================ =============================================
+a lane lookup and a walk pass that must compare  The lane lookup takes the port. The walk pass
+in one cycle                                     stays in the walk register and takes the port
+                                                 in the next cycle that the lanes leave free.
+a lane lookup and a walk pass that reuses in     Both enter: the lane key on the key fields,
+one cycle                                        the walk pass on the walk fields.
+a kept lane result across a frame start          The first pass of the new frame has the other
+                                                 set index, so it takes the port, also when its
+                                                 first tile and level are those of the last
+                                                 pass. The same holds for the walk.
+a set index change with the same first tile      A new lookup. Entries of the other set index
+                                                 never match.
+a map level change, or a head change, with the   A new lookup, because the level, or the set
+same first tile                                  index of the new head's frame, differs.
+a pass whose need mask has a bit outside the     A new lookup, also when its key equals the
+kept need                                        kept key.
+a group whose first tile repeats while its       The group waits at stage 1 for its credit,
+second tile is still being allocated             which comes only when the walk has allocated
+                                                 the second tile. Its need is not within the
+                                                 kept need, so it takes the port and hits both.
+a reusing pass while the result of the kept key  The kept ways are loaded when that result
+is still in flight                               reaches stage 4, one or more cycles before the
+                                                 reusing pass gets there.
+a bad tile read through a kept result            The bad state comes from the slot state table,
+                                                 so the reusing pass's lanes get ``bad`` = 1,
+                                                 as from a new lookup.
+a stall while lane keys are in stages 2 to 4     The keys are compared, and their results wait
+                                                 in the result queue. The port stays free for
+                                                 the walk.
+a full set below four pixels per post            The walk pass waits at the allocate stage and
+                                                 chooses a spare each cycle, without a compare.
+                                                 The lanes ahead reuse or take the port, and
+                                                 each group that leaves stage 7 releases its
+                                                 entries. Once the lanes have spent their
+                                                 credit they leave the port to the walk's later
+                                                 passes.
 fill write and a read on port 0 of one bank      The write takes the port when no served lane
 in the same cycle                                reads it there, or after 16 cycles of waiting;
                                                  the lanes that need the port then wait.
@@ -451,27 +660,30 @@ fill write to a slot and a read of the same      Never: a read needs a valid slo
 slot                                             goes to a filling one.
 an entry evicted while filling                   Never: only free entries and valid entries
                                                  that are not held can be taken.
-lane lookup hits a filling entry                 The pass moves to stage 3 and its lanes on
-                                                 that tile wait there until the entry is valid.
-lane lookup misses                               The pass waits at stage 2 and compares again.
-set full at allocation                           The walk waits on the pass and retries each
-                                                 cycle until a group leaves stage 5 and
+lane lookup hits a filling entry                 The pass moves to stage 5 and its lanes on
+                                                 that tile wait there until the slot's state
+                                                 is valid or bad.
+lane lookup misses a needed tile                 Never, because it waits for its credit. An
+                                                 assertion reports it.
+set full at allocation                           The walk waits on the pass and chooses again
+                                                 each cycle until a group leaves stage 7 and
                                                  releases an entry.
-walk allocates a tile in the cycle a lane        The lookup misses until the entry is written,
-lookup compares it                               one cycle after the decision, and matches from
-                                                 the cycle after that.
+walk allocates a tile in the cycle a lane        Cannot meet: a lane lookup compares only
+lookup compares it                               tiles of units whose walk has completed.
 walk pass compared while an allocation waits in  The pass takes in the allocation: the same tile
 the write register                               hits the new entry, and a hit on the entry taken
                                                  over becomes a miss.
 allocation choice while the write register       The entry is left out of the spare choice.
 allocates or touches an entry
 walk touches an entry in the cycle its last      The touch wins: the entry stays held with the
-group leaves stage 5                             new last group. A release between the compare
+group leaves stage 7                             new last group. A release between the compare
                                                  and the write leaves the entry unheld for a few
                                                  cycles, in which no other pass can take it.
 allocation and frame release on one entry        The allocation wins.
+filling write and tile end on one slot state     Cannot meet: the filling write comes at least
+                                                 36 cycles before the tile ends.
 fill end and frame release on one entry          Cannot meet: a frame's entries are all valid
-                                                 when its last group leaves stage 5.
+                                                 when its last group leaves stage 7.
 a beat with no request outstanding               Discarded and counted.
 ================================================ =============================================
 

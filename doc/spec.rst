@@ -59,7 +59,11 @@ Sizing
 ``LANES`` is a constant of the package ``trg_pkg``, planned at 8 and accepted
 from 3 to 10. It is set from the first full synthesis to bring the block
 nearest 90,000 standard cells. The cell counts by unit are recorded in the
-run records.
+run records. At 8 lanes the block is estimated at about 99,000 cells, of
+which the directory, with one compare port a set, is about 22,000. With two
+compare ports a set it synthesized to 25,582 cells (run 022). Seven lanes
+would give 4.2 pixels a cycle, short of the 4.37 that six heads need, so
+``LANES`` stays at 8.
 
 The throughput bar holds from 3 to 9 lanes. A group of ``LANES`` adjacent
 pixels at four pixels per post spans ``LANES``/4 posts along the row, and
@@ -105,30 +109,38 @@ Pipeline
 
 Stages are counted from the group descriptor register. A pixel takes at most
 14 cycles from its grid coordinate to the lane output register, bank
-conflicts and tile waits aside. The design uses 12, and keeps two cycles for
-transport registers that placement may need.
+conflicts and tile waits aside. The design uses all 14. The directory
+lookup is registered at both ends and takes the two cycles that were kept
+for transport registers, so none is left, and a transport register that
+placement needs must fit inside a stage's own cycle.
 
 ====== ===================================================================== ===================
 cycle  stage                                                                 place
 ====== ===================================================================== ===================
 0      group descriptor register: base coordinate, step, set index           lane zone
-1      window bases and tile numbers, directory compare                      lane zone and spine
-2      slot numbers, lane coordinates                                        lane zone
-3      arbitration: lanes served, stall, one compact command for each side   lane zone
-4      command flight, port addresses formed at each side, sampled by SRAMs  spine
-5      SRAM read, bank registers at the dout pins                            at each macro
-6      side rotators (port-0 data arrive through the channels)               spine
-7      window register, lane post select, lane post registers                lane zone
-8, 9   horizontal, then vertical interpolation                               lane zone
-10     relative height, band                                                 lane zone
-11     dither, caution and warning masks, color code, lane output register   lane zone
+1      window bases and tile numbers, kept key compare, key register         lane zone
+2      key flight, directory input register                                  spine, east
+3      directory compare, result register in the directory                   spine, east
+4      result flight, slot numbers, lane coordinates                         lane zone
+5      arbitration: slot states, lanes served, stall, one compact command    lane zone
+       for each side
+6      command flight, port addresses formed at each side, sampled by SRAMs  spine
+7      SRAM read, bank registers at the dout pins                            at each macro
+8      side rotators (port-0 data arrive through the channels)               spine
+9      window register, lane post select, lane post registers                lane zone
+10, 11 horizontal, then vertical interpolation                               lane zone
+12     relative height, band                                                 lane zone
+13     dither, caution and warning masks, color code, lane output register   lane zone
 ====== ===================================================================== ===================
 
-The stall from stage 3 holds the stage 3 registers at once. Stages 0 to 2
-see it one cycle later, and a skid buffer in front of stage 3 takes the group
-already in flight, so the stall fanout stays near the arbiter. Stages after
-3 never stall. SRAM read data appear after the falling edge of the sampling
-clock, so the bank registers sit at the dout pins and get half a cycle.
+The stall from stage 5 holds the stage 5 registers at once. Stages 0 to 4
+see it one cycle later, and a skid buffer in front of stage 5 takes the group
+already in flight, so the stall fanout stays near the arbiter. The stall
+does not reach the directory: results of lane keys that return while stage 4
+is held wait in a queue in the lane zone, as TRG tile cache, Pipeline
+describes. Stages after 5 never stall. SRAM read data appear after the
+falling edge of the sampling clock, so the bank registers sit at the dout
+pins and get half a cycle.
 
 A group whose posts do not fit one window of 4x4 posts (below four pixels
 per post, or at 9 and 10 lanes) is served in passes, each of a contiguous
