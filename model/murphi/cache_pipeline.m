@@ -1,6 +1,6 @@
--- post fetch pipeline cycle by cycle: one directory set, the walk, the request queue,
--- the fill unit with its write buffer, stages 1 to 5 with the skid buffer; one rule
--- firing is one clk cycle
+-- post fetch pipeline cycle by cycle: one directory set and its compare port, the walk, the
+-- request queue, the fill unit, the slot state table and stages 1 to 7; one rule firing is
+-- one clk cycle
 
 const
   WAYS: 2;
@@ -14,6 +14,7 @@ const
   AHEAD: 2;
   FAULTS: 0;
   WRITE_WAIT: 1;
+  RESULTS: 3;
 
 type
   way_t: 0..WAYS-1;
@@ -25,13 +26,13 @@ type
   pass_t: 0..PASSES-1;
   beat_t: 0..BEATS;
   state_t: enum { FREE, FILLING, VALID };
+  slot_state_t: enum { SLOT_FILLING, SLOT_VALID, SLOT_BAD };
   fault_t: enum { GOOD, EARLY, LATE };
 
   entry_t: record
     state: state_t;
     tile: tile_t;
     index: index_t;
-    bad: boolean;
     held: boolean;
     last: group_t;
   end;
@@ -44,9 +45,12 @@ type
     whole: boolean;
   end;
 
+  -- need: the pass touches the tile of the modeled set; the key of a pass is its tile and
+  -- set index, so passes with one key read one tile
   group_rec_t: record
     passes: 1..PASSES;
     tile: array[pass_t] of tile_t;
+    need: array[pass_t] of boolean;
   end;
 
   request_t: record
@@ -55,18 +59,27 @@ type
     frame: frame_t;
   end;
 
-  -- a pass from stage 2 on; tile_lanes are the lanes that read this set's tile,
-  -- other_lanes those that read only other sets
+  -- a pass from stage 2 on; port: it took the compare port at stage 1; tile_lanes are the
+  -- lanes that read this set's tile, other_lanes those that read only other sets
   pass_rec_t: record
     full: boolean;
     group: group_t;
     pass: pass_t;
+    port: boolean;
     way: way_t;
     tile_lanes: boolean;
     other_lanes: boolean;
   end;
 
-  -- a command at stage 4 or 5
+  -- a lane key in the directory, and its result
+  lookup_t: record
+    full: boolean;
+    group: group_t;
+    pass: pass_t;
+    hit: boolean;
+    way: way_t;
+  end;
+
   command_t: record
     full: boolean;
     group: group_t;
@@ -79,26 +92,36 @@ type
 var
   directory: directory_t;
   content: array[way_t] of content_t;
+  slot_state: array[way_t] of slot_state_t;
   workload: array[group_t] of group_rec_t;
 
   -- walk: groups below walk_group have their credits, walk_cursor is the group whose
-  -- passes the walk looks up
+  -- passes the walk looks up; walk_waiting: the pass compared, missed and waits to allocate
   walk_group: group_count_t;
   walk_cursor: group_count_t;
   walk_pass: pass_t;
+  walk_waiting: boolean;
 
-  -- requests, oldest first
+  -- the walk's kept result: key and need of the last pass that compared, way of its tile
+  walk_kept_valid: boolean;
+  walk_kept_tile: tile_t;
+  walk_kept_index: index_t;
+  walk_kept_need: boolean;
+  walk_kept_way: way_t;
+
+  -- filling write on its way to the slot state table
+  filling_write: boolean;
+  filling_way: way_t;
+
   queue: array[0..QUEUE-1] of request_t;
   queued: 0..QUEUE;
   outstanding: array[0..OUTSTANDING-1] of request_t;
   sent: 0..OUTSTANDING;
 
-  -- fetch unit
   response_beat: beat_t;
   response_fault: fault_t;
   faults: 0..FAULTS;
 
-  -- fill unit: beats taken for the head tile, one-word write buffer, tile ended
   fill_beat: beat_t;
   fill_discard: boolean;
   fill_bad: boolean;
@@ -106,17 +129,34 @@ var
   buffer_full: boolean;
   buffer_wait: 0..WRITE_WAIT;
 
-  -- stage 1: group, next pass to issue, rebase cycle pending
+  -- stage 1 and the lane's kept key
   stage1_full: boolean;
   stage1_group: group_count_t;
   stage1_pass: pass_t;
   stage1_rebase: boolean;
+  kept_valid: boolean;
+  kept_tile: tile_t;
+  kept_index: index_t;
+  kept_need: boolean;
+
+  -- stages 2 to 4 in the lane zone, the kept ways at stage 4
   stage2: pass_rec_t;
-  skid: pass_rec_t;
   stage3: pass_rec_t;
+  stage4: pass_rec_t;
+  kept_way: way_t;
+
+  -- key register, directory input and result registers, result queue in the lane zone
+  key: lookup_t;
+  input: lookup_t;
+  result: lookup_t;
+  results: array[0..RESULTS-1] of lookup_t;
+  waiting: 0..RESULTS;
+
+  skid: pass_rec_t;
+  stage5: pass_rec_t;
   stall_seen: boolean;
-  stage4: command_t;
-  stage5: command_t;
+  stage6: command_t;
+  stage7: command_t;
   next_group: group_count_t;
   spent_group: group_count_t;
   read_group: group_count_t;
@@ -185,21 +225,32 @@ begin
   return WAYS;
 end;
 
+function lane_needs(p: pass_rec_t; w: way_t): boolean;
+begin
+  return p.full & workload[p.group].need[p.pass]
+    & directory[w].tile = workload[p.group].tile[p.pass]
+    & directory[w].index = index_of(p.group);
+end;
+
 -- a way that a walked group, or a pass or command in flight, still has to read
 function needed(w: way_t): boolean;
 begin
-  if (skid.full & skid.way = w) | (stage3.full & stage3.way = w & stage3.tile_lanes)
-     | (stage4.full & stage4.reads & stage4.way = w)
-     | (stage5.full & stage5.reads & stage5.way = w) then
+  if (skid.full & skid.tile_lanes & skid.way = w)
+     | (stage5.full & stage5.tile_lanes & stage5.way = w)
+     | (stage6.full & stage6.reads & stage6.way = w)
+     | (stage7.full & stage7.reads & stage7.way = w) then
     return true;
   end;
   if directory[w].state = FREE then
     return false;
   end;
+  if lane_needs(stage2, w) | lane_needs(stage3, w) | lane_needs(stage4, w) then
+    return true;
+  end;
   for g: group_t do
     if g >= spent_group & g <= walk_cursor then
       for p: pass_t do
-        if p < workload[g].passes & (g < walk_cursor | p < walk_pass)
+        if p < workload[g].passes & (g < walk_cursor | p < walk_pass) & workload[g].need[p]
            & workload[g].tile[p] = directory[w].tile & index_of(g) = directory[w].index then
           return true;
         end;
@@ -214,7 +265,6 @@ begin
   directory[w].state := FREE;
   undefine directory[w].tile;
   undefine directory[w].index;
-  undefine directory[w].bad;
   undefine directory[w].held;
   undefine directory[w].last;
 end;
@@ -225,6 +275,12 @@ begin
   p.full := false;
 end;
 
+procedure clear_lookup(var l: lookup_t);
+begin
+  undefine l;
+  l.full := false;
+end;
+
 procedure clear_command(var c: command_t);
 begin
   undefine c;
@@ -232,51 +288,59 @@ begin
 end;
 
 procedure cycle(request_ready: boolean; beat_valid: boolean; fault: fault_t;
-                write_now: boolean; other_ready: boolean; pick: way_t;
-                hold: boolean);
+                write_now: boolean; other_ready: boolean; pick: way_t);
 var
   before: directory_t;
   w: 0..WAYS;
   g: group_t;
   t: tile_t;
+  i: index_t;
+  need: boolean;
   stall: boolean;
   tile_served: boolean;
   other_served: boolean;
-  stage3_done: boolean;
-  stage2_moves: boolean;
-  stage2_match: 0..WAYS;
+  stage5_done: boolean;
+  advance: boolean;
   stage1_issues: boolean;
+  reuse: boolean;
+  lane_port: boolean;
+  port_busy: boolean;
+  walk_port: boolean;
+  walk_steps: boolean;
   port_taken: boolean;
   write_done: boolean;
   take_beat: boolean;
   last: boolean;
-  new_stage3: pass_rec_t;
+  answer: lookup_t;
+  compared: lookup_t;
+  bus_taken: boolean;
+  new_stage5: pass_rec_t;
   new_command: command_t;
+  new_key: lookup_t;
   leaving: command_t;
   stall_before: boolean;
   rebase_before: boolean;
   spent_before: group_count_t;
   released_before: array[frame_t] of boolean;
-  beat_ready: boolean;
-  k: 0..QUEUE;
+  k: 0..RESULTS;
+  j: 0..OUTSTANDING;
 begin
   before := directory;
-  leaving := stage5;
+  leaving := stage7;
   stall_before := stall_seen;
   rebase_before := stage1_rebase;
   spent_before := spent_group;
   released_before := released;
-  beat_ready := !buffer_full & !fill_ended;
 
-  -- stage 5: the read
-  if stage5.full & stage5.reads then
-    w := stage5.way;
-    g := stage5.group;
+  -- stage 7: the read
+  if stage7.full & stage7.reads then
+    w := stage7.way;
+    g := stage7.group;
     assert before[w].state = VALID "read of an entry that is not valid";
-    assert before[w].tile = workload[g].tile[stage5.pass] & before[w].index = index_of(g)
+    assert before[w].tile = workload[g].tile[stage7.pass] & before[w].index = index_of(g)
       "read of an entry that holds another tile";
-    if !before[w].bad then
-      assert content[w].tile = workload[g].tile[stage5.pass] & content[w].whole
+    if slot_state[w] != SLOT_BAD then
+      assert content[w].tile = workload[g].tile[stage7.pass] & content[w].whole
         "read returns another tile";
       assert content[w].frame = frame_of(g) "read returns a tile of another frame";
     end;
@@ -294,80 +358,159 @@ begin
     end;
   end;
 
-  -- stage 3: lanes served this cycle
+  -- stage 5: lanes served by the slot states
   tile_served := false;
   other_served := false;
-  if stage3.full then
-    tile_served := stage3.tile_lanes & before[stage3.way].state = VALID & !port_taken;
-    other_served := stage3.other_lanes & other_ready;
+  if stage5.full then
+    tile_served := stage5.tile_lanes & slot_state[stage5.way] != SLOT_FILLING & !port_taken;
+    other_served := stage5.other_lanes & other_ready;
   end;
-  stage3_done := stage3.full
-    & (!stage3.tile_lanes | tile_served) & (!stage3.other_lanes | other_served);
-  stall := stage3.full & !stage3_done;
+  stage5_done := stage5.full
+    & (!stage5.tile_lanes | tile_served) & (!stage5.other_lanes | other_served);
+  stall := stage5.full & !stage5_done;
 
   clear_command(new_command);
   if tile_served | other_served then
     new_command.full := true;
-    new_command.group := stage3.group;
-    new_command.pass := stage3.pass;
-    new_command.way := stage3.way;
+    new_command.group := stage5.group;
+    new_command.pass := stage5.pass;
+    if tile_served then
+      new_command.way := stage5.way;
+    end;
     new_command.reads := tile_served;
-    new_command.completes := stage3_done & stage3.pass + 1 = workload[stage3.group].passes;
+    new_command.completes := stage5_done & stage5.pass + 1 = workload[stage5.group].passes;
   end;
 
-  -- stage 2: compare and credit. It moves while the skid buffer is empty, and may
-  -- also be held by the stall of the cycle before, so that both the registered
-  -- stall and a ready taken from the skid buffer are covered
-  stage2_moves := false;
-  stage2_match := WAYS;
-  if stage2.full then
-    g := stage2.group;
-    stage2_match := match(before, workload[g].tile[stage2.pass], index_of(g));
-    stage2_moves := stage2_match < WAYS & g < walk_group & !skid.full & !(hold & stall_before);
-  end;
+  -- stages 1 to 4 see the stall a cycle late, and move together
+  advance := !stall_before;
 
-  -- stage 1 issues a pass when stage 2 is free or moving
-  stage1_issues := stage1_full & !rebase_before & (!stage2.full | stage2_moves);
-
-  -- stage 3 and the skid buffer
-  clear_pass(new_stage3);
-  if stage2_moves then
-    new_stage3 := stage2;
-    new_stage3.way := stage2_match;
-    new_stage3.tile_lanes := true;
-    new_stage3.other_lanes := true;
-    if stage2.pass + 1 = workload[stage2.group].passes then
-      spent_group := spent_group + 1;
+  -- stage 4: the result from the queue or the bus, or the kept ways
+  clear_pass(new_stage5);
+  clear_lookup(answer);
+  bus_taken := false;
+  if stage4.full & advance then
+    g := stage4.group;
+    new_stage5 := stage4;
+    new_stage5.tile_lanes := workload[g].need[stage4.pass];
+    new_stage5.other_lanes := true;
+    if stage4.port then
+      if waiting > 0 then
+        answer := results[0];
+        k := 0;
+        while k + 1 < RESULTS do
+          results[k] := results[k + 1];
+          k := k + 1;
+        end;
+        undefine results[RESULTS - 1];
+        waiting := waiting - 1;
+      else
+        answer := result;
+        bus_taken := true;
+      end;
+      assert answer.full & answer.group = g & answer.pass = stage4.pass
+        "lane result out of order";
+      if workload[g].need[stage4.pass] then
+        assert answer.hit "lane lookup misses a needed tile";
+      end;
+      kept_way := answer.way;
+    end;
+    if workload[g].need[stage4.pass] then
+      new_stage5.way := kept_way;
+    else
+      undefine new_stage5.way;
     end;
   end;
+
+  -- result queue: a result on the bus that stage 4 does not take waits in order
+  if result.full & !bus_taken then
+    assert waiting < RESULTS "result queue overflow";
+    results[waiting] := result;
+    waiting := waiting + 1;
+  end;
+
+  -- stage 5 and the skid buffer
   if stall then
     if tile_served then
-      stage3.tile_lanes := false;
+      stage5.tile_lanes := false;
     end;
     if other_served then
-      stage3.other_lanes := false;
+      stage5.other_lanes := false;
     end;
-    if stage2_moves then
+    if new_stage5.full then
       assert !skid.full "skid buffer overflow";
-      skid := new_stage3;
+      skid := new_stage5;
     end;
   elsif skid.full then
-    assert !stage2_moves "skid buffer overflow";
-    stage3 := skid;
+    assert !new_stage5.full "skid buffer overflow";
+    stage5 := skid;
     clear_pass(skid);
   else
-    stage3 := new_stage3;
+    stage5 := new_stage5;
   end;
   stall_seen := stall;
 
-  -- stage 2 and stage 1
+  -- stage 1: credit, then the kept key compare; a pass that does not reuse takes the port
+  stage1_issues := stage1_full & !rebase_before & advance & stage1_group < walk_group;
+  reuse := false;
   if stage1_issues then
-    stage2.full := true;
-    stage2.group := stage1_group;
-    stage2.pass := stage1_pass;
-    undefine stage2.way;
-    undefine stage2.tile_lanes;
-    undefine stage2.other_lanes;
+    g := stage1_group;
+    t := workload[g].tile[stage1_pass];
+    i := index_of(g);
+    need := workload[g].need[stage1_pass];
+    reuse := kept_valid & kept_tile = t & kept_index = i & (!need | kept_need);
+  end;
+  lane_port := stage1_issues & !reuse;
+  port_busy := lane_port;
+
+  -- directory: compare of the input register, the key register's flight
+  clear_lookup(compared);
+  if input.full then
+    g := input.group;
+    w := match(before, workload[g].tile[input.pass], index_of(g));
+    compared := input;
+    compared.hit := w < WAYS;
+    if w < WAYS then
+      compared.way := w;
+    else
+      compared.way := 0;
+    end;
+  end;
+  result := compared;
+  input := key;
+
+  clear_lookup(new_key);
+  if lane_port then
+    new_key.full := true;
+    new_key.group := stage1_group;
+    new_key.pass := stage1_pass;
+    undefine new_key.hit;
+    undefine new_key.way;
+    kept_valid := true;
+    kept_tile := t;
+    kept_index := i;
+    kept_need := need;
+  end;
+  key := new_key;
+
+  -- stages 2 to 4 and stage 1
+  if advance then
+    stage4 := stage3;
+    stage3 := stage2;
+    clear_pass(stage2);
+    if stage1_issues then
+      stage2.full := true;
+      stage2.group := stage1_group;
+      stage2.pass := stage1_pass;
+      stage2.port := lane_port;
+      undefine stage2.way;
+      undefine stage2.tile_lanes;
+      undefine stage2.other_lanes;
+      if stage1_pass + 1 = workload[stage1_group].passes then
+        spent_group := spent_group + 1;
+      end;
+    end;
+  end;
+  if stage1_issues then
     if stage1_pass + 1 < workload[stage1_group].passes then
       stage1_pass := stage1_pass + 1;
       stage1_rebase := true;
@@ -375,8 +518,6 @@ begin
       stage1_full := false;
       stage1_pass := 0;
     end;
-  elsif stage2_moves then
-    clear_pass(stage2);
   end;
   if rebase_before then
     stage1_rebase := false;
@@ -389,11 +530,11 @@ begin
     next_group := next_group + 1;
   end;
 
-  -- stages 4 and 5
-  stage5 := stage4;
-  stage4 := new_command;
+  -- stages 6 and 7
+  stage7 := stage6;
+  stage6 := new_command;
 
-  -- group leaves stage 5: release its entries, and the frame's entries at frame end
+  -- group leaves stage 7: release its entries, and the frame's entries at frame end
   if leaving.full & leaving.completes then
     g := leaving.group;
     for v: way_t do
@@ -411,38 +552,60 @@ begin
       end;
       released[frame_of(g)] := true;
     end;
-    assert g = read_group "groups leave stage 5 out of order";
-    assert !(stage2.full & stage2.group = g) & !(skid.full & skid.group = g)
-      & !(stage3.full & stage3.group = g) & !(stage4.full & stage4.group = g)
-      & !(stage5.full & stage5.group = g) & !(stage1_full & stage1_group = g)
-      "group leaves stage 5 with a pass still to read";
+    assert g = read_group "groups leave stage 7 out of order";
+    assert !(stage2.full & stage2.group = g) & !(stage3.full & stage3.group = g)
+      & !(stage4.full & stage4.group = g) & !(skid.full & skid.group = g)
+      & !(stage5.full & stage5.group = g) & !(stage6.full & stage6.group = g)
+      & !(stage7.full & stage7.group = g) & !(stage1_full & stage1_group = g)
+      "group leaves stage 7 with a pass still to read";
     undefine workload[g];
     read_group := read_group + 1;
   end;
 
-  -- walk: one lane pass a cycle, a touch or an allocation names the unit's last group,
-  -- and the unit's groups gain their credits together. A touch wins over the release,
-  -- an allocation over the frame release, and touches go on while the request queue
-  -- is full
-  if walk_cursor < GROUPS & walk_group < spent_before + AHEAD
-     & (frame_of(walk_cursor) < 2 | released_before[frame_of(walk_cursor) - 2]) then
+  -- filling write reaches the slot state table a cycle after the allocation
+  if filling_write then
+    slot_state[filling_way] := SLOT_FILLING;
+  end;
+  filling_write := false;
+  undefine filling_way;
+
+  -- walk: one lane pass a cycle. It compares only when its key changes or its need is not
+  -- in the kept result, and then only in a cycle that the lane lookup leaves free. A pass
+  -- that missed waits on the allocation without comparing again
+  walk_steps := walk_cursor < GROUPS & walk_group < spent_before + AHEAD
+    & (frame_of(walk_cursor) < 2 | released_before[frame_of(walk_cursor) - 2]);
+  if walk_steps then
     g := walk_cursor;
     t := workload[g].tile[walk_pass];
-    w := match(before, t, index_of(g));
-    if w < WAYS then
-      assert directory[w].state != FREE "walk touches an entry freed by the frame release";
-      directory[w].held := true;
-      directory[w].last := unit_last(g);
-      if walk_pass + 1 < workload[g].passes then
-        walk_pass := walk_pass + 1;
+    i := index_of(g);
+    need := workload[g].need[walk_pass];
+    walk_port := !walk_waiting
+      & !(walk_kept_valid & walk_kept_tile = t & walk_kept_index = i & (!need | walk_kept_need));
+    if walk_port & port_busy then
+      walk_steps := false;
+    end;
+  end;
+  if walk_steps & walk_port then
+    walk_kept_valid := true;
+    walk_kept_tile := t;
+    walk_kept_index := i;
+    walk_kept_need := need;
+    undefine walk_kept_way;
+    if need then
+      w := match(before, t, i);
+      if w < WAYS then
+        walk_kept_way := w;
       else
-        walk_pass := 0;
-        walk_cursor := walk_cursor + 1;
-        if unit_last(g) = g then
-          walk_group := g + 1;
-        end;
+        walk_waiting := true;
       end;
-    elsif queued < QUEUE then
+    end;
+  elsif walk_steps & !walk_waiting & need then
+    w := walk_kept_way;
+    assert before[w].state != FREE & before[w].tile = t & before[w].index = i
+      "walk reuses a way that holds another tile";
+  end;
+  if walk_steps & walk_waiting then
+    if queued < QUEUE then
       w := victim(before, pick);
       if w < WAYS then
         if before[w].state = VALID then
@@ -450,14 +613,36 @@ begin
         end;
         directory[w].state := FILLING;
         directory[w].tile := t;
-        directory[w].index := index_of(g);
-        directory[w].held := true;
-        directory[w].last := unit_last(g);
-        undefine directory[w].bad;
+        directory[w].index := i;
+        undefine directory[w].held;
+        undefine directory[w].last;
+        filling_write := true;
+        filling_way := w;
         queue[queued].way := w;
         queue[queued].tile := t;
         queue[queued].frame := frame_of(g);
         queued := queued + 1;
+        walk_kept_way := w;
+        walk_waiting := false;
+      end;
+    end;
+  end;
+
+  -- a touch wins over the release, an allocation over the frame release
+  if walk_steps & !walk_waiting then
+    if need then
+      w := walk_kept_way;
+      assert directory[w].state != FREE "walk touches an entry freed by the frame release";
+      directory[w].held := true;
+      directory[w].last := unit_last(g);
+    end;
+    if walk_pass + 1 < workload[g].passes then
+      walk_pass := walk_pass + 1;
+    else
+      walk_pass := 0;
+      walk_cursor := walk_cursor + 1;
+      if unit_last(g) = g then
+        walk_group := g + 1;
       end;
     end;
   end;
@@ -473,14 +658,19 @@ begin
   if fill_ended & !buffer_full then
     w := outstanding[0].way;
     assert directory[w].state = FILLING "tile end for an entry that is not filling";
+    assert slot_state[w] = SLOT_FILLING "tile end before the slot's filling write";
     directory[w].state := VALID;
-    directory[w].bad := fill_bad;
-    if !fill_bad then
+    if fill_bad then
+      slot_state[w] := SLOT_BAD;
+    else
+      slot_state[w] := SLOT_VALID;
       assert content[w].whole & content[w].tile = directory[w].tile
         "good tile with foreign beats";
     end;
-    for k: 0..OUTSTANDING-2 do
-      outstanding[k] := outstanding[k + 1];
+    j := 0;
+    while j + 1 < OUTSTANDING do
+      outstanding[j] := outstanding[j + 1];
+      j := j + 1;
     end;
     undefine outstanding[OUTSTANDING-1];
     sent := sent - 1;
@@ -490,7 +680,7 @@ begin
     fill_ended := false;
   end;
 
-  take_beat := beat_valid & sent > 0 & beat_ready
+  take_beat := beat_valid & sent > 0 & !buffer_full & !fill_ended
     & (response_beat < BEATS | response_fault = LATE);
   if take_beat then
     if response_beat = 0 then
@@ -552,10 +742,13 @@ begin
   end;
 end;
 
-ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GROUPS do
+ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GROUPS;
+        sparse: 0..GROUPS - 1 do
   startstate "cold start"
   begin
-    -- group g reads tile tg; group wide, if any, reads t1 in a second pass
+    -- group g reads tile tg; group wide, if any, reads t1 in a second pass. Group sparse,
+    -- if the next group has its key, touches no tile of this set, so that the next group's
+    -- need is not in the kept result
     undefine workload;
     workload[0].tile[0] := t0;
     workload[1].tile[0] := t1;
@@ -563,9 +756,12 @@ ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GRO
     workload[3].tile[0] := t3;
     workload[4].tile[0] := t4;
     for g: group_t do
+      workload[g].need[0] := !(g = sparse & g + 1 < GROUPS
+                               & workload[g].tile[0] = workload[g + 1].tile[0]);
       if g = wide then
         workload[g].passes := 2;
         workload[g].tile[1] := t1;
+        workload[g].need[1] := true;
       else
         workload[g].passes := 1;
       end;
@@ -574,10 +770,19 @@ ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GRO
     for w: way_t do
       clear_entry(w);
       undefine content[w];
+      undefine slot_state[w];
     end;
     walk_group := 0;
     walk_cursor := 0;
     walk_pass := 0;
+    walk_waiting := false;
+    walk_kept_valid := false;
+    undefine walk_kept_tile;
+    undefine walk_kept_index;
+    undefine walk_kept_need;
+    undefine walk_kept_way;
+    filling_write := false;
+    undefine filling_way;
     undefine queue;
     queued := 0;
     undefine outstanding;
@@ -595,12 +800,24 @@ ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GRO
     stage1_group := 0;
     stage1_pass := 0;
     stage1_rebase := false;
+    kept_valid := false;
+    undefine kept_tile;
+    undefine kept_index;
+    undefine kept_need;
     clear_pass(stage2);
-    clear_pass(skid);
     clear_pass(stage3);
+    clear_pass(stage4);
+    undefine kept_way;
+    clear_lookup(key);
+    clear_lookup(input);
+    clear_lookup(result);
+    undefine results;
+    waiting := 0;
+    clear_pass(skid);
+    clear_pass(stage5);
     stall_seen := false;
-    clear_command(stage4);
-    clear_command(stage5);
+    clear_command(stage6);
+    clear_command(stage7);
     next_group := 0;
     spent_group := 0;
     read_group := 0;
@@ -611,19 +828,18 @@ ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GRO
 end;
 
 ruleset request_ready: boolean; beat_valid: boolean; fault: fault_t;
-        write_now: boolean; other_ready: boolean; pick: way_t; hold: boolean do
+        write_now: boolean; other_ready: boolean; pick: way_t do
   rule "clk cycle"
     read_group < GROUPS
     & (!request_ready | (queued > 0 & sent < OUTSTANDING))
     & (!beat_valid | sent > 0)
     & (fault = GOOD | (beat_valid & response_beat = 0 & faults < FAULTS))
     & (!write_now | buffer_full)
-    & (!other_ready | (stage3.full & stage3.other_lanes))
+    & (!other_ready | (stage5.full & stage5.other_lanes))
     & (pick = 0 | forall w: way_t do directory[w].state != FREE end)
-    & (!hold | (stall_seen & stage2.full & !skid.full))
   ==>
   begin
-    cycle(request_ready, beat_valid, fault, write_now, other_ready, pick, hold);
+    cycle(request_ready, beat_valid, fault, write_now, other_ready, pick);
   end;
 end;
 
@@ -646,13 +862,18 @@ invariant "every filling entry has exactly one request"
        | exists k: 0..OUTSTANDING-1 do k < sent & outstanding[k].way = w end)
   end;
 
-invariant "a pass in stage 3 reads the entry it compared"
-  stage3.full & stage3.tile_lanes ->
-    (directory[stage3.way].state != FREE
-     & directory[stage3.way].tile = workload[stage3.group].tile[stage3.pass]
-     & directory[stage3.way].index = index_of(stage3.group));
+invariant "a pass in stage 5 reads the entry of its tile"
+  stage5.full & stage5.tile_lanes ->
+    (directory[stage5.way].state != FREE
+     & directory[stage5.way].tile = workload[stage5.group].tile[stage5.pass]
+     & directory[stage5.way].index = index_of(stage5.group));
 
-invariant "groups leave stage 5 in order"
+invariant "the slot state agrees with the directory"
+  forall w: way_t do
+    (directory[w].state = VALID -> slot_state[w] != SLOT_FILLING)
+  end;
+
+invariant "groups leave stage 7 in order"
   read_group <= spent_group & spent_group <= walk_group;
 
 liveness "every group is served"

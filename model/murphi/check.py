@@ -27,23 +27,33 @@ SEEDED = [
      "if r.pass + 1 = workload[r.group].passes then", "if r.pass = 0 then"),
     ("cache_messages", "no frame gate",
      "  & (frame_of(walk_cursor) < 2 | released[frame_of(walk_cursor) - 2])\n", ""),
-    ("cache_pipeline", "stage 2 ignores the skid buffer",
-     "g < walk_group & !skid.full & !(hold & stall_before);", "g < walk_group & !(hold & stall_before);"),
+    ("cache_pipeline", "stages 1 to 4 ignore the stall",
+     "  advance := !stall_before;", "  advance := true;"),
     ("cache_pipeline", "grant on a filling slot",
-     "before[stage3.way].state = VALID & !port_taken", "!port_taken"),
+     "slot_state[stage5.way] != SLOT_FILLING & !port_taken", "!port_taken"),
+    ("cache_pipeline", "allocation leaves the slot state as it was",
+     "    slot_state[filling_way] := SLOT_FILLING;\n", ""),
     ("cache_pipeline", "release on the first pass",
-     "stage3_done & stage3.pass + 1 = workload[stage3.group].passes;", "stage3_done & stage3.pass = 0;"),
-    ("cache_pipeline", "stage 2 without credit",
-     "stage2_match < WAYS & g < walk_group", "stage2_match < WAYS"),
-    ("cache_pipeline", "release wins over a touch",
-     "      directory[w].held := true;\n      directory[w].last := unit_last(g);\n      if walk_pass",
-     "      directory[w].held := before[w].held & !(leaving.full & leaving.completes"
-     " & before[w].last = leaving.group);\n      directory[w].last := unit_last(g);\n      if walk_pass"),
+     "stage5_done & stage5.pass + 1 = workload[stage5.group].passes;", "stage5_done & stage5.pass = 0;"),
+    ("cache_pipeline", "a lane lookup presented before its credit",
+     "advance & stage1_group < walk_group;", "advance;"),
+    ("cache_pipeline", "a kept lane miss reused",
+     "reuse := kept_valid & kept_tile = t & kept_index = i & (!need | kept_need);",
+     "reuse := kept_valid & kept_tile = t & kept_index = i;"),
+    ("cache_pipeline", "a kept lane result reused across a set index change",
+     "reuse := kept_valid & kept_tile = t & kept_index = i & (!need | kept_need);",
+     "reuse := kept_valid & kept_tile = t & (!need | kept_need);"),
+    ("cache_pipeline", "a lane lookup that waits for its credit by comparing each cycle",
+     "  port_busy := lane_port;",
+     "  port_busy := lane_port | (stage1_full & !rebase_before & stage1_group >= walk_group);"),
+    ("cache_pipeline", "a kept walk result reused across a set index change",
+     "walk_kept_valid & walk_kept_tile = t & walk_kept_index = i & (!need | walk_kept_need)",
+     "walk_kept_valid & walk_kept_tile = t & (!need | walk_kept_need)"),
     ("cache_pipeline", "walk misses the second pass of a wide group",
-     "      if walk_pass + 1 < workload[g].passes then\n        walk_pass := walk_pass + 1;",
-     "      if false then\n        walk_pass := walk_pass + 1;"),
+     "    if walk_pass + 1 < workload[g].passes then\n      walk_pass := walk_pass + 1;",
+     "    if false then\n      walk_pass := walk_pass + 1;"),
     ("walk_pipeline", "the write register's allocation is not folded",
-     "  if p.full then\n    if pass_tile(p) = t", "  if false then\n    if pass_tile(p) = t"),
+     "  if p.full & !p.reuse then\n    if pass_tile(p) = t", "  if false then\n    if pass_tile(p) = t"),
     ("walk_pipeline", "a hit on an entry taken over stays a hit",
      "    elsif p.hit & p.way = way then", "    elsif false then"),
     ("walk_pipeline", "spare choice ignores the write register's allocation",
@@ -55,7 +65,7 @@ SEEDED = [
     ("walk_pipeline", "queue room ignores the write register's allocation",
      "queued + (allocating | other_allocating ? 1 : 0) < QUEUE", "queued < QUEUE"),
     ("walk_pipeline", "take ignores the limit of passes in flight",
-     "take := walk_valid & (flight_before != IN_FLIGHT | finishing);", "take := walk_valid;"),
+     "(flight_before != IN_FLIGHT | finishing) & ", ""),
     ("walk_pipeline", "credit on the first walk pass of a unit",
      "    if head.pass + 1 = workload[head.unit].passes then\n      credit_gain",
      "    if head.pass = 0 then\n      credit_gain"),
@@ -65,6 +75,20 @@ SEEDED = [
      "      directory[v].last := write_group;\n    elsif release"),
     ("walk_pipeline", "no frame gate on the row descriptors",
      "\n                     & (frame_of_unit(rows_taken) < 2 | released[frame_of_unit(rows_taken) - 2])", ""),
+    ("walk_pipeline", "the walk's kept result leaves out the slot it allocated",
+     "    kept_hit := true;\n    if allocate_now", "    kept_hit := !allocate_now;\n    if allocate_now"),
+    ("walk_pipeline", "a kept walk result reused across a set index change",
+     "\n        & walk_kept_index = index_of_unit(present.unit));", ");"),
+    ("walk_pipeline", "a kept lane result reused across a set index change",
+     "lane_reuse := lane_kept_valid & lane_kept_tile = t & lane_kept_index = i;",
+     "lane_reuse := lane_kept_valid & lane_kept_tile = t;"),
+    ("walk_pipeline", "a lane lookup presented before its credit",
+     "if lookup.full & lane_advance & credit_before > 0 then", "if lookup.full & lane_advance then"),
+    ("walk_pipeline", "a lane lookup that waits for its credit by comparing each cycle",
+     "  lane_port := lane_issue & !lane_reuse;",
+     "  lane_port := (lane_issue & !lane_reuse) | (lookup.full & credit_before = 0);"),
+    ("walk_pipeline", "allocation leaves the slot state as it was",
+     "    slot_state[filling_way] := SLOT_FILLING;\n", ""),
     ("config_transfer", "presetn of three clk edges",
      "PRESET_CLK_EDGES: 4;", "PRESET_CLK_EDGES: 3;"),
     ("config_transfer", "rst_n of one pclk edge",
@@ -112,7 +136,13 @@ def run(name, out, threads, source=None, label=None):
         verdict = "PASS"
     else:
         reason = re.search(r"error trace for the error:\s*\n\s*(.+)", text)
-        verdict = "FAIL " + (reason.group(1).strip() if reason else f"exit code {code}")
+        liveness = re.search(r'liveness property "([^"]+)" violated', text)
+        if reason:
+            verdict = "FAIL " + reason.group(1).strip()
+        elif liveness:
+            verdict = f"FAIL liveness \"{liveness.group(1)}\" violated"
+        else:
+            verdict = f"FAIL exit code {code}"
     count = states[-1][0] if states else "?"
     return f"{label:16s} {count:>10s} states {seconds:7.1f} s  {verdict}"
 

@@ -1,7 +1,7 @@
 -- prefetch walk cycle by cycle: row descriptors in order, the pass split, the walk
--- register, the directory's compare, skid, allocate and write registers of one directory
--- set, the request queue, the fill link and the lane lookup; one rule firing is one clk
--- cycle
+-- register, the key and input registers of the shared compare port, the directory's
+-- compare, skid, allocate and write registers of one directory set, the request queue, the
+-- fill link, the slot state table and the lane lookup; one rule firing is one clk cycle
 
 const
   WAYS: 2;
@@ -27,6 +27,7 @@ type
   pass_t: 0..PASSES-1;
   flight_count_t: 0..IN_FLIGHT+1;
   state_t: enum { FREE, FILLING, VALID };
+  slot_state_t: enum { SLOT_FILLING, SLOT_VALID };
 
   entry_t: record
     state: state_t;
@@ -48,11 +49,13 @@ type
     tile: array[pass_t] of tile_t;
   end;
 
-  -- a walk pass; hit and way are the compare result for the modeled set
+  -- a walk pass; hit and way are the compare result for the modeled set, reuse marks a
+  -- pass that takes the kept ways instead of a compare
   walk_pass_t: record
     full: boolean;
     unit: unit_t;
     pass: pass_t;
+    reuse: boolean;
     hit: boolean;
     way: way_t;
   end;
@@ -74,26 +77,38 @@ type
     full: boolean;
     group: group_t;
     pass: pass_t;
+    port: boolean;
     way: way_t;
   end;
 
 var
   directory: directory_t;
   content: array[way_t] of content_t;
+  slot_state: array[way_t] of slot_state_t;
   workload: array[unit_t] of unit_rec_t;
 
-  -- prefetcher: pass split and the walk register
+  -- prefetcher: pass split, the walk register and its kept key, the walk_done it sees
   rows_taken: unit_count_t;
   split: walk_pass_t;
   split_rebase: boolean;
   present: walk_pass_t;
   credit: 0..GROUPS;
+  walk_kept_valid: boolean;
+  walk_kept_tile: tile_t;
+  walk_kept_index: index_t;
+  done_seen: boolean;
+
+  -- key register and the directory's input register
+  key_walk: walk_pass_t;
+  input_walk: walk_pass_t;
 
   -- labels of the passes in flight, oldest first, kept for the requests and credits
   labels: array[0..IN_FLIGHT] of label_t;
   in_flight: flight_count_t;
 
-  -- directory walk registers
+  -- directory walk registers, and the hit and way of the last pass that compared
+  kept_hit: boolean;
+  kept_ways: way_t;
   compare: walk_pass_t;
   skid: walk_pass_t;
   allocate: walk_pass_t;
@@ -105,6 +120,10 @@ var
   write_touch_way: way_t;
   write_label: label_t;
 
+  -- filling write on its way to the slot state table
+  filling_write: boolean;
+  filling_way: way_t;
+
   -- walk passes written, in order
   done_unit: unit_count_t;
   done_pass: pass_t;
@@ -115,8 +134,14 @@ var
   outstanding: array[0..OUTSTANDING-1] of request_t;
   sent: 0..OUTSTANDING;
 
-  -- lanes: stage 2 and the pass granted to the banks (stages 3 to 5 as one)
+  -- lanes: stage 1 with the kept key, stages 2 and 3 as one, the pass granted to the
+  -- banks (stages 4 to 7 as one) and the kept ways
   lookup: lane_pass_t;
+  lane_kept_valid: boolean;
+  lane_kept_tile: tile_t;
+  lane_kept_index: index_t;
+  lane2: lane_pass_t;
+  lane_kept_way: way_t;
   reading: lane_pass_t;
   next_group: group_count_t;
   read_group: group_count_t;
@@ -230,6 +255,10 @@ begin
   if directory[w].state = FREE then
     return false;
   end;
+  if lane2.full & lane_tile(lane2.group, lane2.pass) = directory[w].tile
+     & index_of(lane2.group) = directory[w].index then
+    return true;
+  end;
   if lookup.full then
     cursor_group := lookup.group;
     cursor_pass := lookup.pass;
@@ -253,7 +282,7 @@ end;
 -- hit on the entry that it takes over into a miss
 procedure fold(var p: walk_pass_t; way: way_t; t: tile_t; i: index_t);
 begin
-  if p.full then
+  if p.full & !p.reuse then
     if pass_tile(p) = t & index_of_unit(p.unit) = i then
       p.hit := true;
       p.way := way;
@@ -294,8 +323,10 @@ var
   flight_before: flight_count_t;
   w: 0..WAYS;
   g: group_t;
+  t: tile_t;
+  i: index_t;
   folded: walk_pass_t;
-  taken: walk_pass_t;
+  arriving: walk_pass_t;
   allocating: boolean;
   other_allocating: boolean;
   touching: boolean;
@@ -305,8 +336,11 @@ var
   write_tile: tile_t;
   write_index: index_t;
   write_group: group_t;
+  write_unit: unit_t;
+  done_before: boolean;
   head: label_t;
   walk_valid: boolean;
+  walk_compares: boolean;
   take: boolean;
   miss: boolean;
   spare: 0..WAYS;
@@ -323,7 +357,10 @@ var
   release: boolean;
   release_group: group_t;
   lane_read: boolean;
-  lookup_moves: boolean;
+  lane_advance: boolean;
+  lane_issue: boolean;
+  lane_reuse: boolean;
+  lane_port: boolean;
   credit_take: boolean;
   credit_gain: 0..2;
   filled: boolean;
@@ -338,7 +375,8 @@ begin
   allocating := write_allocate;
   other_allocating := write_other;
   touching := write_touch;
-  finishing := write_done;
+  finishing := done_seen;
+  done_before := write_done;
   if allocating then
     allocate_way := write_way;
   end;
@@ -349,15 +387,17 @@ begin
     write_tile := workload[write_label.unit].tile[write_label.pass];
     write_index := index_of_unit(write_label.unit);
     write_group := unit_last(write_label.unit);
+    write_unit := write_label.unit;
   end;
   head := labels[0];
 
-  -- lanes: the granted pass reads when its entry is valid
+  -- lanes: the granted pass reads when its slot state is valid
   lane_read := false;
   release := false;
   if reading.full & serve then
     w := reading.way;
     g := reading.group;
+    assert slot_state[w] = SLOT_VALID "grant on a slot whose state is not valid";
     assert before[w].state = VALID "read of an entry that is not valid";
     assert before[w].tile = lane_tile(g, reading.pass) & before[w].index = index_of(g)
       "read of an entry that holds another tile";
@@ -370,24 +410,32 @@ begin
     end;
   end;
 
-  -- lane lookup at stage 2: a match and a credit
-  lookup_moves := false;
+  -- lane stages 1 to 3 move together when the granted pass moves on. Stage 1 waits for a
+  -- credit, then reuses the kept result or takes the compare port
+  lane_advance := !reading.full | lane_read;
+  lane_issue := false;
+  lane_reuse := false;
   credit_take := false;
-  if lookup.full then
+  if lookup.full & lane_advance & credit_before > 0 then
     g := lookup.group;
-    w := match(before, lane_tile(g, lookup.pass), index_of(g));
-    lookup_moves := w < WAYS & credit_before > 0 & (!reading.full | lane_read);
-    if lookup_moves then
-      assert before[w].held & before[w].last >= g
-        "lane lookup relies on an entry that the walk has not held";
-      credit_take := lookup.pass + 1 = lane_passes(g);
-    end;
+    t := lane_tile(g, lookup.pass);
+    i := index_of(g);
+    lane_issue := true;
+    lane_reuse := lane_kept_valid & lane_kept_tile = t & lane_kept_index = i;
+    credit_take := lookup.pass + 1 = lane_passes(g);
   end;
+  lane_port := lane_issue & !lane_reuse;
 
-  -- allocate stage: spare entry, allocation and completion
+  -- allocate stage: kept ways of a pass that reuses, spare entry, allocation, completion
   folded := allocate;
   if allocating then
     fold(folded, allocate_way, write_tile, write_index);
+  end;
+  if folded.full & folded.reuse then
+    folded.hit := kept_hit;
+    if kept_hit then
+      folded.way := kept_ways;
+    end;
   end;
   miss := folded.full & !folded.hit;
   for v: way_t do
@@ -414,23 +462,33 @@ begin
   -- the pass still misses
   allocate_now := miss & spare < WAYS & can_allocate & other != 1;
   complete := folded.full & (!miss | allocate_now) & other = 0;
+  if complete & !folded.reuse then
+    kept_hit := true;
+    if allocate_now then
+      kept_ways := spare;
+    else
+      kept_ways := folded.way;
+    end;
+  end;
 
-  -- take of the presented pass, with its compare
+  -- compare of the pass in the input register. The key and input registers never hold,
+  -- so the compare and skid registers take what arrives
   compare_move := compare.full & (!allocate.full | complete);
   compare_open := !compare.full | compare_move;
-  walk_valid := present.full & credit_before < LEAD;
-  take := walk_valid & (flight_before != IN_FLIGHT | finishing);
-  if take then
-    taken := present;
-    w := match(before, pass_tile(present), index_of_unit(present.unit));
-    taken.hit := w < WAYS;
-    if w < WAYS then
-      taken.way := w;
-    else
-      undefine taken.way;
-    end;
-    if allocating then
-      fold(taken, allocate_way, write_tile, write_index);
+  clear_pass(arriving);
+  if input_walk.full then
+    arriving := input_walk;
+    if !arriving.reuse then
+      w := match(before, pass_tile(arriving), index_of_unit(arriving.unit));
+      arriving.hit := w < WAYS;
+      if w < WAYS then
+        arriving.way := w;
+      else
+        undefine arriving.way;
+      end;
+      if allocating then
+        fold(arriving, allocate_way, write_tile, write_index);
+      end;
     end;
   end;
   if allocating then
@@ -472,22 +530,45 @@ begin
   if compare_open then
     if skid.full then
       compare := skid;
-      if take then
-        skid := taken;
+      if arriving.full then
+        skid := arriving;
       else
         clear_pass(skid);
       end;
-    elsif take then
-      compare := taken;
+    elsif arriving.full then
+      compare := arriving;
     else
       clear_pass(compare);
     end;
-  elsif take then
+  elsif arriving.full then
     assert !skid.full "walk pass lost in the skid register";
-    skid := taken;
+    skid := arriving;
   end;
 
-  -- passes in flight: labels pushed on a take and popped on walk done, with the credit
+  -- take of the presented pass into the key register. A pass that compares needs a cycle
+  -- that the lane lookup leaves free
+  walk_valid := present.full & credit_before < LEAD;
+  walk_compares := present.full
+    & !(walk_kept_valid & walk_kept_tile = pass_tile(present)
+        & walk_kept_index = index_of_unit(present.unit));
+  take := walk_valid & (flight_before != IN_FLIGHT | finishing) & !(walk_compares & lane_port);
+  input_walk := key_walk;
+  if take then
+    key_walk := present;
+    key_walk.reuse := !walk_compares;
+    undefine key_walk.hit;
+    undefine key_walk.way;
+    if walk_compares then
+      walk_kept_valid := true;
+      walk_kept_tile := pass_tile(present);
+      walk_kept_index := index_of_unit(present.unit);
+    end;
+  else
+    clear_pass(key_walk);
+  end;
+
+  -- passes in flight: labels pushed on a take and popped when the prefetcher sees
+  -- walk_done, with the credit
   credit_gain := 0;
   if finishing then
     assert flight_before > 0 "walk done with no pass in flight";
@@ -501,8 +582,8 @@ begin
     else
       done_pass := done_pass + 1;
     end;
-    for j: 0..IN_FLIGHT-1 do
-      labels[j] := labels[j + 1];
+    for n: 0..IN_FLIGHT-1 do
+      labels[n] := labels[n + 1];
     end;
     undefine labels[IN_FLIGHT];
   end;
@@ -513,8 +594,9 @@ begin
   end;
   in_flight := flight_before + (take ? 1 : 0) - (finishing ? 1 : 0);
   credit := credit_before + credit_gain - (credit_take ? 1 : 0);
+  done_seen := done_before;
 
-  -- request queue, written from the write register with the tile of the oldest label
+  -- request queue, written from the write register with its tag
   if other_allocating then
     assert queued < QUEUE "request queue overflow";
     undefine queue[queued];
@@ -525,8 +607,8 @@ begin
     assert queued < QUEUE "request queue overflow";
     queue[queued].other := false;
     queue[queued].way := allocate_way;
-    queue[queued].tile := workload[head.unit].tile[head.pass];
-    queue[queued].frame := frame_of_unit(head.unit);
+    queue[queued].tile := write_tile;
+    queue[queued].frame := frame_of_unit(write_unit);
     queued := queued + 1;
   end;
 
@@ -551,33 +633,66 @@ begin
       split.full := true;
       split.unit := rows_taken;
       split.pass := 0;
+      undefine split.reuse;
       rows_taken := rows_taken + 1;
     else
       clear_pass(split);
     end;
   end;
 
-  -- lane stage 2 and the granted pass
+  -- lane stages: the compare of a pass that took the port gives its way and loads the
+  -- kept ways, a pass that reuses takes the kept ways
   if lane_read then
     clear_lane(reading);
   end;
-  if lookup_moves then
-    reading.full := true;
-    reading.group := lookup.group;
-    reading.pass := lookup.pass;
-    reading.way := match(before, lane_tile(lookup.group, lookup.pass), index_of(lookup.group));
-    if lookup.pass + 1 < lane_passes(lookup.group) then
-      lookup.pass := lookup.pass + 1;
-    else
-      clear_lane(lookup);
+  if lane_advance then
+    if lane2.full then
+      reading := lane2;
+      g := lane2.group;
+      if lane2.port then
+        w := match(before, lane_tile(g, lane2.pass), index_of(g));
+        assert w < WAYS "lane lookup misses a needed tile";
+        assert before[w].held & before[w].last >= g
+          "lane lookup relies on an entry that the walk has not held";
+        lane_kept_way := w;
+      end;
+      reading.way := lane_kept_way;
+    end;
+    clear_lane(lane2);
+    if lane_issue then
+      lane2 := lookup;
+      lane2.port := lane_port;
+      undefine lane2.way;
+      if lane_port then
+        lane_kept_valid := true;
+        lane_kept_tile := lane_tile(lookup.group, lookup.pass);
+        lane_kept_index := index_of(lookup.group);
+      end;
+      if lookup.pass + 1 < lane_passes(lookup.group) then
+        lookup.pass := lookup.pass + 1;
+      else
+        clear_lane(lookup);
+      end;
     end;
   end;
   if !lookup.full & next_group < GROUPS then
     lookup.full := true;
     lookup.group := next_group;
     lookup.pass := 0;
+    undefine lookup.port;
     undefine lookup.way;
     next_group := next_group + 1;
+  end;
+
+  -- filling write reaches the slot state table a cycle after the write register
+  if filling_write then
+    slot_state[filling_way] := SLOT_FILLING;
+  end;
+  filling_write := allocating;
+  if allocating then
+    filling_way := allocate_way;
+  else
+    undefine filling_way;
   end;
 
   -- fill: the oldest outstanding tile ends
@@ -589,6 +704,8 @@ begin
     assert before[filled_way].tile = outstanding[0].tile
       & before[filled_way].index = outstanding[0].frame % 2
       "request names another tile than its entry";
+    assert slot_state[filled_way] = SLOT_FILLING "tile end before the slot's filling write";
+    slot_state[filled_way] := SLOT_VALID;
   end;
 
   -- entry updates: allocate, then fill end, touch, frame release, release
@@ -640,9 +757,9 @@ begin
     end;
   end;
 
-  -- group leaves stage 5
+  -- group leaves stage 7
   if release then
-    assert release_group = read_group "groups leave stage 5 out of order";
+    assert release_group = read_group "groups leave stage 7 out of order";
     if frame_end(release_group) then
       released[frame_of(release_group)] := true;
     end;
@@ -674,10 +791,12 @@ begin
 end;
 
 ruleset n0: 1..PASSES; n1: 1..PASSES; t00: tile_t; t01: tile_t; t10: tile_t; t11: tile_t;
-        t2: tile_t; t3: tile_t do
+        t2: tile_t do
   startstate "cold start"
   begin
-    -- the walk passes of each unit and their tiles in the modeled set
+    -- the walk passes of each unit and their tiles in the modeled set. The third frame
+    -- reads the second frame's tile, so that its first key differs from the last one only
+    -- in the set index
     undefine workload;
     workload[0].passes := n0;
     workload[0].tile[0] := t00;
@@ -692,11 +811,27 @@ ruleset n0: 1..PASSES; n1: 1..PASSES; t00: tile_t; t01: tile_t; t10: tile_t; t11
     workload[2].passes := 1;
     workload[2].tile[0] := t2;
     workload[3].passes := 1;
-    workload[3].tile[0] := t3;
+    workload[3].tile[0] := t2;
 
     for w: way_t do
       clear_entry(w);
+      undefine slot_state[w];
     end;
+    walk_kept_valid := false;
+    undefine walk_kept_tile;
+    undefine walk_kept_index;
+    done_seen := false;
+    clear_pass(key_walk);
+    clear_pass(input_walk);
+    undefine kept_hit;
+    undefine kept_ways;
+    filling_write := false;
+    undefine filling_way;
+    lane_kept_valid := false;
+    undefine lane_kept_tile;
+    undefine lane_kept_index;
+    clear_lane(lane2);
+    undefine lane_kept_way;
     rows_taken := 0;
     clear_pass(split);
     split_rebase := false;
@@ -736,11 +871,11 @@ ruleset row_valid: boolean; other: 0..2; request_ready: boolean; fill_end: boole
     read_group < GROUPS
     & (!row_valid | (rows_taken < UNITS
                      & (frame_of_unit(rows_taken) < 2 | released[frame_of_unit(rows_taken) - 2])))
-    & (other = 0 | allocate.full)
+    & (other = 0 | (allocate.full & !allocate.reuse))
     & (other != 1 | queued + (write_allocate | write_other ? 1 : 0) < QUEUE)
     & (!request_ready | (queued > 0 & sent < OUTSTANDING))
     & (!fill_end | sent > 0)
-    & (!serve | (reading.full & directory[reading.way].state = VALID))
+    & (!serve | (reading.full & slot_state[reading.way] = SLOT_VALID))
     & (pick = 0 | forall w: way_t do directory[w].state != FREE end)
   ==>
   begin
@@ -786,8 +921,9 @@ invariant "no two requests for one entry"
       -> outstanding[j].way != outstanding[k].way end end;
 
 invariant "passes in flight agree with the directory's registers"
-  in_flight = (compare.full ? 1 : 0) + (skid.full ? 1 : 0) + (allocate.full ? 1 : 0)
-              + (write_done ? 1 : 0);
+  in_flight = (key_walk.full ? 1 : 0) + (input_walk.full ? 1 : 0) + (compare.full ? 1 : 0)
+              + (skid.full ? 1 : 0) + (allocate.full ? 1 : 0) + (write_done ? 1 : 0)
+              + (done_seen ? 1 : 0);
 
 invariant "at most three passes in flight"
   in_flight <= IN_FLIGHT;
