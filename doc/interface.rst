@@ -60,10 +60,24 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through a two-stage synchronizer in
-its own domain. Each reset must be held low for at least 200 ns with both
-clocks running. That covers the two-stage synchronizer of the out-of-reset
-level in the other domain (three ``pclk`` cycles) and the longest handshake
-in flight.
+its own domain. Both clocks must run while either reset is low.
+
+=========== ========================= ==================================================================
+reset       minimum length            what it must clear
+=========== ========================= ==================================================================
+``presetn`` 40 ns                     The core must drop or take the word or enable vector in its
+                                      request synchronizer and clear its acknowledge, which takes four
+                                      ``clk`` cycles (37.0 ns).
+``rst_n``   50 ns + d x 9.259 ns      The APB side must see the core in reset at two ``pclk`` edges, so
+                                      that it sends every committed set again and forgets any
+                                      acknowledge from before the reset. Any 50 ns holds two edges. d is
+                                      the depth in ``clk`` cycles of regional reset stages between the
+                                      synchronizer and the registers, which is 0 in this design, so the
+                                      minimum is 50 ns.
+=========== ========================= ==================================================================
+
+The handshakes behind these figures are described in TRG register set
+transfer, Minimum reset length.
 
 ========================= ==================================================================
 event                     outcome
@@ -71,16 +85,19 @@ event                     outcome
 ``rst_n`` alone           The core stops at once. ``pix_tvalid``, ``fill_req_valid`` and
                           ``fill_rsp_ready`` are 0 while ``rst_n`` is low and its synchronizer
                           has not released. The tile cache, the output FIFO and the fill status
-                          counters are cleared, and the core holds no register set. The
-                          APB registers keep their values. After release every committed set
-                          is sent again, and no frame starts until every enabled head has
-                          one. The fetch unit must be reset with ``rst_n``.
-``presetn`` alone         The APB registers return to their reset values. A commit in progress
-                          is either taken whole or dropped, and the order is free. The core
-                          ignores the APB side until it leaves reset, keeps the sets that it
-                          holds and goes on rendering. When the APB side leaves reset, ``CTRL``
-                          (0) is sent to the core, so no frame starts after that until
-                          ``CTRL`` is written.
+                          counters are cleared, and the core holds no register set. A set that
+                          was partly sent is dropped. The APB registers keep their values.
+                          After release every committed set is sent again from its committed
+                          registers, so a write that was not committed is never sent, and no
+                          frame starts until every enabled head has a set. The fetch unit must
+                          be reset with ``rst_n``.
+``presetn`` alone         ``CTRL`` and ``COMMIT`` return to 0 and every per-head register reads
+                          0 until it is written. A set in transfer is either taken whole or
+                          dropped, and the order is free. The core ignores the APB side until it
+                          leaves reset, keeps the sets that it holds and goes on rendering.
+                          When the APB side leaves reset, ``CTRL`` (0) is sent to the core, so
+                          no frame starts after that until ``CTRL`` is written. No set is sent
+                          again after a later ``rst_n`` until the head is committed again.
 both                      Each domain as above. Rendering starts once a set has been
                           committed for every enabled head.
 access after release      An APB access in the first ``pclk`` cycle after ``presetn`` is
@@ -159,10 +176,10 @@ offset  name         access fields
 ======= ============ ====== ========================================================
 
 Per-head registers, at 0x100 + 0x40 h for head h = 0 to 5. A write goes to
-a staged copy. A commit copies the staged registers of the head into its
-committed set, which the core takes at the head's next frame start. A commit
-to a head whose previous commit is still pending completes with
-``apb_pslverr`` and has no effect.
+the head's staged registers, and a read returns them. A commit copies the
+staged registers of the head into its committed registers, which are then
+sent to the core and used from the head's next frame start after they
+arrive.
 
 ======= ============ =======================================================================
 offset  name         fields
@@ -182,9 +199,60 @@ offset  name         fields
 0x2C    DENSITY_B    4:0 green low
 ======= ============ =======================================================================
 
-All registers reset to 0. Every field is held in the core as written. The
+``CTRL`` and ``COMMIT`` reset to 0. A per-head register reads 0 after
+``presetn`` until it is written, and a commit sends 0 for every register of
+the head that has not been written since ``presetn``. Bits that the table
+does not define read 0. Every field is held in the core as written. The
 thresholds must decrease from red to green low for the bands to have their
 usual meaning, but the block does not check this.
+
+Commit and transfer
+~~~~~~~~~~~~~~~~~~~
+
+A write to ``COMMIT`` is judged in its setup phase. A 1 in bit h for a head
+whose earlier commit is still pending makes the whole write complete with
+``apb_pslverr``, and no head is committed. Otherwise every head named is
+committed at the end of the access phase, and its ``COMMIT`` bit reads 1 from
+then until the head's set has been sent whole.
+
+A committed set is sent as twelve words in register order, one handshake a
+word, through one channel that all heads share. Heads waiting for the channel
+are served in round-robin order. A set takes 1.65 to 2.35 us when every
+synchronizer resolves in time and at most 3.05 us otherwise. The core holds
+the set at most 27 ``clk`` cycles after its last word, and a frame of the
+head that starts after that uses it. A commit is therefore in use in the
+core at most 3.3 us after its access phase when no other set is waiting, and
+at most 18.6 us when the sets of all five other heads are sent first, as
+after ``rst_n``.
+
+The phases of a head's transfer are: queued, word k in transfer
+(k = 0 to 11, from the cycle in which it is loaded for sending to the end of
+its handshake), and copied in the core. Every access to the head has the same
+outcome in every cycle of a phase:
+
+=============================== ==========================================================================
+access to head h                outcome during its transfer
+=============================== ==========================================================================
+write of a per-head register    Writes the staged register only, without wait states. The transfer
+                                carries the committed registers, so the write is sent with the next
+                                commit.
+read of a per-head register     Returns the staged register, without wait states, and has no effect on
+                                the transfer.
+read of ``COMMIT``              Bit h reads 1 while the head's commit is pending, and 0 during a transfer
+                                that only sends a committed set again after ``rst_n``.
+commit while pending            Completes with ``apb_pslverr`` and has no effect.
+commit while the set is sent    Accepted. The committed registers take the staged ones at the end of
+again after ``rst_n``           the access phase. The word being sent, or loaded for sending at that
+                                edge, is still sent from the older set, and the transfer then starts
+                                again at word 0 with the new set. If that word was word 11, the core
+                                takes the older set whole and then the new one. Otherwise it drops the
+                                older set.
+``rst_n``                       The core drops what it holds of the set. Once the core is out of
+                                reset, the head's committed set is sent again from word 0.
+``presetn``                     Ends the transfer. A set whose word 11 the core had already taken,
+                                or takes within three ``clk`` cycles, is used whole, and any other is
+                                dropped.
+=============================== ==========================================================================
 
 Pixel function
 --------------
