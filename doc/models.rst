@@ -30,14 +30,16 @@ model                   states      time     verdict
 ``cache_messages.m``    576,348     19 s     pass
 ``cache_pipeline.m``    98,126      26 s     pass
 ``walk_pipeline.m``     815,836     155 s    pass
-``config_transfer.m``   309,903     39 s     pass
+``config_transfer.m``   2,475,834   170 s    pass
 ======================= =========== ======== =======
 
 The figures are from ``make model MODEL_THREADS=2`` on the commit that added
 the walk model. Times include the liveness pass, which runs on one thread
 and takes most of the time, and were taken while other jobs shared the
 machine (load average about 17 on 15 cores). The walk model is the one
-near the limit. Its safety pass takes about a minute.
+near the limit. Its safety pass takes about a minute. The transfer model's
+figures are from ``make model-transfer`` on 3 threads on the commit that
+made the transfer word by word, with the load average about 9.
 
 Each model checks safety with assertions and invariants, and liveness with a
 property that must be reachable from every reachable state. The cache models
@@ -245,85 +247,88 @@ liveness             from every reachable state every group can still be read
 Register set transfer
 ---------------------
 
-``config_transfer.m`` models one head channel and channel 6 (the enable
-vector) on both sides, with the request and acknowledge flops, the
-``idle``, ``load``, ``request`` and ``release`` states, ``resend``,
-``has_set``, ``dirty``, ``apb_alive``, ``core_alive``, every two-stage
-synchronizer and both reset synchronizers. Each rule is one edge of ``pclk``
-or ``clk`` in any interleaving, so the clocks have no fixed ratio. A
-synchronizer's first stage may resolve a change one edge late, independently
-of the others, so two levels launched together can arrive a cycle apart.
-Either reset is asserted at any moment, held for a minimum number of edges
-of each clock (``PRESET_PCLK_EDGES``, ``PRESET_CLK_EDGES``,
-``RESET_PCLK_EDGES``, ``RESET_CLK_EDGES``) and then for as long as the model
-likes, and released through its synchronizer. Both resets start asserted.
-Software makes up to 2 commits and 1 ``CTRL`` write, each at any ``pclk``
-edge outside reset.
+``config_transfer.m`` models the set channel of TRG register set transfer
+for 2 heads of 3 words, on both sides: the staged and committed files, the
+held register, the channel's states with ``queued``, ``pending``,
+``has_set``, ``sending`` and the round-robin choice, ``apb_alive``,
+``core_alive``, the request, acknowledge and alive synchronizers, the take,
+the received word, the receive sequence and buffer, the copy into the core's
+copies with ``holds``, and the frame sequencer's load into an active set.
+Each rule is one edge of ``pclk`` or ``clk`` in any interleaving, so the
+clocks have no fixed ratio. A synchronizer's first stage may resolve a change
+one edge late, independently of the others. Either reset is asserted at any
+moment, held for a minimum number of edges of each clock
+(``PRESET_PCLK_EDGES``, ``PRESET_CLK_EDGES``, ``RESET_PCLK_EDGES``,
+``RESET_CLK_EDGES``) and then for as long as the model likes, and released
+through its synchronizer. Both resets start asserted.
 
-The frame sequencer's copy of the head's set into an active set is a
-multi-step action. At any ``clk`` edge outside the core reset at which the
-core holds a set and no copy is running, a copy may start. It reads one
-field of the core's set at each of the next two edges, from the value before
-the edge, as ``frame_seq`` reads one 32-bit word a cycle into its bus
-register. While the copy runs (``copy_busy``) the take of the head channel
-and its acknowledge wait. ``rst_n`` ends a copy without a result. The switch
-``COPY_HOLD`` = 0 removes the wait and gives the transfer of the RTL before
-the hold.
+At any ``pclk`` edge outside its reset, software may write one word of a
+head, or commit a head that is not pending once every word of it has been
+written since its last commit. A write gives the word the head's next
+version, so a word's value names its head and the commit that will carry it,
+and a set is whole when its words hold one head's one version. Commits are
+limited to 2 in all, and writes go on after the last commit, so that a
+write that is never committed exists. At any ``clk`` edge the frame
+sequencer may start to load any head that holds a set and whose copy is not
+being written. A copy of the receive buffer and a load may each stand still
+for an edge, because at 12 words a copy or a load takes longer than the
+handshake of one word, while at 3 words it would not.
 
-The held data are two fields written together. A field that changed since
-the last ``clk`` edge may be captured old or new, so a take during a change
-shows as a mixture.
+Three switches give the designs that the plan's review rejected: the set
+channel reading the staged file (R3-2), words written straight into the
+head's copy with no receive buffer (``BUFFERED`` = 0, R3-3), and a file whose
+read port is both the held data and the APB read port (``SHARED_PORT`` = 1,
+R3-4). Only with ``SHARED_PORT`` = 1 does the model make APB reads, each of
+which holds the port for one ``pclk`` cycle. In the design an APB read
+touches only the staged file and so needs no rule.
 
 ==================== ======================================================================
 check                meaning
 ==================== ======================================================================
-stable held data     held data are never written while the request flop or either stage
-                     of the core's request synchronizer is 1
-whole sets           every take is one committed set, never a mixture, never a head that
-                     was never committed, never older than the copy it replaces. A take
-                     of the same set again only comes from a resend
+stable held data     the held register is never loaded while the request flop or either
+                     stage of the core's request synchronizer is 1, and the core never
+                     takes it in the ``clk`` cycle after it changed
+right word           the core takes the word that the held register's address names
+whole sets           every sequence that the core completes is one commit of its head,
+                     whole, and never older than the set that the head's copy holds
+buffer               no received word is written into the receive buffer while it is full
+whole loads          every load that the frame sequencer completes holds one commit of the
+                     head, whole
 APB reset            a take while the APB side is in reset happens at most three ``clk``
                      edges after ``presetn`` falls
-whole copies         every copy that the frame sequencer completes holds both fields of
-                     one committed set
 settled state        when both sides are out of reset, every synchronizer agrees with its
-                     source, every channel is idle and nothing is pending, the core's copy
-                     equals the committed set of a head with ``has_set`` and its enable
-                     vector equals ``CTRL``
+                     source, the channel is idle, nothing is queued or pending and the
+                     core is neither receiving, copying nor loading, the copy of every head
+                     with ``has_set`` equals its committed file
 liveness             from every reachable state the settled state can be reached
 ==================== ======================================================================
 
 Findings
 --------
 
-Each counterexample was traced and settled. TRG register set transfer and
-the interface document were changed for T1 to T3. The transfer document
-still gives one ``pclk`` edge as the shortest ``rst_n``, and the model shows
-that two are needed.
+Each counterexample was traced and settled. The T rows are those of the
+transfer word by word, and TRG register set transfer and TRG interface
+follow them.
 
 === =============================================================================== ======================================
 ref finding                                                                         outcome
 === =============================================================================== ======================================
-T1  A reset of three ``clk`` edges lets the APB side see a stale ``config_ack``.    Minimum lengths found by the model:
-    ``presetn`` falls while channel 6 is in request, the core's synchronizer        ``presetn`` 4 ``clk`` edges, ``rst_n``
-    resolves the fall late and the core takes the held data whole at the second     2 ``pclk`` edges. The specified 200 ns
-    edge. It clears the acknowledge at the fourth. Released after three edges,      covers both.
-    the APB side samples the old acknowledge, completes its next handshake
-    against it, and rewrites the held data while the core's synchronizer still
-    holds the request. With ``rst_n`` held for one ``pclk`` edge the same
-    happens the other way: the APB side's synchronizer keeps an acknowledge from
-    before the core reset.
-T2  A set is taken twice: a commit accepted while the APB side still sees           Accepted. The repeat carries the same
-    ``core_alive`` as 0 (first cycles after ``presetn`` or power-on) sets           whole set, and a take has no effect
-    ``resend``. A request pending at ``rst_n`` is taken after the reset and then    beyond writing the copy. Setting
-    sent again.                                                                     ``resend`` only on a fall of
-                                                                                    ``core_alive`` seen by the APB side
-                                                                                    was tried and loses a commit.
-T3  The core takes a request up to three ``clk`` edges after ``presetn`` falls,     The interface document says a commit
-    while the interface document said every commit in progress is dropped.          in progress is taken whole or dropped.
-T4  ``apb_alive`` in the core's take condition is redundant: without it every       Information only.
-    check passes, because ``presetn`` clears the request flop, which reaches the
-    core through a synchronizer as deep as that of ``apb_alive``.
+T1  ``presetn`` of three ``clk`` edges lets the APB side see a stale ``set_ack``.   Minimum lengths found by the model:
+    A head is committed and its word 0 requested. ``presetn`` falls after one       ``presetn`` 4 ``clk`` edges, ``rst_n``
+    ``clk`` edge, the core's synchronizer resolves the fall late and the core       2 ``pclk`` edges. TRG interface,
+    takes the word at the next edge. Released after three edges, the APB side       Resets gives 40 ns and 50 ns.
+    samples the acknowledge, and after a new commit loads the held register
+    while the core's synchronizer still holds the request. With ``rst_n`` held
+    for one ``pclk`` edge, the APB side keeps an acknowledge from before the core
+    reset in the same way.
+T2  Without the resend after a core reset, the core's copy stays empty after         The resend is in the design.
+    ``rst_n`` and the settled state never holds the committed set.
+T3  A sequence that a reset cuts is never completed: a word that does not continue   No change. A set is taken whole or
+    the sequence held is dropped and so is the sequence, and the APB side sends      not at all across either reset.
+    word 0 first after any reset of either side.
+T4  ``apb_alive`` in the take condition is redundant here as before: ``presetn``     Information only.
+    clears the request flop, which reaches the core through a synchronizer as
+    deep as that of ``apb_alive``.
 C1  The tile cache protocol as documented passes every check in both models.        No change.
 C2  The models assume that the first beat of a response comes at the earliest in    The interface document, Fill link,
     the cycle after its request is taken, and that no beat arrives without a        now states both.
@@ -357,18 +362,28 @@ W3  The credit that the lane lookup needs is added by ``walk_done`` of a unit's 
     last walk pass, at the same edge as its last touch. A credit on an earlier pass first pass fails the model.
     lets a lane pass move on with an entry that the walk has not yet marked held
     for its group.
-T5  Without the hold of the take during the frame sequencer's copy, the core takes  The RTL's hold passes. The switch
-    a new commit between the two fields of a copy, and the active set holds one     ``COPY_HOLD`` = 0 is a seeded fault.
-    field of each commit. This is the torn set of the commits run. With the hold no
-    copy sees two commits, the transfer still settles after every sequence of
-    commits and resets, and a take after ``presetn`` still comes at most three
-    ``clk`` edges after it.
+T5  The review's designs fail (see the seeded faults). Reading the staged file,   The committed file is sent, the
+    head 0 is committed and word 0 is written again in the next access, before       receive buffer copies only a whole
+    it is sent: the core receives the new word with the committed words 1 and 2     sequence, and the held register is
+    (R3-2). Writing straight into the copy, a core reset in the middle of a          a register of its own. The model
+    transfer leaves a copy of words never written, which the next load takes        passes with all three.
+    (R3-3). Sharing the read port, an APB read of word 1 of head 0 while word 0 is
+    requested makes the core take word 1's data as word 0 (R3-4).
+T6  The copy into a core copy and the frame sequencer's load each go one word a     Both holds are in the RTL, and the
+    cycle in word order, so neither can overtake the other: without stalls in the   model lets each side stand still, so
+    model, removing either hold leaves every check passing. A copy can wait up to   that each hold is needed. A take
+    13 cycles for a load and then takes 12, while the next word can be taken 15     waits while the buffer is full.
+    cycles after the last, so the hold of the take while the buffer is full is
+    needed.
 === =============================================================================== ======================================
 
 Decisions made where the documents are silent:
 
-* A ``resend`` set in the cycle that the channel leaves ``idle`` wins over the
-  clear. TRG register set transfer now says so.
+* ``queued`` set by a core reset in the cycle that chooses word 0 of the head
+  wins over the clear, and a commit's set of ``pending`` wins over the clear
+  at the end of word 11. The words of a set go in register order, a word 0
+  always starts a new sequence, and a commit is refused while pending but
+  accepted during a resend. TRG register set transfer says so.
 * A tile ends at its ``fill_rsp_last``, also after a late last, and its entry
   becomes valid at the edge of its last buffer write.
 * The walk of a frame may start on a set index one cycle after the previous
@@ -383,12 +398,11 @@ Seeded faults
 
 A model whose checks never fail proves little, so ``make model-seeded`` runs
 each model with one fault written into it, and passes only if every faulty
-model fails. The fault that removes the hold of the transfer passes only if
-the model fails on a torn copy. With ``MODEL_THREADS=2`` the 23 faults were
-all caught in about seven minutes, each by the check below. The torn copy
-is found in 27 steps: the core takes the first commit, a copy starts and
-reads field 0, and the take of the second commit at the same edge puts the
-second commit into field 1.
+model fails. The faults of the review's designs, and the take while the
+receive buffer is full, pass only if the model fails on the check named
+below. With ``MODEL_THREADS=2`` the cache models' 18 faults were all caught
+in about seven minutes, and with 3 threads the transfer model's 10 in about
+ten minutes, each by the check below.
 
 ===================== ================================================ ===============================================
 model                 fault                                            caught by
@@ -402,12 +416,21 @@ cache pipeline        release on a group's first pass                  group lea
 cache pipeline        stage 2 moves without a credit                   groups leave stage 5 in order
 cache pipeline        release wins over a touch in the same cycle      eviction of an entry still needed
 cache pipeline        walk misses the second pass of a wide group      eviction of an entry still needed
-register transfer     ``presetn`` of three ``clk`` edges               held data changed while the core could take
-register transfer     ``rst_n`` of one ``pclk`` edge                   held data changed while the core could take
+register transfer     ``presetn`` of three ``clk`` edges               held register changed while the core could take
+register transfer     ``rst_n`` of one ``pclk`` edge                   held register changed while the core could take
 register transfer     no resend after a core reset                     core holds the committed set
-register transfer     ``release`` ends without the acknowledge falling held data changed while the core could take
-register transfer     take during the frame copy (``COPY_HOLD`` = 0)   frame copy took a mixture of two sets (this
-                                                                       message is required, not only a failure)
+register transfer     ``release`` ends without the acknowledge falling held register changed while the core could take
+register transfer     resend from the staged file (R3-2)               core received a set that is not one commit,
+                                                                       whole (required)
+register transfer     no receive buffer, words into the copy (R3-3)    frame sequencer loaded a mixture of two sets
+                                                                       (required)
+register transfer     held data on the APB read port (R3-4)            core took a word from another address
+                                                                       (required)
+register transfer     copy starts while the frame sequencer loads the  frame sequencer loaded a mixture of two sets
+                      head
+register transfer     frame sequencer loads a copy being written       frame sequencer loaded a mixture of two sets
+register transfer     take while the receive buffer is full            receive buffer written while it is copied
+                                                                       (required)
 walk                  write register's allocation not folded           one entry per tile and set index
 walk                  hit on an entry taken over stays a hit           touch of an entry that holds another tile
 walk                  spare choice ignores the write register's        allocation of an entry that is filling or held
@@ -448,8 +471,9 @@ What the models leave out
 * Core resets in the cache models. A core reset frees every entry and resets
   the fetch unit with the core, so it only restarts from the cold start that
   both models begin with.
-* The status channel of the register transfer, which runs the same four
-  states with the roles swapped, heads beyond one, and frame starts.
+* The control and status channels of the register transfer. Each is one
+  held register behind the same handshake, the set channel's case of one
+  word with no sequence.
 * Fairness. Liveness is checked as reachability from every state, so a cycle
   that only an unfair choice of inputs keeps going is not reported.
 * In the walk model: three of the four directory sets, whose allocations
@@ -466,14 +490,16 @@ What the models leave out
   outstanding (1) and a queue of 16 (2). The dir_pass input buffer and its
   output register are left out, because the free arrival of rows covers
   their timing.
-* In the transfer model: a copy of two fields instead of ten words, and no
-  gap between copies. The RTL leaves at least one cycle between the end of
-  a copy and the next, which the model does not need, so it covers more
-  orders than the RTL allows.
+* In the transfer model: 6 heads and 12 words (2 and 3 here), refused
+  commits, which change nothing, the ``written`` bits (software writes every
+  word before a commit), the frame sequencer's choice of head (any head that
+  holds a set, at any edge) and its one-cycle bus register. The stalls of a
+  copy or a load, which the RTL does not have, cover more orders than the
+  RTL allows.
 * The latest RTL changes. The models were written while the RTL of the same
   units was being written, not before it, and were brought in line with the
-  RTL's rules afterwards. The walk pipeline and the hold of a set transfer
-  during the frame sequencer's copy were modeled after the RTL had them.
+  RTL's rules afterwards. The walk pipeline was modeled after the RTL had it.
+  The transfer word by word was modeled before its RTL.
 
 Testbench cases
 ---------------
@@ -485,23 +511,45 @@ against the reference model.
 ======= =========================================================================================
 case    description
 ======= =========================================================================================
-TC-T1a  Write ``CTRL``. Its request rises at the second ``pclk`` edge after the access phase.
-        Hold ``presetn`` low for exactly 200 ns, starting 0, 1, 2, 3 and 4 ``clk`` cycles after
-        that edge, then write ``CTRL`` and ``COMMIT`` in the first ``pclk`` cycle after release.
-        The core's enable vector and sets must equal the registers once the transfers settle,
-        with no mixture.
-TC-T1b  Hold ``rst_n`` low for exactly 200 ns, starting in each ``pclk`` cycle of a head
-        transfer (``load``, ``request``, ``release``) with a ``CTRL`` write pending. The next
-        frame must use the committed set whole.
-TC-T2   Write ``COMMIT`` in the first ``pclk`` cycle after ``presetn`` is released, and assert
-        ``rst_n`` while a head channel is in ``request``. The set is taken twice. The
-        following frames must be identical to those with one take, and ``STATUS`` must show the
-        head holding its set.
-TC-T3   Assert ``presetn`` in each ``clk`` cycle from the commit's request to its acknowledge.
-        The next frame of the head uses the old set or the new one, whole.
-TC-T4   Commits that meet a frame start (``test=commits``): a commit of a head 1 to 12
+TC-T1a  ``presetn`` length (T1). Commit head 0. Its first request rises at the second ``pclk``
+        edge after the access phase. Hold ``presetn`` low for exactly 40 ns, starting 0 to 4
+        ``clk`` cycles after that edge, then write the head, ``COMMIT`` and ``CTRL`` from the
+        first ``pclk`` cycle after release. The head's frames must use one committed set whole,
+        and the new one once ``COMMIT`` reads 0.
+TC-T1b  ``rst_n`` length (T1, T2). Hold ``rst_n`` low for exactly 50 ns, starting in each
+        ``clk`` cycle from the take of a word (``set_ack`` rising) to the fall of its request,
+        for words 0, 5 and 11. The set is sent again from word 0, ``STATUS`` shows the head
+        holding a set, and the next frames use the committed set whole.
+TC-T2   Resend of an uncommitted write (T5, R3-2). Commit head 0 with set A and wait until
+        ``COMMIT`` reads 0. Write ``POS_X`` of head 0 with a new value and do not commit.
+        Pulse ``rst_n`` (50 ns). Every frame of head 0 after the reset uses A, with the old
+        ``POS_X``.
+TC-T3   Writes during the transfer (T5, R3-2). Commit head 0, and in the accesses that follow
+        write all twelve registers of head 0 with values that differ in every word, so that
+        some are written before their word is sent and some after. Frames use the committed
+        set whole, and the new values only after the next commit.
+TC-T4   Each reset alone after each word (T3, R3-3). For k = 0 to 11, commit a head whose new
+        set differs from the old in every word and assert ``rst_n`` alone (50 ns) in the
+        cycle after the core takes word k. No frame of the head starts before the whole set
+        has arrived again, and then it uses the new set. Repeat with ``presetn`` alone
+        (40 ns): the head's next frames use the old set, or the new one only for k = 11,
+        whole.
+TC-T5   APB read-back during the transfer (R3-4). Commit head 0, then read its registers back
+        one after another in every ``pclk`` cycle until ``COMMIT`` reads 0. Every read
+        returns the staged value without wait states, and frames use the committed set
+        whole.
+TC-T6   Commits that meet a frame start (``test=commits``, T6). A commit of a head 1 to 12
         beats before a frame of the same head ends, with successive sets that differ in
-        every word. Every frame must use one committed set whole (T5).
+        every word, timed so that the set's last word arrives in each ``clk`` cycle from 13
+        before to 13 after the frame sequencer starts to load that head. Every frame uses
+        one committed set whole.
+TC-T7   Commit during a resend. Commit heads 0 and 1, pulse ``rst_n``, and while head 0 is
+        sent again commit it with a new set, once for each word k = 0 to 11 in flight. The
+        commit completes without ``apb_pslverr``, frames of head 0 use the old or the new
+        set whole, and the new one once ``COMMIT`` reads 0.
+TC-T8   A full receive buffer (T6). Commit heads 0 and 1 in one write while the frame
+        sequencer loads head 0, so that head 1's word 0 arrives while head 0's set waits
+        to be copied. Both heads' frames use their new sets whole.
 TC-C1   Cold start: the first group of a frame after reset and after a head change to disjoint
         tiles waits at stage 2 until its tiles are allocated. A watchdog on the first beat.
 TC-C2   Full set: one post per pixel at heading 0, so a row needs far more than 32 tiles of a

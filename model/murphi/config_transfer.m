@@ -1,29 +1,33 @@
--- register set transfer between pclk and clk, one head channel and the enable channel
+-- register set transfer between pclk and clk, word by word through one held register
 
 const
+  HEADS: 2;
+  WORDS: 3;
+  HEAD_COMMITS: 2;
   COMMITS: 2;
-  CTRL_WRITES: 1;
-  CTRL_VALUES: 1;
   PRESET_PCLK_EDGES: 0;
   PRESET_CLK_EDGES: 4;
   RESET_PCLK_EDGES: 2;
   RESET_CLK_EDGES: 0;
-  HEAD: 0;
-  ENABLE: 1;
-  COPY_HOLD: 1;
+  BUFFERED: 1;
+  SHARED_PORT: 0;
 
 type
-  channel_t: 0..1;
-  value_t: 0..3;
-  field_t: 0..1;
-  data_t: array[field_t] of value_t;
+  head_t: 0..HEADS-1;
+  word_t: 0..WORDS-1;
+  next_t: 0..WORDS;
+  count_t: 0..HEAD_COMMITS;
+  total_t: 0..COMMITS;
+
+  -- 0 for a word never written, otherwise version n of head h as (n - 1) * HEADS + h + 1
+  value_t: 0..(HEAD_COMMITS + 1) * HEADS;
+  set_t: array[word_t] of value_t;
+
   stages_t: array[0..1] of boolean;
   state_t: enum { IDLE, LOAD, REQUEST, RELEASE };
-  op_t: enum { NONE, COMMIT, CTRL_WRITE };
 
-  -- per-edge choices, one bit per synchronizer or held field
-  late_t: 0..7;
-  pick_t: 0..3;
+  -- per-edge choices, one bit for each synchronizer of the edge's domain
+  late_t: 0..3;
 
   -- a first stage that samples a change may resolve it one edge late
   sync_t: record
@@ -31,18 +35,10 @@ type
     late: boolean;
   end;
 
-  apb_channel_t: record
-    state: state_t;
-    resend: boolean;
-    held: data_t;
-    ack_sync: sync_t;
-    from_resend: boolean;
-  end;
-
-  core_channel_t: record
-    ack: boolean;
-    request_sync: sync_t;
-    copy: data_t;
+  word_record_t: record
+    head: head_t;
+    word: word_t;
+    data: value_t;
   end;
 
 var
@@ -53,10 +49,23 @@ var
   preset_release: stages_t;
   apb_alive: boolean;
   core_alive_sync: sync_t;
-  apb: array[channel_t] of apb_channel_t;
-  has_set: boolean;
-  dirty: boolean;
-  ctrl: value_t;
+  ack_sync: sync_t;
+  state: state_t;
+  request: boolean;
+  sending: boolean;
+  send_head: head_t;
+  send_word: word_t;
+  queued: array[head_t] of boolean;
+  pending: array[head_t] of boolean;
+  has_set: array[head_t] of boolean;
+  staged: array[head_t] of set_t;
+  committed: array[head_t] of set_t;
+  held: word_record_t;
+
+  -- an APB read that holds the shared read port for one pclk cycle (SHARED_PORT only)
+  reading: boolean;
+  read_head: head_t;
+  read_word: word_t;
 
   -- clk domain
   reset_pin: boolean;
@@ -65,18 +74,30 @@ var
   reset_release: stages_t;
   core_alive: boolean;
   apb_alive_sync: sync_t;
-  core: array[channel_t] of core_channel_t;
-  holds: boolean;
-
-  -- frame sequencer's copy of the head's set into an active set, one field an edge
+  request_sync: sync_t;
+  ack: boolean;
+  received_valid: boolean;
+  received: word_record_t;
+  sequence_valid: boolean;
+  sequence_head: head_t;
+  sequence_next: next_t;
+  buffer: set_t;
+  buffer_full: boolean;
   copying: boolean;
-  copy_field: field_t;
-  active: data_t;
+  copy_word: word_t;
+  copy: array[head_t] of set_t;
+  holds: array[head_t] of boolean;
+
+  -- frame sequencer's load of a core copy into an active set, one word an edge
+  loading: boolean;
+  load_head: head_t;
+  load_word: word_t;
+  active: set_t;
 
   -- checker state
-  commits: 0..COMMITS;
-  ctrl_writes: 0..CTRL_WRITES;
-  held_at_clk: array[channel_t] of data_t;
+  commits: array[head_t] of count_t;
+  total_commits: total_t;
+  held_changed: boolean;
   clk_edges_since_preset: 0..4;
 
 function apb_in_reset(): boolean;
@@ -89,30 +110,37 @@ begin
   return reset_pin | !reset_release[1];
 end;
 
-function request(c: channel_t): boolean;
-begin
-  return apb[c].state = REQUEST;
-end;
-
-function whole(d: data_t): boolean;
-begin
-  return d[0] = d[1];
-end;
-
-function bit(x: late_t; i: 0..2): boolean;
+function bit(x: late_t; i: 0..1): boolean;
 begin
   if i = 0 then
     return x % 2 = 1;
-  elsif i = 1 then
-    return (x / 2) % 2 = 1;
   else
-    return (x / 4) % 2 = 1;
+    return x / 2 = 1;
   end;
 end;
 
-function seen(s: sync_t): boolean;
+function value(h: head_t; version: 1..HEAD_COMMITS + 1): value_t;
 begin
-  return s.stage[1];
+  return (version - 1) * HEADS + h + 1;
+end;
+
+function version_of(v: value_t): 0..HEAD_COMMITS + 1;
+begin
+  if v = 0 then
+    return 0;
+  end;
+  return (v - 1) / HEADS + 1;
+end;
+
+-- one commit of head h, every word written for it
+function whole(s: set_t; h: head_t): boolean;
+begin
+  return s[0] != 0 & (s[0] - 1) % HEADS = h & forall w: word_t do s[w] = s[0] end;
+end;
+
+function next_value(h: head_t): value_t;
+begin
+  return value(h, commits[h] + 1);
 end;
 
 function settled(s: sync_t; x: boolean): boolean;
@@ -142,47 +170,96 @@ procedure clear_apb();
 begin
   apb_alive := false;
   clear_sync(core_alive_sync);
-  for c: channel_t do
-    apb[c].state := IDLE;
-    apb[c].resend := false;
-    clear_sync(apb[c].ack_sync);
+  clear_sync(ack_sync);
+  state := IDLE;
+  request := false;
+  sending := false;
+  send_head := 0;
+  send_word := 0;
+  for h: head_t do
+    queued[h] := false;
+    pending[h] := false;
+    has_set[h] := false;
+    undefine committed[h];
+    for w: word_t do
+      staged[h][w] := 0;
+    end;
   end;
-  has_set := false;
-  dirty := true;
-  ctrl := 0;
+  reading := false;
+  undefine read_head;
+  undefine read_word;
 end;
 
 procedure clear_core();
 begin
   core_alive := false;
   clear_sync(apb_alive_sync);
-  for c: channel_t do
-    core[c].ack := false;
-    clear_sync(core[c].request_sync);
-    core[c].copy[0] := 0;
-    core[c].copy[1] := 0;
-  end;
-  holds := false;
+  clear_sync(request_sync);
+  ack := false;
+  received_valid := false;
+  undefine received;
+  sequence_valid := false;
+  undefine sequence_head;
+  undefine sequence_next;
+  undefine buffer;
+  buffer_full := false;
   copying := false;
-  undefine copy_field;
+  undefine copy_word;
+  for h: head_t do
+    holds[h] := false;
+    if BUFFERED = 1 then
+      undefine copy[h];
+    else
+      for w: word_t do
+        copy[h][w] := 0;
+      end;
+    end;
+  end;
+  loading := false;
+  undefine load_head;
+  undefine load_word;
   undefine active;
 end;
 
-procedure write_held(c: channel_t; v: value_t);
+-- the word that the set channel sends: the committed file, never the staged one
+function source(h: head_t; w: word_t): value_t;
 begin
-  assert !core[c].request_sync.stage[0] & !core[c].request_sync.stage[1] & !request(c)
-    "held data changed while the core could take them";
-  apb[c].held[0] := v;
-  apb[c].held[1] := v;
+  return committed[h][w];
 end;
 
-procedure pclk_edge(op: op_t; v: value_t; late: late_t);
+procedure load_held(h: head_t; w: word_t);
+begin
+  assert !request & !request_sync.stage[0] & !request_sync.stage[1]
+    "held register changed while the core could take it";
+  held.head := h;
+  held.word := w;
+  held.data := source(h, w);
+  held_changed := true;
+end;
+
+-- first queued head in round-robin order after the one sent last
+function pick(after: head_t): head_t;
+var
+  candidate: head_t;
+begin
+  for step: 1..HEADS do
+    candidate := (after + step) % HEADS;
+    if queued[candidate] then
+      return candidate;
+    end;
+  end;
+  return after;
+end;
+
+procedure pclk_edge(do_write: boolean; do_commit: boolean; do_read: boolean; h: head_t; w: word_t; late: late_t);
 var
   seen_core_alive: boolean;
-  seen_ack: array[channel_t] of boolean;
-  resend_before: array[channel_t] of boolean;
-  leave: array[channel_t] of boolean;
-  commit_ok: boolean;
+  seen_ack: boolean;
+  advance: boolean;
+  next_head: head_t;
+  next_word: word_t;
+  found: boolean;
+  fresh: boolean;
 begin
   if reset_pin then
     if reset_pclk_edges < RESET_PCLK_EDGES then
@@ -204,120 +281,168 @@ begin
   end;
 
   -- values before the edge
-  seen_core_alive := seen(core_alive_sync);
-  for c: channel_t do
-    seen_ack[c] := seen(apb[c].ack_sync);
-    resend_before[c] := apb[c].resend;
-    leave[c] := false;
-  end;
+  seen_core_alive := core_alive_sync.stage[1];
+  seen_ack := ack_sync.stage[1];
 
   -- synchronizers
   step_sync(core_alive_sync, core_alive, bit(late, 0));
-  for c: channel_t do
-    step_sync(apb[c].ack_sync, core[c].ack, bit(late, c + 1));
-  end;
+  step_sync(ack_sync, ack, bit(late, 1));
   apb_alive := true;
 
-  -- register access
-  commit_ok := false;
-  if op = COMMIT & apb[HEAD].state = IDLE then
-    commit_ok := true;
-    commits := commits + 1;
-  end;
-  if op = CTRL_WRITE then
-    ctrl := v;
-    ctrl_writes := ctrl_writes + 1;
+  -- the read port returns to the set channel
+  if reading then
+    reading := false;
+    undefine read_head;
+    undefine read_word;
+    held_changed := true;
   end;
 
-  -- head channel
-  switch apb[HEAD].state
+  -- set channel
+  advance := false;
+  switch state
   case IDLE:
-    if commit_ok then
-      write_held(HEAD, commits);
-      has_set := true;
-      leave[HEAD] := true;
-      apb[HEAD].from_resend := false;
-    elsif resend_before[HEAD] & seen_core_alive then
-      leave[HEAD] := true;
-      apb[HEAD].from_resend := true;
-    end;
-    if leave[HEAD] then
-      apb[HEAD].state := LOAD;
-    end;
+    advance := true;
   case LOAD:
-    apb[HEAD].state := REQUEST;
+    request := true;
+    state := REQUEST;
   case REQUEST:
-    if seen_ack[HEAD] then
-      apb[HEAD].state := RELEASE;
+    if seen_ack then
+      request := false;
+      state := RELEASE;
     end;
   case RELEASE:
-    if !seen_ack[HEAD] then
-      apb[HEAD].state := IDLE;
+    if !seen_ack then
+      advance := true;
+      state := IDLE;
+      if send_word = WORDS - 1 & !queued[send_head] then
+        sending := false;
+        pending[send_head] := false;
+      end;
     end;
   end;
 
-  -- enable channel
-  switch apb[ENABLE].state
-  case IDLE:
-    if op = CTRL_WRITE | dirty | (resend_before[ENABLE] & seen_core_alive) then
-      apb[ENABLE].from_resend := op != CTRL_WRITE & !dirty;
-      write_held(ENABLE, ctrl);
-      dirty := false;
-      leave[ENABLE] := true;
-      apb[ENABLE].state := LOAD;
+  -- next word: the rest of the sequence, or word 0 of a queued head
+  if advance then
+    found := false;
+    fresh := false;
+    if sending & !queued[send_head] & send_word < WORDS - 1 then
+      found := true;
+      next_head := send_head;
+      next_word := send_word + 1;
+    elsif exists q: head_t do queued[q] end then
+      found := true;
+      fresh := true;
+      next_head := pick(send_head);
+      next_word := 0;
     end;
-  case LOAD:
-    apb[ENABLE].state := REQUEST;
-  case REQUEST:
-    if seen_ack[ENABLE] then
-      apb[ENABLE].state := RELEASE;
+    if found & seen_core_alive then
+      load_held(next_head, next_word);
+      send_head := next_head;
+      send_word := next_word;
+      if fresh then
+        sending := true;
+        queued[next_head] := false;
+      end;
+      state := LOAD;
     end;
-  case RELEASE:
-    if !seen_ack[ENABLE] then
-      apb[ENABLE].state := IDLE;
-    end;
-  end;
-  if op = CTRL_WRITE & !leave[ENABLE] then
-    dirty := true;
   end;
 
-  -- a set of resend has priority over its clear on leaving idle
-  apb[HEAD].resend := (!seen_core_alive & has_set) | (resend_before[HEAD] & !leave[HEAD]);
-  apb[ENABLE].resend := !seen_core_alive | (resend_before[ENABLE] & !leave[ENABLE]);
+  -- register access at the end of the access phase
+  if do_write then
+    staged[h][w] := next_value(h);
+  end;
+  if do_commit then
+    committed[h] := staged[h];
+    commits[h] := commits[h] + 1;
+    total_commits := total_commits + 1;
+    has_set[h] := true;
+    pending[h] := true;
+    queued[h] := true;
+  end;
+  if do_read & SHARED_PORT = 1 then
+    reading := true;
+    read_head := h;
+    read_word := w;
+    held_changed := true;
+  end;
+
+  -- a core reset seen here sends every set again; the set wins over the clear
+  for q: head_t do
+    if !seen_core_alive & has_set[q] then
+      queued[q] := true;
+    end;
+  end;
 end;
 
-procedure take(c: channel_t; pick: pick_t);
+-- what the core samples: the held register, or the shared read port (SHARED_PORT)
+procedure take();
 var
-  captured: data_t;
+  data: value_t;
 begin
-  -- a held field that changed since the last clk edge may be caught old or new
-  captured := apb[c].held;
-  for f: field_t do
-    if apb[c].held[f] != held_at_clk[c][f] & bit(pick, f) then
-      captured[f] := held_at_clk[c][f];
-    end;
-  end;
-
-  assert whole(captured) "core took a mixture of two sets";
+  assert !held_changed "core took the held register while it changed";
   assert !apb_in_reset() | clk_edges_since_preset <= 3
-    "core took a request long after the APB reset";
-
-  if c = HEAD then
-    assert captured[0] > 0 "core took a head that was never committed";
-    assert !holds | captured[0] >= core[c].copy[0] "core took an older set";
-    if holds & captured[0] = core[c].copy[0] then
-      -- a repeat is allowed only from a resend, which copies the same whole set
-      assert apb[c].from_resend "core took a set twice as new";
-    end;
-    holds := true;
+    "core took a word long after the APB reset";
+  data := held.data;
+  if SHARED_PORT = 1 & reading then
+    assert read_head = held.head & read_word = held.word "core took a word from another address";
+    data := committed[read_head][read_word];
   end;
-  core[c].copy := captured;
+  received_valid := true;
+  received.head := held.head;
+  received.word := held.word;
+  received.data := data;
 end;
 
-procedure clk_edge(pick: pick_t; late: late_t; start_copy: boolean);
+procedure complete_sequence();
+begin
+  assert whole(buffer, sequence_head) "core received a set that is not one commit, whole";
+  if holds[sequence_head] & BUFFERED = 1 then
+    assert version_of(buffer[0]) >= version_of(copy[sequence_head][0])
+      "core received a set older than the one it holds";
+  end;
+  buffer_full := true;
+  sequence_valid := false;
+  undefine sequence_next;
+end;
+
+procedure receive(full: boolean);
+begin
+  if BUFFERED = 0 then
+    -- words go straight into the head's copy
+    copy[received.head][received.word] := received.data;
+    if received.word = WORDS - 1 then
+      holds[received.head] := true;
+    end;
+  elsif received.word = 0
+        | (sequence_valid & received.head = sequence_head & received.word = sequence_next) then
+    assert !full "receive buffer written while it is copied";
+    if received.word = 0 then
+      undefine buffer;
+      sequence_head := received.head;
+    end;
+    buffer[received.word] := received.data;
+    if received.word = WORDS - 1 then
+      complete_sequence();
+    else
+      sequence_valid := true;
+      sequence_next := received.word + 1;
+    end;
+  else
+    sequence_valid := false;
+    undefine sequence_next;
+    undefine buffer;
+  end;
+end;
+
+procedure clk_edge(late: late_t; start: 0..HEADS; copy_stall: boolean; load_stall: boolean);
 var
   seen_alive: boolean;
-  seen_request: array[channel_t] of boolean;
+  seen_request: boolean;
+  was_loading: boolean;
+  was_load_head: head_t;
+  was_copying: boolean;
+  was_full: boolean;
+  was_received: boolean;
   busy: boolean;
 begin
   if preset_pin | !preset_release[1] then
@@ -339,67 +464,93 @@ begin
     reset_release[1] := reset_release[0];
     reset_release[0] := true;
   else
-    seen_alive := seen(apb_alive_sync);
-    for c: channel_t do
-      seen_request[c] := seen(core[c].request_sync);
+    seen_alive := apb_alive_sync.stage[1];
+    seen_request := request_sync.stage[1];
+    was_loading := loading;
+    if loading then
+      was_load_head := load_head;
     end;
+    was_copying := copying;
+    was_full := buffer_full;
+    was_received := received_valid;
 
     step_sync(apb_alive_sync, apb_alive, bit(late, 0));
-    for c: channel_t do
-      step_sync(core[c].request_sync, request(c), bit(late, c + 1));
-    end;
+    step_sync(request_sync, request, bit(late, 1));
     core_alive := true;
 
-    -- frame copy reads the core's set as it was before the edge
-    busy := copying;
-    if copying then
-      active[copy_field] := core[HEAD].copy[copy_field];
-      if copy_field = 1 then
-        assert whole(active) "frame copy took a mixture of two sets";
-        assert active[0] > 0 "frame copy of a head that was never committed";
-        copying := false;
-        undefine copy_field;
+    -- frame sequencer, reading the core copy as it was before the edge
+    if loading & load_stall then
+    elsif loading then
+      active[load_word] := copy[load_head][load_word];
+      if load_word = WORDS - 1 then
+        assert whole(active, load_head) "frame sequencer loaded a mixture of two sets";
+        loading := false;
+        undefine load_head;
+        undefine load_word;
         undefine active;
       else
-        copy_field := copy_field + 1;
+        load_word := load_word + 1;
       end;
-    elsif start_copy then
-      copying := true;
-      copy_field := 0;
+    elsif start < HEADS then
+      loading := true;
+      load_head := start;
+      load_word := 0;
     end;
 
-    -- a take of the head waits while its set is being copied
-    for c: channel_t do
-      if seen_request[c] & seen_alive & !core[c].ack then
-        if c = ENABLE | COPY_HOLD = 0 | !busy then
-          take(c, pick);
-          core[c].ack := true;
+    -- copy of the receive buffer, held off while the frame sequencer loads or starts to load that head
+    if was_copying & copy_stall then
+    elsif was_copying then
+      copy[sequence_head][copy_word] := buffer[copy_word];
+      if copy_word = WORDS - 1 then
+        copying := false;
+        buffer_full := false;
+        holds[sequence_head] := true;
+        undefine copy_word;
+        undefine buffer;
+      else
+        copy_word := copy_word + 1;
+      end;
+    elsif was_full then
+      busy := start = sequence_head;
+      if was_loading then
+        if was_load_head = sequence_head then
+          busy := true;
         end;
-      elsif !seen_request[c] then
-        core[c].ack := false;
+      end;
+      if !busy then
+        copying := true;
+        copy_word := 0;
+      end;
+    end;
+
+    -- the word taken at the edge before
+    if was_received then
+      receive(was_full);
+    end;
+
+    -- take and acknowledge
+    if seen_request & seen_alive & !ack & !was_full then
+      take();
+      ack := true;
+    else
+      received_valid := false;
+      undefine received;
+      if !seen_request then
+        ack := false;
       end;
     end;
   end;
 
-  for c: channel_t do
-    held_at_clk[c] := apb[c].held;
-  end;
+  held_changed := false;
 end;
 
 function quiet(): boolean;
 begin
   return !apb_in_reset() & !core_in_reset() & apb_alive & core_alive
     & settled(core_alive_sync, true) & settled(apb_alive_sync, true)
-    & !dirty
-    & forall c: channel_t do
-        apb[c].state = IDLE & !apb[c].resend & !core[c].ack
-        & settled(apb[c].ack_sync, false) & settled(core[c].request_sync, false)
-      end;
-end;
-
-function held_changing(): boolean;
-begin
-  return exists c: channel_t do apb[c].held != held_at_clk[c] end;
+    & settled(ack_sync, false) & settled(request_sync, false)
+    & state = IDLE & !ack & !received_valid & !buffer_full & !copying & !loading
+    & forall h: head_t do !queued[h] & !pending[h] end;
 end;
 
 startstate "power on, both resets asserted"
@@ -416,14 +567,12 @@ begin
   reset_release[0] := false;
   reset_release[1] := false;
   clear_core();
-  for c: channel_t do
-    apb[c].held[0] := 0;
-    apb[c].held[1] := 0;
-    apb[c].from_resend := false;
-    held_at_clk[c] := apb[c].held;
+  undefine held;
+  for h: head_t do
+    commits[h] := 0;
   end;
-  commits := 0;
-  ctrl_writes := 0;
+  total_commits := 0;
+  held_changed := false;
   clk_edges_since_preset := 4;
 end;
 
@@ -433,33 +582,64 @@ ruleset late: late_t do
     true
   ==>
   begin
-    pclk_edge(NONE, 0, late);
+    pclk_edge(false, false, false, 0, 0, late);
+  end;
+end;
+
+ruleset h: head_t; w: word_t; late: late_t do
+  rule "pclk edge, write"
+    !apb_in_reset() & staged[h][w] != next_value(h)
+  ==>
+  begin
+    pclk_edge(true, false, false, h, w, late);
   end;
 
+  rule "pclk edge, read"
+    SHARED_PORT = 1 & !apb_in_reset() & !reading
+  ==>
+  begin
+    pclk_edge(false, false, true, h, w, late);
+  end;
+end;
+
+-- software commits a head only once every word of it has been written since the last commit
+ruleset h: head_t; late: late_t do
   rule "pclk edge, commit"
-    !apb_in_reset() & commits < COMMITS
+    !apb_in_reset() & !pending[h] & commits[h] < HEAD_COMMITS & total_commits < COMMITS
+    & forall w: word_t do staged[h][w] = next_value(h) end
   ==>
   begin
-    pclk_edge(COMMIT, 0, late);
+    pclk_edge(false, true, false, h, 0, late);
   end;
 end;
 
-ruleset v: 0..CTRL_VALUES; late: late_t do
-  rule "pclk edge, CTRL write"
-    !apb_in_reset() & ctrl_writes < CTRL_WRITES
-  ==>
-  begin
-    pclk_edge(CTRL_WRITE, v, late);
+function may_load(h: head_t): boolean;
+begin
+  if core_in_reset() | loading | !holds[h] then
+    return false;
   end;
+  if copying then
+    return sequence_head != h;
+  end;
+  return true;
 end;
 
-ruleset pick: pick_t; late: late_t; start_copy: boolean do
+-- a copy or a load may take longer than its words, as one of twelve words does against one of three
+ruleset late: late_t; copy_stall: boolean; load_stall: boolean do
   rule "clk edge"
-    (pick = 0 | held_changing())
-    & (!start_copy | (holds & !copying & !core_in_reset()))
+    (!copy_stall | copying) & (!load_stall | loading)
   ==>
   begin
-    clk_edge(pick, late, start_copy);
+    clk_edge(late, HEADS, copy_stall, load_stall);
+  end;
+end;
+
+ruleset late: late_t; h: head_t; copy_stall: boolean do
+  rule "clk edge, frame sequencer starts a load"
+    may_load(h) & (!copy_stall | copying)
+  ==>
+  begin
+    clk_edge(late, h, copy_stall, false);
   end;
 end;
 
@@ -503,14 +683,9 @@ begin
   reset_pin := false;
 end;
 
--- once traffic and resets stop, the core holds what the APB side holds
+-- once traffic and resets stop, the core holds what the APB side committed
 invariant "core holds the committed set"
-  quiet() ->
-    ((has_set -> (holds & core[HEAD].copy = apb[HEAD].held))
-     & core[ENABLE].copy[0] = ctrl & core[ENABLE].copy[1] = ctrl);
-
-invariant "held data whole"
-  whole(apb[HEAD].held) & whole(apb[ENABLE].held);
+  quiet() -> forall h: head_t do has_set[h] -> (holds[h] & copy[h] = committed[h]) end;
 
 liveness "transfers settle"
   quiet();
