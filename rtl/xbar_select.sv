@@ -70,12 +70,15 @@ module xbar_select
     if (!rst_n) begin
       valid_q <= 3'd0;
       done_q <= 3'd0;
-      lanes_q <= '0;
     end else begin
       valid_q <= {valid_q[1:0], cmd_valid && (cmd_lanes != '0)};
       done_q <= {done_q[1:0], cmd_valid && cmd_group_done};
-      lanes_q <= {lanes_q[1:0], cmd_valid ? cmd_lanes : {LANES{1'b0}}};
     end
+  end
+
+  // the lane masks are read only under valid_q
+  always_ff @(posedge clk) begin
+    lanes_q <= {lanes_q[1:0], cmd_valid ? cmd_lanes : {LANES{1'b0}}};
   end
 
   always_ff @(posedge clk) begin

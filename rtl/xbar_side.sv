@@ -148,21 +148,12 @@ module xbar_side #(
   logic [7:0] alert_bank1;
   logic [7:0] alert_bank0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read1_q <= 4'd0;
-      read0_q <= 4'd0;
-      alert_read1_q <= 1'b0;
-      alert_read0_q <= 1'b0;
-    end else begin
-      read1_q <= cmd_read1;
-      read0_q <= cmd_read0;
-      alert_read1_q <= cmd_alert_read1;
-      alert_read0_q <= cmd_alert_read0;
-    end
-  end
-
+  // the read flags only enable the bank registers, so they need no reset
   always_ff @(posedge clk) begin
+    read1_q <= cmd_read1;
+    read0_q <= cmd_read0;
+    alert_read1_q <= cmd_alert_read1;
+    alert_read0_q <= cmd_alert_read0;
     wx_read <= cmd_wx;
     wx_rotate <= wx_read;
   end
