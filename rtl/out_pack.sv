@@ -299,11 +299,13 @@ module out_pack (
     end
   end
 
-  // the side band is reset, so that no control output of the stream is unknown after reset
+  // pix_tlast and pix_tuser must be known from reset on, even while pix_tvalid is 0, so their
+  // entries are reset; pix_tdest counts only with pix_tvalid, like the data
   for (genvar q = 0; q < QUEUE; q++) begin : g_queue
     always_ff @(posedge clk) begin
       if (read_sampled && queue_write == 2'(q)) begin
         queue_data[q] <= arriving_data;
+        queue_dest[q] <= read_low[20:18];
       end
     end
 
@@ -311,11 +313,9 @@ module out_pack (
       if (!rst_n) begin
         queue_last[q] <= 1'b0;
         queue_user[q] <= 1'b0;
-        queue_dest[q] <= 3'd0;
       end else if (read_sampled && queue_write == 2'(q)) begin
         queue_last[q] <= read_low[16];
         queue_user[q] <= read_low[17];
-        queue_dest[q] <= read_low[20:18];
       end
     end
   end
