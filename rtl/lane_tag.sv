@@ -55,18 +55,21 @@ module lane_tag (
   assign set_flit = flit_valid && flit_kind == trg_pkg::LINK_SET;
   assign release_set = group_done && group_frame_end;
 
+  // target is written by the first flit of every packet before the later flits read it
+  always_ff @(posedge clk) begin
+    if (set_flit && flit == 4'd0) begin
+      target <= flit_data[0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flit <= 4'd0;
-      target <= 1'b0;
       loaded[0] <= 1'b0;
       loaded[1] <= 1'b0;
     end else begin
       if (set_flit) begin
         flit <= flit == 4'(SET_FLITS - 1) ? 4'd0 : flit + 4'd1;
-      end
-      if (set_flit && flit == 4'd0) begin
-        target <= flit_data[0];
       end
       for (int s = 0; s < 2; s++) begin
         if (set_flit && flit == 4'(SET_FLITS - 1) && target == 1'(s)) begin

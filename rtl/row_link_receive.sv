@@ -60,11 +60,17 @@ module row_link_receive
   assign pop = row_valid && row_ready;
   assign row_valid = count != '0;
 
+  // target is written by the first flit of every packet before the later flits read it
+  always_ff @(posedge clk) begin
+    if (flit_mine && flit == 4'd0) begin
+      target <= flit_data[2];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flit <= 4'd0;
       long_packet <= 1'b0;
-      target <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
@@ -78,7 +84,6 @@ module row_link_receive
       end
       if (flit_mine && flit == 4'd0) begin
         long_packet <= flit_data[0];
-        target <= flit_data[2];
       end
       if (pop) begin
         read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
