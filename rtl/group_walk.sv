@@ -78,7 +78,6 @@ module group_walk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_open <= 1'b0;
-      column <= 11'd0;
       remaining <= 11'd0;
       last_group <= 1'b0;
       group_valid <= 1'b0;
@@ -88,7 +87,6 @@ module group_walk
       end
       if (load_group) begin
         group_valid <= 1'b1;
-        column <= column + 11'(LANES);
         remaining <= remaining - 11'(LANES);
         last_group <= remaining - 11'(LANES) <= 11'(LANES);
         if (last_group) begin
@@ -97,10 +95,18 @@ module group_walk
       end
       if (take_next) begin
         row_open <= 1'b1;
-        column <= 11'd0;
         remaining <= next.width;
         last_group <= next.width <= 11'(LANES);
       end
+    end
+  end
+
+  // the column only goes into the group descriptor, and each row clears it before its first group
+  always_ff @(posedge clk) begin
+    if (take_next) begin
+      column <= 11'd0;
+    end else if (load_group) begin
+      column <= column + 11'(LANES);
     end
   end
 
