@@ -204,6 +204,7 @@ module row_mapper (
 
   logic row_begin;
   logic row_load;
+  logic row_claim;
   logic row_claimed [2];
 
   // constants of the current set, copied each cycle so that no set choice lies before an adder;
@@ -223,6 +224,7 @@ module row_mapper (
   end
 
   assign row_begin = row_active && !row_computing && !row_result;
+  assign row_claim = !row_active && set_ready[row_set] && derived[row_set] && !row_claimed[row_set];
   assign row_load = row_result && (!row_valid || row_ready);
 
   assign multiply_start[ROW_U] = row_begin;
@@ -237,7 +239,6 @@ module row_mapper (
       row_set <= 1'b0;
       row_active <= 1'b0;
       row_next <= 11'd0;
-      row_distance <= 18'd0;
       row_computing <= 1'b0;
       row_result <= 1'b0;
       row_valid <= 1'b0;
@@ -249,13 +250,10 @@ module row_mapper (
           row_claimed[s] <= 1'b0;
         end
       end
-      if (!row_active) begin
-        if (set_ready[row_set] && derived[row_set] && !row_claimed[row_set]) begin
-          row_active <= 1'b1;
-          row_claimed[row_set] <= 1'b1;
-          row_next <= 11'd0;
-          row_distance <= {7'd0, row_source.origin_row};
-        end
+      if (row_claim) begin
+        row_active <= 1'b1;
+        row_claimed[row_set] <= 1'b1;
+        row_next <= 11'd0;
       end
       if (row_begin) begin
         row_computing <= 1'b1;
@@ -270,12 +268,20 @@ module row_mapper (
         row_valid <= 1'b1;
         row_result <= 1'b0;
         row_next <= row_next + 11'd1;
-        row_distance <= row_distance - 18'd1;
         if (row_next + 11'd1 == row_source.height) begin
           row_active <= 1'b0;
           row_set <= !row_set;
         end
       end
+    end
+  end
+
+  // the multiplier's factor, loaded when the set is claimed
+  always_ff @(posedge clk) begin
+    if (row_claim) begin
+      row_distance <= {7'd0, row_source.origin_row};
+    end else if (row_load) begin
+      row_distance <= row_distance - 18'd1;
     end
   end
 
@@ -332,6 +338,7 @@ module row_mapper (
 
   logic walk_begin;
   logic walk_load;
+  logic walk_claim;
   logic walk_claimed [2];
 
   logic [31:0] walk_ku;
@@ -349,6 +356,7 @@ module row_mapper (
   end
 
   assign walk_begin = walk_active && !walk_computing && !walk_result;
+  assign walk_claim = !walk_active && set_ready[walk_set] && derived[walk_set] && !walk_claimed[walk_set];
   assign walk_load = walk_result && walk_sent && (!walk_valid || walk_ready);
 
   assign multiply_start[WALK_U] = walk_begin;
@@ -363,7 +371,6 @@ module row_mapper (
       walk_set <= 1'b0;
       walk_active <= 1'b0;
       walk_next <= 11'd0;
-      walk_distance <= 18'd0;
       walk_computing <= 1'b0;
       walk_result <= 1'b0;
       walk_valid <= 1'b0;
@@ -376,13 +383,10 @@ module row_mapper (
           walk_claimed[s] <= 1'b0;
         end
       end
-      if (!walk_active) begin
-        if (set_ready[walk_set] && derived[walk_set] && !walk_claimed[walk_set]) begin
-          walk_active <= 1'b1;
-          walk_claimed[walk_set] <= 1'b1;
-          walk_next <= 11'd0;
-          walk_distance <= {7'd0, walk_source.origin_row};
-        end
+      if (walk_claim) begin
+        walk_active <= 1'b1;
+        walk_claimed[walk_set] <= 1'b1;
+        walk_next <= 11'd0;
       end
       if (walk_begin) begin
         walk_computing <= 1'b1;
@@ -397,13 +401,21 @@ module row_mapper (
         walk_valid <= 1'b1;
         walk_result <= 1'b0;
         walk_next <= walk_next + 11'd1;
-        walk_distance <= walk_distance - 18'd1;
         if (walk_next + 11'd1 == walk_source.height) begin
           walk_active <= 1'b0;
           walk_set <= !walk_set;
           walk_frame <= walk_frame + 2'd1;
         end
       end
+    end
+  end
+
+  // the multiplier's factor, loaded when the set is claimed
+  always_ff @(posedge clk) begin
+    if (walk_claim) begin
+      walk_distance <= {7'd0, walk_source.origin_row};
+    end else if (walk_load) begin
+      walk_distance <= walk_distance - 18'd1;
     end
   end
 
