@@ -104,6 +104,16 @@ The reset synchronizer passes the reset pin straight through while
 unload, so neither shifting through the synchronizer flops nor a capture
 cycle resets a domain from a scan flop.
 
+Only registers that need a known value after reset take the reset: states,
+valid bits, counters, pointers and handshake levels. Tags, data and pipeline
+data registers take none and use the smaller scan flop without reset, which
+keeps the reset net's load and the recovery paths short (in run 018 the core
+reset reached every register of the block). Such a register is always written
+before a state, a valid bit or a control output depends on it, and the
+four-state simulation checks the control outputs from an unknown start. The
+output queue's ``pix_tlast`` and ``pix_tuser`` bits keep their reset, because
+these outputs must be known while ``pix_tvalid`` is 0.
+
 Pipeline
 --------
 
