@@ -23,6 +23,7 @@
     "rtl/row_link_receive.sv",
     "rtl/row_link_send.sv",
     "rtl/row_mapper.sv",
+    "rtl/slot_state.sv",
     "rtl/sram_1024x8.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_512x32.sv",

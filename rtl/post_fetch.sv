@@ -58,8 +58,6 @@ module post_fetch
   logic release_frame_end;
   logic release_frame;
   logic [11:0] release_group;
-  logic [SLOTS-1:0] slot_valid;
-  logic [SLOTS-1:0] slot_bad;
 
   logic credit_ok;
   logic credit_take;
@@ -149,13 +147,10 @@ module post_fetch
     .walk_allocate_slot(walk_allocate_slot),
     .done_valid(done_valid),
     .done_slot(done_slot),
-    .done_bad(done_bad),
     .release_valid(release_valid),
     .release_group(release_group),
     .release_frame_end(release_frame_end),
-    .release_frame(release_frame),
-    .slot_valid(slot_valid),
-    .slot_bad(slot_bad)
+    .release_frame(release_frame)
   );
 
   prefetch u_prefetch (
@@ -235,18 +230,27 @@ module post_fetch
     .bad_count(bad_count)
   );
 
-  // state of the entry that each set's lookup hit, for the quadrant that the set serves; quadrant q
-  // lies in set s ^ q when quadrant 0 lies in set s
+  // slot states, written by allocations and tile ends and read for the entries that each set's
+  // lookup hit; quadrant q lies in set s ^ q when quadrant 0 lies in set s
   logic [3:0] hit_valid;
   logic [3:0] hit_bad;
   logic [3:0] pass_tile_valid;
   logic [3:0] pass_tile_bad;
 
+  slot_state u_slot_state (
+    .clk(clk),
+    .rst_n(rst_n),
+    .allocate_valid(walk_allocate),
+    .allocate_slot(walk_allocate_slot),
+    .done_valid(done_valid),
+    .done_slot(done_slot),
+    .done_bad(done_bad),
+    .read_way(look_way),
+    .read_valid(hit_valid),
+    .read_bad(hit_bad)
+  );
+
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      hit_valid[k] = slot_valid[{2'(k), look_way[k]}];
-      hit_bad[k] = slot_bad[{2'(k), look_way[k]}];
-    end
     for (int q = 0; q < 4; q++) begin
       pass_tile_valid[q] = hit_valid[pass_slot[0][6:5] ^ 2'(q)];
       pass_tile_bad[q] = hit_bad[pass_slot[0][6:5] ^ 2'(q)];

@@ -30,16 +30,12 @@ module tile_dir
   // tile end from the fill unit
   input  logic done_valid,
   input  logic [6:0] done_slot,
-  input  logic done_bad,
 
   // groups leaving stage 5
   input  logic release_valid,
   input  logic [11:0] release_group,
   input  logic release_frame_end,
-  input  logic release_frame,
-
-  output logic [SLOTS-1:0] slot_valid,
-  output logic [SLOTS-1:0] slot_bad
+  input  logic release_frame
 );
 
   localparam logic [1:0] FREE = 2'd0;
@@ -51,7 +47,6 @@ module tile_dir
   logic [3:0][WAYS-1:0][11:0] tag_y;
   logic [3:0][WAYS-1:0][2:0] level;
   logic [3:0][WAYS-1:0] frame;
-  logic [3:0][WAYS-1:0] bad;
   logic [3:0][WAYS-1:0] held;
   logic [3:0][WAYS-1:0][11:0] last;
 
@@ -446,7 +441,6 @@ module tile_dir
 
       logic [1:0] entry_state;
       logic entry_held;
-      logic entry_bad;
       logic [11:0] entry_tag_x;
       logic [11:0] entry_tag_y;
       logic [2:0] entry_level;
@@ -457,14 +451,11 @@ module tile_dir
         if (!rst_n) begin
           entry_state <= FREE;
           entry_held <= 1'b0;
-          entry_bad <= 1'b0;
         end else if (allocate) begin
           entry_state <= FILLING;
           entry_held <= 1'b1;
-          entry_bad <= 1'b0;
         end else if (filled) begin
           entry_state <= VALID;
-          entry_bad <= done_bad;
         end else if (touch) begin
           entry_held <= 1'b1;
         end else if (freed) begin
@@ -488,14 +479,11 @@ module tile_dir
 
       assign state[k][w] = entry_state;
       assign held[k][w] = entry_held;
-      assign bad[k][w] = entry_bad;
       assign tag_x[k][w] = entry_tag_x;
       assign tag_y[k][w] = entry_tag_y;
       assign level[k][w] = entry_level;
       assign frame[k][w] = entry_frame;
       assign last[k][w] = entry_last;
-      assign slot_valid[k * WAYS + w] = state[k][w] == VALID;
-      assign slot_bad[k * WAYS + w] = bad[k][w];
     end
   end
 
