@@ -4,7 +4,7 @@ module bank_arbiter
   input  logic clk,
   input  logic rst_n,
 
-  // pass from stage 2
+  // pass from stage 4
   input  logic pass_valid,
   output logic pass_ready,
   output logic stall,
@@ -26,7 +26,7 @@ module bank_arbiter
   input  logic pass_group_last,
   input  group_tag_t pass_tag,
 
-  // state of the entries that the pass's lookups hit, and tile ends
+  // state of the slots that the pass reads, and tile ends
   input  logic [3:0] pass_tile_valid,
   input  logic [3:0] pass_tile_bad,
   input  logic done_valid,
@@ -41,7 +41,7 @@ module bank_arbiter
   input  logic [1:0] alert_write_force,
   output logic [1:0] alert_write_grant,
 
-  // stage 4 command
+  // stage 6 command
   output logic cmd_valid,
   output logic [3:0][6:0] cmd_slot,
   output logic [2:0] cmd_wx,
@@ -103,12 +103,12 @@ module bank_arbiter
     in_pass.tag = pass_tag;
   end
 
-  // skid buffer in front of stage 3
+  // skid buffer in front of stage 5
   logic skid_valid;
   pass_t skid;
   logic [LANES-1:0] skid_lanes;
 
-  // stage 3 register
+  // stage 5 register
   logic arb_valid;
   pass_t arb;
   logic [LANES-1:0] remaining;
@@ -121,9 +121,10 @@ module bank_arbiter
   assign pass_ready = !skid_valid;
   assign accept = pass_valid && pass_ready;
 
-  // Tile state by quadrant, taken with the pass and updated by the fill unit's tile ends, so that it
-  // always equals the directory's state of the slot. An entry that a pass holds only goes from filling
-  // to valid while the pass waits, which is the one change that these registers follow.
+  // Tile state by quadrant, read from the slot state table at stage 4 and updated by the fill unit's
+  // tile ends, so that it always equals the table's state of the slot. A slot that a pass holds only
+  // goes from filling to valid while the pass waits, which is the one change that these registers
+  // follow.
   logic [3:0] skid_tile_valid;
   logic [3:0] skid_tile_bad;
   logic [3:0] tile_valid;
@@ -207,7 +208,7 @@ module bank_arbiter
   assign arb_free = !arb_valid || pass_done;
   assign arb_load = arb_free && (skid_valid || accept);
 
-  // stages 1 and 2 see the stall a cycle late
+  // stages 1 to 4 see the stall a cycle late
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stall <= 1'b0;
@@ -244,7 +245,7 @@ module bank_arbiter
       remaining <= '0;
     end else if (arb_free) begin
       arb_valid <= skid_valid || accept;
-      // an empty stage 3 serves no lanes, so an idle cycle never reads the last pass's slots again
+      // an empty stage 5 serves no lanes, so an idle cycle never reads the last pass's slots again
       if (skid_valid) begin
         remaining <= skid_lanes;
       end else if (accept) begin
@@ -273,7 +274,7 @@ module bank_arbiter
     end
   end
 
-  // stage 4 command
+  // stage 6 command
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;

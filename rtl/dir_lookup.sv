@@ -9,22 +9,27 @@ module dir_lookup
   input  group_desc_t group,
   output logic group_ready,
 
-  // directory compare, one tile per set
-  output logic [12:0] look_tile_x,
-  output logic [12:0] look_tile_y,
-  output logic [2:0] look_level,
-  output logic look_frame,
-  input  logic [3:0] look_hit,
-  input  logic [3:0][4:0] look_way,
+  // key bus to the directory, stage 2
+  output logic key_valid,
+  output logic [12:0] key_tile_x,
+  output logic [12:0] key_tile_y,
+  output logic [2:0] key_level,
+  output logic key_frame,
+
+  // result bus from the directory, stage 4
+  input  logic result_valid,
+  input  logic [3:0] result_hit,
+  input  logic [3:0][4:0] result_way,
 
   // walk credit
   input  logic credit_ok,
   output logic credit_take,
 
-  // pass to the arbiter
+  // pass to the arbiter, stage 4
   output logic pass_valid,
   input  logic pass_ready,
   input  logic pass_stall,
+  output logic [3:0][4:0] pass_way,
   output logic [3:0][6:0] pass_slot,
   output logic [3:0] pass_need,
   output logic [2:0] pass_wx,
@@ -46,6 +51,27 @@ module dir_lookup
 
   localparam int SIDE_WIDTH = $bits(group_tag_t) + 3;
 
+  // what a pass carries beside its lookup, stages 2 to 4
+  typedef struct packed {
+    logic tile_x0;
+    logic tile_y0;
+    logic [3:0] need;
+    logic [2:0] wx;
+    logic [2:0] wy;
+    logic [2:0] ax;
+    logic [2:0] ay;
+    logic [LANES-1:0] lanes;
+    logic [LANES-1:0][1:0] dx;
+    logic [LANES-1:0][1:0] dy;
+    logic [LANES-1:0][7:0] fx;
+    logic [LANES-1:0][7:0] fy;
+    logic [LANES-1:0] bdx;
+    logic [LANES-1:0] bdy;
+    logic [LANES-1:0][1:0] pair;
+    logic last;
+    group_tag_t tag;
+  } lane_pass_t;
+
   group_tag_t in_tag;
 
   always_comb begin
@@ -59,27 +85,18 @@ module dir_lookup
     in_tag.row_end = group.row_end;
   end
 
-  logic look_valid;
-  logic look_take;
-  logic look_wait;
-  logic [12:0] tile_x_lo;
-  logic [12:0] tile_x_hi;
-  logic [12:0] tile_y_lo;
-  logic [12:0] tile_y_hi;
-  logic [3:0] need;
-  logic [2:0] wx;
-  logic [2:0] wy;
-  logic [2:0] ax;
-  logic [2:0] ay;
-  logic [LANES-1:0] lanes;
-  logic [LANES-1:0][1:0] dx;
-  logic [LANES-1:0][1:0] dy;
-  logic [LANES-1:0][7:0] fx;
-  logic [LANES-1:0][7:0] fy;
-  logic [LANES-1:0] bdx;
-  logic [LANES-1:0] bdy;
-  logic [LANES-1:0][1:0] pair;
-  logic last;
+  // stage 1, and the key register
+  logic stage1_wait;
+  logic issue;
+  logic stuck;
+  logic [12:0] next_tile_x;
+  logic [12:0] next_tile_y;
+  logic [3:0] next_need;
+  logic next_last;
+  logic key_full;
+  lane_pass_t key_pass;
+  logic [12:0] tile_x;
+  logic [12:0] tile_y;
   logic [SIDE_WIDTH-1:0] side;
 
   dir_pass #(
@@ -90,81 +107,148 @@ module dir_lookup
     .rst_n(rst_n),
     .in_valid(group_valid),
     .in_ready(group_ready),
-    .in_hold(look_wait || pass_stall),
+    .in_hold(stage1_wait || pass_stall),
     .in_u(group.u),
     .in_v(group.v),
     .in_du(group.du),
     .in_dv(group.dv),
     .in_side({group.level, in_tag}),
     .in_skip('0),
-    .out_valid(look_valid),
-    .out_take(look_take),
-    .out_tile_x_lo(tile_x_lo),
-    .out_tile_x_hi(tile_x_hi),
-    .out_tile_y_lo(tile_y_lo),
-    .out_tile_y_hi(tile_y_hi),
-    .out_need(need),
-    .out_wx(wx),
-    .out_wy(wy),
-    .out_ax(ax),
-    .out_ay(ay),
-    .out_lanes(lanes),
-    .out_dx(dx),
-    .out_dy(dy),
-    .out_fx(fx),
-    .out_fy(fy),
-    .out_bdx(bdx),
-    .out_bdy(bdy),
-    .out_pair(pair),
-    .out_last(last),
+    .issue_allow(credit_ok),
+    .issue(issue),
+    .stuck(stuck),
+    .next_tile_x(next_tile_x),
+    .next_tile_y(next_tile_y),
+    .next_need(next_need),
+    .next_last(next_last),
+    .out_valid(key_full),
+    .out_take(pass_ready),
+    .out_tile_x(tile_x),
+    .out_tile_y(tile_y),
+    .out_need(key_pass.need),
+    .out_wx(key_pass.wx),
+    .out_wy(key_pass.wy),
+    .out_ax(key_pass.ax),
+    .out_ay(key_pass.ay),
+    .out_lanes(key_pass.lanes),
+    .out_dx(key_pass.dx),
+    .out_dy(key_pass.dy),
+    .out_fx(key_pass.fx),
+    .out_fy(key_pass.fy),
+    .out_bdx(key_pass.bdx),
+    .out_bdy(key_pass.bdy),
+    .out_pair(key_pass.pair),
+    .out_last(key_pass.last),
     .out_side(side)
   );
 
-  // tiles by directory set, set = {tile_y[0], tile_x[0]}
-  logic [3:0] set_need;
-
-  // the directory takes the window's first tile and forms the other three itself, since the second
-  // column and row are always one tile on; this keeps the bus across the lane zone's east boundary narrow
-  assign look_tile_x = tile_x_lo;
-  assign look_tile_y = tile_y_lo;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic column_hi;
-      logic row_hi;
-      column_hi = tile_x_lo[0] != k[0];
-      row_hi = tile_y_lo[0] != k[1];
-      set_need[k] = need[{row_hi, column_hi}];
-    end
-  end
-
-  assign look_level = side[SIDE_WIDTH-1 -: 3];
-  assign pass_tag = side[$bits(group_tag_t)-1:0];
-  assign look_frame = pass_tag.set_index;
-
-  // the pass moves on when its tiles are allocated and its group was walked
-  logic allocated;
-
-  assign allocated = ((set_need & ~look_hit) == 4'd0);
-  assign look_take = look_valid && allocated && credit_ok && pass_ready;
-  assign pass_valid = look_valid && allocated && credit_ok;
-  assign credit_take = look_take && last;
+  assign key_pass.tile_x0 = tile_x[0];
+  assign key_pass.tile_y0 = tile_y[0];
+  assign key_pass.tag = side[$bits(group_tag_t)-1:0];
+  assign credit_take = issue && next_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      look_wait <= 1'b0;
+      stage1_wait <= 1'b0;
+      key_valid <= 1'b0;
     end else begin
-      look_wait <= look_valid && !look_take;
+      stage1_wait <= stuck;
+      key_valid <= issue;
+    end
+  end
+
+  // The key is sent once, in the pass's first cycle in the key register, and the directory's
+  // answer comes back two cycles later whether or not the pass has moved since.
+  assign key_tile_x = tile_x;
+  assign key_tile_y = tile_y;
+  assign key_level = side[SIDE_WIDTH-1 -: 3];
+  assign key_frame = key_pass.tag.set_index;
+
+  // stages 3 and 4 beside the directory's input and result registers; all three lane-side
+  // stages move together while the arbiter's skid buffer is empty
+  logic stage3_valid;
+  logic stage4_valid;
+  lane_pass_t stage3;
+  lane_pass_t stage4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+    end else if (pass_ready) begin
+      stage3_valid <= key_full;
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_ready) begin
+      stage3 <= key_pass;
+      stage4 <= stage3;
+    end
+  end
+
+  // Results that arrive while the arbiter holds the lane-side stages wait here, oldest first.
+  // A pass at stage 4 takes the oldest, or the one arriving now when none waits. Stages 2 to 4
+  // hold at most three passes, so three entries are enough.
+  logic [2:0][3:0] queue_hit;
+  logic [2:0][3:0][4:0] queue_way;
+  logic [1:0] queue_head;
+  logic [1:0] queue_tail;
+  logic [1:0] queue_count;
+  logic queue_empty;
+  logic result_take;
+  logic queue_push;
+  logic queue_pop;
+  logic [3:0] stage4_hit;
+  logic [3:0][4:0] stage4_way;
+
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  assign queue_empty = queue_count == 2'd0;
+  assign result_take = stage4_valid && pass_ready;
+  assign queue_push = result_valid && !(result_take && queue_empty);
+  assign queue_pop = result_take && !queue_empty;
+  assign stage4_hit = queue_empty ? result_hit : queue_hit[queue_head];
+  assign stage4_way = queue_empty ? result_way : queue_way[queue_head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
+      queue_count <= 2'd0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= next_entry(queue_tail);
+      end
+      if (queue_pop) begin
+        queue_head <= next_entry(queue_head);
+      end
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_hit[queue_tail] <= result_hit;
+      queue_way[queue_tail] <= result_way;
     end
   end
 
   // slots by quadrant {row, column} of the window's tiles
+  logic [3:0] set_need;
+
   always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      set_need[k] = stage4.need[{stage4.tile_y0 != k[1], stage4.tile_x0 != k[0]}];
+    end
     for (int q = 0; q < 4; q++) begin
       logic [1:0] set;
-      set[0] = tile_x_lo[0] ^ q[0];
-      set[1] = tile_y_lo[0] ^ q[1];
-      pass_slot[q] = {set, look_way[set]};
+      set[0] = stage4.tile_x0 ^ q[0];
+      set[1] = stage4.tile_y0 ^ q[1];
+      pass_slot[q] = {set, stage4_way[set]};
     end
   end
 
@@ -181,10 +265,10 @@ module dir_lookup
           logic [3:0] column_sum;
           logic port;
           logic parity;
-          row = {1'b0, dy[i]} + r[2:0];
-          column = {1'b0, dx[i]} + c[2:0];
-          row_sum = {1'b0, wy} + {1'b0, row};
-          column_sum = {1'b0, wx} + {1'b0, column};
+          row = {1'b0, stage4.dy[i]} + r[2:0];
+          column = {1'b0, stage4.dx[i]} + c[2:0];
+          row_sum = {1'b0, stage4.wy} + {1'b0, row};
+          column_sum = {1'b0, stage4.wx} + {1'b0, column};
           port = !row[1];
           parity = row_sum[0];
           pass_quad_use[i][{row_sum[3], column_sum[3]}] = 1'b1;
@@ -192,21 +276,31 @@ module dir_lookup
         end
       end
       pass_alert_use[i] = 4'd0;
-      pass_alert_use[i][{!bdy[i], ax[0] ^ bdx[i]}] = 1'b1;
-      pass_alert_sel[i] = {bdy[i], bdx[i], pair[i]};
+      pass_alert_use[i][{!stage4.bdy[i], stage4.ax[0] ^ stage4.bdx[i]}] = 1'b1;
+      pass_alert_sel[i] = {stage4.bdy[i], stage4.bdx[i], stage4.pair[i]};
     end
   end
 
-  assign pass_need = need;
-  assign pass_wx = wx;
-  assign pass_wy = wy;
-  assign pass_ax = ax;
-  assign pass_ay = ay;
-  assign pass_lanes = lanes;
-  assign pass_dx = dx;
-  assign pass_dy = dy;
-  assign pass_fx = fx;
-  assign pass_fy = fy;
-  assign pass_group_last = last;
+  assign pass_valid = stage4_valid;
+  assign pass_way = stage4_way;
+  assign pass_need = stage4.need;
+  assign pass_wx = stage4.wx;
+  assign pass_wy = stage4.wy;
+  assign pass_ax = stage4.ax;
+  assign pass_ay = stage4.ay;
+  assign pass_lanes = stage4.lanes;
+  assign pass_dx = stage4.dx;
+  assign pass_dy = stage4.dy;
+  assign pass_fx = stage4.fx;
+  assign pass_fy = stage4.fy;
+  assign pass_group_last = stage4.last;
+  assign pass_tag = stage4.tag;
+
+  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_push |-> ((queue_count != 2'd3) || queue_pop));
+
+  // a lane lookup is made only with its group's credit, so every tile it needs is allocated
+  a_lookup_hits: assert property (@(posedge clk) disable iff (!rst_n)
+    result_take |-> ((set_need & ~stage4_hit) == 4'd0));
 
 endmodule

@@ -18,12 +18,19 @@ module dir_pass #(
   input  logic [SIDE_WIDTH-1:0] in_side,
   input  logic [LANES-1:0] in_skip,
 
+  // pass being issued, for a compare before the output register
+  input  logic issue_allow,
+  output logic issue,
+  output logic stuck,
+  output logic [12:0] next_tile_x,
+  output logic [12:0] next_tile_y,
+  output logic [3:0] next_need,
+  output logic next_last,
+
   output logic out_valid,
   input  logic out_take,
-  output logic [12:0] out_tile_x_lo,
-  output logic [12:0] out_tile_x_hi,
-  output logic [12:0] out_tile_y_lo,
-  output logic [12:0] out_tile_y_hi,
+  output logic [12:0] out_tile_x,
+  output logic [12:0] out_tile_y,
   output logic [3:0] out_need,
   output logic [2:0] out_wx,
   output logic [2:0] out_wy,
@@ -106,10 +113,8 @@ module dir_pass #(
   logic [15:0] s1_yb;
   logic [12:0] s1_tx_dec;
   logic [12:0] s1_tx;
-  logic [12:0] s1_tx_inc;
   logic [12:0] s1_ty_dec;
   logic [12:0] s1_ty;
-  logic [12:0] s1_ty_inc;
   logic [LANES-1:0][7:0] s1_dx;
   logic [LANES-1:0][7:0] s1_dy;
   logic [LANES-1:0][7:0] s1_fx;
@@ -260,14 +265,18 @@ module dir_pass #(
 
   // pass issue and rebase
   logic out_free;
-  logic issue;
   logic pass_last;
   logic s1_free;
   logic s1_load;
 
   assign out_free = !out_valid || out_take;
-  assign issue = s1_valid && !s1_rebase && out_free;
+  assign issue = s1_valid && !s1_rebase && out_free && issue_allow;
   assign pass_last = ((s1_served | run) == {LANES{1'b1}});
+  assign stuck = s1_valid && !s1_rebase && !issue;
+  assign next_tile_x = x_borrow ? s1_tx_dec : s1_tx;
+  assign next_tile_y = y_borrow ? s1_ty_dec : s1_ty;
+  assign next_need = touch;
+  assign next_last = pass_last;
   assign s1_free = !s1_valid || (issue && pass_last);
   assign s1_load = src_valid && s1_free;
 
@@ -334,10 +343,8 @@ module dir_pass #(
       s1_yb <= src_v[31:16];
       s1_tx_dec <= src_u[31:19] - 13'd1;
       s1_tx <= src_u[31:19];
-      s1_tx_inc <= src_u[31:19] + 13'd1;
       s1_ty_dec <= src_v[31:19] - 13'd1;
       s1_ty <= src_v[31:19];
-      s1_ty_inc <= src_v[31:19] + 13'd1;
       s1_dx <= load_dx;
       s1_dy <= load_dy;
       s1_fx <= load_fx;
@@ -348,10 +355,8 @@ module dir_pass #(
       s1_yb <= rebased_yb;
       s1_tx_dec <= rebased_xb[15:3] - 13'd1;
       s1_tx <= rebased_xb[15:3];
-      s1_tx_inc <= rebased_xb[15:3] + 13'd1;
       s1_ty_dec <= rebased_yb[15:3] - 13'd1;
       s1_ty <= rebased_yb[15:3];
-      s1_ty_inc <= rebased_yb[15:3] + 13'd1;
       for (int i = 0; i < LANES; i++) begin
         s1_dx[i] <= s1_dx[i] - base_dx;
         s1_dy[i] <= s1_dy[i] - base_dy;
@@ -359,7 +364,7 @@ module dir_pass #(
     end
   end
 
-  // stage 2 register: the pass
+  // output register: the pass
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -370,10 +375,8 @@ module dir_pass #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      out_tile_x_lo <= x_borrow ? s1_tx_dec : s1_tx;
-      out_tile_x_hi <= x_borrow ? s1_tx : s1_tx_inc;
-      out_tile_y_lo <= y_borrow ? s1_ty_dec : s1_ty;
-      out_tile_y_hi <= y_borrow ? s1_ty : s1_ty_inc;
+      out_tile_x <= next_tile_x;
+      out_tile_y <= next_tile_y;
       out_need <= touch;
       out_wx <= x_start[2:0];
       out_wy <= y_start[2:0];

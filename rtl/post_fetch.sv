@@ -32,13 +32,17 @@ module post_fetch
   output logic [15:0] bad_count
 );
 
+  // lane key and result buses
+  logic key_valid;
+  logic [12:0] key_tile_x;
+  logic [12:0] key_tile_y;
+  logic [2:0] key_level;
+  logic key_frame;
+  logic result_valid;
+  logic [3:0] result_hit;
+  logic [3:0][4:0] result_way;
+
   // directory ports
-  logic [12:0] look_tile_x;
-  logic [12:0] look_tile_y;
-  logic [2:0] look_level;
-  logic look_frame;
-  logic [3:0] look_hit;
-  logic [3:0][4:0] look_way;
   logic walk_valid;
   logic [3:0][11:0] walk_tag_x;
   logic [3:0][11:0] walk_tag_y;
@@ -65,10 +69,11 @@ module post_fetch
   logic request_push;
   logic [6:0] request_slot;
 
-  // stage 1 and 2
+  // stages 1 to 4
   logic pass_valid;
   logic pass_ready;
   logic pass_stall;
+  logic [3:0][4:0] pass_way;
   logic [3:0][6:0] pass_slot;
   logic [3:0] pass_need;
   logic [2:0] pass_wx;
@@ -93,17 +98,20 @@ module post_fetch
     .group_valid(group_valid),
     .group(group),
     .group_ready(group_ready),
-    .look_tile_x(look_tile_x),
-    .look_tile_y(look_tile_y),
-    .look_level(look_level),
-    .look_frame(look_frame),
-    .look_hit(look_hit),
-    .look_way(look_way),
+    .key_valid(key_valid),
+    .key_tile_x(key_tile_x),
+    .key_tile_y(key_tile_y),
+    .key_level(key_level),
+    .key_frame(key_frame),
+    .result_valid(result_valid),
+    .result_hit(result_hit),
+    .result_way(result_way),
     .credit_ok(credit_ok),
     .credit_take(credit_take),
     .pass_valid(pass_valid),
     .pass_ready(pass_ready),
     .pass_stall(pass_stall),
+    .pass_way(pass_way),
     .pass_slot(pass_slot),
     .pass_need(pass_need),
     .pass_wx(pass_wx),
@@ -127,12 +135,14 @@ module post_fetch
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .look_tile_x(look_tile_x),
-    .look_tile_y(look_tile_y),
-    .look_level(look_level),
-    .look_frame(look_frame),
-    .look_hit(look_hit),
-    .look_way(look_way),
+    .key_valid(key_valid),
+    .key_tile_x(key_tile_x),
+    .key_tile_y(key_tile_y),
+    .key_level(key_level),
+    .key_frame(key_frame),
+    .result_valid(result_valid),
+    .result_hit(result_hit),
+    .result_way(result_way),
     .walk_valid(walk_valid),
     .walk_tag_x(walk_tag_x),
     .walk_tag_y(walk_tag_y),
@@ -245,7 +255,7 @@ module post_fetch
     .done_valid(done_valid),
     .done_slot(done_slot),
     .done_bad(done_bad),
-    .read_way(look_way),
+    .read_way(pass_way),
     .read_valid(hit_valid),
     .read_bad(hit_bad)
   );
@@ -257,7 +267,7 @@ module post_fetch
     end
   end
 
-  // stage 3
+  // stage 5
   logic cmd_valid;
   logic [3:0][6:0] cmd_slot;
   logic [2:0] cmd_wx;
@@ -333,7 +343,7 @@ module post_fetch
     .cmd_tag(cmd_tag)
   );
 
-  // stages 4 to 7
+  // stages 6 to 9
   read_xbar u_xbar (
     .clk(clk),
     .rst_n(rst_n),
@@ -371,7 +381,7 @@ module post_fetch
     .posts_tag(posts_tag)
   );
 
-  // group numbers at stage 5, in step with the walk's
+  // group numbers at stage 7, in step with the walk's
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_group <= 12'd0;

@@ -142,6 +142,8 @@ module prefetch
   logic [UNIT-1:0] skip;
 
   assign skip = pair ? '0 : {{LANES{1'b1}}, {LANES{1'b0}}};
+  assign tile_x_hi = tile_x_lo + 13'd1;
+  assign tile_y_hi = tile_y_lo + 13'd1;
 
   dir_pass #(
     .LANES(UNIT),
@@ -160,12 +162,17 @@ module prefetch
     .in_dv(row_dv),
     .in_side({pair, level, frame}),
     .in_skip(skip),
+    .issue_allow(1'b1),
+    .issue(),
+    .stuck(),
+    .next_tile_x(),
+    .next_tile_y(),
+    .next_need(),
+    .next_last(),
     .out_valid(pass_valid),
     .out_take(pass_take),
-    .out_tile_x_lo(tile_x_lo),
-    .out_tile_x_hi(tile_x_hi),
-    .out_tile_y_lo(tile_y_lo),
-    .out_tile_y_hi(tile_y_hi),
+    .out_tile_x(tile_x_lo),
+    .out_tile_y(tile_y_lo),
     .out_need(need),
     .out_wx(),
     .out_wy(),

@@ -5,13 +5,15 @@ module tile_dir
   input  logic rst_n,
   input  logic scan_en,
 
-  // lane lookup at stage 2
-  input  logic [12:0] look_tile_x,
-  input  logic [12:0] look_tile_y,
-  input  logic [2:0] look_level,
-  input  logic look_frame,
-  output logic [3:0] look_hit,
-  output logic [3:0][4:0] look_way,
+  // lane key at stage 2, result at stage 4
+  input  logic key_valid,
+  input  logic [12:0] key_tile_x,
+  input  logic [12:0] key_tile_y,
+  input  logic [2:0] key_level,
+  input  logic key_frame,
+  output logic result_valid,
+  output logic [3:0] result_hit,
+  output logic [3:0][4:0] result_way,
 
   // prefetcher lookup, touch and allocation
   input  logic walk_valid,
@@ -31,7 +33,7 @@ module tile_dir
   input  logic done_valid,
   input  logic [6:0] done_slot,
 
-  // groups leaving stage 5
+  // groups leaving stage 7
   input  logic release_valid,
   input  logic [11:0] release_group,
   input  logic release_frame_end,
@@ -49,6 +51,28 @@ module tile_dir
   logic [3:0][WAYS-1:0] frame;
   logic [3:0][WAYS-1:0] held;
   logic [3:0][WAYS-1:0][11:0] last;
+
+  // directory input register
+  logic look_valid;
+  logic [12:0] look_tile_x;
+  logic [12:0] look_tile_y;
+  logic [2:0] look_level;
+  logic look_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_valid <= 1'b0;
+    end else begin
+      look_valid <= key_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    look_tile_x <= key_tile_x;
+    look_tile_y <= key_tile_y;
+    look_level <= key_level;
+    look_frame <= key_frame;
+  end
 
   // the lookup's four tiles from its first: set k holds the tile of the window's column and row whose
   // lowest bits are k
@@ -84,6 +108,10 @@ module tile_dir
     end
   end
 
+  // result register
+  logic [3:0] look_hit;
+  logic [3:0][4:0] look_way;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       look_hit[k] = look_match[k] != '0;
@@ -94,6 +122,19 @@ module tile_dir
         end
       end
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= look_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_hit <= look_hit;
+    result_way <= look_way;
   end
 
   // walk compare. The entries change one cycle after each decision, so every

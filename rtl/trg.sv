@@ -221,7 +221,7 @@ module trg (
     .issue_pixels(issue_pixels)
   );
 
-  // tile cache and post fetch, stages 1 to 7
+  // tile cache and post fetch, stages 1 to 9
   logic posts_valid;
   lane_posts_t [LANES-1:0] posts;
   group_tag_t posts_tag;
@@ -253,7 +253,7 @@ module trg (
     .bad_count(bad_count)
   );
 
-  // lanes, stages 8 to 11
+  // lanes, stages 10 to 13
   logic lane_valid [LANES];
   logic [1:0] row_phase;
   logic [1:0] column_phase;
@@ -336,30 +336,21 @@ module trg (
 
   // pipeline latency, stage 0 to the lane output register
   logic [22:0] stage0_id;
-  logic [22:0] stage7_id;
+  logic [22:0] stage9_id;
 
   assign stage0_id = {group.set_index, group.row, group.column};
-  assign stage7_id = {posts_tag.set_index, posts_tag.row, posts_tag.column};
+  assign stage9_id = {posts_tag.set_index, posts_tag.row, posts_tag.column};
 
-  // When a group's posts reach stage 7 and group_ready has been 1 in each of the ten cycles before,
-  // so that no stall, pass split or tile wait held the front end, the same group (by set, row and
-  // column) must have entered the stage 0 register one to ten cycles earlier. The second check
-  // holds the lane output register exactly four cycles after stage 7. Together they bound stage 0
-  // to the lane output register at 14 cycles.
+  // When a group's posts leave stage 9 and group_ready has been 1 in each of the eleven cycles
+  // before, so that nothing held the group at stage 0 or behind it (a stall, a pass split, a wait
+  // for credit), the same group (by set, row and column) entered the stage 0 register exactly ten
+  // cycles earlier. The lane output register follows four cycles after stage 9, which makes the
+  // 14 cycles from stage 0.
   a_front_latency: assert property (@(posedge clk) disable iff (!core_rst_n)
     (posts_valid && $past(group_ready, 1) && $past(group_ready, 2) && $past(group_ready, 3)
      && $past(group_ready, 4) && $past(group_ready, 5) && $past(group_ready, 6) && $past(group_ready, 7)
-     && $past(group_ready, 8) && $past(group_ready, 9) && $past(group_ready, 10))
-    |-> (($past(issue, 2) && $past(stage0_id, 1) == stage7_id)
-         || ($past(issue, 3) && $past(stage0_id, 2) == stage7_id)
-         || ($past(issue, 4) && $past(stage0_id, 3) == stage7_id)
-         || ($past(issue, 5) && $past(stage0_id, 4) == stage7_id)
-         || ($past(issue, 6) && $past(stage0_id, 5) == stage7_id)
-         || ($past(issue, 7) && $past(stage0_id, 6) == stage7_id)
-         || ($past(issue, 8) && $past(stage0_id, 7) == stage7_id)
-         || ($past(issue, 9) && $past(stage0_id, 8) == stage7_id)
-         || ($past(issue, 10) && $past(stage0_id, 9) == stage7_id)
-         || ($past(issue, 11) && $past(stage0_id, 10) == stage7_id)));
+     && $past(group_ready, 8) && $past(group_ready, 9) && $past(group_ready, 10) && $past(group_ready, 11))
+    |-> ($past(issue, 11) && ($past(stage0_id, 10) == stage9_id)));
 
   a_lane_latency: assert property (@(posedge clk) disable iff (!core_rst_n)
     group_done == $past(posts_valid, 4));
