@@ -21,9 +21,10 @@ module dir_lookup
   input  logic [3:0] result_hit,
   input  logic [3:0][4:0] result_way,
 
-  // walk credit
-  input  logic credit_ok,
-  output logic credit_take,
+  // groups below credit_group are walked; the lookup presented at stage 1 and its group
+  input  logic [11:0] credit_group,
+  output logic lookup_reuse,
+  output logic [11:0] lookup_group,
 
   // pass to the arbiter, stage 4
   output logic pass_valid,
@@ -53,6 +54,7 @@ module dir_lookup
 
   // what a pass carries beside its lookup, stages 2 to 4
   typedef struct packed {
+    logic take;
     logic tile_x0;
     logic tile_y0;
     logic [3:0] need;
@@ -93,7 +95,11 @@ module dir_lookup
   logic [12:0] next_tile_y;
   logic [3:0] next_need;
   logic next_last;
+  logic [SIDE_WIDTH-1:0] next_side;
+  logic credit_ok;
+  logic reuse;
   logic key_full;
+  logic key_take;
   lane_pass_t key_pass;
   logic [12:0] tile_x;
   logic [12:0] tile_y;
@@ -121,6 +127,7 @@ module dir_lookup
     .next_tile_y(next_tile_y),
     .next_need(next_need),
     .next_last(next_last),
+    .next_side(next_side),
     .out_valid(key_full),
     .out_take(pass_ready),
     .out_tile_x(tile_x),
@@ -145,20 +152,79 @@ module dir_lookup
   assign key_pass.tile_x0 = tile_x[0];
   assign key_pass.tile_y0 = tile_y[0];
   assign key_pass.tag = side[$bits(group_tag_t)-1:0];
-  assign credit_take = issue && next_last;
+
+  // Credit: the walk and the lanes number the groups in the same order, so the group at stage 1
+  // is walked once its number is below credit_group (modulo 4096, since the walk leads by less).
+  // The number crosses from the east spine through a register.
+  logic [11:0] credit_group_q;
+
+  assign credit_ok = lookup_group != credit_group_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_group_q <= 12'd0;
+      lookup_group <= 12'd0;
+    end else begin
+      credit_group_q <= credit_group;
+      if (issue && next_last) begin
+        lookup_group <= lookup_group + 12'd1;
+      end
+    end
+  end
+
+  // Kept key: a pass with the first tile, level and set index of the last pass that compared,
+  // and no tile that pass did not need, reuses its result and leaves the port to the walk. The
+  // walk touched those entries for every group that reuses them, so they stay held until that
+  // group leaves stage 7.
+  logic kept_valid;
+  logic [12:0] kept_tile_x;
+  logic [12:0] kept_tile_y;
+  logic [2:0] kept_level;
+  logic kept_frame;
+  logic [3:0] kept_need;
+  group_tag_t next_tag;
+
+  assign next_tag = next_side[$bits(group_tag_t)-1:0];
+  assign reuse = kept_valid && (next_tile_x == kept_tile_x) && (next_tile_y == kept_tile_y)
+    && (next_side[SIDE_WIDTH-1 -: 3] == kept_level) && (next_tag.set_index == kept_frame)
+    && ((next_need & ~kept_need) == 4'd0);
+  assign lookup_reuse = issue && reuse;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_wait <= 1'b0;
       key_valid <= 1'b0;
+      kept_valid <= 1'b0;
     end else begin
       stage1_wait <= stuck;
-      key_valid <= issue;
+      key_valid <= issue && !reuse;
+      if (issue && !reuse) begin
+        kept_valid <= 1'b1;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (issue && !reuse) begin
+      kept_tile_x <= next_tile_x;
+      kept_tile_y <= next_tile_y;
+      kept_level <= next_side[SIDE_WIDTH-1 -: 3];
+      kept_frame <= next_tag.set_index;
+      kept_need <= next_need;
+    end
+  end
+
+  // whether the pass in the key register compared
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      key_take <= !reuse;
+    end
+  end
+
+  assign key_pass.take = key_take;
+
   // The key is sent once, in the pass's first cycle in the key register, and the directory's
-  // answer comes back two cycles later whether or not the pass has moved since.
+  // result comes back two cycles later whether or not the pass has moved since.
   assign key_tile_x = tile_x;
   assign key_tile_y = tile_y;
   assign key_level = side[SIDE_WIDTH-1 -: 3];
@@ -189,8 +255,9 @@ module dir_lookup
   end
 
   // Results that arrive while the arbiter holds the lane-side stages wait here, oldest first.
-  // A pass at stage 4 takes the oldest, or the one arriving now when none waits. Stages 2 to 4
-  // hold at most three passes, so three entries are enough.
+  // A pass at stage 4 that compared takes the oldest, or the one arriving now when none waits,
+  // and keeps it for the passes that reuse it. Stages 2 to 4 hold at most three passes, so three
+  // entries are enough.
   logic [2:0][3:0] queue_hit;
   logic [2:0][3:0][4:0] queue_way;
   logic [1:0] queue_head;
@@ -200,6 +267,10 @@ module dir_lookup
   logic result_take;
   logic queue_push;
   logic queue_pop;
+  logic [3:0] result_now_hit;
+  logic [3:0][4:0] result_now_way;
+  logic [3:0] kept_hit;
+  logic [3:0][4:0] kept_way;
   logic [3:0] stage4_hit;
   logic [3:0][4:0] stage4_way;
 
@@ -208,11 +279,13 @@ module dir_lookup
   endfunction
 
   assign queue_empty = queue_count == 2'd0;
-  assign result_take = stage4_valid && pass_ready;
+  assign result_take = stage4_valid && stage4.take && pass_ready;
   assign queue_push = result_valid && !(result_take && queue_empty);
   assign queue_pop = result_take && !queue_empty;
-  assign stage4_hit = queue_empty ? result_hit : queue_hit[queue_head];
-  assign stage4_way = queue_empty ? result_way : queue_way[queue_head];
+  assign result_now_hit = queue_empty ? result_hit : queue_hit[queue_head];
+  assign result_now_way = queue_empty ? result_way : queue_way[queue_head];
+  assign stage4_hit = stage4.take ? result_now_hit : kept_hit;
+  assign stage4_way = stage4.take ? result_now_way : kept_way;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,6 +307,10 @@ module dir_lookup
     if (queue_push) begin
       queue_hit[queue_tail] <= result_hit;
       queue_way[queue_tail] <= result_way;
+    end
+    if (result_take) begin
+      kept_hit <= result_now_hit;
+      kept_way <= result_now_way;
     end
   end
 
@@ -301,6 +378,6 @@ module dir_lookup
 
   // a lane lookup is made only with its group's credit, so every tile it needs is allocated
   a_lookup_hits: assert property (@(posedge clk) disable iff (!rst_n)
-    result_take |-> ((set_need & ~stage4_hit) == 4'd0));
+    (stage4_valid && pass_ready) |-> ((set_need & ~stage4_hit) == 4'd0));
 
 endmodule

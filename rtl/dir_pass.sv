@@ -26,6 +26,7 @@ module dir_pass #(
   output logic [12:0] next_tile_y,
   output logic [3:0] next_need,
   output logic next_last,
+  output logic [SIDE_WIDTH-1:0] next_side,
 
   output logic out_valid,
   input  logic out_take,
@@ -277,6 +278,7 @@ module dir_pass #(
   assign next_tile_y = y_borrow ? s1_ty_dec : s1_ty;
   assign next_need = touch;
   assign next_last = pass_last;
+  assign next_side = s1_side;
   assign s1_free = !s1_valid || (issue && pass_last);
   assign s1_load = src_valid && s1_free;
 

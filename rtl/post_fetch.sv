@@ -32,7 +32,7 @@ module post_fetch
   output logic [15:0] bad_count
 );
 
-  // lane key and result buses
+  // lane key and result buses, between the lane zone and the directory
   logic key_valid;
   logic [12:0] key_tile_x;
   logic [12:0] key_tile_y;
@@ -42,19 +42,39 @@ module post_fetch
   logic [3:0] result_hit;
   logic [3:0][4:0] result_way;
 
-  // directory ports
+  // walk passes and allocations, between the prefetcher and the directory
   logic walk_valid;
-  logic [3:0][11:0] walk_tag_x;
-  logic [3:0][11:0] walk_tag_y;
+  logic walk_compare;
+  logic [12:0] walk_tile_x;
+  logic [12:0] walk_tile_y;
   logic [3:0] walk_need;
   logic [2:0] walk_level;
   logic walk_frame;
   logic [11:0] walk_group;
+  logic walk_last;
   logic walk_can_allocate;
   logic walk_done;
+  logic walk_done_last;
+  logic [11:0] walk_done_group;
   logic walk_allocate;
-  logic [1:0] walk_allocate_set;
   logic [6:0] walk_allocate_slot;
+  logic [12:0] walk_allocate_tile_x;
+  logic [12:0] walk_allocate_tile_y;
+  logic [2:0] walk_allocate_level;
+  logic [11:0] credit_group;
+
+  // use of the compare port: lane takes are counted at the compare, reuses and group numbers
+  // where each lookup is presented (stage 1 for the lanes, the walk register for the walk)
+  logic lane_lookup_take;
+  logic lane_lookup_reuse;
+  logic [11:0] lane_lookup_group;
+  logic walk_lookup_take;
+  logic walk_lookup_reuse;
+  logic [11:0] walk_lookup_group;
+
+  assign walk_lookup_group = walk_group;
+
+  // tile ends and groups leaving stage 7
   logic done_valid;
   logic [6:0] done_slot;
   logic done_bad;
@@ -63,8 +83,6 @@ module post_fetch
   logic release_frame;
   logic [11:0] release_group;
 
-  logic credit_ok;
-  logic credit_take;
   logic request_full;
   logic request_push;
   logic [6:0] request_slot;
@@ -106,8 +124,9 @@ module post_fetch
     .result_valid(result_valid),
     .result_hit(result_hit),
     .result_way(result_way),
-    .credit_ok(credit_ok),
-    .credit_take(credit_take),
+    .credit_group(credit_group),
+    .lookup_reuse(lane_lookup_reuse),
+    .lookup_group(lane_lookup_group),
     .pass_valid(pass_valid),
     .pass_ready(pass_ready),
     .pass_stall(pass_stall),
@@ -143,18 +162,27 @@ module post_fetch
     .result_valid(result_valid),
     .result_hit(result_hit),
     .result_way(result_way),
+    .lane_compare(lane_lookup_take),
     .walk_valid(walk_valid),
-    .walk_tag_x(walk_tag_x),
-    .walk_tag_y(walk_tag_y),
+    .walk_compare(walk_compare),
+    .walk_tile_x(walk_tile_x),
+    .walk_tile_y(walk_tile_y),
     .walk_need(walk_need),
     .walk_level(walk_level),
     .walk_frame(walk_frame),
     .walk_group(walk_group),
+    .walk_last(walk_last),
+    .walk_compare_take(walk_lookup_take),
+    .walk_reuse_take(walk_lookup_reuse),
     .walk_can_allocate(walk_can_allocate),
     .walk_done(walk_done),
+    .walk_done_last(walk_done_last),
+    .walk_done_group(walk_done_group),
     .walk_allocate(walk_allocate),
-    .walk_allocate_set(walk_allocate_set),
     .walk_allocate_slot(walk_allocate_slot),
+    .walk_allocate_tile_x(walk_allocate_tile_x),
+    .walk_allocate_tile_y(walk_allocate_tile_y),
+    .walk_allocate_level(walk_allocate_level),
     .done_valid(done_valid),
     .done_slot(done_slot),
     .release_valid(release_valid),
@@ -172,19 +200,27 @@ module post_fetch
     .link_data(link_data),
     .link_credit(link_credit),
     .walk_valid(walk_valid),
-    .walk_tag_x(walk_tag_x),
-    .walk_tag_y(walk_tag_y),
+    .walk_compare(walk_compare),
+    .walk_tile_x(walk_tile_x),
+    .walk_tile_y(walk_tile_y),
     .walk_need(walk_need),
     .walk_level(walk_level),
     .walk_frame(walk_frame),
     .walk_group(walk_group),
+    .walk_last(walk_last),
+    .walk_compare_take(walk_lookup_take),
+    .walk_reuse_take(walk_lookup_reuse),
     .walk_can_allocate(walk_can_allocate),
     .walk_done(walk_done),
+    .walk_done_last(walk_done_last),
+    .walk_done_group(walk_done_group),
     .walk_allocate(walk_allocate),
-    .walk_allocate_set(walk_allocate_set),
     .walk_allocate_slot(walk_allocate_slot),
-    .credit_ok(credit_ok),
-    .credit_take(credit_take),
+    .walk_allocate_tile_x(walk_allocate_tile_x),
+    .walk_allocate_tile_y(walk_allocate_tile_y),
+    .walk_allocate_level(walk_allocate_level),
+    .credit_group(credit_group),
+    .release_group(release_group),
     .fill_req_valid(fill_req_valid),
     .fill_req_ready(fill_req_ready),
     .fill_req_tile_x(fill_req_tile_x),

@@ -11,23 +11,33 @@ module prefetch
   input  logic [LINK_WIDTH-1:0] link_data,
   output logic link_credit,
 
-  // directory
+  // walk passes to the directory
   output logic walk_valid,
-  output logic [3:0][11:0] walk_tag_x,
-  output logic [3:0][11:0] walk_tag_y,
+  output logic walk_compare,
+  output logic [12:0] walk_tile_x,
+  output logic [12:0] walk_tile_y,
   output logic [3:0] walk_need,
   output logic [2:0] walk_level,
   output logic walk_frame,
   output logic [11:0] walk_group,
+  output logic walk_last,
+  input  logic walk_compare_take,
+  input  logic walk_reuse_take,
   output logic walk_can_allocate,
   input  logic walk_done,
+  input  logic walk_done_last,
+  input  logic [11:0] walk_done_group,
   input  logic walk_allocate,
-  input  logic [1:0] walk_allocate_set,
   input  logic [6:0] walk_allocate_slot,
+  input  logic [12:0] walk_allocate_tile_x,
+  input  logic [12:0] walk_allocate_tile_y,
+  input  logic [2:0] walk_allocate_level,
 
-  // credit to the lane lookup
-  output logic credit_ok,
-  input  logic credit_take,
+  // credit to the lane lookup: groups below this number are walked
+  output logic [11:0] credit_group,
+
+  // groups leaving stage 7
+  input  logic [11:0] release_group,
 
   // tile requests
   output logic fill_req_valid,
@@ -132,18 +142,14 @@ module prefetch
   // passes of each group, as the lanes will take them
   logic pass_valid;
   logic pass_take;
-  logic [12:0] tile_x_lo;
-  logic [12:0] tile_x_hi;
-  logic [12:0] tile_y_lo;
-  logic [12:0] tile_y_hi;
+  logic [12:0] tile_x;
+  logic [12:0] tile_y;
   logic [3:0] need;
   logic pass_last;
   logic [4:0] pass_side;
   logic [UNIT-1:0] skip;
 
   assign skip = pair ? '0 : {{LANES{1'b1}}, {LANES{1'b0}}};
-  assign tile_x_hi = tile_x_lo + 13'd1;
-  assign tile_y_hi = tile_y_lo + 13'd1;
 
   dir_pass #(
     .LANES(UNIT),
@@ -169,10 +175,11 @@ module prefetch
     .next_tile_y(),
     .next_need(),
     .next_last(),
+    .next_side(),
     .out_valid(pass_valid),
     .out_take(pass_take),
-    .out_tile_x(tile_x_lo),
-    .out_tile_y(tile_y_lo),
+    .out_tile_x(tile_x),
+    .out_tile_y(tile_y),
     .out_need(need),
     .out_wx(),
     .out_wy(),
@@ -190,32 +197,52 @@ module prefetch
     .out_side(pass_side)
   );
 
-  // walk register: the pass with its tiles by directory set, so that the
-  // directory compares from flops
-  logic [11:0] credit;
+  // need by directory set, set = {tile_y[0], tile_x[0]}
+  logic [3:0] set_need;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      set_need[k] = need[{tile_y[0] != k[1], tile_x[0] != k[0]}];
+    end
+  end
+
+  // Kept key: a pass with the last pass's first tile, level and set index whose tiles are all
+  // among those covered since that key began reuses the directory's kept result. Only the walk
+  // allocates, so a tile of the key that was found or allocated is still in its entry.
+  logic kept_valid;
+  logic [12:0] kept_tile_x;
+  logic [12:0] kept_tile_y;
+  logic [2:0] kept_level;
+  logic kept_frame;
+  logic [3:0] kept_cover;
+  logic same_key;
+  logic covered;
+
+  assign same_key = kept_valid && (tile_x == kept_tile_x) && (tile_y == kept_tile_y)
+    && (pass_side[3:1] == kept_level) && (pass_side[0] == kept_frame);
+  assign covered = same_key && ((set_need & ~kept_cover) == 4'd0);
+
+  // walk register
   logic [11:0] group_count;
   logic [1:0] groups;
   logic lead_full;
   logic w2_valid;
-  logic [12:0] w2_tile_x_lo;
-  logic [12:0] w2_tile_x_hi;
-  logic [12:0] w2_tile_y_lo;
-  logic [12:0] w2_tile_y_hi;
-  logic [1:0] w2_credit;
   logic take;
 
   assign groups = pass_side[4] ? 2'd2 : 2'd1;
-  assign lead_full = credit >= 12'(LEAD_LIMIT);
   assign walk_valid = w2_valid && !lead_full;
+  assign take = walk_compare_take || walk_reuse_take;
   assign pass_take = pass_valid && (!w2_valid || take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w2_valid <= 1'b0;
       group_count <= 12'd0;
+      kept_valid <= 1'b0;
     end else begin
       if (pass_take) begin
         w2_valid <= 1'b1;
+        kept_valid <= 1'b1;
       end else if (take) begin
         w2_valid <= 1'b0;
       end
@@ -227,77 +254,41 @@ module prefetch
 
   always_ff @(posedge clk) begin
     if (pass_take) begin
-      for (int k = 0; k < 4; k++) begin
-        logic column_hi;
-        logic row_hi;
-        column_hi = tile_x_lo[0] != k[0];
-        row_hi = tile_y_lo[0] != k[1];
-        walk_tag_x[k] <= column_hi ? tile_x_hi[12:1] : tile_x_lo[12:1];
-        walk_tag_y[k] <= row_hi ? tile_y_hi[12:1] : tile_y_lo[12:1];
-        walk_need[k] <= need[{row_hi, column_hi}];
-      end
-      w2_tile_x_lo <= tile_x_lo;
-      w2_tile_x_hi <= tile_x_hi;
-      w2_tile_y_lo <= tile_y_lo;
-      w2_tile_y_hi <= tile_y_hi;
+      walk_compare <= !covered;
+      walk_tile_x <= tile_x;
+      walk_tile_y <= tile_y;
+      walk_need <= set_need;
       walk_level <= pass_side[3:1];
       walk_frame <= pass_side[0];
       walk_group <= group_count + {10'd0, groups} - 12'd1;
-      w2_credit <= pass_last ? groups : 2'd0;
+      walk_last <= pass_last;
+      kept_tile_x <= tile_x;
+      kept_tile_y <= tile_y;
+      kept_level <= pass_side[3:1];
+      kept_frame <= pass_side[0];
+      kept_cover <= same_key ? (kept_cover | set_need) : set_need;
     end
   end
 
-  // passes in flight in the directory, counted as the directory counts them;
-  // each keeps its tiles for the requests and its credit for the end of its
-  // walk, both reported by the directory in pass order
-  logic [1:0] in_flight;
-  logic [1:0] flight_head;
-  logic [1:0] flight_tail;
-  logic [3:0][12:0] flight_tile_x_lo;
-  logic [3:0][12:0] flight_tile_x_hi;
-  logic [3:0][12:0] flight_tile_y_lo;
-  logic [3:0][12:0] flight_tile_y_hi;
-  logic [3:0][2:0] flight_level;
-  logic [3:0][1:0] flight_credit;
-
-  assign take = walk_valid && ((in_flight != 2'd3) || walk_done);
-
+  // The walk stops presenting passes once the groups it has numbered lead those leaving stage 7
+  // by LEAD_LIMIT, so that every group number from stage 7 to the walk is unique. The check is
+  // registered because the release count comes from the lane zone, and the cycle it lags is
+  // within the margin below 4096.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_flight <= 2'd0;
-      flight_head <= 2'd0;
-      flight_tail <= 2'd0;
+      lead_full <= 1'b0;
     end else begin
-      in_flight <= in_flight + {1'b0, take} - {1'b0, walk_done};
-      if (take) begin
-        flight_tail <= flight_tail + 2'd1;
-      end
-      if (walk_done) begin
-        flight_head <= flight_head + 2'd1;
-      end
+      lead_full <= (group_count - release_group) >= 12'(LEAD_LIMIT);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      flight_tile_x_lo[flight_tail] <= w2_tile_x_lo;
-      flight_tile_x_hi[flight_tail] <= w2_tile_x_hi;
-      flight_tile_y_lo[flight_tail] <= w2_tile_y_lo;
-      flight_tile_y_hi[flight_tail] <= w2_tile_y_hi;
-      flight_level[flight_tail] <= walk_level;
-      flight_credit[flight_tail] <= w2_credit;
-    end
-  end
-
-  // credit for the lane lookup, given when the directory has written the
-  // last pass of a unit, so that the lookup sees its tiles with its credit
-  assign credit_ok = credit != 12'd0;
-
+  // credit for the lane lookup, given when the directory has written the last pass of a unit,
+  // so that the lookup sees its tiles with its credit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= 12'd0;
-    end else begin
-      credit <= credit + (walk_done ? {10'd0, flight_credit[flight_head]} : 12'd0) - {11'd0, credit_take};
+      credit_group <= 12'd0;
+    end else if (walk_done && walk_done_last) begin
+      credit_group <= walk_done_group + 12'd1;
     end
   end
 
@@ -310,8 +301,6 @@ module prefetch
   logic [3:0] queue_tail;
   logic [4:0] queue_count;
   logic queue_pop;
-  logic [12:0] allocate_x;
-  logic [12:0] allocate_y;
 
   // the allocation in the directory's write register is not yet counted
   assign walk_can_allocate = (queue_count + {4'd0, walk_allocate}) < 5'(QUEUE_DEPTH);
@@ -322,15 +311,6 @@ module prefetch
   assign queue_pop = fill_req_valid && fill_req_ready;
   assign request_push = queue_pop;
   assign request_slot = queue_slot[queue_head];
-
-  always_comb begin
-    logic column_hi;
-    logic row_hi;
-    column_hi = flight_tile_x_lo[flight_head][0] != walk_allocate_set[0];
-    row_hi = flight_tile_y_lo[flight_head][0] != walk_allocate_set[1];
-    allocate_x = column_hi ? flight_tile_x_hi[flight_head] : flight_tile_x_lo[flight_head];
-    allocate_y = row_hi ? flight_tile_y_hi[flight_head] : flight_tile_y_lo[flight_head];
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -350,9 +330,9 @@ module prefetch
 
   always_ff @(posedge clk) begin
     if (walk_allocate) begin
-      queue_x[queue_tail] <= allocate_x;
-      queue_y[queue_tail] <= allocate_y;
-      queue_level[queue_tail] <= flight_level[flight_head];
+      queue_x[queue_tail] <= walk_allocate_tile_x;
+      queue_y[queue_tail] <= walk_allocate_tile_y;
+      queue_level[queue_tail] <= walk_allocate_level;
       queue_slot[queue_tail] <= walk_allocate_slot;
     end
   end

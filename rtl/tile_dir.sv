@@ -14,20 +14,31 @@ module tile_dir
   output logic result_valid,
   output logic [3:0] result_hit,
   output logic [3:0][4:0] result_way,
+  output logic lane_compare,
 
-  // prefetcher lookup, touch and allocation
+  // walk passes: first tile of the window, need by set, and whether the kept result serves
   input  logic walk_valid,
-  input  logic [3:0][11:0] walk_tag_x,
-  input  logic [3:0][11:0] walk_tag_y,
+  input  logic walk_compare,
+  input  logic [12:0] walk_tile_x,
+  input  logic [12:0] walk_tile_y,
   input  logic [3:0] walk_need,
   input  logic [2:0] walk_level,
   input  logic walk_frame,
   input  logic [11:0] walk_group,
+  input  logic walk_last,
+  output logic walk_compare_take,
+  output logic walk_reuse_take,
+
+  // allocation, touch and the end of each pass
   input  logic walk_can_allocate,
   output logic walk_done,
+  output logic walk_done_last,
+  output logic [11:0] walk_done_group,
   output logic walk_allocate,
-  output logic [1:0] walk_allocate_set,
   output logic [6:0] walk_allocate_slot,
+  output logic [12:0] walk_allocate_tile_x,
+  output logic [12:0] walk_allocate_tile_y,
+  output logic [2:0] walk_allocate_level,
 
   // tile end from the fill unit
   input  logic done_valid,
@@ -43,6 +54,17 @@ module tile_dir
   localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] FILLING = 2'd1;
   localparam logic [1:0] VALID = 2'd2;
+
+  typedef struct packed {
+    logic [12:0] tile_x;
+    logic [12:0] tile_y;
+    logic [3:0] need;
+    logic [2:0] level;
+    logic frame;
+    logic [11:0] group;
+    logic last;
+    logic reuse;
+  } walk_pass_t;
 
   logic [3:0][WAYS-1:0][1:0] state;
   logic [3:0][WAYS-1:0][11:0] tag_x;
@@ -74,56 +96,62 @@ module tile_dir
     look_frame <= key_frame;
   end
 
-  // the lookup's four tiles from its first: set k holds the tile of the window's column and row whose
-  // lowest bits are k
-  logic [12:0] look_tile_x_next;
-  logic [12:0] look_tile_y_next;
-  logic [3:0][11:0] look_tag_x;
-  logic [3:0][11:0] look_tag_y;
+  // compare port: the lane key when one arrived, else the walk's
+  logic walk_room;
+  logic take;
+  logic [1:0] in_flight;
+  logic w_done;
 
-  assign look_tile_x_next = look_tile_x + 13'd1;
-  assign look_tile_y_next = look_tile_y + 13'd1;
+  assign lane_compare = look_valid;
+  assign walk_room = (in_flight != 2'd3) || w_done;
+  assign walk_compare_take = walk_valid && walk_compare && walk_room && !look_valid;
+  assign walk_reuse_take = walk_valid && !walk_compare && walk_room;
+  assign take = walk_compare_take || walk_reuse_take;
 
+  logic [12:0] port_tile_x;
+  logic [12:0] port_tile_y;
+  logic [12:0] port_tile_x_next;
+  logic [12:0] port_tile_y_next;
+  logic [2:0] port_level;
+  logic port_frame;
+  logic [3:0][11:0] port_tag_x;
+  logic [3:0][11:0] port_tag_y;
+
+  assign port_tile_x = look_valid ? look_tile_x : walk_tile_x;
+  assign port_tile_y = look_valid ? look_tile_y : walk_tile_y;
+  assign port_level = look_valid ? look_level : walk_level;
+  assign port_frame = look_valid ? look_frame : walk_frame;
+  assign port_tile_x_next = port_tile_x + 13'd1;
+  assign port_tile_y_next = port_tile_y + 13'd1;
+
+  // set k holds the tile of the window's column and row whose lowest bits are k
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      look_tag_x[k] = (look_tile_x[0] != k[0]) ? look_tile_x_next[12:1] : look_tile_x[12:1];
-      look_tag_y[k] = (look_tile_y[0] != k[1]) ? look_tile_y_next[12:1] : look_tile_y[12:1];
+      port_tag_x[k] = (port_tile_x[0] != k[0]) ? port_tile_x_next[12:1] : port_tile_x[12:1];
+      port_tag_y[k] = (port_tile_y[0] != k[1]) ? port_tile_y_next[12:1] : port_tile_y[12:1];
     end
   end
 
-  // compares
-  logic [3:0][WAYS-1:0] look_match;
-  logic [3:0][WAYS-1:0] walk_match;
+  logic [3:0][WAYS-1:0] port_match;
+  logic [3:0] port_hit;
+  logic [3:0][4:0] port_way;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      port_hit[k] = 1'b0;
+      port_way[k] = 5'd0;
       for (int w = 0; w < WAYS; w++) begin
-        logic used;
-        used = state[k][w] != FREE;
-        look_match[k][w] = used && (tag_x[k][w] == look_tag_x[k]) && (tag_y[k][w] == look_tag_y[k])
-          && (level[k][w] == look_level) && (frame[k][w] == look_frame);
-        walk_match[k][w] = used && (tag_x[k][w] == walk_tag_x[k]) && (tag_y[k][w] == walk_tag_y[k])
-          && (level[k][w] == walk_level) && (frame[k][w] == walk_frame);
-      end
-    end
-  end
-
-  // result register
-  logic [3:0] look_hit;
-  logic [3:0][4:0] look_way;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      look_hit[k] = look_match[k] != '0;
-      look_way[k] = 5'd0;
-      for (int w = 0; w < WAYS; w++) begin
-        if (look_match[k][w]) begin
-          look_way[k] = look_way[k] | 5'(w);
+        port_match[k][w] = (state[k][w] != FREE) && (tag_x[k][w] == port_tag_x[k]) && (tag_y[k][w] == port_tag_y[k])
+          && (level[k][w] == port_level) && (frame[k][w] == port_frame);
+        if (port_match[k][w]) begin
+          port_hit[k] = 1'b1;
+          port_way[k] = port_way[k] | 5'(w);
         end
       end
     end
   end
 
+  // result register, read by the lane zone when result_valid is 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -133,82 +161,45 @@ module tile_dir
   end
 
   always_ff @(posedge clk) begin
-    result_hit <= look_hit;
-    result_way <= look_way;
-  end
-
-  // walk compare. The entries change one cycle after each decision, so every
-  // pass that waits takes in the allocation of the write register each cycle
-  logic [3:0] cmp_hit;
-  logic [3:0][4:0] cmp_way;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      cmp_hit[k] = walk_match[k] != '0;
-      cmp_way[k] = 5'd0;
-      for (int w = 0; w < WAYS; w++) begin
-        if (walk_match[k][w]) begin
-          cmp_way[k] = cmp_way[k] | 5'(w);
-        end
-      end
-    end
+    result_hit <= port_hit;
+    result_way <= port_way;
   end
 
   // write register
   logic w_allocate;
   logic [1:0] w_set;
   logic [4:0] w_way;
-  logic [11:0] w_tag_x;
-  logic [11:0] w_tag_y;
+  logic [12:0] w_tile_x;
+  logic [12:0] w_tile_y;
+  logic [12:0] w_tile_x_prev;
+  logic [12:0] w_tile_y_prev;
   logic [2:0] w_level;
   logic w_frame;
   logic [11:0] w_group;
-  logic w_done;
+  logic w_last;
   logic [3:0][WAYS-1:0] w_allocate_way;
   logic [3:0][WAYS-1:0] w_touch_way;
 
-  // pass registers: compare, skid and allocate stage
-  logic cr_valid;
-  logic [3:0][11:0] cr_tag_x;
-  logic [3:0][11:0] cr_tag_y;
-  logic [3:0] cr_need;
-  logic [2:0] cr_level;
-  logic cr_frame;
-  logic [11:0] cr_group;
-  logic [3:0] cr_hit;
-  logic [3:0][4:0] cr_way;
+  assign w_tile_x_prev = w_tile_x - 13'd1;
+  assign w_tile_y_prev = w_tile_y - 13'd1;
 
-  logic sk_valid;
-  logic [3:0][11:0] sk_tag_x;
-  logic [3:0][11:0] sk_tag_y;
-  logic [3:0] sk_need;
-  logic [2:0] sk_level;
-  logic sk_frame;
-  logic [11:0] sk_group;
-  logic [3:0] sk_hit;
-  logic [3:0][4:0] sk_way;
-
-  logic a_valid;
-  logic [3:0][11:0] a_tag_x;
-  logic [3:0][11:0] a_tag_y;
-  logic [3:0] a_need;
-  logic [2:0] a_level;
-  logic a_frame;
-  logic [11:0] a_group;
-  logic [3:0] a_hit;
-  logic [3:0][4:0] a_way;
-
-  // the allocation in the write register turns a miss of the same tile into a hit,
-  // and a hit on the entry that it takes over into a miss
+  // Entries change one cycle after each decision, so every walk pass from the compare to the
+  // allocate stage takes in the write register's allocation each cycle: a miss of the same tile
+  // becomes a hit on the new entry, and a hit on the entry that it takes over becomes a miss.
+  // The pass's tile in the allocated set is its first tile, or the next one where the parities differ.
   function automatic logic [5:0] fold(input logic hit, input logic [4:0] way, input int k,
-                                      input logic [11:0] tag_x, input logic [11:0] tag_y,
-                                      input logic [2:0] tag_level, input logic tag_frame,
+                                      input walk_pass_t pass,
                                       input logic allocate, input logic [1:0] set, input logic [4:0] new_way,
-                                      input logic [11:0] new_x, input logic [11:0] new_y,
+                                      input logic [12:0] new_x, input logic [12:0] new_x_prev,
+                                      input logic [12:0] new_y, input logic [12:0] new_y_prev,
                                       input logic [2:0] new_level, input logic new_frame);
+    logic same_x;
+    logic same_y;
     logic same;
     logic [5:0] result;
-    same = (new_x == tag_x) && (new_y == tag_y) && (new_level == tag_level) && (new_frame == tag_frame);
+    same_x = (pass.tile_x[0] == new_x[0]) ? (pass.tile_x == new_x) : (pass.tile_x == new_x_prev);
+    same_y = (pass.tile_y[0] == new_y[0]) ? (pass.tile_y == new_y) : (pass.tile_y == new_y_prev);
+    same = same_x && same_y && (pass.level == new_level) && (pass.frame == new_frame);
     result = {hit, way};
     if (allocate && (set == 2'(k))) begin
       if (same) begin
@@ -219,6 +210,32 @@ module tile_dir
     end
     return result;
   endfunction
+
+  // walk pass registers: compare, skid and allocate stage
+  walk_pass_t in_pass;
+  logic cr_valid;
+  walk_pass_t cr;
+  logic [3:0] cr_hit;
+  logic [3:0][4:0] cr_way;
+  logic sk_valid;
+  walk_pass_t sk;
+  logic [3:0] sk_hit;
+  logic [3:0][4:0] sk_way;
+  logic a_valid;
+  walk_pass_t a;
+  logic [3:0] a_hit;
+  logic [3:0][4:0] a_way;
+
+  always_comb begin
+    in_pass.tile_x = walk_tile_x;
+    in_pass.tile_y = walk_tile_y;
+    in_pass.need = walk_need;
+    in_pass.level = walk_level;
+    in_pass.frame = walk_frame;
+    in_pass.group = walk_group;
+    in_pass.last = walk_last;
+    in_pass.reuse = !walk_compare;
+  end
 
   logic [3:0] cmp_hit_fold;
   logic [3:0][4:0] cmp_way_fold;
@@ -231,14 +248,14 @@ module tile_dir
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      {cmp_hit_fold[k], cmp_way_fold[k]} = fold(cmp_hit[k], cmp_way[k], k, walk_tag_x[k], walk_tag_y[k],
-        walk_level, walk_frame, w_allocate, w_set, w_way, w_tag_x, w_tag_y, w_level, w_frame);
-      {cr_hit_fold[k], cr_way_fold[k]} = fold(cr_hit[k], cr_way[k], k, cr_tag_x[k], cr_tag_y[k],
-        cr_level, cr_frame, w_allocate, w_set, w_way, w_tag_x, w_tag_y, w_level, w_frame);
-      {sk_hit_fold[k], sk_way_fold[k]} = fold(sk_hit[k], sk_way[k], k, sk_tag_x[k], sk_tag_y[k],
-        sk_level, sk_frame, w_allocate, w_set, w_way, w_tag_x, w_tag_y, w_level, w_frame);
-      {a_hit_fold[k], a_way_fold[k]} = fold(a_hit[k], a_way[k], k, a_tag_x[k], a_tag_y[k],
-        a_level, a_frame, w_allocate, w_set, w_way, w_tag_x, w_tag_y, w_level, w_frame);
+      {cmp_hit_fold[k], cmp_way_fold[k]} = fold(port_hit[k], port_way[k], k, in_pass, w_allocate, w_set, w_way,
+        w_tile_x, w_tile_x_prev, w_tile_y, w_tile_y_prev, w_level, w_frame);
+      {cr_hit_fold[k], cr_way_fold[k]} = fold(cr_hit[k], cr_way[k], k, cr, w_allocate, w_set, w_way,
+        w_tile_x, w_tile_x_prev, w_tile_y, w_tile_y_prev, w_level, w_frame);
+      {sk_hit_fold[k], sk_way_fold[k]} = fold(sk_hit[k], sk_way[k], k, sk, w_allocate, w_set, w_way,
+        w_tile_x, w_tile_x_prev, w_tile_y, w_tile_y_prev, w_level, w_frame);
+      {a_hit_fold[k], a_way_fold[k]} = fold(a_hit[k], a_way[k], k, a, w_allocate, w_set, w_way,
+        w_tile_x, w_tile_x_prev, w_tile_y, w_tile_y_prev, w_level, w_frame);
     end
   end
 
@@ -291,7 +308,7 @@ module tile_dir
           spare_way[k] = spare_way[k] | 5'(w);
         end
       end
-      walk_miss[k] = a_valid && a_need[k] && !a_hit_fold[k];
+      walk_miss[k] = a_valid && a.need[k] && !a_hit_fold[k];
     end
     allocate_set = 4'd0;
     for (int k = 3; k >= 0; k--) begin
@@ -318,14 +335,35 @@ module tile_dir
     end
   end
 
-  // passes in flight, counted alike by the prefetcher: one is taken in every
-  // cycle with a pass presented and fewer than three in flight or one done
-  logic [1:0] in_flight;
-  logic take;
+  // Kept result: the ways of the last pass to complete, with what it allocated. A pass that
+  // reuses it takes it on entering the allocate stage, from the completing pass in that cycle.
+  logic [3:0] final_hit;
+  logic [3:0][4:0] final_way;
+  logic [3:0] kept_hit;
+  logic [3:0][4:0] kept_way;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      final_hit[k] = a_hit_fold[k] || allocate_set[k];
+      final_way[k] = allocate_set[k] ? spare_way[k] : a_way_fold[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      kept_hit <= final_hit;
+      kept_way <= final_way;
+    end
+  end
+
+  a_reuse_covered: assert property (@(posedge clk) disable iff (!rst_n)
+    (a_valid && a.reuse) |-> ((a.need & ~a_hit_fold) == 4'd0));
+
+  // passes in flight, from the cycle after the take to walk_done; at most three,
+  // so that the skid register always has room
   logic cr_move;
   logic cr_open;
 
-  assign take = walk_valid && ((in_flight != 2'd3) || w_done);
   assign cr_move = cr_valid && (!a_valid || complete);
   assign cr_open = !cr_valid || cr_move;
 
@@ -353,34 +391,27 @@ module tile_dir
 
   always_ff @(posedge clk) begin
     if (cr_move) begin
-      a_tag_x <= cr_tag_x;
-      a_tag_y <= cr_tag_y;
-      a_need <= cr_need;
-      a_level <= cr_level;
-      a_frame <= cr_frame;
-      a_group <= cr_group;
-      a_hit <= cr_hit_fold;
-      a_way <= cr_way_fold;
+      a <= cr;
+      if (!cr.reuse) begin
+        a_hit <= cr_hit_fold;
+        a_way <= cr_way_fold;
+      end else if (a_valid) begin
+        a_hit <= final_hit;
+        a_way <= final_way;
+      end else begin
+        a_hit <= kept_hit;
+        a_way <= kept_way;
+      end
     end else begin
       a_hit <= a_hit_fold;
       a_way <= a_way_fold;
     end
     if (cr_open && sk_valid) begin
-      cr_tag_x <= sk_tag_x;
-      cr_tag_y <= sk_tag_y;
-      cr_need <= sk_need;
-      cr_level <= sk_level;
-      cr_frame <= sk_frame;
-      cr_group <= sk_group;
+      cr <= sk;
       cr_hit <= sk_hit_fold;
       cr_way <= sk_way_fold;
     end else if (cr_open) begin
-      cr_tag_x <= walk_tag_x;
-      cr_tag_y <= walk_tag_y;
-      cr_need <= walk_need;
-      cr_level <= walk_level;
-      cr_frame <= walk_frame;
-      cr_group <= walk_group;
+      cr <= in_pass;
       cr_hit <= cmp_hit_fold;
       cr_way <= cmp_way_fold;
     end else begin
@@ -388,12 +419,7 @@ module tile_dir
       cr_way <= cr_way_fold;
     end
     if (take && !(cr_open && !sk_valid)) begin
-      sk_tag_x <= walk_tag_x;
-      sk_tag_y <= walk_tag_y;
-      sk_need <= walk_need;
-      sk_level <= walk_level;
-      sk_frame <= walk_frame;
-      sk_group <= walk_group;
+      sk <= in_pass;
       sk_hit <= cmp_hit_fold;
       sk_way <= cmp_way_fold;
     end else begin
@@ -403,6 +429,12 @@ module tile_dir
   end
 
   // write register: one-hot allocate and touch of every entry, touches when the pass completes
+  logic [12:0] a_tile_x_next;
+  logic [12:0] a_tile_y_next;
+
+  assign a_tile_x_next = a.tile_x + 13'd1;
+  assign a_tile_y_next = a.tile_y + 13'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_allocate <= 1'b0;
@@ -415,7 +447,7 @@ module tile_dir
       for (int k = 0; k < 4; k++) begin
         for (int w = 0; w < WAYS; w++) begin
           w_allocate_way[k][w] <= allocate_set[k] && spare_onehot[k][w];
-          w_touch_way[k][w] <= complete && a_need[k] && a_hit_fold[k] && (a_way_fold[k] == 5'(w));
+          w_touch_way[k][w] <= complete && a.need[k] && a_hit_fold[k] && (a_way_fold[k] == 5'(w));
         end
       end
     end
@@ -426,19 +458,24 @@ module tile_dir
       if (allocate_set[k]) begin
         w_set <= 2'(k);
         w_way <= spare_way[k];
-        w_tag_x <= a_tag_x[k];
-        w_tag_y <= a_tag_y[k];
+        w_tile_x <= (a.tile_x[0] != k[0]) ? a_tile_x_next : a.tile_x;
+        w_tile_y <= (a.tile_y[0] != k[1]) ? a_tile_y_next : a.tile_y;
       end
     end
-    w_level <= a_level;
-    w_frame <= a_frame;
-    w_group <= a_group;
+    w_level <= a.level;
+    w_frame <= a.frame;
+    w_group <= a.group;
+    w_last <= a.last;
   end
 
   assign walk_done = w_done;
+  assign walk_done_last = w_last;
+  assign walk_done_group = w_group;
   assign walk_allocate = w_allocate;
-  assign walk_allocate_set = w_set;
   assign walk_allocate_slot = {w_set, w_way};
+  assign walk_allocate_tile_x = w_tile_x;
+  assign walk_allocate_tile_y = w_tile_y;
+  assign walk_allocate_level = w_level;
 
   // entry updates, on gated clocks: the tag loads only at allocation and the
   // last group at allocation or touch, so neither needs a hold multiplexer
@@ -508,8 +545,8 @@ module tile_dir
       end
 
       always_ff @(posedge tag_clk) begin
-        entry_tag_x <= w_tag_x;
-        entry_tag_y <= w_tag_y;
+        entry_tag_x <= w_tile_x[12:1];
+        entry_tag_y <= w_tile_y[12:1];
         entry_level <= w_level;
         entry_frame <= w_frame;
       end
