@@ -282,20 +282,19 @@ module bank_arbiter
       cmd_alert_read <= 4'd0;
       cmd_write <= 8'd0;
       cmd_alert_write <= 2'd0;
-      cmd_lanes <= '0;
-      cmd_group_done <= 1'b0;
     end else begin
       cmd_valid <= (grant != '0) || (write_grant != 8'd0) || (alert_write_grant != 2'd0);
       cmd_read <= read;
       cmd_alert_read <= alert_read;
       cmd_write <= write_grant;
       cmd_alert_write <= alert_write_grant;
-      cmd_lanes <= grant;
-      cmd_group_done <= pass_done && arb.group_last;
     end
   end
 
+  // lanes and the group end are read only with cmd_valid
   always_ff @(posedge clk) begin
+    cmd_lanes <= grant;
+    cmd_group_done <= pass_done && arb.group_last;
     cmd_slot <= arb.slot;
     cmd_wx <= arb.wx;
     cmd_wy <= arb.wy;

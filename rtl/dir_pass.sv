@@ -325,17 +325,22 @@ module dir_pass #(
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_rebase <= 1'b0;
-      s1_served <= '0;
     end else if (s1_load) begin
       s1_valid <= 1'b1;
       s1_rebase <= 1'b0;
-      s1_served <= src_skip;
     end else if (issue) begin
       s1_valid <= !pass_last;
       s1_rebase <= !pass_last;
-      s1_served <= s1_served | run;
     end else if (s1_valid && s1_rebase) begin
       s1_rebase <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_load) begin
+      s1_served <= src_skip;
+    end else if (issue) begin
+      s1_served <= s1_served | run;
     end
   end
 

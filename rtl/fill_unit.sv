@@ -198,10 +198,8 @@ module fill_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_ended <= 1'b0;
-      head_bad <= 1'b0;
       head_parity <= 1'b0;
       next_ended <= 1'b0;
-      next_bad <= 1'b0;
       fill_parity <= 1'b0;
     end else begin
       if (tile_end) begin
@@ -210,19 +208,27 @@ module fill_unit
       if (queue_pop) begin
         head_parity <= !head_parity;
       end
-      if (queue_pop && tile_end) begin
-        head_bad <= end_bad;
-      end else if (queue_pop) begin
+      if (queue_pop && !tile_end) begin
         head_ended <= next_ended;
-        head_bad <= next_bad;
         next_ended <= 1'b0;
-      end else if (tile_end && head_ended) begin
+      end else if (!queue_pop && tile_end && head_ended) begin
         next_ended <= 1'b1;
-        next_bad <= end_bad;
-      end else if (tile_end) begin
+      end else if (!queue_pop && tile_end) begin
         head_ended <= 1'b1;
-        head_bad <= end_bad;
       end
+    end
+  end
+
+  // bad flags are read only with their ended flags
+  always_ff @(posedge clk) begin
+    if (queue_pop && tile_end) begin
+      head_bad <= end_bad;
+    end else if (queue_pop) begin
+      head_bad <= next_bad;
+    end else if (tile_end && head_ended) begin
+      next_bad <= end_bad;
+    end else if (tile_end) begin
+      head_bad <= end_bad;
     end
   end
 
@@ -230,23 +236,31 @@ module fill_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_full <= 8'd0;
-      bank_parity <= 8'd0;
       bank_wait <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
         if (write_beat && !beat_is_alert && lower_bank[b]) begin
           bank_full[b] <= 1'b1;
-          bank_parity[b] <= fill_parity;
           bank_wait[b] <= 5'd0;
         end else if (upper_pending && !beat_alert && upper_bank[b]) begin
           bank_full[b] <= 1'b1;
-          bank_parity[b] <= upper_parity;
           bank_wait[b] <= 5'd0;
         end else if (write_grant[b]) begin
           bank_full[b] <= 1'b0;
         end else if (bank_full[b] && !bank_wait[b][4]) begin
           bank_wait[b] <= bank_wait[b] + 5'd1;
         end
+      end
+    end
+  end
+
+  // a staged word's parity is read only while it is full
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (write_beat && !beat_is_alert && lower_bank[b]) begin
+        bank_parity[b] <= fill_parity;
+      end else if (upper_pending && !beat_alert && upper_bank[b]) begin
+        bank_parity[b] <= upper_parity;
       end
     end
   end
@@ -263,13 +277,9 @@ module fill_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alert_full <= '0;
-      alert_parity <= 1'b0;
       alert_next <= '0;
       alert_wait <= '0;
     end else begin
-      if (write_beat && beat_is_alert) begin
-        alert_parity <= fill_parity;
-      end
       for (int m = 0; m < 2; m++) begin
         if (write_beat && beat_is_alert) begin
           alert_full[m][{beat[0], 2'd0}] <= 1'b1;
@@ -293,6 +303,12 @@ module fill_unit
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (write_beat && beat_is_alert) begin
+      alert_parity <= fill_parity;
+    end
+  end
+
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       alert_write_request[m] = alert_full[m][alert_next[m]];
@@ -305,10 +321,8 @@ module fill_unit
     if (!rst_n) begin
       beat_valid <= 2'd0;
       upper_pending <= 1'b0;
-      upper_parity <= 1'b0;
     end else if (write_beat) begin
       upper_pending <= 1'b1;
-      upper_parity <= fill_parity;
       if (beat_is_alert) begin
         beat_valid <= 2'b11;
       end else begin
@@ -325,6 +339,7 @@ module fill_unit
 
   always_ff @(posedge clk) begin
     if (write_beat) begin
+      upper_parity <= fill_parity;
       beat_alert <= beat_is_alert;
       beat_half <= beat[0];
       beat_upper <= 1'b0;
