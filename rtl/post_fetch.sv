@@ -47,6 +47,8 @@ module post_fetch
   logic walk_compare;
   logic [12:0] walk_tile_x;
   logic [12:0] walk_tile_y;
+  logic [12:0] walk_tile_x_next;
+  logic [12:0] walk_tile_y_next;
   logic [3:0] walk_need;
   logic [2:0] walk_level;
   logic walk_frame;
@@ -167,6 +169,8 @@ module post_fetch
     .walk_compare(walk_compare),
     .walk_tile_x(walk_tile_x),
     .walk_tile_y(walk_tile_y),
+    .walk_tile_x_next(walk_tile_x_next),
+    .walk_tile_y_next(walk_tile_y_next),
     .walk_need(walk_need),
     .walk_level(walk_level),
     .walk_frame(walk_frame),
@@ -203,6 +207,8 @@ module post_fetch
     .walk_compare(walk_compare),
     .walk_tile_x(walk_tile_x),
     .walk_tile_y(walk_tile_y),
+    .walk_tile_x_next(walk_tile_x_next),
+    .walk_tile_y_next(walk_tile_y_next),
     .walk_need(walk_need),
     .walk_level(walk_level),
     .walk_frame(walk_frame),

@@ -21,6 +21,8 @@ module tile_dir
   input  logic walk_compare,
   input  logic [12:0] walk_tile_x,
   input  logic [12:0] walk_tile_y,
+  input  logic [12:0] walk_tile_x_next,
+  input  logic [12:0] walk_tile_y_next,
   input  logic [3:0] walk_need,
   input  logic [2:0] walk_level,
   input  logic walk_frame,
@@ -74,10 +76,12 @@ module tile_dir
   logic [3:0][WAYS-1:0] held;
   logic [3:0][WAYS-1:0][11:0] last;
 
-  // directory input register
+  // directory input register, with the window's second tile column and row
   logic look_valid;
   logic [12:0] look_tile_x;
   logic [12:0] look_tile_y;
+  logic [12:0] look_tile_x_next;
+  logic [12:0] look_tile_y_next;
   logic [2:0] look_level;
   logic look_frame;
 
@@ -92,6 +96,8 @@ module tile_dir
   always_ff @(posedge clk) begin
     look_tile_x <= key_tile_x;
     look_tile_y <= key_tile_y;
+    look_tile_x_next <= key_tile_x + 13'd1;
+    look_tile_y_next <= key_tile_y + 13'd1;
     look_level <= key_level;
     look_frame <= key_frame;
   end
@@ -119,10 +125,10 @@ module tile_dir
 
   assign port_tile_x = look_valid ? look_tile_x : walk_tile_x;
   assign port_tile_y = look_valid ? look_tile_y : walk_tile_y;
+  assign port_tile_x_next = look_valid ? look_tile_x_next : walk_tile_x_next;
+  assign port_tile_y_next = look_valid ? look_tile_y_next : walk_tile_y_next;
   assign port_level = look_valid ? look_level : walk_level;
   assign port_frame = look_valid ? look_frame : walk_frame;
-  assign port_tile_x_next = port_tile_x + 13'd1;
-  assign port_tile_y_next = port_tile_y + 13'd1;
 
   // set k holds the tile of the window's column and row whose lowest bits are k
   always_comb begin
@@ -179,9 +185,6 @@ module tile_dir
   logic w_last;
   logic [3:0][WAYS-1:0] w_allocate_way;
   logic [3:0][WAYS-1:0] w_touch_way;
-
-  assign w_tile_x_prev = w_tile_x - 13'd1;
-  assign w_tile_y_prev = w_tile_y - 13'd1;
 
   // Entries change one cycle after each decision, so every walk pass from the compare to the
   // allocate stage takes in the write register's allocation each cycle: a miss of the same tile
@@ -428,12 +431,17 @@ module tile_dir
     end
   end
 
-  // write register: one-hot allocate and touch of every entry, touches when the pass completes
+  // write register: one-hot allocate and touch of every entry, touches when the pass completes;
+  // the allocated tile comes with the one before it, which the folds compare
   logic [12:0] a_tile_x_next;
   logic [12:0] a_tile_y_next;
+  logic [12:0] a_tile_x_prev;
+  logic [12:0] a_tile_y_prev;
 
   assign a_tile_x_next = a.tile_x + 13'd1;
   assign a_tile_y_next = a.tile_y + 13'd1;
+  assign a_tile_x_prev = a.tile_x - 13'd1;
+  assign a_tile_y_prev = a.tile_y - 13'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -460,6 +468,8 @@ module tile_dir
         w_way <= spare_way[k];
         w_tile_x <= (a.tile_x[0] != k[0]) ? a_tile_x_next : a.tile_x;
         w_tile_y <= (a.tile_y[0] != k[1]) ? a_tile_y_next : a.tile_y;
+        w_tile_x_prev <= (a.tile_x[0] != k[0]) ? a.tile_x : a_tile_x_prev;
+        w_tile_y_prev <= (a.tile_y[0] != k[1]) ? a.tile_y : a_tile_y_prev;
       end
     end
     w_level <= a.level;
