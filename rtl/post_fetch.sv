@@ -291,7 +291,6 @@ module post_fetch
 
   slot_state u_slot_state (
     .clk(clk),
-    .rst_n(rst_n),
     .allocate_valid(walk_allocate),
     .allocate_slot(walk_allocate_slot),
     .done_valid(done_valid),

@@ -208,21 +208,19 @@ module prefetch
     end
   end
 
-  // Kept key: a pass with the last pass's first tile, level and set index whose tiles are all
-  // among those covered since that key began reuses the directory's kept result. Only the walk
-  // allocates, so a tile of the key that was found or allocated is still in its entry.
+  // Kept key: a pass with the first tile, level and set index of the last pass that compared,
+  // and no tile that pass did not need, reuses the directory's kept result. Only the walk
+  // allocates, so a tile that the kept pass found or allocated is still in its entry.
   logic kept_valid;
   logic [12:0] kept_tile_x;
   logic [12:0] kept_tile_y;
   logic [2:0] kept_level;
   logic kept_frame;
-  logic [3:0] kept_cover;
-  logic same_key;
+  logic [3:0] kept_need;
   logic covered;
 
-  assign same_key = kept_valid && (tile_x == kept_tile_x) && (tile_y == kept_tile_y)
-    && (pass_side[3:1] == kept_level) && (pass_side[0] == kept_frame);
-  assign covered = same_key && ((set_need & ~kept_cover) == 4'd0);
+  assign covered = kept_valid && (tile_x == kept_tile_x) && (tile_y == kept_tile_y)
+    && (pass_side[3:1] == kept_level) && (pass_side[0] == kept_frame) && ((set_need & ~kept_need) == 4'd0);
 
   // walk register
   logic [11:0] group_count;
@@ -242,9 +240,11 @@ module prefetch
       group_count <= 12'd0;
       kept_valid <= 1'b0;
     end else begin
+      if (pass_take && !covered) begin
+        kept_valid <= 1'b1;
+      end
       if (pass_take) begin
         w2_valid <= 1'b1;
-        kept_valid <= 1'b1;
       end else if (take) begin
         w2_valid <= 1'b0;
       end
@@ -266,11 +266,13 @@ module prefetch
       walk_frame <= pass_side[0];
       walk_group <= group_count + {10'd0, groups} - 12'd1;
       walk_last <= pass_last;
+    end
+    if (pass_take && !covered) begin
       kept_tile_x <= tile_x;
       kept_tile_y <= tile_y;
       kept_level <= pass_side[3:1];
       kept_frame <= pass_side[0];
-      kept_cover <= same_key ? (kept_cover | set_need) : set_need;
+      kept_need <= set_need;
     end
   end
 

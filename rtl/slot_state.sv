@@ -2,7 +2,6 @@ module slot_state
   import trg_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,
 
   // allocation from the directory's write register
   input  logic allocate_valid,
@@ -22,28 +21,17 @@ module slot_state
   logic [SLOTS-1:0] valid;
   logic [SLOTS-1:0] bad;
 
-  // An allocation and a tile end never name one slot in the same cycle, because only a filling
-  // slot ends and only a free or valid one is allocated.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (allocate_valid && (allocate_slot == 7'(s))) begin
-          valid[s] <= 1'b0;
-        end else if (done_valid && (done_slot == 7'(s))) begin
-          valid[s] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // bad is read only for slots that were allocated since reset, so it takes no reset
+  // The table takes no reset: a pass uses only the states of slots that its lookup returned, and
+  // each of those was written filling before its group's credit. An allocation and a tile end
+  // never name one slot in the same cycle, because only a filling slot ends and only a free or
+  // valid one is allocated.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (allocate_valid && (allocate_slot == 7'(s))) begin
+        valid[s] <= 1'b0;
         bad[s] <= 1'b0;
       end else if (done_valid && (done_slot == 7'(s))) begin
+        valid[s] <= 1'b1;
         bad[s] <= done_bad;
       end
     end

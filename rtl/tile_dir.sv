@@ -338,8 +338,9 @@ module tile_dir
     end
   end
 
-  // Kept result: the ways of the last pass to complete, with what it allocated. A pass that
-  // reuses it takes it on entering the allocate stage, from the completing pass in that cycle.
+  // Kept result: the ways of the last pass to complete, with what it allocated; a pass that
+  // reuses leaves them unchanged. A pass that reuses takes them on entering the allocate stage,
+  // from the completing pass in that cycle.
   logic [3:0] final_hit;
   logic [3:0][4:0] final_way;
   logic [3:0] kept_hit;
