@@ -714,10 +714,28 @@ link_credit        out   1                       a prefetch row taken
 group_valid        in    1                       stage 0 group
 group              in    ``group_desc_t``
 group_ready        out   1                       from a register
-posts_valid        out   1                       stage 7 output, one cycle per group
+posts_valid        out   1                       stage 9 output, one cycle per group
 posts              out   ``lane_posts_t`` x
                          ``LANES``
 posts_tag          out   ``group_tag_t``
 discarded_count    out   16                      beats discarded, saturating
 bad_count          out   16                      tiles marked bad, saturating
 ================== ===== ======================= =================================================
+
+The testbench also reads six signals inside ``post_fetch`` to count the use
+of the compare port. They are wires of the design, not added logic. A lane
+pass is counted as a reuse and numbered when it leaves stage 1, and its
+compare two cycles later, so ``lane_lookup_take`` and ``walk_lookup_take``
+are never 1 in the same cycle.
+
+================== ===== ==============================================================
+signal             bits  meaning
+================== ===== ==============================================================
+lane_lookup_take   1     a lane key is compared in the directory (stage 3)
+lane_lookup_reuse  1     a lane pass leaves stage 1 and reuses the kept result
+lane_lookup_group  12    group number of the pass at stage 1, modulo 4096
+walk_lookup_take   1     a walk pass is compared in the directory
+walk_lookup_reuse  1     a walk pass enters the directory and reuses the kept result
+walk_lookup_group  12    group number of the pass in the walk register (the last group
+                         of its unit), modulo 4096
+================== ===== ==============================================================
