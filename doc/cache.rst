@@ -337,11 +337,16 @@ compare, skid and allocate registers takes in the write register's
 allocation in every cycle: a miss on the same tile becomes a hit on the new
 entry, and a hit on the entry that the allocation takes over becomes a miss.
 The spare choice leaves out every entry that the write register allocates or
-touches. The allocate stage reads ``walk_can_allocate``, which counts the
-allocation in the write register as a queue entry already taken.
+touches. A pass that reuses is not folded, because the allocation in the
+write register is then its own kept way. The allocate stage reads
+``walk_can_allocate``, which counts the allocation in the write register as
+a queue entry already taken. The request queue takes the tile of an
+allocation from the write register's tag, since the prefetcher sees
+``walk_done`` a cycle late and its oldest pass in flight may be one that has
+already completed.
 
-The prefetcher adds a unit's credit in the cycle after it sees the
-``walk_done`` of the unit's last pass. A lane pass of that unit then
+The prefetcher adds a unit's credit at the end of the cycle in which it sees
+the ``walk_done`` of the unit's last pass. A lane pass of that unit then
 compares at stage 3 at least three cycles after the write register's entry
 writes, so a lane lookup never relies on an entry that its unit's walk has
 not yet marked held.

@@ -21,25 +21,28 @@ given) with a limit of five minutes, and fails on an error, a time-out or a
 missing tool. Logs, counterexample traces and ``summary.txt`` are written to
 ``build/model``.
 Idle fields (free entries, empty queue places, pipeline registers that hold
-no pass, groups that have left stage 5) are undefined, so that states that
+no pass, groups that have left the SRAM read stage) are undefined, so that states that
 differ only in dead data are stored once.
 
 ======================= =========== ======== =======
 model                   states      time     verdict
 ======================= =========== ======== =======
-``cache_messages.m``    576,348     19 s     pass
-``cache_pipeline.m``    98,126      26 s     pass
-``walk_pipeline.m``     815,836     155 s    pass
+``cache_messages.m``    576,348     18 s     pass
+``cache_pipeline.m``    524,493     85 s     pass
+``walk_pipeline.m``     706,175     90 s     pass
 ``config_transfer.m``   2,475,834   170 s    pass
 ======================= =========== ======== =======
 
-The figures are from ``make model MODEL_THREADS=2`` on the commit that added
-the walk model. Times include the liveness pass, which runs on one thread
+The figures are from ``make model MODEL_THREADS=3`` on the commit that
+brought the pipeline and walk models to the shared compare port (about four
+minutes in all). Times include the liveness pass, which runs on one thread
 and takes most of the time, and were taken while other jobs shared the
-machine (load average about 17 on 15 cores). The walk model is the one
-near the limit. Its safety pass takes about a minute. The transfer model's
-figures are from ``make model-transfer`` on 3 threads on the commit that
-made the transfer word by word, with the load average about 9.
+machine (load average about 9 on 15 cores). The first form of the walk
+model, with two tiles chosen for the last two frames, had 2,088,389 states
+and took 279 s, so its third frame now reads the second frame's tile. The
+transfer model's figures are from ``make model-transfer`` on 3 threads on
+the commit that made the transfer word by word, with the load average
+about 9.
 
 Each model checks safety with assertions and invariants, and liveness with a
 property that must be reachable from every reachable state. The cache models
@@ -81,6 +84,10 @@ pipeline                     stage 2 needs a match and a credit, up to 2 passes 
                              valid entries of its set index
 ============================ ==========================================================
 
+The message model keeps the stage names of the pipeline before the shared
+port. Its stage 2 stands for today's lookup in stages 1 to 4, and its stage 5
+for the SRAM read, now stage 7. Between them it takes no cycle count.
+
 A message that the receiving state does not expect stops the model: a beat
 or a tile end for an entry that is not filling, a read of an entry that is
 not valid, a release or a frame release of a filling entry.
@@ -100,6 +107,10 @@ order                responses fill the slots in request order. A good tile hold
 liveness             from every reachable state every group can still be served
 ==================== ======================================================================
 
+The entry's bad flag stands for the bad state of the slot in the lane zone's
+slot state table. Both are written by the same tile end, and the table adds
+no message, so the message model did not change with it.
+
 Post fetch pipeline
 -------------------
 
@@ -108,71 +119,88 @@ one rule firing is one ``clk`` cycle, and all registers change together from
 the values before the edge. The inputs of a cycle are chosen freely:
 ``fill_req_ready``, ``fill_rsp_valid``, whether a fill write takes port 0 now
 or waits, whether the lanes of the pass that read other sets are served,
-which valid entry that is not held is evicted, and whether the stall of the
-cycle before holds stage 2.
+and which valid entry that is not held is evicted.
 
 =================== =================================================================
 item                modeled
 =================== =================================================================
 stage 1             the group register, loaded with the next group as soon as it is
-                    free. A pass after the first issues two cycles after the one
-                    before (rebase, then issue)
-stage 2             compare against the directory before the edge and a credit for
-                    the group. The pass moves while the skid buffer is empty, and
-                    the stall of the cycle before may hold it. The last pass spends
-                    the credit
-skid buffer         one pass, loaded when stage 2 moves in a stall cycle
-stage 3             lanes of the modeled tile are served when its entry is valid and
-                    no fill write takes port 0, the lanes of other sets when the
-                    input says so. A command goes to stage 4 for every cycle that
-                    serves lanes, and the pass leaves when all lanes are served
-stages 4 and 5      command flight and the read. The command that completes a group
+                    free. A pass waits for its group's credit, then compares its key
+                    (tile and set index) and need with the kept key. A pass that does
+                    not reuse takes the compare port and loads the kept key. A pass
+                    after the first issues two cycles after the one before (rebase,
+                    then issue). The last pass spends the credit
+stages 2 to 4       the lane zone's pass registers, which move together and hold one
+                    cycle after a stall. Beside them the key register, the
+                    directory's input register, the compare against the entries
+                    before the edge and the result register, which never hold, and
+                    the result queue of 3 in front of stage 4. Stage 4 takes its
+                    result from the queue head or the bus, or the kept way for a
+                    pass that reuses, and a pass that took the port loads the kept
+                    way
+skid buffer         one pass, loaded when stage 4 moves in a stall cycle
+stage 5             lanes of the modeled tile are served when the slot state table
+                    says valid or bad and no fill write takes port 0, the lanes of
+                    other sets when the input says so. A command goes to stage 6 for
+                    every cycle that serves lanes, and the pass leaves when all lanes
+                    are served
+stages 6 and 7      command flight and the read. The command that completes a group
                     releases its entries and, with ``frame_end``, the frame's
-walk                one lane pass a cycle, at most 2 credits ahead of stage 2, units,
-                    touches and allocations as in the message model, a touch wins
-                    over a release in the same cycle and an allocation over a frame
-                    release
+slot state table    written filling one cycle after the walk's allocation and valid or
+                    bad at the tile's end
+walk                one lane pass a cycle, at most 2 credits ahead of stage 1. A pass
+                    whose key and need are in the walk's kept result touches the kept
+                    way without a compare. Any other pass compares, in a cycle in which
+                    the lane lookup does not take the port, and loads the kept result.
+                    A pass that misses waits on the allocation without comparing
+                    again, and the kept way then names the slot that it allocated.
+                    A touch wins over a release in the same cycle and an allocation
+                    over a frame release
 fill unit           request queue of 1, 2 outstanding, beats taken only when the
                     write buffer is empty, the buffer written when the arbiter leaves
                     port 0 or after 1 cycle of waiting, valid set after the tile's
                     last buffer write, the next tile's beats only after that. Fill
                     faults are off (``FAULTS`` = 0), because they change only when
-                    an entry becomes valid and the message model checks them. With
-                    ``FAULTS`` = 1 the model takes under four minutes
-workload            5 groups in 3 frames. Group g reads tile tg, and at most one group
-                    has a second pass on tile t1, over every choice of the tiles
+                    an entry becomes valid and the message model checks them
+workload            5 groups in 3 frames. Group g reads tile tg, at most one group
+                    has a second pass on tile t1, and at most one group touches no
+                    tile of the set while the next group reads the same tile, over
+                    every choice of the tiles
 =================== =================================================================
 
-TRG tile cache says that stages 1 and 2 see the stall through a registered
-ready. The RTL takes that ready from the skid buffer (ready while it is
-empty), which lets stage 2 move one cycle earlier after a stall. The optional
-hold covers both forms in one run.
+A pass's key is its tile and set index, so two passes with one key read one
+tile, as two windows with one first tile do. Passes with different keys may
+still read one tile, as windows with neighbouring first tiles do.
 
-The checks are those of the message model, read at stage 5, and in addition:
-the skid buffer never overflows, a pass in stage 3 still finds the entry that
-it compared at stage 2, and no group leaves stage 5 while one of its passes
-is still in the pipeline.
+The checks are those of the message model, read at stage 7, and in addition:
+the skid buffer and the result queue never overflow, stage 4 gets the result
+of its own pass, a lane result never misses a needed tile, a pass in stage 5
+names the entry of its tile, the slot state of a valid entry is never
+filling, a tile never ends before its slot's filling write, a walk pass that
+reuses finds its tile in the kept way, and no group leaves stage 7 while one
+of its passes is still in the pipeline.
 
-One directory set stands for the four. The sets share only the walk order and
-the wait of a pass for all its tiles, and a pass needs at most one tile of
-each set, so every collision inside a set appears with one set. A set of 32
-entries is modeled with 2 because the protocol treats all entries of a set
-alike and the size matters only through the full set. With 2 entries the
-set is full when two groups ahead of the walk hold it, and a walk unit can
-need both entries for itself, which is the limiting case (C3 below).
+One directory set stands for the four. The sets share only the walk order,
+the compare port and the wait of a pass for all its tiles, and a pass needs
+at most one tile of each set, so every collision inside a set appears with
+one set. A set of 32 entries is modeled with 2 because the protocol treats
+all entries of a set alike and the size matters only through the full set.
+With 2 entries the set is full when two groups ahead of the walk hold it,
+and a walk unit can need both entries for itself, which is the limiting
+case (C3 below).
 
 Prefetch walk
 -------------
 
 ``walk_pipeline.m`` models the walk of TRG tile cache, Walk pipeline,
 cycle by cycle for one directory set, with the directory states that it
-reads and writes and the lane lookup that depends on them. One rule firing
-is one ``clk`` cycle, and every register changes together from the values
-before the edge. The inputs of a cycle are chosen freely: the arrival of the
-next row descriptor, whether another directory set takes the cycle's
-allocation or still misses, ``fill_req_ready``, the end of the oldest
-outstanding tile, whether the lanes of the granted pass are served, and
-which valid entry that is not held is evicted.
+reads and writes, the shared compare port and the lane lookup that depends
+on them. One rule firing is one ``clk`` cycle, and every register changes
+together from the values before the edge. The inputs of a cycle are chosen
+freely: the arrival of the next row descriptor, whether another directory
+set takes the cycle's allocation or still misses, ``fill_req_ready``, the end
+of the oldest outstanding tile, whether the lanes of the granted pass are
+served, and which valid entry that is not held is evicted.
 
 =================== =================================================================
 item                modeled
@@ -186,30 +214,45 @@ walk units          unit 0 holds groups 0 and 1, units 1 to 3 one group each, so
 pass split          1 or 2 walk passes for units 0 and 1, 1 for units 2 and 3, with one
                     rebase cycle between the passes of a unit, into the walk register
                     (present stage)
-walk register       presented while the credit is below ``LEAD`` (2 groups), taken
-                    while fewer than 3 passes are in flight or the write register
-                    reports one done
-compare, skid       compare against the entries before the edge, with the fold of the
-                    write register's allocation, a skid register behind the compare
-                    register, and the fold again in every cycle that a pass waits
-allocate            spare entry (lowest free, then a valid entry that is not held,
-                    leaving out the entries that the write register allocates or
-                    touches), room in the request queue counting the write register's
-                    allocation, completion when nothing misses
+walk register       presented while the credit is below ``LEAD`` (2 groups). A pass
+                    whose tile and set index equal the kept key reuses. It is taken
+                    while fewer than 3 passes are in flight or the prefetcher sees
+                    ``walk_done``, and a pass that compares only in a cycle in which
+                    the lane lookup does not take the port. A pass that compares
+                    loads the kept key
+key, input          the key register and the directory's input register, which never
+                    hold
+compare, skid       compare of the input register against the entries before the
+                    edge, with the fold of the write register's allocation, a skid
+                    register behind the compare register, and the fold again in every
+                    cycle that a pass waits. A pass that reuses is not compared or
+                    folded
+allocate            kept hit and way for a pass that reuses, spare entry (lowest free,
+                    then a valid entry that is not held, leaving out the entries that
+                    the write register allocates or touches), room in the request
+                    queue counting the write register's allocation, completion when
+                    nothing misses. A pass that compared loads the kept hit and way,
+                    the slot it allocates included
 write               allocation and touch written at the edge that ends the cycle,
                     priority allocate, tile end, touch, frame release, release.
-                    ``walk_done`` pops the oldest pass and adds its unit's credit
-request queue       2 entries, 1 request outstanding. A request takes its tile from the
-                    oldest pass in flight, as the prefetcher does. Another set's
-                    allocation places a request that only fills the queue and the link
-lane lookup         stage 2 needs a match and a credit, the last pass of a group takes
-                    the credit. Stages 3 to 5 are one step that reads when the entry is
-                    valid, and the group that completes there releases its entries and,
-                    at a frame end, its frame's
-workload            unit 0 with tiles t00 and t01, unit 1 with t10 and t11, units 2 and
-                    3 with t2 and t3, over every choice of the 3 tiles. Group 0 reads the
-                    first tile of unit 0, group 1 its last tile, group 2 every tile of
-                    unit 1
+                    ``walk_done`` reaches the prefetcher a cycle later, which pops
+                    the oldest pass and adds its unit's credit
+slot state table    written filling one cycle after the write register's allocation
+                    and valid at the tile's end. The lanes are served only on a valid
+                    slot state
+request queue       2 entries, 1 request outstanding, written from the write register
+                    with its tag. Another set's allocation places a request that only
+                    fills the queue and the link
+lane lookup         stage 1 waits for a credit, then reuses the kept result (same tile
+                    and set index) or takes the port, which the walk then cannot
+                    have in that cycle. Stages 2 and 3 are one step, whose compare
+                    loads the kept way, and stages 4 to 7 are one step that reads
+                    when the slot state is valid. The group that completes there
+                    releases its entries and, at a frame end, its frame's
+workload            unit 0 with tiles t00 and t01, unit 1 with t10 and t11, and units
+                    2 and 3 both with t2, over every choice of the 3 tiles. Group 0
+                    reads the first tile of unit 0, group 1 its last tile, group 2
+                    every tile of unit 1
 =================== =================================================================
 
 The model takes the rows from the row mapper as descriptors that arrive in
@@ -227,17 +270,19 @@ check                meaning
 ownership            one entry per tile and set index. An allocation takes only a free
                      entry or a valid entry that is not held, and no entry that a walked
                      group or the granted pass still reads. A touch finds the tile it
-                     compared
+                     compared or reused
 requests             every filling entry has exactly one request queued or outstanding,
                      every request names a filling entry with its tile and set index, no
                      entry has two, and the queue never overflows
 passes               no walk pass is lost in the skid register, at most 3 are in flight,
-                     the prefetcher's count agrees with the directory's registers, and
-                     passes complete in the order in which they were taken
-residency            the lane lookup matches only entries that the walk holds for a group
-                     at or after its own, the granted pass reads a held entry, and the
-                     read at stage 5 finds a valid entry with the tile that the fill
-                     wrote for that frame
+                     the prefetcher's count agrees with the registers from the key
+                     register to its own ``walk_done``, and passes complete in the order
+                     in which they were taken
+residency            a lane lookup that takes the port matches, and only an entry that
+                     the walk holds for a group at or after its own. The granted pass
+                     reads a held entry, its slot state is valid, and the read finds a
+                     valid entry with the tile that the fill wrote for that frame
+slot states          a tile never ends before its slot's filling write
 frame release        no frame release of a filling entry or of an entry still needed, no
                      touch of an entry that the frame release frees, and no walk pass of
                      that set index under way at the release
@@ -308,7 +353,8 @@ Findings
 
 Each counterexample was traced and settled. The T rows are those of the
 transfer word by word, and TRG register set transfer and TRG interface
-follow them.
+follow them. TRG tile cache states the rules that K2 to K6 show to be
+needed.
 
 === =============================================================================== ======================================
 ref finding                                                                         outcome
@@ -343,9 +389,9 @@ C3  A walk unit must never need more tiles of one set than the set has entries. 
 C4  Each same-cycle rule of TRG tile cache is needed: reversed, it fails (see       The RTL gives a touch priority over
     the seeded faults).                                                             the release and an allocation over
                                                                                     the frame release, as documented.
-C5  The RTL takes the ready of stage 2 from the skid buffer, where TRG tile cache   Both pass. The document may name the
-    describes the stall seen one cycle late. The skid form lets stage 2 move one    skid buffer's ready.
-    cycle earlier after a stall.
+C5  Before the shared port the RTL took the ready of stage 2 from the skid buffer,  Both passed then. The pipeline model
+    where TRG tile cache describes the stall seen one cycle late. The skid form let of the shared port has the registered
+    stage 2 move one cycle earlier after a stall.                                   stall only.
 W1  The walk pipeline as in the RTL passes every check of the walk model. Each of   No change.
     its same-cycle rules is needed: without the fold of the write register's
     allocation a tile is allocated twice, without the takeover fold a touch lands
@@ -358,10 +404,40 @@ W2  With a request queue of one entry the walk never allocates in two consecutiv
     the write register from the spare choice then passed. With a queue of 2 and one full queue are reached. Both seeded
     set of 2 entries alone the queue can never fill, so the queue check was blind   faults fail it.
     until the requests of other sets were added.
-W3  The credit that the lane lookup needs is added by ``walk_done`` of a unit's     Correct as built. A credit on the
-    last walk pass, at the same edge as its last touch. A credit on an earlier pass first pass fails the model.
-    lets a lane pass move on with an entry that the walk has not yet marked held
-    for its group.
+W3  The credit that the lane lookup needs is added when the prefetcher sees the     Correct as documented. A credit on the
+    ``walk_done`` of a unit's last walk pass, a cycle after its last touch. A       first pass fails the model.
+    credit on an earlier pass lets a lane pass look up an entry that the walk has
+    not yet marked held for its group.
+K1  The tile cache of the revision (one compare port a set shared with the lane     No change.
+    lookup first, kept results of both lookups with their valid bits, the lookup
+    registered at both ends, the result queue and the slot state table) passes
+    every check of both cycle models.
+K2  A kept lane result must cover the new pass by its need mask, not by its hits.   The kept need is the need mask of the
+    Group 1 needs no tile of the set and its lookup misses tile B there, which the  pass that took the port, and a pass
+    walk has not allocated for it. Group 2 has the same key and needs B, which the  reuses only within it, as TRG tile
+    walk then allocates in way 1. Reusing the kept result, group 2 reaches stage 5  cache, Kept results, states.
+    with way 0, which holds tile A (seeded fault, 12 cycles).
+K3  The set index must be part of both kept keys. With every tile equal, the last   Both keys hold the set index and the
+    group of frame 0 and the first of frame 1 have the same tile, and a reuse       map level, so a frame start, a head
+    across the frame start names frame 0's entry (lane, 9 cycles), or the walk      change and a level change force a new
+    touches an entry of the other set index.                                        lookup.
+K4  A lane lookup presented before its credit compares before its unit's walk: the  The lane lookup is presented only with
+    group overtakes the walk and the credit order check fails in 2 cycles (pipeline its credit and never waits on the
+    model), or the credit count falls below zero (walk model). If the lookup        port.
+    instead waits for its credit by holding the port each cycle, the walk never
+    gets the port for the pass that gives the credit, and no group is ever read
+    from a cold start (both models).
+K5  The walk's kept result must include the slot that its last pass allocated.      As documented: a reusing pass never
+    Without it a pass that reuses finds a miss and allocates the same tile a second allocates.
+    time.
+K6  The allocation must write filling into the slot state table. Without it a tile  As documented: the filling write comes
+    ends on a slot whose state was never written, because the table takes no reset. before the tile's end.
+K7  A result queue of two never overflows in the pipeline model, because with a     The queue of three is derived from the
+    walk lead of two groups at most two lane keys that took the port can be in      stages, not checked. An RTL assertion
+    stages 2 to 4 when a stall is seen.                                             covers it.
+K8  A release that wins over a touch in the same cycle no longer fails the pipeline The walk model still fails on it
+    model. With the lead of two and seven stages from the credit to the release, no (seeded fault), so the rule stays
+    eviction follows before the read.                                               covered.
 T5  The review's designs fail (see the seeded faults). Reading the staged file,   The committed file is sent, the
     head 0 is committed and word 0 is written again in the next access, before       receive buffer copies only a whole
     it is sent: the core receives the new word with the committed words 1 and 2     sequence, and the held register is
@@ -390,8 +466,26 @@ Decisions made where the documents are silent:
   frame on that index has released its entries. The design waits until that
   frame has left the lanes, which is later, so the model covers it.
 * Group numbers do not wrap in the models. The 12-bit numbers of the design
-  stay unique because the walk is at most 4,000 groups ahead of stage 2 and
-  stages 2 to 5 hold at most five groups. That bound is argued, not checked.
+  stay unique because the walk is at most 4,000 groups ahead of stage 1, up
+  to ten more are numbered in the walk pipeline, and stages 2 to 7 with the
+  skid buffer hold at most seven groups. That bound is argued, not checked.
+* A kept result covers a pass by the need mask of the lookup that made it,
+  not by its hits (K2). The lane lookup sends no need mask, and a walk pass
+  that reuses travels on the walk fields of the key bus beside a lane key.
+* The stall does not reach the directory. Lane results that return while
+  stage 4 is held wait in a result queue of three in the lane zone.
+* The directory keeps the walk's kept hit and ways and loads them only when
+  a pass that compared completes. A reusing pass is not folded with the
+  write register's allocation, because that allocation is its own kept way.
+* The request queue takes the tile from the write register's tag. The
+  prefetcher sees ``walk_done`` a cycle late, so the oldest pass in flight
+  is no longer the one in the write register.
+* The slot state table takes no reset, and a tile end written at one edge
+  serves lanes from the next cycle. The directory's entries no longer keep
+  the bad flag.
+* The walk takes up to four passes in flight with two skid registers. The
+  walk model has three and one, which checks the same rule (the skid holds
+  the limit less two) with fewer states.
 
 Seeded faults
 -------------
@@ -400,9 +494,14 @@ A model whose checks never fail proves little, so ``make model-seeded`` runs
 each model with one fault written into it, and passes only if every faulty
 model fails. The faults of the review's designs, and the take while the
 receive buffer is full, pass only if the model fails on the check named
-below. With ``MODEL_THREADS=2`` the cache models' 18 faults were all caught
-in about seven minutes, and with 3 threads the transfer model's 10 in about
-ten minutes, each by the check below.
+below. With ``MODEL_THREADS=3`` the cache models' faults were all caught in
+about six minutes, and the transfer model's 10 in about ten minutes, each
+by the check below (with more than one thread the first check to fail can
+differ between runs).
+
+Two faults of the pipeline model were dropped with the shared port, because
+it can no longer reach them (K7 and K8): a result queue of two, and a
+release that wins over a touch. The walk model keeps the second.
 
 ===================== ================================================ ===============================================
 model                 fault                                            caught by
@@ -410,11 +509,18 @@ model                 fault                                            caught by
 cache messages        eviction ignores ``held``                        eviction of an entry still needed
 cache messages        release on a group's first pass                  group leaves stage 5 with a pass still to read
 cache messages        no frame gate on a reused set index              frame release of an entry still needed
-cache pipeline        stage 2 ignores the skid buffer                  skid buffer overflow
+cache pipeline        stages 1 to 4 ignore the stall                   skid buffer overflow
 cache pipeline        grant on a filling slot                          read of an entry that is not valid
-cache pipeline        release on a group's first pass                  group leaves stage 5 with a pass still to read
-cache pipeline        stage 2 moves without a credit                   groups leave stage 5 in order
-cache pipeline        release wins over a touch in the same cycle      eviction of an entry still needed
+cache pipeline        allocation leaves the slot state as it was       tile end on a slot state never written
+cache pipeline        release on a group's first pass                  group leaves stage 7 with a pass still to read
+cache pipeline        a lane lookup presented before its credit        groups leave stage 7 in order
+cache pipeline        a kept lane miss reused (no need test)           a pass in stage 5 reads the entry of its tile
+cache pipeline        a kept lane result reused across a set index     a pass in stage 5 reads the entry of its tile
+                      change
+cache pipeline        a lane lookup that waits for its credit by       liveness: every group is served
+                      comparing each cycle
+cache pipeline        a kept walk result reused across a set index     walk reuses a way that holds another tile
+                      change
 cache pipeline        walk misses the second pass of a wide group      eviction of an entry still needed
 register transfer     ``presetn`` of three ``clk`` edges               held register changed while the core could take
 register transfer     ``rst_n`` of one ``pclk`` edge                   held register changed while the core could take
@@ -438,13 +544,21 @@ walk                  spare choice ignores the write register's        allocatio
 walk                  spare choice ignores the write register's touch  allocation of an entry that is filling or held
 walk                  queue room ignores the write register's          request queue overflow
                       allocation
-walk                  take ignores the limit of passes in flight       walk pass lost in the skid register
-walk                  credit on the first walk pass of a unit          lane lookup relies on an entry that the walk
-                                                                       has not held
-walk                  release wins over a touch in the same cycle      lane lookup relies on an entry that the walk
-                                                                       has not held
+walk                  take ignores the limit of passes in flight       at most three passes in flight
+walk                  credit on the first walk pass of a unit          lane lookup misses a needed tile
+walk                  release wins over a touch in the same cycle      eviction of an entry still needed
 walk                  no frame gate on the row descriptors             frame release while a walk pass of its set
                                                                        index is under way
+walk                  the walk's kept result leaves out the slot it    one entry per tile and set index
+                      allocated
+walk                  a kept walk result reused across a set index     touch of an entry that holds another tile
+                      change
+walk                  a kept lane result reused across a set index     frame release of an entry still needed
+                      change
+walk                  a lane lookup presented before its credit        credit count below zero (range check)
+walk                  a lane lookup that waits for its credit by       liveness: every group is read
+                      comparing each cycle
+walk                  allocation leaves the slot state as it was       tile end on a slot state never written
 ===================== ================================================ ===============================================
 
 What the models leave out
@@ -464,10 +578,15 @@ What the models leave out
   tile and frame wrote it and whether every beat came from that tile.
 * Three of the four directory sets, the per-lane split of a pass beyond two
   lane groups (lanes on the modeled tile and lanes on other sets), the group
-  buffer in front of stage 1, stages 6 and 7 and the lanes.
+  buffer in front of stage 1, stages 8 and 9 and the lanes.
+* In the pipeline model: the walk's own pipeline. Its compare and allocation
+  take one cycle, and its use of the port is counted in the cycle of its
+  compare, not two cycles later. The walk model has the walk's registers.
 * The sizes of the design: 32 entries, 16 outstanding requests, a request
-  queue of 16, 4,000 groups of walk lead and a 16-cycle write wait are 2, 2,
-  2 (1 in the pipeline model), 2 and 1.
+  queue of 16, 4,000 groups of walk lead, a 16-cycle write wait and four
+  walk passes in flight with two skid registers are 2, 2, 2 (1 in the
+  pipeline model), 2, 1, and three with one. The lead of two leaves the third
+  entry of the result queue unreached (K7).
 * Core resets in the cache models. A core reset frees every entry and resets
   the fetch unit with the core, so it only restarts from the cold start that
   both models begin with.
@@ -484,21 +603,26 @@ What the models leave out
   what TRG tile cache states and the seeded fault of the pipeline model
   checks.
 * In the walk model: the fill beats, fill faults and the write wait (a tile
-  ends in one step), the lanes' stages 3 to 5 as separate stages and the
-  skid buffer of stage 3 (the pipeline model has them), rows of more than
-  one unit, the lead limit of 4,000 groups (2 here), 16 requests
-  outstanding (1) and a queue of 16 (2). The dir_pass input buffer and its
-  output register are left out, because the free arrival of rows covers
-  their timing.
+  ends in one step), the lane lookup's stages 2 and 3 as separate stages,
+  its result queue, stages 4 to 7 as separate stages and the skid buffer of
+  stage 5 (the pipeline model has them), need masks (every lane pass and
+  walk pass needs its tile of the modeled set), rows of more than one unit,
+  a tile of its own for the third frame, the lead limit of 4,000 groups (2
+  here), 16 requests outstanding (1) and a queue of 16 (2). The dir_pass
+  input buffer and its output register are left out, because the free
+  arrival of rows covers their timing.
 * In the transfer model: 6 heads and 12 words (2 and 3 here), refused
   commits, which change nothing, the ``written`` bits (software writes every
   word before a commit), the frame sequencer's choice of head (any head that
   holds a set, at any edge) and its one-cycle bus register. The stalls of a
   copy or a load, which the RTL does not have, cover more orders than the
   RTL allows.
-* The latest RTL changes. The models were written while the RTL of the same
-  units was being written, not before it, and were brought in line with the
-  RTL's rules afterwards. The walk pipeline was modeled after the RTL had it.
+* The RTL of the shared compare port. The port, the kept results, the
+  result queue and the slot state table were modeled from TRG tile cache
+  before their RTL. The earlier models were written while the RTL of the
+  same units was being written and were brought in line with its rules
+  afterwards, and the hold of a set transfer during the frame sequencer's
+  copy was modeled after the RTL had it.
   The transfer word by word was modeled before its RTL.
 
 Testbench cases
@@ -551,7 +675,7 @@ TC-T8   A full receive buffer (T6). Commit heads 0 and 1 in one write while the 
         sequencer loads head 0, so that head 1's word 0 arrives while head 0's set waits
         to be copied. Both heads' frames use their new sets whole.
 TC-C1   Cold start: the first group of a frame after reset and after a head change to disjoint
-        tiles waits at stage 2 until its tiles are allocated. A watchdog on the first beat.
+        tiles waits at stage 1 until its tiles are allocated. A watchdog on the first beat.
 TC-C2   Full set: one post per pixel at heading 0, so a row needs far more than 32 tiles of a
         set. The walk waits on a full set and every row completes with the right pixels.
 TC-C3   Wide groups: below four pixels per post, groups of two or more passes whose windows
@@ -562,12 +686,56 @@ TC-C4   Frame changes: two heads that read the same tiles, so the next frame all
 TC-C5   Bad tiles: ``fill_rsp_last`` on beat 0 and beat 16, no last on beat 17 with the last on
         beat 18 or 19, and a beat with no request outstanding, each followed by good tiles. The
         bad tile draws the no-data code, later tiles are correct, and ``FILL_STATUS`` counts.
+TC-C6   Need mask beyond the kept result (K2): heading 0 at 4 pixels per post, so a window keeps
+        its first tile for about four groups and then reaches into the next tile column. A group
+        whose first tile equals the previous group's but whose window first touches the next
+        column (and so a tile of a third set, allocated for its own unit) must take the port.
+        Pixels must equal the reference model, the port-use count of the group must be 1, and the
+        RTL assertion that a lane result never misses a needed set must hold. Repeat at 2 pixels
+        per post, where a group can need no tile of a set that the next group with the same first
+        tile needs.
+TC-C7   Kept result across a frame start (K3): one head, own-ship position, heading and range
+        unchanged between frames, so the last group of frame F and the first of frame F+1 have
+        the same first tile and level. The fetch model returns different alert bits on every
+        fetch of a tile. The first row of F+1 must show the alert bits of F+1's fetch, which
+        shows that its first group took the port and read its own set index's entries. The walk
+        must allocate every tile again for F+1.
+TC-C8   Set index, level and head changes (K3): two heads at the same position, first with
+        different map ranges (levels), then with the same range. Every frame's first group must
+        take the port, and the pixels of the last row of each frame and the first beat of the
+        next must equal the reference model.
+TC-C9   Bad tile through a kept result: heading 0 at 4 pixels per post, ``fill_rsp_last`` on beat
+        5 of a tile that four consecutive groups read with one first tile. Every lane on that
+        tile must give the no-data code, in the groups that reused the kept result as in the one
+        that took the port. After the next frame release the slot is reallocated to a good tile,
+        whose lanes must show ``bad`` = 0.
+TC-C10  Lookup waits (K4): a cold start after reset and a head change to disjoint tiles with the
+        fill latency at 500 cycles. The first group must wait at stage 1 for its credit without
+        taking the port, the walk must keep the port on every cycle the lanes leave free, and a
+        watchdog on the first beat must not fire. The RTL asserts that no lane key is ever
+        refused the port.
+TC-C11  Full set with the lane lookup on the port (R3-1): one post per pixel at heading 0, so
+        every group has a new first tile and takes the port in every cycle that it issues, while
+        the walk waits on a full set. Every row must complete (watchdog per row) with the right
+        pixels.
+TC-C12  Results queued under a stall (K7): one post per pixel, a tile end delayed so that stage 5
+        stalls on a filling tile while the next three groups, each with a new first tile, are in
+        stages 2 to 4. Pixels must equal the reference model, and the RTL asserts that the result
+        queue never takes a fourth result and that stage 4 takes the results in order.
+TC-C13  Walk kept result with an allocation (K5): below four pixels per post, a unit whose walk
+        pass misses a tile, followed by a walk pass with the same first tile and a need within
+        it. The tile must be requested once (count ``fill_req`` handshakes per tile), and the RTL
+        asserts one entry per tile and set index.
+TC-C14  Slot state on reallocation (K6): at one post per pixel with the fill latency at 500
+        cycles, slots are evicted and reallocated while their old tiles are valid. The lanes of
+        each new tile must wait for its fill, and the RTL asserts that every grant finds its
+        slot's state valid or bad, and that every tile end finds it filling.
 ======= =========================================================================================
 
 The races that a testbench reaches only by chance are best kept as RTL
 assertions, which the workload runs then check in every cycle:
 
-* A slot read at stage 5 is valid and holds the tag that its pass compared.
+* A slot read at stage 7 is valid and holds the tag that its pass compared.
 * A fill write goes to a filling slot only.
 * A frame release finds no filling entry of its set index.
 * At most one entry of a set matches a lookup.
@@ -577,4 +745,10 @@ assertions, which the workload runs then check in every cycle:
   taken while the compare and skid registers are both full and the compare
   register does not move.
 * A touch from the write register finds the entry with the tag that the
-  pass compared.
+  pass compared, or for a reusing pass the tag of its kept key.
+* A lane result never misses a tile of its pass's need mask, and a lane key
+  is never refused the port.
+* The result queue never takes a result while full, and stage 4 takes the
+  results in the order of their keys.
+* A grant finds its slot's state valid or bad, and a tile end finds it
+  filling.
