@@ -23,6 +23,7 @@
     "rtl/row_link_receive.sv",
     "rtl/row_link_send.sv",
     "rtl/row_mapper.sv",
+    "rtl/set_store.sv",
     "rtl/slot_state.sv",
     "rtl/sram_1024x8.sv",
     "rtl/sram_256x32.sv",
@@ -30,6 +31,7 @@
     "rtl/sync_bit.sv",
     "rtl/tile_dir.sv",
     "rtl/trg.sv",
+    "rtl/word_file.sv",
     "rtl/xbar_select.sv",
     "rtl/xbar_side.sv"
   ],

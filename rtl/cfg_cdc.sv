@@ -6,9 +6,7 @@ module cfg_cdc (
   input  logic scan_en,
 
   // APB side
-  input  trg_pkg::head_set_t staged_set [trg_pkg::HEADS],
   input  logic [trg_pkg::HEADS-1:0] commit,
-  input  logic commit_window,
   input  logic [trg_pkg::HEADS-1:0] control,
   input  logic control_write,
   output logic [trg_pkg::HEADS-1:0] pending,
@@ -16,20 +14,25 @@ module cfg_cdc (
   output logic [trg_pkg::HEADS-1:0] status_holds,
   output logic [15:0] status_discarded,
   output logic [15:0] status_bad,
+  output logic [2:0] committed_head,
+  output logic [3:0] committed_word,
+  input  logic [31:0] committed_data,
 
   // core side
-  output trg_pkg::head_set_t core_set [trg_pkg::HEADS],
-  output logic [trg_pkg::HEADS-1:0] holds,
+  output logic received,
+  output logic [2:0] received_head,
+  output logic [3:0] received_word,
+  output logic [31:0] received_data,
+  input  logic buffer_full,
+  input  logic [trg_pkg::HEADS-1:0] holds,
   output logic [trg_pkg::HEADS-1:0] enable,
   output logic enable_valid,
-  input  logic [trg_pkg::HEADS-1:0] copy_busy,
   input  logic [15:0] discarded_count,
   input  logic [15:0] bad_count
 );
 
   localparam int HEADS = trg_pkg::HEADS;
-  localparam int CHANNELS = HEADS + 1;
-  localparam int CONTROL = HEADS;
+  localparam logic [3:0] LAST_WORD = 4'(trg_pkg::SET_WORDS - 1);
 
   typedef enum logic [1:0] {
     CHANNEL_IDLE,
@@ -73,167 +76,256 @@ module cfg_cdc (
     .q(core_alive_seen)
   );
 
-  // configuration channels, APB side
-  channel_state_t state [CHANNELS];
-  logic [CHANNELS-1:0] config_request;
-  logic [CHANNELS-1:0] config_ack;
-  logic [CHANNELS-1:0] ack_seen;
-  logic [CHANNELS-1:0] request_seen;
-  logic [CHANNELS-1:0] resend;
-  logic [CHANNELS-1:0] leave_idle;
+  // set channel, one word a handshake
+  channel_state_t set_state;
+  logic set_request;
+  logic set_ack;
+  logic set_request_seen;
+  logic set_ack_seen;
+
+  sync_bit u_sync_set_request (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(set_request),
+    .q(set_request_seen)
+  );
+
+  sync_bit u_sync_set_ack (
+    .clk(pclk),
+    .rst_n(presetn),
+    .d(set_ack),
+    .q(set_ack_seen)
+  );
+
+  logic sending;
+  logic [2:0] send_head;
+  logic [3:0] send_word;
+  logic [HEADS-1:0] queued;
   logic [HEADS-1:0] has_set;
-  logic dirty;
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_sync
-    sync_bit u_sync_ack (
-      .clk(pclk),
-      .rst_n(presetn),
-      .d(config_ack[c]),
-      .q(ack_seen[c])
-    );
+  // the next queued head after the one sent last
+  logic [2:0] next_head;
+  logic found;
 
-    sync_bit u_sync_request (
-      .clk(clk),
-      .rst_n(rst_n),
-      .d(config_request[c]),
-      .q(request_seen[c])
-    );
+  always_comb begin
+    next_head = send_head;
+    found = 1'b0;
+    for (int step = 1; step <= HEADS; step++) begin
+      logic [2:0] candidate;
+      candidate = 3'((int'(send_head) + step) % HEADS);
+      if (!found && queued[candidate]) begin
+        next_head = candidate;
+        found = 1'b1;
+      end
+    end
   end
 
-  for (genvar h = 0; h < HEADS; h++) begin : g_head_start
-    assign leave_idle[h] = state[h] == CHANNEL_IDLE
-                           && (commit[h] || (resend[h] && core_alive_seen && !commit_window));
-    assign pending[h] = state[h] != CHANNEL_IDLE;
-  end
+  logic word_done;
+  logic set_complete;
+  logic more;
+  logic choose;
+  logic [HEADS-1:0] picked;
 
-  assign leave_idle[CONTROL] = state[CONTROL] == CHANNEL_IDLE && (dirty || (resend[CONTROL] && core_alive_seen));
+  assign word_done = set_state == CHANNEL_RELEASE && !set_ack_seen;
+  assign set_complete = word_done && send_word == LAST_WORD && !queued[send_head];
+  assign more = sending && !queued[send_head] && send_word != LAST_WORD;
+  assign choose = (set_state == CHANNEL_IDLE || word_done) && core_alive_seen && (more || found);
+  assign committed_head = more ? send_head : next_head;
+  assign committed_word = more ? send_word + 4'd1 : 4'd0;
+
+  always_comb begin
+    picked = '0;
+    picked[next_head] = choose && !more;
+  end
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        state[c] <= CHANNEL_IDLE;
-      end
-      config_request <= '0;
-      resend <= '0;
+      set_state <= CHANNEL_IDLE;
+      set_request <= 1'b0;
+      sending <= 1'b0;
+      send_head <= 3'd0;
+      send_word <= 4'd0;
+      queued <= '0;
+      pending <= '0;
       has_set <= '0;
+    end else begin
+      case (set_state)
+        CHANNEL_IDLE: begin
+          if (choose) begin
+            set_state <= CHANNEL_LOAD;
+          end
+        end
+        CHANNEL_LOAD: begin
+          set_state <= CHANNEL_REQUEST;
+          set_request <= 1'b1;
+        end
+        CHANNEL_REQUEST: begin
+          if (set_ack_seen) begin
+            set_state <= CHANNEL_RELEASE;
+            set_request <= 1'b0;
+          end
+        end
+        default: begin
+          if (!set_ack_seen) begin
+            set_state <= choose ? CHANNEL_LOAD : CHANNEL_IDLE;
+          end
+        end
+      endcase
+
+      if (choose) begin
+        send_head <= committed_head;
+        send_word <= committed_word;
+      end
+      sending <= (sending && !set_complete) || (choose && !more);
+
+      // a core reset seen here sends every committed set again; the set wins over the clear
+      queued <= (queued & ~picked) | commit | ({HEADS{!core_alive_seen}} & (has_set | commit));
+      pending <= (pending & ~({HEADS{set_complete}} & (HEADS'(1) << send_head))) | commit;
+      has_set <= has_set | commit;
+    end
+  end
+
+  // held register: no reset, loaded only while the core's request synchronizer holds 0
+  logic held_clk;
+  logic [2:0] held_head;
+  logic [3:0] held_word;
+  logic [31:0] held_data;
+
+  clock_gate u_held_gate (
+    .clk(pclk),
+    .enable(choose),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_head <= committed_head;
+    held_word <= committed_word;
+    held_data <= committed_data;
+  end
+
+  // set channel, core side
+  logic set_take;
+  logic received_clk;
+
+  assign set_take = set_request_seen && apb_alive_seen && !set_ack && !buffer_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_ack <= 1'b0;
+      received <= 1'b0;
+    end else begin
+      set_ack <= set_request_seen && (set_ack || set_take);
+      received <= set_take;
+    end
+  end
+
+  clock_gate u_received_gate (
+    .clk(clk),
+    .enable(set_take),
+    .test_enable(scan_en),
+    .gated_clk(received_clk)
+  );
+
+  always_ff @(posedge received_clk) begin
+    received_head <= held_head;
+    received_word <= held_word;
+    received_data <= held_data;
+  end
+
+  // control channel, the head enable vector
+  channel_state_t control_state;
+  logic control_request;
+  logic control_ack;
+  logic control_request_seen;
+  logic control_ack_seen;
+  logic control_resend;
+  logic control_leave;
+  logic dirty;
+  logic [HEADS-1:0] held_enable;
+
+  sync_bit u_sync_control_request (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(control_request),
+    .q(control_request_seen)
+  );
+
+  sync_bit u_sync_control_ack (
+    .clk(pclk),
+    .rst_n(presetn),
+    .d(control_ack),
+    .q(control_ack_seen)
+  );
+
+  assign control_leave = control_state == CHANNEL_IDLE && (dirty || (control_resend && core_alive_seen));
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      control_state <= CHANNEL_IDLE;
+      control_request <= 1'b0;
+      control_resend <= 1'b0;
       dirty <= 1'b1;
     end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        case (state[c])
-          CHANNEL_IDLE: begin
-            if (leave_idle[c]) begin
-              state[c] <= CHANNEL_LOAD;
-            end
+      case (control_state)
+        CHANNEL_IDLE: begin
+          if (control_leave) begin
+            control_state <= CHANNEL_LOAD;
           end
-          CHANNEL_LOAD: begin
-            state[c] <= CHANNEL_REQUEST;
-            config_request[c] <= 1'b1;
-          end
-          CHANNEL_REQUEST: begin
-            if (ack_seen[c]) begin
-              state[c] <= CHANNEL_RELEASE;
-              config_request[c] <= 1'b0;
-            end
-          end
-          default: begin
-            if (!ack_seen[c]) begin
-              state[c] <= CHANNEL_IDLE;
-            end
-          end
-        endcase
-      end
-
-      // a core reset seen here sends every set again; the set wins over the clear
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (!core_alive_seen) begin
-          resend[c] <= (c == CONTROL) ? 1'b1 : (has_set[c % HEADS] || commit[c % HEADS]);
-        end else if (leave_idle[c]) begin
-          resend[c] <= 1'b0;
         end
-      end
+        CHANNEL_LOAD: begin
+          control_state <= CHANNEL_REQUEST;
+          control_request <= 1'b1;
+        end
+        CHANNEL_REQUEST: begin
+          if (control_ack_seen) begin
+            control_state <= CHANNEL_RELEASE;
+            control_request <= 1'b0;
+          end
+        end
+        default: begin
+          if (!control_ack_seen) begin
+            control_state <= CHANNEL_IDLE;
+          end
+        end
+      endcase
 
-      has_set <= has_set | commit;
+      if (!core_alive_seen) begin
+        control_resend <= 1'b1;
+      end else if (control_leave) begin
+        control_resend <= 1'b0;
+      end
 
       if (control_write) begin
         dirty <= 1'b1;
-      end else if (leave_idle[CONTROL]) begin
+      end else if (control_leave) begin
         dirty <= 1'b0;
       end
     end
   end
 
-  // held data: no reset, written only when the channel leaves idle
-  trg_pkg::head_set_t committed [HEADS];
-  logic [HEADS-1:0] held_enable;
-
-  for (genvar h = 0; h < HEADS; h++) begin : g_committed
-    logic gated_pclk;
-
-    clock_gate u_gate (
-      .clk(pclk),
-      .enable(commit[h]),
-      .test_enable(scan_en),
-      .gated_clk(gated_pclk)
-    );
-
-    trg_pkg::head_set_t value;
-
-    always_ff @(posedge gated_pclk) begin
-      value <= staged_set[h];
-    end
-
-    assign committed[h] = value;
-  end
-
   always_ff @(posedge pclk) begin
-    if (leave_idle[CONTROL]) begin
+    if (control_leave) begin
       held_enable <= control;
     end
   end
 
-  // configuration channels, core side
-  logic [CHANNELS-1:0] take;
+  logic control_take;
 
-  // a head's set is not replaced while the frame sequencer copies it, so the copy is never torn;
-  // the request simply waits, and the acknowledge follows the take
-  logic [CHANNELS-1:0] hold;
-
-  assign hold = {1'b0, copy_busy};
-  assign take = request_seen & ~config_ack & {CHANNELS{apb_alive_seen}} & ~hold;
+  assign control_take = control_request_seen && apb_alive_seen && !control_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_ack <= '0;
-      holds <= '0;
+      control_ack <= 1'b0;
       enable <= '0;
       enable_valid <= 1'b0;
     end else begin
-      config_ack <= request_seen & (config_ack | take);
-      holds <= holds | take[HEADS-1:0];
-      if (take[CONTROL]) begin
+      control_ack <= control_request_seen && (control_ack || control_take);
+      if (control_take) begin
         enable <= held_enable;
         enable_valid <= 1'b1;
       end
     end
-  end
-
-  for (genvar h = 0; h < HEADS; h++) begin : g_core_set
-    logic gated_clk;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(take[h]),
-      .test_enable(scan_en),
-      .gated_clk(gated_clk)
-    );
-
-    trg_pkg::head_set_t value;
-
-    always_ff @(posedge gated_clk) begin
-      value <= committed[h];
-    end
-
-    assign core_set[h] = value;
   end
 
   // status channel, core to APB side

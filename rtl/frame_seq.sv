@@ -3,7 +3,6 @@ module frame_seq (
   input  logic rst_n,
   input  logic scan_en,
 
-  input  trg_pkg::head_set_t core_set [trg_pkg::HEADS],
   input  logic [trg_pkg::HEADS-1:0] holds,
   input  logic [trg_pkg::HEADS-1:0] enable,
   input  logic enable_valid,
@@ -14,12 +13,17 @@ module frame_seq (
   output trg_pkg::head_set_t active_set [2],
   output logic [2:0] set_head [2],
   output logic set_ready [2],
-  output logic [trg_pkg::HEADS-1:0] copy_busy
+
+  // core copies, one word a cycle
+  output logic [2:0] read_head,
+  output logic [3:0] read_word,
+  input  logic [31:0] read_data,
+  output logic [trg_pkg::HEADS-1:0] load_busy,
+  input  logic [trg_pkg::HEADS-1:0] copy_busy
 );
 
   localparam int HEADS = trg_pkg::HEADS;
-  localparam int SET_BITS = $bits(trg_pkg::head_set_t);
-  localparam int WORDS = (SET_BITS + 31) / 32;
+  localparam int WORDS = trg_pkg::SET_WORDS;
 
   typedef enum logic [1:0] {
     SET_FREE,
@@ -33,7 +37,6 @@ module frame_seq (
   logic [2:0] load_head;
   logic started;
   logic loading;
-  logic [3:0] read_word;
   logic [3:0] write_word;
   logic writing;
   logic [31:0] bus_word;
@@ -62,22 +65,24 @@ module frame_seq (
     end
   end
 
+  // a head whose copy is being written waits, so a set is never loaded half old and half new
   logic begin_load;
 
-  assign begin_load = !loading && !writing && state[load_set] == SET_FREE && may_start;
-
-  // the set is copied a word a cycle, through one bus register
-  logic [WORDS*32-1:0] source;
+  assign begin_load = !loading && !writing && state[load_set] == SET_FREE && may_start && !copy_busy[next_head];
 
   always_comb begin
-    copy_busy = '0;
-    copy_busy[load_head] = loading;
+    load_busy = '0;
+    load_busy[load_head] = loading;
+    if (begin_load) begin
+      load_busy[next_head] = 1'b1;
+    end
   end
 
-  assign source = {{(WORDS * 32 - SET_BITS){1'b0}}, core_set[load_head]};
+  // the set is loaded a word a cycle, through one bus register
+  assign read_head = load_head;
 
   always_ff @(posedge clk) begin
-    bus_word <= source[32 * read_word +: 32];
+    bus_word <= read_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,30 +124,26 @@ module frame_seq (
     end
   end
 
-  // active sets, one clock gate for each word
-  logic [WORDS*32-1:0] held [2];
-
+  // active sets
   for (genvar s = 0; s < 2; s++) begin : g_sets
-    for (genvar w = 0; w < WORDS; w++) begin : g_words
-      logic gated_clk;
+    logic [WORDS-1:0] set_write;
+    trg_pkg::set_words_t words;
 
-      clock_gate u_gate (
-        .clk(clk),
-        .enable(writing && load_set == 1'(s) && write_word == 4'(w)),
-        .test_enable(scan_en),
-        .gated_clk(gated_clk)
-      );
-
-      logic [31:0] value;
-
-      always_ff @(posedge gated_clk) begin
-        value <= bus_word;
-      end
-
-      assign held[s][32 * w +: 32] = value;
+    for (genvar w = 0; w < WORDS; w++) begin : g_write
+      assign set_write[w] = writing && load_set == 1'(s) && write_word == 4'(w);
     end
 
-    assign active_set[s] = held[s][SET_BITS-1:0];
+    word_file u_words (
+      .clk(clk),
+      .scan_en(scan_en),
+      .write(set_write),
+      .write_data({WORDS{bus_word}}),
+      .read_word(4'd0),
+      .read_data(),
+      .words(words)
+    );
+
+    assign active_set[s] = trg_pkg::set_from_words(words);
     assign set_ready[s] = state[s] == SET_READY;
 
     always_ff @(posedge clk) begin

@@ -60,9 +60,7 @@ module trg (
   );
 
   // APB registers and the crossings
-  head_set_t staged_set [HEADS];
   logic [HEADS-1:0] commit;
-  logic commit_window;
   logic [HEADS-1:0] control;
   logic control_write;
   logic [HEADS-1:0] pending;
@@ -70,6 +68,9 @@ module trg (
   logic [HEADS-1:0] status_holds;
   logic [15:0] status_discarded;
   logic [15:0] status_bad;
+  logic [2:0] committed_head;
+  logic [3:0] committed_word;
+  logic [31:0] committed_data;
 
   apb_regs u_apb_regs (
     .pclk(pclk),
@@ -83,21 +84,25 @@ module trg (
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
-    .staged_set(staged_set),
     .commit(commit),
-    .commit_window(commit_window),
     .control(control),
     .control_write(control_write),
     .pending(pending),
     .core_alive_seen(core_alive_seen),
     .status_holds(status_holds),
     .status_discarded(status_discarded),
-    .status_bad(status_bad)
+    .status_bad(status_bad),
+    .committed_head(committed_head),
+    .committed_word(committed_word),
+    .committed_data(committed_data)
   );
 
-  head_set_t core_set [HEADS];
+  logic received;
+  logic [2:0] received_head;
+  logic [3:0] received_word;
+  logic [31:0] received_data;
+  logic buffer_full;
   logic [HEADS-1:0] holds;
-  logic [HEADS-1:0] copy_busy;
   logic [HEADS-1:0] enable;
   logic enable_valid;
   logic [15:0] discarded_count;
@@ -109,9 +114,7 @@ module trg (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .staged_set(staged_set),
     .commit(commit),
-    .commit_window(commit_window),
     .control(control),
     .control_write(control_write),
     .pending(pending),
@@ -119,13 +122,43 @@ module trg (
     .status_holds(status_holds),
     .status_discarded(status_discarded),
     .status_bad(status_bad),
-    .core_set(core_set),
+    .committed_head(committed_head),
+    .committed_word(committed_word),
+    .committed_data(committed_data),
+    .received(received),
+    .received_head(received_head),
+    .received_word(received_word),
+    .received_data(received_data),
+    .buffer_full(buffer_full),
     .holds(holds),
     .enable(enable),
     .enable_valid(enable_valid),
-    .copy_busy(copy_busy),
     .discarded_count(discarded_count),
     .bad_count(bad_count)
+  );
+
+  // the core's copies of the sets, beside the frame sequencer that loads them
+  logic [2:0] read_head;
+  logic [3:0] read_word;
+  logic [31:0] read_data;
+  logic [HEADS-1:0] load_busy;
+  logic [HEADS-1:0] copy_busy;
+
+  set_store u_set_store (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .received(received),
+    .received_head(received_head),
+    .received_word(received_word),
+    .received_data(received_data),
+    .buffer_full(buffer_full),
+    .read_head(read_head),
+    .read_word(read_word),
+    .read_data(read_data),
+    .load_busy(load_busy),
+    .copy_busy(copy_busy),
+    .holds(holds)
   );
 
   // frames and the row mapper
@@ -139,7 +172,6 @@ module trg (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .core_set(core_set),
     .holds(holds),
     .enable(enable),
     .enable_valid(enable_valid),
@@ -148,6 +180,10 @@ module trg (
     .active_set(active_set),
     .set_head(set_head),
     .set_ready(set_ready),
+    .read_head(read_head),
+    .read_word(read_word),
+    .read_data(read_data),
+    .load_busy(load_busy),
     .copy_busy(copy_busy)
   );
 

@@ -52,6 +52,53 @@ package trg_pkg;
     logic [4:0] green_low_density;
   } head_set_t;
 
+  // the same set as twelve 32-bit words in register order, word k at offset 4k; a word keeps
+  // only the bits that its register defines
+  localparam int SET_WORDS = 12;
+
+  typedef logic [SET_WORDS-1:0][31:0] set_words_t;
+
+  localparam set_words_t SET_WORD_MASK = {
+    32'h0000_001f,
+    32'h1f1f_1f1f,
+    32'h0000_ffff,
+    32'hffff_ffff,
+    32'hffff_ffff,
+    32'h07ff_07ff,
+    32'h07ff_07ff,
+    32'h0000_ffff,
+    32'h0007_ffff,
+    32'hffff_ffff,
+    32'hffff_ffff,
+    32'hffff_ffff
+  };
+
+  function automatic head_set_t set_from_words(input set_words_t words);
+    head_set_t set;
+    set.pos_x = words[0];
+    set.pos_y = words[1];
+    set.sine = words[2][15:0];
+    set.cosine = words[2][31:16];
+    set.scale = words[3][15:0];
+    set.level = words[3][18:16];
+    set.altitude = words[4][15:0];
+    set.origin_column = words[5][10:0];
+    set.origin_row = words[5][26:16];
+    set.width = words[6][10:0];
+    set.height = words[6][26:16];
+    set.red_floor = words[7][15:0];
+    set.yellow_high_floor = words[7][31:16];
+    set.yellow_low_floor = words[8][15:0];
+    set.green_high_floor = words[8][31:16];
+    set.green_low_floor = words[9][15:0];
+    set.red_density = words[10][4:0];
+    set.yellow_high_density = words[10][12:8];
+    set.yellow_low_density = words[10][20:16];
+    set.green_high_density = words[10][28:24];
+    set.green_low_density = words[11][4:0];
+    return set;
+  endfunction
+
   // row descriptor, row mapper to the prefetcher and to the group walk
   typedef struct packed {
     logic set_index;
