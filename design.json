@@ -23,6 +23,7 @@
     "rtl/row_link_receive.sv",
     "rtl/row_link_send.sv",
     "rtl/row_mapper.sv",
+    "rtl/set_register.sv",
     "rtl/set_store.sv",
     "rtl/slot_state.sv",
     "rtl/sram_1024x8.sv",

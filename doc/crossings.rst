@@ -217,10 +217,10 @@ any other word                                             dropped, and the sequ
 
 When word 11 is written the buffer is full, and no word is taken until it
 has been copied. The copy writes the head's core copy from the buffer one
-word a cycle, words 0 to 11, and sets the head's ``holds`` bit with the last
-word. It starts in a cycle where the frame sequencer neither loads nor
-starts to load that head, and the frame sequencer does not start to load a
-head whose copy is being written. A frame therefore always loads a set that
+word a cycle, words 0 to 11, through a 32-bit copy bus register, and sets
+the head's ``holds`` bit with the last word. It starts in a cycle where the
+frame sequencer neither loads nor starts to load that head, and the frame
+sequencer does not start to load a head whose copy is being written. A frame therefore always loads a set that
 arrived whole, never half of one set and half of the next. A set that is
 not complete when a reset comes is never copied.
 
@@ -238,7 +238,7 @@ request's fall to ``set_ack``'s fall        clk      2 to 3, 4 when late
 one word                                    both     5 to 7 pclk and 4 to 6 clk, 137 to 196 ns
                                                      (254 ns with every synchronizer late)
 one set of 12 words                                  1.65 to 2.35 us (3.05 us)
-take of word 11 to ``holds``                clk      14, and up to 13 more while the frame
+take of word 11 to ``holds``                clk      15, and up to 13 more while the frame
                                                      sequencer loads that head
 =========================================== ======== =============================================
 
@@ -246,7 +246,8 @@ A commit to an idle channel is therefore usable in the core after at most
 3.3 us, and at the head's next frame start after that. A commit that waits
 behind the sets of all five other heads, as after a core reset, is usable
 after at most 18.6 us. ``pending`` falls when the handshake of word 11 ends,
-which can be up to 27 ``clk`` cycles before ``holds`` is set.
+at least ten ``clk`` cycles after its take, so ``holds`` is set at most 18
+``clk`` cycles after ``COMMIT`` reads 0.
 
 Control channel
 ---------------

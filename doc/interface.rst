@@ -219,7 +219,7 @@ A committed set is sent as twelve words in register order, one handshake a
 word, through one channel that all heads share. Heads waiting for the channel
 are served in round-robin order. A set takes 1.65 to 2.35 us when every
 synchronizer resolves in time and at most 3.05 us otherwise. The core holds
-the set at most 27 ``clk`` cycles after its last word, and a frame of the
+the set at most 28 ``clk`` cycles after its last word, and a frame of the
 head that starts after that uses it. A commit is therefore in use in the
 core at most 3.3 us after its access phase when no other set is waiting, and
 at most 18.6 us when the sets of all five other heads are sent first, as

@@ -448,7 +448,7 @@ T5  The review's designs fail (see the seeded faults). Reading the staged file, 
 T6  The copy into a core copy and the frame sequencer's load each go one word a     Both holds are in the RTL, and the
     cycle in word order, so neither can overtake the other: without stalls in the   model lets each side stand still, so
     model, removing either hold leaves every check passing. A copy can wait up to   that each hold is needed. A take
-    13 cycles for a load and then takes 12, while the next word can be taken 15     waits while the buffer is full.
+    13 cycles for a load and then takes 13, while the next word can be taken 15     waits while the buffer is full.
     cycles after the last, so the hold of the take while the buffer is full is
     needed.
 === =============================================================================== ======================================

@@ -152,12 +152,12 @@ module apb_regs (
   end
 
   // staged and committed files of each head; a commit copies every word at once
-  logic [REGISTERS-1:0] committed_written [HEADS];
+  logic [HEADS-1:0] committed_valid;
   logic [31:0] committed_read [HEADS];
 
   for (genvar h = 0; h < HEADS; h++) begin : g_head
     logic [REGISTERS-1:0] staged_write;
-    trg_pkg::set_words_t staged_words;
+    trg_pkg::head_set_t staged_set;
 
     for (genvar r = 0; r < REGISTERS; r++) begin : g_write
       assign staged_write[r] = access && write_head && target_head == 3'(h) && target_register == 4'(r);
@@ -167,10 +167,10 @@ module apb_regs (
       .clk(pclk),
       .scan_en(scan_en),
       .write(staged_write),
-      .write_data({REGISTERS{apb_pwdata}}),
+      .write_data(apb_pwdata),
       .read_word(register_index),
       .read_data(staged_read[h]),
-      .words(staged_words)
+      .set(staged_set)
     );
 
     always_ff @(posedge pclk or negedge presetn) begin
@@ -181,28 +181,33 @@ module apb_regs (
       end
     end
 
-    word_file u_committed (
+    logic committed_clk;
+    trg_pkg::head_set_t committed;
+    logic [REGISTERS-1:0] committed_written;
+    trg_pkg::set_words_t committed_words;
+
+    clock_gate u_committed_gate (
       .clk(pclk),
-      .scan_en(scan_en),
-      .write({REGISTERS{commit[h]}}),
-      .write_data(staged_words),
-      .read_word(committed_word),
-      .read_data(committed_read[h]),
-      .words()
+      .enable(commit[h]),
+      .test_enable(scan_en),
+      .gated_clk(committed_clk)
     );
 
     // a word not written since presetn is sent as 0
-    always_ff @(posedge pclk) begin
-      if (commit[h]) begin
-        committed_written[h] <= written[h];
-      end
+    always_ff @(posedge committed_clk) begin
+      committed <= staged_set;
+      committed_written <= written[h];
     end
+
+    assign committed_words = trg_pkg::set_to_words(committed);
+    assign committed_read[h] = committed_words[committed_word];
+    assign committed_valid[h] = committed_written[committed_word];
   end
 
   always_comb begin
     committed_data = 32'd0;
     for (int h = 0; h < HEADS; h++) begin
-      if (committed_head == 3'(h) && committed_written[h][committed_word]) begin
+      if (committed_head == 3'(h) && committed_valid[h]) begin
         committed_data = committed_read[h];
       end
     end

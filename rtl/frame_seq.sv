@@ -127,23 +127,19 @@ module frame_seq (
   // active sets
   for (genvar s = 0; s < 2; s++) begin : g_sets
     logic [WORDS-1:0] set_write;
-    trg_pkg::set_words_t words;
 
     for (genvar w = 0; w < WORDS; w++) begin : g_write
       assign set_write[w] = writing && load_set == 1'(s) && write_word == 4'(w);
     end
 
-    word_file u_words (
+    set_register u_words (
       .clk(clk),
       .scan_en(scan_en),
       .write(set_write),
-      .write_data({WORDS{bus_word}}),
-      .read_word(4'd0),
-      .read_data(),
-      .words(words)
+      .write_data(bus_word),
+      .set(active_set[s])
     );
 
-    assign active_set[s] = trg_pkg::set_from_words(words);
     assign set_ready[s] = state[s] == SET_READY;
 
     always_ff @(posedge clk) begin

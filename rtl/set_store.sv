@@ -34,12 +34,15 @@ module set_store (
   assign accept = start
                   || (received && sequence_valid && received_head == sequence_head && received_word == sequence_next);
 
-  // copy of a full buffer into the head's copy, never while the frame sequencer loads that head
+  // copy of a full buffer into the head's copy, never while the frame sequencer loads that head;
+  // a word is read from the buffer into the copy bus register and written in the next cycle
   logic copying;
   logic [3:0] copy_word;
   logic copy_start;
+  logic copy_writing;
+  logic [3:0] write_word;
 
-  assign copy_start = buffer_full && !copying && !load_busy[sequence_head];
+  assign copy_start = buffer_full && !copying && !copy_writing && !load_busy[sequence_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,6 +50,8 @@ module set_store (
       buffer_full <= 1'b0;
       copying <= 1'b0;
       copy_word <= 4'd0;
+      copy_writing <= 1'b0;
+      write_word <= 4'd0;
       holds <= '0;
     end else begin
       if (received) begin
@@ -54,7 +59,7 @@ module set_store (
       end
       if (accept && received_word == LAST_WORD) begin
         buffer_full <= 1'b1;
-      end else if (copying && copy_word == LAST_WORD) begin
+      end else if (copy_writing && write_word == LAST_WORD) begin
         buffer_full <= 1'b0;
       end
 
@@ -64,10 +69,15 @@ module set_store (
       end else if (copying) begin
         if (copy_word == LAST_WORD) begin
           copying <= 1'b0;
-          holds[sequence_head] <= 1'b1;
         end else begin
           copy_word <= copy_word + 4'd1;
         end
+      end
+
+      copy_writing <= copying;
+      write_word <= copy_word;
+      if (copy_writing && write_word == LAST_WORD) begin
+        holds[sequence_head] <= 1'b1;
       end
     end
   end
@@ -84,6 +94,7 @@ module set_store (
   // receive buffer
   logic [WORDS-1:0] buffer_write;
   logic [31:0] buffer_read;
+  logic [31:0] copy_data;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_buffer_write
     assign buffer_write[w] = accept && received_word == 4'(w);
@@ -93,11 +104,15 @@ module set_store (
     .clk(clk),
     .scan_en(scan_en),
     .write(buffer_write),
-    .write_data({WORDS{received_data}}),
+    .write_data(received_data),
     .read_word(copy_word),
     .read_data(buffer_read),
-    .words()
+    .set()
   );
+
+  always_ff @(posedge clk) begin
+    copy_data <= buffer_read;
+  end
 
   // core copies, one for each head
   logic [31:0] copy_read [HEADS];
@@ -106,20 +121,20 @@ module set_store (
     logic [WORDS-1:0] copy_write;
 
     for (genvar w = 0; w < WORDS; w++) begin : g_write
-      assign copy_write[w] = copying && sequence_head == 3'(h) && copy_word == 4'(w);
+      assign copy_write[w] = copy_writing && sequence_head == 3'(h) && write_word == 4'(w);
     end
 
     word_file u_copy (
       .clk(clk),
       .scan_en(scan_en),
       .write(copy_write),
-      .write_data({WORDS{buffer_read}}),
+      .write_data(copy_data),
       .read_word(read_word),
       .read_data(copy_read[h]),
-      .words()
+      .set()
     );
 
-    assign copy_busy[h] = copying && sequence_head == 3'(h);
+    assign copy_busy[h] = (copying || copy_writing) && sequence_head == 3'(h);
   end
 
   always_comb begin

@@ -99,6 +99,29 @@ package trg_pkg;
     return set;
   endfunction
 
+  function automatic set_words_t set_to_words(input head_set_t set);
+    set_words_t words;
+    words = '0;
+    words[0] = set.pos_x;
+    words[1] = set.pos_y;
+    words[2] = {set.cosine, set.sine};
+    words[3][18:0] = {set.level, set.scale};
+    words[4][15:0] = set.altitude;
+    words[5][10:0] = set.origin_column;
+    words[5][26:16] = set.origin_row;
+    words[6][10:0] = set.width;
+    words[6][26:16] = set.height;
+    words[7] = {set.yellow_high_floor, set.red_floor};
+    words[8] = {set.green_high_floor, set.yellow_low_floor};
+    words[9][15:0] = set.green_low_floor;
+    words[10][4:0] = set.red_density;
+    words[10][12:8] = set.yellow_high_density;
+    words[10][20:16] = set.yellow_low_density;
+    words[10][28:24] = set.green_high_density;
+    words[11][4:0] = set.green_low_density;
+    return words;
+  endfunction
+
   // row descriptor, row mapper to the prefetcher and to the group walk
   typedef struct packed {
     logic set_index;

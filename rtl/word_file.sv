@@ -1,48 +1,32 @@
-module word_file #(
-  parameter int WORDS = trg_pkg::SET_WORDS,
-  parameter logic [WORDS-1:0][31:0] MASK = trg_pkg::SET_WORD_MASK
-) (
+module word_file (
   input  logic clk,
   input  logic scan_en,
 
-  input  logic [WORDS-1:0] write,
-  input  logic [WORDS-1:0][31:0] write_data,
+  input  logic [trg_pkg::SET_WORDS-1:0] write,
+  input  logic [31:0] write_data,
 
-  input  logic [$clog2(WORDS)-1:0] read_word,
+  input  logic [3:0] read_word,
   output logic [31:0] read_data,
-  output logic [WORDS-1:0][31:0] words
+  output trg_pkg::head_set_t set
 );
 
-  // one clock gate a word; bits outside the mask are not stored and read 0
-  for (genvar w = 0; w < WORDS; w++) begin : g_word
-    logic gated_clk;
+  set_register u_words (
+    .clk(clk),
+    .scan_en(scan_en),
+    .write(write),
+    .write_data(write_data),
+    .set(set)
+  );
 
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(write[w]),
-      .test_enable(scan_en),
-      .gated_clk(gated_clk)
-    );
+  // one read port; bits that a register does not define read 0
+  trg_pkg::set_words_t words;
 
-    for (genvar b = 0; b < 32; b++) begin : g_bit
-      if (MASK[w][b]) begin : g_stored
-        logic value;
-
-        always_ff @(posedge gated_clk) begin
-          value <= write_data[w][b];
-        end
-
-        assign words[w][b] = value;
-      end else begin : g_zero
-        assign words[w][b] = 1'b0;
-      end
-    end
-  end
+  assign words = trg_pkg::set_to_words(set);
 
   always_comb begin
     read_data = 32'd0;
-    for (int w = 0; w < WORDS; w++) begin
-      if (read_word == $clog2(WORDS)'(w)) begin
+    for (int w = 0; w < trg_pkg::SET_WORDS; w++) begin
+      if (read_word == 4'(w)) begin
         read_data = words[w];
       end
     end
