@@ -27,8 +27,9 @@ Register files
 A set is twelve words, one for each per-head register, in the order of the
 register offsets: word k holds the register at offset 4k (``POS_X`` is word 0,
 ``DENSITY_B`` word 11). A word stores only the bits that its register defines,
-280 bits a set, and the others read as 0. Every file has one read port that
-selects a word.
+280 bits a set, and the others read as 0. The staged and committed files,
+the receive buffer and the core copies each have one read port that selects
+a word. The active sets are read whole by the row mapper and the row link.
 
 ==================== ======= ====== ============================================ ============================
 file                 clock   sets   written                                      read by
@@ -67,7 +68,7 @@ written:
   has been written into it (``buffer_full``);
 * a core copy is read only for a head whose ``holds`` bit is 1, which
   ``rst_n`` clears and the end of a copy into it sets;
-* an active set is read only while it is ready, as before.
+* an active set is read only while it is ready (``set_ready``).
 
 Signals
 -------
@@ -180,9 +181,9 @@ committed file. When the handshake of word 11 ends and the head is not
 An accepted commit of head h sets ``queued``, ``pending`` and ``has_set``,
 and writes every word of the committed file from the staged file at the end
 of the access phase. If a sequence of h is under way, the word in the held
-register completes its handshake, and the next word chosen is word 0 of h.
-The core discards the incomplete sequence, so it never takes words of two
-commits as one set.
+register completes its handshake, and h is then sent again from word 0 in
+its round-robin turn. The core discards the incomplete sequence, so it never
+takes words of two commits as one set.
 
 ``queued`` is set in every ``pclk`` cycle in which ``core_alive`` is seen as
 0, for every head with ``has_set`` or a commit in that cycle. A set in the

@@ -243,8 +243,8 @@ read of ``COMMIT``              Bit h reads 1 while the head's commit is pending
 commit while pending            Completes with ``apb_pslverr`` and has no effect.
 commit while the set is sent    Accepted. The committed registers take the staged ones at the end of
 again after ``rst_n``           the access phase. The word being sent, or loaded for sending at that
-                                edge, is still sent from the older set, and the transfer then starts
-                                again at word 0 with the new set. If that word was word 11, the core
+                                edge, is still sent from the older set, and the head is then sent
+                                again from word 0 with the new set. If that word was word 11, the core
                                 takes the older set whole and then the new one. Otherwise it drops the
                                 older set.
 ``rst_n``                       The core drops what it holds of the set. Once the core is out of

@@ -367,12 +367,12 @@ T1  ``presetn`` of three ``clk`` edges lets the APB side see a stale ``set_ack``
     while the core's synchronizer still holds the request. With ``rst_n`` held
     for one ``pclk`` edge, the APB side keeps an acknowledge from before the core
     reset in the same way.
-T2  Without the resend after a core reset, the core's copy stays empty after         The resend is in the design.
+T2  Without the resend after a core reset, the core's copy stays empty after        The resend is in the design.
     ``rst_n`` and the settled state never holds the committed set.
-T3  A sequence that a reset cuts is never completed: a word that does not continue   No change. A set is taken whole or
-    the sequence held is dropped and so is the sequence, and the APB side sends      not at all across either reset.
+T3  A sequence that a reset cuts is never completed: a word that does not continue  No change. A set is taken whole or
+    the sequence held is dropped and so is the sequence, and the APB side sends     not at all across either reset.
     word 0 first after any reset of either side.
-T4  ``apb_alive`` in the take condition is redundant here as before: ``presetn``     Information only.
+T4  ``apb_alive`` in the take condition is redundant here as before: ``presetn``    Information only.
     clears the request flop, which reaches the core through a synchronizer as
     deep as that of ``apb_alive``.
 C1  The tile cache protocol as documented passes every check in both models.        No change.
@@ -438,10 +438,10 @@ K7  A result queue of two never overflows in the pipeline model, because with a 
 K8  A release that wins over a touch in the same cycle no longer fails the pipeline The walk model still fails on it
     model. With the lead of two and seven stages from the credit to the release, no (seeded fault), so the rule stays
     eviction follows before the read.                                               covered.
-T5  The review's designs fail (see the seeded faults). Reading the staged file,   The committed file is sent, the
-    head 0 is committed and word 0 is written again in the next access, before       receive buffer copies only a whole
+T5  The review's designs fail (see the seeded faults). Reading the staged file,     The committed file is sent, the
+    head 0 is committed and word 0 is written again in the next access, before      receive buffer copies only a whole
     it is sent: the core receives the new word with the committed words 1 and 2     sequence, and the held register is
-    (R3-2). Writing straight into the copy, a core reset in the middle of a          a register of its own. The model
+    (R3-2). Writing straight into the copy, a core reset in the middle of a         a register of its own. The model
     transfer leaves a copy of words never written, which the next load takes        passes with all three.
     (R3-3). Sharing the read port, an APB read of word 1 of head 0 while word 0 is
     requested makes the core take word 1's data as word 0 (R3-4).
