@@ -47,11 +47,12 @@ core copy            clk     6      the copy from the receive buffer, one word  
 active set           clk     2      the frame sequencer, one word a cycle        row mapper, row link
 ==================== ======= ====== ============================================ ============================
 
-The staged and committed files of a head are placed together, so the copy at
-a commit runs between neighbouring flops and not along the spine. The staged
-files and the committed files are in ``apb_regs``, the held register and the
-received word in ``cfg_cdc``, the receive buffer and the core copies in
-``set_store``, and the active sets in ``frame_seq``.
+A commit copies the staged file into the committed file bit for bit, with no
+multiplexer, so the placer can keep the two files of a head together and the
+copy does not run along the spine. The staged files and the committed files
+are in ``apb_regs``, the held register and the received word in ``cfg_cdc``,
+the receive buffer and the core copies in ``set_store``, and the active sets
+in ``frame_seq``.
 
 None of these files, nor the held register or the received word, has a
 reset. Each is read only where a flop with a reset says that it has been
