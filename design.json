@@ -88,7 +88,13 @@
       "+test=small_scale",
       "+test=commits",
       "+test=latency",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=small_scale_full_set",
+      "+test=core_reset_uncommitted +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=transfer_frame_sweep",
+      "+test=transfer_apb_sweep",
+      "+test=kept_lookup",
+      "+test=bad_tile_kept_lookup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -247,13 +247,12 @@ module trg_tb;
     last_control_event = $realtime;
   endtask
 
-  // commit the staged registers of every head in mask
-  task automatic commit(input logic [5:0] mask, input bit expect_error = 0);
+  // commit the staged registers of every head in mask, where the outcome is free
+  task automatic commit_either(input logic [5:0] mask, output bit accepted);
     logic [31:0] unused;
     bit error;
     apb_access(1'b1, REG_COMMIT, {26'h0, mask}, unused, error);
-    if (error != expect_error)
-      report_error($sformatf("commit %b: pslverr %0d, expected %0d", mask, error, expect_error));
+    accepted = !error;
     if (!error) begin
       for (int head = 0; head < HEADS; head++) begin
         if (mask[head]) begin
@@ -270,6 +269,13 @@ module trg_tb;
       end
       last_control_event = $realtime;
     end
+  endtask
+
+  task automatic commit(input logic [5:0] mask, input bit expect_error = 0);
+    bit accepted;
+    commit_either(mask, accepted);
+    if (accepted == expect_error)
+      report_error($sformatf("commit %b: pslverr %0d, expected %0d", mask, !accepted, expect_error));
   endtask
 
   // poll COMMIT until no head of mask is pending
@@ -468,12 +474,12 @@ module trg_tb;
              pending[5:0], fill, requests_taken);
   endtask
 
-  task automatic quiet_until_idle(input int limit_cycles);
+  task automatic quiet_until_idle(input int limit_cycles, input int idle_cycles = 200);
     int idle;
     int waited;
     idle = 0;
     waited = 0;
-    while (idle < 200 && waited < limit_cycles) begin
+    while (idle < idle_cycles && waited < limit_cycles) begin
       @(posedge clk);
       waited++;
       idle = (pix_tvalid === 1'b1) ? 0 : idle + 1;
@@ -549,7 +555,9 @@ module trg_tb;
     void'($urandom(seed));
     print_frames = $test$plusargs("print_frames");
     trace = $test$plusargs("trace");
-    limit_us = (test_name == "workload" || test_name == "latency") ? 3000.0 : 1000.0;
+    limit_us = (test_name == "workload" || test_name == "latency" || test_name == "small_scale_full_set") ? 3000.0 : 1000.0;
+    if (test_name == "reset_sweep" || test_name == "transfer_frame_sweep" || test_name == "transfer_apb_sweep")
+      limit_us = 5000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     $display("test %s, seed %0d, LANES %0d, clk period %0.3f ns", test_name, seed, LANES, period_ns);
     run_test(test_name);

@@ -86,6 +86,10 @@ module trg_tb_fetch
         request.last_beat = 17;
         if (fault_plan.exists(request_number))
           request.last_beat = fault_plan[request_number];
+        if (fault_tiles.exists(tile_key(request.level, request.tile_x * 8, request.tile_y * 8)))
+          request.last_beat = fault_tiles[tile_key(request.level, request.tile_x * 8, request.tile_y * 8)];
+        if (slow_tiles.exists(tile_key(request.level, request.tile_x * 8, request.tile_y * 8)))
+          request.due += longint'(slow_tiles[tile_key(request.level, request.tile_x * 8, request.tile_y * 8)]);
         if (repeat_window_cycles > 0 && last_requested.exists(tile_key(request.level, request.tile_x * 8, request.tile_y * 8))
             && cycle - last_requested[tile_key(request.level, request.tile_x * 8, request.tile_y * 8)] < longint'(repeat_window_cycles))
           report_error($sformatf("tile %0d,%0d of level %0d requested again within %0d cycles", request.tile_x, request.tile_y,

@@ -74,6 +74,14 @@ package trg_tb_pkg;
     return regs[32 * index +: 32];
   endfunction
 
+  // bits that each head register holds
+  function automatic logic [31:0] head_register_mask(int index);
+    logic [31:0] masks [HEAD_REGISTERS] = '{32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'h0007_ffff,
+                                            32'h0000_ffff, 32'h07ff_07ff, 32'h07ff_07ff, 32'hffff_ffff,
+                                            32'hffff_ffff, 32'h0000_ffff, 32'h1f1f_1f1f, 32'h0000_001f};
+    return masks[index];
+  endfunction
+
   function automatic int frame_width(head_regs_t regs);
     return int'(regs.size[10:0]);
   endfunction
@@ -215,6 +223,28 @@ package trg_tb_pkg;
     return value;
   endfunction
 
+  // one word of a register set replaced, as a set torn between two commits would be
+  function automatic head_regs_t regs_with_word(head_regs_t regs, int index, logic [31:0] value);
+    head_regs_t result;
+    result = regs;
+    result[32 * index +: 32] = value;
+    return result;
+  endfunction
+
+  // a frame size change shows as a wrong pix_tlast or a cut frame, so only equal sizes are
+  // compared pixel by pixel
+  function automatic bit frames_differ(head_regs_t first, head_regs_t second);
+    if (frame_width(first) != frame_width(second) || frame_height(first) != frame_height(second))
+      return 1;
+    for (int row = 0; row < frame_height(first); row++) begin
+      for (int column = 0; column < frame_width(first); column++) begin
+        if (plain_pixel(first, column, row) != plain_pixel(second, column, row))
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // tile deliveries seen on the fill link
   typedef struct {
     real requested;
@@ -243,6 +273,10 @@ package trg_tb_pkg;
   int alert_version = 0;
   bit fault_plan_active = 0;
   int fault_plan [int];
+  // by tile key: the beat that carries fill_rsp_last on every request of the tile, and extra
+  // cycles before its first beat
+  int fault_tiles [longint];
+  int slow_tiles [longint];
   bit inject_unrequested = 0;
   bit unrequested_after_reset = 0;
   int unrequested_sent = 0;

@@ -28,9 +28,9 @@
   task automatic check_register_access();
     logic [31:0] data;
     head_regs_t regs;
-    logic [31:0] masks [HEAD_REGISTERS] = '{32'hffff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'h0007_ffff,
-                                            32'h0000_ffff, 32'h07ff_07ff, 32'h07ff_07ff, 32'hffff_ffff,
-                                            32'hffff_ffff, 32'h0000_ffff, 32'h1f1f_1f1f, 32'h0000_001f};
+    logic [31:0] masks [HEAD_REGISTERS];
+    foreach (masks[index])
+      masks[index] = head_register_mask(index);
     apb_expect(REG_ID, 32'hffff_ffff, {16'h5452, 8'(HEADS), 8'(LANES)}, "ID");
     apb_expect(REG_CTRL, 32'h0000_003f, 32'h0, "CTRL after reset");
     apb_expect(REG_COMMIT, 32'h0000_003f, 32'h0, "COMMIT after reset");
@@ -301,28 +301,35 @@
     apb_expect(REG_ID, 32'hffff_ffff, {16'h5452, 8'(HEADS), 8'(LANES)}, "ID after scan_mode fell");
   endtask
 
-  // both resets at their minimum length, alone and together, swept over a set transfer
+  // both resets at their minimum length, alone and together, started in each clk cycle of a set
+  // transfer. successive sets of a head differ in every word, so a set taken in part is seen
   task automatic test_reset_sweep();
+    head_regs_t sets [2][2];
+    int turns [2];
     int offsets;
     int taken;
     int dropped;
-    real start;
-    offsets = 28;
+    real transfer_ns;
     taken = 0;
     dropped = 0;
-    void'($value$plusargs("offsets=%d", offsets));
     lag_frames = 4;
     fetch_latency = 20;
 
     // the power-up state is random in this run, and the resets come before the first clock edge
     power_on(200.0);
-    write_head(0, make_regs(100.0, 200.0, 0.0, 32.0, 0, 3000, 16, 2));
-    write_head(1, make_regs(300.0, 400.0, 90.0, 24.0, 1, 3500, 8, 3));
+    for (int head = 0; head < 2; head++) begin
+      sets[head][0] = turn_set(head, 0);
+      sets[head][1] = turn_set(head, 1);
+      check_tear_visible(sets[head][0], sets[head][1], $sformatf("reset sweep, head %0d", head));
+      write_head(head, sets[head][0]);
+      turns[head] = 0;
+    end
     commit_and_wait(6'b000011);
-    write_head(1, make_regs(300.0, 400.0, 90.0, 24.0, 1, 3600, 8, 3));
-    start = $realtime;
-    commit_and_wait(6'b000010);
-    $display("a set transfer takes about %0.0f ns (COMMIT polled every 40 ns)", $realtime - start);
+    turns[1] = 1;
+    write_head(1, sets[1][1]);
+    measure_transfer(1, transfer_ns);
+    offsets = int'(transfer_ns / period_ns) + 8;
+    void'($value$plusargs("offsets=%d", offsets));
     set_ctrl(6'b000011);
     wait_first_beat(3000, "the first frame after reset");
     wait_frames(4, 20000, "before the sweep");
@@ -331,9 +338,11 @@
       for (int offset = 0; offset < offsets; offset++) begin
         int head;
         real phase;
+        string what;
         head = offset % 2;
-        write_head(head, make_regs(100.0 + 200.0 * head, 200.0 + 200.0 * head, 90.0 * head, 32.0 - 8.0 * head, head,
-                                   3000 + 37 * offset + 500 * kind, 16 - 8 * head, 2 + head));
+        what = $sformatf("reset sweep kind %0d offset %0d", kind, offset);
+        turns[head] ^= 1;
+        write_head(head, sets[head][turns[head]]);
         commit(6'b1 << head);
         wait_cycles(offset);
         phase = 0.5 + real'($urandom_range(800)) / 100.0;
@@ -342,13 +351,19 @@
           core_reset_begin();
         if (kind != 0)
           apb_reset_begin();
-        #200.0;
+        fork
+          #200.0;
+          if (kind != 0)
+            probe_apb_in_reset();
+        join
         if (kind != 1)
           core_reset_end();
         if (kind != 0)
           apb_reset_end();
 
+        // an access in the first pclk cycle after release
         if (kind == 0) begin
+          apb_expect(REG_ID, 32'hffff_ffff, {16'h5452, 8'(HEADS), 8'(LANES)}, what);
           wait_commit(6'b000011);
         end else begin
           apb_waits_allowed = 1;
@@ -356,16 +371,24 @@
           apb_waits_allowed = 0;
         end
         if (kind == 2) begin
-          write_head(0, make_regs(100.0, 200.0, 0.0, 32.0, 0, 2900 - offset, 16, 2));
-          write_head(1, make_regs(300.0, 400.0, 90.0, 24.0, 1, 3700 + offset, 8, 3));
+          for (int other = 0; other < 2; other++) begin
+            turns[other] ^= 1;
+            write_head(other, sets[other][turns[other]]);
+          end
           commit_and_wait(6'b000011);
         end
-        wait_head_frames(0, 1, 20000, "after a reset in the sweep");
-        wait_head_frames(1, 1, 20000, "after a reset in the sweep");
+        wait_head_frames(0, 1, 20000, what);
+        wait_head_frames(1, 1, 20000, what);
         if (kind == 1 && used_set[head] == set_history[head].size() - 1)
           taken++;
         else if (kind == 1)
           dropped++;
+
+        // a commit that a core reset met is taken whole once the core is out of reset
+        if (kind != 1) begin
+          wait_head_frames(head, lag_frames, 20000, what);
+          expect_newest_set(head, what);
+        end
       end
       if (kind == 1)
         $display("commits cut by an APB reset: %0d taken whole, %0d dropped or not yet drawn", taken, dropped);
@@ -700,6 +723,496 @@
     $display("random: %0d frames, enable %b", frames_done, enable);
   endtask
 
+  // frame starts by clk cycle, for the sweeps
+  longint frame_start_cycles [$];
+
+  always @(posedge clk) begin
+    if (pix_tvalid === 1'b1 && pix_tready && pix_tuser) begin
+      frame_start_cycles.push_back(cycle);
+      if (frame_start_cycles.size() > 4000)
+        void'(frame_start_cycles.pop_front());
+    end
+  end
+
+  // two sets of head 0 or 1 that differ in every word, so that a set taken in part from each
+  // matches neither. the places were chosen so that each single word of the other set changes
+  // the frame
+  function automatic head_regs_t turn_set(int head, int turn);
+    real x_posts [2] = '{20916.3, 10444.3};
+    real y_posts [2] = '{13575.6, 26375.6};
+    real headings [2] = '{10.0, 340.0};
+    real pixels_per_post [2] = '{12.0, 8.0};
+    int altitudes [2] = '{3900, 3200};
+    int altitude_steps [2] = '{-200, -300};
+    head_regs_t regs;
+    regs = make_regs(x_posts[head] + 3.0 * turn, y_posts[head] - 2.0 * turn, headings[head] + 25.0 * turn,
+                     pixels_per_post[head] * ((turn == 1) ? 1.25 : 1.0), head + 2 * turn,
+                     altitudes[head] + altitude_steps[head] * turn, 64 + 8 * turn, 2 + turn);
+    if (turn == 1) begin
+      regs.origin = {5'h0, 11'd1, 5'h0, 11'd24};
+      regs.band_a = {16'(100), 16'(700)};
+      regs.band_b = {16'(-700), 16'(-300)};
+      regs.band_c = {16'h0, 16'(-1400)};
+      regs.density = {3'h0, 5'd11, 3'h0, 5'd13, 3'h0, 5'd1, 3'h0, 5'd5};
+      regs.density_b = {27'h0, 5'd12};
+    end
+    return regs;
+  endfunction
+
+  // a sweep can only see a torn set if every single word taken from the other set changes the frame
+  task automatic check_tear_visible(input head_regs_t first, input head_regs_t second, input string what);
+    for (int index = 0; index < HEAD_REGISTERS; index++) begin
+      head_regs_t mixed;
+      mixed = regs_with_word(first, index, head_register(second, index));
+      if (!frames_differ(mixed, first) || !frames_differ(mixed, second))
+        report_error($sformatf("%s: a set with register %0d of the other set draws the frame of one of them", what, index));
+      mixed = regs_with_word(second, index, head_register(first, index));
+      if (!frames_differ(mixed, first) || !frames_differ(mixed, second))
+        report_error($sformatf("%s: a set with register %0d of the other set draws the frame of one of them", what, index));
+    end
+  endtask
+
+  task automatic measure_transfer(input int head, output real transfer_ns);
+    real start;
+    commit(6'b1 << head);
+    start = $realtime;
+    wait_commit(6'b1 << head);
+    transfer_ns = $realtime - start;
+    $display("a set transfer of head %0d took about %0.0f ns (COMMIT polled every 40 ns)", head, transfer_ns);
+  endtask
+
+  task automatic expect_newest_set(input int head, input string what);
+    if (used_set[head] != set_history[head].size() - 1)
+      report_error($sformatf("%s: head %0d draws committed set %0d, the newest is %0d", what, head, used_set[head],
+                             set_history[head].size() - 1));
+  endtask
+
+  // below four pixels per post a row needs more tiles of a set than the set holds. at two pixels
+  // per post and heading 0 a row of 1280 pixels touches 80 tile columns, 40 in each set of its
+  // tile row. each phase stops the head, so its frames start cold with the new set
+  task automatic test_small_scale_full_set();
+    real pixels_per_post [5] = '{2.0, 2.0, 2.0, 2.0, 1.0};
+    real headings [5] = '{0.0, 0.0, 90.0, 45.0, 0.0};
+    int latencies [5] = '{40, 500, 300, 200, 100};
+    real y_offsets [5] = '{3.5, 7.75, 3.5, 3.5, 7.75};
+    int rows;
+    rows = 2;
+    void'($value$plusargs("rows=%d", rows));
+    lag_frames = 2;
+    power_on();
+    for (int phase = 0; phase < 5; phase++) begin
+      head_regs_t regs;
+      pixel_eval_t pixel;
+
+      // at two pixels per post the first post of a group is 8 tx + 2 or 8 tx + 6, so every other
+      // group keeps the first tile of the group before it and adds the next tile column
+      regs = make_regs(4000.0 + 2000.0 * phase + 2.25, 6000.0 + 1000.0 * phase + y_offsets[phase], headings[phase],
+                       pixels_per_post[phase], phase, 3000 + 200 * phase, 1280, rows);
+      regs.origin = '0;
+      fetch_latency = latencies[phase];
+
+      // one tile early in the row and one in its middle stay filling for 2,000 cycles more, so
+      // the lanes stop on them while the walk fills its sets
+      slow_tiles.delete();
+      pixel = evaluate_pixel(regs, 96, 0);
+      slow_tiles[tile_key(pixel.level, pixel.x, pixel.y)] = 2000;
+      pixel = evaluate_pixel(regs, 704, 0);
+      slow_tiles[tile_key(pixel.level, pixel.x, pixel.y)] = 2000;
+
+      if (phase > 0) begin
+        set_ctrl(6'b000000);
+        quiet_until_idle(400000, 6000);
+      end
+      write_head(0, regs);
+      commit_and_wait(6'b000001);
+      set_ctrl(6'b000001);
+      wait_first_beat(40000, $sformatf("a cold start at %0.1f pixels per post, heading %0.0f", pixels_per_post[phase], headings[phase]));
+      wait_head_frames(0, 1, 200000, $sformatf("%0.1f pixels per post, heading %0.0f, fetch latency %0d",
+                                                pixels_per_post[phase], headings[phase], latencies[phase]));
+      expect_newest_set(0, "full sets");
+      $display("full sets: %0.1f pixels per post, heading %0.0f, fetch latency %0d: %0d tile requests so far",
+               pixels_per_post[phase], headings[phase], latencies[phase], requests_taken);
+    end
+    slow_tiles.delete();
+  endtask
+
+  // rst_n alone while the staged registers of head 0 differ from its committed set. the core
+  // must draw the committed set again after the reset, never the staged one
+  task automatic test_core_reset_uncommitted();
+    head_regs_t committed;
+    head_regs_t other;
+    lag_frames = 3;
+    fetch_latency = 30;
+    power_on();
+    committed = turn_set(0, 0);
+    other = turn_set(0, 1);
+    check_tear_visible(committed, other, "uncommitted writes");
+    write_head(0, committed);
+    write_head(1, turn_set(1, 0));
+    commit_and_wait(6'b000011);
+    set_ctrl(6'b000011);
+    wait_first_beat(3000, "the first frame after reset");
+    wait_frames(4, 20000, "before the core resets");
+
+    for (int round = 0; round < 5; round++) begin
+      string what;
+      what = $sformatf("round %0d after an uncommitted write", round);
+      write_head(0, committed);
+      case (round)
+        // POS_X alone, as software moves the position before it commits
+        0: begin
+          apb_write(HEAD_BASE + 12'h00, other.pos_x);
+          staged[0] = regs_with_word(staged[0], 0, other.pos_x);
+        end
+        1: write_head(0, other);
+        // a commit of head 1 in flight through the crossing when the core reset falls
+        4: begin
+          write_head(0, other);
+          write_head(1, turn_set(1, set_history[1].size() % 2));
+          commit(6'b000010);
+        end
+        default: ;
+      endcase
+
+      core_reset_begin();
+      fork
+        #200.0;
+        if (round == 2) begin
+          apb_write(HEAD_BASE + 12'h10, other.altitude);
+          staged[0] = regs_with_word(staged[0], 4, other.altitude);
+        end
+      join
+      core_reset_end();
+
+      // staged writes in the first pclk cycles after release, while the sets are sent again
+      if (round == 3) begin
+        apb_write(HEAD_BASE + 12'h04, other.pos_y);
+        staged[0] = regs_with_word(staged[0], 1, other.pos_y);
+        apb_write(HEAD_BASE + 12'h08, other.trig);
+        staged[0] = regs_with_word(staged[0], 2, other.trig);
+      end
+      wait_first_beat(5000, what);
+      wait_commit(6'b000011);
+      wait_head_frames(0, lag_frames + 1, 40000, what);
+      wait_head_frames(1, lag_frames + 1, 40000, what);
+      if (used_set[0] != apb_committed[0])
+        report_error($sformatf("%s: head 0 draws set %0d, committed %0d", what, used_set[0], apb_committed[0]));
+      expect_newest_set(1, what);
+    end
+
+    // the staged set goes to the core whole once it is committed
+    write_head(0, other);
+    commit_and_wait(6'b000001);
+    wait_head_frames(0, lag_frames + 2, 40000, "after the staged set was committed");
+    expect_newest_set(0, "after the staged set was committed");
+  endtask
+
+  // commits swept one clk cycle at a time against the frame starts of one head, until a frame
+  // start has fallen in every cycle from the commit to a frame after the set transfer ends.
+  // frames before the new set is taken keep the old set's period, so a sweep of the commit over
+  // one period of each set puts a frame start in every cycle of the transfer
+  task automatic test_transfer_frame_sweep();
+    head_regs_t sets [2];
+    real transfer_ns;
+    longint period;
+    int span;
+    int limit;
+    int turn;
+    int covered;
+    int offset;
+    bit seen [int];
+    lag_frames = 3;
+    fetch_latency = 20;
+    limit = 1500;
+    void'($value$plusargs("offsets=%d", limit));
+    power_on();
+    sets[0] = turn_set(0, 0);
+    sets[1] = turn_set(0, 1);
+    check_tear_visible(sets[0], sets[1], "frame start sweep");
+    write_head(0, sets[0]);
+    commit_and_wait(6'b000001);
+    set_ctrl(6'b000001);
+    wait_first_beat(3000, "the first frame after reset");
+    write_head(0, sets[1]);
+    measure_transfer(0, transfer_ns);
+    turn = 1;
+    wait_head_frames(0, lag_frames + 2, 20000, "before the sweep");
+    expect_newest_set(0, "before the sweep");
+
+    // the longer frame period of the two sets
+    period = 0;
+    for (int round = 0; round < 2; round++) begin
+      int first;
+      first = frame_start_cycles.size();
+      wait_head_frames(0, 3, 20000, "frame period");
+      if (frame_start_cycles[first + 2] - frame_start_cycles[first + 1] > period)
+        period = frame_start_cycles[first + 2] - frame_start_cycles[first + 1];
+      turn ^= 1;
+      write_head(0, sets[turn]);
+      commit_and_wait(6'b000001);
+      wait_head_frames(0, lag_frames + 1, 20000, "frame period");
+    end
+    span = int'(transfer_ns / period_ns) + int'(period);
+    $display("frame start sweep: frames every %0d cycles or fewer, %0d cycles to cover", period, span);
+
+    covered = 0;
+    for (offset = 0; (covered < span || offset < 2 * period) && offset < limit; offset++) begin
+      longint start_cycle;
+      int first;
+      turn ^= 1;
+      write_head(0, sets[turn]);
+      @(posedge clk iff (pix_tvalid === 1'b1 && pix_tready && pix_tuser));
+      wait_cycles((offset / 2) % int'(period));
+      first = frame_start_cycles.size();
+      commit(6'b000001);
+      start_cycle = cycle;
+      wait_commit(6'b000001);
+      wait_head_frames(0, lag_frames + 1, 20000, "in the frame start sweep");
+      expect_newest_set(0, $sformatf("frame start sweep, offset %0d", offset));
+      for (int k = first; k < frame_start_cycles.size(); k++) begin
+        longint distance;
+        distance = frame_start_cycles[k] - start_cycle;
+        if (distance >= 0 && distance < longint'(span) && !seen.exists(int'(distance))) begin
+          seen[int'(distance)] = 1;
+          covered++;
+        end
+      end
+      if (trace && offset % 50 == 49)
+        $display("frame start sweep: %0d commits, %0d of %0d cycles", offset + 1, covered, span);
+    end
+    $display("frame start sweep: %0d commits, a frame start in %0d of the %0d cycles after a commit", offset, covered, span);
+    for (int distance = 0; distance < span && trace; distance++) begin
+      if (!seen.exists(distance))
+        $display("frame start sweep: no frame start %0d cycles after a commit", distance);
+    end
+    if (covered < span)
+      report_error($sformatf("frame start sweep: frame starts met only %0d of %0d cycles after a commit", covered, span));
+  endtask
+
+  // an APB read of the head, a write to it and a commit of it, each started in every pclk cycle
+  // of the head's set transfer
+  task automatic test_transfer_apb_sweep();
+    head_regs_t sets [2];
+    real transfer_ns;
+    int offsets;
+    int turn;
+    int refused;
+    int accepted_count;
+    lag_frames = 3;
+    fetch_latency = 20;
+    power_on();
+    sets[0] = turn_set(0, 0);
+    sets[1] = turn_set(0, 1);
+    check_tear_visible(sets[0], sets[1], "APB sweep");
+    write_head(0, sets[0]);
+    write_head(1, turn_set(1, 0));
+    commit_and_wait(6'b000011);
+    set_ctrl(6'b000001);
+    wait_first_beat(3000, "the first frame after reset");
+    write_head(0, sets[1]);
+    measure_transfer(0, transfer_ns);
+    turn = 1;
+    offsets = int'(transfer_ns / 20.0) + 4;
+    void'($value$plusargs("offsets=%d", offsets));
+    wait_head_frames(0, lag_frames + 1, 20000, "before the sweep");
+
+    refused = 0;
+    accepted_count = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < offsets; offset++) begin
+        int index;
+        int in_flight;
+        logic [31:0] data;
+        logic [11:0] address;
+        string what;
+        index = offset % HEAD_REGISTERS;
+        address = HEAD_BASE + 12'(4 * index);
+        what = $sformatf("APB sweep kind %0d offset %0d", kind, offset);
+        turn ^= 1;
+        write_head(0, sets[turn]);
+        commit(6'b000001);
+        in_flight = set_history[0].size() - 1;
+        repeat (offset) @(posedge pclk);
+        case (kind)
+          0: begin
+            apb_read(address, data);
+            if ((data & head_register_mask(index)) != (head_register(sets[turn], index) & head_register_mask(index)))
+              report_error($sformatf("%s: register %0d reads %08x during its transfer, staged %08x", what, index, data,
+                                     head_register(sets[turn], index)));
+          end
+          1: begin
+            apb_write(address, head_register(sets[turn ^ 1], index));
+            staged[0] = regs_with_word(staged[0], index, head_register(sets[turn ^ 1], index));
+          end
+          default: begin
+            bit accepted;
+            commit_either(6'b000001, accepted);
+            if (accepted)
+              accepted_count++;
+            else
+              refused++;
+          end
+        endcase
+        wait_commit(6'b000001);
+        wait_head_frames(0, lag_frames + 1, 20000, what);
+        if (used_set[0] < in_flight)
+          report_error($sformatf("%s: head 0 draws set %0d, committed %0d", what, used_set[0], in_flight));
+
+        // the next commit carries the staged set whole, with the word written during the transfer
+        if (kind == 1 || kind == 2) begin
+          if (kind == 2) begin
+            apb_write(address, head_register(sets[turn ^ 1], index));
+            staged[0] = regs_with_word(staged[0], index, head_register(sets[turn ^ 1], index));
+          end
+          apb_expect(address, head_register_mask(index), head_register(staged[0], index), what);
+          commit_and_wait(6'b000001);
+          wait_head_frames(0, lag_frames + 1, 20000, what);
+          expect_newest_set(0, what);
+        end
+      end
+      $display("APB sweep kind %0d: %0d offsets of one pclk cycle, %0d frames so far", kind, offsets, frames_done);
+    end
+    $display("commits during a transfer of the same head: %0d refused, %0d accepted", refused, accepted_count);
+    if (refused == 0)
+      report_error("no commit met a transfer of its head");
+  endtask
+
+  // groups that share a first tile across frame starts, set index changes, map level changes and
+  // head changes. every pixel of these frames lies in one tile, with its neighbours, so every
+  // group of a frame and the first group of the next one look up the same tile numbers
+  task automatic test_kept_lookup();
+    head_regs_t regs;
+    lag_frames = 3;
+    fetch_latency = 100;
+    repeat_window_cycles = 0;
+    power_on();
+
+    // two heads at one position and range on different levels
+    write_head(0, make_regs(1603.5, 2403.5, 0.0, 64.0, 1, 3000, 64, 32));
+    write_head(1, make_regs(1603.5, 2403.5, 0.0, 64.0, 4, 3000, 64, 32));
+    commit_and_wait(6'b000011);
+    set_ctrl(6'b000011);
+    wait_first_beat(3000, "the first frame after reset");
+    wait_head_frames(0, lag_frames + 2, 40000, "two levels at one position");
+    wait_head_frames(1, lag_frames + 2, 40000, "two levels at one position");
+
+    // heads 0 and 1 on one level and one tile with different altitudes, and head 2 in another tile
+    // of the same directory set. each frame frees its entries when it ends, and the next frame on
+    // the same set index takes the lowest free entry, so a frame that kept the lookup of the frame
+    // before it would read another tile
+    write_head(0, make_regs(1603.5, 2403.5, 0.0, 64.0, 2, 2600, 64, 32));
+    write_head(1, make_regs(1603.5, 2403.5, 0.0, 64.0, 2, 3700, 64, 32));
+    write_head(2, make_regs(1619.5, 2435.5, 0.0, 64.0, 2, 3100, 64, 32));
+    commit_and_wait(6'b000111);
+    set_ctrl(6'b000111);
+    wait_head_frames(0, lag_frames + 3, 60000, "three heads on one level");
+    wait_head_frames(1, lag_frames + 3, 60000, "three heads on one level");
+    wait_head_frames(2, lag_frames + 3, 60000, "three heads on one level");
+    expect_newest_set(0, "three heads on one level");
+
+    // one head, so that every frame start changes only the set index
+    set_ctrl(6'b000001);
+    wait_head_frames(0, lag_frames + 3, 40000, "one head in one tile");
+
+    // one head whose level changes with every commit at the same position
+    for (int round = 0; round < 6; round++) begin
+      write_head(0, make_regs(1603.5, 2403.5, 0.0, 64.0, (round % 2 == 0) ? 3 : 6, 2800, 64, 32));
+      commit_and_wait(6'b000001);
+      wait_head_frames(0, lag_frames + 1, 40000, "one head whose level changes");
+      expect_newest_set(0, "one head whose level changes");
+    end
+
+    // rows that end in the tile where the next row begins, across a tile boundary: at 16 pixels
+    // per post a row of 64 pixels spans four posts, so each row needs two tile columns
+    regs = make_regs(1605.5, 2403.9, 0.0, 16.0, 5, 3300, 64, 40);
+    regs.origin = '0;
+    write_head(0, regs);
+    regs = make_regs(1605.5, 2403.9, 180.0, 16.0, 0, 3300, 64, 40);
+    regs.origin = '0;
+    write_head(1, regs);
+    commit_and_wait(6'b000011);
+    set_ctrl(6'b000011);
+    wait_head_frames(0, lag_frames + 2, 60000, "rows across a tile boundary");
+    wait_head_frames(1, lag_frames + 2, 60000, "rows across a tile boundary");
+    expect_newest_set(0, "rows across a tile boundary");
+    expect_newest_set(1, "rows across a tile boundary");
+  endtask
+
+  // bad tiles read by groups that keep one lookup. every fetch of these tiles ends early, so each
+  // pixel whose four posts or nearest post lie in them must show the no-data code and every
+  // other pixel its exact code
+  task automatic test_bad_tile_kept_lookup();
+    real x_posts [3] = '{3205.5, 3208.5, 3203.5};
+    real y_posts [3] = '{4803.5, 4815.2, 4819.5};
+    int bad_columns [3] = '{1, 0, 0};
+    int bad_rows [3] = '{0, 1, 0};
+    logic [31:0] data;
+    history_exact = 0;
+    lag_frames = 2;
+    fetch_latency = 120;
+    power_on();
+    for (int phase = 0; phase < 3; phase++) begin
+      head_regs_t regs;
+      int expected;
+      int frames_before;
+      int no_data_before;
+      int tile_x;
+      int tile_y;
+      string what;
+      what = $sformatf("bad tile phase %0d", phase);
+
+      // phase 0: the tile right of the first one, which groups add to the need of a kept lookup.
+      // phase 1: the tile below, under the upper rows. phase 2: the first tile of every group
+      regs = make_regs(x_posts[phase], y_posts[phase], 0.0, 32.0, 2 + phase, 3000, 128, 16);
+      regs.origin = '0;
+      tile_x = int'($floor(x_posts[phase])) / 8 + bad_columns[phase];
+      tile_y = int'($floor(y_posts[phase])) / 8 + bad_rows[phase];
+      fault_tiles.delete();
+      fault_tiles[tile_key(2 + phase, 8 * tile_x, 8 * tile_y)] = 12;
+
+      expected = 0;
+      for (int row = 0; row < frame_height(regs); row++) begin
+        for (int column = 0; column < frame_width(regs); column++) begin
+          pixel_eval_t pixel;
+          bit touches;
+          pixel = evaluate_pixel(regs, column, row);
+          touches = 0;
+          for (int k = 0; k < 4; k++) begin
+            if (((pixel.x + k % 2) & 16'hffff) / 8 == tile_x && ((pixel.y + k / 2) & 16'hffff) / 8 == tile_y)
+              touches = 1;
+          end
+          if (pixel.near_x / 8 == tile_x && pixel.near_y / 8 == tile_y)
+            touches = 1;
+          if (touches)
+            expected++;
+        end
+      end
+      if (expected == 0 || expected == frame_width(regs) * frame_height(regs) && phase != 2)
+        report_error($sformatf("%s: %0d of the frame's pixels touch the bad tile", what, expected));
+
+      if (phase > 0) begin
+        set_ctrl(6'b000000);
+        quiet_until_idle(100000);
+      end
+      write_head(0, regs);
+      commit_and_wait(6'b000001);
+      frames_before = frames_done;
+      no_data_before = no_data_pixels;
+      set_ctrl(6'b000001);
+      wait_first_beat(5000, what);
+      wait_head_frames(0, 4, 40000, what);
+      set_ctrl(6'b000000);
+      quiet_until_idle(100000);
+      if (no_data_pixels - no_data_before != expected * (frames_done - frames_before))
+        report_error($sformatf("%s: %0d no-data pixels in %0d frames, expected %0d a frame", what,
+                               no_data_pixels - no_data_before, frames_done - frames_before, expected));
+      else
+        $display("%s: %0d no-data pixels in each of %0d frames", what, expected, frames_done - frames_before);
+    end
+    expect_fill_status(0, bad_sent, "bad tiles");
+    fault_tiles.delete();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "basic": test_basic();
@@ -714,6 +1227,12 @@
       "small_scale": test_small_scale();
       "commits": test_commits();
       "random": test_random();
+      "small_scale_full_set": test_small_scale_full_set();
+      "core_reset_uncommitted": test_core_reset_uncommitted();
+      "transfer_frame_sweep": test_transfer_frame_sweep();
+      "transfer_apb_sweep": test_transfer_apb_sweep();
+      "kept_lookup": test_kept_lookup();
+      "bad_tile_kept_lookup": test_bad_tile_kept_lookup();
       default: report_error($sformatf("no test named %s", name));
     endcase
   endtask
