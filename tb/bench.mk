@@ -14,18 +14,30 @@ BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
 # our own runs go on past the first $error so that the summary is printed
 BENCH_PLUSARGS := +verilator+error+limit+100
 
+# the lookup probes read the shared compare port's signals in post_fetch, which the RTL gains
+# with the one-port directory; make bench BENCH_PROBES=1 binds them. netlists have no post_fetch,
+# so the probes stay out of design.json
+BENCH_PROBES ?= 0
+ifeq ($(BENCH_PROBES),1)
+BENCH_PROBE_FILES := tb/trg_tb_probes.sv
+BENCH_BIN := $(BENCH_DIR)/verilator-probes/trg_tb
+else
+BENCH_PROBE_FILES :=
+BENCH_BIN := $(BENCH_DIR)/verilator/trg_tb
+endif
+
 .PHONY: bench bench-build bench-sim bench-lanes model-check
 
-bench-build: $(BENCH_DIR)/verilator/trg_tb
+bench-build: $(BENCH_BIN)
 
-$(BENCH_DIR)/verilator/trg_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) tb/trg_tb_tests.svh design.json
-	mkdir -p $(BENCH_DIR)/verilator
-	verilator $(BENCH_VERILATOR_FLAGS) -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/verilator -o trg_tb \
-	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_PROBE_FILES) $(BENCH_MODELS) tb/trg_tb_tests.svh design.json
+	mkdir -p $(dir $@)
+	verilator $(BENCH_VERILATOR_FLAGS) -j $(BENCH_JOBS) --Mdir $(dir $@) -o trg_tb \
+	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_PROBE_FILES)
 
-# make bench [TESTS=basic,commits]
+# make bench [TESTS=basic,commits] [BENCH_PROBES=1]
 bench: bench-build
-	python3 tb/run_bench.py --command "$(BENCH_DIR)/verilator/trg_tb $(BENCH_PLUSARGS)" \
+	python3 tb/run_bench.py --command "$(BENCH_BIN) $(BENCH_PLUSARGS)" \
 	  --jobs $(BENCH_JOBS) --log-dir $(BENCH_DIR)/logs $(if $(TESTS),--only $(TESTS))
 
 # four-state runs in the simulator; its command comes from the tools' make include
@@ -61,8 +73,8 @@ bench-lanes:
 
 # the reference model recomputes the frames of the basic and small-scale runs
 model-check: bench-build
-	$(BENCH_DIR)/verilator/trg_tb +test=basic +period_ns=9.259 > $(BENCH_DIR)/model_check.log 2>&1
-	$(BENCH_DIR)/verilator/trg_tb +test=small_scale +print_frames +period_ns=9.259 >> $(BENCH_DIR)/model_check.log 2>&1
+	$(BENCH_BIN) +test=basic +period_ns=9.259 > $(BENCH_DIR)/model_check.log 2>&1
+	$(BENCH_BIN) +test=small_scale +print_frames +period_ns=9.259 >> $(BENCH_DIR)/model_check.log 2>&1
 	python3 model/trg_model.py check $(BENCH_DIR)/model_check.log
 	@if python3 model/trg_model.py check --perturb $(BENCH_DIR)/model_check.log > $(BENCH_DIR)/model_check_perturbed.log; then \
 	  echo "the model check passed frames moved by one post"; exit 1; \

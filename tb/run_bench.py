@@ -54,7 +54,7 @@ def run_one(command, plusargs, period, log_dir, timeout):
     lines = output.splitlines()
     passed = (closing_line(lines) == "BENCH PASS" and "BENCH FAIL" not in output
               and "%Error" not in output and "Error:" not in output and code == 0)
-    figures = [line.strip() for line in lines if line.startswith("FIGURE ")]
+    figures = [line.strip() for line in lines if line.startswith(("FIGURE ", "PORTUSE ", "WALKLEAD "))]
     errors = [line.strip() for line in lines if "rror" in line][:3]
     return name, passed, seconds, figures, errors, log_path
 
