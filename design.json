@@ -93,6 +93,7 @@
       "+test=core_reset_uncommitted +verilator+rand+reset+2 +verilator+seed+6",
       "+test=transfer_frame_sweep",
       "+test=transfer_apb_sweep",
+      "+test=resend_commit_sweep",
       "+test=kept_lookup",
       "+test=bad_tile_kept_lookup"
     ]

@@ -501,7 +501,7 @@ module trg_tb;
   endtask
 
   // power-on: both resets for their minimum length; nothing is judged before
-  task automatic power_on(input real length_ns = 200.0);
+  task automatic power_on(input real length_ns = 200.0, input real apb_length_ns = -1.0);
     #0.5;
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -529,7 +529,7 @@ module trg_tb;
         repeat (2) @(posedge pclk);
         #1.0;
         presetn = 1'b0;
-        #(length_ns);
+        #((apb_length_ns < 0.0) ? length_ns : apb_length_ns);
         apb_reset_end();
       end
     join
@@ -556,7 +556,8 @@ module trg_tb;
     print_frames = $test$plusargs("print_frames");
     trace = $test$plusargs("trace");
     limit_us = (test_name == "workload" || test_name == "latency" || test_name == "small_scale_full_set") ? 3000.0 : 1000.0;
-    if (test_name == "reset_sweep" || test_name == "transfer_frame_sweep" || test_name == "transfer_apb_sweep")
+    if (test_name == "reset_sweep" || test_name == "transfer_frame_sweep" || test_name == "transfer_apb_sweep"
+        || test_name == "resend_commit_sweep")
       limit_us = 5000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     $display("test %s, seed %0d, LANES %0d, clk period %0.3f ns", test_name, seed, LANES, period_ns);

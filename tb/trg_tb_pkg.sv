@@ -298,6 +298,10 @@ package trg_tb_pkg;
   bit history_exact = 1;
   int tready_burst = 1;
 
+  // minimum reset lengths of the interface
+  real core_reset_ns = 50.0;
+  real apb_reset_ns = 40.0;
+
   // set choice and frame order, kept by the top and the scoreboard
   int used_set [HEADS] = '{default: -1};
   int reset_floor [HEADS] = '{default: -1};
@@ -317,6 +321,7 @@ package trg_tb_pkg;
   int warning_pixels = 0;
   logic [31:0] last_frame_crc = '0;
   int last_frame_set = -1;
+  int last_set_of_head [HEADS] = '{default: -1};
   bit armed = 0;
   bit print_frames = 0;
   bit trace = 0;

@@ -216,6 +216,7 @@ module trg_tb_scoreboard
     warning_pixels += frame_warning;
     last_frame_crc = ~frame_crc;
     last_frame_set = chosen;
+    last_set_of_head[frame_head] = chosen;
     if (print_frames && chosen >= 0) begin
       string words;
       words = "";

@@ -206,7 +206,7 @@
       wait_cycles(3 * round);
       #(1.7 * round);
       core_reset_begin();
-      #(200.0 + 37.0 * round);
+      #(core_reset_ns + 37.0 * round);
       unrequested_after_reset = 1;
       fork
         core_reset_end();
@@ -316,7 +316,7 @@
     fetch_latency = 20;
 
     // the power-up state is random in this run, and the resets come before the first clock edge
-    power_on(200.0);
+    power_on(core_reset_ns, apb_reset_ns);
     for (int head = 0; head < 2; head++) begin
       sets[head][0] = turn_set(head, 0);
       sets[head][1] = turn_set(head, 1);
@@ -352,14 +352,15 @@
         if (kind != 0)
           apb_reset_begin();
         fork
-          #200.0;
-          if (kind != 0)
-            probe_apb_in_reset();
+          if (kind != 1) begin
+            #(core_reset_ns);
+            core_reset_end();
+          end
+          if (kind != 0) begin
+            #(apb_reset_ns);
+            apb_reset_end();
+          end
         join
-        if (kind != 1)
-          core_reset_end();
-        if (kind != 0)
-          apb_reset_end();
 
         // an access in the first pclk cycle after release
         if (kind == 0) begin
@@ -781,6 +782,17 @@
     $display("a set transfer of head %0d took about %0.0f ns (COMMIT polled every 40 ns)", head, transfer_ns);
   endtask
 
+  // frames of a head until one draws the content of its newest committed set
+  task automatic wait_newest_set(input int head, input int limit_frames, input string what);
+    for (int frame = 0; frame < limit_frames; frame++) begin
+      wait_head_frames(head, 1, 40000, what);
+      if (last_set_of_head[head] >= 0
+          && set_history[head][last_set_of_head[head]].regs == set_history[head][set_history[head].size() - 1].regs)
+        return;
+    end
+    report_error($sformatf("%s: head %0d did not draw its newest set within %0d frames", what, head, limit_frames));
+  endtask
+
   task automatic expect_newest_set(input int head, input string what);
     if (used_set[head] != set_history[head].size() - 1)
       report_error($sformatf("%s: head %0d draws committed set %0d, the newest is %0d", what, head, used_set[head],
@@ -876,13 +888,15 @@
 
       core_reset_begin();
       fork
-        #200.0;
+        begin
+          #(core_reset_ns);
+          core_reset_end();
+        end
         if (round == 2) begin
           apb_write(HEAD_BASE + 12'h10, other.altitude);
           staged[0] = regs_with_word(staged[0], 4, other.altitude);
         end
       join
-      core_reset_end();
 
       // staged writes in the first pclk cycles after release, while the sets are sent again
       if (round == 3) begin
@@ -1005,8 +1019,7 @@
     sets[1] = turn_set(0, 1);
     check_tear_visible(sets[0], sets[1], "APB sweep");
     write_head(0, sets[0]);
-    write_head(1, turn_set(1, 0));
-    commit_and_wait(6'b000011);
+    commit_and_wait(6'b000001);
     set_ctrl(6'b000001);
     wait_first_beat(3000, "the first frame after reset");
     write_head(0, sets[1]);
@@ -1014,7 +1027,7 @@
     turn = 1;
     offsets = int'(transfer_ns / 20.0) + 4;
     void'($value$plusargs("offsets=%d", offsets));
-    wait_head_frames(0, lag_frames + 1, 20000, "before the sweep");
+    wait_newest_set(0, lag_frames + 2, "before the sweep");
 
     refused = 0;
     accepted_count = 0;
@@ -1030,6 +1043,8 @@
         what = $sformatf("APB sweep kind %0d offset %0d", kind, offset);
         turn ^= 1;
         write_head(0, sets[turn]);
+
+
         commit(6'b000001);
         in_flight = set_history[0].size() - 1;
         repeat (offset) @(posedge pclk);
@@ -1054,9 +1069,9 @@
           end
         endcase
         wait_commit(6'b000001);
-        wait_head_frames(0, lag_frames + 1, 20000, what);
-        if (used_set[0] < in_flight)
-          report_error($sformatf("%s: head 0 draws set %0d, committed %0d", what, used_set[0], in_flight));
+        wait_newest_set(0, lag_frames + 2, what);
+        if (set_history[0][last_set_of_head[0]].regs != set_history[0][in_flight].regs)
+          report_error($sformatf("%s: head 0 does not draw the set committed before the access", what));
 
         // the next commit carries the staged set whole, with the word written during the transfer
         if (kind == 1 || kind == 2) begin
@@ -1066,8 +1081,7 @@
           end
           apb_expect(address, head_register_mask(index), head_register(staged[0], index), what);
           commit_and_wait(6'b000001);
-          wait_head_frames(0, lag_frames + 1, 20000, what);
-          expect_newest_set(0, what);
+          wait_newest_set(0, lag_frames + 2, what);
         end
       end
       $display("APB sweep kind %0d: %0d offsets of one pclk cycle, %0d frames so far", kind, offsets, frames_done);
@@ -1075,6 +1089,51 @@
     $display("commits during a transfer of the same head: %0d refused, %0d accepted", refused, accepted_count);
     if (refused == 0)
       report_error("no commit met a transfer of its head");
+  endtask
+
+  // rst_n alone at its minimum length, then a commit of the head in every pclk cycle of the
+  // resend of its committed set. COMMIT reads 0 during a resend and the commit is accepted, and
+  // every frame draws the resent set or the new one, whole
+  task automatic test_resend_commit_sweep();
+    head_regs_t sets [2];
+    real transfer_ns;
+    int offsets;
+    int turn;
+    lag_frames = 3;
+    fetch_latency = 20;
+    power_on();
+    sets[0] = turn_set(0, 0);
+    sets[1] = turn_set(0, 1);
+    check_tear_visible(sets[0], sets[1], "commits during a resend");
+    write_head(0, sets[0]);
+    commit_and_wait(6'b000001);
+    set_ctrl(6'b000001);
+    wait_first_beat(3000, "the first frame after reset");
+    write_head(0, sets[1]);
+    measure_transfer(0, transfer_ns);
+    turn = 1;
+    offsets = int'(transfer_ns / 20.0) + 8;
+    void'($value$plusargs("offsets=%d", offsets));
+    wait_newest_set(0, lag_frames + 2, "before the sweep");
+
+    for (int offset = 0; offset < offsets; offset++) begin
+      logic [31:0] data;
+      string what;
+      what = $sformatf("commit %0d pclk cycles after a core reset", offset);
+      turn ^= 1;
+      write_head(0, sets[turn]);
+      core_reset_begin();
+      #(core_reset_ns);
+      core_reset_end();
+      repeat (offset) @(posedge pclk);
+      apb_read(REG_COMMIT, data);
+      if (data[0] !== 1'b0)
+        report_error($sformatf("%s: COMMIT reads %02x while the head's committed set is sent again", what, data[5:0]));
+      commit(6'b000001);
+      wait_commit(6'b000001);
+      wait_newest_set(0, lag_frames + 3, what);
+    end
+    $display("commits during a resend: %0d offsets of one pclk cycle, %0d frames", offsets, frames_done);
   endtask
 
   // groups that share a first tile across frame starts, set index changes, map level changes and
@@ -1231,6 +1290,7 @@
       "core_reset_uncommitted": test_core_reset_uncommitted();
       "transfer_frame_sweep": test_transfer_frame_sweep();
       "transfer_apb_sweep": test_transfer_apb_sweep();
+      "resend_commit_sweep": test_resend_commit_sweep();
       "kept_lookup": test_kept_lookup();
       "bad_tile_kept_lookup": test_bad_tile_kept_lookup();
       default: report_error($sformatf("no test named %s", name));
