@@ -20,35 +20,78 @@ pixel from the interface document's pixel function and checks each beat,
 leaves an order free, it accepts each allowed outcome and no other. Every run
 has a watchdog and ends with BENCH PASS or BENCH FAIL.
 
-========================== ==========================================================================
-run                        what it checks
-========================== ==========================================================================
-``test=workload``          three heads, 1280 by 40 pixels, headings every 22.5 degrees, four pixels per
-                           post, fetch latency 500 cycles; prints the least pixels per cycle per lane
-                           over any 32 rows as ``FIGURE lane_pixels_per_cycle``
-``test=basic``             register rules and ID, seven scale and heading steps, two heads on different
-                           map levels and altitudes, cold start with a watchdog on the first beat
-``test=core_reset``        core resets in mid-traffic, one with a commit in progress, with the fetch model
-                           reset alike; a commit and an unrequested beat in the first cycle after
-``test=apb_reset``         APB reset in mid-traffic, an access in the first cycle after it, the core
-                           keeping its sets
-``test=reset_sweep``       both resets at their minimum length, alone and together, from a random start
-                           state, started in each cycle of a set transfer
-``test=fill_faults``       ``fill_rsp_last`` on beats 10, 16, 18 and 19, an unrequested beat,
-                           ``FILL_STATUS`` read back, the no-data code on the bad tile's pixels
-``test=backpressure``      random ready, a 3,000-cycle stall, 30% ready
-``test=alert_update``      alert bits changed between frames at 32 pixels per post, while the frame stays
-                           in the cache; every alert bit inverted over frames of 16 tiles in each set;
-                           rendering stopped on a frame that ends on a tile corner and restarted with new
-                           alert bits, after which no frame may use a tile fetched before the restart
-``test=small_scale``       0.5, 0.9 and 1 pixel per post, groups that span three tile columns; rows of three
-                           tile columns at headings 0 and 180 degrees, whose next row begins on the entry
-                           beside the last allocation, with no tile requested twice within the fetch
-                           latency
-``test=commits``           a commit once and twice, refused commits, commits near frame starts
-``test=latency``           fetch latency 100 and 300 cycles at 0 and 45 degrees, with the bar checked
-``test=random``            random register sets, latency, ready and head enables
-========================== ==========================================================================
+=============================== ==========================================================================
+run                             what it checks
+=============================== ==========================================================================
+``test=workload``               three heads, 1280 by 40 pixels, headings every 22.5 degrees, four pixels
+                                per post, fetch latency 500 cycles; prints the least pixels per cycle per
+                                lane over any 32 rows as ``FIGURE lane_pixels_per_cycle``. Built with
+                                ``make bench BENCH_PROBES=1``, it also prints the compare port's takes and
+                                reuses by the lane lookup and the walk (``PORTUSE``) and the walk's least
+                                and mean lead over the lanes in groups (``WALKLEAD``), read from
+                                ``post_fetch``
+``test=basic``                  register rules and ID, seven scale and heading steps, two heads on
+                                different map levels and altitudes, cold start with a watchdog on the
+                                first beat
+``test=core_reset``             core resets of 50, 87 and 124 ns in mid-traffic, one with a commit in
+                                progress, with the fetch model reset alike; a commit and an unrequested
+                                beat in the first cycle after
+``test=apb_reset``              APB reset in mid-traffic, an access in the first cycle after it, the core
+                                keeping its sets
+``test=reset_sweep``            both resets at their minimum length (``rst_n`` 50 ns, ``presetn`` 40 ns),
+                                alone and together, from a random start state, started in each ``clk``
+                                cycle of a set transfer as long as the transfer measured at the start;
+                                successive sets of a head differ in every word, an access comes in the
+                                first ``pclk`` cycle after each release, and a commit that a core reset
+                                met is drawn whole afterwards
+``test=fill_faults``            ``fill_rsp_last`` on beats 10, 16, 18 and 19, an unrequested beat,
+                                ``FILL_STATUS`` read back, the no-data code on the bad tile's pixels
+``test=backpressure``           random ready, a 3,000-cycle stall, 30% ready
+``test=alert_update``           alert bits changed between frames at 32 pixels per post, while the frame
+                                stays in the cache; every alert bit inverted over frames of 16 tiles in
+                                each set; rendering stopped on a frame that ends on a tile corner and
+                                restarted with new alert bits, after which no frame may use a tile fetched
+                                before the restart
+``test=small_scale``            0.5, 0.9 and 1 pixel per post, groups that span three tile columns; rows
+                                of three tile columns at headings 0 and 180 degrees, whose next row begins
+                                on the entry beside the last allocation, with no tile requested twice
+                                within the fetch latency
+``test=commits``                a commit once and twice, refused commits, commits near frame starts
+``test=latency``                fetch latency 100 and 300 cycles at 0 and 45 degrees, with the bar checked
+``test=random``                 random register sets, latency, ready and head enables
+``test=small_scale_full_set``   rows of 1280 pixels at two pixels per post, which touch 40 tiles of a set
+                                that holds 32, at headings 0, 45 and 90 degrees, and at one pixel per
+                                post; every other group keeps the first tile of the group before it and
+                                adds the next tile column, and two tiles of each row stay filling for
+                                2,000 more cycles; fetch latency 40 to 500, exact pixels and a watchdog on
+                                every frame
+``test=core_reset_uncommitted`` ``rst_n`` alone at its minimum length while the staged registers of head 0
+                                differ from its committed set: ``POS_X`` alone, every register, a write
+                                during the reset, writes in the first cycles after release, and a commit
+                                of head 1 in flight; every later frame of head 0 draws the committed set
+``test=transfer_frame_sweep``   a commit of head 0 swept one ``clk`` cycle at a time against its frame
+                                starts, until a frame start has fallen in every cycle from the commit to
+                                one frame period after the transfer; successive sets differ in every word,
+                                and every frame draws one whole committed set
+``test=transfer_apb_sweep``     a read of a head register, a write to one and a commit of the head, each
+                                started in every ``pclk`` cycle of the head's transfer; the read returns
+                                the staged value, the frame draws the set in transfer whole, a commit
+                                while it is pending is refused, and the next commit carries the staged set
+                                whole
+``test=resend_commit_sweep``    ``rst_n`` alone at its minimum length, then a commit of the head in every
+                                ``pclk`` cycle of the resend of its committed set; ``COMMIT`` reads 0
+                                during the resend, the commit is accepted, and the head draws the resent
+                                set or the new one whole
+``test=kept_lookup``            frames in which every group and the next frame's first group share a first
+                                tile: two heads at one place on different map levels, three heads on one
+                                level where the frame after next takes the freed entry for another tile,
+                                one head on alternating set indices and on alternating levels, and rows
+                                across a tile boundary; exact pixels
+``test=bad_tile_kept_lookup``   a tile whose every fetch ends early, as the tile beside the first tile of
+                                groups that keep one lookup, as the tile below it, and as the first tile
+                                itself; the no-data code on exactly the pixels whose four posts or nearest
+                                post lie in it, and ``FILL_STATUS`` counting every bad tile
+=============================== ==========================================================================
 
 ``make bench-lanes`` builds the bench with ``LANES`` at 9 and 10 and runs the
 workload with ready held high. It is outside sign-off, whose bench does not
