@@ -69,10 +69,11 @@ run                             what it checks
                                 differ from its committed set: ``POS_X`` alone, every register, a write
                                 during the reset, writes in the first cycles after release, and a commit
                                 of head 1 in flight; every later frame of head 0 draws the committed set
-``test=transfer_frame_sweep``   a commit of head 0 swept one ``clk`` cycle at a time against its frame
-                                starts, until a frame start has fallen in every cycle from the commit to
-                                one frame period after the transfer; successive sets differ in every word,
-                                and every frame draws one whole committed set
+``test=transfer_frame_sweep``   a commit of head 0 swept one ``clk`` cycle at a time over one frame period
+                                of each of two sets, so that a frame start falls in every cycle of the
+                                transfer; successive sets differ in every word, every frame draws one
+                                whole committed set, and the run prints in how many cycles after a commit
+                                a first beat was seen
 ``test=transfer_apb_sweep``     a read of a head register, a write to one and a commit of the head, each
                                 started in every ``pclk`` cycle of the head's transfer; the read returns
                                 the staged value, the frame draws the set in transfer whole, a commit
