@@ -556,9 +556,12 @@ module trg_tb;
     print_frames = $test$plusargs("print_frames");
     trace = $test$plusargs("trace");
     limit_us = (test_name == "workload" || test_name == "latency" || test_name == "small_scale_full_set") ? 3000.0 : 1000.0;
-    if (test_name == "reset_sweep" || test_name == "transfer_frame_sweep" || test_name == "transfer_apb_sweep"
-        || test_name == "resend_commit_sweep")
+    if (test_name == "transfer_frame_sweep" || test_name == "transfer_apb_sweep" || test_name == "resend_commit_sweep")
       limit_us = 5000.0;
+
+    // every clk cycle of a 2.2 us set transfer, three times over
+    if (test_name == "reset_sweep")
+      limit_us = 10000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     $display("test %s, seed %0d, LANES %0d, clk period %0.3f ns", test_name, seed, LANES, period_ns);
     run_test(test_name);

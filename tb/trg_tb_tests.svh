@@ -362,37 +362,41 @@
           end
         join
 
-        // an access in the first pclk cycle after release
-        if (kind == 0) begin
-          apb_expect(REG_ID, 32'hffff_ffff, {16'h5452, 8'(HEADS), 8'(LANES)}, what);
-          wait_commit(6'b000011);
-        end else begin
-          apb_waits_allowed = 1;
-          set_ctrl(6'b000011);
-          apb_waits_allowed = 0;
-        end
+        // an access in the first pclk cycle after release. after both resets only the swept
+        // head is enabled and committed again, which halves the sets sent
+        apb_waits_allowed = (kind != 0);
+        case (kind)
+          0: apb_expect(REG_ID, 32'hffff_ffff, {16'h5452, 8'(HEADS), 8'(LANES)}, what);
+          1: set_ctrl(6'b000011);
+          default: set_ctrl(6'b1 << head);
+        endcase
+        apb_waits_allowed = 0;
         if (kind == 2) begin
-          for (int other = 0; other < 2; other++) begin
-            turns[other] ^= 1;
-            write_head(other, sets[other][turns[other]]);
-          end
-          commit_and_wait(6'b000011);
+          turns[head] ^= 1;
+          write_head(head, sets[head][turns[head]]);
+          commit(6'b1 << head);
         end
-        wait_head_frames(0, 1, 20000, what);
-        wait_head_frames(1, 1, 20000, what);
-        if (kind == 1 && used_set[head] == set_history[head].size() - 1)
-          taken++;
-        else if (kind == 1)
-          dropped++;
 
         // a commit that a core reset met is taken whole once the core is out of reset
-        if (kind != 1)
+        if (kind == 1) begin
+          wait_head_frames(head, 1, 20000, what);
+          if (used_set[head] == set_history[head].size() - 1)
+            taken++;
+          else
+            dropped++;
+        end else begin
+          wait_commit(6'b000011);
           wait_newest_set(head, lag_frames + 2, what);
+        end
       end
       if (kind == 1)
         $display("commits cut by an APB reset: %0d taken whole, %0d dropped or not yet drawn", taken, dropped);
       $display("reset sweep kind %0d: %0d offsets, %0d frames so far", kind, offsets, frames_done);
     end
+    for (int head = 0; head < 2; head++)
+      write_head(head, sets[head][turns[head]]);
+    commit_and_wait(6'b000011);
+    set_ctrl(6'b000011);
     wait_head_frames(0, lag_frames + 1, 20000, "after the sweep");
     wait_head_frames(1, lag_frames + 1, 20000, "after the sweep");
     expect_status(6'b000011, "after the sweep");
