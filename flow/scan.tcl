@@ -91,8 +91,27 @@ proc serpentine {insts band} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-# chains: the domain's flops in strips of equal count from west to east, each in serpentine order,
-# flops on the falling edge first, and no chain ending on a synchronizer's first stage
+# the flop of a list nearest a port, by the Manhattan distance between centers
+proc nearest_flop {port flops} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach inst $flops {
+    lassign [inst_center $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# chains: each starts and ends on the flops nearest its scan ports on the west edge and runs through a
+# strip of the domain's flops between them, strips of equal count from west to east in serpentine order.
+# Flops on the falling edge go first, and no chain ends on a synchronizer's first stage
 proc scan_stitch {domains band_um first_stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -119,6 +138,34 @@ proc scan_stitch {domains band_um first_stage} {
       error "scan: no flops on $port"
     }
     set members [dict get $flops $port]
+    set on_falling [dict create]
+    foreach item $members {
+      if {[lindex $item 1]} {
+        dict set on_falling [lindex $item 0] 1
+      }
+    }
+    set falling_pool [lmap item $members { if {[lindex $item 1]} { lindex $item 0 } else continue }]
+    set rising_pool [lmap item $members { if {![lindex $item 1]} { lindex $item 0 } else continue }]
+
+    # ends beside the west edge. Falling-edge flops head the chains while any are left, so that they stay
+    # first on every chain
+    set heads {}
+    set tails {}
+    for {set part 0} {$part < $count} {incr part} {
+      set index [expr {$chain + $part}]
+      set pool [expr {[llength $falling_pool] ? "falling_pool" : "rising_pool"}]
+      set head [nearest_flop "scan_in\[$index\]" [set $pool]]
+      set $pool [lsearch -all -inline -not -exact [set $pool] $head]
+      lappend heads $head
+      set pool [expr {[llength $rising_pool] ? "rising_pool" : "falling_pool"}]
+      set candidates [lmap inst [set $pool] { if {![string match $first_stage [$inst getName]]} { set inst } else continue }]
+      set tail [nearest_flop "scan_out\[$index\]" $candidates]
+      set $pool [lsearch -all -inline -not -exact [set $pool] $tail]
+      lappend tails $tail
+    }
+    set ends [concat $heads $tails]
+    set members [lmap item $members { if {[lindex $item 0] ni $ends} { set item } else continue }]
+
     set by_x [lsort -integer -index 1 [lmap item $members {
       list [lindex $item 0] [lindex [inst_center [lindex $item 0]] 0] [lindex $item 1]
     }]]
@@ -127,12 +174,12 @@ proc scan_stitch {domains band_um first_stage} {
       set strip [lrange $by_x [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
       set falling [lmap item $strip { if {[lindex $item 2]} { lindex $item 0 } else continue }]
       set rising [lmap item $strip { if {![lindex $item 2]} { lindex $item 0 } else continue }]
-      set order [concat [serpentine $falling $band] [serpentine $rising $band]]
-      if {[string match $first_stage [[lindex $order end] getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-      }
+      set head [lindex $heads $part]
+      set tail [lindex $tails $part]
+      set order [concat [list $head] [serpentine $falling $band] [serpentine $rising $band] [list $tail]]
+      set falling_count [llength [lmap inst $order { if {[dict exists $on_falling $inst]} { set inst } else continue }]]
       stitch_chain $chain $order
-      puts $record [list $chain $port [llength $order] [llength $falling] [[lindex $order 0] getName] [[lindex $order end] getName]]
+      puts $record [list $chain $port [llength $order] $falling_count [[lindex $order 0] getName] [[lindex $order end] getName]]
       incr chain
     }
   }
