@@ -158,24 +158,27 @@ With the chain ends beside the west edge, the ends stay within 200 um of it
 after placement. On the current netlist with seed 1, at the tree stage on
 placement estimates at ss, the worst ``scan_out`` slack goes from +1.522 to
 +3.739 ns (``scan_out[7]`` +2.491 to +4.345 ns) and the worst ``scan_in``
-slack from +1.844 to +3.080 ns. Run 018's miss of 8.923 ns came from the
-routed layout, which these trials did not reach. A first order that shared
+slack from +1.844 to +3.080 ns. Both orders were then routed on seed 1 with
+the flow's own stages. On the routed layouts, extracted at ss, the flow's
+timer gives the worst ``scan_out`` slack as +4.423 ns with the old order
+(``scan_out[7]`` +4.853 ns) and +5.089 ns with the new, and the worst
+``scan_in`` slack as +4.115 and +1.721 ns. Run 018's miss of 8.923 ns, which
+sign-off measured on its own overflowing route, did not appear in either, so
+what the change gains at sign-off is not measured. A first order that shared
 every column of flops among the chains, so that each chain ran the whole
 width out along one half of its stripe and back along the other, raised seed
 1's overflow to 33,133 and WNS to -5.948 ns on the unchanged netlist, because
 its stripes jumped between the spine and the bands across the macros (the
 west south band's cut rose from 70.7% to 109.3%), and it was dropped.
 
-Not run
--------
+Checks
+------
 
-The scan shift check needs the routed netlist and was not run. On the tree
-stage's netlist with its delays at ss, which has no hold repair yet, the
-eight ``clk`` chains came out one cycle short with no wrong bit and the
-``pclk`` chain passed, for the old chain order exactly as for the new, so
-that simulation says nothing about the change. The floorplan check's chain
-test passed on every trial. Not run either: the detailed router and sign-off
-on any trial, any simulation of the stand-ins, the stand-ins one at a time
-with the scan change, and the bus read multiplexer's reset values, which the
-interface gives as 0 for every register and which the staged files lose in
-the stand-in without reset.
+The scan shift check (``make scan-shift``) passed all nine chains on the
+routed netlist of the new order, seed 1, with the flow's SDF. The floorplan
+check's chain test passed on every trial. Sign-off was not run on any trial,
+nor the detailed router on the stand-ins, nor any simulation of the
+stand-ins, nor the stand-ins one at a time with the scan change. The
+interface gives every APB register a reset value of 0, which the staged files
+lose in the stand-in without reset, and this was not checked against the
+revision.
