@@ -92,8 +92,8 @@ reason = "APB reset pin, asserted asynchronously and released through the two-st
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.config_request", "u_cfg_cdc.config_ack", "u_cfg_cdc.status_request", "u_cfg_cdc.status_ack"]
-reason = "four-phase request and acknowledge levels of the register set and status channels, each through a two-stage synchronizer"
+from = ["u_cfg_cdc.set_request", "u_cfg_cdc.set_ack", "u_cfg_cdc.control_request", "u_cfg_cdc.control_ack", "u_cfg_cdc.status_request", "u_cfg_cdc.status_ack"]
+reason = "four-phase request and acknowledge levels of the set, control and status channels, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -102,15 +102,15 @@ reason = "out-of-reset levels of each domain, set after the domain's reset is re
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_cdc.g_committed[*].value"]
-to = ["u_cfg_cdc.g_core_set[*].value"]
-reason = "committed register set, held on pclk while its channel requests; the core loads it on the synchronized request"
+from = ["u_cfg_cdc.held_head", "u_cfg_cdc.held_word", "u_cfg_cdc.held_data"]
+to = ["u_cfg_cdc.received_head", "u_cfg_cdc.received_word", "u_cfg_cdc.received_data"]
+reason = "one word of a committed set with its head and word address, held on pclk while the set channel requests; the core loads it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.held_enable"]
 to = ["u_cfg_cdc.enable"]
-reason = "head enable vector, held on pclk while channel 6 requests; the core loads it on the synchronized request"
+reason = "head enable vector, held on pclk while the control channel requests; the core loads it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

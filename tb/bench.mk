@@ -14,10 +14,9 @@ BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
 # our own runs go on past the first $error so that the summary is printed
 BENCH_PLUSARGS := +verilator+error+limit+100
 
-# the lookup probes read the shared compare port's signals in post_fetch, which the RTL gains
-# with the one-port directory; make bench BENCH_PROBES=1 binds them. netlists have no post_fetch,
-# so the probes stay out of design.json
-BENCH_PROBES ?= 0
+# the lookup probes read the shared compare port's signals in post_fetch; netlists have no
+# post_fetch, so the probes stay out of design.json and make bench BENCH_PROBES=0 leaves them out
+BENCH_PROBES ?= 1
 ifeq ($(BENCH_PROBES),1)
 BENCH_PROBE_FILES := tb/trg_tb_probes.sv
 BENCH_BIN := $(BENCH_DIR)/verilator-probes/trg_tb
@@ -35,7 +34,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_PROBE_FILES) $(BENCH_MODELS) tb/t
 	verilator $(BENCH_VERILATOR_FLAGS) -j $(BENCH_JOBS) --Mdir $(dir $@) -o trg_tb \
 	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_PROBE_FILES)
 
-# make bench [TESTS=basic,commits] [BENCH_PROBES=1]
+# make bench [TESTS=basic,commits] [BENCH_PROBES=0]
 bench: bench-build
 	python3 tb/run_bench.py --command "$(BENCH_BIN) $(BENCH_PLUSARGS)" \
 	  --jobs $(BENCH_JOBS) --log-dir $(BENCH_DIR)/logs $(if $(TESTS),--only $(TESTS))
