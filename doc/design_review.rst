@@ -300,3 +300,132 @@ checks on the merged RTL: bench 16 of 16, coverage 99.9% and 99.7%, mutants
      - The mutant report named a FIFO data bit that no output reads; the
        flops and macro bits served no function.
      - ``test=fill_faults`` catches the redrawn FIFO mutant; mutants 27 of 30
+
+Revision 3
+----------
+
+Revision 2 did not route (run 018: 27,315 overflowing gcell edges), and
+stand-ins traced the overflow to the directory's second compare port and to
+the register sets' wide multiplexers (run 022). Revision 3 shares one compare
+port a set between the lane lookup and the walk, keeps the last result of
+each lookup, moves the arbiter's tile states into the lane zone, registers
+the lookup at both ends, makes the register sets word files with a
+word-serial crossing, takes the reset off data registers and ends every
+scan chain at the west edge. Its review worked cases through the first
+draft, and each finding was fixed before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A kept lane miss hangs the block. At two pixels per post a row
+       touches 40 tiles of a set that holds 32. A group that looks up a tile
+       before the walk has allocated it keeps the miss for every later group
+       with the same key, or, comparing again each cycle, holds the port so
+       that the walk never allocates.
+     - high
+     - A lane lookup is presented only after its group's credit, so it
+       always hits. A kept result is reused only where the new pass's need
+       mask lies within the need of the pass that took the port, has a valid
+       bit that reset clears, and no lookup waits by comparing again.
+     - bench runs ``test=small_scale_full_set`` and ``test=kept_lookup``;
+       cache pipeline and walk models, seeded faults for a kept miss, a
+       lookup before its credit and a lookup that compares while it waits
+       (findings K2 and K4)
+   * - R3-2
+     - A core reset resent uncommitted writes: with the staged registers as
+       the only copy on the APB side, ``rst_n`` alone after an uncommitted
+       write sent the new position with the old one's other fields.
+     - high
+     - Each head keeps its committed set as a word file on the ``pclk``
+       side, and a resend reads only that file.
+     - bench run ``test=core_reset_uncommitted``; transfer model, seeded
+       fault that resends from the staged file (finding T5)
+   * - R3-3
+     - A word-serial transfer can tear a set: a frame start between two
+       words takes a mixed set, and either reset alone after a word leaves
+       a mixed copy.
+     - high
+     - The core takes the words into one receive buffer and copies it into
+       the head's copy one word a cycle only after a whole sequence. An
+       incomplete sequence is discarded and sent again from its first word,
+       and the frame sequencer never loads a copy that is being written.
+     - bench runs ``test=transfer_frame_sweep``, ``test=reset_sweep`` (each
+       reset at its minimum length, its start swept over every cycle of a
+       transfer) and ``test=resend_commit_sweep``; transfer model (findings
+       T1, T5 and T6)
+   * - R3-4
+     - The crossing's held data shared the staged file's read port, so an
+       APB read-back of the head during a transfer switched the word under a
+       held request.
+     - medium
+     - Each word crosses from a 32-bit held register loaded before its
+       request rises, and the APB read multiplexer reads only the staged
+       files.
+     - bench run ``test=transfer_apb_sweep``; transfer model, seeded fault
+       with the held data on the read port; the sign-off's crossings check
+       on the routed layout (not yet run on this revision)
+   * - R3-5
+     - A plain register stage on the reset of a region, chained for scan,
+       would drive the region's reset from shifted data.
+     - medium
+     - A regional reset stage, where one is needed, is an instance of the
+       reset synchronizer wrapper, which passes the reset through while
+       ``scan_mode`` is 1.
+     - the scan shift check through every chain (``make scan-shift``, run
+       024 on the new chain order); the layout has no regional stage yet,
+       so the case is not exercised
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - change
+     - reason
+     - covered by
+   * - One compare port a set, shared by the lane lookup (first) and the
+       walk, with the walk's key joined at the directory's input register
+       and each lookup's last result kept.
+     - The east spine's overflow followed the number of compare ports: one
+       port left 4,664 of 18,660 overflowing edges in the east (run 022).
+     - every bench run; ``test=kept_lookup``, ``test=bad_tile_kept_lookup``;
+       the workload run's port counts in ``make bench`` (lane 31,367
+       compares and 45,443 reuses, walk 28,828 and 10,031, in 92,977
+       cycles; the walk leads the lanes by 63 groups at least); throughput
+       0.661
+   * - The lane zone keeps a state for each slot (filling, valid, bad), and
+       the arbiter reads it by slot number.
+     - The directory's 256 ``slot_valid`` and ``slot_bad`` wires crossed the
+       east boundary, and the arbiter depended on the lookup's cycle.
+     - ``test=fill_faults``, ``test=bad_tile_kept_lookup``; seeded fault of
+       an allocation that does not write the state (finding K6)
+   * - The lookup is registered at both ends and takes the two spare
+       cycles, so the pipeline uses all 14.
+     - The lookup round trip was the worst path of run 018 (-8.236 ns at
+       ss), and a register at each end removed it in trial d of run 022.
+     - the latency assertions of every bench run; ``test=latency``
+   * - Register sets as 32-bit word files with one read port, one held
+       register, a receive buffer in the core, and the active sets loaded a
+       word a cycle.
+     - 91% of the west spine's overflowing wire belonged to the register
+       sets' 280-bit multiplexers (run 022).
+     - ``test=commits`` and the transfer runs above; the west spine's
+       overflow fell from 6,467 to 2,547 edges with the stand-ins (run 024)
+   * - Resets only on states, valid bits, counters, pointers and handshake
+       levels.
+     - The core reset's net reached every register, and recovery missed by
+       18.223 ns at ss (run 018).
+     - runs with a random initial state (``+verilator+rand+reset+2``); the
+       four-state check
+   * - Scan chains start and end at the flops nearest their own ports on the
+       west edge.
+     - ``scan_out[7]`` missed by 8.923 ns in the functional mode, from a
+       directory register at the far end of its chain (run 018).
+     - floorplan check, chain items; ``make scan-shift`` on the routed
+       netlist (run 024)
