@@ -13,10 +13,11 @@ set die_margin_y 5.0
 # macro keep-outs and channels, um
 set halo 10.0
 set channel 60.0
-# space between the core edge and each kind of macro, um; the banks and alert macros stand 15 um from it,
-# so that the spine gains the height that the bands left unused in the first pass (their rows stood at
-# 30% or less), while the FIFO macros keep 40 um for the output queue under them
-set band {bank 15.0 alert 15.0 fifo 40.0}
+# space between the core edge and each kind of macro, um. The port-0 pins of a bank lie along its outer
+# edge, so each bank's data, address and write nets run along its band from the channel: at 15 um the
+# west bands overflowed on them, and at 40 um the spine lost the height that the east needs; 25 um
+# clears the west bands. The FIFO macros keep 40 um for the output queue under them
+set band {bank 25.0 alert 20.0 fifo 40.0}
 # SRAM top edges sit this far above a multiple of the grid, where their pins routed clean
 set sram_grid 6.9
 set sram_grid_offset 0.8
