@@ -60,7 +60,12 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through a two-stage synchronizer in
-its own domain. Both clocks must run while either reset is low.
+its own domain. The core's reset then reaches each of its three regions (the
+west spine, the lane zone and the east region) through a two-stage regional
+stage, which the pin clears directly and which releases two ``clk`` edges
+after the synchronizer, so every region leaves reset on the same edge, four
+``clk`` edges after ``rst_n`` rises. Both clocks must run while either reset
+is low.
 
 =========== ========================= ==================================================================
 reset       minimum length            what it must clear
@@ -68,12 +73,11 @@ reset       minimum length            what it must clear
 ``presetn`` 40 ns                     The core must drop or take the word or enable vector in its
                                       request synchronizer and clear its acknowledge, which takes four
                                       ``clk`` cycles (37.0 ns).
-``rst_n``   50 ns + d x 9.259 ns      The APB side must see the core in reset at two ``pclk`` edges, so
+``rst_n``   50 ns                     The APB side must see the core in reset at two ``pclk`` edges, so
                                       that it sends every committed set again and forgets any
-                                      acknowledge from before the reset. Any 50 ns holds two edges. d is
-                                      the depth in ``clk`` cycles of regional reset stages between the
-                                      synchronizer and the registers, which is 0 in this design, so the
-                                      minimum is 50 ns.
+                                      acknowledge from before the reset. Any 50 ns holds two edges. The
+                                      regional stages are cleared by the pin itself, so they add no
+                                      length, only two ``clk`` cycles to the release.
 =========== ========================= ==================================================================
 
 The handshakes behind these figures are described in TRG register set

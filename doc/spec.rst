@@ -99,8 +99,15 @@ The outcome of each reset and its minimum length are given in the TRG
 interface document, section Resets, and the handshake in TRG register set
 transfer.
 
-The reset synchronizer passes the reset pin straight through while
-``scan_mode`` is 1. ``scan_mode`` is held at 1 through load, capture and
+The core reset reaches the west spine, the lane zone and the east region
+each through a regional stage of its own, an instance of the same wrapper,
+which the pin clears directly and which takes the synchronizer's output as
+its release. Every region leaves reset on the same edge, two ``clk`` edges
+after the synchronizer, and the recovery path from a stage to the registers
+of its region stays within the region, where one net from the synchronizer
+along the strip missed recovery at ss by 0.97 ns on the global route of the
+revision's first layout trial. The reset wrappers pass the reset pin straight
+through while ``scan_mode`` is 1. ``scan_mode`` is held at 1 through load, capture and
 unload, so neither shifting through the synchronizer flops nor a capture
 cycle resets a domain from a scan flop.
 

@@ -3,6 +3,8 @@ module post_fetch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic west_rst_n,
+  input  logic east_rst_n,
   input  logic scan_en,
 
   output logic fill_req_valid,
@@ -154,7 +156,7 @@ module post_fetch
 
   tile_dir u_dir (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_rst_n),
     .scan_en(scan_en),
     .key_valid(key_valid),
     .key_tile_x(key_tile_x),
@@ -197,7 +199,8 @@ module post_fetch
 
   prefetch u_prefetch (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_rst_n),
+    .pass_rst_n(rst_n),
     .scan_en(scan_en),
     .link_valid(link_valid),
     .link_kind(link_kind),
@@ -388,6 +391,7 @@ module post_fetch
   read_xbar u_xbar (
     .clk(clk),
     .rst_n(rst_n),
+    .side_rst_n({east_rst_n, west_rst_n}),
     .cmd_valid(cmd_valid),
     .cmd_slot(cmd_slot),
     .cmd_wx(cmd_wx),

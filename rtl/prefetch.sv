@@ -3,6 +3,7 @@ module prefetch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic pass_rst_n,
   input  logic scan_en,
 
   // row descriptors over the row link
@@ -160,7 +161,7 @@ module prefetch
     .TILES_ONLY(1'b1)
   ) u_pass (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(pass_rst_n),
     .in_valid(row_active),
     .in_ready(group_ready),
     .in_hold(1'b0),

@@ -3,6 +3,7 @@ module read_xbar
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic [1:0] side_rst_n,
 
   // stage 4 command
   input  logic cmd_valid,
@@ -54,7 +55,7 @@ module read_xbar
       .SIDE(1'(s))
     ) u_side (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(side_rst_n[s]),
       .cmd_slot(cmd_slot),
       .cmd_wx(cmd_wx),
       .cmd_wy(cmd_wy),

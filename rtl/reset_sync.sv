@@ -1,6 +1,7 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
+  input  logic release_in,
   input  logic scan_mode,
   output logic rst_n_out
 );
@@ -13,7 +14,7 @@ module reset_sync (
       first <= 1'b0;
       second <= 1'b0;
     end else begin
-      first <= 1'b1;
+      first <= release_in;
       second <= first;
     end
   end

@@ -48,6 +48,7 @@ module trg (
   reset_sync u_core_reset (
     .clk(clk),
     .rst_n_in(rst_n),
+    .release_in(1'b1),
     .scan_mode(scan_mode),
     .rst_n_out(core_rst_n)
   );
@@ -55,8 +56,41 @@ module trg (
   reset_sync u_apb_reset (
     .clk(pclk),
     .rst_n_in(presetn),
+    .release_in(1'b1),
     .scan_mode(scan_mode),
     .rst_n_out(apb_rst_n)
+  );
+
+  // Each region of the core takes the reset through a stage of its own, so that the reset's recovery
+  // path to a register never runs the length of the strip. The pin clears every stage at once, and
+  // the stages release from the synchronized reset, two edges after it, so every region leaves reset
+  // on the same edge. Each passes the pin through in scan mode.
+  logic west_rst_n;
+  logic lane_rst_n;
+  logic east_rst_n;
+
+  reset_sync u_west_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .release_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(west_rst_n)
+  );
+
+  reset_sync u_lane_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .release_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(lane_rst_n)
+  );
+
+  reset_sync u_east_reset (
+    .clk(clk),
+    .rst_n_in(rst_n),
+    .release_in(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(east_rst_n)
   );
 
   // APB registers and the crossings
@@ -112,7 +146,7 @@ module trg (
     .pclk(pclk),
     .presetn(apb_rst_n),
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(west_rst_n),
     .scan_en(scan_en),
     .commit(commit),
     .control(control),
@@ -146,7 +180,7 @@ module trg (
 
   set_store u_set_store (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(west_rst_n),
     .scan_en(scan_en),
     .received(received),
     .received_head(received_head),
@@ -170,7 +204,7 @@ module trg (
 
   frame_seq u_frame_seq (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(west_rst_n),
     .scan_en(scan_en),
     .holds(holds),
     .enable(enable),
@@ -196,7 +230,7 @@ module trg (
 
   row_mapper u_row_mapper (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(west_rst_n),
     .active_set(active_set),
     .set_head(set_head),
     .set_ready(set_ready),
@@ -217,7 +251,7 @@ module trg (
 
   row_link_send u_row_link (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(west_rst_n),
     .active_set(active_set),
     .set_ready(set_ready),
     .row_valid(row_valid),
@@ -243,7 +277,7 @@ module trg (
 
   group_walk u_group_walk (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .link_valid(link_valid),
     .link_kind(link_kind),
@@ -264,7 +298,9 @@ module trg (
 
   post_fetch u_post_fetch (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n),
+    .west_rst_n(west_rst_n),
+    .east_rst_n(east_rst_n),
     .scan_en(scan_en),
     .fill_req_valid(fill_req_valid),
     .fill_req_ready(fill_req_ready),
@@ -305,7 +341,7 @@ module trg (
 
   lane_tag u_lane_tag (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .posts_valid(posts_valid),
     .posts_tag(posts_tag),
@@ -337,7 +373,7 @@ module trg (
       .INDEX(i)
     ) u_lane (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(lane_rst_n),
       .scan_en(scan_en),
       .post_valid(lane_valid[i]),
       .post(posts[i]),
@@ -352,7 +388,7 @@ module trg (
   // packer, output FIFO and pixel stream
   out_pack u_out_pack (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n),
     .issue(issue),
     .issue_pixels(issue_pixels),
     .room(room),
@@ -382,13 +418,13 @@ module trg (
   // for credit), the same group (by set, row and column) entered the stage 0 register exactly ten
   // cycles earlier. The lane output register follows four cycles after stage 9, which makes the
   // 14 cycles from stage 0.
-  a_front_latency: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_front_latency: assert property (@(posedge clk) disable iff (!lane_rst_n)
     (posts_valid && $past(group_ready, 1) && $past(group_ready, 2) && $past(group_ready, 3)
      && $past(group_ready, 4) && $past(group_ready, 5) && $past(group_ready, 6) && $past(group_ready, 7)
      && $past(group_ready, 8) && $past(group_ready, 9) && $past(group_ready, 10) && $past(group_ready, 11))
     |-> ($past(issue, 11) && ($past(stage0_id, 10) == stage9_id)));
 
-  a_lane_latency: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_lane_latency: assert property (@(posedge clk) disable iff (!lane_rst_n)
     group_done == $past(posts_valid, 4));
 
 endmodule

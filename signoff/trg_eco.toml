@@ -79,9 +79,9 @@ reason = "registers are word aligned, so the byte address bits are ignored as th
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.first", "u_core_reset.second"]
+to = ["u_core_reset.first", "u_core_reset.second", "u_west_reset.first", "u_west_reset.second", "u_lane_reset.first", "u_lane_reset.second", "u_east_reset.first", "u_east_reset.second"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through the two-stage reset synchronizer"
+reason = "core reset pin, asserted asynchronously and released through the two-stage reset synchronizer; the regional stages are cleared by the pin and released from the synchronizer's output, so their inputs are still 0 when the pin rises"
 
 [[crossing]]
 scheme = "reset"

@@ -507,7 +507,8 @@ module trg_tb;
     presetn = 1'b0;
     armed = 1;
 
-    // a reset synchronizer that powers up at 0 holds its domain in reset with no falling edge.
+    // a reset synchronizer that powers up at 0 holds its domain in reset with no falling edge
+    // (the core's regions release four edges after the pin, the APB side two).
     // silicon clears every flop by level, but simulation clears a flop on a gated clock only at
     // an edge, so each pin first rises until its synchronizer has released and falls again
     // before the next edge of that clock. no flop is clocked out of reset in between. the core
@@ -517,7 +518,7 @@ module trg_tb;
       begin
         repeat (12) @(posedge clk);
         rst_n = 1'b1;
-        repeat (2) @(posedge clk);
+        repeat (4) @(posedge clk);
         #1.0;
         rst_n = 1'b0;
         #(length_ns);
