@@ -1,6 +1,6 @@
--- post fetch pipeline cycle by cycle: one directory set and its compare port, the walk, the
--- request queue, the fill unit, the slot state table and stages 1 to 7; one rule firing is
--- one clk cycle
+-- post fetch pipeline cycle by cycle: one directory set and its compare port, the walk with
+-- its lead limit and credit group, the request queue, the fill unit, the slot state table and
+-- stages 1 to 7; one rule firing is one clk cycle
 
 const
   WAYS: 2;
@@ -11,7 +11,7 @@ const
   QUEUE: 1;
   OUTSTANDING: 2;
   BEATS: 2;
-  AHEAD: 2;
+  LEAD: 4;
   FAULTS: 0;
   WRITE_WAIT: 1;
   RESULTS: 3;
@@ -95,12 +95,15 @@ var
   slot_state: array[way_t] of slot_state_t;
   workload: array[group_t] of group_rec_t;
 
-  -- walk: groups below walk_group have their credits, walk_cursor is the group whose
-  -- passes the walk looks up; walk_waiting: the pass compared, missed and waits to allocate
+  -- walk: groups below walk_group have their credits (the credit group), walk_cursor is
+  -- the group whose passes the walk looks up; walk_waiting: the pass compared, missed and
+  -- waits to allocate; lead_full: the groups that the walk has reached lead those that
+  -- left stage 7 by LEAD
   walk_group: group_count_t;
   walk_cursor: group_count_t;
   walk_pass: pass_t;
   walk_waiting: boolean;
+  lead_full: boolean;
 
   -- the walk's kept result: key and need of the last pass that compared, way of its tile
   walk_kept_valid: boolean;
@@ -108,10 +111,6 @@ var
   walk_kept_index: index_t;
   walk_kept_need: boolean;
   walk_kept_way: way_t;
-
-  -- filling write on its way to the slot state table
-  filling_write: boolean;
-  filling_way: way_t;
 
   queue: array[0..QUEUE-1] of request_t;
   queued: 0..QUEUE;
@@ -129,7 +128,8 @@ var
   buffer_full: boolean;
   buffer_wait: 0..WRITE_WAIT;
 
-  -- stage 1 and the lane's kept key
+  -- the credit group as the lane zone sees it, stage 1 and the lane's kept key
+  credit_lane: group_count_t;
   stage1_full: boolean;
   stage1_group: group_count_t;
   stage1_pass: pass_t;
@@ -320,7 +320,7 @@ var
   leaving: command_t;
   stall_before: boolean;
   rebase_before: boolean;
-  spent_before: group_count_t;
+  read_before: group_count_t;
   released_before: array[frame_t] of boolean;
   k: 0..RESULTS;
   j: 0..OUTSTANDING;
@@ -329,7 +329,7 @@ begin
   leaving := stage7;
   stall_before := stall_seen;
   rebase_before := stage1_rebase;
-  spent_before := spent_group;
+  read_before := read_group;
   released_before := released;
 
   -- stage 7: the read
@@ -449,8 +449,8 @@ begin
   end;
   stall_seen := stall;
 
-  -- stage 1: credit, then the kept key compare; a pass that does not reuse takes the port
-  stage1_issues := stage1_full & !rebase_before & advance & stage1_group < walk_group;
+  -- stage 1: credit, then the kept key compare; a pass that does not reuse sends its key
+  stage1_issues := stage1_full & !rebase_before & advance & stage1_group != credit_lane;
   reuse := false;
   if stage1_issues then
     g := stage1_group;
@@ -460,7 +460,9 @@ begin
     reuse := kept_valid & kept_tile = t & kept_index = i & (!need | kept_need);
   end;
   lane_port := stage1_issues & !reuse;
-  port_busy := lane_port;
+
+  -- the lane key in the directory's input register has the compare port
+  port_busy := input.full;
 
   -- directory: compare of the input register, the key register's flight
   clear_lookup(compared);
@@ -562,18 +564,17 @@ begin
     read_group := read_group + 1;
   end;
 
-  -- filling write reaches the slot state table a cycle after the allocation
-  if filling_write then
-    slot_state[filling_way] := SLOT_FILLING;
-  end;
-  filling_write := false;
-  undefine filling_way;
-
   -- walk: one lane pass a cycle. It compares only when its key changes or its need is not
-  -- in the kept result, and then only in a cycle that the lane lookup leaves free. A pass
+  -- in the kept result, and then only in a cycle in which no lane key is at the port. A pass
   -- that missed waits on the allocation without comparing again
-  walk_steps := walk_cursor < GROUPS & walk_group < spent_before + AHEAD
+  credit_lane := walk_group;
+  walk_steps := walk_cursor < GROUPS & !lead_full
     & (frame_of(walk_cursor) < 2 | released_before[frame_of(walk_cursor) - 2]);
+  if walk_cursor < GROUPS then
+    lead_full := unit_last(walk_cursor) + 1 - read_before >= LEAD;
+  else
+    lead_full := false;
+  end;
   if walk_steps then
     g := walk_cursor;
     t := workload[g].tile[walk_pass];
@@ -616,8 +617,7 @@ begin
         directory[w].index := i;
         undefine directory[w].held;
         undefine directory[w].last;
-        filling_write := true;
-        filling_way := w;
+        slot_state[w] := SLOT_FILLING;
         queue[queued].way := w;
         queue[queued].tile := t;
         queue[queued].frame := frame_of(g);
@@ -781,8 +781,8 @@ ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GRO
     undefine walk_kept_index;
     undefine walk_kept_need;
     undefine walk_kept_way;
-    filling_write := false;
-    undefine filling_way;
+    lead_full := false;
+    credit_lane := 0;
     undefine queue;
     queued := 0;
     undefine outstanding;

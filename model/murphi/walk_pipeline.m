@@ -1,7 +1,8 @@
 -- prefetch walk cycle by cycle: row descriptors in order, the pass split, the walk
--- register, the key and input registers of the shared compare port, the directory's
--- compare, skid, allocate and write registers of one directory set, the request queue, the
--- fill link, the slot state table and the lane lookup; one rule firing is one clk cycle
+-- register with the lead limit, the compare port shared with the lane key in the
+-- directory's input register, the directory's compare, skid, allocate and write registers
+-- of one directory set, the request queue, the fill link, the slot state table and the lane
+-- lookup with its key and result registers; one rule firing is one clk cycle
 
 const
   WAYS: 2;
@@ -12,8 +13,9 @@ const
   PASSES: 2;
   QUEUE: 2;
   OUTSTANDING: 1;
-  LEAD: 2;
+  LEAD: 3;
   IN_FLIGHT: 3;
+  RESULTS: 3;
 
 type
   way_t: 0..WAYS-1;
@@ -73,6 +75,7 @@ type
     frame: frame_t;
   end;
 
+  -- a lane pass, and a lane key or result; port: the pass took the compare port
   lane_pass_t: record
     full: boolean;
     group: group_t;
@@ -87,26 +90,22 @@ var
   slot_state: array[way_t] of slot_state_t;
   workload: array[unit_t] of unit_rec_t;
 
-  -- prefetcher: pass split, the walk register and its kept key, the walk_done it sees
+  -- prefetcher: pass split, the walk register with its kept key, numbered groups, the
+  -- lead limit and the credit group
   rows_taken: unit_count_t;
   split: walk_pass_t;
   split_rebase: boolean;
   present: walk_pass_t;
-  credit: 0..GROUPS;
   walk_kept_valid: boolean;
   walk_kept_tile: tile_t;
   walk_kept_index: index_t;
-  done_seen: boolean;
+  group_count: group_count_t;
+  lead_full: boolean;
+  credit_group: group_count_t;
 
-  -- key register and the directory's input register
-  key_walk: walk_pass_t;
-  input_walk: walk_pass_t;
-
-  -- labels of the passes in flight, oldest first, kept for the requests and credits
-  labels: array[0..IN_FLIGHT] of label_t;
+  -- directory walk registers, passes in flight, and the hit and way of the last pass that
+  -- compared
   in_flight: flight_count_t;
-
-  -- directory walk registers, and the hit and way of the last pass that compared
   kept_hit: boolean;
   kept_ways: way_t;
   compare: walk_pass_t;
@@ -120,10 +119,6 @@ var
   write_touch_way: way_t;
   write_label: label_t;
 
-  -- filling write on its way to the slot state table
-  filling_write: boolean;
-  filling_way: way_t;
-
   -- walk passes written, in order
   done_unit: unit_count_t;
   done_pass: pass_t;
@@ -134,13 +129,22 @@ var
   outstanding: array[0..OUTSTANDING-1] of request_t;
   sent: 0..OUTSTANDING;
 
-  -- lanes: stage 1 with the kept key, stages 2 and 3 as one, the pass granted to the
-  -- banks (stages 4 to 7 as one) and the kept ways
+  -- lanes: the credit group as seen by the lane zone, stage 1 with the kept key, stages 2 to 4,
+  -- the key register, the directory's input and result registers, the result queue, the
+  -- kept way and the pass granted to the banks (stages 5 to 7 as one)
+  credit_lane: group_count_t;
   lookup: lane_pass_t;
   lane_kept_valid: boolean;
   lane_kept_tile: tile_t;
   lane_kept_index: index_t;
   lane2: lane_pass_t;
+  lane3: lane_pass_t;
+  lane4: lane_pass_t;
+  lane_key: lane_pass_t;
+  lane_input: lane_pass_t;
+  lane_result: lane_pass_t;
+  results: array[0..RESULTS-1] of lane_pass_t;
+  waiting: 0..RESULTS;
   lane_kept_way: way_t;
   reading: lane_pass_t;
   next_group: group_count_t;
@@ -242,8 +246,14 @@ begin
   return u < done_unit | (u = done_unit & p < done_pass);
 end;
 
--- an entry that the lanes still read: the granted pass, or a lane pass not yet past
--- stage 2 whose walk pass has been written
+function lane_reads(p: lane_pass_t; w: way_t): boolean;
+begin
+  return p.full & lane_tile(p.group, p.pass) = directory[w].tile
+    & index_of(p.group) = directory[w].index;
+end;
+
+-- an entry that the lanes still read: the granted pass, a lane pass in stages 2 to 4, or a
+-- later lane pass whose walk pass has been written
 function needed(w: way_t): boolean;
 var
   cursor_group: group_count_t;
@@ -255,8 +265,7 @@ begin
   if directory[w].state = FREE then
     return false;
   end;
-  if lane2.full & lane_tile(lane2.group, lane2.pass) = directory[w].tile
-     & index_of(lane2.group) = directory[w].index then
+  if lane_reads(lane2, w) | lane_reads(lane3, w) | lane_reads(lane4, w) then
     return true;
   end;
   if lookup.full then
@@ -319,7 +328,9 @@ procedure cycle(row_valid: boolean; other: 0..2; request_ready: boolean;
                 fill_end: boolean; serve: boolean; pick: way_t);
 var
   before: directory_t;
-  credit_before: 0..GROUPS;
+  credit_before: group_count_t;
+  count_before: group_count_t;
+  read_before: group_count_t;
   flight_before: flight_count_t;
   w: 0..WAYS;
   g: group_t;
@@ -327,20 +338,20 @@ var
   i: index_t;
   folded: walk_pass_t;
   arriving: walk_pass_t;
+  answer: lane_pass_t;
   allocating: boolean;
   other_allocating: boolean;
   touching: boolean;
-  finishing: boolean;
+  done_before: boolean;
   allocate_way: way_t;
   touch_way: way_t;
   write_tile: tile_t;
   write_index: index_t;
   write_group: group_t;
   write_unit: unit_t;
-  done_before: boolean;
-  head: label_t;
+  write_pass: pass_t;
+  lane_at_port: boolean;
   walk_valid: boolean;
-  walk_compares: boolean;
   take: boolean;
   miss: boolean;
   spare: 0..WAYS;
@@ -354,6 +365,7 @@ var
   issue: boolean;
   split_last: boolean;
   split_free: boolean;
+  covered: boolean;
   release: boolean;
   release_group: group_t;
   lane_read: boolean;
@@ -361,21 +373,21 @@ var
   lane_issue: boolean;
   lane_reuse: boolean;
   lane_port: boolean;
-  credit_take: boolean;
-  credit_gain: 0..2;
+  bus_taken: boolean;
   filled: boolean;
   filled_way: way_t;
-  k: 0..QUEUE;
+  k: 0..RESULTS;
   j: 0..OUTSTANDING;
 begin
   -- values before the edge
   before := directory;
-  credit_before := credit;
+  credit_before := credit_group;
+  count_before := group_count;
+  read_before := read_group;
   flight_before := in_flight;
   allocating := write_allocate;
   other_allocating := write_other;
   touching := write_touch;
-  finishing := done_seen;
   done_before := write_done;
   if allocating then
     allocate_way := write_way;
@@ -383,13 +395,14 @@ begin
   if touching then
     touch_way := write_touch_way;
   end;
-  if allocating | touching then
-    write_tile := workload[write_label.unit].tile[write_label.pass];
-    write_index := index_of_unit(write_label.unit);
-    write_group := unit_last(write_label.unit);
+  if allocating | touching | done_before then
     write_unit := write_label.unit;
+    write_pass := write_label.pass;
+    write_tile := workload[write_unit].tile[write_pass];
+    write_index := index_of_unit(write_unit);
+    write_group := unit_last(write_unit);
   end;
-  head := labels[0];
+  lane_at_port := lane_input.full;
 
   -- lanes: the granted pass reads when its slot state is valid
   lane_read := false;
@@ -410,19 +423,18 @@ begin
     end;
   end;
 
-  -- lane stages 1 to 3 move together when the granted pass moves on. Stage 1 waits for a
-  -- credit, then reuses the kept result or takes the compare port
+  -- lane stages 1 to 4 move together when the granted pass moves on. Stage 1 waits until
+  -- its group number differs from the credit group, then reuses the kept result or sends
+  -- its key
   lane_advance := !reading.full | lane_read;
   lane_issue := false;
   lane_reuse := false;
-  credit_take := false;
-  if lookup.full & lane_advance & credit_before > 0 then
+  if lookup.full & lane_advance & lookup.group != credit_lane then
     g := lookup.group;
     t := lane_tile(g, lookup.pass);
     i := index_of(g);
     lane_issue := true;
     lane_reuse := lane_kept_valid & lane_kept_tile = t & lane_kept_index = i;
-    credit_take := lookup.pass + 1 = lane_passes(g);
   end;
   lane_port := lane_issue & !lane_reuse;
 
@@ -471,15 +483,20 @@ begin
     end;
   end;
 
-  -- compare of the pass in the input register. The key and input registers never hold,
-  -- so the compare and skid registers take what arrives
-  compare_move := compare.full & (!allocate.full | complete);
-  compare_open := !compare.full | compare_move;
+  -- take from the walk register. A pass that compares needs a cycle in which no lane key is
+  -- in the directory's input register, and compares at once; the port multiplexer gives
+  -- the lane key the port
+  walk_valid := present.full & !lead_full;
+  take := walk_valid & (flight_before != IN_FLIGHT | done_before) & !(!present.reuse & lane_at_port);
   clear_pass(arriving);
-  if input_walk.full then
-    arriving := input_walk;
+  if take then
+    arriving := present;
     if !arriving.reuse then
-      w := match(before, pass_tile(arriving), index_of_unit(arriving.unit));
+      if lane_input.full then
+        w := match(before, lane_tile(lane_input.group, lane_input.pass), index_of(lane_input.group));
+      else
+        w := match(before, pass_tile(arriving), index_of_unit(arriving.unit));
+      end;
       arriving.hit := w < WAYS;
       if w < WAYS then
         arriving.way := w;
@@ -489,8 +506,16 @@ begin
       if allocating then
         fold(arriving, allocate_way, write_tile, write_index);
       end;
+    else
+      undefine arriving.hit;
+      undefine arriving.way;
     end;
   end;
+  in_flight := flight_before + (take ? 1 : 0) - (done_before ? 1 : 0);
+
+  -- compare, skid and allocate registers
+  compare_move := compare.full & (!allocate.full | complete);
+  compare_open := !compare.full | compare_move;
   if allocating then
     fold(compare, allocate_way, write_tile, write_index);
     fold(skid, allocate_way, write_tile, write_index);
@@ -511,14 +536,13 @@ begin
   else
     undefine write_touch_way;
   end;
-  if allocate_now | write_touch then
+  if allocate_now | complete then
     write_label.unit := folded.unit;
     write_label.pass := folded.pass;
   else
     undefine write_label;
   end;
 
-  -- allocate, compare and skid registers
   if compare_move then
     allocate := compare;
   elsif complete then
@@ -545,56 +569,19 @@ begin
     skid := arriving;
   end;
 
-  -- take of the presented pass into the key register. A pass that compares needs a cycle
-  -- that the lane lookup leaves free
-  walk_valid := present.full & credit_before < LEAD;
-  walk_compares := present.full
-    & !(walk_kept_valid & walk_kept_tile = pass_tile(present)
-        & walk_kept_index = index_of_unit(present.unit));
-  take := walk_valid & (flight_before != IN_FLIGHT | finishing) & !(walk_compares & lane_port);
-  input_walk := key_walk;
-  if take then
-    key_walk := present;
-    key_walk.reuse := !walk_compares;
-    undefine key_walk.hit;
-    undefine key_walk.way;
-    if walk_compares then
-      walk_kept_valid := true;
-      walk_kept_tile := pass_tile(present);
-      walk_kept_index := index_of_unit(present.unit);
-    end;
-  else
-    clear_pass(key_walk);
-  end;
-
-  -- passes in flight: labels pushed on a take and popped when the prefetcher sees
-  -- walk_done, with the credit
-  credit_gain := 0;
-  if finishing then
-    assert flight_before > 0 "walk done with no pass in flight";
-    if head.pass + 1 = workload[head.unit].passes then
-      credit_gain := unit_groups(head.unit);
-    end;
-    assert head.unit = done_unit & head.pass = done_pass "walk passes done out of order";
-    if done_pass + 1 = workload[done_unit].passes then
+  -- the write register's completion: the credit group moves past the unit's groups after
+  -- its last pass
+  if done_before then
+    assert write_unit = done_unit & write_pass = done_pass "walk passes done out of order";
+    if write_pass + 1 = workload[write_unit].passes then
+      credit_group := write_group + 1;
       done_unit := done_unit + 1;
       done_pass := 0;
     else
       done_pass := done_pass + 1;
     end;
-    for n: 0..IN_FLIGHT-1 do
-      labels[n] := labels[n + 1];
-    end;
-    undefine labels[IN_FLIGHT];
   end;
-  if take then
-    assert flight_before - (finishing ? 1 : 0) < IN_FLIGHT + 1 "flight labels overflow";
-    labels[flight_before - (finishing ? 1 : 0)].unit := present.unit;
-    labels[flight_before - (finishing ? 1 : 0)].pass := present.pass;
-  end;
-  in_flight := flight_before + (take ? 1 : 0) - (finishing ? 1 : 0);
-  credit := credit_before + credit_gain - (credit_take ? 1 : 0);
-  done_seen := done_before;
+  credit_lane := credit_before;
 
   -- request queue, written from the write register with its tag
   if other_allocating then
@@ -612,13 +599,29 @@ begin
     queued := queued + 1;
   end;
 
-  -- walk register and pass split. A row descriptor is taken when the pass split is free,
-  -- and a frame's rows come only after the frame before on its set index has left the lanes
+  -- walk register and pass split. The walk register compares the pass with the kept key as
+  -- it loads, and numbers the unit's groups with its last pass. A row descriptor is taken
+  -- when the pass split is free, and a frame's rows come only after the frame before on its
+  -- set index has left the lanes
+  lead_full := count_before - read_before >= LEAD;
   issue := split.full & !split_rebase & (!present.full | take);
   split_last := split.full & split.pass + 1 = workload[split.unit].passes;
   split_free := !split.full | (issue & split_last);
   if issue then
+    covered := walk_kept_valid & walk_kept_tile = pass_tile(split)
+      & walk_kept_index = index_of_unit(split.unit);
     present := split;
+    present.reuse := covered;
+    undefine present.hit;
+    undefine present.way;
+    if !covered then
+      walk_kept_valid := true;
+      walk_kept_tile := pass_tile(split);
+      walk_kept_index := index_of_unit(split.unit);
+    end;
+    if split_last then
+      group_count := count_before + unit_groups(split.unit);
+    end;
   elsif take then
     clear_pass(present);
   end;
@@ -634,30 +637,70 @@ begin
       split.unit := rows_taken;
       split.pass := 0;
       undefine split.reuse;
+      undefine split.hit;
+      undefine split.way;
       rows_taken := rows_taken + 1;
     else
       clear_pass(split);
     end;
   end;
 
-  -- lane stages: the compare of a pass that took the port gives its way and loads the
-  -- kept ways, a pass that reuses takes the kept ways
+  -- lane stage 4: the result from the queue or the bus, or the kept way
+  bus_taken := false;
   if lane_read then
     clear_lane(reading);
   end;
-  if lane_advance then
-    if lane2.full then
-      reading := lane2;
-      g := lane2.group;
-      if lane2.port then
-        w := match(before, lane_tile(g, lane2.pass), index_of(g));
-        assert w < WAYS "lane lookup misses a needed tile";
-        assert before[w].held & before[w].last >= g
-          "lane lookup relies on an entry that the walk has not held";
-        lane_kept_way := w;
+  if lane_advance & lane4.full then
+    reading := lane4;
+    if lane4.port then
+      if waiting > 0 then
+        answer := results[0];
+        k := 0;
+        while k + 1 < RESULTS do
+          results[k] := results[k + 1];
+          k := k + 1;
+        end;
+        undefine results[RESULTS - 1];
+        waiting := waiting - 1;
+      else
+        answer := lane_result;
+        bus_taken := true;
       end;
-      reading.way := lane_kept_way;
+      assert answer.full & answer.group = lane4.group & answer.pass = lane4.pass
+        "lane result out of order";
+      lane_kept_way := answer.way;
     end;
+    reading.way := lane_kept_way;
+  end;
+  if lane_result.full & !bus_taken then
+    assert waiting < RESULTS "result queue overflow";
+    results[waiting] := lane_result;
+    waiting := waiting + 1;
+  end;
+
+  -- directory: compare of the lane key in the input register, which never holds
+  clear_lane(lane_result);
+  if lane_input.full then
+    g := lane_input.group;
+    w := match(before, lane_tile(g, lane_input.pass), index_of(g));
+    assert w < WAYS "lane lookup misses a needed tile";
+    assert before[w].held & before[w].last >= g
+      "lane lookup relies on an entry that the walk has not held";
+    lane_result := lane_input;
+    lane_result.way := w;
+  end;
+  lane_input := lane_key;
+  clear_lane(lane_key);
+  if lane_port then
+    lane_key := lookup;
+    lane_key.port := true;
+    undefine lane_key.way;
+  end;
+
+  -- lane stages 1 to 3
+  if lane_advance then
+    lane4 := lane3;
+    lane3 := lane2;
     clear_lane(lane2);
     if lane_issue then
       lane2 := lookup;
@@ -684,15 +727,10 @@ begin
     next_group := next_group + 1;
   end;
 
-  -- filling write reaches the slot state table a cycle after the write register
-  if filling_write then
-    slot_state[filling_way] := SLOT_FILLING;
-  end;
-  filling_write := allocating;
+  -- the write register's allocation writes filling into the slot state table at the same
+  -- edge as the entry
   if allocating then
-    filling_way := allocate_way;
-  else
-    undefine filling_way;
+    slot_state[allocate_way] := SLOT_FILLING;
   end;
 
   -- fill: the oldest outstanding tile ends
@@ -820,25 +858,29 @@ ruleset n0: 1..PASSES; n1: 1..PASSES; t00: tile_t; t01: tile_t; t10: tile_t; t11
     walk_kept_valid := false;
     undefine walk_kept_tile;
     undefine walk_kept_index;
-    done_seen := false;
-    clear_pass(key_walk);
-    clear_pass(input_walk);
+    group_count := 0;
+    lead_full := false;
+    credit_group := 0;
+    in_flight := 0;
     undefine kept_hit;
     undefine kept_ways;
-    filling_write := false;
-    undefine filling_way;
     lane_kept_valid := false;
     undefine lane_kept_tile;
     undefine lane_kept_index;
+    credit_lane := 0;
     clear_lane(lane2);
+    clear_lane(lane3);
+    clear_lane(lane4);
+    clear_lane(lane_key);
+    clear_lane(lane_input);
+    clear_lane(lane_result);
+    undefine results;
+    waiting := 0;
     undefine lane_kept_way;
     rows_taken := 0;
     clear_pass(split);
     split_rebase := false;
     clear_pass(present);
-    credit := 0;
-    undefine labels;
-    in_flight := 0;
     clear_pass(compare);
     clear_pass(skid);
     clear_pass(allocate);
@@ -921,9 +963,8 @@ invariant "no two requests for one entry"
       -> outstanding[j].way != outstanding[k].way end end;
 
 invariant "passes in flight agree with the directory's registers"
-  in_flight = (key_walk.full ? 1 : 0) + (input_walk.full ? 1 : 0) + (compare.full ? 1 : 0)
-              + (skid.full ? 1 : 0) + (allocate.full ? 1 : 0) + (write_done ? 1 : 0)
-              + (done_seen ? 1 : 0);
+  in_flight = (compare.full ? 1 : 0) + (skid.full ? 1 : 0) + (allocate.full ? 1 : 0)
+              + (write_done ? 1 : 0);
 
 invariant "at most three passes in flight"
   in_flight <= IN_FLIGHT;
@@ -937,6 +978,9 @@ invariant "the granted pass reads the entry it compared"
      & directory[reading.way].tile = lane_tile(reading.group, reading.pass)
      & directory[reading.way].index = index_of(reading.group)
      & directory[reading.way].held);
+
+invariant "groups are numbered, walked, presented and read in order"
+  read_group <= next_group & credit_group <= group_count & credit_lane <= credit_group;
 
 liveness "every group is read"
   read_group = GROUPS;
