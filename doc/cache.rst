@@ -74,9 +74,9 @@ never match, so every frame fetches its own alert bits. Whether a tile is
 bad is kept in the slot state table, not in the entry.
 
 Group numbers count groups modulo 4096 from reset. The prefetcher numbers
-the groups that it walks, and the pipeline numbers the groups that leave
-the SRAM read stage (stage 7). Both see the same sequence of groups, so the
-two counts name the same group.
+the groups that it walks, the lane lookup the groups that leave stage 1,
+and the pipeline the groups that leave the SRAM read stage (stage 7). All
+three see the same sequence of groups, so the counts name the same group.
 
 Entry states
 ~~~~~~~~~~~~
@@ -87,8 +87,8 @@ from             event                                        to
 free             walk allocates it for a missing tile         filling, held
 filling          fill unit ends the tile                      valid
 valid, held      the group named by last leaves stage 7       valid, not held
-valid            walk touches it again                        valid, held, last
-                                                              set to that group
+filling or       walk touches it again                        held, last set to
+valid                                                         that group
 valid, not held  walk allocates it for another tile           filling, held
 valid            the last group of the entry's frame leaves   free
                  stage 7
@@ -101,58 +101,74 @@ evicted or released while its fill is under way.
 Compare port
 ~~~~~~~~~~~~
 
-Each set has one compare port, shared by the lane lookup and the walk. In
-every cycle one key reaches the directory on the key bus, and all four sets
-compare it. The key names the window's first tile, the map level and the
-set index, and set k compares the window's tile in set k. The lane lookup
-has priority and always gets the port, so the lanes never wait for it. The
-walk puts its key on the bus in every cycle that the lane lookup leaves
-free.
+Each set has one compare port, shared by the lane lookup and the walk. The
+port's multiplexer stands in the directory, between the directory's input
+register, which takes the lane key from the key bus, and the prefetcher's
+walk register. In every cycle the port compares one key in all four sets:
+the lane key when the input register holds one, else the key of the walk
+pass in the walk register. A key names the window's first tile, the map
+level and the set index, and set k compares the window's tile in set k.
+Both registers hold the window's second tile column and row beside the
+first, formed as the register loads, so the compare starts from flip-flops
+and has no adder.
+
+The lane lookup has priority and always gets the port, so the lanes never
+wait for it. A walk pass that must compare is taken from the walk register
+only in a cycle in which the input register holds no lane key, and is
+compared in that cycle. A walk pass that reuses its kept result needs no
+compare and is taken in any cycle, beside a lane key.
 
 Both requesters keep their last result and take the port only when the key
-changes (below). A walk pass that reuses its kept result still enters the
-directory, because it must touch its entries, but it needs no compare. It
-travels on the key bus's walk fields, which are separate from the key, so
-it can enter in the same cycle as a lane lookup. In the workload run (run
-022) the lane lookup's key changed on 56,800 of its 76,816 passes and the
-walk's on 21,875 of its 38,930, in 92,735 cycles. The port is then busy on
-85% of cycles, which would rise above 100% if every walk pass took it.
+changes (below). In the workload run of the stand-ins (run 022) the lane
+lookup's key changed on 56,800 of its 76,816 passes and the walk's on
+21,875 of its 38,930, in 92,735 cycles. The port is then busy on 85% of
+cycles, which would rise above 100% if every walk pass took it.
 
-Both buses are registered at both ends. The key bus runs from the key
-register in the lane zone to the directory's input register, and the result
-bus from the directory's result register to the lane zone.
+The lane key and its result cross the lane zone's east boundary on two
+buses, each registered at both ends. The key bus runs from the lookup's key
+register in the lane zone (stage 2) to the directory's input register
+(stage 3), and the result bus from the directory's result register to
+stage 4 in the lane zone.
 
 ============== ===== ==================================================================
 key bus        bits  meaning
 ============== ===== ==================================================================
-key_valid      1     the key fields hold a key to compare
-key_walk       1     requester of the key: 0 lane lookup, 1 walk pass
+key_valid      1     a lane key, sent in the pass's first cycle in the key register
 key_tile_x     13    first tile of the window
 key_tile_y     13
 key_level      3     map level
-key_set_index  1     set index of the group's frame
-walk_valid     1     a walk pass enters the directory. It compares when ``key_walk`` is
-                     1 and reuses the walk's kept result otherwise
-walk_need      4     need mask of the walk pass, bit k for set k
-walk_group     12    group number of the last group of the pass's unit
+key_frame      1     set index of the group's frame
 ============== ===== ==================================================================
 
-The key bus has 49 wires. The lane lookup sends no need mask, because
-every set answers its key and the lane side keeps the sets that it needs.
+The key bus has 31 wires. It carries no need mask, because every set
+answers the key and the lane side keeps the sets that it needs.
 
 ================ ===== ==================================================================
 result bus       bits  meaning
 ================ ===== ==================================================================
-result_valid     1     result of a lane key, two cycles after the key register
+result_valid     1     result of the lane key compared in the cycle before
 result_hit       4     bit k: the tile in set k matched
 result_way       20    way of the match in set k, 5 bits a set
-walk_done        1     the walk's write register completes a pass
-allocate_valid   1     the walk's write register allocates a slot
-allocate_slot    7     the slot allocated, {k, w}
 ================ ===== ==================================================================
 
-The result bus has 34 wires. The result of a walk key stays in the
-directory, in the walk's compare register.
+The result bus has 25 wires. The result of a walk compare stays in the
+directory, in the walk's compare register. The other signals between the
+directory and the lane zone carry allocations, the credit, tile ends and
+releases.
+
+==================== ===== ========= ===========================================================
+signal               bits  to        meaning
+==================== ===== ========= ===========================================================
+walk_allocate        1     lane zone the write register allocates a slot
+walk_allocate_slot   7     lane zone the slot allocated, {k, w}, for the slot state table
+credit_group         12    lane zone groups numbered below it have been walked
+done_valid           1     directory the fill unit ends a tile
+done_slot            7     directory the slot of the tile
+release_valid        1     directory a group leaves stage 7
+release_group        12    directory number of the next group to leave stage 7
+release_frame_end    1     directory the group is the last of its frame
+release_frame        1     directory the group's set index
+==================== ===== ========= ===========================================================
 
 Kept results
 ~~~~~~~~~~~~
@@ -193,15 +209,18 @@ of their units touch only tiles of that 2x2 and never take an entry of a
 set for another tile.
 
 The walk keeps its last result in the same way. The prefetcher keeps the
-first tile, map level, set index and need mask of its last pass that took
-the port, with a valid bit, and loads them when it takes such a pass. The
-directory keeps the ways of the needed sets of the last pass that compared,
-including the slots that the pass allocated, and loads them when that pass
-completes. A walk pass whose first tile, map level and set index equal the
+first tile, map level, set index and need mask of its last pass that
+compares, with a valid bit. Each pass is compared with this kept key as it
+enters the walk register, which records whether the pass compares, and a
+pass that compares loads the kept key. The directory keeps the hit and way
+of each set from the last pass to complete, with the slots that the pass
+allocated. A walk pass whose first tile, map level and set index equal the
 kept key, and whose need mask lies within the kept need, reuses the kept
 result. It passes the compare stage without a compare, takes the kept ways
-at the allocate stage (where the pass before it has completed), and touches
-its entries there by way, with its own last group. A tile that missed at
+at the allocate stage (from the pass that completes there in the same
+cycle, if any), and touches its entries there by way, with its own last
+group. It completes with the kept ways themselves, so only a pass that
+compared changes them. A tile that missed at
 the last compare was allocated by that pass, and only the walk allocates,
 in group order, so the reusing pass finds it in the kept ways and no tile is
 allocated twice.
@@ -255,7 +274,7 @@ up the tiles of its need mask, one lookup in each set.
   until all its tiles match or are allocated. The new entry is filling and
   held, and its tile is queued for a request.
 * When every walk pass of a unit has been written to the directory, its one
-  or two groups are walked, and the pipeline gains one credit for each.
+  or two groups are walked, and ``credit_group`` moves past them.
 
 Every tile that a lane's 2x2 neighbourhood touches is looked up by the walk
 pass of its unit that holds the lane. The first walk pass of a unit starts
@@ -271,85 +290,87 @@ latency overlaps the rows that the lanes still have in the cache.
 
 The walk waits in three places, and none of them repeats a compare.
 
-* A pass that must compare waits in the walk register for a cycle in which
-  the lane lookup leaves the port free.
-* Any pass waits in the walk register while four passes are in flight.
+* A pass that must compare waits in the walk register while the directory's
+  input register holds a lane key.
+* Any pass waits in the walk register while three passes are in flight and
+  none of them completes, and while the lead limit below holds.
 * A pass waits at the allocate stage while the request queue (16 entries)
   is full or a set that it misses is full. It chooses its spare entry again
   in every cycle from the entries' states, allocates nothing meanwhile, and
   touches its matching entries when it completes. No other pass allocates
   while it waits, so these entries cannot be taken over in the meantime.
 
-The walk stops presenting passes while the credit reaches 4,000 groups. Up
-to ten more groups are numbered in the walk pipeline (the walk register and
-four passes in flight, two groups each), and stages 2 to 7 with the skid
-buffer hold at most seven groups. The 4,017 group numbers between stage 7
-and the walk are below 4,096, so each is unique.
+The prefetcher numbers a unit's groups when the unit's last pass enters the
+walk register. The walk register presents no pass while the groups numbered
+lead the groups that have left stage 7 (``release_group``) by 4,000 or
+more. The test is registered and acts a cycle late, so up to 4,003 numbered
+groups have not left stage 7, and the 4,004 numbers from ``release_group``
+to the prefetcher's count are below 4,096. Each group number in use is
+therefore unique.
 
 Walk pipeline
 ~~~~~~~~~~~~~
 
-The walk is pipelined so that the key flight, the directory compare, the
-allocation choice and the entry writes each take a whole cycle.
+The walk is pipelined so that the compare, the allocation choice and the
+entry writes each take a whole cycle.
 
-========== =================================================================
-stage      work
-========== =================================================================
-pass       walk pass split, tile numbers of the pass (register in the
-           prefetcher's pass split)
-present    first tile, need mask, level, set index and the unit's last
-           group number, kept key compare (walk register in the
-           prefetcher)
-key        key register, shared with the lane lookup, which has priority
-           for the key fields
-flight     key bus, the directory's input register
-compare    compare of the key in every set, hit and way of each set, or no
-           compare for a pass that reuses (compare register, with two skid
-           registers)
-allocate   kept ways for a pass that reuses, spare entry of each set,
-           allocation of the first missing set, completion of the pass,
-           kept ways loaded when a pass that compared completes (allocate
-           register)
-write      one-hot allocate and touch vectors that enable the entries' clock
-           gates, tag and last group data, allocation to the request queue,
-           ``walk_done`` and ``allocate_slot`` on the result bus (write
-           register)
-========== =================================================================
+============== ==============================================================
+stage          work
+============== ==============================================================
+pass           walk pass split, first tile and need mask of the pass (output
+               register of the prefetcher's pass split, in the lane zone)
+walk register  first tile and the tile after it in each axis, need mask by
+               set, level, set index, the unit's last group number and last
+               flag, and whether the pass compares (walk register in the
+               prefetcher)
+compare        compare of a pass that is taken with a compare, hit and way
+               of each set, or no compare for a pass that reuses (compare
+               register, with one skid register)
+allocate       kept ways for a pass that reuses, spare entry of each set,
+               allocation of the first missing set, completion of the pass,
+               kept ways loaded when a pass completes (allocate register)
+write          one-hot allocate and touch vectors that enable the entries'
+               clock gates, tag and last group data, ``walk_done`` with the
+               pass's group and last flag, and the allocation to the request
+               queue and the slot state table (write register)
+============== ==============================================================
 
-The prefetcher takes the pass in its walk register into the key register
-when fewer than four passes are in flight, or when it sees ``walk_done`` in
-that cycle, and, for a pass that compares, when the lane lookup does not
-take the key fields. A pass is in flight from the cycle after its take until
-the cycle in which the prefetcher sees its ``walk_done``, one cycle after
-the write register. A pass in the key or input register moves on in every
-cycle, because it must never hold the port, and the compare register and its
-two skid registers take the passes that arrive while the allocate stage
-waits. A pass's place in the count is free again six cycles after its take,
-so the walk takes at most four passes in six cycles, or 1.33 groups a cycle
-at one walk pass a unit, against the lanes' one group a cycle. Passes complete in the order in which they were
-taken, and the prefetcher keeps the tiles and credit of each pass in flight
-until ``walk_done`` reports it.
+The directory takes the pass in the walk register when fewer than three
+passes are in flight, or when the write register completes a pass in that
+cycle, and, for a pass that compares, when its input register holds no lane
+key. A pass is in flight from the cycle after its take to its cycle in the
+write register. The compare register and its skid register take the passes
+that arrive while the allocate stage waits, and with three in flight the
+skid register always has room. A pass taken in cycle c can complete at the
+allocate stage in cycle c+2 and leaves the count at the end of cycle c+3,
+so without waits the walk takes a pass in every cycle. Passes complete in
+the order in which they were taken. The prefetcher keeps no pass in flight,
+because the write register returns each pass's group number and last flag
+with ``walk_done`` and the allocated tile with ``walk_allocate``.
 
 An allocation or touch decided at the allocate stage is written to the
 entry at the end of the next cycle. The compare of a later pass therefore
 misses an allocation that is still in the write register. Every pass in the
-compare, skid and allocate registers takes in the write register's
-allocation in every cycle: a miss on the same tile becomes a hit on the new
-entry, and a hit on the entry that the allocation takes over becomes a miss.
-The spare choice leaves out every entry that the write register allocates or
-touches. A pass that reuses is not folded, because the allocation in the
-write register is then its own kept way. The allocate stage reads
-``walk_can_allocate``, which counts the allocation in the write register as
-a queue entry already taken. The request queue takes the tile of an
-allocation from the write register's tag, since the prefetcher sees
-``walk_done`` a cycle late and its oldest pass in flight may be one that has
-already completed.
+compare, skid and allocate registers, and the pass compared in the cycle,
+takes in the write register's allocation in every cycle: a miss on the same
+tile becomes a hit on the new entry, and a hit on the entry that the
+allocation takes over becomes a miss. The write register holds the
+allocated tile and the tile before it in each axis, so this test needs no
+adder. The fold changes nothing for a pass that reuses, because the
+allocation in the write register is then its own kept way. The spare choice
+leaves out every entry that the write register allocates or touches. The
+allocate stage reads ``walk_can_allocate``, which counts the allocation in
+the write register as a queue entry already taken. The request queue takes
+the tile and slot of each allocation from the write register.
 
-The prefetcher adds a unit's credit at the end of the cycle in which it sees
-the ``walk_done`` of the unit's last pass. A lane pass of that unit then
-compares at stage 3 at least three cycles after the write register's entry
-writes, so a lane lookup never relies on an entry that its unit's walk has
-not yet marked held.
+The prefetcher sets ``credit_group`` to the write register's group number
+plus one at the end of the cycle in which the write register completes the
+last pass of a unit. The lane zone takes it into a register, and a lane pass
+at stage 1 goes on once its group number differs from that copy. A lane
+pass of the unit therefore leaves stage 1 at least two cycles after the
+entry writes, and is compared at stage 3 four cycles after them, so a lane
+lookup never relies on an entry that its unit's walk has not yet marked
+held.
 
 The row descriptors of the next frame arrive as soon as its register set is
 taken, so the walk goes on from the last row of one frame into the first
@@ -500,15 +521,15 @@ stage  work
 ====== ====================================================================
 1      group register (taken from stage 0 with the lane offsets already
        formed), pass split, window bases, tile numbers and need mask of the
-       pass, kept key compare, key register. The pass waits here until the
-       prefetcher holds its group's credit.
-2      key flight to the directory's input register, pass data held in the
-       lane zone
+       pass, kept key compare, key register. The pass waits here until its
+       group number differs from the credit group.
+2      key register, key flight to the directory's input register, pass
+       data held in the lane zone
 3      directory compare, result register in the directory
-4      result flight, slot numbers, lane positions in the window, port use
-       of each lane
-5      arbitration: slot states read, lanes served, fill writes on port 0,
-       stall, one command for each side and the lane data for stage 9
+4      result flight, slot numbers, slot states read from the slot state
+       table, lane positions in the window, port use of each lane
+5      arbitration: lanes served, fill writes on port 0, stall, one command
+       for each side and the lane data for stage 9
 6      command flight, port addresses formed at each side, sampled by the
        SRAMs at the end of the cycle
 7      SRAM read, bank registers at the dout pins
@@ -560,11 +581,12 @@ Lookup, stages 1 to 4
 
 A pass needs only the tiles that its lanes' neighbourhoods touch, not every
 corner of its window, because the walk covers the same lanes in wider
-windows and takes no tile that no lane touches. The pass waits at stage 1
-until the prefetcher holds a credit for its group, and the last pass of a
-group spends the credit. It then either reuses the kept result or loads the
-key register, as Kept results describes, and moves on in the same cycle.
-The lane lookup never waits for the port.
+windows and takes no tile that no lane touches. The lookup numbers the
+group at stage 1 (``lane_lookup_group``) and moves the number on when the
+group's last pass leaves stage 1. A pass waits at stage 1 while this number
+equals the lane zone's copy of ``credit_group``. It then either reuses the
+kept result or loads the key register, as Kept results describes, and moves
+on in the same cycle. The lane lookup never waits for the port.
 
 A pass that took the port gets its hits and ways on the result bus in
 stage 4, or from the head of the result queue after a stall. A pass that
@@ -576,9 +598,13 @@ Arbitration at stage 5
 
 A lane is served in a cycle when every slot its neighbourhood touches is
 valid or bad in the slot state table and no fill write takes a port 0 that
-it reads. The arbiter reads the states of the pass's slots in every cycle
-that the pass is in stage 5, so a tile end written at one edge serves lanes
-from the next cycle. The command for each side enables exactly the words
+it reads. The arbiter reads the states of the pass's four slots from the
+table at stage 4, keeps them with the pass in the skid and stage 5
+registers, and updates them there with every tile end (``done_valid``,
+``done_slot``, ``done_bad``), so they equal the table's states in every
+cycle. A tile end written at one edge therefore serves lanes from the next
+cycle. A slot that a pass holds can only go from filling to valid or bad
+while the pass waits, because it stays held and cannot be allocated. The command for each side enables exactly the words
 that the served lanes read, so no word of a filling slot is ever read. Lanes
 that are not served stay in the stage 5 register and are arbitrated again in
 the next cycle. The pass leaves stage 5 in the cycle in which its last lanes
@@ -623,11 +649,14 @@ Requests that meet
 ================================================ =============================================
 case                                             outcome
 ================================================ =============================================
-a lane lookup and a walk pass that must compare  The lane lookup takes the port. The walk pass
-in one cycle                                     stays in the walk register and takes the port
-                                                 in the next cycle that the lanes leave free.
-a lane lookup and a walk pass that reuses in     Both enter: the lane key on the key fields,
-one cycle                                        the walk pass on the walk fields.
+a lane key in the directory's input register     The lane key takes the port. The walk pass
+and a walk pass that must compare                stays in the walk register and is taken in the
+                                                 next cycle without a lane key.
+a lane key in the directory's input register     Both go on: the lane key is compared, and the
+and a walk pass that reuses                      walk pass is taken without a compare.
+three walk passes in flight, one of them in the  The pass in the walk register is taken, and
+write register                                   the completing pass leaves the count in the
+                                                 same cycle.
 a kept lane result across a frame start          The first pass of the new frame has the other
                                                  set index, so it takes the port, also when its
                                                  first tile and level are those of the last
@@ -678,6 +707,10 @@ lookup compares it                               tiles of units whose walk has c
 walk pass compared while an allocation waits in  The pass takes in the allocation: the same tile
 the write register                               hits the new entry, and a hit on the entry taken
                                                  over becomes a miss.
+tile end while a pass waits at stage 5 or in     The arbiter's copy of the slot's state is
+the skid buffer                                  updated in the same cycle as the table, and
+                                                 the lanes on the tile are served from the next
+                                                 cycle.
 allocation choice while the write register       The entry is left out of the spare choice.
 allocates or touches an entry
 walk touches an entry in the cycle its last      The touch wins: the entry stays held with the
@@ -729,9 +762,11 @@ bad_count          out   16                      tiles marked bad, saturating
 
 The testbench also reads six signals inside ``post_fetch`` to count the use
 of the compare port. They are wires of the design, not added logic. A lane
-pass is counted as a reuse and numbered when it leaves stage 1, and its
-compare two cycles later, so ``lane_lookup_take`` and ``walk_lookup_take``
-are never 1 in the same cycle.
+pass is counted as a reuse, with its group number, in the cycle in which it
+leaves stage 1, and its compare two cycles later at stage 3. A walk pass is
+counted in the cycle in which the directory takes it from the walk
+register. ``lane_lookup_take`` and ``walk_lookup_take`` are never 1 in the
+same cycle.
 
 ================== ===== ==============================================================
 signal             bits  meaning
@@ -739,8 +774,9 @@ signal             bits  meaning
 lane_lookup_take   1     a lane key is compared in the directory (stage 3)
 lane_lookup_reuse  1     a lane pass leaves stage 1 and reuses the kept result
 lane_lookup_group  12    group number of the pass at stage 1, modulo 4096
-walk_lookup_take   1     a walk pass is compared in the directory
-walk_lookup_reuse  1     a walk pass enters the directory and reuses the kept result
+walk_lookup_take   1     a walk pass is taken from the walk register and compared
+walk_lookup_reuse  1     a walk pass is taken from the walk register and reuses the kept
+                         result
 walk_lookup_group  12    group number of the pass in the walk register (the last group
                          of its unit), modulo 4096
 ================== ===== ==============================================================

@@ -135,12 +135,13 @@ placement needs must fit inside a stage's own cycle.
 cycle  stage                                                                 place
 ====== ===================================================================== ===================
 0      group descriptor register: base coordinate, step, set index           lane zone
-1      window bases and tile numbers, kept key compare, key register         lane zone
-2      key flight, directory input register                                  spine, east
-3      directory compare, result register in the directory                   spine, east
-4      result flight, slot numbers, lane coordinates                         lane zone
-5      arbitration: slot states, lanes served, stall, one compact command    lane zone
-       for each side
+1      window bases and tile numbers, credit wait, kept key compare, key     lane zone
+       register
+2      key flight on the key bus, directory input register                   spine, east
+3      directory compare on the port shared with the walk, result register   spine, east
+4      result flight on the result bus, slot numbers, slot states, lane      lane zone
+       coordinates
+5      arbitration: lanes served, stall, one compact command for each side   lane zone
 6      command flight, port addresses formed at each side, sampled by SRAMs  spine
 7      SRAM read, bank registers at the dout pins                            at each macro
 8      side rotators (port-0 data arrive through the channels)               spine
@@ -348,8 +349,8 @@ region          units
 =============== ======================================================================================
 west            APB slave, register sets and crossings, frame sequencer, row mapper, row link sender,
                 side 0 (address logic, bank registers, rotator, fill staging)
-lane            group walk, lookup and its pass, the prefetcher's walk pass, arbiter, window register
-                and lane post select, lane tags, lanes, packer and FIFO control, fill unit
+lane            group walk, lookup and its pass, the prefetcher's walk pass, arbiter, slot state table,
+                window register and lane post select, lane tags, lanes, packer and FIFO control, fill unit
 east            directory, prefetcher, side 1
 bands under the output queue for each half of ``pix_tdata``
 FIFO macros
@@ -423,8 +424,8 @@ Each side sends the lane zone its rotated read data (two rows of four posts,
 command of 55 wires, and the fill unit sends each beat as two 32-bit halves
 on a shared bus of 45 wires. The row descriptors and the lane zone's set
 fields cross the west boundary on the 19-wire row link, which the
-prefetcher also receives. The directory takes the window's first tile (30
-wires) and returns hits, ways and the hit entries' state.
+prefetcher also receives. The directory takes the lane key (31 wires) and
+returns its hits and ways (25), as TRG tile cache, Compare port gives.
 
 The cut at each boundary passes through the macros beside the lane zone, so
 only the south band, the spine and the north band carry wires across it.
@@ -448,15 +449,29 @@ east, north band                         63              53       119%   85%
 east, all              620     1,019
 ====================== ======= ========= =============== ======== ====== ======
 
-At the west boundary the planned buses are the read data and command of
-side 0 (about 200 nets), the fill halves, the row link and the status
-counters. At the east boundary they are the same side buses, the
-prefetcher's walk pass outputs (185 nets), the directory's lookup (65),
-the fill requests and the row link. The placed design carries more because
-repair buffers split long nets and the directory and the prefetcher fill the
-east spine up to the boundary. Global routing of run 018 overflows on 27,315
-gcell edges, most of them in the east spine, where the directory's own
-wiring needs more tracks than its region holds.
+The figures are run 018's, before the shared compare port. At the west
+boundary the planned buses were the read data and command of side 0 (about
+200 nets), the fill halves, the row link and the status counters. At the
+east boundary they were the same side buses, the prefetcher's walk pass
+outputs (185 nets), the directory's lookup (65), the fill requests and the
+row link. The placed design carried more because repair buffers split long
+nets and the directory and the prefetcher filled the east spine up to the
+boundary. Global routing of run 018 overflows on 27,315 gcell edges, most
+of them in the east spine, where the directory's own wiring needs more
+tracks than its region holds.
+
+With the shared compare port the directory region and the lane zone
+exchange 99 wires, counted from the RTL's ports: the key bus (31) and the
+result bus (25), the allocations to the slot state table (8), the credit
+group (12), the tile ends (8) and the groups leaving stage 7 (15). The port
+multiplexer stands in the directory, so the walk's key never enters the
+lane zone. The prefetcher's pass split stands in the lane zone (Regions),
+and takes each walk unit from the row walk in the east region (about 125
+wires: the unit's u, v and the low 26 bits of du and dv, level, set index,
+pair flag and valid, with the ready back) and returns its walk passes to the
+walk register (38 wires). The prefetcher also sends the tile requests to
+the ``fill_`` pins (31) and their slots to the fill unit (9). These counts
+take no part in the table until a layout of the revision measures them.
 
 Signals use met1 to met4, and the power grid met4 and met5.
 
