@@ -153,6 +153,15 @@ module bank_arbiter
     end
   end
 
+  // a tile end on a slot that a waiting pass needs must find the pass's copy of its state filling
+  for (genvar q = 0; q < 4; q++) begin : g_copy
+    a_copy_filling: assert property (@(posedge clk) disable iff (!rst_n)
+      (done_valid && arb_valid && arb.need[q] && (arb.slot[q] == done_slot)) |-> (!tile_valid[q] && !tile_bad[q]));
+
+    a_skid_copy_filling: assert property (@(posedge clk) disable iff (!rst_n)
+      (done_valid && skid_valid && skid.need[q] && (skid.slot[q] == done_slot)) |-> (!skid_tile_valid[q] && !skid_tile_bad[q]));
+  end
+
   logic [3:0] quad_valid;
   logic [3:0] quad_bad;
 

@@ -376,6 +376,16 @@ module dir_lookup
   a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
     queue_push |-> ((queue_count != 2'd3) || queue_pop));
 
+  // Every pass in stages 2 to 4 that took the port has exactly one result on its way (key
+  // register, the directory's input and result registers) or queued, and stage 4 takes the
+  // oldest. All of them are first in, first out, so stage 4 then takes the result of its own key.
+  a_result_count: assert property (@(posedge clk) disable iff (!rst_n)
+    ((3'(key_full && key_take) + 3'(stage3_valid && stage3.take) + 3'(stage4_valid && stage4.take))
+     == (3'(key_valid) + 3'($past(key_valid)) + 3'(result_valid) + 3'(queue_count))));
+
+  a_result_order: assert property (@(posedge clk) disable iff (!rst_n)
+    (result_take && !queue_empty) |-> ((stage4_hit == queue_hit[queue_head]) && (stage4_way == queue_way[queue_head])));
+
   // a lane lookup is made only with its group's credit, so every tile it needs is allocated
   a_lookup_hits: assert property (@(posedge clk) disable iff (!rst_n)
     (stage4_valid && pass_ready) |-> ((set_need & ~stage4_hit) == 4'd0));

@@ -335,6 +335,9 @@ module prefetch
     end
   end
 
+  a_request_room: assert property (@(posedge clk) disable iff (!rst_n)
+    walk_allocate |-> ((queue_count != 5'(QUEUE_DEPTH)) || queue_pop));
+
   always_ff @(posedge clk) begin
     if (walk_allocate) begin
       queue_x[queue_tail] <= walk_allocate_tile_x;

@@ -37,6 +37,9 @@ module slot_state
     end
   end
 
+  a_end_filling: assert property (@(posedge clk)
+    done_valid |-> (!valid[done_slot] && !bad[done_slot]));
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       read_valid[k] = valid[{2'(k), read_way[k]}];

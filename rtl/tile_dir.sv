@@ -114,6 +114,9 @@ module tile_dir
   assign walk_reuse_take = walk_valid && !walk_compare && walk_room;
   assign take = walk_compare_take || walk_reuse_take;
 
+  a_lane_port: assert property (@(posedge clk) disable iff (!rst_n)
+    look_valid |-> !walk_compare_take);
+
   logic [12:0] port_tile_x;
   logic [12:0] port_tile_y;
   logic [12:0] port_tile_x_next;
@@ -155,6 +158,11 @@ module tile_dir
         end
       end
     end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_match
+    a_one_match: assert property (@(posedge clk) disable iff (!rst_n)
+      (look_valid || walk_compare_take) |-> $onehot0(port_match[k]));
   end
 
   // result register, read by the lane zone when result_valid is 1
@@ -371,6 +379,9 @@ module tile_dir
   assign cr_move = cr_valid && (!a_valid || complete);
   assign cr_open = !cr_valid || cr_move;
 
+  a_skid_room: assert property (@(posedge clk) disable iff (!rst_n)
+    (take && sk_valid) |-> cr_open);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= 2'd0;
@@ -565,6 +576,23 @@ module tile_dir
       always_ff @(posedge last_clk) begin
         entry_last <= w_group;
       end
+
+      a_allocate_spare: assert property (@(posedge clk) disable iff (!rst_n)
+        allocate |-> ((entry_state == FREE) || ((entry_state == VALID) && !entry_held)));
+
+      a_end_filling: assert property (@(posedge clk) disable iff (!rst_n)
+        (done_valid && (done_slot == 7'(k * WAYS + w))) |-> (entry_state == FILLING));
+
+      a_release_filled: assert property (@(posedge clk) disable iff (!rst_n)
+        (release_valid && release_frame_end && (entry_state != FREE) && (entry_frame == release_frame))
+        |-> (entry_state == VALID));
+
+      // the touch lands a cycle after the allocate stage decided it, on the tile of that pass
+      a_touch_tag: assert property (@(posedge clk) disable iff (!rst_n)
+        touch |-> ((entry_state != FREE)
+                   && (entry_tag_x == $past((a.tile_x[0] != 1'(k % 2)) ? a_tile_x_next[12:1] : a.tile_x[12:1]))
+                   && (entry_tag_y == $past((a.tile_y[0] != 1'(k / 2)) ? a_tile_y_next[12:1] : a.tile_y[12:1]))
+                   && (entry_level == $past(a.level)) && (entry_frame == $past(a.frame))));
 
       assign state[k][w] = entry_state;
       assign held[k][w] = entry_held;
