@@ -27,22 +27,19 @@ differ only in dead data are stored once.
 ======================= =========== ======== =======
 model                   states      time     verdict
 ======================= =========== ======== =======
-``cache_messages.m``    576,348     18 s     pass
-``cache_pipeline.m``    524,493     85 s     pass
-``walk_pipeline.m``     706,175     90 s     pass
-``config_transfer.m``   2,475,834   170 s    pass
+``cache_messages.m``    576,348     15 s     pass
+``cache_pipeline.m``    628,475     102 s    pass
+``walk_pipeline.m``     640,060     89 s     pass
+``config_transfer.m``   2,475,834   167 s    pass
 ======================= =========== ======== =======
 
-The figures are from ``make model MODEL_THREADS=3`` on the commit that
-brought the pipeline and walk models to the shared compare port (about four
-minutes in all). Times include the liveness pass, which runs on one thread
-and takes most of the time, and were taken while other jobs shared the
-machine (load average about 9 on 15 cores). The first form of the walk
-model, with two tiles chosen for the last two frames, had 2,088,389 states
-and took 279 s, so its third frame now reads the second frame's tile. The
-transfer model's figures are from ``make model-transfer`` on 3 threads on
-the commit that made the transfer word by word, with the load average
-about 9.
+The figures are from ``make model MODEL_THREADS=3`` on commit 2c57449,
+which brought the pipeline and walk models to the walk path of the RTL
+(about six minutes in all). Times include the liveness pass, which runs on
+one thread and takes most of the time, and were taken while other jobs
+shared the machine (load average 4 to 6 on 15 cores). The first form of the
+walk model, with two tiles chosen for the last two frames, had 2,088,389
+states and took 279 s, so its third frame reads the second frame's tile.
 
 Each model checks safety with assertions and invariants, and liveness with a
 property that must be reachable from every reachable state. The cache models
@@ -125,11 +122,12 @@ and which valid entry that is not held is evicted.
 item                modeled
 =================== =================================================================
 stage 1             the group register, loaded with the next group as soon as it is
-                    free. A pass waits for its group's credit, then compares its key
-                    (tile and set index) and need with the kept key. A pass that does
-                    not reuse takes the compare port and loads the kept key. A pass
-                    after the first issues two cycles after the one before (rebase,
-                    then issue). The last pass spends the credit
+                    free. A pass waits while its group number equals the credit group
+                    as the lane zone's register holds it (a cycle after the walk moves
+                    it), then compares its key (tile and set index) and need with the
+                    kept key. A pass that does not reuse sends its key and loads the
+                    kept key. A pass after the first issues two cycles after the one
+                    before (rebase, then issue)
 stages 2 to 4       the lane zone's pass registers, which move together and hold one
                     cycle after a stall. Beside them the key register, the
                     directory's input register, the compare against the entries
@@ -146,16 +144,18 @@ stage 5             lanes of the modeled tile are served when the slot state tab
                     are served
 stages 6 and 7      command flight and the read. The command that completes a group
                     releases its entries and, with ``frame_end``, the frame's
-slot state table    written filling one cycle after the walk's allocation and valid or
-                    bad at the tile's end
-walk                one lane pass a cycle, at most 2 credits ahead of stage 1. A pass
-                    whose key and need are in the walk's kept result touches the kept
-                    way without a compare. Any other pass compares, in a cycle in which
-                    the lane lookup does not take the port, and loads the kept result.
-                    A pass that misses waits on the allocation without comparing
-                    again, and the kept way then names the slot that it allocated.
-                    A touch wins over a release in the same cycle and an allocation
-                    over a frame release
+slot state table    written filling with the walk's allocation and valid or bad at
+                    the tile's end
+walk                one lane pass a cycle, while the groups it has reached lead those
+                    that left stage 7 by less than ``LEAD`` (4), a test registered as
+                    in the RTL. A pass whose key and need are in the walk's kept
+                    result touches the kept way without a compare. Any other pass
+                    compares, in a cycle in which no lane key is in the directory's
+                    input register, and loads the kept result. A pass that misses
+                    waits on the allocation without comparing again, and the kept way
+                    then names the slot that it allocated. The credit group moves past
+                    a unit when its last pass is written. A touch wins over a release
+                    in the same cycle and an allocation over a frame release
 fill unit           request queue of 1, 2 outstanding, beats taken only when the
                     write buffer is empty, the buffer written when the arbiter leaves
                     port 0 or after 1 cycle of waiting, valid set after the tile's
@@ -214,19 +214,20 @@ walk units          unit 0 holds groups 0 and 1, units 1 to 3 one group each, so
 pass split          1 or 2 walk passes for units 0 and 1, 1 for units 2 and 3, with one
                     rebase cycle between the passes of a unit, into the walk register
                     (present stage)
-walk register       presented while the credit is below ``LEAD`` (2 groups). A pass
-                    whose tile and set index equal the kept key reuses. It is taken
-                    while fewer than 3 passes are in flight or the prefetcher sees
-                    ``walk_done``, and a pass that compares only in a cycle in which
-                    the lane lookup does not take the port. A pass that compares
-                    loads the kept key
-key, input          the key register and the directory's input register, which never
-                    hold
-compare, skid       compare of the input register against the entries before the
-                    edge, with the fold of the write register's allocation, a skid
-                    register behind the compare register, and the fold again in every
-                    cycle that a pass waits. A pass that reuses is not compared or
-                    folded
+walk register       compares the pass with the kept key as it loads, and numbers the
+                    unit's groups with the unit's last pass. It presents the pass
+                    while the groups numbered lead those that left stage 7 by less
+                    than ``LEAD`` (3), a test registered as in the RTL. A pass that
+                    compares loads the kept key. The pass is taken while fewer than 3
+                    passes are in flight or the write register completes one, and a
+                    pass that compares only in a cycle in which no lane key is in the
+                    directory's input register
+compare, skid       compare of the pass as it is taken against the entries before the
+                    edge, through the port's multiplexer (the lane key's tile when
+                    one is in the input register), with the fold of the write
+                    register's allocation, a skid register behind the compare
+                    register, and the fold again in every cycle that a pass waits. A
+                    pass that reuses is not compared or folded
 allocate            kept hit and way for a pass that reuses, spare entry (lowest free,
                     then a valid entry that is not held, leaving out the entries that
                     the write register allocates or touches), room in the request
@@ -235,20 +236,24 @@ allocate            kept hit and way for a pass that reuses, spare entry (lowest
                     the slot it allocates included
 write               allocation and touch written at the edge that ends the cycle,
                     priority allocate, tile end, touch, frame release, release.
-                    ``walk_done`` reaches the prefetcher a cycle later, which pops
-                    the oldest pass and adds its unit's credit
-slot state table    written filling one cycle after the write register's allocation
-                    and valid at the tile's end. The lanes are served only on a valid
-                    slot state
+                    ``walk_done`` with the pass's unit moves the credit group past the
+                    unit after its last pass, at the same edge
+slot state table    written filling at the same edge as the write register's
+                    allocation, and valid at the tile's end. The lanes are served only
+                    on a valid slot state
 request queue       2 entries, 1 request outstanding, written from the write register
                     with its tag. Another set's allocation places a request that only
                     fills the queue and the link
-lane lookup         stage 1 waits for a credit, then reuses the kept result (same tile
-                    and set index) or takes the port, which the walk then cannot
-                    have in that cycle. Stages 2 and 3 are one step, whose compare
-                    loads the kept way, and stages 4 to 7 are one step that reads
-                    when the slot state is valid. The group that completes there
-                    releases its entries and, at a frame end, its frame's
+lane lookup         stage 1 waits while its group number equals the credit group as
+                    the lane zone's register holds it, then reuses the kept result
+                    (same tile and set index) or sends its key. Stages 2 to 4 move
+                    together. Beside them the key register, the directory's input
+                    register, whose key has the port and is compared there, and the
+                    result register, which never hold, and a result queue of 3.
+                    Stage 4 takes its result from the queue head or the bus, or the
+                    kept way. Stages 5 to 7 are one step that reads when the slot
+                    state is valid, and the group that completes there releases its
+                    entries and, at a frame end, its frame's
 workload            unit 0 with tiles t00 and t01, unit 1 with t10 and t11, and units
                     2 and 3 both with t2, over every choice of the 3 tiles. Group 0
                     reads the first tile of unit 0, group 1 its last tile, group 2
@@ -275,9 +280,11 @@ requests             every filling entry has exactly one request queued or outst
                      every request names a filling entry with its tile and set index, no
                      entry has two, and the queue never overflows
 passes               no walk pass is lost in the skid register, at most 3 are in flight,
-                     the prefetcher's count agrees with the registers from the key
-                     register to its own ``walk_done``, and passes complete in the order
-                     in which they were taken
+                     the directory's count agrees with the compare, skid, allocate and
+                     write registers, and passes complete in the order in which they
+                     were taken
+lane results         the result queue never overflows, and stage 4 takes the result of
+                     its own key
 residency            a lane lookup that takes the port matches, and only an entry that
                      the walk holds for a group at or after its own. The granted pass
                      reads a held entry, its slot state is valid, and the read finds a
@@ -404,10 +411,10 @@ W2  With a request queue of one entry the walk never allocates in two consecutiv
     the write register from the spare choice then passed. With a queue of 2 and one full queue are reached. Both seeded
     set of 2 entries alone the queue can never fill, so the queue check was blind   faults fail it.
     until the requests of other sets were added.
-W3  The credit that the lane lookup needs is added when the prefetcher sees the     Correct as documented. A credit on the
-    ``walk_done`` of a unit's last walk pass, a cycle after its last touch. A       first pass fails the model.
-    credit on an earlier pass lets a lane pass look up an entry that the walk has
-    not yet marked held for its group.
+W3  The credit group moves past a unit at the edge that writes the touches of       Correct as built. Moving it on every
+    its last walk pass, and the lane zone sees it a cycle later. Moved on by an     pass fails the walk model.
+    earlier pass, it lets a lane pass look up a tile that the walk has not yet
+    allocated for its group, and the lane compare misses.
 K1  The tile cache of the revision (one compare port a set shared with the lane     No change.
     lookup first, kept results of both lookups with their valid bits, the lookup
     registered at both ends, the result queue and the slot state table) passes
@@ -423,7 +430,7 @@ K3  The set index must be part of both kept keys. With every tile equal, the las
     touches an entry of the other set index.                                        lookup.
 K4  A lane lookup presented before its credit compares before its unit's walk: the  The lane lookup is presented only with
     group overtakes the walk and the credit order check fails in 2 cycles (pipeline its credit and never waits on the
-    model), or the credit count falls below zero (walk model). If the lookup        port.
+    model), or the lane compare misses its tile (walk model). If the lookup         port.
     instead waits for its credit by holding the port each cycle, the walk never
     gets the port for the pass that gives the credit, and no group is ever read
     from a cold start (both models).
@@ -432,12 +439,19 @@ K5  The walk's kept result must include the slot that its last pass allocated.  
     time.
 K6  The allocation must write filling into the slot state table. Without it a tile  As documented: the filling write comes
     ends on a slot whose state was never written, because the table takes no reset. before the tile's end.
-K7  A result queue of two never overflows in the pipeline model, because with a     The queue of three is derived from the
-    walk lead of two groups at most two lane keys that took the port can be in      stages, not checked. An RTL assertion
-    stages 2 to 4 when a stall is seen.                                             covers it.
-K8  A release that wins over a touch in the same cycle no longer fails the pipeline The walk model still fails on it
-    model. With the lead of two and seven stages from the credit to the release, no (seeded fault), so the rule stays
-    eviction follows before the read.                                               covered.
+K7  The result queue needs three entries. In the walk model unit 0 walks tiles A    The queue has three entries. A queue of
+    and B, unit 1 walks A and B again in two passes, and groups 0, 1 and both       two is a seeded fault of the walk
+    passes of group 2 change the key in turn, so each takes the port, in            model, TC-C12 tests the case and the
+    consecutive cycles. Group 0 waits at stage 5 on its filling tile, and the       RTL asserts it (``a_queue_room``,
+    results of the three passes behind it return while stages 2 to 4 hold: a        ``a_result_order``).
+    queue of two overflows (17 cycles). The pipeline model does not
+    reach the third entry.
+K8  A release that wins over a touch in the same cycle does not fail the pipeline   The walk model fails on it (seeded
+    model, in which the walk touches in the cycle of its compare.                   fault), so the rule stays covered.
+K9  The port's multiplexer gives the lane key the port. A walk pass compared in a   The directory takes a walk pass that
+    cycle with a lane key in the directory's input register gets the lane key's     compares only in a cycle without a
+    match as its own and touches an entry that holds another tile (walk model,      lane key, which the RTL asserts
+    13 cycles).                                                                     (``a_lane_port``).
 T5  The review's designs fail (see the seeded faults). Reading the staged file,     The committed file is sent, the
     head 0 is committed and word 0 is written again in the next access, before      receive buffer copies only a whole
     it is sent: the core receives the new word with the committed words 1 and 2     sequence, and the held register is
@@ -466,26 +480,25 @@ Decisions made where the documents are silent:
   frame on that index has released its entries. The design waits until that
   frame has left the lanes, which is later, so the model covers it.
 * Group numbers do not wrap in the models. The 12-bit numbers of the design
-  stay unique because the walk is at most 4,000 groups ahead of stage 1, up
-  to ten more are numbered in the walk pipeline, and stages 2 to 7 with the
-  skid buffer hold at most seven groups. That bound is argued, not checked.
+  stay unique because at most 4,003 numbered groups have not left stage 7
+  (TRG tile cache, Prefetch walk), so at most 4,004 numbers are in use. That
+  bound is argued, not checked.
 * A kept result covers a pass by the need mask of the lookup that made it,
   not by its hits (K2). The lane lookup sends no need mask, and a walk pass
-  that reuses travels on the walk fields of the key bus beside a lane key.
+  that reuses is taken beside a lane key without a compare.
 * The stall does not reach the directory. Lane results that return while
   stage 4 is held wait in a result queue of three in the lane zone.
-* The directory keeps the walk's kept hit and ways and loads them only when
-  a pass that compared completes. A reusing pass is not folded with the
-  write register's allocation, because that allocation is its own kept way.
-* The request queue takes the tile from the write register's tag. The
-  prefetcher sees ``walk_done`` a cycle late, so the oldest pass in flight
-  is no longer the one in the write register.
+* The directory loads the walk's kept hit and ways when a pass completes.
+  A reusing pass completes with the kept ways themselves, and the fold of
+  the write register's allocation leaves them as they are, so the models
+  neither fold nor reload them for a reusing pass.
+* The request queue and the slot state table take each allocation from the
+  write register, at the same edge as the entry.
 * The slot state table takes no reset, and a tile end written at one edge
   serves lanes from the next cycle. The directory's entries no longer keep
   the bad flag.
-* The walk takes up to four passes in flight with two skid registers. The
-  walk model has three and one, which checks the same rule (the skid holds
-  the limit less two) with fewer states.
+* The walk takes up to three passes in flight with one skid register, as
+  the walk model has.
 
 Seeded faults
 -------------
@@ -494,14 +507,12 @@ A model whose checks never fail proves little, so ``make model-seeded`` runs
 each model with one fault written into it, and passes only if every faulty
 model fails. The faults of the review's designs, and the take while the
 receive buffer is full, pass only if the model fails on the check named
-below. With ``MODEL_THREADS=3`` the cache models' faults were all caught in
-about six minutes, and the transfer model's 10 in about ten minutes, each
-by the check below (with more than one thread the first check to fail can
-differ between runs).
-
-Two faults of the pipeline model were dropped with the shared port, because
-it can no longer reach them (K7 and K8): a result queue of two, and a
-release that wins over a touch. The walk model keeps the second.
+below. ``make model-seeded MODEL_THREADS=3`` on commit 2c57449 caught all
+42 faults, 32 of the cache models and 10 of the transfer model, in about
+seven minutes, each by the check below (with more than one thread the first
+check to fail can differ between runs). The pipeline model reaches neither
+a result queue of two nor a release that wins over a touch (K7 and K8), so
+both are faults of the walk model.
 
 ===================== ================================================ ===============================================
 model                 fault                                            caught by
@@ -521,7 +532,9 @@ cache pipeline        a lane lookup that waits for its credit by       liveness:
                       comparing each cycle
 cache pipeline        a kept walk result reused across a set index     walk reuses a way that holds another tile
                       change
-cache pipeline        walk misses the second pass of a wide group      eviction of an entry still needed
+cache pipeline        stage 4 takes the bus result while older         lane result out of order
+                      results wait
+cache pipeline        walk misses the second pass of a wide group      lane lookup misses a needed tile
 register transfer     ``presetn`` of three ``clk`` edges               held register changed while the core could take
 register transfer     ``rst_n`` of one ``pclk`` edge                   held register changed while the core could take
 register transfer     no resend after a core reset                     core holds the committed set
@@ -544,18 +557,24 @@ walk                  spare choice ignores the write register's        allocatio
 walk                  spare choice ignores the write register's touch  allocation of an entry that is filling or held
 walk                  queue room ignores the write register's          request queue overflow
                       allocation
-walk                  take ignores the limit of passes in flight       at most three passes in flight
-walk                  credit on the first walk pass of a unit          lane lookup misses a needed tile
+walk                  take ignores the limit of passes in flight       walk pass lost in the skid register
+walk                  credit group moved on by every walk pass of a    lane lookup misses a needed tile
+                      unit
 walk                  release wins over a touch in the same cycle      eviction of an entry still needed
 walk                  no frame gate on the row descriptors             frame release while a walk pass of its set
                                                                        index is under way
+walk                  walk compares while a lane key is in the         touch of an entry that holds another tile
+                      directory's input register
+walk                  stage 4 takes the bus result while older         lane result out of order
+                      results wait
+walk                  a result queue of two                            result queue overflow (required)
 walk                  the walk's kept result leaves out the slot it    one entry per tile and set index
                       allocated
 walk                  a kept walk result reused across a set index     touch of an entry that holds another tile
                       change
 walk                  a kept lane result reused across a set index     frame release of an entry still needed
                       change
-walk                  a lane lookup presented before its credit        credit count below zero (range check)
+walk                  a lane lookup presented before its credit        lane lookup misses a needed tile
 walk                  a lane lookup that waits for its credit by       liveness: every group is read
                       comparing each cycle
 walk                  allocation leaves the slot state as it was       tile end on a slot state never written
@@ -579,14 +598,25 @@ What the models leave out
 * Three of the four directory sets, the per-lane split of a pass beyond two
   lane groups (lanes on the modeled tile and lanes on other sets), the group
   buffer in front of stage 1, stages 8 and 9 and the lanes.
-* In the pipeline model: the walk's own pipeline. Its compare and allocation
-  take one cycle, and its use of the port is counted in the cycle of its
-  compare, not two cycles later. The walk model has the walk's registers.
+* In the pipeline model: the walk's own pipeline. It has no walk register,
+  compare, allocate or write register: a walk step compares in a cycle
+  without a lane key in the input register, allocates or touches, and
+  writes the entry, the request queue and the slot state table at the end
+  of that cycle, which is three cycles earlier than in the RTL. The credit
+  group then moves at the same edge, and the lead counts the groups that
+  the walk has reached, not those that its walk register has numbered. The
+  walk model has the walk's registers.
+* In the pipeline model: the arbiter reads the slot state table at stage 5.
+  The RTL reads it at stage 4 and updates its copies in the skid and stage
+  5 registers with every tile end, which gives the same state in every
+  cycle (TRG tile cache, Arbitration at stage 5). RTL assertions check the
+  copies against the tile ends.
 * The sizes of the design: 32 entries, 16 outstanding requests, a request
-  queue of 16, 4,000 groups of walk lead, a 16-cycle write wait and four
-  walk passes in flight with two skid registers are 2, 2, 2 (1 in the
-  pipeline model), 2, 1, and three with one. The lead of two leaves the third
-  entry of the result queue unreached (K7).
+  queue of 16, 4,000 groups of lead and a 16-cycle write wait are 2, 2 (1
+  in the walk model), 2 (1 in the pipeline model), 4 in the pipeline model
+  and 3 in the walk model, and 1. Three walk passes in flight with one skid
+  register are as in the design. The pipeline model does not reach the
+  third entry of the result queue, and the walk model does (K7).
 * Core resets in the cache models. A core reset frees every entry and resets
   the fetch unit with the core, so it only restarts from the cold start that
   both models begin with.
@@ -603,27 +633,28 @@ What the models leave out
   what TRG tile cache states and the seeded fault of the pipeline model
   checks.
 * In the walk model: the fill beats, fill faults and the write wait (a tile
-  ends in one step), the lane lookup's stages 2 and 3 as separate stages,
-  its result queue, stages 4 to 7 as separate stages and the skid buffer of
-  stage 5 (the pipeline model has them), need masks (every lane pass and
-  walk pass needs its tile of the modeled set), rows of more than one unit,
-  a tile of its own for the third frame, the lead limit of 4,000 groups (2
-  here), 16 requests outstanding (1) and a queue of 16 (2). The dir_pass
-  input buffer and its output register are left out, because the free
-  arrival of rows covers their timing.
+  ends in one step), stages 5 to 7 as separate stages, the skid buffer of
+  stage 5 and the stall seen a cycle late (stages 1 to 4 hold in the cycle
+  in which the granted pass is not served), which the pipeline model has,
+  need masks (every lane pass and walk pass needs its tile of the modeled
+  set), rows of more than one unit, a tile of its own for the third frame,
+  16 requests outstanding (1) and a queue of 16 (2). The pass split's input
+  buffer and its output register are left out, because the free arrival of
+  rows covers their timing.
 * In the transfer model: 6 heads and 12 words (2 and 3 here), refused
   commits, which change nothing, the ``written`` bits (software writes every
   word before a commit), the frame sequencer's choice of head (any head that
   holds a set, at any edge) and its one-cycle bus register. The stalls of a
   copy or a load, which the RTL does not have, cover more orders than the
   RTL allows.
-* The RTL of the shared compare port. The port, the kept results, the
-  result queue and the slot state table were modeled from TRG tile cache
-  before their RTL. The earlier models were written while the RTL of the
-  same units was being written and were brought in line with its rules
-  afterwards, and the hold of a set transfer during the frame sequencer's
-  copy was modeled after the RTL had it.
-  The transfer word by word was modeled before its RTL.
+* The RTL's order of work. The shared port, the kept results, the result
+  queue and the slot state table were modeled from TRG tile cache before
+  their RTL, and the walk path, the credit group and the lead limit were
+  brought to the RTL afterwards. The earlier models were written while the
+  RTL of the same units was being written and were brought in line with its
+  rules afterwards, and the hold of a set transfer during the frame
+  sequencer's copy was modeled after the RTL had it. The transfer word by
+  word was modeled before its RTL.
 
 Testbench cases
 ---------------
@@ -713,42 +744,71 @@ TC-C10  Lookup waits (K4): a cold start after reset and a head change to disjoin
         fill latency at 500 cycles. The first group must wait at stage 1 for its credit without
         taking the port, the walk must keep the port on every cycle the lanes leave free, and a
         watchdog on the first beat must not fire. The RTL asserts that no lane key is ever
-        refused the port.
+        refused the port (``a_lane_port``).
 TC-C11  Full set with the lane lookup on the port (R3-1): one post per pixel at heading 0, so
         every group has a new first tile and takes the port in every cycle that it issues, while
         the walk waits on a full set. Every row must complete (watchdog per row) with the right
         pixels.
-TC-C12  Results queued under a stall (K7): one post per pixel, a tile end delayed so that stage 5
-        stalls on a filling tile while the next three groups, each with a new first tile, are in
-        stages 2 to 4. Pixels must equal the reference model, and the RTL asserts that the result
-        queue never takes a fourth result and that stage 4 takes the results in order.
+TC-C12  Results queued under a stall (K7): below four pixels per post, with the fill latency at
+        500 cycles, a group whose window alternates between two tiles of one set in its two
+        passes, behind a group that waits at stage 5 on its filling tile. The skid buffer and
+        stages 2 to 4 then hold four passes, each with a new first tile, so three results queue.
+        Pixels must equal the reference model, and the RTL asserts that the result queue never
+        takes a fourth result (``a_queue_room``), that every pass in stages 2 to 4 that took the
+        port has exactly one result on its way or queued (``a_result_count``), and that stage 4
+        takes the oldest (``a_result_order``).
 TC-C13  Walk kept result with an allocation (K5): below four pixels per post, a unit whose walk
         pass misses a tile, followed by a walk pass with the same first tile and a need within
         it. The tile must be requested once (count ``fill_req`` handshakes per tile), and the RTL
-        asserts one entry per tile and set index.
+        asserts that a lookup matches at most one entry of a set (``a_one_match``).
 TC-C14  Slot state on reallocation (K6): at one post per pixel with the fill latency at 500
         cycles, slots are evicted and reallocated while their old tiles are valid. The lanes of
-        each new tile must wait for its fill, and the RTL asserts that every grant finds its
-        slot's state valid or bad, and that every tile end finds it filling.
+        each new tile must wait for its fill, and the RTL asserts that every tile end finds its
+        slot state and its entry filling (``a_end_filling`` in the slot state table and the
+        directory) and the arbiter's copies of the state filling (``a_copy_filling``,
+        ``a_skid_copy_filling``).
+TC-C15  Walk compares beside lane keys (K9): one post per pixel at heading 0 after a head change to
+        disjoint tiles, so that lane keys reach the directory's input register in most cycles while
+        the walk still has passes that compare. Every tile must be requested once per frame (count
+        ``fill_req`` handshakes per tile), pixels must equal the reference model, and the RTL
+        asserts that a comparing walk pass is never taken beside a lane key (``a_lane_port``) and
+        that every touch finds the tile that its pass compared (``a_touch_tag``).
 ======= =========================================================================================
 
-The races that a testbench reaches only by chance are best kept as RTL
-assertions, which the workload runs then check in every cycle:
+The races that a testbench reaches only by chance are kept as RTL
+assertions, which every testbench run checks in every cycle.
 
-* A slot read at stage 7 is valid and holds the tag that its pass compared.
-* A fill write goes to a filling slot only.
-* A frame release finds no filling entry of its set index.
-* At most one entry of a set matches a lookup.
-* An entry that a pass in stages 2 to 5 compared stays held, and the last
-  group it names is not older than the pass's group.
-* The queue of requests never takes a push while full, and no walk pass is
-  taken while the compare and skid registers are both full and the compare
-  register does not move.
-* A touch from the write register finds the entry with the tag that the
-  pass compared, or for a reusing pass the tag of its kept key.
-* A lane result never misses a tile of its pass's need mask, and a lane key
-  is never refused the port.
-* The result queue never takes a result while full, and stage 4 takes the
-  results in the order of their keys.
-* A grant finds its slot's state valid or bad, and a tile end finds it
-  filling.
+================================================================== ==================================
+check                                                              assertion (module)
+================================================================== ==================================
+a lane result never misses a tile of its pass's need mask          ``a_lookup_hits`` (dir_lookup)
+the result queue never takes a result while full                   ``a_queue_room`` (dir_lookup)
+every pass in stages 2 to 4 that took the port has exactly one     ``a_result_count`` (dir_lookup)
+result on its way or queued
+stage 4 takes the oldest waiting result, so the results are taken  ``a_result_order`` (dir_lookup)
+in the order of their keys
+a lane key is never refused the port                               ``a_lane_port`` (tile_dir)
+a lookup matches at most one entry of a set                        ``a_one_match`` (tile_dir)
+an allocation takes only a free entry or a valid entry that is not ``a_allocate_spare`` (tile_dir)
+held
+a touch finds the tile that its pass compared, or for a reusing    ``a_touch_tag`` (tile_dir)
+pass the tile of its kept key
+a reusing walk pass finds every set of its need in the kept ways   ``a_reuse_covered`` (tile_dir)
+a tile end finds its entry filling                                 ``a_end_filling`` (tile_dir)
+a frame release finds no filling entry of its set index            ``a_release_filled`` (tile_dir)
+no walk pass is taken while the compare and skid registers are     ``a_skid_room`` (tile_dir)
+both full and the compare register does not move
+the request queue never takes a push while full                    ``a_request_room`` (prefetch)
+a tile end finds its slot state filling                            ``a_end_filling`` (slot_state)
+a tile end on a slot that a waiting pass needs finds the pass's    ``a_copy_filling``,
+copy of the state filling                                          ``a_skid_copy_filling``
+                                                                   (bank_arbiter)
+================================================================== ==================================
+
+Three checks of the models have no RTL assertion. A read at stage 7 of the
+tag that its pass compared would need the key carried beside the slot
+numbers through stages 5 to 7. A fill write to a filling slot only is not
+seen by the directory, which sees the tile's end (``a_end_filling``). An
+entry that a pass in stages 2 to 5 compared staying held for the pass's
+group would need the group number beside each pass. The models check all
+three.
