@@ -33,7 +33,7 @@ model                   states      time     verdict
 ``config_transfer.m``   2,475,834   167 s    pass
 ======================= =========== ======== =======
 
-The figures are from ``make model MODEL_THREADS=3`` on commit 2c57449,
+The figures are from ``make model MODEL_THREADS=3`` on commit 19445d3,
 which brought the pipeline and walk models to the walk path of the RTL
 (about six minutes in all). Times include the liveness pass, which runs on
 one thread and takes most of the time, and were taken while other jobs
@@ -507,7 +507,7 @@ A model whose checks never fail proves little, so ``make model-seeded`` runs
 each model with one fault written into it, and passes only if every faulty
 model fails. The faults of the review's designs, and the take while the
 receive buffer is full, pass only if the model fails on the check named
-below. ``make model-seeded MODEL_THREADS=3`` on commit 2c57449 caught all
+below. ``make model-seeded MODEL_THREADS=3`` on commit 19445d3 caught all
 42 faults, 32 of the cache models and 10 of the transfer model, in about
 seven minutes, each by the check below (with more than one thread the first
 check to fail can differ between runs). The pipeline model reaches neither

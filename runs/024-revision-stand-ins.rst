@@ -30,10 +30,10 @@ Three patches in ``runs/024/`` apply to commit 8220e5e, in this order, with
   already, so this moves 1,680 of the design's 25,912 flops to the flop
   without reset.
 
-The scan change is a flow change, committed as e7b182a: each chain starts and
+The scan change is a flow change, committed as fc158cf: each chain starts and
 ends on the flops nearest its own ``scan_in`` and ``scan_out`` pins, with its
 strip of flops between them, so that neither port path leaves the west edge.
-The trials ran ``make grt`` on e7b182a with the patches in and the flow's
+The trials ran ``make grt`` on fc158cf with the patches in and the flow's
 thread count at 4, in build folders of their own. ``placer-seed-2.patch`` gives seed 2, and with 3 in place of 2
 seed 3. Synthesis ran once a netlist and each seed reused it.
 
