@@ -59,8 +59,8 @@ Sizing
 ``LANES`` is a constant of the package ``trg_pkg``, planned at 8 and accepted
 from 3 to 10. It is set from the first full synthesis to bring the block
 nearest 90,000 standard cells. The cell counts by unit are recorded in the
-run records. At 8 lanes the block is estimated at about 99,000 cells, of
-which the directory, with one compare port a set, is about 22,000. With two
+run records. At 8 lanes the block synthesizes to 97,104 cells, of which
+the directory, with one compare port a set, has 19,378 (run 025). With two
 compare ports a set it synthesized to 25,582 cells (run 022). Seven lanes
 would give 4.2 pixels a cycle, short of the 4.37 that six heads need, so
 ``LANES`` stays at 8.
@@ -105,8 +105,8 @@ which the pin clears directly and which takes the synchronizer's output as
 its release. Every region leaves reset on the same edge, two ``clk`` edges
 after the synchronizer, and the recovery path from a stage to the registers
 of its region stays within the region, where one net from the synchronizer
-along the strip missed recovery at ss by 0.97 ns on the global route of the
-revision's first layout trial. The reset wrappers pass the reset pin straight
+along the strip missed recovery at ss by 0.97 ns at global route (run 025,
+trial b). The reset wrappers pass the reset pin straight
 through while ``scan_mode`` is 1. ``scan_mode`` is held at 1 through load, capture and
 unload, so neither shifting through the synchronizer flops nor a capture
 cycle resets a domain from a scan flop.
@@ -329,10 +329,12 @@ every port 0 faces the north or south edge. The FIFO macros are mirrored so
 that their write ports face the spine and their read ports the south edge,
 where each half of ``pix_tdata`` leaves under the macro that holds it. The
 alert macros stand at the row ends, so that beside the lane zone a bank
-stands over each FIFO macro (814 um together). The banks and alert macros
-stand 15 um from the core edge and the FIFO macros 40 um, which leaves room
-for the output queue under them. The spine is then 271 um high at its
-narrowest (beside the alert macros) and 290 um beside the lane zone. The
+stands over each FIFO macro (814 um together). The banks stand 25 um and the
+alert macros 20 um from the core edge, because each bank's port-0 nets run
+along that band to their pins (at 15 um the west bands overflowed on them,
+run 025), and the FIFO macros 40 um, which leaves room
+for the output queue under them. The spine is then 264 um high at its
+narrowest (beside the alert macros) and 280 um beside the lane zone. The
 channels between macros are 60 um wide, and the lane zone is 788 um wide.
 
 Regions
@@ -362,46 +364,51 @@ only the lane tags' fields of each set, which travel on the row link. The
 prefetcher's walk pass stands in the lane zone, because the directory and
 the rest of the prefetcher already fill the east region.
 
-The region table of the last layout (run 018) is below. Densities count
-standard cells, taps included, over the area free of macros and keep-outs.
+The region table of the last layout (run 025, trial g, placed at global
+route) is below, with run 018's beside it. Densities count standard cells,
+taps included, over the area free of macros and keep-outs.
 
-===================================== ========= ========== ======== =======
-zone                                  cells     free area  density  limit
+===================================== ========= ========== ======== ======== =======
+zone                                  cells     free area  density  run 018  limit
                                       mm2       mm2
-===================================== ========= ========== ======== =======
-lane zone                             0.643     0.920      69.9%    62%
-west spine within 300 um of the zone  0.040     0.078      50.9%    62%
-east spine within 300 um of the zone  0.059     0.078      75.3%    62%
-rest of the west                      0.313     0.592      52.8%    68%
-rest of the east                      0.418     0.592      70.6%    68%
-===================================== ========= ========== ======== =======
+===================================== ========= ========== ======== ======== =======
+lane zone                             0.686     0.920      74.5%    69.9%    62%
+west spine within 300 um of the zone  0.042     0.076      55.1%    50.9%    62%
+east spine within 300 um of the zone  0.047     0.076      61.4%    75.3%    62%
+rest of the west                      0.333     0.594      56.1%    52.8%    68%
+rest of the east                      0.355     0.594      59.7%    70.6%    68%
+===================================== ========= ========== ======== ======== =======
 
-By unit, the placed areas (after scan and repair) are 0.325 mm2 for the
-directory, 0.222 for the lanes, 0.104 for the lane post select, 0.096 for
-the register sets' crossings, 0.092 and 0.066 for the prefetcher's walk pass
-and the rest of it, 0.083 for the row mapper, 0.068 for the APB slave, and
-0.055 for the lookup's pass, with 0.096 mm2 of cells added by repair and
-ties. The ECO's 3% (0.04 mm2) and the margin strips are not left free in the
-east region or the lane zone, which stand above their limits. Run 011 to run
-014 and run 017 record the attempts. Moving the prefetcher's walk into the
-west region brought the east region within its limit in run 017, but the
-east spine still overflowed there, and the west spine then overflowed too.
+By unit, the placed areas (after scan and placement repair, before the
+clock tree) are 0.270 mm2 for the directory, 0.230 for the lanes, 0.117 for
+the APB slave with its word files, 0.103 for the lane post select, 0.088
+and 0.053 for the prefetcher's walk pass and the rest of it, 0.083 for the
+row mapper, 0.068 for the register set store and 0.054 for the lookup's
+pass, with 0.129 mm2 of cells added by repair and ties (run 025, trial g).
+The lane zone stands above its limit, and the east region is within its
+limits but overflows on the global route. Runs 011 to 014, 017 and 025
+record the attempts. Moving the prefetcher's walk out of the lane zone
+brought the zone within 3 points of its limit in run 025 (trial d), but
+doubled the overflow, because the walk's 160 nets to the rest of the
+prefetcher then ran through the east spine.
 
 Area by stage
 ~~~~~~~~~~~~~
 
-=============================== ============= ========
-stage                           cell area mm2 growth
-=============================== ============= ========
-synthesis                       1.190
-scan flops and taps             1.387         +16.6%
-placement and repair            1.473         +6.2%
-clock tree and hold             1.532         +4.0%
-routing repair and hold         1.602         +4.6%
-=============================== ============= ========
+=============================== ============= ======== ============= ========
+stage                           run 025       growth   run 018       growth
+                                cell area mm2          cell area mm2
+=============================== ============= ======== ============= ========
+synthesis                       1.175                  1.190
+scan flops and taps             1.378         +17.3%   1.387         +16.6%
+placement and repair            1.463         +6.2%    1.473         +6.2%
+clock tree and hold             -                      1.532         +4.0%
+routing repair and hold         -                      1.602         +4.6%
+=============================== ============= ======== ============= ========
 
-The figures are run 018's (``make final`` writes them to
-``build/flow/reports/area_by_stage.txt``). Synthesis keeps a margin of 0.3 ns
+Run 025's figures are its trial g's, which stopped at global route, and run
+018's come from ``make final``, which writes them to
+``build/flow/reports/area_by_stage.txt``. Synthesis keeps a margin of 0.3 ns
 for the scan flops (about 0.2 ns of setup and clock to output at the slow
 corner) and sizing, and prices wire against area, which took the netlist
 from 108,267 to 98,840 cells for 2.6% more cell area and halved the global-route
@@ -413,8 +420,8 @@ own limit of 1.5 ns at the slow corner, which leaves room for the kit
 update's capacitance. With 0.75 ns, placement repair added 11,600 buffers
 (0.11 mm2) in run 015, and placement grew the area by 12.7% against 6.2%.
 The SRAM address and mask pins are held to 0.75 ns in the flow's copy of
-their views. Placed, the design needs 1.47 mm2 against the 1.36 mm2 that the
-revision's region table assumes.
+their views. Placed, the design needs 1.463 mm2 (run 025) against the 1.36
+mm2 that the plan's region table assumes.
 
 Track budget
 ~~~~~~~~~~~~
