@@ -708,6 +708,8 @@
       case ($urandom_range(3))
         0: begin
           write_head(head, random_regs(8 * (1 + $urandom_range(31)), 1 + $urandom_range(15), 0.5, 32.0));
+          // a commit while the head's last set is still crossing is refused, as the interface states
+          wait_commit(6'b1 << head);
           commit(6'b1 << head);
         end
         1: begin
