@@ -32,6 +32,7 @@
     "rtl/sync_bit.sv",
     "rtl/tile_dir.sv",
     "rtl/trg.sv",
+    "rtl/walk_pass.sv",
     "rtl/word_file.sv",
     "rtl/xbar_select.sv",
     "rtl/xbar_side.sv"

@@ -314,27 +314,7 @@ Walk pipeline
 The walk is pipelined so that the compare, the allocation choice and the
 entry writes each take a whole cycle.
 
-============== ==============================================================
-stage          work
-============== ==============================================================
-pass           walk pass split, first tile and need mask of the pass (output
-               register of the prefetcher's pass split, in the lane zone)
-walk register  first tile and the tile after it in each axis, need mask by
-               set, level, set index, the unit's last group number and last
-               flag, and whether the pass compares (walk register in the
-               prefetcher)
-compare        compare of a pass that is taken with a compare, hit and way
-               of each set, or no compare for a pass that reuses (compare
-               register, with one skid register)
-allocate       kept ways for a pass that reuses, spare entry of each set,
-               allocation of the first missing set, completion of the pass,
-               kept ways loaded when a pass completes (allocate register)
-write          one-hot allocate and touch vectors that enable the entries'
-               clock gates, tag and last group data, ``walk_done`` with the
-               pass's group and last flag, and the allocation to the request
-               queue and the slot state table (write register)
-============== ==============================================================
-
+============== =======================================================
 The directory takes the pass in the walk register when fewer than three
 passes are in flight, or when the write register completes a pass in that
 cycle, and, for a pass that compares, when its input register holds no lane

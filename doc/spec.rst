@@ -362,7 +362,10 @@ The frame sequencer stays in the west region beside the register sets,
 because its two active sets feed the row mapper there. The lane zone needs
 only the lane tags' fields of each set, which travel on the row link. The
 prefetcher's walk pass stands in the lane zone, because the directory and
-the rest of the prefetcher already fill the east region.
+the rest of the prefetcher already fill the east region. It holds the
+prefetcher's row buffer and row walk as well, so the row descriptors stay in
+the lane zone, and only its passes (37 wires) cross the east boundary, into a
+queue that registers them where they arrive.
 
 The region table of the last layout (run 025, trial g, placed at global
 route) is below, with run 018's beside it. Densities count standard cells,

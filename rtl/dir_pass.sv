@@ -3,7 +3,9 @@ module dir_pass #(
   parameter int SIDE_WIDTH = 1,
   // largest post offset in a pass; 2 gives the 4x4 read window, 6 the 2x2 tiles of a walk
   parameter int SPAN = 2,
-  parameter bit TILES_ONLY = 1'b0
+  parameter bit TILES_ONLY = 1'b0,
+  // 0 where the source holds its group until in_ready, so the lane offsets start from its registers
+  parameter bit BUFFERED = 1'b1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -49,15 +51,6 @@ module dir_pass #(
   output logic [SIDE_WIDTH-1:0] out_side
 );
 
-  // input buffer, so that in_ready comes from a register
-  logic buf_valid;
-  logic [31:0] buf_u;
-  logic [31:0] buf_v;
-  logic [31:0] buf_du;
-  logic [31:0] buf_dv;
-  logic [SIDE_WIDTH-1:0] buf_side;
-  logic [LANES-1:0] buf_skip;
-
   logic src_valid;
   logic [31:0] src_u;
   logic [31:0] src_v;
@@ -77,15 +70,60 @@ module dir_pass #(
     end
   end
 
-  // the source also sees a pass that waits downstream, or a split, one cycle late
-  assign in_ready = alive && !buf_valid && !in_hold && !s1_rebase;
-  assign src_valid = buf_valid || (in_valid && in_ready);
-  assign src_u = buf_valid ? buf_u : in_u;
-  assign src_v = buf_valid ? buf_v : in_v;
-  assign src_du = buf_valid ? buf_du : in_du;
-  assign src_dv = buf_valid ? buf_dv : in_dv;
-  assign src_side = buf_valid ? buf_side : in_side;
-  assign src_skip = buf_valid ? buf_skip : in_skip;
+  logic s1_rebase;
+  logic s1_free;
+  logic s1_load;
+
+  // the source also sees a pass that waits downstream, or a split, one cycle late; the input
+  // buffer lets in_ready come from a register
+  if (BUFFERED) begin : g_source
+    logic buf_valid;
+    logic [31:0] buf_u;
+    logic [31:0] buf_v;
+    logic [31:0] buf_du;
+    logic [31:0] buf_dv;
+    logic [SIDE_WIDTH-1:0] buf_side;
+    logic [LANES-1:0] buf_skip;
+
+    assign in_ready = alive && !buf_valid && !in_hold && !s1_rebase;
+    assign src_valid = buf_valid || (in_valid && in_ready);
+    assign src_u = buf_valid ? buf_u : in_u;
+    assign src_v = buf_valid ? buf_v : in_v;
+    assign src_du = buf_valid ? buf_du : in_du;
+    assign src_dv = buf_valid ? buf_dv : in_dv;
+    assign src_side = buf_valid ? buf_side : in_side;
+    assign src_skip = buf_valid ? buf_skip : in_skip;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buf_valid <= 1'b0;
+      end else if (buf_valid) begin
+        buf_valid <= !s1_load;
+      end else begin
+        buf_valid <= in_valid && in_ready && !s1_load;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!buf_valid) begin
+        buf_u <= in_u;
+        buf_v <= in_v;
+        buf_du <= in_du;
+        buf_dv <= in_dv;
+        buf_side <= in_side;
+        buf_skip <= in_skip;
+      end
+    end
+  end else begin : g_source
+    assign in_ready = alive && !in_hold && s1_free;
+    assign src_valid = in_valid && in_ready;
+    assign src_u = in_u;
+    assign src_v = in_v;
+    assign src_du = in_du;
+    assign src_dv = in_dv;
+    assign src_side = in_side;
+    assign src_skip = in_skip;
+  end
 
   // lane offsets from lane 0, in whole posts, and fractions
   logic [LANES-1:0][7:0] load_dx;
@@ -108,7 +146,6 @@ module dir_pass #(
 
   // stage 1 register
   logic s1_valid;
-  logic s1_rebase;
   logic [LANES-1:0] s1_served;
   logic [15:0] s1_xb;
   logic [15:0] s1_yb;
@@ -267,8 +304,6 @@ module dir_pass #(
   // pass issue and rebase
   logic out_free;
   logic pass_last;
-  logic s1_free;
-  logic s1_load;
 
   assign out_free = !out_valid || out_take;
   assign issue = s1_valid && !s1_rebase && out_free && issue_allow;
@@ -300,26 +335,6 @@ module dir_pass #(
     rebased_yb = s1_yb + {{8{base_dy[7]}}, base_dy};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buf_valid <= 1'b0;
-    end else if (buf_valid) begin
-      buf_valid <= !s1_load;
-    end else begin
-      buf_valid <= in_valid && in_ready && !s1_load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!buf_valid) begin
-      buf_u <= in_u;
-      buf_v <= in_v;
-      buf_du <= in_du;
-      buf_dv <= in_dv;
-      buf_side <= in_side;
-      buf_skip <= in_skip;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

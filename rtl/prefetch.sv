@@ -54,151 +54,89 @@ module prefetch
 );
 
   localparam int LEAD_LIMIT = 4000;
-
-  // the walk takes two groups at a time, so that it gains on the lanes after every wait
-  localparam int UNIT = 2 * LANES;
   localparam int QUEUE_DEPTH = 16;
 
-  logic row_valid;
-  row_desc_t row;
-  logic row_ready;
+  // The walk pass stands in the lane zone with its row buffer, so that only passes cross to the
+  // east. They are registered here in a queue of two, whose room goes back from a register, and
+  // the queue's head is the only source of the walk register.
+  logic pass_valid;
+  logic pass_room;
+  logic pass_take;
+  logic [12:0] pass_tile_x;
+  logic [12:0] pass_tile_y;
+  logic [3:0] pass_need;
+  logic pass_last_in;
+  logic [4:0] pass_side_in;
 
-  row_link_receive #(
-    .KIND(LINK_PREFETCH_ROW),
-    .DEPTH(PREFETCH_ROWS)
-  ) u_receive (
+  walk_pass u_pass (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(pass_rst_n),
     .scan_en(scan_en),
     .link_valid(link_valid),
     .link_kind(link_kind),
     .link_data(link_data),
-    .row_valid(row_valid),
-    .row(row),
-    .row_ready(row_ready),
-    .credit(link_credit)
+    .link_credit(link_credit),
+    .pass_valid(pass_valid),
+    .pass_room(pass_room),
+    .pass_tile_x(pass_tile_x),
+    .pass_tile_y(pass_tile_y),
+    .pass_need(pass_need),
+    .pass_last(pass_last_in),
+    .pass_side(pass_side_in)
   );
 
-  // row being walked
-  logic row_active;
-  logic [31:0] group_u;
-  logic [31:0] group_v;
-  logic [31:0] row_du;
-  logic [31:0] row_dv;
-  logic [31:0] step_u;
-  logic [31:0] step_v;
-  logic [10:0] column;
-  logic [10:0] width;
-  logic [2:0] level;
-  logic frame;
+  // pass queue
+  logic [1:0][12:0] queued_tile_x;
+  logic [1:0][12:0] queued_tile_y;
+  logic [1:0][3:0] queued_need;
+  logic [1:0] queued_last;
+  logic [1:0][4:0] queued_side;
+  logic [1:0] passes_queued;
+  logic pass_write;
+  logic pass_read;
+  logic load;
 
-  logic group_ready;
-  logic group_send;
-  logic row_last_group;
-
-  logic alive;
+  assign pass_room = passes_queued != 2'd2;
+  assign pass_take = pass_valid && pass_room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alive <= 1'b0;
+      passes_queued <= 2'd0;
+      pass_write <= 1'b0;
+      pass_read <= 1'b0;
     end else begin
-      alive <= 1'b1;
-    end
-  end
-
-  assign row_ready = alive && !row_active;
-  assign group_send = row_active && group_ready;
-  logic pair;
-
-  assign pair = ({1'b0, column} + 12'(LANES)) < {1'b0, width};
-  assign row_last_group = ({1'b0, column} + 12'(UNIT)) >= {1'b0, width};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_active <= 1'b0;
-    end else if (row_valid && row_ready) begin
-      row_active <= 1'b1;
-    end else if (group_send && row_last_group) begin
-      row_active <= 1'b0;
+      passes_queued <= passes_queued + {1'b0, pass_take} - {1'b0, load};
+      if (pass_take) begin
+        pass_write <= !pass_write;
+      end
+      if (load) begin
+        pass_read <= !pass_read;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_valid && row_ready) begin
-      group_u <= row.u;
-      group_v <= row.v;
-      row_du <= row.du;
-      row_dv <= row.dv;
-      step_u <= row.du * UNIT;
-      step_v <= row.dv * UNIT;
-      column <= 11'd0;
-      width <= row.width;
-      level <= row.level;
-      frame <= row.set_index;
-    end else if (group_send) begin
-      group_u <= group_u + step_u;
-      group_v <= group_v + step_v;
-      column <= column + 11'(UNIT);
+    if (pass_take) begin
+      queued_tile_x[pass_write] <= pass_tile_x;
+      queued_tile_y[pass_write] <= pass_tile_y;
+      queued_need[pass_write] <= pass_need;
+      queued_last[pass_write] <= pass_last_in;
+      queued_side[pass_write] <= pass_side_in;
     end
   end
 
-  // passes of each group, as the lanes will take them
-  logic pass_valid;
-  logic pass_take;
+  // pass offered to the walk register
   logic [12:0] tile_x;
   logic [12:0] tile_y;
   logic [3:0] need;
   logic pass_last;
   logic [4:0] pass_side;
-  logic [UNIT-1:0] skip;
 
-  assign skip = pair ? '0 : {{LANES{1'b1}}, {LANES{1'b0}}};
-
-  dir_pass #(
-    .LANES(UNIT),
-    .SIDE_WIDTH(5),
-    .SPAN(6),
-    .TILES_ONLY(1'b1)
-  ) u_pass (
-    .clk(clk),
-    .rst_n(pass_rst_n),
-    .in_valid(row_active),
-    .in_ready(group_ready),
-    .in_hold(1'b0),
-    .in_u(group_u),
-    .in_v(group_v),
-    .in_du(row_du),
-    .in_dv(row_dv),
-    .in_side({pair, level, frame}),
-    .in_skip(skip),
-    .issue_allow(1'b1),
-    .issue(),
-    .stuck(),
-    .next_tile_x(),
-    .next_tile_y(),
-    .next_need(),
-    .next_last(),
-    .next_side(),
-    .out_valid(pass_valid),
-    .out_take(pass_take),
-    .out_tile_x(tile_x),
-    .out_tile_y(tile_y),
-    .out_need(need),
-    .out_wx(),
-    .out_wy(),
-    .out_ax(),
-    .out_ay(),
-    .out_lanes(),
-    .out_dx(),
-    .out_dy(),
-    .out_fx(),
-    .out_fy(),
-    .out_bdx(),
-    .out_bdy(),
-    .out_pair(),
-    .out_last(pass_last),
-    .out_side(pass_side)
-  );
+  assign tile_x = queued_tile_x[pass_read];
+  assign tile_y = queued_tile_y[pass_read];
+  assign need = queued_need[pass_read];
+  assign pass_last = queued_last[pass_read];
+  assign pass_side = queued_side[pass_read];
 
   // need by directory set, set = {tile_y[0], tile_x[0]}
   logic [3:0] set_need;
@@ -233,7 +171,7 @@ module prefetch
   assign groups = pass_side[4] ? 2'd2 : 2'd1;
   assign walk_valid = w2_valid && !lead_full;
   assign take = walk_compare_take || walk_reuse_take;
-  assign pass_take = pass_valid && (!w2_valid || take);
+  assign load = (passes_queued != 2'd0) && (!w2_valid || take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,22 +179,22 @@ module prefetch
       group_count <= 12'd0;
       kept_valid <= 1'b0;
     end else begin
-      if (pass_take && !covered) begin
+      if (load && !covered) begin
         kept_valid <= 1'b1;
       end
-      if (pass_take) begin
+      if (load) begin
         w2_valid <= 1'b1;
       end else if (take) begin
         w2_valid <= 1'b0;
       end
-      if (pass_take && pass_last) begin
+      if (load && pass_last) begin
         group_count <= group_count + {10'd0, groups};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pass_take) begin
+    if (load) begin
       walk_compare <= !covered;
       walk_tile_x <= tile_x;
       walk_tile_y <= tile_y;
@@ -268,7 +206,7 @@ module prefetch
       walk_group <= group_count + {10'd0, groups} - 12'd1;
       walk_last <= pass_last;
     end
-    if (pass_take && !covered) begin
+    if (load && !covered) begin
       kept_tile_x <= tile_x;
       kept_tile_y <= tile_y;
       kept_level <= pass_side[3:1];

@@ -10,7 +10,7 @@ cd "$root"
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_post_fetch -Mdir "$out/obj" -o tb \
   rtl/trg_pkg.sv rtl/sram_512x32.sv rtl/sram_1024x8.sv rtl/dir_pass.sv rtl/dir_lookup.sv rtl/tile_dir.sv \
-  rtl/prefetch.sv rtl/fill_unit.sv rtl/bank_arbiter.sv rtl/xbar_side.sv rtl/xbar_select.sv rtl/read_xbar.sv \
+  rtl/walk_pass.sv rtl/prefetch.sv rtl/fill_unit.sv rtl/bank_arbiter.sv rtl/xbar_side.sv rtl/xbar_select.sv rtl/read_xbar.sv \
   rtl/post_fetch.sv tests/unit/mem/clock_gate_model.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
   tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v tests/unit/mem/tb_post_fetch.sv > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
