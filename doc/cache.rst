@@ -85,7 +85,8 @@ Entry states
 from             event                                        to
 ================ ============================================ ==================
 free             walk allocates it for a missing tile         filling, held
-filling          fill unit ends the tile                      valid
+filling          fill unit ends the tile (one cycle later     valid
+                 than the slot state)
 valid, held      the group named by last leaves stage 7       valid, not held
 filling or       walk touches it again                        held, last set to
 valid                                                         that group
@@ -431,7 +432,11 @@ reaches it.
 When a tile ends, it waits at the head of the queue until every staged word
 of the tile has been written. The fill unit then writes the slot's state
 (valid, or bad), tells the directory that the slot is valid and pops the
-queue. The next tile's beats are taken meanwhile, but a third tile's beats
+queue. The directory registers the tile end where it arrives, so its entry
+turns valid one cycle after the slot state. The lanes read only the slot
+state, and the last group that reads the tile leaves stage 7 at least three
+cycles after the tile end, so the entry is valid when that group releases
+it. The next tile's beats are taken meanwhile, but a third tile's beats
 wait until the first has been popped, so the staging holds words of at most
 two tiles. Each staged word is marked with the parity of its tile's place in
 the queue, which tells the ended tile's words from the next tile's.

@@ -158,8 +158,9 @@ walk                one lane pass a cycle, while the groups it has reached lead 
                     in the same cycle and an allocation over a frame release
 fill unit           request queue of 1, 2 outstanding, beats taken only when the
                     write buffer is empty, the buffer written when the arbiter leaves
-                    port 0 or after 1 cycle of waiting, valid set after the tile's
-                    last buffer write, the next tile's beats only after that. Fill
+                    port 0 or after 1 cycle of waiting, the slot state valid after
+                    the tile's last buffer write and the entry a cycle later, the
+                    next tile's beats only after that. Fill
                     faults are off (``FAULTS`` = 0), because they change only when
                     an entry becomes valid and the message model checks them
 workload            5 groups in 3 frames. Group g reads tile tg, at most one group
@@ -474,8 +475,9 @@ Decisions made where the documents are silent:
   at the end of word 11. The words of a set go in register order, a word 0
   always starts a new sequence, and a commit is refused while pending but
   accepted during a resend. TRG register set transfer says so.
-* A tile ends at its ``fill_rsp_last``, also after a late last, and its entry
-  becomes valid at the edge of its last buffer write.
+* A tile ends at its ``fill_rsp_last``, also after a late last. Its slot
+  state becomes valid at the edge of its last buffer write, and its entry
+  one cycle later.
 * The walk of a frame may start on a set index one cycle after the previous
   frame on that index has released its entries. The design waits until that
   frame has left the lanes, which is later, so the model covers it.

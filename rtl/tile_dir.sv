@@ -499,6 +499,24 @@ module tile_dir
   assign walk_allocate_tile_y = w_tile_y;
   assign walk_allocate_level = w_level;
 
+  // The tile end comes from the fill unit in the lane zone and is registered here, so an entry
+  // turns valid one cycle after its slot state. The slot state table alone serves the lanes, and
+  // the group that releases the entry leaves stage 7 at least three cycles after the slot state.
+  logic end_valid;
+  logic [6:0] end_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_valid <= 1'b0;
+    end else begin
+      end_valid <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_slot <= done_slot;
+  end
+
   // entry updates, on gated clocks: the tag loads only at allocation and the
   // last group at allocation or touch, so neither needs a hold multiplexer
   for (genvar k = 0; k < 4; k++) begin : g_set
@@ -514,7 +532,7 @@ module tile_dir
 
       assign allocate = w_allocate_way[k][w];
       assign touch = w_touch_way[k][w];
-      assign filled = done_valid && (done_slot == 7'(k * WAYS + w)) && (state[k][w] == FILLING);
+      assign filled = end_valid && (end_slot == 7'(k * WAYS + w)) && (state[k][w] == FILLING);
       assign released = release_valid && (state[k][w] == VALID) && held[k][w] && (last[k][w] == release_group);
       assign freed = release_valid && release_frame_end && (state[k][w] == VALID) && (frame[k][w] == release_frame);
 

@@ -112,6 +112,10 @@ var
   walk_kept_need: boolean;
   walk_kept_way: way_t;
 
+  -- tile end on its way to the directory, a cycle behind the slot state
+  end_pending: boolean;
+  end_way: way_t;
+
   queue: array[0..QUEUE-1] of request_t;
   queued: 0..QUEUE;
   outstanding: array[0..OUTSTANDING-1] of request_t;
@@ -655,11 +659,18 @@ begin
     buffer_wait := buffer_wait + 1;
   end;
 
+  if end_pending then
+    directory[end_way].state := VALID;
+    end_pending := false;
+    undefine end_way;
+  end;
+
   if fill_ended & !buffer_full then
     w := outstanding[0].way;
     assert directory[w].state = FILLING "tile end for an entry that is not filling";
     assert slot_state[w] = SLOT_FILLING "tile end before the slot's filling write";
-    directory[w].state := VALID;
+    end_pending := true;
+    end_way := w;
     if fill_bad then
       slot_state[w] := SLOT_BAD;
     else
@@ -783,6 +794,8 @@ ruleset t0: tile_t; t1: tile_t; t2: tile_t; t3: tile_t; t4: tile_t; wide: 0..GRO
     undefine walk_kept_way;
     lead_full := false;
     credit_lane := 0;
+    end_pending := false;
+    undefine end_way;
     undefine queue;
     queued := 0;
     undefine outstanding;
@@ -859,7 +872,8 @@ invariant "every filling entry has exactly one request"
   forall w: way_t do
     directory[w].state = FILLING ->
       (exists k: 0..QUEUE-1 do k < queued & queue[k].way = w end
-       | exists k: 0..OUTSTANDING-1 do k < sent & outstanding[k].way = w end)
+       | exists k: 0..OUTSTANDING-1 do k < sent & outstanding[k].way = w end
+       | (end_pending & end_way = w))
   end;
 
 invariant "a pass in stage 5 reads the entry of its tile"
