@@ -49,8 +49,8 @@ module post_fetch
   logic walk_compare;
   logic [12:0] walk_tile_x;
   logic [12:0] walk_tile_y;
-  logic [12:0] walk_tile_x_next;
-  logic [12:0] walk_tile_y_next;
+  logic [11:0] walk_even_tag_x;
+  logic [11:0] walk_even_tag_y;
   logic [3:0] walk_need;
   logic [2:0] walk_level;
   logic walk_frame;
@@ -171,8 +171,8 @@ module post_fetch
     .walk_compare(walk_compare),
     .walk_tile_x(walk_tile_x),
     .walk_tile_y(walk_tile_y),
-    .walk_tile_x_next(walk_tile_x_next),
-    .walk_tile_y_next(walk_tile_y_next),
+    .walk_even_tag_x(walk_even_tag_x),
+    .walk_even_tag_y(walk_even_tag_y),
     .walk_need(walk_need),
     .walk_level(walk_level),
     .walk_frame(walk_frame),
@@ -210,8 +210,8 @@ module post_fetch
     .walk_compare(walk_compare),
     .walk_tile_x(walk_tile_x),
     .walk_tile_y(walk_tile_y),
-    .walk_tile_x_next(walk_tile_x_next),
-    .walk_tile_y_next(walk_tile_y_next),
+    .walk_even_tag_x(walk_even_tag_x),
+    .walk_even_tag_y(walk_even_tag_y),
     .walk_need(walk_need),
     .walk_level(walk_level),
     .walk_frame(walk_frame),

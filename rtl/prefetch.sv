@@ -17,8 +17,8 @@ module prefetch
   output logic walk_compare,
   output logic [12:0] walk_tile_x,
   output logic [12:0] walk_tile_y,
-  output logic [12:0] walk_tile_x_next,
-  output logic [12:0] walk_tile_y_next,
+  output logic [11:0] walk_even_tag_x,
+  output logic [11:0] walk_even_tag_y,
   output logic [3:0] walk_need,
   output logic [2:0] walk_level,
   output logic walk_frame,
@@ -198,8 +198,8 @@ module prefetch
       walk_compare <= !covered;
       walk_tile_x <= tile_x;
       walk_tile_y <= tile_y;
-      walk_tile_x_next <= tile_x + 13'd1;
-      walk_tile_y_next <= tile_y + 13'd1;
+      walk_even_tag_x <= tile_x[12:1] + {11'd0, tile_x[0]};
+      walk_even_tag_y <= tile_y[12:1] + {11'd0, tile_y[0]};
       walk_need <= set_need;
       walk_level <= pass_side[3:1];
       walk_frame <= pass_side[0];

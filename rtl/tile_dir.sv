@@ -21,8 +21,8 @@ module tile_dir
   input  logic walk_compare,
   input  logic [12:0] walk_tile_x,
   input  logic [12:0] walk_tile_y,
-  input  logic [12:0] walk_tile_x_next,
-  input  logic [12:0] walk_tile_y_next,
+  input  logic [11:0] walk_even_tag_x,
+  input  logic [11:0] walk_even_tag_y,
   input  logic [3:0] walk_need,
   input  logic [2:0] walk_level,
   input  logic walk_frame,
@@ -76,28 +76,34 @@ module tile_dir
   logic [3:0][WAYS-1:0] held;
   logic [3:0][WAYS-1:0][11:0] last;
 
-  // directory input register, with the window's second tile column and row
+  // Directory input register. Of the window's two tile columns the odd one has the tag
+  // tile_x[12:1] and the even one tile_x[12:1] + tile_x[0], and the same holds for the rows, so
+  // the tags need no choice by parity. Every set has its own copy of the valid bit to select its
+  // port, because the select fans out to all the tag bits of the set.
   logic look_valid;
-  logic [12:0] look_tile_x;
-  logic [12:0] look_tile_y;
-  logic [12:0] look_tile_x_next;
-  logic [12:0] look_tile_y_next;
+  logic [3:0] look_select;
+  logic [11:0] look_tag_x;
+  logic [11:0] look_tag_y;
+  logic [11:0] look_even_tag_x;
+  logic [11:0] look_even_tag_y;
   logic [2:0] look_level;
   logic look_frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look_valid <= 1'b0;
+      look_select <= 4'd0;
     end else begin
       look_valid <= key_valid;
+      look_select <= {4{key_valid}};
     end
   end
 
   always_ff @(posedge clk) begin
-    look_tile_x <= key_tile_x;
-    look_tile_y <= key_tile_y;
-    look_tile_x_next <= key_tile_x + 13'd1;
-    look_tile_y_next <= key_tile_y + 13'd1;
+    look_tag_x <= key_tile_x[12:1];
+    look_tag_y <= key_tile_y[12:1];
+    look_even_tag_x <= key_tile_x[12:1] + {11'd0, key_tile_x[0]};
+    look_even_tag_y <= key_tile_y[12:1] + {11'd0, key_tile_y[0]};
     look_level <= key_level;
     look_frame <= key_frame;
   end
@@ -117,27 +123,26 @@ module tile_dir
   a_lane_port: assert property (@(posedge clk) disable iff (!rst_n)
     look_valid |-> !walk_compare_take);
 
-  logic [12:0] port_tile_x;
-  logic [12:0] port_tile_y;
-  logic [12:0] port_tile_x_next;
-  logic [12:0] port_tile_y_next;
-  logic [2:0] port_level;
-  logic port_frame;
   logic [3:0][11:0] port_tag_x;
   logic [3:0][11:0] port_tag_y;
-
-  assign port_tile_x = look_valid ? look_tile_x : walk_tile_x;
-  assign port_tile_y = look_valid ? look_tile_y : walk_tile_y;
-  assign port_tile_x_next = look_valid ? look_tile_x_next : walk_tile_x_next;
-  assign port_tile_y_next = look_valid ? look_tile_y_next : walk_tile_y_next;
-  assign port_level = look_valid ? look_level : walk_level;
-  assign port_frame = look_valid ? look_frame : walk_frame;
+  logic [3:0][2:0] port_level;
+  logic [3:0] port_frame;
 
   // set k holds the tile of the window's column and row whose lowest bits are k
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      port_tag_x[k] = (port_tile_x[0] != k[0]) ? port_tile_x_next[12:1] : port_tile_x[12:1];
-      port_tag_y[k] = (port_tile_y[0] != k[1]) ? port_tile_y_next[12:1] : port_tile_y[12:1];
+      if (k[0]) begin
+        port_tag_x[k] = look_select[k] ? look_tag_x : walk_tile_x[12:1];
+      end else begin
+        port_tag_x[k] = look_select[k] ? look_even_tag_x : walk_even_tag_x;
+      end
+      if (k[1]) begin
+        port_tag_y[k] = look_select[k] ? look_tag_y : walk_tile_y[12:1];
+      end else begin
+        port_tag_y[k] = look_select[k] ? look_even_tag_y : walk_even_tag_y;
+      end
+      port_level[k] = look_select[k] ? look_level : walk_level;
+      port_frame[k] = look_select[k] ? look_frame : walk_frame;
     end
   end
 
@@ -151,7 +156,7 @@ module tile_dir
       port_way[k] = 5'd0;
       for (int w = 0; w < WAYS; w++) begin
         port_match[k][w] = (state[k][w] != FREE) && (tag_x[k][w] == port_tag_x[k]) && (tag_y[k][w] == port_tag_y[k])
-          && (level[k][w] == port_level) && (frame[k][w] == port_frame);
+          && (level[k][w] == port_level[k]) && (frame[k][w] == port_frame[k]);
         if (port_match[k][w]) begin
           port_hit[k] = 1'b1;
           port_way[k] = port_way[k] | 5'(w);
