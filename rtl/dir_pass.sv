@@ -286,20 +286,29 @@ module dir_pass #(
     return borrow ? !position[5] : (!position[5] && position[3]);
   endfunction
 
+  // touches for either borrow of each axis, chosen at the end because the borrows come late
+  logic [1:0][1:0][3:0] touch_by_borrow;
   logic [3:0] touch;
 
   always_comb begin
-    touch = 4'd0;
-    for (int i = 0; i < LANES; i++) begin
-      if (run[i]) begin
-        for (int r = 0; r < 2; r++) begin
-          for (int c = 0; c < 2; c++) begin
-            touch[{tile_high(s1_yb[2:0], s1_dy[i], r[0], y_borrow), tile_high(s1_xb[2:0], s1_dx[i], c[0], x_borrow)}] = 1'b1;
+    touch_by_borrow = '0;
+    for (int by = 0; by < 2; by++) begin
+      for (int bx = 0; bx < 2; bx++) begin
+        for (int i = 0; i < LANES; i++) begin
+          if (run[i]) begin
+            for (int r = 0; r < 2; r++) begin
+              for (int c = 0; c < 2; c++) begin
+                touch_by_borrow[by][bx][{tile_high(s1_yb[2:0], s1_dy[i], r[0], by[0]),
+                                         tile_high(s1_xb[2:0], s1_dx[i], c[0], bx[0])}] = 1'b1;
+              end
+            end
           end
         end
       end
     end
   end
+
+  assign touch = touch_by_borrow[y_borrow][x_borrow];
 
   // pass issue and rebase
   logic out_free;
@@ -321,6 +330,8 @@ module dir_pass #(
   logic [7:0] base_dy;
   logic [15:0] rebased_xb;
   logic [15:0] rebased_yb;
+  logic [15:0] rebased_xb_below;
+  logic [15:0] rebased_yb_below;
 
   always_comb begin
     base_dx = 8'd0;
@@ -333,6 +344,8 @@ module dir_pass #(
     end
     rebased_xb = s1_xb + {{8{base_dx[7]}}, base_dx};
     rebased_yb = s1_yb + {{8{base_dy[7]}}, base_dy};
+    rebased_xb_below = s1_xb + {{8{base_dx[7]}}, base_dx} - 16'd8;
+    rebased_yb_below = s1_yb + {{8{base_dy[7]}}, base_dy} - 16'd8;
   end
 
 
@@ -375,9 +388,9 @@ module dir_pass #(
     end else if (s1_valid && s1_rebase) begin
       s1_xb <= rebased_xb;
       s1_yb <= rebased_yb;
-      s1_tx_dec <= rebased_xb[15:3] - 13'd1;
+      s1_tx_dec <= rebased_xb_below[15:3];
       s1_tx <= rebased_xb[15:3];
-      s1_ty_dec <= rebased_yb[15:3] - 13'd1;
+      s1_ty_dec <= rebased_yb_below[15:3];
       s1_ty <= rebased_yb[15:3];
       for (int i = 0; i < LANES; i++) begin
         s1_dx[i] <= s1_dx[i] - base_dx;
