@@ -283,7 +283,9 @@ at the unit's first lane, so it covers the first lane pass of the unit's
 first group.
 
 Requests leave in the order of allocation, at most one a cycle, while fewer
-than 16 requests are outstanding. A request is outstanding from the cycle
+than 16 requests are outstanding. They wait in the prefetcher's request
+queue of 16 and then in a buffer of two in the fill unit, which drives the
+request port from registers. A request is outstanding from the cycle
 after ``fill_req_ready`` takes it until its tile has been written. The
 walk does not wait for a request to be sent. The queue lets the walk
 allocate the 40 or more tiles of a new tile row at once, so that the fetch

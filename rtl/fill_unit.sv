@@ -4,10 +4,18 @@ module fill_unit
   input  logic clk,
   input  logic rst_n,
 
-  // slots of requests taken by the fetch unit
-  input  logic request_push,
+  // tile requests from the prefetcher's queue, and the fill link's request port
+  input  logic request_offer,
+  output logic request_room,
+  input  logic [12:0] request_tile_x,
+  input  logic [12:0] request_tile_y,
+  input  logic [2:0] request_level,
   input  logic [6:0] request_slot,
-  output logic request_full,
+  output logic fill_req_valid,
+  input  logic fill_req_ready,
+  output logic [12:0] fill_req_tile_x,
+  output logic [12:0] fill_req_tile_y,
+  output logic [2:0] fill_req_level,
 
   // response beats
   input  logic fill_rsp_valid,
@@ -41,6 +49,54 @@ module fill_unit
   output logic [15:0] bad_count
 );
 
+  // The prefetcher's request queue stands beside the directory, so its requests are held here in a
+  // buffer of two under the fill_ pins, which drives the port from registers. The room goes back
+  // from a register, and the port is offered a request only while fewer than 16 are outstanding.
+  logic [1:0] requests_held;
+  logic [1:0][12:0] held_tile_x;
+  logic [1:0][12:0] held_tile_y;
+  logic [1:0][2:0] held_level;
+  logic [1:0][6:0] held_slot;
+  logic request_write;
+  logic request_push;
+  logic request_full;
+
+  assign request_room = requests_held != 2'd2;
+  assign request_write = request_offer && request_room;
+  assign fill_req_valid = (requests_held != 2'd0) && !request_full;
+  assign fill_req_tile_x = held_tile_x[0];
+  assign fill_req_tile_y = held_tile_y[0];
+  assign fill_req_level = held_level[0];
+  assign request_push = fill_req_valid && fill_req_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      requests_held <= 2'd0;
+    end else begin
+      requests_held <= requests_held + {1'b0, request_write} - {1'b0, request_push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_push && (requests_held == 2'd2)) begin
+      held_tile_x[0] <= held_tile_x[1];
+      held_tile_y[0] <= held_tile_y[1];
+      held_level[0] <= held_level[1];
+      held_slot[0] <= held_slot[1];
+    end else if (request_write && (requests_held == {1'b0, request_push})) begin
+      held_tile_x[0] <= request_tile_x;
+      held_tile_y[0] <= request_tile_y;
+      held_level[0] <= request_level;
+      held_slot[0] <= request_slot;
+    end
+    if (request_write && (requests_held == 2'd1 + {1'b0, request_push})) begin
+      held_tile_x[1] <= request_tile_x;
+      held_tile_y[1] <= request_tile_y;
+      held_level[1] <= request_level;
+      held_slot[1] <= request_slot;
+    end
+  end
+
   // slots of outstanding requests, in request order
   logic [OUTSTANDING-1:0][6:0] queue;
   logic [3:0] queue_head;
@@ -68,7 +124,7 @@ module fill_unit
 
   always_ff @(posedge clk) begin
     if (request_push) begin
-      queue[queue_tail] <= request_slot;
+      queue[queue_tail] <= held_slot[0];
     end
   end
 

@@ -87,8 +87,11 @@ module post_fetch
   logic release_frame;
   logic [11:0] release_group;
 
-  logic request_full;
-  logic request_push;
+  logic request_offer;
+  logic request_room;
+  logic [12:0] request_tile_x;
+  logic [12:0] request_tile_y;
+  logic [2:0] request_level;
   logic [6:0] request_slot;
 
   // stages 1 to 4
@@ -230,13 +233,11 @@ module post_fetch
     .walk_allocate_level(walk_allocate_level),
     .credit_group(credit_group),
     .release_group(release_group),
-    .fill_req_valid(fill_req_valid),
-    .fill_req_ready(fill_req_ready),
-    .fill_req_tile_x(fill_req_tile_x),
-    .fill_req_tile_y(fill_req_tile_y),
-    .fill_req_level(fill_req_level),
-    .request_full(request_full),
-    .request_push(request_push),
+    .request_offer(request_offer),
+    .request_room(request_room),
+    .request_tile_x(request_tile_x),
+    .request_tile_y(request_tile_y),
+    .request_level(request_level),
     .request_slot(request_slot)
   );
 
@@ -258,9 +259,17 @@ module post_fetch
   fill_unit u_fill (
     .clk(clk),
     .rst_n(rst_n),
-    .request_push(request_push),
+    .request_offer(request_offer),
+    .request_room(request_room),
+    .request_tile_x(request_tile_x),
+    .request_tile_y(request_tile_y),
+    .request_level(request_level),
     .request_slot(request_slot),
-    .request_full(request_full),
+    .fill_req_valid(fill_req_valid),
+    .fill_req_ready(fill_req_ready),
+    .fill_req_tile_x(fill_req_tile_x),
+    .fill_req_tile_y(fill_req_tile_y),
+    .fill_req_level(fill_req_level),
     .fill_rsp_valid(fill_rsp_valid),
     .fill_rsp_ready(fill_rsp_ready),
     .fill_rsp_data(fill_rsp_data),

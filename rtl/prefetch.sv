@@ -42,14 +42,12 @@ module prefetch
   // groups leaving stage 7
   input  logic [11:0] release_group,
 
-  // tile requests
-  output logic fill_req_valid,
-  input  logic fill_req_ready,
-  output logic [12:0] fill_req_tile_x,
-  output logic [12:0] fill_req_tile_y,
-  output logic [2:0] fill_req_level,
-  input  logic request_full,
-  output logic request_push,
+  // tile requests to the fill unit's request buffer
+  output logic request_offer,
+  input  logic request_room,
+  output logic [12:0] request_tile_x,
+  output logic [12:0] request_tile_y,
+  output logic [2:0] request_level,
   output logic [6:0] request_slot
 );
 
@@ -249,13 +247,12 @@ module prefetch
 
   // the allocation in the directory's write register is not yet counted
   assign walk_can_allocate = (queue_count + {4'd0, walk_allocate}) < 5'(QUEUE_DEPTH);
-  assign fill_req_valid = (queue_count != 5'd0) && !request_full;
-  assign fill_req_tile_x = queue_x[queue_head];
-  assign fill_req_tile_y = queue_y[queue_head];
-  assign fill_req_level = queue_level[queue_head];
-  assign queue_pop = fill_req_valid && fill_req_ready;
-  assign request_push = queue_pop;
+  assign request_offer = queue_count != 5'd0;
+  assign request_tile_x = queue_x[queue_head];
+  assign request_tile_y = queue_y[queue_head];
+  assign request_level = queue_level[queue_head];
   assign request_slot = queue_slot[queue_head];
+  assign queue_pop = request_offer && request_room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
