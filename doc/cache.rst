@@ -412,24 +412,26 @@ the lower half the bank of posts x[1] = 0, the upper half the bank of
 x[1] = 1. An alert beat goes to both sides, and each side takes the posts of
 its own alert macro. Alert word {y[2:1], x[2]} of the tile is staged word
 {y[2:1], x[2]}, so each half of an alert beat loads two consecutive words.
-The side loads the lower half one cycle after the fill unit took the beat,
-and the upper half a cycle later.
+Each side registers the bus where it arrives and loads its staging from
+that register, so the lower half is staged two cycles after the fill unit
+took the beat and the upper half a cycle later. The register gives the long
+bus a whole cycle.
 
 The fill unit keeps the state of every staged word: whether it waits for
 port 0 and for how long. A word waits from the cycle in which its half is
-sent. The unit raises a request for port 0 of each bank and alert macro that
-has a word waiting, and a beat is taken (``fill_rsp_ready`` = 1) only when
-the words that it replaces have been written and no upper half is still to
-be sent. ``fill_rsp_ready`` is therefore 0 in the cycle after every beat
-that is kept, and the link carries at most one beat every two cycles, or a
-tile in 36 cycles. Beats that are discarded are taken in any cycle. Beat 16
-also waits for an empty alert staging, because it restarts the side's count
-of alert words. The arbiter answers with grants alone, in the stage 6
-command, and the side writes its staged word in that cycle. The alert words
-of a macro are written in order, so the side counts them itself. A grant
-comes at the earliest in the cycle after the word's half was sent, when the
-side loads it, so the side always holds the word by the time the grant
-reaches it.
+sent. From the next cycle on, the unit raises a request for port 0 of each
+bank and alert macro that has a word waiting, and a beat is taken
+(``fill_rsp_ready`` = 1) only when the words that it replaces have been
+written and no upper half is still to be sent. ``fill_rsp_ready`` is
+therefore 0 in the cycle after every beat that is kept, and the link carries
+at most one beat every two cycles, or a tile in 36 cycles. Beats that are
+discarded are taken in any cycle. Beat 16 also waits for an empty alert
+staging, because it restarts the side's count of alert words. The arbiter
+answers with grants alone, in the stage 6 command, and the side writes its
+staged word in that cycle. The alert words of a macro are written in order,
+so the side counts them itself. A grant comes at the earliest two cycles
+after the word's half was sent, in the cycle in which the side stages it, so
+the side holds the word by the time the grant reaches it.
 
 When a tile ends, it waits at the head of the queue until every staged word
 of the tile has been written. The fill unit then writes the slot's state

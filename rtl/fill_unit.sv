@@ -321,7 +321,32 @@ module fill_unit
     end
   end
 
-  assign write_request = bank_full;
+  // A staged word asks for port 0 from the cycle after its half is sent, because each side
+  // registers the half on arrival and stages it a cycle later.
+  logic [7:0] bank_fresh;
+  logic [7:0] alert_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_fresh <= 8'd0;
+      alert_fresh <= 8'd0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        bank_fresh[b] <= (write_beat && !beat_is_alert && lower_bank[b]) || (upper_pending && !beat_alert && upper_bank[b]);
+      end
+      alert_fresh <= 8'd0;
+      if (write_beat && beat_is_alert) begin
+        alert_fresh[{beat[0], 2'd0}] <= 1'b1;
+        alert_fresh[{beat[0], 2'd1}] <= 1'b1;
+      end
+      if (upper_pending && beat_alert) begin
+        alert_fresh[{beat_half, 2'd2}] <= 1'b1;
+        alert_fresh[{beat_half, 2'd3}] <= 1'b1;
+      end
+    end
+  end
+
+  assign write_request = bank_full & ~bank_fresh;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -367,7 +392,7 @@ module fill_unit
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      alert_write_request[m] = alert_full[m][alert_next[m]];
+      alert_write_request[m] = alert_full[m][alert_next[m]] && !alert_fresh[alert_next[m]];
       alert_write_force[m] = alert_wait[m][4];
     end
   end

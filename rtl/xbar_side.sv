@@ -60,6 +60,36 @@ module xbar_side #(
     alert_address0 = {cmd_slot[{block_y0[2], block_x[2]}], block_y0[1:0], block_x[1]};
   end
 
+  // The half-beat bus comes from the fill unit in the lane zone, so it is registered here before
+  // the staging. The fill unit requests port 0 for a word only from the cycle after the staging
+  // holds it.
+  logic received_valid;
+  logic received_alert;
+  logic received_half;
+  logic received_upper;
+  logic [6:0] received_slot;
+  logic [1:0] received_word;
+  logic [31:0] received_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      received_valid <= 1'b0;
+    end else begin
+      received_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      received_alert <= beat_alert;
+      received_half <= beat_half;
+      received_upper <= beat_upper;
+      received_slot <= beat_slot;
+      received_word <= beat_word;
+      received_data <= beat_data;
+    end
+  end
+
   // fill write staging, loaded only when the words that a beat replaces have been written; each half
   // of an elevation beat loads one bank
   logic [3:0][31:0] stage_data;
@@ -69,21 +99,21 @@ module xbar_side #(
   logic [2:0] alert_stage_next;
 
   always_ff @(posedge clk) begin
-    if (beat_valid && !beat_alert) begin
-      if (!beat_upper) begin
-        stage_address[beat_half] <= {beat_slot, beat_word};
+    if (received_valid && !received_alert) begin
+      if (!received_upper) begin
+        stage_address[received_half] <= {received_slot, received_word};
       end
-      stage_data[{beat_half, beat_upper}] <= beat_data;
+      stage_data[{received_half, received_upper}] <= received_data;
     end
-    if (beat_valid && beat_alert) begin
-      if (!beat_half && !beat_upper) begin
-        alert_stage_slot <= beat_slot;
+    if (received_valid && received_alert) begin
+      if (!received_half && !received_upper) begin
+        alert_stage_slot <= received_slot;
       end
       for (int w = 0; w < 2; w++) begin
         for (int p = 0; p < 4; p++) begin
           int post;
           post = (p / 2) * 8 + w * 4 + int'(SIDE) * 2 + p % 2;
-          alert_stage_data[{beat_half, beat_upper, 1'(w)}][2*p +: 2] <= beat_data[2*post +: 2];
+          alert_stage_data[{received_half, received_upper, 1'(w)}][2*p +: 2] <= received_data[2*post +: 2];
         end
       end
     end
@@ -94,7 +124,7 @@ module xbar_side #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alert_stage_next <= 3'd0;
-    end else if (beat_valid && beat_alert && !beat_half && !beat_upper) begin
+    end else if (received_valid && received_alert && !received_half && !received_upper) begin
       alert_stage_next <= 3'd0;
     end else if (cmd_alert_write) begin
       alert_stage_next <= alert_stage_next + 3'd1;
