@@ -395,10 +395,9 @@ draft, and each finding was fixed before the RTL was written.
      - The east spine's overflow followed the number of compare ports: one
        port left 4,664 of 18,660 overflowing edges in the east (run 022).
      - every bench run; ``test=kept_lookup``, ``test=bad_tile_kept_lookup``;
-       the workload run's port counts in ``make bench`` (lane 31,367
-       compares and 45,443 reuses, walk 28,828 and 10,031, in 92,977
-       cycles; the walk leads the lanes by 63 groups at least); throughput
-       0.661
+       the workload run's port counts (run 025: lane 31,367 compares and
+       45,443 reuses, walk 28,828 and 10,031, in 92,977 cycles; the walk
+       leads the lanes by 63 groups at least); throughput 0.661
    * - The lane zone keeps a state for each slot (filling, valid, bad), and
        the arbiter reads it by slot number.
      - The directory's 256 ``slot_valid`` and ``slot_bad`` wires crossed the
@@ -423,6 +422,32 @@ draft, and each finding was fixed before the RTL was written.
        18.223 ns at ss (run 018).
      - runs with a random initial state (``+verilator+rand+reset+2``); the
        four-state check
+   * - The core reset reaches the west spine, the lane zone and the east
+       region each through a regional stage of its own (an instance of the
+       reset wrapper), which the pin clears and which releases two edges
+       after the synchronizer.
+     - One reset net along the strip missed recovery at ss by 0.970 ns, 39
+       buffers over 5.0 mm for 1.1 mm of distance (run 025, trial b).
+     - no recovery path fails at global route in run 025's trial g; every
+       bench run resets through the stages; ``make scan-shift`` on a routed
+       netlist with the stages in is not yet run
+   * - The walk pass holds the prefetcher's row buffer and row walk in the
+       lane zone, and only its passes cross to the prefetcher, into a queue
+       of two.
+     - The walk's handshake and counts crossed the east boundary in one
+       cycle (-1.912 ns at global route, run 025, trial b).
+     - every bench run (on commit 33b6205 the workload gives 0.663 pixels
+       per cycle per lane and the walk leads by 66 groups at least)
+   * - The directory registers the fill unit's tile end where it arrives,
+       and holds its compare port's select and tags in flip-flops.
+     - The tile end and the port select reached all 128 entries in the
+       cycle they were formed (-0.529 and -0.696 ns, run 025, trial b).
+     - cache pipeline model with the tile end a cycle late; every bench run
+   * - Tile requests leave from a buffer of two in the fill unit, and each
+       crossbar side registers the fill half-beats where they arrive.
+     - The request port and the half-beat staging were driven from logic
+       more than a millimetre away (-0.504 ns, run 025, trial b).
+     - ``test=fill_faults``, ``test=latency`` and every bench run
    * - Scan chains start and end at the flops nearest their own ports on the
        west edge.
      - ``scan_out[7]`` missed by 8.923 ns in the functional mode, from a
