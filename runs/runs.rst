@@ -38,6 +38,7 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 024   024-revision-stand-ins            global route -0.935     -77.9     +0.147   9,593     -         63.9% placed
 025   025-revision-layout-trials        global route -2.035     -10.9     +0.160   13,224    -         64.7% placed
 026   026-port0-placement               global route -3.170     -330.9    +0.098   40,834    -         65.0% placed
+027   027-revision-routed               routed       -5.176     -17.5     +0.020   -         0         1.545 mm2 of cells
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
 Run 010's, run 015's, run 018's, run 020's, run 021's and run 023's timing
@@ -56,6 +57,8 @@ flow that it kept (25 um bands, regional reset stages); its trials on the
 same RTL gave 11,323 to 24,667. Run 026's row is the port-0 logic of each
 bank placed at its own channel on placer seed 1 (seeds 2 and 3 gave 20,552
 and 25,690, against 13,224, 14,723 and 17,288 unchanged), which the flow
-did not keep. Run 003's row is its best setting (density 0.8, global route
+did not keep. Run 027's row is its trial c, the revision routed with the
+SRAM clock pins on register leaves; its DRC column is the router's
+violations. Run 003's row is its best setting (density 0.8, global route
 with 20% held back on every
 layer). Run 006 is a trial outside the specification.
