@@ -12,70 +12,51 @@ sky130_sram_macros) for 108 MHz on a 4:1 outline.
 
 ![layout](doc/images/trg_layout.png)
 
-The routed layout of run 018; [placement units by region](doc/images/trg_units.png)
-and [global-route congestion](doc/images/trg_congestion.png) of the same run.
+The placed layout of run 025 (trial g), with its [placement units by region](doc/images/trg_units.png)
+and [global-route congestion](doc/images/trg_congestion.png); the pictures come from `make pictures`
+and `flow/unit_map.py` on that build.
 
-**The design is not signed off.** The whole sign-off ran from a clean
-checkout of commit 23dca80 (runs/018) and gave SIGNOFF OPEN for `trg`, with
-22 checks passed and seven open: routing, antennas, DRC, LVS, slack, clocks
-and electrical. `make -k signoff` from a clean checkout of commit 2bdcffc
-(runs/023) gave every figure of runs 018 and 021 again. The frozen design's files have not changed since; the later
-commits change the kit update ECO, documents, comments, the pending list
-and the bench's make include.
-Run 021 ran the ECO of commit bd7f54e on run 018's frozen database (SIGNOFF OPEN for
-`trg_eco`, 21 checks passed, every ECO target met) and the release bars of
-both configurations, which fail on the open items. The layout still does not
-route: global routing overflows on 27,315 gcell edges, most in the east
-spine, where the directory's own wiring needs more tracks than its region
-holds, and the router rests with 32,406 violations. Every miss stands with
-its figure and cause in [signoff/pending](signoff/pending). The plan's
-revised floorplan (fenced regions, the row link, fill halves, the
-directory's narrow lookup) is implemented, and runs/011 to runs/022 record
-the attempts. Stand-ins for a changed directory (runs/022) show that the
-east spine's overflow falls by three quarters with one compare port a set
-in place of the plan's two, as far as with no tags at all, and only by half
-with half the entries, and that the west spine overflows on its own, by
-6,500 to 16,000 gcell edges, on the register sets' multiplexers.
-The design places 1.47 mm2 where the plan's region table rests on 1.36
-mm2, and the directory alone synthesizes to twice its planned cell count.
-Closing the route needs a change of the plan: a directory of another build
-and less register-set wiring along the west spine, or more room for both.
+**The design is not signed off.** The plan's Revision 3 is implemented: one
+compare port a set in the tile directory, shared by the lane lookup and the
+walk, with kept results and a slot state table in the lane zone, the lookup
+registered at both ends, the register sets as word files with a
+word-serial crossing, resets only on registers that need a known state, a
+regional stage of the core reset for each region, and scan chains that start
+and end at the west edge. The revision's models, bench, coverage and
+design review are in place (doc/, runs/024 to runs/027). Its netlist
+overflows global routing on 13,224 gcell edges (run 025), most of it where
+the directory's own nets cross the east spine, but the router completes it
+with no violation and no antenna net (run 027). Routed, hold is met and
+setup misses by 5.176 ns at ss on four SRAM reads into bank registers that
+placement puts far from their macros, and by 0.15 ns or less on eleven
+other paths. `make signoff` has not been run on the revision, so every
+sign-off figure below that names run 018 or 021 belongs to the previous
+architecture (Revision 2), whose layout did not route. Every miss stands
+with its figure and cause in [signoff/pending](signoff/pending).
 
-| target | required | measured (run 018 unless named) |
+| target | required | measured (run 027 unless named) |
 |---|---|---|
-| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | -8.236 ns on 2,589 endpoints (the directory lookup); recovery -18.223 ns (core reset into the directory); `scan_out[7]` -8.923 ns in the functional mode |
-| setup at tt and ff | >= 0 | +0.275 and +2.142 ns; recovery -5.327 ns at tt |
-| hold at every corner | >= 0 | met, worst +0.028 ns at ff |
-| scan shift at 25 MHz | setup and hold >= 0 | met |
-| static IR drop per rail | <= 3% | 0.74% vccd1, 0.76% vssd1 |
-| throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.657 |
-| pipeline latency | <= 14 cycles | checked by assertion in every bench run |
+| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | -5.176 ns routed (flow's timer, four SRAM reads into far bank registers; the next worst -0.150 ns); sign-off not run on the revision (run 018: -8.236 ns) |
+| hold at every corner | >= 0 | +0.020 ns at ff routed (flow's timer) |
+| throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.663 (`make bench`, commit 33b6205; run 018: 0.657) |
+| pipeline latency | <= 14 cycles | 14, checked by assertion in every bench run |
 | outline | 4:1, 5,646,000 to 5,647,000 um2 | 4,750.42 x 1,188.64 um, 5,646,540 um2 |
-| standard cells | about 90,000 | 98,828 synthesized |
-| placed cell area | <= 1.36 mm2 | 1.473 mm2 placed, 1.565 mm2 at sign-off |
-| floorplan gate | no overflow, cuts under 85%, regions within 62% and 68% | 27,315 gcell edges; east spine cut 191%; lane zone 69.9%, east 70.6% and 75.3% near the zone |
-| routing, DRC, LVS, antennas | clean | 20,811 shorts, 13 DRC rules (9,885 markers), 798 LVS shorts, 1,787 antenna nets |
-| clock tree | registers within 3% of the period of the mean | 7,733 of 22,071 outside at ss, up to +2.75 ns in the directory |
-| equivalence, routed netlist against the RTL | proved | equivalent |
-| coverage | 90% lines and branches | 99.6% and 99.1% |
-| mutants | 85% and 70% | 27 of 30, 14 of 20 |
-| power, typical workload | - | 340.6 mW |
-| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | met (run 021): 0 banned cells, +0.20%, 1.92%; see the ECO section below |
+| standard cells | about 90,000 | 97,104 synthesized (run 025) |
+| placed cell area | <= 1.36 mm2 | 1.470 mm2 placed, 1.545 mm2 routed |
+| floorplan gate | no overflow, placed WNS within 0.2 ns, cuts under 85%, regions within 62% and 68% | 13,224 gcell edges (run 025); placed WNS met (+0.337 ns after the tree); east spine cut 166%; lane zone 74.5% |
+| routing, antennas | clean | 0 router violations, 0 antenna nets |
+| DRC, LVS, IR drop, clock tree, scan, equivalence, power | sign-off and own checks | not run on the revision; equivalence of the routed netlist proved in the integration run of commit 9fb3688 |
+| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | not run on the revision (run 021 on Revision 2: met) |
 
-Closed: the RTL with every unit and all twelve macros and the revision's
-links, the bench and its throughput figure, coverage, mutants, the protocol
-models, the constraints of both modes, gate-level simulation, equivalence
-(sign-off's and the team tool's), crossings, power, IR drop, hold at every
-corner, setup at tt and ff (recovery at tt still misses), scan shift and
-capture, the four-state check, the kit update with its check, the ECO stage
-with every one of its own checks, and the hand-off views with their pin
-check. Open: everything that follows from routing, the floorplan gate's
-region and cut limits, the clock tree, setup and recovery at ss, and 10
-lanes (`make bench-lanes`, 0.344 against 0.6). `signoff run --release` ran
-for both configurations (runs/021) and gives SIGNOFF FAIL for each on the
-items that stand in the pending list, so release 1.0 is not made.
+Open: setup at ss on the SRAM reads and the small misses, sign-off and the
+project's own checks of the routed revision, the floorplan gate's overflow,
+cut and lane-zone limits, and 10 lanes (`make bench-lanes`, 0.338 against
+0.6). Release 1.0 is not made.
 
 ### Kit update ECO
+
+The ECO below ran on Revision 2's frozen layout (run 021) and has not been run on
+the revision's, which is not yet signed off.
 
 `make kit-update` writes the updated kit (four cell families banned,
 wire capacitance +12% on li1 to met3 and +8% on met4 and met5) to
