@@ -20,10 +20,13 @@ c       b with the SRAM clock pins on register leaves    +0.337     -5.176     -
 d       c with each bank port's read registers in a      +0.245     -5.110     -366      +0.029    147
         strip beside its pins (``runs/027/
         bank-register-strips.patch``)
+e       d with the port-1 strips alone (port-0           +0.386     -4.099     -21.4     +0.048    12
+        registers left to the placer)
 ======= ================================================ ========== ========== ========= ========= ==========
 
 Timing is the flow's own, at ss for setup and ff for hold, on the router's
-parasitics. Trial d's patch applies to commit 333f8be with ``git apply``.
+parasitics. Trial d's patch applies to commit 333f8be with ``git apply``; trial e skips
+port 0 in its loop.
 Trial a is the continuous integration dry run of that commit,
 trials b to d ran from clean build folders with eight threads, and c and d
 reuse b's synthesis (c also its placement).
@@ -55,7 +58,13 @@ d) put the port-0 registers in the bands, where the router still detoured
 bank 0's read data (3.7 mm for 203 um), moved the half cycle's miss to the
 next stage (bank register to lane post select, -3.316 ns over 1.1 mm) and
 left the east region's reset tree with 30 buffers over 3.8 mm (recovery
--1.748 ns on 85 endpoints), so it was not kept.
+-1.748 ns on 85 endpoints), so it was not kept. With the port-1 strips alone
+(trial e, the same patch with port 0 left out) the worst read is bank 0's
+port 0 again (-4.099 ns, its register 824 um from the macro, routed over 5.5
+mm), and bank 0's port-1 register in its strip still missed by 0.515 ns on a
+route 15 times its distance; TNS went from -17.5 to -21.4 ns, so this was
+not kept either. The port-0 reads need their registers near pins that face
+the bands, which trial d shows the bands cannot hold as they are.
 
 ========================= ============= ========
 stage (trial c)           cell area mm2 growth
