@@ -27,15 +27,16 @@ differ only in dead data are stored once.
 ======================= =========== ======== =======
 model                   states      time     verdict
 ======================= =========== ======== =======
-``cache_messages.m``    576,348     15 s     pass
-``cache_pipeline.m``    628,475     102 s    pass
-``walk_pipeline.m``     640,060     89 s     pass
-``config_transfer.m``   2,475,834   167 s    pass
+``cache_messages.m``    576,348     16 s     pass
+``cache_pipeline.m``    660,856     102 s    pass
+``walk_pipeline.m``     640,060     85 s     pass
+``config_transfer.m``   2,475,834   170 s    pass
 ======================= =========== ======== =======
 
-The figures are from ``make model MODEL_THREADS=3`` on commit 19445d3,
-which brought the pipeline and walk models to the walk path of the RTL
-(about six minutes in all). Times include the liveness pass, which runs on
+The figures are from ``make model MODEL_THREADS=3`` on commit 33b6205, whose
+pipeline model carries the tile end to the directory a cycle after the slot
+state (about six minutes in all), and ``make model-seeded`` there caught all
+42 seeded faults. Times include the liveness pass, which runs on
 one thread and takes most of the time, and were taken while other jobs
 shared the machine (load average 4 to 6 on 15 cores). The first form of the
 walk model, with two tiles chosen for the last two frames, had 2,088,389
