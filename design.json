@@ -79,24 +79,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=basic",
+      "+test=pixels",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=apb_reset +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=fill_faults",
-      "+test=backpressure",
+      "+test=core_reset_sets +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=tile_faults",
       "+test=alert_update",
-      "+test=small_scale",
-      "+test=commits",
+      "+test=small_scales",
+      "+test=transfers",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=small_scale_full_set",
-      "+test=core_reset_uncommitted +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=transfer_frame_sweep",
-      "+test=transfer_apb_sweep",
-      "+test=resend_commit_sweep",
-      "+test=kept_lookup",
-      "+test=bad_tile_kept_lookup"
+      "+test=kept_lookup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -502,6 +502,10 @@ module trg_tb;
 
   // power-on: both resets for their minimum length; nothing is judged before
   task automatic power_on(input real length_ns = 200.0, input real apb_length_ns = -1.0);
+    if (armed) begin
+      restart(length_ns, (apb_length_ns < 0.0) ? length_ns : apb_length_ns);
+      return;
+    end
     #0.5;
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -537,6 +541,33 @@ module trg_tb;
     wait_cycles(4);
   endtask
 
+  // a later test of a run starts from both resets together, and no committed set survives them
+  task automatic restart(input real length_ns, input real apb_length_ns);
+    @(negedge clk);
+    core_reset_begin();
+    apb_reset_begin();
+    bad_sent = 0;
+    unrequested_sent = 0;
+    requests_taken = 0;
+    for (int head = 0; head < HEADS; head++) begin
+      set_history[head] = {};
+      used_set[head] = -1;
+      reset_floor[head] = -1;
+      last_set_of_head[head] = -1;
+    end
+    fork
+      begin
+        #(length_ns);
+        core_reset_end();
+      end
+      begin
+        #(apb_length_ns);
+        apb_reset_end();
+      end
+    join
+    repeat (3) @(posedge pclk);
+  endtask
+
   `include "trg_tb_tests.svh"
 
   string test_name;
@@ -556,13 +587,7 @@ module trg_tb;
     void'($urandom(seed));
     print_frames = $test$plusargs("print_frames");
     trace = $test$plusargs("trace");
-    limit_us = (test_name == "workload" || test_name == "latency" || test_name == "small_scale_full_set") ? 3000.0 : 1000.0;
-    if (test_name == "transfer_frame_sweep" || test_name == "transfer_apb_sweep" || test_name == "resend_commit_sweep")
-      limit_us = 5000.0;
-
-    // every clk cycle of a 2.2 us set transfer, three times over
-    if (test_name == "reset_sweep")
-      limit_us = 10000.0;
+    limit_us = run_limit_us(test_name);
     void'($value$plusargs("limit_us=%f", limit_us));
     $display("test %s, seed %0d, LANES %0d, clk period %0.3f ns", test_name, seed, LANES, period_ns);
     run_test(test_name);

@@ -701,6 +701,7 @@
     enable = 6'b000111;
     set_ctrl(enable);
     wait_first_beat(20000, "the first frame after reset");
+    plus_frames += frames_done;
     while (frames_done < plus_frames) begin
       int head;
       wait_frames(1, 400000, "random");
@@ -1274,7 +1275,60 @@
     fault_tiles.delete();
   endtask
 
-  task automatic run_test(input string name);
+  // knobs back at their defaults before the next test of a run
+  task automatic clear_settings();
+    fetch_latency = 40;
+    fetch_request_ready_percent = 100;
+    alert_version = 0;
+    fault_plan.delete();
+    fault_tiles.delete();
+    slow_tiles.delete();
+    inject_unrequested = 0;
+    unrequested_after_reset = 0;
+    tready_percent = 100;
+    tready_burst = 1;
+    lag_frames = 2;
+    floor_from_end = 0;
+    floor_all_left = 0.0;
+    repeat_window_cycles = 0;
+    history_exact = 1;
+    measure_active = 0;
+    phase_min_rate = 1.0e9;
+    max_frame_gap = 0;
+    apb_waits_allowed = 0;
+    print_frames = $test$plusargs("print_frames");
+  endtask
+
+  // tests that share a run, in order. fill_faults must come first, because its fault plan counts
+  // the fetch model's requests from power-on
+  function automatic void run_members(input string name, output string members [$]);
+    members = {};
+    case (name)
+      "pixels": members = {"basic", "backpressure", "random"};
+      "core_reset_sets": members = {"core_reset_uncommitted", "resend_commit_sweep"};
+      "tile_faults": members = {"fill_faults", "bad_tile_kept_lookup"};
+      "small_scales": members = {"small_scale", "small_scale_full_set"};
+      "transfers": members = {"commits", "transfer_frame_sweep", "transfer_apb_sweep"};
+      default: members = {name};
+    endcase
+  endfunction
+
+  function automatic real run_limit_us(input string name);
+    string members [$];
+    real limit;
+    run_members(name, members);
+    limit = 0.0;
+    foreach (members[index]) begin
+      case (members[index])
+        "workload", "latency", "small_scale_full_set": limit += 3000.0;
+        "transfer_frame_sweep", "transfer_apb_sweep", "resend_commit_sweep", "reset_sweep": limit += 5000.0;
+        default: limit += 1000.0;
+      endcase
+    end
+    return limit;
+  endfunction
+
+  task automatic run_one(input string name);
     case (name)
       "basic": test_basic();
       "workload": test_workload();
@@ -1297,4 +1351,15 @@
       "bad_tile_kept_lookup": test_bad_tile_kept_lookup();
       default: report_error($sformatf("no test named %s", name));
     endcase
+  endtask
+
+  task automatic run_test(input string name);
+    string members [$];
+    run_members(name, members);
+    foreach (members[index]) begin
+      if (index > 0)
+        clear_settings();
+      $display("%0.1f us: %s, %0d frames so far", $realtime / 1000.0, members[index], frames_done);
+      run_one(members[index]);
+    end
   endtask
