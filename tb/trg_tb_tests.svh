@@ -163,9 +163,10 @@
       real heading;
       latency = latencies[phase / 2];
       heading = headings[phase % 2];
+      // a core reset ends the frames and fills of the last phase at once
       if (phase > 0) begin
         set_ctrl(6'b000000);
-        quiet_until_idle(200000);
+        core_reset_pulse();
       end
       fetch_latency = latency;
       write_head(0, make_regs(12000.0 + 1000.0 * phase, 4000.0, heading, 4.0, 1, 3500, plus_width, plus_rows));
@@ -778,6 +779,13 @@
     end
   endtask
 
+  // rst_n alone at its minimum length
+  task automatic core_reset_pulse();
+    core_reset_begin();
+    #(core_reset_ns);
+    core_reset_end();
+  endtask
+
   task automatic measure_transfer(input int head, output real transfer_ns);
     real start;
     commit(6'b1 << head);
@@ -806,7 +814,7 @@
 
   // below four pixels per post a row needs more tiles of a set than the set holds. at two pixels
   // per post and heading 0 a row of 1280 pixels touches 80 tile columns, 40 in each set of its
-  // tile row. each phase stops the head, so its frames start cold with the new set
+  // tile row. each phase starts cold with the new set
   task automatic test_small_scale_full_set();
     real pixels_per_post [5] = '{2.0, 2.0, 2.0, 2.0, 1.0};
     real headings [5] = '{0.0, 0.0, 90.0, 45.0, 0.0};
@@ -836,9 +844,10 @@
       pixel = evaluate_pixel(regs, 704, 0);
       slow_tiles[tile_key(pixel.level, pixel.x, pixel.y)] = 2000;
 
+      // a core reset ends the frames and fills of the last phase at once
       if (phase > 0) begin
         set_ctrl(6'b000000);
-        quiet_until_idle(400000, 6000);
+        core_reset_pulse();
       end
       write_head(0, regs);
       commit_and_wait(6'b000001);
@@ -1125,9 +1134,7 @@
       what = $sformatf("commit %0d pclk cycles after a core reset", offset);
       turn ^= 1;
       write_head(0, sets[turn]);
-      core_reset_begin();
-      #(core_reset_ns);
-      core_reset_end();
+      core_reset_pulse();
       repeat (offset) @(posedge pclk);
       apb_read(REG_COMMIT, data);
       if (data[0] !== 1'b0)
