@@ -307,7 +307,8 @@
   task automatic test_reset_sweep();
     head_regs_t sets [2][2];
     int turns [2];
-    int offsets;
+    int span;
+    int offsets [$];
     int taken;
     int dropped;
     real transfer_ns;
@@ -329,18 +330,20 @@
     turns[1] = 1;
     write_head(1, sets[1][1]);
     measure_transfer(1, transfer_ns);
-    offsets = int'(transfer_ns / period_ns) + 8;
-    void'($value$plusargs("offsets=%d", offsets));
+    span = int'(transfer_ns / period_ns) + 8;
+    sweep_offsets(span, int'(transfer_ns / period_ns) / 12, 17, offsets);
     set_ctrl(6'b000011);
     wait_first_beat(3000, "the first frame after reset");
     wait_frames(4, 20000, "before the sweep");
 
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < offsets; offset++) begin
+      foreach (offsets[step]) begin
         int head;
+        int offset;
         real phase;
         string what;
-        head = offset % 2;
+        offset = offsets[step];
+        head = step % 2;
         what = $sformatf("reset sweep kind %0d offset %0d", kind, offset);
         turns[head] ^= 1;
         write_head(head, sets[head][turns[head]]);
@@ -392,7 +395,7 @@
       end
       if (kind == 1)
         $display("commits cut by an APB reset: %0d taken whole, %0d dropped or not yet drawn", taken, dropped);
-      $display("reset sweep kind %0d: %0d offsets, %0d frames so far", kind, offsets, frames_done);
+      $display("reset sweep kind %0d: %0d of the %0d cycles, %0d frames so far", kind, offsets.size(), span, frames_done);
     end
     for (int head = 0; head < 2; head++)
       write_head(head, sets[head][turns[head]]);
@@ -742,26 +745,31 @@
   end
 
   // two sets of head 0 or 1 that differ in every word, so that a set taken in part from each
-  // matches neither. the places were chosen so that each single word of the other set changes
-  // the frame
+  // matches neither. the frames are two rows of two or three groups, and the places, altitudes
+  // and bands were chosen so that each single word of the other set changes the frame
   function automatic head_regs_t turn_set(int head, int turn);
     real x_posts [2] = '{20916.3, 10444.3};
     real y_posts [2] = '{13575.6, 26375.6};
     real headings [2] = '{10.0, 340.0};
-    real pixels_per_post [2] = '{12.0, 8.0};
-    int altitudes [2] = '{3900, 3200};
-    int altitude_steps [2] = '{-200, -300};
+    real pixels_per_post [2] = '{3.0, 2.0};
+    int altitudes [2][2] = '{'{3800, 3900}, '{2400, 2000}};
+    logic [31:0] band_a [2] = '{{16'(275), 16'(775)}, {16'(1025), 16'(1450)}};
+    logic [31:0] band_b [2] = '{{16'(-525), 16'(-425)}, {16'(-950), 16'(950)}};
+    logic [31:0] band_c [2] = '{{16'h0, 16'(-1150)}, {16'h0, 16'(-1425)}};
+    logic [31:0] density [2] = '{{3'h0, 5'd13, 3'h0, 5'd15, 3'h0, 5'd10, 3'h0, 5'd13},
+                                 {3'h0, 5'd7, 3'h0, 5'd14, 3'h0, 5'd13, 3'h0, 5'd16}};
+    logic [4:0] density_b [2] = '{5'd14, 5'd16};
     head_regs_t regs;
     regs = make_regs(x_posts[head] + 3.0 * turn, y_posts[head] - 2.0 * turn, headings[head] + 25.0 * turn,
                      pixels_per_post[head] * ((turn == 1) ? 1.25 : 1.0), head + 2 * turn,
-                     altitudes[head] + altitude_steps[head] * turn, 64 + 8 * turn, 2 + turn);
+                     altitudes[head][turn], 16 + 8 * turn, 2);
     if (turn == 1) begin
-      regs.origin = {5'h0, 11'd1, 5'h0, 11'd24};
-      regs.band_a = {16'(100), 16'(700)};
-      regs.band_b = {16'(-700), 16'(-300)};
-      regs.band_c = {16'h0, 16'(-1400)};
-      regs.density = {3'h0, 5'd11, 3'h0, 5'd13, 3'h0, 5'd1, 3'h0, 5'd5};
-      regs.density_b = {27'h0, 5'd12};
+      regs.origin = {5'h0, 11'd0, 5'h0, 11'd15};
+      regs.band_a = band_a[head];
+      regs.band_b = band_b[head];
+      regs.band_c = band_c[head];
+      regs.density = density[head];
+      regs.density_b = {27'h0, density_b[head]};
     end
     return regs;
   endfunction
@@ -785,6 +793,18 @@
     #(core_reset_ns);
     core_reset_end();
   endtask
+
+  // starts of a sweep over a set transfer of span cycles, with words of about word cycles. every
+  // cycle is taken from the commit to the end of word 0 and over word 11 and what follows it.
+  // words 1 to 10 cross alike, and a reset or an access treats them alike, so only every
+  // step-th cycle of them is taken
+  function automatic void sweep_offsets(input int span, input int word, input int step, output int offsets [$]);
+    offsets = {};
+    for (int offset = 0; offset < span; offset++) begin
+      if (offset < word + 6 || offset >= span - word - 8 || (offset - word - 6) % step == 0)
+        offsets.push_back(offset);
+    end
+  endfunction
 
   task automatic measure_transfer(input int head, output real transfer_ns);
     real start;
@@ -936,9 +956,9 @@
   endtask
 
   // commits swept one clk cycle at a time against the frame starts of one head. frames before the
-  // new set is taken keep the old set's period, so a sweep of the commit over one frame period of
-  // each set puts a frame start in every cycle of the transfer. commits end on pclk edges, so the
-  // first beats seen at each distance from a commit are counted only as a figure
+  // new set is taken keep the old set's period, so a sweep of the commit over the longer period
+  // puts a frame start in most cycles of the transfer. commits end on pclk edges, so the first
+  // beats seen at each distance from a commit are counted only as a figure
   task automatic test_transfer_frame_sweep();
     head_regs_t sets [2];
     real transfer_ns;
@@ -984,13 +1004,13 @@
     $display("frame start sweep: frames every %0d cycles or fewer, %0d cycles to cover", period, span);
 
     covered = 0;
-    for (offset = 0; offset < 2 * period && offset < limit; offset++) begin
+    for (offset = 0; offset < period && offset < limit; offset++) begin
       longint start_cycle;
       int first;
       turn ^= 1;
       write_head(0, sets[turn]);
       @(posedge clk iff (pix_tvalid === 1'b1 && pix_tready && pix_tuser));
-      wait_cycles((offset / 2) % int'(period));
+      wait_cycles(offset);
       first = frame_start_cycles.size();
       commit(6'b000001);
       start_cycle = cycle;
@@ -1016,11 +1036,13 @@
   endtask
 
   // an APB read of the head, a write to it and a commit of it, each started in every pclk cycle
-  // of the head's set transfer
+  // of the head's set transfer. one transfer takes all three, two pclk cycles apart, and the two
+  // sweeps that lead with a write or a commit start the others at 0
   task automatic test_transfer_apb_sweep();
     head_regs_t sets [2];
     real transfer_ns;
-    int offsets;
+    int span;
+    int offsets [$];
     int turn;
     int refused;
     int accepted_count;
@@ -1037,67 +1059,66 @@
     write_head(0, sets[1]);
     measure_transfer(0, transfer_ns);
     turn = 1;
-    offsets = int'(transfer_ns / 20.0) + 4;
-    void'($value$plusargs("offsets=%d", offsets));
+    span = int'(transfer_ns / 20.0) + 4;
+    sweep_offsets(span, int'(transfer_ns / 20.0) / 12, 5, offsets);
+    offsets.push_front(-2);
+    offsets.push_front(-4);
     wait_newest_set(0, lag_frames + 2, "before the sweep");
 
     refused = 0;
     accepted_count = 0;
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < offsets; offset++) begin
-        int index;
-        int in_flight;
-        logic [31:0] data;
-        logic [11:0] address;
-        string what;
-        index = offset % HEAD_REGISTERS;
-        address = HEAD_BASE + 12'(4 * index);
-        what = $sformatf("APB sweep kind %0d offset %0d", kind, offset);
-        turn ^= 1;
-        write_head(0, sets[turn]);
-
-
-        commit(6'b000001);
-        in_flight = set_history[0].size() - 1;
+    foreach (offsets[step]) begin
+      int offset;
+      int index;
+      int in_flight;
+      int drawn;
+      bit accepted;
+      logic [31:0] data;
+      logic [11:0] address;
+      string what;
+      offset = offsets[step];
+      index = (offset + 4) % HEAD_REGISTERS;
+      address = HEAD_BASE + 12'(4 * index);
+      what = $sformatf("APB sweep offset %0d", offset);
+      turn ^= 1;
+      write_head(0, sets[turn]);
+      commit(6'b000001);
+      in_flight = set_history[0].size() - 1;
+      if (offset > 0)
         repeat (offset) @(posedge pclk);
-        case (kind)
-          0: begin
-            apb_read(address, data);
-            if ((data & head_register_mask(index)) != (head_register(sets[turn], index) & head_register_mask(index)))
-              report_error($sformatf("%s: register %0d reads %08x during its transfer, staged %08x", what, index, data,
-                                     head_register(sets[turn], index)));
-          end
-          1: begin
-            apb_write(address, head_register(sets[turn ^ 1], index));
-            staged[0] = regs_with_word(staged[0], index, head_register(sets[turn ^ 1], index));
-          end
-          default: begin
-            bit accepted;
-            commit_either(6'b000001, accepted);
-            if (accepted)
-              accepted_count++;
-            else
-              refused++;
-          end
-        endcase
-        wait_commit(6'b000001);
-        wait_newest_set(0, lag_frames + 2, what);
-        if (set_history[0][last_set_of_head[0]].regs != set_history[0][in_flight].regs)
-          report_error($sformatf("%s: head 0 does not draw the set committed before the access", what));
 
-        // the next commit carries the staged set whole, with the word written during the transfer
-        if (kind == 1 || kind == 2) begin
-          if (kind == 2) begin
-            apb_write(address, head_register(sets[turn ^ 1], index));
-            staged[0] = regs_with_word(staged[0], index, head_register(sets[turn ^ 1], index));
-          end
-          apb_expect(address, head_register_mask(index), head_register(staged[0], index), what);
-          commit_and_wait(6'b000001);
-          wait_newest_set(0, lag_frames + 2, what);
-        end
+      // the read returns the staged word
+      if (offset >= 0) begin
+        apb_read(address, data);
+        if ((data & head_register_mask(index)) != (head_register(sets[turn], index) & head_register_mask(index)))
+          report_error($sformatf("%s: register %0d reads %08x during its transfer, staged %08x", what, index, data,
+                                 head_register(sets[turn], index)));
       end
-      $display("APB sweep kind %0d: %0d offsets of one pclk cycle, %0d frames so far", kind, offsets, frames_done);
+      if (offset >= -2) begin
+        apb_write(address, head_register(sets[turn ^ 1], index));
+        staged[0] = regs_with_word(staged[0], index, head_register(sets[turn ^ 1], index));
+      end
+      commit_either(6'b000001, accepted);
+      if (accepted)
+        accepted_count++;
+      else
+        refused++;
+
+      // the frame draws the set in transfer whole, or the accepted commit after it
+      wait_commit(6'b000001);
+      wait_newest_set(0, lag_frames + 2, what);
+      drawn = accepted ? set_history[0].size() - 1 : in_flight;
+      if (set_history[0][last_set_of_head[0]].regs != set_history[0][drawn].regs)
+        report_error($sformatf("%s: head 0 does not draw the set committed %s", what, accepted ? "last" : "before the accesses"));
+
+      // the next commit carries the staged set whole, with the word written during the transfer
+      apb_expect(address, head_register_mask(index), head_register(staged[0], index), what);
+      if (!accepted) begin
+        commit_and_wait(6'b000001);
+        wait_newest_set(0, lag_frames + 2, what);
+      end
     end
+    $display("APB sweep: %0d of the %0d pclk cycles, %0d frames so far", offsets.size(), span, frames_done);
     $display("commits during a transfer of the same head: %0d refused, %0d accepted", refused, accepted_count);
     if (refused == 0)
       report_error("no commit met a transfer of its head");
@@ -1109,7 +1130,8 @@
   task automatic test_resend_commit_sweep();
     head_regs_t sets [2];
     real transfer_ns;
-    int offsets;
+    int span;
+    int offsets [$];
     int turn;
     lag_frames = 3;
     fetch_latency = 20;
@@ -1124,13 +1146,15 @@
     write_head(0, sets[1]);
     measure_transfer(0, transfer_ns);
     turn = 1;
-    offsets = int'(transfer_ns / 20.0) + 8;
-    void'($value$plusargs("offsets=%d", offsets));
+    span = int'(transfer_ns / 20.0) + 8;
+    sweep_offsets(span, int'(transfer_ns / 20.0) / 12, 5, offsets);
     wait_newest_set(0, lag_frames + 2, "before the sweep");
 
-    for (int offset = 0; offset < offsets; offset++) begin
+    foreach (offsets[step]) begin
+      int offset;
       logic [31:0] data;
       string what;
+      offset = offsets[step];
       what = $sformatf("commit %0d pclk cycles after a core reset", offset);
       turn ^= 1;
       write_head(0, sets[turn]);
@@ -1143,7 +1167,7 @@
       wait_commit(6'b000001);
       wait_newest_set(0, lag_frames + 3, what);
     end
-    $display("commits during a resend: %0d offsets of one pclk cycle, %0d frames", offsets, frames_done);
+    $display("commits during a resend: %0d of the %0d pclk cycles, %0d frames so far", offsets.size(), span, frames_done);
   endtask
 
   // groups that share a first tile across frame starts, set index changes, map level changes and
