@@ -34,7 +34,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_PROBE_FILES) $(BENCH_MODELS) tb/t
 	verilator $(BENCH_VERILATOR_FLAGS) -j $(BENCH_JOBS) --Mdir $(dir $@) -o trg_tb \
 	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_PROBE_FILES)
 
-# make bench [TESTS=basic,commits] [BENCH_PROBES=0]
+# make bench [TESTS=pixels,transfers] [BENCH_PROBES=0]
 bench: bench-build
 	python3 tb/run_bench.py --command "$(BENCH_BIN) $(BENCH_PLUSARGS)" \
 	  --jobs $(BENCH_JOBS) --log-dir $(BENCH_DIR)/logs $(if $(TESTS),--only $(TESTS))

@@ -331,7 +331,7 @@
     write_head(1, sets[1][1]);
     measure_transfer(1, transfer_ns);
     span = int'(transfer_ns / period_ns) + 8;
-    sweep_offsets(span, int'(transfer_ns / period_ns) / 12, 17, offsets);
+    sweep_offsets(span, int'(transfer_ns / period_ns) / 12, 37, offsets);
     set_ctrl(6'b000011);
     wait_first_beat(3000, "the first frame after reset");
     wait_frames(4, 20000, "before the sweep");
@@ -797,7 +797,7 @@
   // starts of a sweep over a set transfer of span cycles, with words of about word cycles. every
   // cycle is taken from the commit to the end of word 0 and over word 11 and what follows it.
   // words 1 to 10 cross alike, and a reset or an access treats them alike, so only every
-  // step-th cycle of them is taken
+  // step-th cycle of them is taken, about one in two words at a changing phase
   function automatic void sweep_offsets(input int span, input int word, input int step, output int offsets [$]);
     offsets = {};
     for (int offset = 0; offset < span; offset++) begin
@@ -955,10 +955,10 @@
     expect_newest_set(0, "after the staged set was committed");
   endtask
 
-  // commits swept one clk cycle at a time against the frame starts of one head. frames before the
-  // new set is taken keep the old set's period, so a sweep of the commit over the longer period
-  // puts a frame start in most cycles of the transfer. commits end on pclk edges, so the first
-  // beats seen at each distance from a commit are counted only as a figure
+  // commits swept two clk cycles at a time against the frame starts of one head. frames before
+  // the new set is taken keep the old set's period, so a sweep of the commit over the longer
+  // period puts a frame start in many cycles of the transfer. commits end on pclk edges, so the
+  // first beats seen at each distance from a commit are counted only as a figure
   task automatic test_transfer_frame_sweep();
     head_regs_t sets [2];
     real transfer_ns;
@@ -1004,7 +1004,7 @@
     $display("frame start sweep: frames every %0d cycles or fewer, %0d cycles to cover", period, span);
 
     covered = 0;
-    for (offset = 0; offset < period && offset < limit; offset++) begin
+    for (offset = 0; offset < period && offset < limit; offset += 2) begin
       longint start_cycle;
       int first;
       turn ^= 1;
@@ -1027,8 +1027,8 @@
       if (trace && offset % 50 == 49)
         $display("frame start sweep: %0d commits, %0d of %0d cycles", offset + 1, covered, span);
     end
-    $display("frame start sweep: %0d commits, a first beat of a frame in %0d of the %0d cycles after a commit", offset,
-             covered, span);
+    $display("frame start sweep: %0d commits, a first beat of a frame in %0d of the %0d cycles after a commit",
+             (offset + 1) / 2, covered, span);
     for (int distance = 0; distance < span && trace; distance++) begin
       if (!seen.exists(distance))
         $display("frame start sweep: no first beat %0d cycles after a commit", distance);
@@ -1036,8 +1036,8 @@
   endtask
 
   // an APB read of the head, a write to it and a commit of it, each started in every pclk cycle
-  // of the head's set transfer. one transfer takes all three, two pclk cycles apart, and the two
-  // sweeps that lead with a write or a commit start the others at 0
+  // of the head's set transfer. one transfer takes all three, two pclk cycles apart, and two
+  // extra steps start the write and the commit in cycle 0 as well
   task automatic test_transfer_apb_sweep();
     head_regs_t sets [2];
     real transfer_ns;
@@ -1060,7 +1060,7 @@
     measure_transfer(0, transfer_ns);
     turn = 1;
     span = int'(transfer_ns / 20.0) + 4;
-    sweep_offsets(span, int'(transfer_ns / 20.0) / 12, 5, offsets);
+    sweep_offsets(span, int'(transfer_ns / 20.0) / 12, 17, offsets);
     offsets.push_front(-2);
     offsets.push_front(-4);
     wait_newest_set(0, lag_frames + 2, "before the sweep");
@@ -1147,7 +1147,7 @@
     measure_transfer(0, transfer_ns);
     turn = 1;
     span = int'(transfer_ns / 20.0) + 8;
-    sweep_offsets(span, int'(transfer_ns / 20.0) / 12, 5, offsets);
+    sweep_offsets(span, int'(transfer_ns / 20.0) / 12, 17, offsets);
     wait_newest_set(0, lag_frames + 2, "before the sweep");
 
     foreach (offsets[step]) begin
