@@ -118,6 +118,25 @@ the bench cannot reach them.
   the order of tile requests under eviction, but not a pixel. Only a
   cycle-exact model of the directory could predict that order.
 
+On the revision's RTL (commit 9f9148d, ``signoff run --only
+lock,design,bench,coverage,mutants``) the bench catches 28 of 30 mutants
+drawn over all modules (two more set aside by rule) and 14 of 20 in control
+logic, the bar exactly, with lines at 99.6% and branches at 99.1%. Eight
+survived, and none has a better test yet:
+
+* the directory's registered tile end stuck at 1 for one entry (``tile_dir``
+  line 540), and an entry's held bit set with its valid state (line 581):
+  the lanes read the slot state table, so an entry's own state shows only
+  through eviction;
+* the release of one entry stuck at 1 or at 0 (``tile_dir`` line 541), and
+  one entry's last-group clock gate enabled by the wrong term (line 560),
+  which change only when an entry may be evicted;
+* one bit of head 5's core copy of word 2 stuck at 1 (``set_register`` line
+  30), which no run sets to 0 on head 5;
+* the fill unit's bank parity after an alert beat (``fill_unit`` line 318)
+  and side 0's port-0 read flag of bank 2 stuck at 1 (``xbar_side`` line
+  198).
+
 Simulator fault
 ---------------
 
