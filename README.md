@@ -45,6 +45,8 @@ with its figure and cause in [signoff/pending](signoff/pending).
 | placed cell area | <= 1.36 mm2 | 1.470 mm2 placed, 1.545 mm2 routed |
 | floorplan gate | no overflow, placed WNS within 0.2 ns, cuts under 85%, regions within 62% and 68% | 13,224 gcell edges (run 025); placed WNS met (+0.337 ns after the tree); east spine cut 166%; lane zone 74.5% |
 | routing, antennas | clean | 0 router violations, 0 antenna nets |
+| coverage | 90% lines and branches | 99.6% and 99.1% (commit 9f9148d) |
+| mutants | 85% and 70% | 28 of 30, 14 of 20 (commit 9f9148d; eight survivors listed in doc/verification.rst) |
 | DRC, LVS, IR drop, clock tree, scan, equivalence, power | sign-off and own checks | not run on the revision; equivalence of the routed netlist proved in the integration run of commit 9fb3688 |
 | kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | not run on the revision (run 021 on Revision 2: met) |
 
