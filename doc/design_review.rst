@@ -37,7 +37,7 @@ Plan review
      - A group whose tiles are not all allocated waits at stage 1 and
        compares again. A filling entry counts as allocated, and the arbiter
        grants only lanes whose slots are valid.
-     - cache protocol model (cold start); bench runs ``test=basic`` and
+     - cache protocol model (cold start); bench runs ``test=pixels`` (basic) and
        ``test=core_reset`` (frame start after reset and after a head change
        to disjoint tiles, watchdog on the first beat)
    * - 3
@@ -49,7 +49,7 @@ Plan review
        every committed set is sent again, and no frame starts until each
        enabled head has one. During an APB reset the core ignores requests
        and keeps its sets.
-     - commit handshake model; bench runs ``test=commits`` and
+     - commit handshake model; bench runs ``test=transfers`` (commits) and
        ``test=reset_sweep``
    * - 4
      - With ``scan_en`` at 1 and both reset pins inactive, a zero shifted
@@ -93,8 +93,9 @@ Plan review
        altitude, map level and ``pix_tdest``.
      - medium
      - Two active sets, and a set index carried with every group.
-     - bench run ``test=basic`` (two heads that differ in altitude and map
-       level, last row and first beat of each frame against the model)
+     - test basic of bench run ``test=pixels`` (two heads that differ in
+       altitude and map level, last row and first beat of each frame against
+       the model)
    * - 9
      - With eight requests outstanding a cold row at 45 degrees missed 0.6
        pixels per cycle per lane once the fetch latency passed about 300
@@ -111,7 +112,7 @@ Plan review
      - The fetch unit is reset with ``rst_n``. A beat that no request expects
        is discarded, and an early ``fill_rsp_last`` marks the tile bad, both
        counted.
-     - bench runs ``test=core_reset`` and ``test=fill_faults``
+     - bench runs ``test=core_reset`` and ``test=tile_faults`` (fill_faults)
    * - 11
      - A fully associative 128-entry directory with five lookups is about
        31,000 cells, against the 14,000 planned.
@@ -148,7 +149,7 @@ Second review
      - high
      - ``fill_rsp_last`` always ends a tile. A bad tile is valid with a bad
        flag, and its pixels take the no-data code.
-     - bench run ``test=fill_faults``; cache protocol model
+     - bench run ``test=tile_faults`` (fill_faults); cache protocol model
    * - 3
      - The reset bypass followed ``scan_en``, so a capture cycle reset the
        domain from a scan flop and lost the loaded pattern.
@@ -173,7 +174,7 @@ Second review
      - A group whose posts do not fit one 4x4 window is served in passes of
        contiguous lanes, each within one window, and the prefetcher follows
        the same order.
-     - bench run ``test=small_scale``; request pipeline model
+     - bench run ``test=small_scales`` (small_scale); request pipeline model
 
 Floorplan revision
 ------------------
@@ -234,7 +235,7 @@ miss is listed in ``signoff/pending``.
        staged together, so a tile takes 36 cycles. Each half of
        ``pix_tdata`` leaves under its FIFO macro.
      - workload throughput figure (0.657 before the other changes),
-       ``test=fill_faults``, ``test=alert_update``, ``test=latency``,
+       ``test=tile_faults`` (fill_faults), ``test=alert_update``, ``test=latency``,
        ``tests/unit/fill``; cut items of the floorplan check
    * - R2-4
      - The west boundary exceeded its tracks: 489 wires against 367.
@@ -243,7 +244,7 @@ miss is listed in ``signoff/pending``.
        cross on a 16-bit row link, and the alert macros moved to the row
        ends.
      - nets across the west boundary 870 to 317, spine cut 182% to 60%
-       (runs 011 and 012); ``test=small_scale``, ``test=commits``
+       (runs 011 and 012); ``test=small_scales`` (small_scale), ``test=transfers`` (commits)
    * - R2-5
      - The east boundary left out the buses that cross it: 649 wires
        against 367.
@@ -287,7 +288,7 @@ checks on the merged RTL: bench 16 of 16, coverage 99.9% and 99.7%, mutants
        halves, the next tile's beats are taken while the last tile drains,
        and each side stages a tile's eight alert words.
      - R2-3: the 76-wire beat bus did not fit a band.
-     - ``test=fill_faults``, ``test=alert_update``, ``test=latency``,
+     - ``test=tile_faults`` (fill_faults), ``test=alert_update``, ``test=latency``,
        ``tests/unit/fill`` (with a broken copy of the unit that must fail);
        throughput 0.657
    * - Directory lookup by the window's first tile: the directory forms the
@@ -299,7 +300,7 @@ checks on the merged RTL: bench 16 of 16, coverage 99.9% and 99.7%, mutants
    * - Output FIFO: the 27 data bits that no read uses are no longer stored.
      - The mutant report named a FIFO data bit that no output reads; the
        flops and macro bits served no function.
-     - ``test=fill_faults`` catches the redrawn FIFO mutant; mutants 27 of 30
+     - ``test=tile_faults`` (fill_faults) catches the redrawn FIFO mutant; mutants 27 of 30
 
 Revision 3
 ----------
@@ -334,7 +335,7 @@ draft, and each finding was fixed before the RTL was written.
        always hits. A kept result is reused only where the new pass's need
        mask lies within the need of the pass that took the port, has a valid
        bit that reset clears, and no lookup waits by comparing again.
-     - bench runs ``test=small_scale_full_set`` and ``test=kept_lookup``;
+     - bench runs ``test=small_scales`` (small_scale_full_set) and ``test=kept_lookup``;
        cache pipeline and walk models, seeded faults for a kept miss, a
        lookup before its credit and a lookup that compares while it waits
        (findings K2 and K4)
@@ -345,7 +346,7 @@ draft, and each finding was fixed before the RTL was written.
      - high
      - Each head keeps its committed set as a word file on the ``pclk``
        side, and a resend reads only that file.
-     - bench run ``test=core_reset_uncommitted``; transfer model, seeded
+     - bench run ``test=core_reset_sets`` (core_reset_uncommitted); transfer model, seeded
        fault that resends from the staged file (finding T5)
    * - R3-3
      - A word-serial transfer can tear a set: a frame start between two
@@ -356,10 +357,12 @@ draft, and each finding was fixed before the RTL was written.
        the head's copy one word a cycle only after a whole sequence. An
        incomplete sequence is discarded and sent again from its first word,
        and the frame sequencer never loads a copy that is being written.
-     - bench runs ``test=transfer_frame_sweep``, ``test=reset_sweep`` (each
-       reset at its minimum length, its start swept over every cycle of a
-       transfer) and ``test=resend_commit_sweep``; transfer model (findings
-       T1, T5 and T6)
+     - bench runs ``test=transfers`` (transfer_frame_sweep),
+       ``test=reset_sweep`` (each reset at its minimum length, started in
+       every cycle of words 0 and 11 of a transfer and of the cycles after
+       it, and in every 37th cycle of words 1 to 10) and
+       ``test=core_reset_sets`` (resend_commit_sweep); transfer model
+       (findings T1, T5 and T6)
    * - R3-4
      - The crossing's held data shared the staged file's read port, so an
        APB read-back of the head during a transfer switched the word under a
@@ -368,7 +371,7 @@ draft, and each finding was fixed before the RTL was written.
      - Each word crosses from a 32-bit held register loaded before its
        request rises, and the APB read multiplexer reads only the staged
        files.
-     - bench run ``test=transfer_apb_sweep``; transfer model, seeded fault
+     - bench run ``test=transfers`` (transfer_apb_sweep); transfer model, seeded fault
        with the held data on the read port; the sign-off's crossings check
        on the routed layout (not yet run on this revision)
    * - R3-5
@@ -394,15 +397,16 @@ draft, and each finding was fixed before the RTL was written.
        and each lookup's last result kept.
      - The east spine's overflow followed the number of compare ports: one
        port left 4,664 of 18,660 overflowing edges in the east (run 022).
-     - every bench run; ``test=kept_lookup``, ``test=bad_tile_kept_lookup``;
-       the workload run's port counts (run 025: lane 31,367 compares and
-       45,443 reuses, walk 28,828 and 10,031, in 92,977 cycles; the walk
-       leads the lanes by 63 groups at least); throughput 0.661
+     - every bench run; ``test=kept_lookup``, ``test=tile_faults``
+       (``bad_tile_kept_lookup``); the workload run's port counts (run 025:
+       lane 31,367 compares and 45,443 reuses, walk 28,828 and 10,031, in
+       92,977 cycles; the walk leads the lanes by 63 groups at least);
+       throughput 0.661
    * - The lane zone keeps a state for each slot (filling, valid, bad), and
        the arbiter reads it by slot number.
      - The directory's 256 ``slot_valid`` and ``slot_bad`` wires crossed the
        east boundary, and the arbiter depended on the lookup's cycle.
-     - ``test=fill_faults``, ``test=bad_tile_kept_lookup``; seeded fault of
+     - ``test=tile_faults`` (fill_faults and bad_tile_kept_lookup); seeded fault of
        an allocation that does not write the state (finding K6)
    * - The lookup is registered at both ends and takes the two spare
        cycles, so the pipeline uses all 14.
@@ -414,7 +418,7 @@ draft, and each finding was fixed before the RTL was written.
        word a cycle.
      - 91% of the west spine's overflowing wire belonged to the register
        sets' 280-bit multiplexers (run 022).
-     - ``test=commits`` and the transfer runs above; the west spine's
+     - ``test=transfers`` (commits) and the transfer runs above; the west spine's
        overflow fell from 6,467 to 2,547 edges with the stand-ins (run 024)
    * - Resets only on states, valid bits, counters, pointers and handshake
        levels.

@@ -20,79 +20,121 @@ pixel from the interface document's pixel function and checks each beat,
 leaves an order free, it accepts each allowed outcome and no other. Every run
 has a watchdog and ends with BENCH PASS or BENCH FAIL.
 
-=============================== ==========================================================================
-run                             what it checks
-=============================== ==========================================================================
-``test=workload``               three heads, 1280 by 40 pixels, headings every 22.5 degrees, four pixels
-                                per post, fetch latency 500 cycles; prints the least pixels per cycle per
-                                lane over any 32 rows as ``FIGURE lane_pixels_per_cycle``. Built with
-                                ``make bench BENCH_PROBES=1``, it also prints the compare port's takes and
-                                reuses by the lane lookup and the walk (``PORTUSE``) and the walk's least
-                                and mean lead over the lanes in groups (``WALKLEAD``), read from
-                                ``post_fetch``
-``test=basic``                  register rules and ID, seven scale and heading steps, two heads on
-                                different map levels and altitudes, cold start with a watchdog on the
-                                first beat
-``test=core_reset``             core resets of 50, 87 and 124 ns in mid-traffic, one with a commit in
-                                progress, with the fetch model reset alike; a commit and an unrequested
-                                beat in the first cycle after
-``test=apb_reset``              APB reset in mid-traffic, an access in the first cycle after it, the core
-                                keeping its sets
-``test=reset_sweep``            both resets at their minimum length (``rst_n`` 50 ns, ``presetn`` 40 ns),
-                                alone and together, from a random start state, started in each ``clk``
-                                cycle of a set transfer as long as the transfer measured at the start;
-                                successive sets of a head differ in every word, an access comes in the
-                                first ``pclk`` cycle after each release, and a commit that a core reset
-                                met is drawn whole afterwards
-``test=fill_faults``            ``fill_rsp_last`` on beats 10, 16, 18 and 19, an unrequested beat,
-                                ``FILL_STATUS`` read back, the no-data code on the bad tile's pixels
-``test=backpressure``           random ready, a 3,000-cycle stall, 30% ready
-``test=alert_update``           alert bits changed between frames at 32 pixels per post, while the frame
-                                stays in the cache; every alert bit inverted over frames of 16 tiles in
-                                each set; rendering stopped on a frame that ends on a tile corner and
-                                restarted with new alert bits, after which no frame may use a tile fetched
-                                before the restart
-``test=small_scale``            0.5, 0.9 and 1 pixel per post, groups that span three tile columns; rows
-                                of three tile columns at headings 0 and 180 degrees, whose next row begins
-                                on the entry beside the last allocation, with no tile requested twice
-                                within the fetch latency
-``test=commits``                a commit once and twice, refused commits, commits near frame starts
-``test=latency``                fetch latency 100 and 300 cycles at 0 and 45 degrees, with the bar checked
-``test=random``                 random register sets, latency, ready and head enables
-``test=small_scale_full_set``   rows of 1280 pixels at two pixels per post, which touch 40 tiles of a set
-                                that holds 32, at headings 0, 45 and 90 degrees, and at one pixel per
-                                post; every other group keeps the first tile of the group before it and
-                                adds the next tile column, and two tiles of each row stay filling for
-                                2,000 more cycles; fetch latency 40 to 500, exact pixels and a watchdog on
-                                every frame
-``test=core_reset_uncommitted`` ``rst_n`` alone at its minimum length while the staged registers of head 0
-                                differ from its committed set: ``POS_X`` alone, every register, a write
-                                during the reset, writes in the first cycles after release, and a commit
-                                of head 1 in flight; every later frame of head 0 draws the committed set
-``test=transfer_frame_sweep``   a commit of head 0 swept one ``clk`` cycle at a time over one frame period
-                                of each of two sets, so that a frame start falls in every cycle of the
-                                transfer; successive sets differ in every word, every frame draws one
-                                whole committed set, and the run prints in how many cycles after a commit
-                                a first beat was seen
-``test=transfer_apb_sweep``     a read of a head register, a write to one and a commit of the head, each
-                                started in every ``pclk`` cycle of the head's transfer; the read returns
-                                the staged value, the frame draws the set in transfer whole, a commit
-                                while it is pending is refused, and the next commit carries the staged set
-                                whole
-``test=resend_commit_sweep``    ``rst_n`` alone at its minimum length, then a commit of the head in every
-                                ``pclk`` cycle of the resend of its committed set; ``COMMIT`` reads 0
-                                during the resend, the commit is accepted, and the head draws the resent
-                                set or the new one whole
-``test=kept_lookup``            frames in which every group and the next frame's first group share a first
-                                tile: two heads at one place on different map levels, three heads on one
-                                level where the frame after next takes the freed entry for another tile,
-                                one head on alternating set indices and on alternating levels, and rows
-                                across a tile boundary; exact pixels
-``test=bad_tile_kept_lookup``   a tile whose every fetch ends early, as the tile beside the first tile of
-                                groups that keep one lookup, as the tile below it, and as the first tile
-                                itself; the no-data code on exactly the pixels whose four posts or nearest
-                                post lie in it, and ``FILL_STATUS`` counting every bad tile
-=============================== ==========================================================================
+Sign-off runs the bench once for each run below, one after another. A run
+executes its tests in order. Before each later test of a run both resets are
+applied together for 200 ns, the knobs of the testbench return to their
+defaults and every committed set is forgotten, so each test starts as after
+power-on. Runs with ``+verilator+rand+reset+2 +verilator+seed+N`` start
+their first test from a random state. Each test can also be run alone under
+its own name.
+
+========================= ================================================== ==================
+run                       tests                                              random start state
+========================= ================================================== ==================
+``test=workload``         workload
+``test=pixels``           basic, backpressure, random
+``test=core_reset``       core_reset                                         seed 3
+``test=apb_reset``        apb_reset                                          seed 4
+``test=reset_sweep``      reset_sweep                                        seed 5
+``test=core_reset_sets``  core_reset_uncommitted, resend_commit_sweep        seed 6
+``test=tile_faults``      fill_faults, bad_tile_kept_lookup
+``test=alert_update``     alert_update
+``test=small_scales``     small_scale, small_scale_full_set
+``test=transfers``        commits, transfer_frame_sweep, transfer_apb_sweep
+``test=latency``          latency
+``test=kept_lookup``      kept_lookup
+========================= ================================================== ==================
+
+The sweeps over the register set transfer alternate two sets of a head that
+differ in every word and draw frames of two rows of two or three groups (16
+by 2 and 24 by 2 pixels). Each sweep first checks that every single word of
+one set placed in the other changes the frame, so a torn set is always seen.
+A transfer measured at the start of a sweep takes about 2.12 us, 229 ``clk``
+or 106 ``pclk`` cycles, or 19 ``clk`` cycles a word. Words 1 to 10 cross
+alike, and a reset treats them alike (TRG register set transfer, Resets), so
+the reset, APB and resend sweeps start in every cycle from the commit to the
+end of word 0 and over word 11 and the cycles after it, and only in every
+37th ``clk`` or 17th ``pclk`` cycle of words 1 to 10, about one word in two
+at a changing phase.
+
+========================== ==========================================================================
+test                       what it checks
+========================== ==========================================================================
+workload                   three heads, 1280 by 40 pixels, headings every 22.5 degrees, four pixels
+                           per post, fetch latency 500 cycles; prints the least pixels per cycle per
+                           lane over any 32 rows as ``FIGURE lane_pixels_per_cycle``. Built with
+                           ``make bench BENCH_PROBES=1``, it also prints the compare port's takes and
+                           reuses by the lane lookup and the walk (``PORTUSE``) and the walk's least
+                           and mean lead over the lanes in groups (``WALKLEAD``), read from
+                           ``post_fetch``
+basic                      register rules and ID, seven scale and heading steps, two heads on
+                           different map levels and altitudes, cold start with a watchdog on the
+                           first beat
+backpressure               random ready, a 3,000-cycle stall, 30% ready
+random                     random register sets, latency, ready and head enables. It runs after
+                           basic and backpressure, so its draws differ from those of a run of its own
+core_reset                 core resets of 50, 87 and 124 ns in mid-traffic, one with a commit in
+                           progress, with the fetch model reset alike; a commit and an unrequested
+                           beat in the first cycle after
+apb_reset                  APB reset in mid-traffic, an access in the first cycle after it, the core
+                           keeping its sets
+reset_sweep                both resets at their minimum length (``rst_n`` 50 ns, ``presetn`` 40 ns),
+                           alone and together, from a random start state, started in 58 of the 241
+                           ``clk`` cycles of a set transfer of head 0 or 1 as above; an access comes
+                           in the first ``pclk`` cycle after each release, and a commit that a core
+                           reset met is drawn whole afterwards. The other 183 cycles, all in words 1
+                           to 10, are no longer swept
+core_reset_uncommitted     ``rst_n`` alone at its minimum length while the staged registers of head 0
+                           differ from its committed set: ``POS_X`` alone, every register, a write
+                           during the reset, writes in the first cycles after release, and a commit
+                           of head 1 in flight; every later frame of head 0 draws the committed set
+resend_commit_sweep        ``rst_n`` alone at its minimum length, then a commit of the head in 35 of
+                           the 114 ``pclk`` cycles of the resend of its committed set; ``COMMIT``
+                           reads 0 during the resend, the commit is accepted, and the head draws the
+                           resent set or the new one whole
+fill_faults                ``fill_rsp_last`` on beats 10, 16, 18 and 19, an unrequested beat,
+                           ``FILL_STATUS`` read back, the no-data code on the bad tile's pixels. It
+                           must be the first test of its run, because its faults are placed by
+                           request number
+bad_tile_kept_lookup       a tile whose every fetch ends early, as the tile beside the first tile of
+                           groups that keep one lookup, as the tile below it, and as the first tile
+                           itself; the no-data code on exactly the pixels whose four posts or nearest
+                           post lie in it, and ``FILL_STATUS`` counting every bad tile
+alert_update               alert bits changed between frames at 32 pixels per post, while the frame
+                           stays in the cache; every alert bit inverted over frames of 16 tiles in
+                           each set; rendering stopped on a frame that ends on a tile corner and
+                           restarted with new alert bits, after which no frame may use a tile fetched
+                           before the restart
+small_scale                0.5, 0.9 and 1 pixel per post, groups that span three tile columns; rows
+                           of three tile columns at headings 0 and 180 degrees, whose next row begins
+                           on the entry beside the last allocation, with no tile requested twice
+                           within the fetch latency
+small_scale_full_set       rows of 1280 pixels at two pixels per post, which touch 40 tiles of a set
+                           that holds 32, at headings 0, 45 and 90 degrees, and at one pixel per
+                           post; every other group keeps the first tile of the group before it and
+                           adds the next tile column, and two tiles of each row stay filling for
+                           2,000 more cycles; fetch latency 40 to 500, exact pixels and a watchdog on
+                           every frame. A core reset, not a stop of the head, starts each phase cold
+commits                    a commit once and twice, refused commits, commits near frame starts
+transfer_frame_sweep       a commit of head 0 swept two ``clk`` cycles at a time over the longer frame
+                           period of the two sets (142 cycles, 71 commits), so that frame starts fall
+                           in many cycles of the transfer; every frame draws one whole committed set,
+                           and the test prints in how many cycles after a commit a first beat was
+                           seen (198 of 371 in run ``test=transfers``). Two sweeps over the period
+                           one cycle at a time saw 351, at more than three times the cost
+transfer_apb_sweep         a read of a head register, a write to one and a commit of the head, two
+                           ``pclk`` cycles apart in one transfer, each started in 37 of the 110
+                           ``pclk`` cycles of the head's transfer; the read returns the staged value,
+                           the frame draws the set in transfer whole, a commit while it is pending is
+                           refused, and the next commit carries the staged set whole
+latency                    fetch latency 100 and 300 cycles at 0 and 45 degrees, with the bar
+                           checked. A core reset starts each phase cold
+kept_lookup                frames in which every group and the next frame's first group share a first
+                           tile: two heads at one place on different map levels, three heads on one
+                           level where the frame after next takes the freed entry for another tile,
+                           one head on alternating set indices and on alternating levels, and rows
+                           across a tile boundary; exact pixels
+========================== ==========================================================================
 
 ``make bench-lanes`` builds the bench with ``LANES`` at 9 and 10 and runs the
 workload with ready held high. It is outside sign-off, whose bench does not
