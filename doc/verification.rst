@@ -179,6 +179,17 @@ survived, and none has a better test yet:
   and side 0's port-0 read flag of bank 2 stuck at 1 (``xbar_side`` line
   198).
 
+Two parts of the revision's fixes are not exercised by the bench. A copy of
+the RTL whose lane lookup reused a kept result without the need mask check
+passed ``kept_lookup``, ``small_scale_full_set`` and
+``bad_tile_kept_lookup``, so only the cache models cover that rule (finding
+K2). A copy whose frame sequencer loads a head's copy while the copy is being
+written passed both transfer sweeps, because the copy and the load go
+through the words in the same order, one a cycle, and never mix two sets;
+the transfer model covers it, with stalls that the RTL does not have
+(finding T6). The twelve runs took 42 s in the sign-off's bench on a loaded
+machine, against the 40 s that it asks for.
+
 Simulator fault
 ---------------
 
