@@ -537,7 +537,12 @@ Test
 
 Every flip-flop is a scan flip-flop. There are nine chains, eight in the
 ``clk`` domain and one in the ``pclk`` domain, stitched by location after
-global placement. No chain ends on a synchronizer's first stage. Clock gates
+global placement. Each chain starts and ends at the flops nearest its own
+``scan_in`` and ``scan_out`` pins on the west edge, with its strip of flops
+between them, so that no port path crosses the die (``scan_out[7]`` missed
+by 8.923 ns in the functional mode in run 018). No chain ends on a
+synchronizer's first stage, and the regional reset stages pass the reset pin
+through in scan mode, so shifting resets no region. Clock gates
 are sky130_fd_sc_hd__sdlclkp behind a wrapper, with the test enable on
 ``scan_en``. They gate the directory entries, the register sets and each lane
 stage by its valid bit.
