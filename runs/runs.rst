@@ -39,6 +39,7 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 025   025-revision-layout-trials        global route -2.035     -10.9     +0.160   13,224    -         64.7% placed
 026   026-port0-placement               global route -3.170     -330.9    +0.098   40,834    -         65.0% placed
 027   027-revision-routed               routed       -5.176     -17.5     +0.020   -         0         1.545 mm2 of cells
+028   028-integration                   routed       -5.176     -17.5     +0.020   10,821    0         65.0% placed
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
 Run 010's, run 015's, run 018's, run 020's, run 021's and run 023's timing

@@ -23,8 +23,8 @@ registered at both ends, the register sets as word files with a
 word-serial crossing, resets only on registers that need a known state, a
 regional stage of the core reset for each region, and scan chains that start
 and end at the west edge. The revision's models, bench, coverage and
-design review are in place (doc/, runs/024 to runs/027). Its netlist
-overflows global routing on 13,224 gcell edges (run 025), most of it where
+design review are in place (doc/, runs/024 to runs/028). Its netlist
+overflows global routing on 10,821 gcell edges (run 028), most of it where
 the directory's own nets cross the east spine, but the router completes it
 with no violation and no antenna net (run 027). Routed, hold is met and
 setup misses by 5.176 ns at ss on four SRAM reads into bank registers that
@@ -43,7 +43,7 @@ with its figure and cause in [signoff/pending](signoff/pending).
 | outline | 4:1, 5,646,000 to 5,647,000 um2 | 4,750.42 x 1,188.64 um, 5,646,540 um2 |
 | standard cells | about 90,000 | 97,104 synthesized (run 025) |
 | placed cell area | <= 1.36 mm2 | 1.470 mm2 placed, 1.545 mm2 routed |
-| floorplan gate | no overflow, placed WNS within 0.2 ns, cuts under 85%, regions within 62% and 68% | 13,224 gcell edges (run 025); placed WNS met (+0.337 ns after the tree); east spine cut 166%; lane zone 74.5% |
+| floorplan gate | no overflow, placed WNS within 0.2 ns, cuts under 85%, regions within 62% and 68% | 10,821 gcell edges (run 028); WNS -0.781 ns at global route and +0.337 ns after the tree; east spine cut 117%, north band cuts 113% and 135%; lane zone 77.1% |
 | routing, antennas | clean | 0 router violations, 0 antenna nets |
 | coverage | 90% lines and branches | 99.6% and 99.1% (commit 9f9148d) |
 | mutants | 85% and 70% | 28 of 30, 14 of 20 (commit 9f9148d; eight survivors listed in doc/verification.rst) |
