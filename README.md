@@ -12,7 +12,7 @@ sky130_sram_macros) for 108 MHz on a 4:1 outline.
 
 ![layout](doc/images/trg_layout.png)
 
-The placed layout of run 025 (trial g), with its [placement units by region](doc/images/trg_units.png)
+The placed layout of run 028 (commit 53bc0cd), with its [placement units by region](doc/images/trg_units.png)
 and [global-route congestion](doc/images/trg_congestion.png); the pictures come from `make pictures`
 and `flow/unit_map.py` on that build.
 
