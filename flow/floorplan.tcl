@@ -279,6 +279,7 @@ while {[gets $assignment line] >= 0} {
 }
 close $assignment
 set fenced [dict create]
+set fenced_macros [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
@@ -297,7 +298,43 @@ foreach inst [$block getInsts] {
     dict incr fenced $region
   }
 }
+# each macro joins a region, so that the buffers that repair puts on its pins' nets join that region
+# too: a buffer on a net of a macro in no group belongs to no region, and the repair behind the tree
+# legalized such buffers into the open strips beside the lane zone, up to 1.6 mm from the SRAM output
+# that they drive (run 030). A macro joins the region that its kind names in the settings, else the one
+# that holds its centre
+set slot_of [dict create]
+foreach slot [array names slot_inst] {
+  dict set slot_of [$slot_inst($slot) getName] $slot
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set holder ""
+  set kind [lindex [dict get $slot_of [$inst getName]] 0]
+  if {[dict exists $macro_region $kind]} {
+    set holder [dict get $macro_region $kind]
+  } else {
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict for {name boxes} $region_boxes {
+      foreach {x1 y1 x2 y2} $boxes {
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+          set holder $name
+        }
+      }
+    }
+  }
+  if {$holder eq "" || ![info exists group($holder)]} {
+    error "floorplan: no region for [$inst getName]"
+  }
+  $group($holder) addInst $inst
+  dict incr fenced_macros $holder
+}
 set report [open $build_dir/reports/outline.txt a]
+puts $report "macros by region: $fenced_macros"
 dict for {name boxes} $region_boxes {
   puts $report [format "region %-6s %6d cells, boxes %s" $name [dict get $fenced $name] $boxes]
 }

@@ -65,5 +65,8 @@ set tap_distance 14.0
 # placement regions: every unit in an exclusive region on one side of each lane-zone boundary; the bands
 # under the FIFO macros stay free for the output queue that drives the pix_tdata pins there
 set unit_table $flow_dir/settings/units.txt
+# macros that join a named region rather than the one that holds their centre: each FIFO macro's read
+# port faces the output queue's region in the band under it
+set macro_region {fifo pix}
 # width of the open strip along each lane-zone boundary, um
 set margin_strip 10.0
