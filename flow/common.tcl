@@ -14,11 +14,11 @@ proc hook {name args} {
   }
 }
 
-# libraries and layouts of the cells, the SRAMs from their run-time copies
+# libraries and layouts of the cells, the cells' layouts and the SRAMs from their run-time copies
 proc read_views {} {
   global tech_lef cell_lef cell_libs sram_masters build_dir
   read_lef $tech_lef
-  read_lef $cell_lef
+  read_lef $build_dir/kit/[file tail $cell_lef]
   foreach master $sram_masters {
     read_lef $build_dir/kit/$master.lef
   }
@@ -42,11 +42,14 @@ proc read_constraints {} {
 
 # behind the tree the port budgets count from the registers' mean clock arrival
 proc load_stage {stage {tree_built 0}} {
-  global build_dir
+  global build_dir tie_cell
   set ::clock_tree_built $tree_built
   read_views
   read_db $build_dir/$stage.odb
   read_constraints
+  # a site of room each side of every tie cell at each legalization: beside some cells its implant
+  # broke the rule npc.2 (13 markers in run 029's sign-off)
+  set_placement_padding -masters [list $tie_cell] -left 1 -right 1
   # the constraints set ideal clocks, and a database read back keeps no clock propagation
   if {$tree_built} {
     set_propagated_clock [all_clocks]

@@ -13,17 +13,18 @@ FINAL_DEF := $(FLOW)/final/trg.def
 FINAL_GDS := $(FLOW)/final/trg.gds
 FINAL_NETLIST := $(FLOW)/final/trg.v
 
-.PHONY: synth floorplan grid place grt early-def cts route final floorplan-check floorplan-check-selftest pictures equivalence equivalence-selftest scan-shift scan-shift-selftest flow-clean FORCE
+.PHONY: synth floorplan grid place grt early-def cts route close final floorplan-check floorplan-check-selftest pictures equivalence equivalence-selftest scan-shift scan-shift-selftest flow-clean FORCE
 FORCE:
 
 # each stage runs again only when the contents of its inputs change
 $(FLOW)/%.sum: FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-# SRAM views for the flow
+# SRAM views and the standard cells' LEF for the flow
 $(FLOW)/kit.sum: flow/kit_views.py
 $(FLOW)/kit/done: $(FLOW)/kit.sum
-	python3 flow/kit_views.py $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW)/kit $(SRAM_MASTERS)
+	python3 flow/kit_views.py --cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW)/kit $(SRAM_MASTERS)
 	touch $@
 
 # synthesis
