@@ -33,8 +33,9 @@ check-function:
 check-early: early-def
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
-# routed layout: router violations, antennas, slack and unrouted nets, against signoff/pending
-flow-gate: route
+# routed layout after the closing repair: router violations, antennas, slack and unrouted nets, against
+# signoff/pending
+flow-gate: close
 	python3 checks/flow_gate.py --flow $(BUILD)/flow --report $(BUILD)/flow/reports/flow_gate.txt
 
 check: check-function grt flow-gate check-early equivalence

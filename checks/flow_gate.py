@@ -68,14 +68,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--stage", default="close", help="the routed stage whose reports and DEF are judged")
     args = parser.parse_args()
     flow = Path(args.flow)
 
     try:
-        violations = router_violations(flow / "reports" / "route.drc.rpt")
-        antennas = antenna_nets(flow / "reports" / "route.antenna.rpt")
-        setup, hold = slacks(flow / "reports" / "route.timing.txt")
-        unrouted = unrouted_nets(flow / "route.def")
+        stage = args.stage
+        violations = router_violations(flow / "reports" / f"{stage}.drc.rpt")
+        antennas = antenna_nets(flow / "reports" / f"{stage}.antenna.rpt")
+        setup, hold = slacks(flow / "reports" / f"{stage}.timing.txt")
+        unrouted = unrouted_nets(flow / f"{stage}.def")
     except (OSError, ValueError) as error:
         print(f"flow gate could not run: {error}", file=sys.stderr)
         return 2

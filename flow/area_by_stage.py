@@ -6,7 +6,8 @@ import sys
 from pathlib import Path
 
 STAGES = [("synthesis", None), ("scan flops and taps", "floorplan"), ("placement and repair", "place"),
-          ("clock tree and hold", "cts"), ("routing repair and hold", "route")]
+          ("clock tree and hold", "cts"), ("routing repair and hold", "route"),
+          ("closing repair on the routed layout", "close")]
 
 
 def main():

@@ -52,7 +52,8 @@ $(eval $(call stage,place,$(FLOW)/grid.odb,flow/settings/place.tcl flow/scan.tcl
 $(eval $(call stage,grt,$(FLOW)/place.odb,flow/settings/grt.tcl))
 $(eval $(call stage,cts,$(FLOW)/place.odb,flow/settings/cts.tcl))
 $(eval $(call stage,route,$(FLOW)/cts.odb,flow/settings/grt.tcl flow/settings/route.tcl flow/settings/cts.tcl))
-$(eval $(call stage,final,$(FLOW)/route.odb,flow/settings/final.tcl))
+$(eval $(call stage,close,$(FLOW)/route.odb,flow/settings/grt.tcl flow/settings/route.tcl flow/settings/close.tcl))
+$(eval $(call stage,final,$(FLOW)/close.odb,flow/settings/final.tcl))
 
 floorplan: $(FLOW)/floorplan.odb
 grid: $(FLOW)/grid.odb
@@ -60,6 +61,7 @@ place: $(FLOW)/place.odb
 early-def: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
+close: $(FLOW)/close.odb
 final: $(FLOW)/final.odb
 
 # the floorplan gate: global route of the placed netlist, held to the floorplan and scan targets
@@ -115,17 +117,17 @@ pictures: $(FLOW)/grt.odb
 EQ_BUDGET_S ?= 900
 EQ_THREADS ?= 4
 EQ = EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(EQ_THREADS) $(EQ_RUN)
-equivalence: $(FLOW)/route.odb
+equivalence: $(FLOW)/close.odb
 	mkdir -p $(FLOW_LOGS)
-	$(EQ) $(FLOW)/route.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(FLOW)/equivalence $(RTL_SOURCES) \
+	$(EQ) $(FLOW)/close.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(FLOW)/equivalence $(RTL_SOURCES) \
 	  > $(FLOW_LOGS)/equivalence.log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/equivalence.log; python3 checks/open_item.py equivalence "routed netlist against the RTL not proved")
 
 # the same proof on the routed netlist with one NAND2 before a flip-flop made a NOR2 must find the difference
 EQ_SELFTEST := $(FLOW)/equivalence_selftest
-equivalence-selftest: $(FLOW)/route.odb
+equivalence-selftest: $(FLOW)/close.odb
 	mkdir -p $(EQ_SELFTEST)
-	python3 checks/equivalence/change_gate.py $(FLOW)/route.v $(EQ_SELFTEST)/trg.v
+	python3 checks/equivalence/change_gate.py $(FLOW)/close.v $(EQ_SELFTEST)/trg.v
 	$(EQ) $(EQ_SELFTEST)/trg.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(EQ_SELFTEST)/run $(RTL_SOURCES) \
 	  > $(EQ_SELFTEST)/check.log 2>&1; \
 	  status=$$?; grep -E ": (equivalent|not equivalent|no answer|not run)" $(EQ_SELFTEST)/check.log; \

@@ -4,7 +4,7 @@
 BUILD ?= build
 SCAN_CAPTURE_DIR := $(BUILD)/scan_capture
 SCAN_CAPTURE_FLOW := $(BUILD)/flow
-SCAN_CAPTURE_NETLIST = $(firstword $(wildcard $(SCAN_CAPTURE_FLOW)/final/trg.v) $(SCAN_CAPTURE_FLOW)/route.v)
+SCAN_CAPTURE_NETLIST = $(firstword $(wildcard $(SCAN_CAPTURE_FLOW)/final/trg.v) $(SCAN_CAPTURE_FLOW)/close.v)
 SCAN_CAPTURE_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(sort $(wildcard tb/models/sky130_sram_*.v))
