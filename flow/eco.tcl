@@ -31,6 +31,25 @@ set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+# cells of the frozen layout that belong to no region, such as the routing stage's antenna diodes in the
+# open strips beside the lane zone, stay so: joined to the nearest region, two such diodes of run 029's
+# layout failed the legalizer's region check where they stand
+set groupless {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    lappend groupless [$inst getName]
+  }
+}
+proc fence_new_cells_only {} {
+  fence_new_cells
+  set block [ord::get_db_block]
+  foreach name $::groupless {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+  }
+}
 
 proc master {name} {
   set found [$::db findMaster sky130_fd_sc_hd__$name]
@@ -203,7 +222,7 @@ foreach inst [$block getInsts] {
 global_connect
 # the new gates join their region before the repair, which otherwise puts cells of no region into the
 # open strips beside the lane zone, up to 1.8 mm away
-fence_new_cells
+fence_new_cells_only
 
 # repair with the allowed cells; the tree and the unchanged cells keep their places, and the tools'
 # hooks name any options that their repair needs for that
@@ -229,7 +248,7 @@ foreach inst [$block getInsts] {
   }
 }
 # new cells join the placement region that they stand in, since the regions are closed to cells of none
-fence_new_cells
+fence_new_cells_only
 
 # free sites for the new and grown cells next to where they stand, within their own region: with every
 # frozen neighbour locked, the legalizer moved split gates by up to 1.8 mm to the edge of their region
@@ -294,6 +313,7 @@ proc free_sites_near {insts rows_away reach} {
   set heights [lsort -integer [dict keys $segments]]
   set pitch [expr {[lindex $heights 1] - [lindex $heights 0]}]
   set placed 0
+  set unplaced {}
   foreach inst $insts {
     set master [$inst getMaster]
     set width [$master getWidth]
@@ -369,9 +389,12 @@ proc free_sites_near {insts rows_away reach} {
       set taken [expr {[dict exists $used $row_y] ? [dict get $used $row_y] : {}}]
       dict set used $row_y [linsert $taken [first_reaching $taken $at] [list $at [expr {$at + $width}]]]
       incr placed
+    } else {
+      lappend unplaced $inst
     }
   }
   puts "eco: $placed of [llength $insts] new and grown cells put on free sites near their places"
+  return $unplaced
 }
 
 set movable {}
@@ -380,7 +403,12 @@ foreach inst [$block getInsts] {
     lappend movable $inst
   }
 }
-free_sites_near $movable $eco_site_rows [dbu $eco_site_reach]
+set unplaced [free_sites_near $movable $eco_site_rows [dbu $eco_site_reach]]
+# cells with no free site near them look further, in their own region; left to the legalizer, two of
+# them went out of their region on run 029's layout
+if {[llength $unplaced] > 0} {
+  set unplaced [free_sites_near $unplaced $eco_far_rows [dbu $eco_far_reach]]
+}
 detailed_placement
 check_placement
 

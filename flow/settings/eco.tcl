@@ -46,6 +46,9 @@ set eco_delay_hold_margin 0.35
 # new and grown cells look for free sites this many rows up or down and this far along a row, um
 set eco_site_rows 6
 set eco_site_reach 30.0
+# and those that find none there, this many rows and this far
+set eco_far_rows 40
+set eco_far_reach 200.0
 
 # repair after the replacements, at the margins of the repair behind the clock tree
 set eco_hold_margin 0.0
