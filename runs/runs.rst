@@ -40,14 +40,17 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 026   026-port0-placement               global route -3.170     -330.9    +0.098   40,834    -         65.0% placed
 027   027-revision-routed               routed       -5.176     -17.5     +0.020   -         0         1.545 mm2 of cells
 028   028-integration                   routed       -5.176     -17.5     +0.020   10,821    0         65.0% placed
+029   029-revision-signoff              sign-off     -3.830     -33.9     +0.045   10,821    0         1.508 mm2 of cells
+030   030-sram-output-buffers           closed       -0.139     -0.43     +0.037   -         0         trial h1
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
-Run 010's, run 015's, run 018's, run 020's, run 021's and run 023's timing
-is sign-off's, on extracted parasitics at every corner; run 015's hold is at
+Run 010's, run 015's, run 018's, run 020's, run 021's, run 023's and run 029's
+timing is sign-off's, on extracted parasitics at every corner; run 015's hold is at
 ss, where the fill inputs miss most, and the later runs' at ff (run 020
 misses hold by 2 ps at tt). Run 021's row is the kit update ECO on run 018's
 frozen layout, with the updated rules. Run 023 is runs 018 and 021 again from
-a clean checkout, with the same figures.
+a clean checkout, with the same figures. Run 030's row is its trial h1 after
+the closing stage, the repair on the routed database, on extracted parasitics.
 Run 017's row is its trial c, whose settings the flow kept, run 019's
 its trial a and run 022's its trial a, a stand-in directory without its
 lane compare port (none of the trials of either run was kept). Run 024's row
