@@ -4,7 +4,7 @@
 BUILD ?= build
 CLOCK_TREE_DIR := $(BUILD)/clock_tree
 CLOCK_TREE_FLOW := $(BUILD)/flow
-CLOCK_TREE_LAYOUT = $(firstword $(wildcard $(CLOCK_TREE_FLOW)/final/trg.def) $(CLOCK_TREE_FLOW)/route.def)
+CLOCK_TREE_LAYOUT = $(firstword $(wildcard $(CLOCK_TREE_FLOW)/final/trg.def) $(CLOCK_TREE_FLOW)/close.def)
 CLOCK_TREE_KIT = $(PDK_ROOT)/sky130A/libs.ref
 CLOCK_TREE_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 CLOCK_TREE_LEFS = $(CLOCK_TREE_KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
