@@ -6,3 +6,6 @@ set close_hold_margin 0.03
 
 # wall time of all detailed routing in the repair together
 set close_route_time_limit 1800
+
+# the clock port's own buffer, beside the port
+set close_port_buffer sky130_fd_sc_hd__clkbuf_16
