@@ -12,7 +12,7 @@ proc hook_eco_repair_options {} {
 # what changed, each undone where it ends worse; then the router checks the whole layout as it stands,
 # since a round that is undone leaves its own report behind
 proc hook_routed_repair {rules setup_margin hold_margin time_limit drc_report} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_routed_timing -all_gains -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $time_limit]
   detailed_route -check_only -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $drc_report
