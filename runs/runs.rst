@@ -42,15 +42,19 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 028   028-integration                   routed       -5.176     -17.5     +0.020   10,821    0         65.0% placed
 029   029-revision-signoff              sign-off     -3.830     -33.9     +0.045   10,821    0         1.508 mm2 of cells
 030   030-sram-output-buffers           closed       -0.139     -0.43     +0.037   -         0         trial h1
+031   031-signoff-regions               sign-off     -0.267     -2.00     +0.075   10,471    0         1.506 mm2 of cells
+032   032-closing-repair                sign-off     -0.100     -0.10     +0.040   -         0         trial c5
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
-Run 010's, run 015's, run 018's, run 020's, run 021's, run 023's and run 029's
-timing is sign-off's, on extracted parasitics at every corner; run 015's hold is at
+Run 010's, run 015's, run 018's, run 020's, run 021's, run 023's, 029's, 031's
+and 032's timing is sign-off's, on extracted parasitics at every corner; run 015's hold is at
 ss, where the fill inputs miss most, and the later runs' at ff (run 020
 misses hold by 2 ps at tt). Run 021's row is the kit update ECO on run 018's
 frozen layout, with the updated rules. Run 023 is runs 018 and 021 again from
 a clean checkout, with the same figures. Run 030's row is its trial h1 after
-the closing stage, the repair on the routed database, on extracted parasitics.
+the closing stage, the repair on the routed database, on extracted parasitics;
+run 031's layout is the one before the closing stage, and run 032's row is
+its trial c5 (hold by the flow's extraction).
 Run 017's row is its trial c, whose settings the flow kept, run 019's
 its trial a and run 022's its trial a, a stand-in directory without its
 lane compare port (none of the trials of either run was kept). Run 024's row
