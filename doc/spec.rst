@@ -344,7 +344,13 @@ Every unit is placed in an exclusive region on one side of each lane-zone
 boundary, so that no unit straddles a boundary. Cells that repair, ties and
 the clock tree add join the region in which they are put. A 10 um margin
 strip along each boundary belongs to no region, because the placer needs
-rows outside every region for buffers that it has not yet assigned.
+rows outside every region for buffers that it has not yet assigned. Each
+macro belongs to a region too, the FIFO macros to the output queue's, whose
+band their read ports face, and the others to the one that holds them:
+repair gives a buffer on a macro pin's net the macro's region, and with the
+macros in none, the routing stage's repair had legalized the buffers of the
+SRAM outputs into the margin strips, up to 1.6 mm from their pins (run
+030).
 
 =============== ======================================================================================
 region          units

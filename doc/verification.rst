@@ -224,7 +224,7 @@ floorplan check                 outline, macro rows and orientation, keep-outs, 
                                 met3 use by path at each boundary, crossing nets by unit, global route
                                 overflow
 flow gate                       router violations, antenna violations, slack and unrouted nets of the
-                                routed database
+                                routed database after the closing stage's repair
 four-state simulation           ``trg`` from an unknown start; after both resets no control output is
                                 unknown
 scan shift                      a stream through every chain of the routed netlist with its delays
