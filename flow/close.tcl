@@ -13,10 +13,10 @@ foreach {layer share} $layer_adjustment {
 if {[info procs ::hook_routed_repair] eq ""} {
   error "close: the tools' hooks name no repair on a routed database"
 }
+# Two edits before the repair, placed and routed in one incremental session that routes only their nets.
 # The tree's root stands near the middle of the die, 2.8 mm from the clock port on the west edge, and the
 # port drove that wire alone: 468 to 603 fF and 3.5 to 4.6 ns of slew at ss in runs 029 and 031. A clock
-# buffer beside the port now drives it; only the new cell is placed and only the port's nets are routed
-# again, before the repair
+# buffer beside the port now drives it.
 proc buffer_port {port master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -27,7 +27,6 @@ proc buffer_port {port master_name} {
     error "close: no $master_name, or the port $port drives nothing"
   }
   set box [$bterm getBBox]
-  global_route -start_incremental -allow_congestion
   set inst [odb::dbInst_create $block $master ${port}_port_buffer]
   $inst setLocation [expr {max([$box xMax], [[$block getCoreArea] xMin]) + [dbu 2.0]}] \
     [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -41,17 +40,52 @@ proc buffer_port {port master_name} {
   }
   [$inst findITerm A] connect $net
   [$inst findITerm X] connect $driven
-  global_connect
-  fence_new_cells
-  detailed_placement
   odb::dbWire_destroy [$net getWire]
-  global_route -end_incremental -allow_congestion
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $::close_route_time_limit
-  lassign [$inst getLocation] x y
-  puts [format "close: %s drives its %d loads through %s at (%.1f, %.1f) um" $port [llength $loads] $master_name \
-    [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  puts "close: $port drives its [llength $loads] loads through $master_name beside the port"
 }
+
+# The kit's and2_0 has a taller nitride poly cut than its neighbours, and where they abut it broke npc.2
+# (13 markers in runs 029 and 031, each at an and2_0). Each becomes the and2_1 of the same footprint, whose
+# cut matches most cells', and the repair may use no new one.
+proc swap_cells {from to} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set to_master [$db findMaster $to]
+  if {$to_master eq "NULL" || [[$db findMaster $from] getWidth] != [$to_master getWidth]} {
+    error "close: $to cannot stand in the place of $from"
+  }
+  set nets [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $from} {
+      continue
+    }
+    $inst swapMaster $to_master
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    incr count
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_dont_use [get_lib_cells */$from]
+  puts "close: $count $from made $to, [dict size $nets] nets to route again"
+}
+
+global_route -start_incremental -allow_congestion
 buffer_port clk $close_port_buffer
+swap_cells {*}$close_cell_swap
+global_connect
+fence_new_cells
+detailed_placement
+global_route -end_incremental -allow_congestion
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $close_route_time_limit
 
 # the hook ends with the router's check of the whole layout, written to the report that the gate reads
 file delete $build_dir/reports/close.drc.rpt

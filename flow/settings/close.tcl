@@ -9,3 +9,6 @@ set close_route_time_limit 1800
 
 # the clock port's own buffer, beside the port
 set close_port_buffer sky130_fd_sc_hd__clkbuf_16
+
+# cells made into another of the same footprint before the repair: from, to
+set close_cell_swap {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
