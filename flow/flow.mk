@@ -149,9 +149,9 @@ scan-shift-selftest: $(FLOW)/final.odb
 	mkdir -p $(SELFTEST)
 	python3 checks/scan_shift/break_chain.py $(FINAL_NETLIST) $(FLOW)/scan_chains.txt 3 $(SELFTEST)/trg.v
 	python3 checks/scan_shift/scan_shift.py --netlist $(SELFTEST)/trg.v --sdf $(FLOW)/final/trg.sdf --chains $(FLOW)/scan_chains.txt \
-	  --out $(SELFTEST)/run --simulator "$(SIM_RUN)" --models $(SCAN_MODELS) > $(SELFTEST)/check.log 2>&1; \
-	  status=$$?; grep "chain 3 " $(SELFTEST)/check.log; \
-	  if [ $$status -eq 1 ] && grep -q "^FAIL  chain 3 " $(SELFTEST)/check.log; then echo "scan shift self-test PASS: the cut chain fails"; \
+	  --out $(SELFTEST)/run --simulator "$(SIM_RUN)" --models $(SCAN_MODELS) --pending /dev/null > $(SELFTEST)/check.log 2>&1; \
+	  status=$$?; grep "chain_3" $(SELFTEST)/check.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  chain_3:" $(SELFTEST)/check.log; then echo "scan shift self-test PASS: the cut chain fails"; \
 	  else echo "scan shift self-test FAIL: the check did not catch the cut chain (exit $$status)"; false; fi
 
 flow-clean:

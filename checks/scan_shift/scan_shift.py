@@ -16,6 +16,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+import pending
+
 TESTBENCH = """`timescale 1ns/1ps
 module scan_shift_tb;
   localparam int CHAINS = {chains};
@@ -111,6 +114,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--pending", help="the list of open items; default signoff/pending")
     args = parser.parse_args()
 
     chains = []
@@ -131,16 +135,18 @@ def main():
         print(f"scan shift: the simulation failed (exit {result.returncode}), see {out / 'simulation.log'}")
         return 2
 
-    failed = False
+    results = []
     for index, port, flops, falling in chains:
         # a chain's falling-edge flops, which come first, take their bit half a cycle early
         expected = flops - (1 if falling else 0)
         delay, wrong = found[index]
         ok = delay == expected and wrong == 0
-        failed |= not ok
-        print(f"{'pass' if ok else 'FAIL'}  chain {index} on {port}: {flops} flops, "
-              f"output {delay} cycles behind the input (expected {expected}), {wrong} wrong bits")
-    return 1 if failed else 0
+        results.append((f"chain_{index}", ok, f"{flops} flops on {port}, output {delay} cycles behind the input "
+                        f"(expected {expected}), {wrong} wrong bits"))
+    # a chain listed in signoff/pending stands as open; any other chain that fails fails the check
+    code, lines = pending.judge("scan_shift", results, Path(args.pending) if args.pending else pending.PENDING)
+    print("\n".join(lines))
+    return code
 
 
 if __name__ == "__main__":
