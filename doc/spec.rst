@@ -404,19 +404,19 @@ prefetcher then ran through the east spine.
 Area by stage
 ~~~~~~~~~~~~~
 
-=============================== ============= ======== ============= ========
-stage                           run 025       growth   run 018       growth
-                                cell area mm2          cell area mm2
-=============================== ============= ======== ============= ========
-synthesis                       1.175                  1.190
-scan flops and taps             1.378         +17.3%   1.387         +16.6%
-placement and repair            1.463         +6.2%    1.473         +6.2%
-clock tree and hold             -                      1.532         +4.0%
-routing repair and hold         -                      1.602         +4.6%
-=============================== ============= ======== ============= ========
+=================================== ============= ======== ============= ========
+stage                               run 034       growth   run 018       growth
+                                    cell area mm2          cell area mm2
+=================================== ============= ======== ============= ========
+synthesis                           1.179                  1.190
+scan flops and taps                 1.384         +17.3%   1.387         +16.6%
+placement and repair                1.473         +6.5%    1.473         +6.2%
+clock tree and hold                 1.517         +2.9%    1.532         +4.0%
+routing repair and hold             1.544         +1.8%    1.602         +4.6%
+closing repair on the routed layout 1.546         +0.1%    -
+=================================== ============= ======== ============= ========
 
-Run 025's figures are its trial g's, which stopped at global route, and run
-018's come from ``make final``, which writes them to
+Both runs' figures come from ``make final``, which writes them to
 ``build/flow/reports/area_by_stage.txt``. Synthesis keeps a margin of 0.3 ns
 for the scan flops (about 0.2 ns of setup and clock to output at the slow
 corner) and sizing, and prices wire against area, which took the netlist
@@ -429,7 +429,7 @@ own limit of 1.5 ns at the slow corner, which leaves room for the kit
 update's capacitance. With 0.75 ns, placement repair added 11,600 buffers
 (0.11 mm2) in run 015, and placement grew the area by 12.7% against 6.2%.
 The SRAM address and mask pins are held to 0.75 ns in the flow's copy of
-their views. Placed, the design needs 1.463 mm2 (run 025) against the 1.36
+their views. Placed, the design needs 1.473 mm2 (run 034) against the 1.36
 mm2 that the plan's region table assumes.
 
 Track budget
