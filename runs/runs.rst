@@ -45,10 +45,11 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 031   031-signoff-regions               sign-off     -0.267     -2.00     +0.075   10,471    0         1.506 mm2 of cells
 032   032-closing-repair                sign-off     -0.100     -0.10     +0.040   -         0         trial c5
 033   033-signoff-closed                sign-off     -0.100     -0.10     +0.040   10,471    0         stopped
+034   034-signoff                       sign-off     +0.009     0         +0.076   10,471    0         1.508 mm2 of cells
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
 Run 010's, run 015's, run 018's, run 020's, run 021's, run 023's, 029's, 031's,
-032's and 033's timing is sign-off's, on extracted parasitics at every corner; run 015's hold is at
+032's, 033's and 034's timing is sign-off's, on extracted parasitics at every corner; run 015's hold is at
 ss, where the fill inputs miss most, and the later runs' at ff (run 020
 misses hold by 2 ps at tt). Run 021's row is the kit update ECO on run 018's
 frozen layout, with the updated rules. Run 023 is runs 018 and 021 again from

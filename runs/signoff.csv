@@ -1,20 +1,20 @@
 name,figure,value
-trg,bench_lane_pixels_per_cycle,0.657
-trg,bench_workload_end_ns,858723
-trg,bench_workload_start_ns,8562
-trg,cell_area_um2,1.56517e+06
+trg,bench_lane_pixels_per_cycle,0.663
+trg,bench_workload_end_ns,872168
+trg,bench_workload_start_ns,14600
+trg,cell_area_um2,1.50753e+06
 trg,core_area_um2,5.5591e+06
 trg,die_area_um2,5.64654e+06
-trg,excepted_endpoints,6980
+trg,excepted_endpoints,394
 trg,exceptions,15
-trg,hold_slack_ns,0.027877
+trg,hold_slack_ns,0.075651
 trg,max_delays_ns,9.259
 trg,period_ns,9.259
-trg,power_mw,340.64
-trg,setup_slack_ns,-18.2228
-trg,synth_cells,98828
-trg,timed_endpoints,108018
-trg,wire_length_um,8.42285e+06
+trg,power_mw,340.163
+trg,setup_slack_ns,0.008933
+trg,synth_cells,95369
+trg,timed_endpoints,110257
+trg,wire_length_um,7.02641e+06
 trg_eco,bench_lane_pixels_per_cycle,0.657
 trg_eco,bench_workload_end_ns,858723
 trg_eco,bench_workload_start_ns,8562

@@ -12,7 +12,7 @@ sky130_sram_macros) for 108 MHz on a 4:1 outline.
 
 ![layout](doc/images/trg_layout.png)
 
-The placed layout of run 028 (commit 53bc0cd), with its [placement units by region](doc/images/trg_units.png)
+The placed layout of run 034 (commit 2626d3c), with its [placement units by region](doc/images/trg_units.png)
 and [global-route congestion](doc/images/trg_congestion.png); the pictures come from `make pictures`
 and `flow/unit_map.py` on that build.
 
@@ -23,42 +23,52 @@ registered at both ends, the register sets as word files with a
 word-serial crossing, resets only on registers that need a known state, a
 regional stage of the core reset for each region, and scan chains that start
 and end at the west edge. The revision's models, bench, coverage and
-design review are in place (doc/, runs/024 to runs/028). Its netlist
-overflows global routing on 10,821 gcell edges (run 028), most of it where
-the directory's own nets cross the east spine, but the router completes it
-with no violation and no antenna net (run 027). Routed, hold is met and
-setup misses by 5.176 ns at ss on four SRAM reads into bank registers that
-placement puts far from their macros, and by 0.15 ns or less on eleven
-other paths. `make signoff` has not been run on the revision, so every
-sign-off figure below that names run 018 or 021 belongs to the previous
-architecture (Revision 2), whose layout did not route. Every miss stands
-with its figure and cause in [signoff/pending](signoff/pending).
+design review are in place (doc/, runs/024 to runs/028).
 
-| target | required | measured (run 027 unless named) |
+The layout routes with no router violation and no antenna net, and a
+closing stage repairs the last timing misses on the routed database (runs
+030 to 034). In run 034's sign-off setup and hold pass at every corner and
+mode, and so do DRC, LVS, antennas, routing, power, IR drop and the RTL
+and gate-level checks; its verdict is SIGNOFF FAIL on the clocks and the
+electrical limits alone (and on two pending rows that it found stale). Still open: the electrical limits (slew and
+capacitance on nets along the crowded north bands and at a few SRAM outputs),
+clock slew at one leaf of side 0's write staging registers, the floorplan
+gate's global-route overflow (10,471 gcell edges, mostly the directory's nets
+across the east spine) with its cut and lane-zone limits, and two scan
+chains that fail the shift simulation. Every miss stands with its figure and
+cause in [signoff/pending](signoff/pending).
+
+| target | required | measured (run 034, commit 2626d3c, unless named) |
 |---|---|---|
-| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | -5.176 ns routed (flow's timer, four SRAM reads into far bank registers; the next worst -0.150 ns); sign-off not run on the revision (run 018: -8.236 ns) |
-| hold at every corner | >= 0 | +0.020 ns at ff routed (flow's timer) |
+| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | +0.009 ns, met at every corner and mode (sign-off; paths through the SRAMs are estimates on typical views); the flow's own extraction reads -0.088 ns on one endpoint |
+| hold at every corner | >= 0 | +0.076 ns (sign-off) |
 | throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.663 (`make bench`, commit 33b6205; run 018: 0.657) |
 | pipeline latency | <= 14 cycles | 14, checked by assertion in every bench run |
 | outline | 4:1, 5,646,000 to 5,647,000 um2 | 4,750.42 x 1,188.64 um, 5,646,540 um2 |
-| standard cells | about 90,000 | 97,104 synthesized (run 025) |
-| placed cell area | <= 1.36 mm2 | 1.470 mm2 placed, 1.545 mm2 routed |
-| floorplan gate | no overflow, placed WNS within 0.2 ns, cuts under 85%, regions within 62% and 68% | 10,821 gcell edges (run 028); WNS -0.781 ns at global route and +0.337 ns after the tree; east spine cut 117%, north band cuts 113% and 135%; lane zone 77.1% |
-| routing, antennas | clean | 0 router violations, 0 antenna nets |
+| standard cells | about 90,000 | 95,369 synthesized |
+| placed cell area | <= 1.36 mm2 | 1.473 mm2 placed, 1.546 mm2 after the closing repair (1.179 synthesized) |
+| floorplan gate | no overflow, placed WNS within 0.2 ns, cuts under 85%, regions within 62% and 68% | 10,471 gcell edges; east spine cut 117.6%, north band cuts 90.4% and 173.5%; lane zone 77.5% |
+| routing, antennas, LVS | clean | pass (sign-off) |
+| DRC | clean | clean (sign-off, macros as black boxes; density not checked) |
+| electrical | slew, capacitance and fanout at every corner | open: slew over 1.2 ns on 204 pins at ss, capacitance over on 40 |
+| clock tree | sign-off's clock checks; own check: registers within 3% of the period of their mean, SRAM clock pins within 500 ps | sign-off: port skew passes, clock slew 276 ps at tt on 33 pins (150 asked); own check passes at tt and ff, at ss 68 registers beyond 278 ps and 3 SRAM clock pins beyond 500 ps |
+| scan | shift and capture through every chain | 7 of 9 chains pass shift and capture; chains 1 and 2 fail both in simulation (listed, not traced) |
+| equivalence | routed netlist against the RTL | proved |
 | coverage | 90% lines and branches | 99.6% and 99.1% (commit 9f9148d) |
 | mutants | 85% and 70% | 28 of 30, 14 of 20 (commit 9f9148d; eight survivors listed in doc/verification.rst) |
-| DRC, LVS, IR drop, clock tree, scan, equivalence, power | sign-off and own checks | not run on the revision; equivalence of the routed netlist proved in the integration run of commit 9fb3688 |
-| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | not run on the revision (run 021 on Revision 2: met) |
+| power, IR drop | sign-off | 340.2 mW, static drop 0.71% (12.8 mV); estimates, since the SRAMs have typical views only |
+| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | running in run 034 on its frozen layout when this table was written; run 021 on Revision 2: met |
 
-Open: setup at ss on the SRAM reads and the small misses, sign-off and the
-project's own checks of the routed revision, the floorplan gate's overflow,
-cut and lane-zone limits, and 10 lanes (`make bench-lanes`, 0.338 against
-0.6). Release 1.0 is not made.
+Open: the electrical limits, clock slew at one leaf, the clock tree's spread
+at ss, the floorplan gate's overflow, cut and lane-zone limits, the two scan
+chains, the kit update ECO on the new layout, and 10 lanes (`make
+bench-lanes`, 0.338 against 0.6). Release 1.0 is not made.
 
 ### Kit update ECO
 
-The ECO below ran on Revision 2's frozen layout (run 021) and has not been run on
-the revision's, which is not yet signed off.
+The ECO below ran on Revision 2's frozen layout (run 021). On Revision 3's
+layout it stopped in legalization in run 029 (fixed in commit f5d55ff), and
+run 034 runs it on its frozen layout.
 
 `make kit-update` writes the updated kit (four cell families banned,
 wire capacitance +12% on li1 to met3 and +8% on met4 and met5) to
@@ -111,5 +121,5 @@ doc/ holds the specification (with the region, cut and area tables), the
 interface, the tile cache, the register set transfer, the protocol models,
 verification, integration notes for chip integration, the kit update, the
 ECO and the design review. runs/ holds the table of runs, a record of each
-run that decided something, and runs/signoff.csv, the figures of run 018
+run that decided something, and runs/signoff.csv, the figures of run 034
 (`trg`) and run 021 (`trg_eco`).
