@@ -75,3 +75,46 @@ kit update check              the updated kit passes field by field; self-test
 The scan chains that fail in shift fail in capture as well, which points at
 the shift path of those two chains on this placement rather than at the
 capture logic; they stand as open items (see Verification).
+
+Kit update ECO
+--------------
+
+``make eco`` on a copy of this run's routed database, with the updated
+kit: 226 banned gates split into two allowed gates, 115 delay cells
+replaced (17 cells added), 437 of 444 new and grown cells on free sites
+near their places and the other 7 further out in their own region (the fix
+of commit f5d55ff; run 029's ECO stopped here), 1,788 nets routed again and
+none left open.
+
+``signoff run signoff/trg_eco.toml`` on the ECO layout, with the updated
+capacitance:
+
+============ ========================================================================
+section      result
+============ ========================================================================
+slack        setup -0.473 ns at ss on 81 endpoints (the directory's compare
+             select into its hit registers) and recovery -0.193 ns on 46 (the
+             east region's reset stage into the directory), both met on the
+             frozen layout under the kit's own rules; hold met
+frozen       8 of 9: 89 placement changes beyond the table's 53 exceptions, lane
+             cells that the legalizer shifted or turned by a row
+electrical   slew over 1.2 ns on 312 pins at ss, capacitance over on 44, the
+             frozen layout's misses grown by the updated capacitance
+clocks       clock slew 300 ps at tt on 87 pins
+antenna,     pass (their pending rows, from run 021, were stale)
+routing,
+lvs,
+parasitics
+drc          pass (its pending row, from run 021, was stale)
+============ ========================================================================
+
+``SIGNOFF FAIL trg_eco (not signed off): 20 passed; failed: routing, antenna,
+drc, lvs, parasitics; open: frozen, slack, clocks, electrical``; the five
+that failed did so only on stale pending rows.
+
+The ECO's own checks pass: no banned cell left (341 in the frozen layout),
+standard-cell area +0.14% against 3%, hold buffers 0.56% of the cell area
+against 2% (0.54% frozen), and die, core, rows (1,707), macros (12) and pins
+(276) unchanged; their self-tests and the mapping check's self-test pass.
+``runs/signoff.csv`` holds this run's ``trg`` and ``trg_eco`` figures. The
+views of the ECO layout and release 1.0 were not run.

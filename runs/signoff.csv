@@ -15,19 +15,19 @@ trg,setup_slack_ns,0.008933
 trg,synth_cells,95369
 trg,timed_endpoints,110257
 trg,wire_length_um,7.02641e+06
-trg_eco,bench_lane_pixels_per_cycle,0.657
-trg_eco,bench_workload_end_ns,858723
-trg_eco,bench_workload_start_ns,8562
-trg_eco,cell_area_um2,1.56825e+06
+trg_eco,bench_lane_pixels_per_cycle,0.663
+trg_eco,bench_workload_end_ns,872168
+trg_eco,bench_workload_start_ns,14600
+trg_eco,cell_area_um2,1.50968e+06
 trg_eco,core_area_um2,5.5591e+06
 trg_eco,die_area_um2,5.64654e+06
-trg_eco,excepted_endpoints,6980
+trg_eco,excepted_endpoints,396
 trg_eco,exceptions,15
-trg_eco,hold_slack_ns,0.015872
+trg_eco,hold_slack_ns,0.059738
 trg_eco,max_delays_ns,9.259
 trg_eco,period_ns,9.259
-trg_eco,power_mw,347.646
-trg_eco,setup_slack_ns,-6.86061
-trg_eco,synth_cells,98828
-trg_eco,timed_endpoints,108018
-trg_eco,wire_length_um,8.46046e+06
+trg_eco,power_mw,346.152
+trg_eco,setup_slack_ns,-0.472935
+trg_eco,synth_cells,95369
+trg_eco,timed_endpoints,110258
+trg_eco,wire_length_um,7.02912e+06

@@ -57,18 +57,20 @@ cause in [signoff/pending](signoff/pending).
 | coverage | 90% lines and branches | 99.6% and 99.1% (commit 9f9148d) |
 | mutants | 85% and 70% | 28 of 30, 14 of 20 (commit 9f9148d; eight survivors listed in doc/verification.rst) |
 | power, IR drop | sign-off | 340.2 mW, static drop 0.71% (12.8 mV); estimates, since the SRAMs have typical views only |
-| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | running in run 034 on its frozen layout when this table was written; run 021 on Revision 2: met |
+| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | met on run 034's frozen layout: 0 banned cells (341 before), +0.14%, 0.56%; die, rows, macros and pins unchanged; its sign-off misses setup (-0.473 ns at ss) and recovery (-0.193 ns) on the updated capacitance, 89 frozen-placement changes, electrical and clocks |
 
 Open: the electrical limits, clock slew at one leaf, the clock tree's spread
 at ss, the floorplan gate's overflow, cut and lane-zone limits, the two scan
-chains, the kit update ECO on the new layout, and 10 lanes (`make
-bench-lanes`, 0.338 against 0.6). Release 1.0 is not made.
+chains, the ECO's sign-off (setup and recovery on the updated capacitance,
+frozen placement), and 10 lanes (`make bench-lanes`, 0.338 against 0.6).
+Release 1.0 is not made.
 
 ### Kit update ECO
 
-The ECO below ran on Revision 2's frozen layout (run 021). On Revision 3's
-layout it stopped in legalization in run 029 (fixed in commit f5d55ff), and
-run 034 runs it on its frozen layout.
+The table below is run 021's, on Revision 2's frozen layout. On Revision 3's
+layout the ECO stopped in legalization in run 029 (fixed in commit f5d55ff);
+run 034 ran it on its frozen layout, and its figures are in the targets
+table above and in run 034's record.
 
 `make kit-update` writes the updated kit (four cell families banned,
 wire capacitance +12% on li1 to met3 and +8% on met4 and met5) to
@@ -122,4 +124,4 @@ interface, the tile cache, the register set transfer, the protocol models,
 verification, integration notes for chip integration, the kit update, the
 ECO and the design review. runs/ holds the table of runs, a record of each
 run that decided something, and runs/signoff.csv, the figures of run 034
-(`trg`) and run 021 (`trg_eco`).
+(`trg` and `trg_eco`).
