@@ -239,12 +239,11 @@ Each of these checks has been seen to fail, on a deliberately bad input or
 on a real fault that the run records describe. A check that cannot run fails. A miss that stands is listed with its
 figure in the sign-off pending list, and the check then reports it as open.
 
-The scan shift simulation fails on chains 1 and 2 of the layouts since the
-macros joined placement regions (runs 031 and 033, and run 032's trial c6):
-chain 1's stream comes out two cycles early with 253 wrong bits, and chain 2
-has 391 wrong bits at the right delay, while the other seven chains pass and
-sign-off's static hold in the shift mode passes at every corner on the same
-layouts. Run 029's layout passed all nine. The flops where the two chains go
-wrong have not been traced, so it is not known whether the layout races in
-shift or the simulation with the flow's slow-corner delay file misleads; both
-chains stand as open items of the check.
+The scan shift simulation failed on chains 1 and 2 of runs 031 to 034
+while sign-off's static hold in the shift mode passed. The final stage had
+written its delay file without wire delays, because the extraction reaches
+the timer only as a SPEF read back. Without wires, the loaded ungated clock
+branches came out 0.65 ns earlier than the lightly loaded gated ones, and
+four scan stages where a chain passes from one to the other raced. The
+final stage now reads its extraction back before it writes the delay file,
+and every chain passes (run 035).
