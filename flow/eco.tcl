@@ -126,7 +126,9 @@ foreach inst [$block getInsts] {
     dict set inputs $pin [[$inst findITerm $pin] getNet]
   }
   set output [[$inst findITerm [expr {[string match *i $function] ? "Y" : "X"}]] getNet]
-  set second_output [expr {$second_function in {nor2 nand2} ? "Y" : "X"}]
+  set first_output [expr {[string match *i $first_function] ? "Y" : "X"}]
+  set second_input [expr {[$second findMTerm A_N] ne "NULL" ? "A_N" : "A"}]
+  set second_output [expr {[$second findMTerm Y] ne "NULL" ? "Y" : "X"}]
 
   set name [$inst getName]
   set place [list {*}[$inst getLocation] [$inst getOrient]]
@@ -148,8 +150,8 @@ foreach inst [$block getInsts] {
   [$first_inst findITerm A2] connect [dict get $inputs A2]
   [$first_inst findITerm B1] connect [dict get $inputs [lindex $others 0]]
   [$first_inst findITerm C1] connect [dict get $inputs [lindex $others 1]]
-  [$first_inst findITerm X] connect $middle
-  [$second_inst findITerm A] connect $middle
+  [$first_inst findITerm $first_output] connect $middle
+  [$second_inst findITerm $second_input] connect $middle
   [$second_inst findITerm B] connect [dict get $inputs $direct]
   [$second_inst findITerm $second_output] connect $output
   puts $split_log "$name $cell [$first getName] [$second getName] direct $direct"

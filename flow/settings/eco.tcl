@@ -16,12 +16,14 @@ set eco_corner_rules {slow max fast min}
 set eco_start final
 
 # banned functions as two allowed gates: the first takes A1, A2 and two of B1, C1, D1, and the second joins
-# its output with the third, so that the latest of these symmetric inputs takes the short path
+# its output with the third, so that the latest of these symmetric inputs takes the short path. The first
+# gate keeps the banned cell's place and is never wider: o211a in place of o2111ai_1 grew by a site, and
+# 89 such cells moved in run 034, beyond the frozen placement's exceptions.
 set decomposition {
   a2111o  {a211o or2}
   a2111oi {a211o nor2}
   o2111a  {o211a and2}
-  o2111ai {o211a nand2}
+  o2111ai {o211ai nand2b}
 }
 set first_drive 1
 
