@@ -81,9 +81,10 @@ set_input_delay {*}$config -max 5.0 -add_delay $scan_controls
 set_input_delay {*}$config -min 0.0 -add_delay $scan_controls
 
 # resets
-# rst_n and presetn are asserted asynchronously and reach only their synchronizers, so they get a bound
-# of one core period on their wires instead of a port budget, and no hold check
-set_max_delay 9.259 -from [get_ports {rst_n presetn}]
+# rst_n and presetn are asserted asynchronously, so their paths to the synchronizers get a bound of one
+# core period instead of a port budget, and no hold check. Their other loads, the scan bypasses of the
+# reset stages, pass them on only in scan test, where the bypass joins the two and nothing is timed.
+set_max_delay 9.259 -from [get_ports {rst_n presetn}] -to [get_pins {u_*_reset.*/RESET_B}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings between clk and pclk

@@ -8,9 +8,12 @@ import sys
 
 CELL = re.compile(r'^\s*(sky130_\w+)\s+(\S+)\s*\(')
 PIN = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
+OUTPUT_PINS = {'X', 'Y', 'Q', 'Q_N', 'GCLK', 'HI', 'LO'}
+# a net of more cells than this gives no votes to the glue cells on it, unless a glue cell drives it
+WIDE_NET = 24
 
 
-def read_netlist(path):
+def read_netlist(path, outputs=None):
     cells = []
     with open(path) as handle:
         text = handle.read()
@@ -22,6 +25,8 @@ def read_netlist(path):
             net = net.strip()
             if net and not net.startswith("1'b") and not net.startswith("{"):
                 nets.append(net.lstrip('\\').strip())
+                if outputs is not None and pin in OUTPUT_PINS:
+                    outputs.setdefault(name, []).append(nets[-1])
         cells.append((master, name, nets))
     ports = {}
     for direction, width, names in re.findall(r'^\s*(input|output)\s+(\[[^\]]+\])?\s*([^;]+);', text, re.M):
@@ -61,7 +66,8 @@ def main():
     parser.add_argument('--pairs', type=int, default=40)
     parser.add_argument('--assign', help='write the unit of every cell to this file')
     args = parser.parse_args()
-    cells, ports = read_netlist(args.netlist)
+    outputs = {}
+    cells, ports = read_netlist(args.netlist, outputs)
     units = load_units(args.units)
     region_of = {unit: region for unit, region, _ in units}
     net_units = collections.defaultdict(set)
@@ -73,7 +79,9 @@ def main():
             unmatched[name.rsplit('.', 1)[0]] += 1
             continue
         cell_unit[name] = unit
-    # glue cells that synthesis left in a common parent join the unit that most of their nets reach
+    # glue cells that synthesis left in a common parent join the unit that most of their nets reach; a
+    # glue cell that drives a wide net, such as a regional reset stage's scan bypass, joins the unit of
+    # most of that net's cells, since its inputs alone sent the east stage's bypass to the west region
     net_cells = collections.defaultdict(list)
     for master, name, nets in cells:
         for net in nets:
@@ -82,8 +90,14 @@ def main():
     for _ in range(4):
         for name, nets in glue:
             votes = collections.Counter()
+            for net in outputs.get(name, []):
+                if len(net_cells[net]) > WIDE_NET:
+                    for other in net_cells[net]:
+                        unit = cell_unit.get(other)
+                        if other != name and unit and region_of[unit] != 'auto':
+                            votes[unit] += 1
             for net in nets:
-                if len(net_cells[net]) > 24:
+                if len(net_cells[net]) > WIDE_NET:
                     continue
                 for other in net_cells[net]:
                     unit = cell_unit.get(other)
