@@ -329,12 +329,20 @@ every port 0 faces the north or south edge. The FIFO macros are mirrored so
 that their write ports face the spine and their read ports the south edge,
 where each half of ``pix_tdata`` leaves under the macro that holds it. The
 alert macros stand at the row ends, so that beside the lane zone a bank
-stands over each FIFO macro (814 um together). The banks stand 25 um and the
-alert macros 20 um from the core edge, because each bank's port-0 nets run
-along that band to their pins (at 15 um the west bands overflowed on them,
-run 025), and the FIFO macros 40 um, which leaves room
-for the output queue under them. The spine is then 264 um high at its
-narrowest (beside the alert macros) and 280 um beside the lane zone. The
+stands over each FIFO macro (814 um together). The banks and alert macros
+stand 25 um from the core edge, because each bank's port-0 nets run along
+that band to their pins (at 15 um the west bands overflowed on them, run
+025), and the FIFO macros 40 um, which leaves room for the output queue
+under them. At 20 um the alert bands kept no row beyond the 10 um keep-out,
+and the first buffers of the alert macros' port-0 outputs stood 340 um
+from their pins (run 035). The spine is then 257 um high at its narrowest
+(beside the alert macros) and 280 um beside the lane zone.
+
+An SRAM output may drive 27.6 fF, about 100 um of wire. The first two rows
+beyond the keep-out in front of each edge's output pins, 20 um past the
+outermost pin at each end, carry a soft blockage: global placement leaves
+them free, and legalization puts the repair's output buffers there (run
+035). The
 channels between macros are 60 um wide, and the lane zone is 788 um wide.
 
 Regions

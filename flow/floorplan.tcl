@@ -186,6 +186,49 @@ foreach row [list $north_row $south_row] {
   }
 }
 
+# room for the first buffer of each SRAM output: an output may drive 27.6 fF, about 100 um of wire, and
+# where the placer had filled the rows in front of the pins the repair's buffers stood up to 310 um away
+# (run 034: 24 output pins over their limit, the low FIFO's and both alert macros'). Soft blockages keep
+# the first rows beyond the keep-out in front of each edge's output pins free of global placement; the
+# legalizer may still fill them, so the repair finds sites there.
+foreach slot [lsearch -all -inline -not [concat $north_row $south_row] lane_zone] {
+  lassign [edges $slot] x1 y1 x2 y2
+  set spans [dict create]
+  foreach iterm [$slot_inst($slot) getITerms] {
+    if {![string match dout* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set edge [expr {$pin_y - $y1 < $y2 - $pin_y ? "bottom" : "top"}]
+    if {[dict exists $spans $edge]} {
+      lassign [dict get $spans $edge] low high
+      dict set spans $edge [list [expr {min($low, $pin_x)}] [expr {max($high, $pin_x)}]]
+    } else {
+      dict set spans $edge [list $pin_x $pin_x]
+    }
+  }
+  dict for {edge span} $spans {
+    lassign $span low high
+    set room_x1 [expr {max($core_x, $low - $output_room_margin)}]
+    set room_x2 [expr {min($core_x + $core_width, $high + $output_room_margin)}]
+    if {$edge eq "bottom"} {
+      set room_y2 [expr {$y1 - $halo}]
+      set room_y1 [expr {max($core_y, $room_y2 - $output_room_rows * $row_height)}]
+    } else {
+      set room_y1 [expr {$y2 + $halo}]
+      set room_y2 [expr {min($core_y + $core_height, $room_y1 + $output_room_rows * $row_height)}]
+    }
+    if {$room_y2 > $room_y1} {
+      set blockage [odb::dbBlockage_create $block [dbu $room_x1] [dbu $room_y1] [dbu $room_x2] [dbu $room_y2]]
+      $blockage setSoft
+      puts [format "floorplan: output room of %s, %s edge, x %.1f to %.1f, y %.1f to %.1f" $slot $edge \
+        $room_x1 $room_x2 $room_y1 $room_y2]
+    }
+  }
+}
+
 # the thin bands between the core edge and the banks and alert macros carry wires only: rows there are
 # too short for taps
 foreach slot [lsearch -all -inline -not [concat $north_row $south_row] lane_zone] {

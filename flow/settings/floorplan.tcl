@@ -17,12 +17,17 @@ set channel 60.0
 # edge, so each bank's data, address and write nets run along its band from the channel: at 15 um the
 # west bands overflowed on them, and at 40 um the spine lost the height that the east needs; 25 um
 # clears the west bands. The FIFO macros keep 40 um for the output queue under them
-set band {bank 25.0 alert 20.0 fifo 40.0}
+set band {bank 25.0 alert 25.0 fifo 40.0}
 # SRAM top edges sit this far above a multiple of the grid, where their pins routed clean
 set sram_grid 6.9
 set sram_grid_offset 0.8
 # soft blockages reach this far into each channel from the spine and from the band
 set mouth_depth 40.0
+
+# rows kept free of global placement in front of each SRAM edge's output pins, and how far beyond the
+# outermost pin the room reaches, um
+set output_room_rows 2
+set output_room_margin 20.0
 
 # macro rows, west to east; lane_zone splits each row
 # each slot is {kind index}: bank 0 to 7 (0 to 3 even rows, 4 to 7 odd rows), alert 0 and 1, fifo 0 and 1
