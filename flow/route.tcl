@@ -12,7 +12,7 @@ foreach {layer share} $layer_adjustment {
 # detailed routing, whose violations then show where
 global_route -allow_congestion
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 fence_new_cells
