@@ -3,12 +3,20 @@
 # behind the tree, because sign-off reads the fast corner with the smallest
 set close_setup_margin 0.05
 set close_hold_margin 0.03
+# share of each slew and load limit kept in hand where the repair mends them, percent: sign-off's
+# extraction read one SRAM output 2% over its limit where the flow's read it under (run 035, trial t4)
+set close_limit_margin 10
 
 # wall time of all detailed routing in the repair together
 set close_route_time_limit 1800
 
 # the clock port's own buffer, beside the port
 set close_port_buffer sky130_fd_sc_hd__clkbuf_16
+set close_port_reach 1500.0
+
+# an SRAM clock pin farther than this from its leaf's buffer, um, gets a buffer of its own
+set close_clock_pin_reach 300.0
+set close_clock_pin_buffer sky130_fd_sc_hd__clkbuf_8
 
 # cells made into another of the same footprint before the repair: from, to
 set close_cell_swap {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
