@@ -98,8 +98,11 @@ is what the ``[frozen]`` table's exceptions must cover.
 Cell mapping
 ------------
 
-The first gate is at drive 1. The second takes the banned cell's drive, or
-drive 1 for a drive of 0.
+The first gate is at drive 1, and never wider than the banned cell, so it
+keeps the banned cell's place. The second takes the banned cell's drive, or
+drive 1 for a drive of 0. For ``o2111ai`` the first gate inverts and its
+output enters the second gate's inverted input (``A_N``); ``o211a`` in its
+place grew by a site, and 89 such gates moved in run 034's ECO.
 
 ============ ============== ============= =========================================
 banned       first gate     second gate   function
@@ -107,7 +110,7 @@ banned       first gate     second gate   function
 ``a2111o``   ``a211o``      ``or2``       ``X = (A1 & A2) | B1 | C1 | D1``
 ``a2111oi``  ``a211o``      ``nor2``      ``Y = !((A1 & A2) | B1 | C1 | D1)``
 ``o2111a``   ``o211a``      ``and2``      ``X = (A1 | A2) & B1 & C1 & D1``
-``o2111ai``  ``o211a``      ``nand2``     ``Y = !((A1 | A2) & B1 & C1 & D1)``
+``o2111ai``  ``o211ai``     ``nand2b``    ``Y = !((A1 | A2) & B1 & C1 & D1)``
 ============ ============== ============= =========================================
 
 The chains for the delay cells that no smaller candidate serves are compared

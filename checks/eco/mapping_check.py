@@ -70,6 +70,8 @@ def check_split(cells, banned, first, second):
     _, original = output_of(cells, drives[0])
     _, first_out = output_of(cells, first + "_1")
     _, second_out = output_of(cells, second + "_1")
+    # the first gate's output enters the second's inverted input where it has one
+    joined = "A_N" if "A_N" in cells[PREFIX + second + "_1"] else "A"
     wrong = 0
     for direct in SYMMETRIC:
         others = [pin for pin in SYMMETRIC if pin != direct]
@@ -77,7 +79,7 @@ def check_split(cells, banned, first, second):
             values = dict(zip(["A1", "A2", "B1", "C1", "D1"], bits))
             middle = evaluate(first_out["function"], {"A1": values["A1"], "A2": values["A2"],
                                                       "B1": values[others[0]], "C1": values[others[1]]})
-            result = evaluate(second_out["function"], {"A": int(middle), "B": values[direct]})
+            result = evaluate(second_out["function"], {joined: int(middle), "B": values[direct]})
             wrong += result != evaluate(original["function"], values)
     return wrong, len(drives)
 
