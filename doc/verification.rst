@@ -247,3 +247,11 @@ branches came out 0.65 ns earlier than the lightly loaded gated ones, and
 four scan stages where a chain passes from one to the other raced. The
 final stage now reads its extraction back before it writes the delay file,
 and every chain passes (run 035).
+
+A weakness of the shift testbench stays: it drives ``scan_in`` 5 ns after
+the port's clock edge, while the tree's insertion delay at ss is 5.5 to
+5.9 ns, so the chain heads hold the smallest margins of the simulation
+(chain 3's head +0.26 ns and chain 6's +0.39 ns on sign-off's ss
+parasitics in run 036, against at least +0.36 ns inside the chains). A tree
+about 0.3 ns slower would fail the check at a chain head with nothing wrong
+in the layout.

@@ -70,6 +70,16 @@ cells beyond the hold buffers, against 89), and a repair on the routed
 ECO layout with the frozen cells locked gained nothing (setup -0.818 ns by
 the flow's extraction in every round), so it was not kept.
 
+Recovery from the east reset stage, the path that each trial of runs 032
+and 035 moved by up to 5 ns, read +0.921 ns at sign-off in t2, +0.196 ns in
+t4 and +0.220 ns in t5 (+0.037 ns in run 034); hold read +0.070, +0.044 and
++0.044 ns. Trial t5, the closing stage of t4 with the clock pins beyond 300
+um, the clock port's repeater and 10% limit margins in the repair, passes
+every electrical item at sign-off and reads setup -0.039 ns on 4 endpoints
+of the prefetcher's split stage and clock slew 159 ps at tt on 27 pins of
+one leaf there. Its flow rebuilt every stage from the floorplan at eight
+threads and gave place and tree databases identical to t3's.
+
 Kept
 ----
 

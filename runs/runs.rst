@@ -46,6 +46,7 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 032   032-closing-repair                sign-off     -0.100     -0.10     +0.040   -         0         trial c5
 033   033-signoff-closed                sign-off     -0.100     -0.10     +0.040   10,471    0         stopped
 034   034-signoff                       sign-off     +0.009     0         +0.076   10,471    0         1.508 mm2 of cells
+035   035-electrical-and-reset-trials   sign-off     -0.034     -0.07     +0.044   -         0         trial t4
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
 Run 010's, run 015's, run 018's, run 020's, run 021's, run 023's, 029's, 031's,
