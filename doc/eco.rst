@@ -316,18 +316,51 @@ area, but sign-off then read -0.28 ns of hold at ss on bank 2's write enable
 behind three such cells, where the stage's own timer read +0.03 ns after
 routing. The margin is 0.35 ns since.
 
+On Revision 3's layouts, runs 034 and 036
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3's frozen layouts route with no router violation. Timing is the
+flow's own, on ``flow/eco_rc.tcl``'s extractions; sign-off's figures on the
+updated rules are in each run's record.
+
+====================== ======================= ======================= ========================
+figure                 run 034                 run 036, frozen         run 036, ECO
+====================== ======================= ======================= ========================
+setup WNS, kit rules   -0.091 ns               -0.304 ns               -
+setup WNS, updated     -0.408 ns frozen,       -0.596 ns               -1.156 ns
+                       -0.772 ns after the ECO
+setup TNS, updated     -47.9 ns frozen,        -90.2 ns                -115.0 ns
+                       -64.5 ns after the ECO
+hold WNS, updated      +0.078 ns frozen        +0.061 ns               +0.060 ns
+banned cells           341, then 0             457                     0
+standard-cell area     +0.14%                  1,503,672 um2           1,506,431 um2 (+0.18%)
+hold buffers           0.56% of area           0.60% of area           0.69% of area
+frozen cells moved     89 split gates, 53      -                       4 delay cells, 51
+                       hold buffers                                    hold buffers
+sign-off setup at ss   -0.473 ns               -0.039 ns (kit rules)   -0.983 ns
+====================== ======================= ======================= ========================
+
+Since run 036 every ``o2111ai`` splits as ``o211ai`` and ``nand2b``, so no
+split gate moves. The four frozen cells that moved in run 036 are delay
+cells of the frozen layout's hold repair on port and repair buffers (their
+names are not ``hold*``), which became clock delay buffers a site wider. In
+both runs the update costs about 0.3 ns of setup on the frozen layout, and
+the ECO's own setup repair on the start parasitics gains nothing: in run
+034 it was taken back as a whole, because timed in full it ended worse than
+it began, and in run 036 each of its steps was taken back. A repair on the routed ECO
+layout with the frozen cells locked (run 035, trial fe) gained nothing in
+any round. The ECO then loses a further 0.36 to 0.56 ns, in the
+directory's compare select in run 034 and in the prefetcher's split stage
+in run 036; that loss has not been traced.
+
 Open items
 ----------
 
-- The ``[frozen]`` placement check fails on 77 cells of the frozen layout
-  (run 021): grown cells that found no free site within six rows and 30 um
-  of their place, in regions that stand above their density limits. The
-  table excepts only the delay cells under the ``hold`` names; the rest
-  depend on the names in the final frozen database, so they are added to
-  ``except`` from ``reports/eco.changes.txt`` of the run that is signed off.
-- The setup, recovery and routing misses of the frozen layout carry over to
-  the ECO, which repairs only what the update adds. They are smaller after
-  the ECO because its routing rounds go on lowering the router's count.
-- Three scan-enable branches of the register sets stay open after the
-  routing rounds, and sign-off's parasitics, routing and LVS checks fail on
-  them (run 021).
+- ``trg_eco`` is not signed off on run 036's layout: setup -0.983 ns and
+  recovery -0.020 ns at ss on the updated capacitance, four frozen cells
+  moved beyond the ``[frozen]`` exceptions, 37 slew pins and one
+  capacitance pin, and clock slew 174 ps at tt. Each stands in
+  ``signoff/pending``.
+- The ECO starts from a frozen layout that is itself not signed off (setup
+  -0.039 ns and one clock leaf in run 036), so its figures show what the
+  update and the ECO change rather than a released layout.

@@ -2,32 +2,32 @@ name,figure,value
 trg,bench_lane_pixels_per_cycle,0.663
 trg,bench_workload_end_ns,872168
 trg,bench_workload_start_ns,14600
-trg,cell_area_um2,1.50753e+06
+trg,cell_area_um2,1.50367e+06
 trg,core_area_um2,5.5591e+06
 trg,die_area_um2,5.64654e+06
-trg,excepted_endpoints,394
+trg,excepted_endpoints,384
 trg,exceptions,15
-trg,hold_slack_ns,0.075651
+trg,hold_slack_ns,0.044257
 trg,max_delays_ns,9.259
 trg,period_ns,9.259
-trg,power_mw,340.163
-trg,setup_slack_ns,0.008933
+trg,power_mw,333.917
+trg,setup_slack_ns,-0.039419
 trg,synth_cells,95369
-trg,timed_endpoints,110257
-trg,wire_length_um,7.02641e+06
+trg,timed_endpoints,110252
+trg,wire_length_um,6.75095e+06
 trg_eco,bench_lane_pixels_per_cycle,0.663
 trg_eco,bench_workload_end_ns,872168
 trg_eco,bench_workload_start_ns,14600
-trg_eco,cell_area_um2,1.50968e+06
+trg_eco,cell_area_um2,1.50643e+06
 trg_eco,core_area_um2,5.5591e+06
 trg_eco,die_area_um2,5.64654e+06
-trg_eco,excepted_endpoints,396
+trg_eco,excepted_endpoints,384
 trg_eco,exceptions,15
-trg_eco,hold_slack_ns,0.059738
+trg_eco,hold_slack_ns,0.040109
 trg_eco,max_delays_ns,9.259
 trg_eco,period_ns,9.259
-trg_eco,power_mw,346.152
-trg_eco,setup_slack_ns,-0.472935
+trg_eco,power_mw,339.689
+trg_eco,setup_slack_ns,-0.982885
 trg_eco,synth_cells,95369
-trg_eco,timed_endpoints,110258
-trg_eco,wire_length_um,7.02912e+06
+trg_eco,timed_endpoints,110252
+trg_eco,wire_length_um,6.75523e+06

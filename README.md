@@ -12,7 +12,7 @@ sky130_sram_macros) for 108 MHz on a 4:1 outline.
 
 ![layout](doc/images/trg_layout.png)
 
-The placed layout of run 034 (commit 2626d3c), with its [placement units by region](doc/images/trg_units.png)
+The placed layout of run 036 (commit ed3b3c2), with its [placement units by region](doc/images/trg_units.png)
 and [global-route congestion](doc/images/trg_congestion.png); the pictures come from `make pictures`
 and `flow/unit_map.py` on that build.
 
@@ -26,51 +26,50 @@ and end at the west edge. The revision's models, bench, coverage and
 design review are in place (doc/, runs/024 to runs/028).
 
 The layout routes with no router violation and no antenna net, and a
-closing stage repairs the last timing misses on the routed database (runs
-030 to 034). In run 034's sign-off setup and hold pass at every corner and
-mode, and so do DRC, LVS, antennas, routing, power, IR drop and the RTL
-and gate-level checks; its verdict is SIGNOFF FAIL on the clocks and the
-electrical limits alone (and on two pending rows that it found stale). Still open: the electrical limits (slew and
-capacitance on nets along the crowded north bands and at a few SRAM outputs),
-clock slew at one leaf of side 0's write staging registers, the floorplan
-gate's global-route overflow (10,471 gcell edges, mostly the directory's nets
-across the east spine) with its cut and lane-zone limits, and two scan
-chains that fail the shift simulation. Every miss stands with its figure and
+closing stage repairs the last timing misses on the routed database. Run
+036's sign-off (commit ed3b3c2) is SIGNOFF OPEN on two items: setup at ss
+misses by 0.039 ns on 4 endpoints of the prefetcher's split stage, and one
+clock leaf there slews 159 ps at tt against 150. Everything else passes,
+the electrical limits included for the first time, and so do scan shift and
+capture through all nine chains, the four-state reset check and equivalence.
+Still open besides: the floorplan gate's global-route overflow (6,126 gcell
+edges) with its cut and lane-zone limits, the own clock tree check at ss and
+tt, and the kit update ECO's sign-off. Every miss stands with its figure and
 cause in [signoff/pending](signoff/pending).
 
-| target | required | measured (run 034, commit 2626d3c, unless named) |
+| target | required | measured (run 036, commit ed3b3c2, unless named) |
 |---|---|---|
-| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | +0.009 ns, met at every corner and mode (sign-off; paths through the SRAMs are estimates on typical views); the flow's own extraction reads -0.088 ns on one endpoint |
-| hold at every corner | >= 0 | +0.076 ns (sign-off) |
-| throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.663 (`make bench`, commit 33b6205; run 018: 0.657) |
+| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | -0.039 ns on 4 endpoints (sign-off; paths through the SRAMs are estimates on typical views), met at tt and ff and in the shift mode; recovery +0.220 ns; the flow's own extraction reads -0.285 ns |
+| hold at every corner | >= 0 | +0.044 ns (sign-off) |
+| throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.663 (sign-off's bench; run 018: 0.657) |
 | pipeline latency | <= 14 cycles | 14, checked by assertion in every bench run |
-| outline | 4:1, 5,646,000 to 5,647,000 um2 | 4,750.42 x 1,188.64 um, 5,646,540 um2 |
+| outline | 4:1, 5,646,000 to 5,647,000 um2 | 4,750.42 x 1,188.64 um, 5,646,539 um2 |
 | standard cells | about 90,000 | 95,369 synthesized |
-| placed cell area | <= 1.36 mm2 | 1.473 mm2 placed, 1.546 mm2 after the closing repair (1.179 synthesized) |
-| floorplan gate | no overflow, placed WNS within 0.2 ns, cuts under 85%, regions within 62% and 68% | 10,471 gcell edges; east spine cut 117.6%, north band cuts 90.4% and 173.5%; lane zone 77.5% |
+| placed cell area | <= 1.36 mm2 | 1.504 mm2 at sign-off (1.179 synthesized; run 034's area by stage in doc/spec.rst) |
+| floorplan gate | no overflow, placed WNS within 0.2 ns, cuts under 85%, regions within 62% and 68% | 6,126 gcell edges; east spine cut 115.6%, north band cuts 103.7% and 109.9%, east south band 94.7%; lane zone 77.0% |
 | routing, antennas, LVS | clean | pass (sign-off) |
 | DRC | clean | clean (sign-off, macros as black boxes; density not checked) |
-| electrical | slew, capacitance and fanout at every corner | open: slew over 1.2 ns on 204 pins at ss, capacitance over on 40 |
-| clock tree | sign-off's clock checks; own check: registers within 3% of the period of their mean, SRAM clock pins within 500 ps | sign-off: port skew passes, clock slew 276 ps at tt on 33 pins (150 asked); own check passes at tt and ff, at ss 68 registers beyond 278 ps and 3 SRAM clock pins beyond 500 ps |
-| scan | shift and capture through every chain | 7 of 9 chains pass shift and capture; chains 1 and 2 fail both in simulation (listed, not traced) |
+| electrical | slew, capacitance and fanout at every corner | pass (sign-off) |
+| clock tree | sign-off's clock checks; own check: registers within 3% of the period of their mean, SRAM clock pins within 500 ps | sign-off: port skew passes, clock slew 159 ps at tt on 27 pins (150 asked); own check passes at ff, at tt 17 registers beyond 278 ps and one SRAM pin beyond 500 ps, at ss 1,438 registers and 5 SRAM pins |
+| scan | shift and capture through every chain | all nine chains pass shift and capture |
 | equivalence | routed netlist against the RTL | proved |
-| coverage | 90% lines and branches | 99.6% and 99.1% (commit 9f9148d) |
-| mutants | 85% and 70% | 28 of 30, 14 of 20 (commit 9f9148d; eight survivors listed in doc/verification.rst) |
-| power, IR drop | sign-off | 340.2 mW, static drop 0.71% (12.8 mV); estimates, since the SRAMs have typical views only |
-| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | met on run 034's frozen layout: 0 banned cells (341 before), +0.14%, 0.56%; die, rows, macros and pins unchanged; its sign-off misses setup (-0.473 ns at ss) and recovery (-0.193 ns) on the updated capacitance, 89 frozen-placement changes, electrical and clocks |
+| coverage | 90% lines and branches | 99.6% and 99.1% |
+| mutants | 85% and 70% | 28 of 30, 14 of 20 (eight survivors listed in doc/verification.rst) |
+| power, IR drop | sign-off | 333.9 mW, static drop 0.68% (12.2 mV); estimates, since the SRAMs have typical views only |
+| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | met on run 036's frozen layout: 0 banned cells (457 before), +0.18%, 0.69% (0.60% frozen); die, rows, macros and pins unchanged; its sign-off misses setup (-0.983 ns at ss) and recovery (-0.020 ns) on the updated capacitance, four frozen cells moved, electrical and clocks |
 
-Open: the electrical limits, clock slew at one leaf, the clock tree's spread
-at ss, the floorplan gate's overflow, cut and lane-zone limits, the two scan
-chains, the ECO's sign-off (setup and recovery on the updated capacitance,
-frozen placement), and 10 lanes (`make bench-lanes`, 0.338 against 0.6).
-Release 1.0 is not made.
+Open: setup on the prefetcher's split stage, clock slew at one leaf, the
+clock tree's spread, the floorplan gate's overflow, cut and lane-zone
+limits, the ECO's sign-off (setup on the updated capacitance, four frozen
+cells, electrical and clocks), and 10 lanes (`make bench-lanes`, 0.338
+against 0.6). Release 1.0 is not made.
 
 ### Kit update ECO
 
 The table below is run 021's, on Revision 2's frozen layout. On Revision 3's
 layout the ECO stopped in legalization in run 029 (fixed in commit f5d55ff);
-run 034 ran it on its frozen layout, and its figures are in the targets
-table above and in run 034's record.
+runs 034 and 036 ran it on their frozen layouts, and run 036's figures are
+in the targets table above and in its record.
 
 `make kit-update` writes the updated kit (four cell families banned,
 wire capacitance +12% on li1 to met3 and +8% on met4 and met5) to
@@ -123,5 +122,5 @@ doc/ holds the specification (with the region, cut and area tables), the
 interface, the tile cache, the register set transfer, the protocol models,
 verification, integration notes for chip integration, the kit update, the
 ECO and the design review. runs/ holds the table of runs, a record of each
-run that decided something, and runs/signoff.csv, the figures of run 034
+run that decided something, and runs/signoff.csv, the figures of run 036
 (`trg` and `trg_eco`).
