@@ -163,43 +163,43 @@ the registers are clocked later.
 
 .. begin figures of the views
 
-Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 018.
+Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 036.
 
 ======== ============ ================== ================== ===================
 clock    corner       insertion min (ns) insertion max (ns) minimum period (ns)
 ======== ============ ================== ================== ===================
-``clk``  ss_100C_1v60 4.461              7.919              26.335
-``pclk`` ss_100C_1v60 2.657              3.524              8.615
-``clk``  tt_025C_1v80 2.468              4.332              13.772
-``pclk`` tt_025C_1v80 1.474              1.905              4.398
-``clk``  ff_n40C_1v95 1.618              2.714              8.559
-``pclk`` ff_n40C_1v95 0.991              1.230              2.740
+``clk``  ss_100C_1v60 4.424              6.194              9.618
+``pclk`` ss_100C_1v60 2.247              2.674              14.777
+``clk``  tt_025C_1v80 2.463              3.382              5.983
+``pclk`` tt_025C_1v80 1.269              1.463              7.539
+``clk``  ff_n40C_1v95 1.656              2.211              4.667
+``pclk`` ff_n40C_1v95 0.866              0.974              4.715
 ======== ============ ================== ================== ===================
 
 ============ ======== ============ ========== ========= =============== ===============
 interface    clock    corner       setup (ns) hold (ns) output min (ns) output max (ns)
 ============ ======== ============ ========== ========= =============== ===============
-fill link    ``clk``  ss_100C_1v60 -1.252     4.632     7.249           10.849
-pixel stream ``clk``  ss_100C_1v60 -1.911     4.333     6.574           9.907
-APB          ``pclk`` ss_100C_1v60 5.906      2.753     4.251           6.210
-scan         ``clk``  ss_100C_1v60 0.113      3.144     8.193           19.753
-scan         ``pclk`` ss_100C_1v60 -1.535     2.181     5.454           5.740
-resets       ``clk``  ss_100C_1v60 -6.505     -         -               -
-resets       ``pclk`` ss_100C_1v60 -2.790     -         -               -
-fill link    ``clk``  tt_025C_1v80 -0.696     2.540     3.829           5.788
-pixel stream ``clk``  tt_025C_1v80 -1.224     2.353     3.540           5.139
-APB          ``pclk`` tt_025C_1v80 2.838      1.493     2.303           3.293
-scan         ``clk``  tt_025C_1v80 0.171      1.693     4.437           11.332
-scan         ``pclk`` tt_025C_1v80 -0.914     1.246     2.841           3.013
-resets       ``clk``  tt_025C_1v80 -3.526     -         -               -
-resets       ``pclk`` tt_025C_1v80 -1.536     -         -               -
-fill link    ``clk``  ff_n40C_1v95 -0.472     1.656     2.441           3.707
-pixel stream ``clk``  ff_n40C_1v95 -0.872     1.536     2.289           3.279
-APB          ``pclk`` ff_n40C_1v95 1.593      0.966     1.490           2.087
-scan         ``clk``  ff_n40C_1v95 0.091      1.086     2.873           6.854
-scan         ``pclk`` ff_n40C_1v95 -0.609     0.830     1.797           1.890
-resets       ``clk``  ff_n40C_1v95 -2.228     -         -               -
-resets       ``pclk`` ff_n40C_1v95 -0.997     -         -               -
+fill link    ``clk``  ss_100C_1v60 -1.662     4.803     7.034           9.553
+pixel stream ``clk``  ss_100C_1v60 -2.330     4.825     7.193           10.044
+APB          ``pclk`` ss_100C_1v60 4.714      2.091     3.624           5.828
+scan         ``clk``  ss_100C_1v60 -2.935     4.358     7.421           7.997
+scan         ``pclk`` ss_100C_1v60 -0.739     1.498     3.840           4.010
+resets       ``clk``  ss_100C_1v60 3.901      -         -               -
+resets       ``pclk`` ss_100C_1v60 1.006      -         -               -
+fill link    ``clk``  tt_025C_1v80 -1.052     2.658     3.783           5.007
+pixel stream ``clk``  tt_025C_1v80 -1.431     2.651     3.853           5.268
+APB          ``pclk`` tt_025C_1v80 2.415      1.138     1.984           3.049
+scan         ``clk``  tt_025C_1v80 -1.665     2.372     3.983           4.278
+scan         ``pclk`` tt_025C_1v80 -0.525     0.896     2.035           2.129
+resets       ``clk``  tt_025C_1v80 2.026      -         -               -
+resets       ``pclk`` tt_025C_1v80 0.492      -         -               -
+fill link    ``clk``  ff_n40C_1v95 -0.722     1.768     2.463           3.173
+pixel stream ``clk``  ff_n40C_1v95 -0.990     1.746     2.512           3.377
+APB          ``pclk`` ff_n40C_1v95 1.369      0.769     1.308           1.929
+scan         ``clk``  ff_n40C_1v95 -1.151     1.530     2.594           2.745
+scan         ``pclk`` ff_n40C_1v95 -0.372     0.612     1.321           1.380
+resets       ``clk``  ff_n40C_1v95 1.295      -         -               -
+resets       ``pclk`` ff_n40C_1v95 0.295      -         -               -
 ============ ======== ============ ========== ========= =============== ===============
 
 .. end figures of the views
