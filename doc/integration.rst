@@ -73,21 +73,26 @@ pin moved to another edge, a pin renamed or a statement it does not know.
 Pins
 ----
 
-Pins stand on the die edge as the floorplan settings place them. The spans
-below are those of run 018's abstract.
+Pins stand on the die edge as the floorplan settings place them.
 
-====== ================================================== ======= ===== ===================== =============
-edge   ports                                              layer   pins  span (um)             shape (um)
-====== ================================================== ======= ===== ===================== =============
-north  ``fill_*``                                         met2    98    x 1,991.57 - 2,585.89 0.14 x 0.49
-south  ``pix_tdata[31:0]``, under FIFO macro 0            met2    32    x 1,716.49 - 1,970.41 0.14 x 0.48
-south  ``pix_tvalid``, ``pix_tready``, ``pix_tlast``,     met2    7     x 1,991.57 - 2,564.73 0.14 x 0.48
-       ``pix_tuser``, ``pix_tdest``
-south  ``pix_tdata[63:32]``, under FIFO macro 1           met2    32    x 2,780.01 - 2,942.85 0.14 x 0.48
-west   ``apb_*``, ``scan_*``, ``clk``, ``pclk``,          met3    105   y 503.54 - 710.26     0.80 x 0.30
-       ``rst_n``, ``presetn``
-east   supply strap ends only
-====== ================================================== ======= ===== ===================== =============
+.. begin pins of the layout
+
+Written by ``flow/layout_figures.py`` (``make views-doc``) from the abstract of run 036, whose die is 4,750.42 by 1,188.64 um.
+
+===== ============================================== ===== ==== ===================== ============
+edge  ports                                          layer pins span (um)             shape (um)
+===== ============================================== ===== ==== ===================== ============
+north ``fill_*``                                     met2  98   x 2,170.05 - 2,654.89 0.14 x 0.485
+south ``pix_tdata[31:0]``, under FIFO macro 0        met2  32   x 1,647.49 - 1,935.45 0.14 x 0.485
+south ``pix_tvalid``, ``pix_tready``, ``pix_tlast``, met2  7    x 1,991.57 - 2,656.73 0.14 x 0.485
+      ``pix_tuser``, ``pix_tdest``
+south ``pix_tdata[63:32]``, under FIFO macro 1       met2  32   x 2,780.01 - 3,010.93 0.14 x 0.485
+west  ``apb_*``, ``scan_*``, ``clk``, ``pclk``,      met3  105  y 460.02 - 689.86     0.80 x 0.30
+      ``rst_n``, ``presetn``
+east  supply strap ends only
+===== ============================================== ===== ==== ===================== ============
+
+.. end pins of the layout
 
 The ``fill_`` pins stand over the lane zone in the middle of the strip, and
 each half of ``pix_tdata`` under the FIFO macro that holds it, beside the
@@ -204,9 +209,9 @@ resets       ``pclk`` ff_n40C_1v95 0.295      -         -               -
 
 .. end figures of the views
 
-A layout that does not route clean, as run 018's does not, is extracted with
-the router's shorts read as they are drawn. A slow-corner minimum period of
-``clk`` above 9.259 ns shows the setup miss that the run's sign-off lists.
+A layout with router violations would be extracted with its shorts read as
+they are drawn. A slow-corner minimum period of ``clk`` above 9.259 ns shows
+a setup miss that the run's sign-off lists.
 
 Power
 -----
@@ -219,30 +224,45 @@ the west and east edges, each 1.6 um wide at a pitch of 27 um for each net.
 ``build/flow/final/power_sources.toml`` (``flow/power_sources.py``), which is
 where sign-off feeds the grid for its IR-drop check.
 
-=========== ============ ============ =========== ===========
-net         north (met4) south (met4) west (met5) east (met5)
-=========== ============ ============ =========== ===========
-``vccd1``   35           71           44          44
-``vssd1``   36           72           43          43
-=========== ============ ============ =========== ===========
+.. begin feed points of the layout
 
-Over the banks and alert macros the met4 straps end at the keep-out, 15 um
-from the edge, so the north and south feed points lie over the lane zone,
-the channels and, on the south edge, the FIFO macros' bands.
+Written by ``flow/layout_figures.py`` (``make views-doc``) from the feed points of run 036.
+
+========= ============ ============ =========== ===========
+net       north (met4) south (met4) west (met5) east (met5)
+========= ============ ============ =========== ===========
+``vccd1`` 35           71           44          44
+``vssd1`` 40           72           43          43
+========= ============ ============ =========== ===========
+
+.. end feed points of the layout
+
+Over the banks and alert macros most met4 straps end at the keep-out and
+join nothing there, so the north and south feed points lie over the lane
+zone, the channels and, on the south edge, the FIFO macros' bands. A few
+``vssd1`` straps on the north edge reach the first met5 ground strap over
+the macros, and feed the grid there too.
 
 The static IR-drop limit of 3% on each rail covers the chip grid and the
 block together, since their drops add. The chip grid's share is what remains
 after the block's own drop, at the load that sign-off models (the workload's
-activity, each 512x32 macro at 9 mW and every other macro at 6 mW).
+activity, each 512x32 macro at 9 mW and every other macro at 6 mW). The
+macros' power is modeled, so the drop and the power are estimates.
 
-=========== ================== ======================== ======== ======
-rail        block's drop       left for the chip grid   power    run
-=========== ================== ======================== ======== ======
-``vccd1``   0.74%              2.26%                    340.6 mW 018
-``vssd1``   0.76%              2.24%                    340.6 mW 018
-=========== ================== ======================== ======== ======
+.. begin IR drop of the layout
 
-At 1.8 V run 018's figure is about 189 mA on each rail.
+Written by ``flow/layout_figures.py`` (``make views-doc``) from the sign-off report of run 036.
+
+========= ============ ====================== ======== ===
+rail      block's drop left for the chip grid power    run
+========= ============ ====================== ======== ===
+``vccd1`` 0.67%        2.33%                  333.9 mW 036
+``vssd1`` 0.68%        2.32%                  333.9 mW 036
+========= ============ ====================== ======== ===
+
+At 1.8 V this power draws about 186 mA on each rail.
+
+.. end IR drop of the layout
 
 Test
 ----

@@ -86,7 +86,11 @@ views-check-selftest: $(VIEWS)/trg/trg.lef
 views-check-eco: $(VIEWS)/trg_eco/trg.lef
 	python3 checks/lef_pins.py --lef $< --rtl rtl/trg.sv --settings flow/settings --report $(VIEWS)/trg_eco/lef_pins.txt
 
-# clock and port figures of the frozen design's Liberty views, written into the integration notes
+# figures of the frozen design's views, layout and sign-off, written into the integration notes
+# the sign-off report is taken as make signoff-run left it
 VIEWS_RUN ?=
-views-doc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/trg/trg_$(corner).lib)
+SIGNOFF_REPORT ?= $(BUILD)/signoff/trg/report.json
+views-doc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/trg/trg_$(corner).lib) $(VIEWS)/trg/trg.lef $(FLOW)/final/power_sources.toml
 	python3 flow/view_figures.py --views $(VIEWS)/trg --run "$(VIEWS_RUN)" --doc doc/integration.rst
+	python3 flow/layout_figures.py --lef $(VIEWS)/trg/trg.lef --power-sources $(FLOW)/final/power_sources.toml \
+	  --signoff-report $(SIGNOFF_REPORT) --run "$(VIEWS_RUN)" --doc doc/integration.rst
