@@ -94,6 +94,55 @@ foreach {layer share} $layer_adjustment {
 }
 global_route -start_incremental -allow_congestion
 
+# sites taken by the frozen cells, by row, for the split gates and delay cells below
+set taken_sites [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend taken_sites [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+# whether a cell of the given width fits at a cell's origin: in a row and over no other cell (the one
+# cell that starts at that origin is the one in question)
+proc fits_in_place {inst width} {
+  set box [$inst getBBox]
+  return [fits_at [$box xMin] [$box yMin] $width]
+}
+proc fits_at {x y width} {
+  set end [expr {$x + $width}]
+  set in_row 0
+  if {[dict exists $::row_spans $y]} {
+    foreach span [dict get $::row_spans $y] {
+      if {$x >= [lindex $span 0] && $end <= [lindex $span 1]} {
+        set in_row 1
+      }
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  foreach other [dict get $::taken_sites $y] {
+    lassign $other from to
+    if {$from < $end && $to > $x && $from != $x} {
+      return 0
+    }
+  }
+  return 1
+}
+# the instance's sites as it now stands, in place of those it took at its origin before
+proc take_sites {inst} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set kept [lsearch -all -inline -not -index 0 -integer -exact [dict get $::taken_sites $y] [$box xMin]]
+  dict set ::taken_sites $y [linsert $kept 0 [list [$box xMin] [$box xMax]]]
+}
+
 # banned gates: split into two allowed gates, the input with the least slack on the second
 set split_count 0
 set split_log [open $eco_reports/eco.split.txt w]
@@ -106,9 +155,19 @@ foreach inst [$block getInsts] {
     error "eco: no decomposition for $cell"
   }
   lassign [dict get $decomposition $function] first_function second_function
-  set second_drive [expr {$drive < 1 ? 1 : $drive}]
-  set first [master ${first_function}_$first_drive]
-  set second [master ${second_function}_$second_drive]
+  lassign [$inst getLocation] x y
+  set first ""
+  for {set size [expr {max($drive, $first_drive)}]} {$size >= $first_drive} {incr size -1} {
+    set candidate [$db findMaster sky130_fd_sc_hd__${first_function}_$size]
+    if {$candidate ne "NULL" && ([$candidate getWidth] <= [[$inst getMaster] getWidth] || [fits_at $x $y [$candidate getWidth]])} {
+      set first $candidate
+      break
+    }
+  }
+  if {$first eq ""} {
+    error "eco: no $first_function of drive $first_drive or more fits in the place of [$inst getName]"
+  }
+  set second [master ${second_function}_[expr {max($drive, $second_drive)}]]
 
   set direct D1
   set least 1e9
@@ -145,6 +204,7 @@ foreach inst [$block getInsts] {
   set middle [odb::dbNet_create $block eco_split_${split_count}_net]
   place_at $first_inst $place 0
   place_at $second_inst $place [$first getWidth]
+  take_sites $first_inst
 
   [$first_inst findITerm A1] connect [dict get $inputs A1]
   [$first_inst findITerm A2] connect [dict get $inputs A2]
@@ -176,9 +236,13 @@ proc hold_slack {inst pin} {
 # delay cells: most hold far more slack than their own delay on the updated wires (run 018: a median of
 # 0.69 ns through the dlygate4sd3 cells), so each takes the smallest candidate that keeps the hold slack
 # through it at the margin, in its own place; a cell that no candidate serves becomes its chain of clock
-# delay buffers, the first taking the cell's name and place and any second going ahead of it
+# delay buffers, the first taking the cell's name and place and any second going ahead of it.
+# A frozen cell never moves: where the chosen buffer is wider than the cell and the site beside it is
+# taken, the cell becomes the narrow buffer in its place and the chosen one goes ahead of it as a new cell
+# (run 036: four such delay cells had grown by a site and moved, beyond the frozen placement's exceptions)
 set delay_count 0
 set delay_added 0
+set delay_kept_in_place 0
 set delay_choice [dict create]
 foreach inst [$block getInsts] {
   set cell [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
@@ -186,6 +250,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr delay_count
+  set start_width [[$inst getMaster] getWidth]
   set chosen ""
   foreach candidate $delay_candidates {
     $inst swapMaster [master $candidate]
@@ -194,13 +259,20 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  set chain [expr {$chosen ne "" ? [list $chosen] : [dict get $delay_replacement $cell]}]
+  if {[[master [lindex $chain 0]] getWidth] > $start_width && ![fits_in_place $inst [[master [lindex $chain 0]] getWidth]]} {
+    set chain [list $eco_delay_in_place {*}$chain]
+    set chosen ""
+    incr delay_kept_in_place
+  }
   if {$chosen ne ""} {
     dict incr delay_choice $chosen
+    take_sites $inst
     continue
   }
-  set chain [dict get $delay_replacement $cell]
   dict incr delay_choice [join $chain +]
   $inst swapMaster [master [lindex $chain 0]]
+  take_sites $inst
   foreach extra [lrange $chain 1 end] {
     set input [$inst findITerm A]
     set net [$input getNet]
@@ -214,7 +286,7 @@ foreach inst [$block getInsts] {
     incr delay_added
   }
 }
-puts "eco: $delay_count delay cells replaced, $delay_added cells added; [join [lmap {name count} $delay_choice {list $count $name}] {, }]"
+puts "eco: $delay_count delay cells replaced, $delay_added cells added, $delay_kept_in_place kept in place as $eco_delay_in_place; [join [lmap {name count} $delay_choice {list $count $name}] {, }]"
 
 foreach inst [$block getInsts] {
   if {[banned [[$inst getMaster] getName]]} {
@@ -233,9 +305,12 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$keep_pl
 repair_timing -hold -hold_margin $eco_hold_margin {*}$keep_places
 
 # the repair shifts neighbours to make room for its buffers, so every cell of the frozen layout goes back
-# to its place, locked unless it grew; legalization then moves only new and grown cells, and the lock
-# holds through routing, where the router would shift neighbours too
+# to its place and is locked there; legalization then moves only new cells, and the lock holds through
+# routing, where the router would shift neighbours too. A cell that the repair sized up keeps its new size
+# where the sites beside it are free, and otherwise its frozen size: legalized nearby, 43 such cells of
+# the prefetcher's split stage moved in a trial on run 036's layout, beyond the frozen placement
 set locked {}
+set sizes_taken_back 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} {
@@ -244,11 +319,21 @@ foreach inst [$block getInsts] {
   lassign [dict get $start_cells $name] start_master x y orient
   $inst setOrient $orient
   $inst setLocation $x $y
-  if {[[$inst getMaster] getWidth] <= [[$db findMaster $start_master] getWidth]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $name
+  set start_width [[$db findMaster $start_master] getWidth]
+  if {[[$inst getMaster] getWidth] > $start_width} {
+    if {[fits_in_place $inst [[$inst getMaster] getWidth]]} {
+      take_sites $inst
+    } elseif {![banned $start_master]} {
+      $inst swapMaster [$db findMaster $start_master]
+      incr sizes_taken_back
+    } else {
+      continue
+    }
   }
+  $inst setPlacementStatus LOCKED
+  lappend locked $name
 }
+puts "eco: $sizes_taken_back cells that the repair sized up keep their frozen size, for want of free sites beside them"
 # new cells join the placement region that they stand in, since the regions are closed to cells of none
 fence_new_cells_only
 

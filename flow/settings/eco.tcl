@@ -17,8 +17,10 @@ set eco_start final
 
 # banned functions as two allowed gates: the first takes A1, A2 and two of B1, C1, D1, and the second joins
 # its output with the third, so that the latest of these symmetric inputs takes the short path. The first
-# gate keeps the banned cell's place and is never wider: o211a in place of o2111ai_1 grew by a site, and
-# 89 such cells moved in run 034, beyond the frozen placement's exceptions.
+# gate keeps the banned cell's place and its drive, down to first_drive, as far as the sites beside it are
+# free: o211a in place of o2111ai_1 grew by a site, and 89 such cells moved in run 034, beyond the frozen
+# placement's exceptions. The second gate, a new cell, takes the banned cell's drive, and second_drive at
+# least.
 set decomposition {
   a2111o  {a211o or2}
   a2111oi {a211o nor2}
@@ -26,6 +28,7 @@ set decomposition {
   o2111ai {o211ai nand2b}
 }
 set first_drive 1
+set second_drive 1
 
 # delay cells as clock delay buffers of at least the same delay at the fast corner (0.05 ns input slew,
 # 5 fF load), so that each hold path keeps its margin
@@ -43,6 +46,9 @@ set delay_replacement {
 # difference between this timer and sign-off after the nets are routed again, which reached 0.33 ns
 # at an SRAM's write enable in run 021 (0.05 ns here, -0.28 ns at sign-off)
 set delay_candidates {buf_1 clkdlybuf4s15_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+# a delay cell whose buffer would grow over a taken site becomes this one, no wider than any delay cell,
+# with the buffer ahead of it
+set eco_delay_in_place buf_1
 set eco_delay_hold_margin 0.35
 
 # new and grown cells look for free sites this many rows up or down and this far along a row, um
