@@ -29,13 +29,11 @@ rcx = "$kit_update/rules.openrcx.sky130A.min.calibre"
 lib = "$kit_update/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 
 # the ECO starts from the frozen routed layout and keeps its outline, placement, clock tree, pins, ports
-# and the grid's upper layers; cells that grew in the ECO and found no room in place are the exceptions
+# and the grid's upper layers
 [frozen]
 start = "build/flow/final/trg.def"
 keep = ["outline", "placement", "clock_tree", "pins", "pin_order", "ports"]
 layers = ["met5", "via4"]
-except = ["hold*"]
-reason = "the delay cells that hold repair inserted (hold*) change master; those that become clock delay buffers are up to one site wider, and where no free site lies beside them they are legalized nearby"
 
 # modes
 [[mode]]
