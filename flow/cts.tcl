@@ -41,7 +41,21 @@ proc ungated_from {net port} {
   return 0
 }
 
-# leaves of the core clock's tree: nets from a tree buffer to register clock pins
+# whether every load of a net is a register's or a clock gate's clock pin
+proc registers_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# leaves of the core clock's tree: nets from a tree buffer to register clock pins and nothing else.
+# The tree also hangs registers on nets that drive further tree buffers, two to four levels early, and an
+# SRAM on such a net was clocked 1.19 ns ahead of the register mean at ss (trial k1). Leaves of clock
+# gates are about 1 ns early too, but left out they took the FIFO macro's read paths from -0.108 to
+# -0.308 ns of setup (trial k4), since its half-cycle read gains from the early clock.
 set leaves {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -56,7 +70,7 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  if {![ungated_from $net clk]} {
+  if {![ungated_from $net clk] || ![registers_only $net]} {
     continue
   }
   dict set leaves [$net getName] [list $net {*}[inst_center [$driver getInst]]]
