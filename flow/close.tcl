@@ -160,6 +160,154 @@ hook routed_repair $rc_rules(max) $close_setup_margin $close_hold_margin $close_
   $build_dir/reports/close.drc.rpt $close_limit_margin
 puts "close: [expr {[llength [[ord::get_db_block] getInsts]] - $start_cells}] cells added by the repair"
 
+# pins that the read-back extraction finds within the margin of their slew or load limit at ss, from the
+# worst rows of each kind; on long wires sign-off's extraction read slews 6 to 14% above this one's, and
+# three pins over the limit that this one read under (trial k3)
+proc limit_violators {report margins rows} {
+  extract_parasitics -ext_model_file $::rc_rules(max) -allow_connection_faults
+  write_spef $::build_dir/reports/close.limits.spef
+  read_spef -corner slow $::build_dir/reports/close.limits.spef
+  report_check_types -max_slew -max_capacitance -max_count $rows -digits 4 -corner slow > $report
+  set pins {}
+  set kind ""
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^max (slew|capacitance)$} $line -> next]} {
+      set kind $next
+      set count 0
+    } elseif {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit value slack]} {
+      incr count
+      set margin [dict get $margins $kind]
+      if {$value > $limit * (1.0 - $margin / 100.0)} {
+        lappend pins $pin
+      }
+      if {$count == $rows && $slack < $limit * $margin / 100.0} {
+        error "close: the $rows worst $kind rows of $report end within the margin; more rows are needed"
+      }
+    } elseif {![regexp {^(|Pin\s+Limit\s+(Slew|Cap)\s+Slack|-+|\[(INFO|WARNING) [A-Z]+-[0-9]+\] .*)$} $line]} {
+      error "close: unparsed line in $report: $line"
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+# The repair's rounds ended with pins over a limit where a round that mended them lost setup elsewhere
+# and was taken back: SRAM outputs whose first buffer stood 225 um away round the macro, a hold buffer of
+# the smallest size on 370 um of wire (trial k1), and long wires to one or two far loads (trial k3). An
+# SRAM output gets a buffer in front of the pin, beyond the keep-out, which drives all its loads. Elsewhere
+# the far loads that are near or over the limit get a repeater halfway from the driver, which drives them
+# alone, as does the one load of a driver that is near or over. Nets with more such loads are left to the
+# repair's own trees: one buffer on mux selects of many loads took their slew to 2 ns (trial k5).
+proc mendable_nets {pins most_loads} {
+  set marked [dict create]
+  foreach pin $pins {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "SIGNAL" && [$db_net getFirstOutput] ne "NULL" && [llength [$db_net getBTerms]] == 0} {
+      dict lappend marked [get_full_name $net] $pin
+    }
+  }
+  set nets [dict create]
+  dict for {name marked_pins} $marked {
+    set net [get_nets $name]
+    set driver [get_full_name [get_pins -of_objects $net -filter "direction==output"]]
+    set all_loads [lmap pin [get_pins -of_objects $net -filter "direction==input"] {get_full_name $pin}]
+    set diodes [lsearch -all -inline -glob $all_loads */DIODE]
+    set all_loads [lsearch -all -inline -not -glob $all_loads */DIODE]
+    set loads [lsearch -all -inline -not -glob [lsearch -all -inline -not -exact $marked_pins $driver] */DIODE]
+    set driver_master [[[[sta::sta_to_db_net $net] getFirstOutput] getInst] getMaster]
+    if {[$driver_master isBlock]} {
+      dict set nets $name [list front {}]
+    } elseif {[llength $loads] == 0 && [llength $all_loads] == 1} {
+      dict set nets $name [list half [concat $all_loads [nearer_diodes $diodes $all_loads $driver]]]
+    } elseif {[llength $loads] > 0 && [llength $loads] <= $most_loads} {
+      dict set nets $name [list half [concat $loads [nearer_diodes $diodes $loads $driver]]]
+    }
+  }
+  return $nets
+}
+
+# antenna diodes that stand nearer the given loads than the driver, which go with the loads, since the
+# wire to them would stay behind on the driver otherwise (trial k8)
+proc nearer_diodes {diodes loads driver} {
+  lassign [pins_center $loads] load_x load_y
+  lassign [pins_center [list $driver]] driver_x driver_y
+  set nearer {}
+  foreach diode $diodes {
+    lassign [pins_center [list $diode]] x y
+    if {abs($x - $load_x) + abs($y - $load_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+      lappend nearer $diode
+    }
+  }
+  return $nearer
+}
+
+proc pins_center {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] -> pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $pins])}]
+    set y [expr {$y + $pin_y / double([llength $pins])}]
+  }
+  return [list $x $y]
+}
+
+proc mend_limits {nets offset buffer_name repeater_name} {
+  set block [ord::get_db_block]
+  dict for {name entry} $nets {
+    lassign $entry kind loads
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    lassign [$driver getAvgXY] -> x y
+    if {$kind eq "half"} {
+      lassign [pins_center [lsearch -all -inline -not -glob $loads */DIODE]] load_x load_y
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+    } else {
+      set box [$inst getBBox]
+      set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      set side [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]]
+      set step [dbu $offset]
+      set x [lindex [list [expr {[$box xMin] - $step}] [expr {[$box xMax] + $step}] $x $x] $side]
+      set y [lindex [list $y $y [expr {[$box yMin] - $step}] [expr {[$box yMax] + $step}]] $side]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set location [list [expr {$x / double([dbu 1.0])}] [expr {$y / double([dbu 1.0])}]]
+    if {$kind eq "half"} {
+      set added [insert_buffer -load_pins [get_pins $loads] -buffer_cell [lindex [get_lib_cells */$repeater_name] 0] \
+        -location $location -buffer_name limit_mend -net_name limit_mend_net]
+    } else {
+      set added [insert_buffer -net [get_nets $name] -buffer_cell [lindex [get_lib_cells */$buffer_name] 0] \
+        -location $location -buffer_name limit_mend -net_name limit_mend_net]
+    }
+  }
+  puts "close: [dict size $nets] nets near or over a limit get one more buffer"
+}
+
+set violators [limit_violators $build_dir/reports/close.limits.rpt $close_mend_margins $close_mend_rows]
+puts "close: [llength $violators] pins near or over a limit after the repair"
+for {set pass 1} {$pass <= $close_mend_passes} {incr pass} {
+  set mend [mendable_nets $violators $close_mend_loads]
+  if {[dict size $mend] == 0} {
+    break
+  }
+  global_route -start_incremental -allow_congestion
+  mend_limits $mend $close_mend_offset $close_mend_buffer $close_mend_repeater
+  fence_new_cells
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $close_route_time_limit \
+    -output_drc $build_dir/reports/close.drc.rpt
+  set violators [limit_violators $build_dir/reports/close.limits_$pass.rpt $close_mend_margins $close_mend_rows]
+  puts "close: [llength $violators] pins near or over a limit after mend pass $pass"
+}
+
 check_antennas -report_file $build_dir/reports/close.antenna.rpt
 write_verilog $build_dir/close.v
 save_stage close

@@ -20,3 +20,15 @@ set close_clock_pin_buffer sky130_fd_sc_hd__clkbuf_8
 
 # cells made into another of the same footprint before the repair: from, to
 set close_cell_swap {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+
+# pins within these shares of their slew and load limits after the repair, percent, are mended: an SRAM
+# output gets this buffer this far in front of the pin, um, beyond the keep-out, and up to this many far
+# loads of a net get this repeater halfway from the driver; the check reads the worst rows of each kind
+set close_mend_buffer sky130_fd_sc_hd__buf_6
+set close_mend_repeater sky130_fd_sc_hd__buf_8
+set close_mend_offset 12.0
+set close_mend_margins {slew 15 capacitance 5}
+set close_mend_rows 2000
+set close_mend_loads 4
+# a repeater can leave the next stretch near the limit, which the next pass takes halfway again
+set close_mend_passes 2
