@@ -70,18 +70,21 @@ The ECO takes these steps in one session.
    layout's later repairs lengthened the paths that hold repair had padded.
    A cell that no candidate serves becomes a clock delay buffer of at least
    its own delay at the fast corner, with a second one in front of it where
-   one is not enough.
+   one is not enough. Where the chosen buffer is wider than the delay cell
+   and the site beside it is taken, the delay cell becomes ``buf_1`` in its
+   place and the chosen buffer goes in front of it as a new cell.
 5. The new gates join the placement region that they stand in. Setup and
    then hold are repaired with the banned cells barred. The clock tree is
    kept, and no cell of the frozen layout is moved by the repair. A new
    cell that belongs to no region is put by the repair into the open strips
    beside the lane zone, which on run 020's layout moved 91 split
    gates by up to 1.8 mm.
-6. Every cell whose master and place are those of the frozen layout is
-   set ``LOCKED``. Each new and grown cell takes the free site nearest to
-   its place, within six rows and 30 um along the row and inside its own
-   region, and the placement is legalized. The cells are then set
-   ``PLACED`` again. Only new and resized cells move.
+6. Every cell of the frozen layout goes back to its place and is set
+   ``LOCKED``. A cell that the repair sized up keeps its new size where the
+   sites beside it are free, and otherwise takes its frozen size again.
+   Each new cell takes the free site nearest to its place, within six rows
+   and 30 um along the row and inside its own region, and the placement is
+   legalized. The cells are then set ``PLACED`` again. Only new cells move.
 7. The wires of every net on a new, resized or moved cell are removed.
    The incremental global route is closed, antennas are repaired on the
    global routes, and the detailed router routes the open nets. Rounds of
@@ -92,15 +95,21 @@ The ECO takes these steps in one session.
    and netlist are written before the slow corner's SDF is extracted.
 
 ``reports/eco.split.txt`` lists each split gate with its short input, and
-``reports/eco.changes.txt`` lists every added, resized and moved cell, which
-is what the ``[frozen]`` table's exceptions must cover.
+``reports/eco.changes.txt`` lists every added, resized and moved cell. No
+cell of the frozen layout moves, so the ``[frozen]`` table has no
+exceptions. Before these rules four delay cells (run 036) and, in a trial,
+43 cells that the repair had sized up were legalized away from their places
+(run 037, trials e1 and e1b).
 
 Cell mapping
 ------------
 
-The first gate is at drive 1, and never wider than the banned cell, so it
-keeps the banned cell's place. The second takes the banned cell's drive, or
-drive 1 for a drive of 0. For ``o2111ai`` the first gate inverts and its
+The first gate takes the banned cell's drive where it is no wider than the
+banned cell or the sites beside it are free, and otherwise the next smaller
+drive, down to 1, so it keeps the banned cell's place. The second takes the
+banned cell's drive, or drive 1 for a drive of 0. A second gate at drive 2
+or more loaded the frozen gates that drive it and lost 0.45 ns of setup at
+ss (run 037, trial e3). For ``o2111ai`` the first gate inverts and its
 output enters the second gate's inverted input (``A_N``); ``o211a`` in its
 place grew by a site, and 89 such gates moved in run 034's ECO.
 

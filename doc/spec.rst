@@ -440,6 +440,16 @@ The SRAM address and mask pins are held to 0.75 ns in the flow's copy of
 their views. Placed, the design needs 1.473 mm2 (run 034) against the 1.36
 mm2 that the plan's region table assumes.
 
+Routing's repair keeps 20% of each slew and load limit in hand, and the
+closing repair 10%, for the detours of detailed routing. The closing repair
+weighs limits against setup and takes back rounds that lose setup, so the
+closing stage then mends the last pins by script. Each pin within 15% of
+the slew limit or 5% of the load limit on the flow's extraction is mended:
+an SRAM output gets a buffer in front of its pin, and up to four far loads
+of a net get a repeater halfway from their driver. The margins cover
+sign-off's extraction, which read slews on long wires up to 14% above the
+flow's (run 037).
+
 Track budget
 ~~~~~~~~~~~~
 
@@ -516,11 +526,15 @@ Clock tree
 
 Both clocks enter on the west edge, and each gets its own tree of
 sky130_fd_sc_hd__clkbuf_8 and clkbuf_16 cells, built after placement. Leaf
-clusters hold up to 24 sinks, and the tree's skew bound is 0.4 ns. The clock
+clusters hold up to 24 sinks, and the tree's skew bound is 0.15 ns. The clock
 gates are sinks of the tree, and the branch behind each gate is balanced
 against the ungated branches, so a gate takes its clock about 2 ns before
-the registers. The SRAM clock pins are sinks of the ``clk`` tree like the
-registers.
+the registers. The SRAM clock pins are left out while the tree is built,
+since a tree of their own reached them up to 3 ns after the registers. Each
+then joins the nearest leaf that drives only register and clock gate clock
+pins, and in the closing stage a pin more than 300 um from that leaf's buffer
+gets a clkbuf_8 of its own beside it. The clock port drives the 2.8 mm to the
+root through a clkbuf_16 at the pin and a repeater every 1.5 mm.
 Clock nets are routed on met3 and met4.
 
 =================== ==================================================================
@@ -535,16 +549,17 @@ The limits apply at every corner and mode on extracted wires, and
 ``make clock-tree`` measures them. The port budgets of the constraints count
 from the same register mean.
 
-The builder holds back about 0.5 ns of any skew bound for legalizing and
-routing, so the bound of 0.4 ns is not enforced, and on run 010's placement
-the ``clk`` registers came out -272 to +183 ps from their mean on the
-placement estimate at the slow corner. A bound of 0.2 ns with clusters of 32
-(run 016) brought them within -191 and +193 ps at the tree stage, but after
-routing on an overflowing global route it left 278 registers outside the
-window against 106 with the kept settings, since routing moved single
-branches by 0.3 to 1.1 ns and three clock gates of the directory took leaves
-more than 500 um away. The flow keeps the settings above until a layout
-routes, and the window is not yet shown to hold after routing.
+The builder reads a looser bound as room for a deeper tree. With 0.4 ns it
+built 14 levels, 7.57 to 8.18 ns of latency and 611 ps of skew on run 036's
+placement, and the slow corner's derates spread 1,438 registers beyond the
+window. With 0.15 ns (0.1 and 0.2 ns gave the same tree) it built 4.69 to
+4.97 ns and 283 ps, and every register stood within the window at every
+corner after routing (run 037, trial k1). Leaves that also drive tree
+buffers are two to four levels early, so SRAM clock pins are kept off them.
+The leaves of clock gates are about 1 ns early as well, and an SRAM clock
+pin on one stands outside its 500 ps. It is kept there all the same, since
+the FIFO macros' half-cycle reads lost 0.2 ns of setup when their pins were
+moved to register leaves (run 037, trial k4).
 
 Test
 ----
