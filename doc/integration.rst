@@ -77,7 +77,7 @@ Pins stand on the die edge as the floorplan settings place them.
 
 .. begin pins of the layout
 
-Written by ``flow/layout_figures.py`` (``make views-doc``) from the abstract of run 036, whose die is 4,750.42 by 1,188.64 um.
+Written by ``flow/layout_figures.py`` (``make views-doc``) from the abstract of run 038, whose die is 4,750.42 by 1,188.64 um.
 
 ===== ============================================== ===== ==== ===================== ============
 edge  ports                                          layer pins span (um)             shape (um)
@@ -168,43 +168,43 @@ the registers are clocked later.
 
 .. begin figures of the views
 
-Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 036.
+Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 038.
 
 ======== ============ ================== ================== ===================
 clock    corner       insertion min (ns) insertion max (ns) minimum period (ns)
 ======== ============ ================== ================== ===================
-``clk``  ss_100C_1v60 4.424              6.194              9.618
-``pclk`` ss_100C_1v60 2.247              2.674              14.777
-``clk``  tt_025C_1v80 2.463              3.382              5.983
-``pclk`` tt_025C_1v80 1.269              1.463              7.539
-``clk``  ff_n40C_1v95 1.656              2.211              4.667
-``pclk`` ff_n40C_1v95 0.866              0.974              4.715
+``clk``  ss_100C_1v60 3.869              5.486              9.371
+``pclk`` ss_100C_1v60 2.270              2.646              14.910
+``clk``  tt_025C_1v80 2.153              3.033              5.003
+``pclk`` tt_025C_1v80 1.289              1.460              7.585
+``clk``  ff_n40C_1v95 1.457              1.997              4.046
+``pclk`` ff_n40C_1v95 0.877              0.962              4.732
 ======== ============ ================== ================== ===================
 
 ============ ======== ============ ========== ========= =============== ===============
 interface    clock    corner       setup (ns) hold (ns) output min (ns) output max (ns)
 ============ ======== ============ ========== ========= =============== ===============
-fill link    ``clk``  ss_100C_1v60 -1.662     4.803     7.034           9.553
-pixel stream ``clk``  ss_100C_1v60 -2.330     4.825     7.193           10.044
-APB          ``pclk`` ss_100C_1v60 4.714      2.091     3.624           5.828
-scan         ``clk``  ss_100C_1v60 -2.935     4.358     7.421           7.997
-scan         ``pclk`` ss_100C_1v60 -0.739     1.498     3.840           4.010
-resets       ``clk``  ss_100C_1v60 3.901      -         -               -
-resets       ``pclk`` ss_100C_1v60 1.006      -         -               -
-fill link    ``clk``  tt_025C_1v80 -1.052     2.658     3.783           5.007
-pixel stream ``clk``  tt_025C_1v80 -1.431     2.651     3.853           5.268
-APB          ``pclk`` tt_025C_1v80 2.415      1.138     1.984           3.049
-scan         ``clk``  tt_025C_1v80 -1.665     2.372     3.983           4.278
-scan         ``pclk`` tt_025C_1v80 -0.525     0.896     2.035           2.129
-resets       ``clk``  tt_025C_1v80 2.026      -         -               -
-resets       ``pclk`` tt_025C_1v80 0.492      -         -               -
-fill link    ``clk``  ff_n40C_1v95 -0.722     1.768     2.463           3.173
-pixel stream ``clk``  ff_n40C_1v95 -0.990     1.746     2.512           3.377
-APB          ``pclk`` ff_n40C_1v95 1.369      0.769     1.308           1.929
-scan         ``clk``  ff_n40C_1v95 -1.151     1.530     2.594           2.745
-scan         ``pclk`` ff_n40C_1v95 -0.372     0.612     1.321           1.380
-resets       ``clk``  ff_n40C_1v95 1.295      -         -               -
-resets       ``pclk`` ff_n40C_1v95 0.295      -         -               -
+fill link    ``clk``  ss_100C_1v60 -0.860     4.459     6.209           8.916
+pixel stream ``clk``  ss_100C_1v60 -1.686     4.190     6.513           9.104
+APB          ``pclk`` ss_100C_1v60 4.965      2.085     3.596           6.048
+scan         ``clk``  ss_100C_1v60 -2.417     4.579     6.902           8.367
+scan         ``pclk`` ss_100C_1v60 -1.255     1.921     3.730           3.900
+resets       ``clk``  ss_100C_1v60 4.184      -         -               -
+resets       ``pclk`` ss_100C_1v60 0.362      -         -               -
+fill link    ``clk``  tt_025C_1v80 -0.638     2.467     3.386           4.679
+pixel stream ``clk``  tt_025C_1v80 -1.068     2.334     3.517           4.822
+APB          ``pclk`` tt_025C_1v80 2.420      1.128     1.970           3.183
+scan         ``clk``  tt_025C_1v80 -1.421     2.467     3.728           4.455
+scan         ``pclk`` tt_025C_1v80 -0.788     1.122     1.987           2.081
+resets       ``clk``  tt_025C_1v80 2.121      -         -               -
+resets       ``pclk`` tt_025C_1v80 0.153      -         -               -
+fill link    ``clk``  ff_n40C_1v95 -0.452     1.651     2.227           2.947
+pixel stream ``clk``  ff_n40C_1v95 -0.793     1.566     2.308           3.117
+APB          ``pclk`` ff_n40C_1v95 1.351      0.753     1.295           2.008
+scan         ``clk``  ff_n40C_1v95 -0.987     1.612     2.434           2.848
+scan         ``pclk`` ff_n40C_1v95 -0.538     0.754     1.291           1.350
+resets       ``clk``  ff_n40C_1v95 1.314      -         -               -
+resets       ``pclk`` ff_n40C_1v95 0.083      -         -               -
 ============ ======== ============ ========== ========= =============== ===============
 
 .. end figures of the views
@@ -226,7 +226,7 @@ where sign-off feeds the grid for its IR-drop check.
 
 .. begin feed points of the layout
 
-Written by ``flow/layout_figures.py`` (``make views-doc``) from the feed points of run 036.
+Written by ``flow/layout_figures.py`` (``make views-doc``) from the feed points of run 038.
 
 ========= ============ ============ =========== ===========
 net       north (met4) south (met4) west (met5) east (met5)
@@ -251,16 +251,16 @@ macros' power is modeled, so the drop and the power are estimates.
 
 .. begin IR drop of the layout
 
-Written by ``flow/layout_figures.py`` (``make views-doc``) from the sign-off report of run 036.
+Written by ``flow/layout_figures.py`` (``make views-doc``) from the sign-off report of run 038.
 
 ========= ============ ====================== ======== ===
 rail      block's drop left for the chip grid power    run
 ========= ============ ====================== ======== ===
-``vccd1`` 0.67%        2.33%                  333.9 mW 036
-``vssd1`` 0.68%        2.32%                  333.9 mW 036
+``vccd1`` 0.67%        2.33%                  336.2 mW 038
+``vssd1`` 0.69%        2.31%                  336.2 mW 038
 ========= ============ ====================== ======== ===
 
-At 1.8 V this power draws about 186 mA on each rail.
+At 1.8 V this power draws about 187 mA on each rail.
 
 .. end IR drop of the layout
 

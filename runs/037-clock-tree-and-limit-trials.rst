@@ -73,8 +73,9 @@ k7    k6, with a buffer in front of SRAM outputs and         -0.108 ns,     not 
 k8    k7, with a repeater halfway to up to four far loads    -0.102 ns,     setup passes; 2 slew pins (1.27 ns)
       that are near a limit, driving them alone (closing     3 limit pins   at an antenna diode left on the
       stage)                                                                driver's wire, and at the repeater
-k9    k8, with the antenna diodes nearer the far loads       -0.109 ns,     setup and electrical pass at every
-      going with them (closing stage)                        0 limit pins   corner and mode
+k9    k8, with the antenna diodes nearer the far loads       -0.109 ns,     setup +0.129 ns, hold +0.051 ns;
+      going with them (closing stage)                        0 limit pins   electrical and clocks pass at every
+                                                                            corner and mode
 ===== ====================================================== ============== =====================================
 
 ECO trials, each from the frozen layout named, with the ECO's own targets
