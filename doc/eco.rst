@@ -325,51 +325,52 @@ area, but sign-off then read -0.28 ns of hold at ss on bank 2's write enable
 behind three such cells, where the stage's own timer read +0.03 ns after
 routing. The margin is 0.35 ns since.
 
-On Revision 3's layouts, runs 034 and 036
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+On Revision 3's layouts, runs 034, 036 and 038 ran the ECO on their frozen
+layouts. Run 038's frozen layout is the first that ``trg`` signs off.
 
 Revision 3's frozen layouts route with no router violation. Timing is the
 flow's own, on ``flow/eco_rc.tcl``'s extractions; sign-off's figures on the
 updated rules are in each run's record.
 
 ====================== ======================= ======================= ========================
-figure                 run 034                 run 036, frozen         run 036, ECO
+figure                 run 036, frozen         run 038, frozen         run 038, ECO
 ====================== ======================= ======================= ========================
-setup WNS, kit rules   -0.091 ns               -0.304 ns               -
-setup WNS, updated     -0.408 ns frozen,       -0.596 ns               -1.156 ns
-                       -0.772 ns after the ECO
-setup TNS, updated     -47.9 ns frozen,        -90.2 ns                -115.0 ns
-                       -64.5 ns after the ECO
-hold WNS, updated      +0.078 ns frozen        +0.061 ns               +0.060 ns
-banned cells           341, then 0             457                     0
-standard-cell area     +0.14%                  1,503,672 um2           1,506,431 um2 (+0.18%)
-hold buffers           0.56% of area           0.60% of area           0.69% of area
-frozen cells moved     89 split gates, 53      -                       4 delay cells, 51
-                       hold buffers                                    hold buffers
-sign-off setup at ss   -0.473 ns               -0.039 ns (kit rules)   -0.983 ns
+setup WNS, kit rules   -0.304 ns               -0.112 ns               -
+setup WNS, updated     -0.596 ns (-1.156 ns    -0.420 ns               -2.312 ns
+                       after the ECO)
+setup TNS, updated     -90.2 ns (-115.0 ns     -10.4 ns                -761.3 ns
+                       after the ECO)
+hold WNS, updated      +0.061 ns               +0.045 ns               +0.044 ns
+banned cells           457                     328                     0
+standard-cell area     1,503,672 um2           1,513,664 um2           1,515,720 um2 (+0.14%)
+hold buffers           0.60% of area           0.50% of area           0.51% of area
+frozen cells moved     4 delay cells, 51 hold  -                       0
+                       buffers after the ECO
+sign-off setup at ss   -0.039 ns (kit rules),  +0.129 ns (kit rules)   -1.957 ns
+                       -0.983 ns after the ECO
 ====================== ======================= ======================= ========================
 
-Since run 036 every ``o2111ai`` splits as ``o211ai`` and ``nand2b``, so no
-split gate moves. The four frozen cells that moved in run 036 are delay
-cells of the frozen layout's hold repair on port and repair buffers (their
-names are not ``hold*``), which became clock delay buffers a site wider. In
-both runs the update costs about 0.3 ns of setup on the frozen layout, and
-the ECO's own setup repair on the start parasitics gains nothing: in run
-034 it was taken back as a whole, because timed in full it ended worse than
-it began, and in run 036 each of its steps was taken back. A repair on the routed ECO
-layout with the frozen cells locked (run 035, trial fe) gained nothing in
-any round. The ECO then loses a further 0.36 to 0.56 ns, in the
-directory's compare select in run 034 and in the prefetcher's split stage
-in run 036; that loss has not been traced.
+In run 038 the ECO split 222 gates and replaced 106 delay cells, 21 of them
+as ``buf_1`` in place with the clock delay buffer ahead, and no frozen cell
+moved, so the ``[frozen]`` table passes without exceptions. The update
+costs about 0.3 ns of setup on the frozen layout, and the ECO's own setup
+repair on the start parasitics is taken back, because timed in full it
+ends worse than it began. A repair on the routed ECO layout with the frozen
+cells locked (run 035, trial fe) gained nothing in any round. The ECO then
+loses a further 1.9 ns in the prefetcher's split stage. On its worst path a
+frozen ``nor3_1`` drives the direct input of a split ``o2111ai``'s second
+gate, which found no free site beside the first gate in the lane zone (77%
+of its area placed) and stands away from it: the ``nor3_1`` then drives
+36 fF at 1.76 ns of slew, over the limits that sign-off holds. A larger
+second gate loaded such drivers more and lost 0.45 ns (run 037, trial e3).
 
 Open items
 ----------
 
-- ``trg_eco`` is not signed off on run 036's layout: setup -0.983 ns and
-  recovery -0.020 ns at ss on the updated capacitance, four frozen cells
-  moved beyond the ``[frozen]`` exceptions, 37 slew pins and one
-  capacitance pin, and clock slew 174 ps at tt. Each stands in
-  ``signoff/pending``.
-- The ECO starts from a frozen layout that is itself not signed off (setup
-  -0.039 ns and one clock leaf in run 036), so its figures show what the
-  update and the ECO change rather than a released layout.
+- ``trg_eco`` is not signed off on run 038's layout: setup -1.957 ns at ss
+  on 761 endpoints of the split stage on the updated capacitance, and 5
+  slew pins and one capacitance pin on the net described above. Each
+  stands in ``signoff/pending``. The next step is to give the split
+  stage's second gates their place beside the first (rows kept free there
+  in the frozen layout, or the driver of the direct input sized up), and a
+  repair on the routed ECO layout that may size frozen cells in place.

@@ -12,7 +12,8 @@ sky130_sram_macros) for 108 MHz on a 4:1 outline.
 
 ![layout](doc/images/trg_layout.png)
 
-The placed layout of run 036 (commit ed3b3c2), with its [placement units by region](doc/images/trg_units.png)
+The placed layout of run 036 (commit ed3b3c2), which run 038 placed again
+identically, with its [placement units by region](doc/images/trg_units.png)
 and [global-route congestion](doc/images/trg_congestion.png); the pictures come from `make pictures`
 and `flow/unit_map.py` on that build.
 
@@ -27,49 +28,52 @@ design review are in place (doc/, runs/024 to runs/028).
 
 The layout routes with no router violation and no antenna net, and a
 closing stage repairs the last timing misses on the routed database. Run
-036's sign-off (commit ed3b3c2) is SIGNOFF OPEN on two items: setup at ss
-misses by 0.039 ns on 4 endpoints of the prefetcher's split stage, and one
-clock leaf there slews 159 ps at tt against 150. Everything else passes,
-the electrical limits included for the first time, and so do scan shift and
-capture through all nine chains, the four-state reset check and equivalence.
-Still open besides: the floorplan gate's global-route overflow (6,126 gcell
-edges) with its cut and lane-zone limits, the own clock tree check at ss and
-tt, and the kit update ECO's sign-off. Every miss stands with its figure and
-cause in [signoff/pending](signoff/pending).
+038's sign-off (commit 96ed4b3, a clean checkout with an empty home folder)
+is **SIGNOFF PASS for `trg`**, with all 29 sections passing: setup, hold,
+recovery and removal at every corner and mode, the electrical limits, the
+clock checks, DRC, LVS, routing, antennas, power, IR drop, gate-level
+simulation, equivalence and the function checks. Scan shift and capture
+pass through all nine chains, and so do the four-state reset check and
+equivalence of the routed netlist. The design is still not signed off as a
+whole. The floorplan gate's global route overflows (6,126 gcell edges) and
+misses its cut and lane-zone limits, the own clock tree check has SRAM clock
+pins outside 500 ps, and the kit update ECO's sign-off fails. Every miss
+stands with its figure and cause in [signoff/pending](signoff/pending).
 
-| target | required | measured (run 036, commit ed3b3c2, unless named) |
+| target | required | measured (run 038, commit 96ed4b3, unless named) |
 |---|---|---|
-| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | -0.039 ns on 4 endpoints (sign-off; paths through the SRAMs are estimates on typical views), met at tt and ff and in the shift mode; recovery +0.220 ns; the flow's own extraction reads -0.285 ns |
-| hold at every corner | >= 0 | +0.044 ns (sign-off) |
+| core clock at ss, 1.60 V, 100 C, with OCV | 9.259 ns, setup slack >= 0 | +0.129 ns (sign-off; paths through the SRAMs are estimates on typical views), +2.337 ns at tt, +2.887 ns at ff, met in the shift mode; recovery +1.219 ns; the flow's own extraction reads -0.109 ns |
+| hold at every corner | >= 0 | +0.051 ns at ff (sign-off); removal +0.251 ns |
 | throughput per lane, any 32 rows | >= 0.6 pixels per cycle | 0.663 (sign-off's bench; run 018: 0.657) |
 | pipeline latency | <= 14 cycles | 14, checked by assertion in every bench run |
 | outline | 4:1, 5,646,000 to 5,647,000 um2 | 4,750.42 x 1,188.64 um, 5,646,539 um2 |
 | standard cells | about 90,000 | 95,369 synthesized |
-| placed cell area | <= 1.36 mm2 | 1.504 mm2 at sign-off (1.179 synthesized; run 034's area by stage in doc/spec.rst) |
-| floorplan gate | no overflow, placed WNS within 0.2 ns, cuts under 85%, regions within 62% and 68% | 6,126 gcell edges; east spine cut 115.6%, north band cuts 103.7% and 109.9%, east south band 94.7%; lane zone 77.0% |
+| placed cell area | <= 1.36 mm2 | 1.514 mm2 at sign-off (1.179 synthesized; run 034's area by stage in doc/spec.rst) |
+| floorplan gate | no overflow, placed WNS within 0.2 ns, cuts under 85%, regions within 62% and 68% | 6,126 gcell edges; east spine cut 115.6%, north band cuts 103.7% and 109.9%, east south band 94.7%; lane zone 77.0% (run 036's placement, which run 038 rebuilt) |
 | routing, antennas, LVS | clean | pass (sign-off) |
-| DRC | clean | clean (sign-off, macros as black boxes; density not checked) |
+| DRC | clean | clean (sign-off, macros as black boxes) |
 | electrical | slew, capacitance and fanout at every corner | pass (sign-off) |
-| clock tree | sign-off's clock checks; own check: registers within 3% of the period of their mean, SRAM clock pins within 500 ps | sign-off: port skew passes, clock slew 159 ps at tt on 27 pins (150 asked); own check passes at ff, at tt 17 registers beyond 278 ps and one SRAM pin beyond 500 ps, at ss 1,438 registers and 5 SRAM pins |
+| clock tree | sign-off's clock checks; own check: registers within 3% of the period of their mean, SRAM clock pins within 500 ps | sign-off passes: clock slew 132 ps at tt, port skew 0.129 ns; own check passes at ff and for registers at tt; at ss 21 registers beyond 278 ps (farthest +287 ps; 1,438 in run 036), and one FIFO macro clock pin at -1,013 ps at ss and -532 ps at tt with one more SRAM pin at ss |
 | scan | shift and capture through every chain | all nine chains pass shift and capture |
 | equivalence | routed netlist against the RTL | proved |
 | coverage | 90% lines and branches | 99.6% and 99.1% |
 | mutants | 85% and 70% | 28 of 30, 14 of 20 (eight survivors listed in doc/verification.rst) |
-| power, IR drop | sign-off | 333.9 mW, static drop 0.68% (12.2 mV); estimates, since the SRAMs have typical views only |
-| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2% | met on run 036's frozen layout: 0 banned cells (457 before), +0.18%, 0.69% (0.60% frozen); die, rows, macros and pins unchanged; its sign-off misses setup (-0.983 ns at ss) and recovery (-0.020 ns) on the updated capacitance, four frozen cells moved, electrical and clocks |
+| power, IR drop | sign-off | 336.2 mW, static drop 0.69% (12.4 mV); estimates, since the SRAMs have typical views only |
+| kit update ECO | no banned cell, area growth <= 3%, hold buffers < 2%, `trg_eco` SIGNOFF PASS | met on run 038's frozen layout: 0 banned cells (328 before), +0.14%, 0.51% (0.50% frozen); die, rows, macros and pins unchanged, no frozen cell moved; `trg_eco` is not signed off: setup -1.957 ns at ss and six electrical pins on the updated capacitance, in the prefetcher's split stage |
 
-Open: setup on the prefetcher's split stage, clock slew at one leaf, the
-clock tree's spread, the floorplan gate's overflow, cut and lane-zone
-limits, the ECO's sign-off (setup on the updated capacitance, four frozen
-cells, electrical and clocks), and 10 lanes (`make bench-lanes`, 0.338
-against 0.6). Release 1.0 is not made.
+Open: the floorplan gate's overflow, cut and lane-zone limits, the own
+clock tree check's SRAM clock pins and 21 registers at ss, the flow's own
+setup figure (-0.109 ns, where sign-off reads +0.129 ns), the ECO's
+sign-off (setup -1.957 ns and six electrical pins on the updated
+capacitance), and 10 lanes (`make bench-lanes`, 0.338 against 0.6).
+Release 1.0 is not made.
 
 ### Kit update ECO
 
 The table below is run 021's, on Revision 2's frozen layout. On Revision 3's
 layout the ECO stopped in legalization in run 029 (fixed in commit f5d55ff);
-runs 034 and 036 ran it on their frozen layouts, and run 036's figures are
-in the targets table above and in its record.
+runs 034, 036 and 038 ran it on their frozen layouts, and run 038's figures
+are in the targets table above and in its record.
 
 `make kit-update` writes the updated kit (four cell families banned,
 wire capacitance +12% on li1 to met3 and +8% on met4 and met5) to
