@@ -37,7 +37,8 @@ pass through all nine chains, and so do the four-state reset check and
 equivalence of the routed netlist. The design is still not signed off as a
 whole. The floorplan gate's global route overflows (6,126 gcell edges) and
 misses its cut and lane-zone limits, the own clock tree check has SRAM clock
-pins outside 500 ps, and the kit update ECO's sign-off fails. Every miss
+pins outside 500 ps and 21 registers just outside 278 ps at ss, and the kit
+update ECO's sign-off fails. Every miss
 stands with its figure and cause in [signoff/pending](signoff/pending).
 
 | target | required | measured (run 038, commit 96ed4b3, unless named) |
@@ -126,5 +127,5 @@ doc/ holds the specification (with the region, cut and area tables), the
 interface, the tile cache, the register set transfer, the protocol models,
 verification, integration notes for chip integration, the kit update, the
 ECO and the design review. runs/ holds the table of runs, a record of each
-run that decided something, and runs/signoff.csv, the figures of run 036
+run that decided something, and runs/signoff.csv, the figures of run 038
 (`trg` and `trg_eco`).
