@@ -11,7 +11,9 @@ from collections import defaultdict
 from decimal import Decimal
 from pathlib import Path
 
-TOP = "trg"
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from lef_pins import Lef, Unreadable  # noqa: E402
+
 # the specification's static IR-drop limit on each rail, shared by the block and the chip grid
 DROP_LIMIT = Decimal("3")
 # power_sources.py sets each feed point 1 um inside the die
@@ -38,79 +40,14 @@ MARKERS = {
 }
 
 
-class Unreadable(Exception):
-    pass
-
-
-# lef statements understood in each block
-STATEMENTS = {
-    "top": {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "MACRO", "END"},
-    "UNITS": {"DATABASE", "END"},
-    "MACRO": {"FOREIGN", "CLASS", "SIZE", "ORIGIN", "SYMMETRY", "SITE", "PIN", "OBS", "END"},
-    "PIN": {"DIRECTION", "USE", "SHAPE", "PORT", "END", "ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA",
-            "ANTENNAPARTIALCUTAREA", "ANTENNADIFFAREA", "ANTENNAMODEL", "ANTENNAGATEAREA", "ANTENNAMAXAREACAR",
-            "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"},
-    "PORT": {"LAYER", "RECT", "CLASS", "END"},
-    "OBS": {"LAYER", "RECT", "END"},
-}
-
-
+# the hand-off LEF as the pin check reads it, in exact decimals
 def read_lef(path):
-    size = None
+    lef = Lef(path)
+    size = tuple(Decimal(str(value)) for value in lef.size)
     pins = {}
-    block = ["top"]
-    pin = None
-    layer = None
-    for number, line in enumerate(open(path), 1):
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        keyword = words[0]
-        context = block[-1]
-        if keyword not in STATEMENTS[context]:
-            raise Unreadable(f"{path}:{number}: '{keyword}' not understood in {context}")
-        try:
-            if keyword == "END":
-                if context == "top" and words[1:] == ["LIBRARY"]:
-                    break
-                if context == "top":
-                    raise Unreadable(f"{path}:{number}: END outside a block")
-                block.pop()
-            elif keyword in ("UNITS", "OBS", "PORT"):
-                block.append(keyword)
-                layer = None
-            elif keyword == "MACRO":
-                if words[1] != TOP or size is not None or pins:
-                    raise Unreadable(f"{path}:{number}: macro {words[1]} where only {TOP} is expected")
-                block.append("MACRO")
-            elif context == "MACRO" and keyword == "SIZE":
-                size = (Decimal(words[1]), Decimal(words[3]))
-            elif context == "MACRO" and keyword == "ORIGIN":
-                if Decimal(words[1]) or Decimal(words[2]):
-                    raise Unreadable(f"{path}:{number}: origin {words[1]} {words[2]}, where 0 0 is expected")
-            elif keyword == "PIN":
-                pin = words[1]
-                if pin in pins:
-                    raise Unreadable(f"{path}:{number}: pin {pin} given twice")
-                pins[pin] = {"use": "SIGNAL", "shapes": []}
-                block.append("PIN")
-            elif context == "PIN" and keyword == "USE":
-                pins[pin]["use"] = words[1]
-            elif keyword == "LAYER":
-                layer = words[1]
-            elif context == "PORT" and keyword == "RECT":
-                if layer is None:
-                    raise Unreadable(f"{path}:{number}: pin {pin} has a shape before its layer")
-                values = words[1:5] if words[1] != "MASK" else words[3:7]
-                if len(values) != 4:
-                    raise Unreadable(f"{path}:{number}: rectangle not understood: {line.strip()}")
-                pins[pin]["shapes"].append((layer, tuple(Decimal(value) for value in values)))
-        except (IndexError, ArithmeticError):
-            raise Unreadable(f"{path}:{number}: statement not understood: {line.strip()}")
-    if block != ["top"] or size is None:
-        raise Unreadable(f"{path}: ends inside {block[-1]} or gives no macro size")
-    if not pins:
-        raise Unreadable(f"{path}: no pins")
+    for name, pin in lef.pins.items():
+        shapes = [(layer, tuple(Decimal(str(value)) for value in rect)) for layer, rect in pin["shapes"]]
+        pins[name] = {"use": pin["use"], "shapes": shapes}
     return size, pins
 
 
