@@ -118,8 +118,16 @@ All self-tests pass. ``runs/signoff.csv`` holds this run's ``trg`` and
 ``trg_eco`` figures.
 
 The ECO's second gates on the split stage are the cause of its setup and
-electrical misses (see the kit update note). Release 1.0 was not run, since
-``trg_eco`` is not signed off.
+electrical misses (see the kit update note).
+
+Release bars
+------------
+
+``signoff run signoff/trg.toml --release`` on this run's build, after the
+run: ``SIGNOFF PASS trg: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, the record section included (18 of 18). The release bars
+of ``trg_eco`` were not run, since its sign-off fails, so release 1.0 is
+not made.
 
 CI's ``.ci/run`` on a clean clone of the same commit, with an empty home
 folder, ended with exit 0 in 28 minutes, beside this run.

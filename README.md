@@ -67,7 +67,9 @@ clock tree check's SRAM clock pins and 21 registers at ss, the flow's own
 setup figure (-0.109 ns, where sign-off reads +0.129 ns), the ECO's
 sign-off (setup -1.957 ns and six electrical pins on the updated
 capacitance), and 10 lanes (`make bench-lanes`, 0.338 against 0.6).
-Release 1.0 is not made.
+`trg` passes the release bars (`signoff run signoff/trg.toml --release` on
+run 038's build, 30 sections), but release 1.0 is not made while `trg_eco`
+fails.
 
 ### Kit update ECO
 
