@@ -258,7 +258,9 @@ module cfg_cdc (
     .q(control_ack_seen)
   );
 
-  assign control_leave = control_state == CHANNEL_IDLE && (dirty || (control_resend && core_alive_seen));
+  // the held enable loads only out of this side's reset: presetn drops the request at once, and the core's
+  // synchronizers may still hold it for two clk edges
+  assign control_leave = control_state == CHANNEL_IDLE && apb_alive && (dirty || (control_resend && core_alive_seen));
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -359,7 +361,9 @@ module cfg_cdc (
     end else begin
       case (status_state)
         CHANNEL_IDLE: begin
-          status_state <= CHANNEL_LOAD;
+          if (core_alive) begin
+            status_state <= CHANNEL_LOAD;
+          end
         end
         CHANNEL_LOAD: begin
           status_state <= CHANNEL_REQUEST;
@@ -380,8 +384,10 @@ module cfg_cdc (
     end
   end
 
+  // the snapshot loads only out of this side's reset: rst_n drops the request at once, and the APB side's
+  // synchronizers may still hold it for two pclk edges; the first snapshot after rst_n is taken after it
   always_ff @(posedge clk) begin
-    if (status_state == CHANNEL_IDLE) begin
+    if (status_state == CHANNEL_IDLE && core_alive) begin
       snapshot_holds <= holds;
       snapshot_discarded <= discarded_count;
       snapshot_bad <= bad_count;
