@@ -26,11 +26,11 @@ help:
 	@echo "make eco        the kit update ECO on the frozen routed database, to GDS"
 
 # function checks: lock, design.json, bench, coverage and mutants
-check-function:
+check-function: $(FLOW)/final/power_sources.toml
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed database
-check-early: early-def
+check-early: early-def $(FLOW)/final/power_sources.toml
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
 # routed layout after the closing repair: router violations, antennas, slack and unrouted nets, against
@@ -50,7 +50,7 @@ own-checks: grt floorplan-check-selftest flow-gate scan-shift scan-shift-selftes
   equivalence equivalence-selftest views views-check views-check-selftest kit-update-check kit-update-selftest
 
 # kit update ECO: the stage, its sign-off and its own checks against the frozen layout
-eco: $(ECO_GDS) $(ECO_DIR)/after/slow.spef $(ECO_DIR)/frozen/slow.spef
+eco: $(ECO_GDS) $(ECO_DIR)/after/slow.spef $(ECO_DIR)/frozen/slow.spef $(ECO_DIR)/power_sources.toml
 
 signoff-eco: eco
 	signoff run signoff/trg_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trg_eco

@@ -220,9 +220,11 @@ The block has one supply, ``vccd1``, and one ground, ``vssd1``, named as the
 SRAM macros name theirs. The chip grid feeds the block at the strap ends on
 the die boundary: met4 straps on the north and south edges and met5 straps on
 the west and east edges, each 1.6 um wide at a pitch of 27 um for each net.
-``make final`` writes every feed point to
-``build/flow/final/power_sources.toml`` (``flow/power_sources.py``), which is
-where sign-off feeds the grid for its IR-drop check.
+``make final`` writes every feed point of the routed layout to
+``build/flow/final/power_sources.toml`` (``flow/power_sources.py``), and the
+sign-off of ``trg`` feeds the grid there for its IR-drop check. ``make eco``
+writes the same list for the ECO layout to ``build/flow/eco/power_sources.toml``,
+which the sign-off of ``trg_eco`` reads.
 
 .. begin feed points of the layout
 

@@ -103,7 +103,7 @@ final: $(FINAL_GDS) $(FLOW)/final/power_sources.toml $(FLOW)/reports/area_by_sta
 $(FLOW)/reports/area_by_stage.txt: $(FLOW)/final.odb flow/area_by_stage.py
 	python3 flow/area_by_stage.py $(FLOW) > $@
 
-# the strap ends on the die boundary, where sign-off feeds the grid
+# the strap ends on the die boundary, where sign-off feeds the grid of the layout that it reads
 $(FLOW)/final/power_sources.toml: $(FLOW)/final.odb flow/power_sources.py
 	python3 flow/power_sources.py $(FINAL_DEF) $@
 
@@ -188,6 +188,9 @@ $(FLOW)/eco_after.sum: $(FLOW)/eco.odb $(ECO_COMMON)
 $(ECO_DIR)/after/slow.spef: $(FLOW)/eco_after.sum
 	ECO_STAGE=eco ECO_TAG=after $(ECO_PNR) flow/eco_rc.tcl > $(FLOW_LOGS)/eco_after.log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/eco_after.log; false)
+
+$(ECO_DIR)/power_sources.toml: $(FLOW)/eco.odb flow/power_sources.py
+	python3 flow/power_sources.py $(ECO_DEF) $@
 
 $(ECO_GDS): $(FLOW)/eco.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(ECO_DEF) -rd gds_out=$@ -rd lefs=$(subst $(space),$(comma),$(LAYOUT_LEFS)) \

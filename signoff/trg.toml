@@ -1,4 +1,4 @@
-include = ["signoff/trg.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/trg.limits.toml", "build/flow/final/power_sources.toml"]
 design = "design.json"
 patience = 4
 

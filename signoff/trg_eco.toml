@@ -1,4 +1,4 @@
-include = ["signoff/trg_eco.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/trg_eco.limits.toml", "build/flow/eco/power_sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -59,7 +59,7 @@ set eco_far_rows 40
 set eco_far_reach 200.0
 
 # repair after the replacements, at the margins of the repair behind the clock tree
-set eco_hold_margin 0.0
+set eco_hold_margin 0.03
 set eco_setup_margin 0.05
 
 # wall time of each detailed routing pass, as in the flow's routing; ECO_ROUTE_TIME_LIMIT shortens it for
