@@ -134,6 +134,14 @@ changes. The APB read multiplexer reads only the staged files, so an APB
 access never touches the held register. The held enable and the status
 snapshot follow the same rule with their own channels.
 
+A reset of the sending side drops its request at once, while the receiving
+side's synchronizer may hold it for two more edges. Each held register is
+therefore loaded only while its own side is out of reset. The held enable
+loads only while ``apb_alive`` is 1 and the snapshot only while
+``core_alive`` is 1. The held register of the set channel loads only when
+``core_alive`` is seen as 1, which ``presetn`` clears at once, and a
+reset of the receiving side clears that side's request synchronizer.
+
 The receive buffer, the core copies and the active sets are written and read
 on ``clk`` only, and the staged and committed files on ``pclk`` only, so none
 of their paths crosses.
@@ -257,9 +265,9 @@ Control channel
 The enable vector has its own channel with the states ``idle``, ``load``,
 ``request`` and ``release``, a request flop and a flag ``resend``, all
 cleared by ``presetn``, and a flag ``dirty``, which ``presetn`` sets. It
-leaves ``idle`` when ``dirty`` is set, or when ``resend`` is set and
-``core_alive`` is seen as 1, and the held enable is written from ``CTRL`` at
-that edge. A write to ``CTRL`` sets ``dirty``, and leaving ``idle`` clears
+leaves ``idle`` while ``apb_alive`` is 1, when ``dirty`` is set or when
+``resend`` is set and ``core_alive`` is seen as 1, and the held enable is
+written from ``CTRL`` at that edge. A write to ``CTRL`` sets ``dirty``, and leaving ``idle`` clears
 it, so a ``CTRL`` write while the channel is busy is sent when it is next
 idle, and the value 0 that ``CTRL`` takes at ``presetn`` is always sent.
 ``resend`` is set in every cycle in which ``core_alive`` is seen as 0 and
@@ -273,8 +281,9 @@ Status channel
 
 The status channel runs the same four states with the roles swapped. The
 core writes the snapshot on leaving ``idle``, which it does whenever the
-channel is idle, so the APB side sees a new snapshot about every ten ``pclk``
-cycles. The ``pclk`` side takes the snapshot when ``status_request`` is seen
+channel is idle and ``core_alive`` is 1, so the APB side sees a new snapshot
+about every ten ``pclk`` cycles. The first snapshot after ``rst_n`` is
+written at the second ``clk`` edge after the regions leave reset. The ``pclk`` side takes the snapshot when ``status_request`` is seen
 as 1, its acknowledge is 0 and ``core_alive`` is seen as 1. While
 ``core_alive`` is seen as 0 the ``pclk`` side clears its copy, so ``STATUS``
 bits 5:0 and ``FILL_STATUS`` read 0 and ``STATUS`` bit 8 reads 0.
@@ -305,16 +314,18 @@ event                     effect on the crossings
                           fall. Every head with ``has_set`` is queued while ``core_alive`` is seen as
                           0, so the next word chosen is word 0 of a committed file, and every
                           committed set is sent again, whole. The APB side's status copy reads 0
-                          while ``core_alive`` is seen as 0.
+                          while ``core_alive`` is seen as 0. The status channel stays in
+                          ``idle`` and the snapshot unchanged until ``core_alive`` is 1.
 ``presetn`` alone         The channels return to ``idle`` with their requests at 0, and ``has_set``,
                           ``queued``, ``pending`` and the ``written`` bits are cleared. The core sees
                           the requests fall and clears its acknowledges. A word already seen by the
                           core together with ``apb_alive`` may still be taken, at most three ``clk``
                           cycles after ``presetn`` falls. If it is word 11 of a sequence that the core
                           holds, that set is complete and is copied whole, otherwise the sequence
-                          stays incomplete and is dropped by the next word 0. The core keeps its
-                          copies, ``holds`` bits and enable vector, and goes on rendering. Once out
-                          of reset the APB side sends ``CTRL`` (0), so no frame starts after that
+                          stays incomplete and is dropped by the next word 0. The held enable
+                          keeps its value until ``apb_alive`` is 1. The core keeps its copies,
+                          ``holds`` bits and enable vector, and goes on rendering. Once out of
+                          reset the APB side sends ``CTRL`` (0), so no frame starts after that
                           until ``CTRL`` is written again. The core's status channel waits in
                           ``request`` or returns to ``idle``, and the next snapshot is taken normally.
 both                      Each side as above. No frame starts until a set has been committed for
@@ -345,10 +356,8 @@ running. It follows from the handshakes that each reset must clear:
   frame sequencer's load are cleared asynchronously by ``rst_n`` and need no
   length of their own, and neither do the pipeline, the tile cache and the
   output FIFO.
-* The length is counted at the pin. Today the reset reaches every core
-  register asynchronously, through the synchronizer, in no ``clk`` cycle.
-  If regional reset stages are added, their depth d in ``clk`` cycles is
-  counted in the minimum, which becomes 50 ns + d x 9.259 ns.
+* The length is counted at the pin. The regional reset stages are cleared
+  by the pin and add no length.
 
 Scan
 ----

@@ -176,7 +176,8 @@ Sign-off
 
 ``make signoff-eco`` runs sign-off on ``signoff/trg_eco.toml``, which
 includes the same limits as the frozen design
-(``signoff/trg_eco.limits.toml``) and the same grid feed points. It repeats
+(``signoff/trg_eco.limits.toml``) and the feed points of the ECO layout's
+own grid. It repeats
 the frozen design's modes, macros, scan entries, allowed unread inputs,
 crossings and SRAM pin entries, names the updated rules and Liberty for each
 locked corner, and reads the ECO's DEF and GDS. Equivalence is checked

@@ -625,7 +625,10 @@ What the models leave out
   both models begin with.
 * The control and status channels of the register transfer. Each is one
   held register behind the same handshake, the set channel's case of one
-  word with no sequence.
+  word with no sequence, and like the set channel's held register it is
+  loaded only while its own side is out of reset. The unit testbench of
+  ``cfg_cdc`` checks that neither changes while the other side can take
+  it, with each reset swept across the take window (TRG verification).
 * Fairness. Liveness is checked as reachability from every state, so a cycle
   that only an unfair choice of inputs keeps going is not reported.
 * In the walk model: three of the four directory sets, whose allocations

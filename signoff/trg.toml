@@ -80,13 +80,13 @@ reason = "one word of a committed set with its head and word address, held on pc
 scheme = "qualified"
 from = ["u_cfg_cdc.held_enable"]
 to = ["u_cfg_cdc.enable"]
-reason = "head enable vector, held on pclk while the control channel requests; the core loads it on the synchronized request"
+reason = "head enable vector, held on pclk while the control channel requests and loaded only while the APB side is out of reset, in a cycle where the core's request synchronizer holds 0; the core loads it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.snapshot_holds", "u_cfg_cdc.snapshot_discarded", "u_cfg_cdc.snapshot_bad"]
 to = ["u_cfg_cdc.status_holds", "u_cfg_cdc.status_discarded", "u_cfg_cdc.status_bad"]
-reason = "status snapshot, held on clk while the status channel requests; the APB side loads it on the synchronized request"
+reason = "status snapshot, held on clk while the status channel requests and loaded only while the core is out of reset, in a cycle where the APB side's request synchronizer holds 0; the APB side loads it on the synchronized request"
 
 # the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit drives
 [[timing.macro_pin]]
