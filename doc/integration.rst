@@ -124,8 +124,9 @@ block's registers, so a neighbor whose registers are clocked ahead of the
 block's loses that difference from its budget.
 
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously and
-released through a synchronizer in the block. Each must be held low for at
-least 200 ns with both clocks running. The fetch unit must be reset together
+released through a synchronizer in the block. ``presetn`` must be held low
+for at least 40 ns and ``rst_n`` for at least 50 ns, with both clocks
+running (TRG interface, Resets). The fetch unit must be reset together
 with ``rst_n``. Inside the block each reset pin's wire is bounded to one core
 period and has no hold check.
 

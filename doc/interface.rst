@@ -67,6 +67,12 @@ after the synchronizer, so every region leaves reset on the same edge, four
 ``clk`` edges after ``rst_n`` rises. Both clocks must run while either reset
 is low.
 
+The lengths below and the transfer times in Commit and transfer hold at the
+rated clocks, ``clk`` at 108 MHz and ``pclk`` at 50 MHz. With slower clocks
+``presetn`` must be held for at least four ``clk`` cycles and ``rst_n`` over
+at least two ``pclk`` rising edges, if these are longer, and the transfer
+times scale with the clock periods.
+
 =========== ========================= ==================================================================
 reset       minimum length            what it must clear
 =========== ========================= ==================================================================
@@ -87,8 +93,8 @@ transfer, Minimum reset length.
 event                     outcome
 ========================= ==================================================================
 ``rst_n`` alone           The core stops at once. ``pix_tvalid``, ``fill_req_valid`` and
-                          ``fill_rsp_ready`` are 0 while ``rst_n`` is low and its synchronizer
-                          has not released. The tile cache, the output FIFO and the fill status
+                          ``fill_rsp_ready`` are 0 while ``rst_n`` is low and until the
+                          regions leave reset, four ``clk`` edges after it rises. The tile cache, the output FIFO and the fill status
                           counters are cleared, and the core holds no register set. A set that
                           was partly sent is dropped. The APB registers keep their values.
                           After release every committed set is sent again from its committed
@@ -102,12 +108,15 @@ event                     outcome
                           When the APB side leaves reset, ``CTRL`` (0) is sent to the core, so
                           no frame starts after that until ``CTRL`` is written. No set is sent
                           again after a later ``rst_n`` until the head is committed again.
+                          ``STATUS`` and ``FILL_STATUS`` read 0 until the first status snapshot
+                          after the release, within six ``pclk`` cycles of it.
 both                      Each domain as above. Rendering starts once a set has been
                           committed for every enabled head.
 access after release      An APB access in the first ``pclk`` cycle after ``presetn`` is
                           released completes normally. ``apb_pready`` is 0 until the
                           synchronizer has released, so such an access takes up to two wait
-                          states. The first beat after ``rst_n`` is
+                          states. An access under way while ``presetn`` is low waits with
+                          ``apb_pready`` at 0 and completes after the release in the same way. The first beat after ``rst_n`` is
                           released is taken on the fill link once ``fill_rsp_ready`` is 1.
 ========================= ==================================================================
 
@@ -137,9 +146,14 @@ is marked bad: beats after the eighteenth are discarded until the one with
 ``fill_rsp_last``, and the next beat is beat 0 of the next tile. A bad tile
 is valid in the cache, and every pixel whose posts lie in it is drawn with
 the no-data code. A beat that arrives with no request outstanding is
-discarded. Both events are counted in ``FILL_STATUS``. A request is
-outstanding from the cycle after ``fill_req_ready`` takes it, so the first
-beat of a response may come at the earliest in the next cycle. The fetch unit
+discarded. Both events are counted in ``FILL_STATUS``. ``fill_req_valid``
+stays 1, with the same tile and level, until the request is taken. A request
+is outstanding from the cycle after ``fill_req_ready`` takes it, so the first
+beat of a response may come at the earliest in the next cycle. A beat that
+follows the last beat of every outstanding response waits, with
+``fill_rsp_ready`` at 0, until that tile has been written. It is then taken
+as the first beat of a newer request's response, or discarded and counted if
+none is outstanding. The fetch unit
 must send no beat without a request. A stray beat while a request is
 outstanding cannot be told apart from that request's response and is taken
 as its beat.
@@ -206,7 +220,7 @@ offset  name         fields
 ``CTRL`` and ``COMMIT`` reset to 0. A per-head register reads 0 after
 ``presetn`` until it is written, and a commit sends 0 for every register of
 the head that has not been written since ``presetn``. Bits that the table
-does not define read 0. Every field is held in the core as written. The
+does not define read 0 and ignore writes. Every field is held in the core as written. The
 thresholds must decrease from red to green low for the bands to have their
 usual meaning, but the block does not check this.
 
@@ -227,7 +241,9 @@ the set at most 28 ``clk`` cycles after its last word, and a frame of the
 head that starts after that uses it. A commit is therefore in use in the
 core at most 3.3 us after its access phase when no other set is waiting, and
 at most 18.6 us when the sets of all five other heads are sent first, as
-after ``rst_n``.
+after ``rst_n``. A ``CTRL`` write reaches the core's enable vector at most
+0.34 us after its access phase, when the channel has just begun to send
+the value before it, and the next head choice uses it.
 
 The phases of a head's transfer are: queued, word k in transfer
 (k = 0 to 11, from the cycle in which it is loaded for sending to the end of
@@ -262,7 +278,10 @@ Pixel function
 --------------
 
 Heads are rendered one frame at a time in round-robin order over the enabled
-heads that hold a set. A frame of head h uses one committed set for all its
+heads that hold a set. After ``rst_n`` the first frame is of the
+lowest-numbered enabled head. Each next head is chosen, and its set taken,
+when the frame before the current one has left the lanes, from the enabled
+heads that hold a set then. A frame of head h uses one committed set for all its
 pixels. Where a commit meets the frame start, the order is free: the frame
 uses either the earlier set or the new one, never a mixture.
 

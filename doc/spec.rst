@@ -118,7 +118,7 @@ keeps the reset net's load and the recovery paths short (in run 018 the core
 reset reached every register of the block). Such a register is always written
 before a state, a valid bit or a control output depends on it, and the
 four-state simulation checks the control outputs from an unknown start. The
-output queue's ``pix_tlast`` and ``pix_tuser`` bits keep their reset, because
+output queue's ``pix_tlast`` and ``pix_tuser`` bits reset to 0, because
 these outputs must be known while ``pix_tvalid`` is 0.
 
 Pipeline
