@@ -58,6 +58,8 @@ fi
 # each copy breaks the rules named beside it (+ for a space) and must fail on them
 copies=(
   "unmended tests/cases/cdc/unmended.patch held_enable,snapshot"
+  "stale_snapshot tests/cases/cdc/stale_snapshot.patch first+status"
+  "held_idle_load tests/cases/cdc/held_idle_load.patch held+register"
 )
 
 for entry in "${copies[@]}"; do
