@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 8
 -include flow/views.mk
 -include flow/kit_update.mk
 -include tb/bench.mk
+-include tb/crossing.mk
 -include model/murphi.mk
 -include checks/four_state/four_state.mk
 -include checks/scan_capture/scan_capture.mk
