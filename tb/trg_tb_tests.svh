@@ -797,9 +797,13 @@
   // starts of a sweep over a set transfer of span cycles, with words of about word cycles. every
   // cycle is taken from the commit to the end of word 0 and over word 11 and what follows it.
   // words 1 to 10 cross alike, and a reset or an access treats them alike, so only every
-  // step-th cycle of them is taken, about one in two words at a changing phase
+  // step-th cycle of them is taken, about one in two words at a changing phase. +sweep_step=N
+  // replaces the step of every sweep, and 1 takes every cycle at several times the run time
   function automatic void sweep_offsets(input int span, input int word, input int step, output int offsets [$]);
     offsets = {};
+    void'($value$plusargs("sweep_step=%d", step));
+    if (step < 1)
+      step = 1;
     for (int offset = 0; offset < span; offset++) begin
       if (offset < word + 6 || offset >= span - word - 8 || (offset - word - 6) % step == 0)
         offsets.push_back(offset);
