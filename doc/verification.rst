@@ -55,7 +55,9 @@ alike, and a reset treats them alike (TRG register set transfer, Resets), so
 the reset, APB and resend sweeps start in every cycle from the commit to the
 end of word 0 and over word 11 and the cycles after it, and only in every
 37th ``clk`` or 17th ``pclk`` cycle of words 1 to 10, about one word in two
-at a changing phase.
+at a changing phase. ``+sweep_step=N`` sets that step in all three sweeps,
+and ``make bench-sweeps`` runs them with a step of 1, so that every cycle of
+a transfer between clocks is swept (see Crossings).
 
 ========================== ==========================================================================
 test                       what it checks
@@ -83,7 +85,7 @@ reset_sweep                both resets at their minimum length (``rst_n`` 50 ns,
                            ``clk`` cycles of a set transfer of head 0 or 1 as above; an access comes
                            in the first ``pclk`` cycle after each release, and a commit that a core
                            reset met is drawn whole afterwards. The other 183 cycles, all in words 1
-                           to 10, are no longer swept
+                           to 10, are swept by ``make bench-sweeps``
 core_reset_uncommitted     ``rst_n`` alone at its minimum length while the staged registers of head 0
                            differ from its committed set: ``POS_X`` alone, every register, a write
                            during the reset, writes in the first cycles after release, and a commit
@@ -140,6 +142,67 @@ kept_lookup                frames in which every group and the next frame's firs
 workload with ready held high. It is outside sign-off, whose bench does not
 override parameters. ``make model-check`` compares frames of the bench with
 the Python reference model.
+
+Crossings
+---------
+
+``make crossing-hold`` runs a testbench of ``cfg_cdc`` alone, behind reset
+stages like those of the top level, with ``clk`` at 9.259 ns and ``pclk`` at
+20 ns, and at 9.259 ns with two phases. For each channel and each reset
+(``presetn`` 40 ns alone, ``rst_n`` 50 ns alone, and both), the reset is
+placed every 100 ps from the edge at which the receiving side's request
+synchronizer rises, over two cycles of the receiving side and at least 200
+placements. The control channel starts from a write of ``CTRL`` (0x3F), the
+set channel from a commit whose words all differ, and the status inputs
+change in every ``clk`` cycle. Assertions check the rule of TRG register set
+transfer, Crossing paths:
+
+* ``held_enable`` does not change over a ``clk`` cycle in which
+  ``control_take`` is 1;
+* the status snapshot does not change over a ``pclk`` cycle in which
+  ``status_take`` is 1;
+* ``held_head``, ``held_word`` and ``held_data`` do not change over a
+  ``clk`` cycle in which ``set_take`` is 1;
+* the first status taken after ``rst_n`` was sampled after its release.
+
+A change at the edge of a take counts as a change within its cycle. The RTL
+passes every sweep with no placement that breaks a rule, and every sweep
+places the reset while the take is 1 in 93 to 201 placements. The same
+bench must fail on three copies of ``cfg_cdc`` made by the patches in
+``tests/cases/cdc``, each of which breaks the rules shown:
+
+============================================== ====================================================
+copy                                           placements that broke a rule (three clock settings)
+============================================== ====================================================
+crossings before the mend (``unmended``)       held enable 140, snapshot 519
+snapshot refreshed only at the end of a        first status 4000
+handshake (``stale_snapshot``)
+held register loaded while its channel idles   held register 113
+(``held_idle_load``)
+============================================== ====================================================
+
+With probes, the testbench binds the first three checks to ``cfg_cdc`` at the
+top level and prints the takes checked (``CROSSING``). On a copy of the RTL
+with the crossings mend reverted, ``test=reset_sweep`` still drew every
+frame correctly, and only these checks failed the run, on four takes of a
+changing snapshot.
+
+``make bench-sweeps`` runs the three sweeps with ``+sweep_step=1`` and the
+seeds of their runs above, three at a time, with the probes:
+
+================================ ============================================ ======= ======
+run                              cycles swept                                 time    result
+================================ ============================================ ======= ======
+``test=reset_sweep``             241 of 241 ``clk`` cycles, each reset kind   57.3 s  pass
+``test=transfer_apb_sweep``      110 ``pclk`` cycles, the 108 of the          14.2 s  pass
+                                 transfer and two before it
+``test=resend_commit_sweep``     112 of 112 ``pclk`` cycles                   9.1 s   pass
+================================ ============================================ ======= ======
+
+In ``test=reset_sweep`` with every cycle swept, none of the 241 commits cut
+by ``presetn`` alone was seen drawn in the one frame that the test waits for
+(5 of 58 in the sparser run). That outcome is allowed, but the sweep does
+not show that a set completed just before ``presetn`` is drawn.
 
 Mutants
 -------
