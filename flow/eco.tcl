@@ -3,6 +3,7 @@ source $flow_dir/settings/grt.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/final.tcl
 source $flow_dir/settings/eco.tcl
+source $flow_dir/eco_common.tcl
 if {[info exists ::env(FLOW_THREADS)]} {
   set_thread_count $::env(FLOW_THREADS)
 }
@@ -26,30 +27,7 @@ set eco_dir $build_dir/eco
 set eco_reports $build_dir/reports
 file mkdir $eco_dir $eco_reports
 
-# start state of every cell, to tell new, resized and moved cells apart later
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-# cells of the frozen layout that belong to no region, such as the routing stage's antenna diodes in the
-# open strips beside the lane zone, stay so: joined to the nearest region, two such diodes of run 029's
-# layout failed the legalizer's region check where they stand
-set groupless {}
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
-    lappend groupless [$inst getName]
-  }
-}
-proc fence_new_cells_only {} {
-  fence_new_cells
-  set block [ord::get_db_block]
-  foreach name $::groupless {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getGroup] ne "NULL"} {
-      [$inst getGroup] removeInst $inst
-    }
-  }
-}
+record_start_cells
 
 proc master {name} {
   set found [$::db findMaster sky130_fd_sc_hd__$name]
@@ -95,53 +73,7 @@ foreach {layer share} $layer_adjustment {
 global_route -start_incremental -allow_congestion
 
 # sites taken by the frozen cells, by row, for the split gates and delay cells below
-set taken_sites [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend taken_sites [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set row_spans [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-# whether a cell of the given width fits at a cell's origin: in a row and over no other cell (the one
-# cell that starts at that origin is the one in question)
-proc fits_in_place {inst width} {
-  set box [$inst getBBox]
-  return [fits_at [$box xMin] [$box yMin] $width]
-}
-proc fits_at {x y width} {
-  set end [expr {$x + $width}]
-  set in_row 0
-  if {[dict exists $::row_spans $y]} {
-    foreach span [dict get $::row_spans $y] {
-      if {$x >= [lindex $span 0] && $end <= [lindex $span 1]} {
-        set in_row 1
-      }
-    }
-  }
-  if {!$in_row} {
-    return 0
-  }
-  foreach other [dict get $::taken_sites $y] {
-    lassign $other from to
-    if {$from < $end && $to > $x && $from != $x} {
-      return 0
-    }
-  }
-  return 1
-}
-# the instance's sites as it now stands, in place of those it took at its origin before
-proc take_sites {inst} {
-  set box [$inst getBBox]
-  set y [$box yMin]
-  set kept [lsearch -all -inline -not -index 0 -integer -exact [dict get $::taken_sites $y] [$box xMin]]
-  dict set ::taken_sites $y [linsert $kept 0 [list [$box xMin] [$box xMax]]]
-}
+record_sites
 
 # banned gates: split into two allowed gates, the input with the least slack on the second
 set split_count 0
@@ -304,298 +236,16 @@ set keep_places [hook eco_repair_options]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$keep_places
 repair_timing -hold -hold_margin $eco_hold_margin {*}$keep_places
 
-# the repair shifts neighbours to make room for its buffers, so every cell of the frozen layout goes back
-# to its place and is locked there; legalization then moves only new cells, and the lock holds through
-# routing, where the router would shift neighbours too. A cell that the repair sized up keeps its new size
-# where the sites beside it are free, and otherwise its frozen size: legalized nearby, 43 such cells of
-# the prefetcher's split stage moved in a trial on run 036's layout, beyond the frozen placement
-set locked {}
-set sizes_taken_back 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} {
-    continue
-  }
-  lassign [dict get $start_cells $name] start_master x y orient
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  set start_width [[$db findMaster $start_master] getWidth]
-  if {[[$inst getMaster] getWidth] > $start_width} {
-    if {[fits_in_place $inst [[$inst getMaster] getWidth]]} {
-      take_sites $inst
-    } elseif {![banned $start_master]} {
-      $inst swapMaster [$db findMaster $start_master]
-      incr sizes_taken_back
-    } else {
-      continue
-    }
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $name
+# a grown cell that no free site takes goes back to its frozen size unless that size is banned
+proc allowed {name} {
+  return [expr {![banned $name]}]
 }
-puts "eco: $sizes_taken_back cells that the repair sized up keep their frozen size, for want of free sites beside them"
-# new cells join the placement region that they stand in, since the regions are closed to cells of none
-fence_new_cells_only
+lock_start_cells allowed
 
-# free sites for the new and grown cells next to where they stand, within their own region: with every
-# frozen neighbour locked, the legalizer moved split gates by up to 1.8 mm to the edge of their region
-proc first_reaching {intervals position} {
-  # index of the first of the sorted, disjoint intervals that ends after the position
-  set low 0
-  set high [llength $intervals]
-  while {$low < $high} {
-    set middle [expr {($low + $high) / 2}]
-    if {[lindex $intervals $middle 1] <= $position} {
-      set low [expr {$middle + 1}]
-    } else {
-      set high $middle
-    }
-  }
-  return $low
-}
+place_changed_cells $eco_site_rows $eco_site_reach $eco_far_rows $eco_far_reach
 
-proc free_sites_near {insts rows_away reach} {
-  set block [ord::get_db_block]
-  set segments [dict create]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
-  }
-  set moving [dict create]
-  foreach inst $insts {
-    dict set moving $inst 1
-  }
-  set used [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict exists $moving $inst] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend used [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-      continue
-    }
-    set box [$blockage getBBox]
-    foreach y [dict keys $segments] {
-      if {$y >= [$box yMin] && $y < [$box yMax]} {
-        dict lappend used $y [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-  # sorted and merged, so that the ends rise along each row
-  foreach y [dict keys $used] {
-    set merged {}
-    foreach interval [lsort -integer -index 0 [dict get $used $y]] {
-      lassign $interval from to
-      if {[llength $merged] > 0 && $from <= [lindex $merged end 1]} {
-        lset merged end 1 [tcl::mathfunc::max $to [lindex $merged end 1]]
-      } else {
-        lappend merged $interval
-      }
-    }
-    dict set used $y $merged
-  }
-  set heights [lsort -integer [dict keys $segments]]
-  set pitch [expr {[lindex $heights 1] - [lindex $heights 0]}]
-  set placed 0
-  set unplaced {}
-  foreach inst $insts {
-    set master [$inst getMaster]
-    set width [$master getWidth]
-    if {[$master getHeight] > $pitch} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set boxes {}
-    set group [$inst getGroup]
-    if {$group ne "NULL"} {
-      foreach region_box [[$group getRegion] getBoundaries] {
-        lappend boxes [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]
-      }
-    }
-    set best ""
-    set best_cost [expr {$reach + $rows_away * $pitch + 1}]
-    foreach row_y $heights {
-      set dy [expr {abs($row_y - $y)}]
-      if {$dy >= $best_cost} {
-        continue
-      }
-      set taken [expr {[dict exists $used $row_y] ? [dict get $used $row_y] : {}}]
-      foreach segment [dict get $segments $row_y] {
-        lassign $segment start end orient site
-        set low [tcl::mathfunc::max $start [expr {$x - $reach}]]
-        set high [tcl::mathfunc::min $end [expr {$x + $reach + $width}]]
-        if {$high - $low < $width} {
-          continue
-        }
-        set index [first_reaching $taken $low]
-        set gap_start $low
-        while 1 {
-          if {$index < [llength $taken]} {
-            lassign [lindex $taken $index] from to
-          } else {
-            set from $high
-            set to $high
-          }
-          set gap_end [tcl::mathfunc::min $from $high]
-          set left [expr {$start + (($gap_start - $start + $site - 1) / $site) * $site}]
-          set right [expr {$start + (($gap_end - $width - $start) / $site) * $site}]
-          if {$right >= $left} {
-            set want [expr {$start + round(double($x - $start) / $site) * $site}]
-            set at [tcl::mathfunc::max $left [tcl::mathfunc::min $right $want]]
-            set cost [expr {abs($at - $x) + $dy}]
-            if {$cost < $best_cost} {
-              set inside [expr {$boxes eq {}}]
-              foreach region_box $boxes {
-                lassign $region_box bx1 by1 bx2 by2
-                if {$at >= $bx1 && $at + $width <= $bx2 && $row_y >= $by1 && $row_y + [$master getHeight] <= $by2} {
-                  set inside 1
-                  break
-                }
-              }
-              if {$inside} {
-                set best [list $at $row_y $orient]
-                set best_cost $cost
-              }
-            }
-          }
-          if {$from >= $high} {
-            break
-          }
-          set gap_start [tcl::mathfunc::max $gap_start $to]
-          incr index
-        }
-      }
-    }
-    if {$best ne ""} {
-      lassign $best at row_y orient
-      $inst setOrient $orient
-      $inst setLocation $at $row_y
-      set taken [expr {[dict exists $used $row_y] ? [dict get $used $row_y] : {}}]
-      dict set used $row_y [linsert $taken [first_reaching $taken $at] [list $at [expr {$at + $width}]]]
-      incr placed
-    } else {
-      lappend unplaced $inst
-    }
-  }
-  puts "eco: $placed of [llength $insts] new and grown cells put on free sites near their places"
-  return $unplaced
-}
+route_changed_nets $eco_reports/eco $eco_route_time_limit $antenna_margin $eco_antenna_rounds $eco_open_rounds
 
-set movable {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-    lappend movable $inst
-  }
-}
-set unplaced [free_sites_near $movable $eco_site_rows [dbu $eco_site_reach]]
-# cells with no free site near them look further, in their own region; left to the legalizer, two of
-# them went out of their region on run 029's layout
-if {[llength $unplaced] > 0} {
-  set unplaced [free_sites_near $unplaced $eco_far_rows [dbu $eco_far_reach]]
-}
-detailed_placement
-check_placement
-
-# nets on new, resized or moved cells lose their wires and are routed again
-set touched [dict create]
-set changes [open $eco_reports/eco.changes.txt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $start_cells $name]} {
-    puts $changes "added $name [lindex $now 0]"
-  } elseif {[dict get $start_cells $name] eq $now} {
-    continue
-  } else {
-    set was [dict get $start_cells $name]
-    if {[lindex $was 0] ne [lindex $now 0]} {
-      puts $changes "resized $name [lindex $was 0] [lindex $now 0]"
-    }
-    if {[lrange $was 1 end] ne [lrange $now 1 end]} {
-      puts $changes "moved $name [lrange $was 1 end] [lrange $now 1 end]"
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-close $changes
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-repair_antennas -ratio_margin $antenna_margin
-
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $eco_route_time_limit \
-  -output_drc $eco_reports/eco.drc.rpt
-# the antenna count is only set by check_antennas, so each round checks first
-for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
-  check_antennas
-  if {[ant::antenna_violation_count] == 0} {
-    break
-  }
-  repair_antennas -ratio_margin $antenna_margin
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $eco_route_time_limit \
-    -output_drc $eco_reports/eco.drc.rpt
-}
-
-# nets that the router left open lose their wires and are routed again; the router's own report names
-# them (run 018 left a scan enable branch in three pieces, and extraction then failed on it)
-proc open_nets {report} {
-  set names {}
-  set type ""
-  set handle [open $report]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      continue
-    }
-    if {$type eq "Open" && [regexp {srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regsub {^net:} $source {} name] && $name ni $names} {
-          lappend names $name
-        }
-      }
-    }
-  }
-  close $handle
-  return $names
-}
-for {set round 0} {$round < $eco_open_rounds} {incr round} {
-  set open_names [open_nets $eco_reports/eco.drc.rpt]
-  if {[llength $open_names] == 0} {
-    break
-  }
-  puts "eco: [llength $open_names] open nets routed again: $open_names"
-  global_route -start_incremental -allow_congestion
-  foreach name $open_names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $eco_route_time_limit \
-    -output_drc $eco_reports/eco.drc.rpt
-}
-puts "eco: [llength [open_nets $eco_reports/eco.drc.rpt]] open nets left"
-check_antennas -report_file $eco_reports/eco.antenna.rpt
-
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 filler_placement $fill_order
 global_connect
 check_placement
