@@ -143,8 +143,9 @@ def pin_figures(size, pins):
 
 def feed_figures(path, size):
     data = tomllib.loads(Path(path).read_text(), parse_float=Decimal)
-    if set(data) != {"sources"} or not isinstance(data["sources"], dict) or not data["sources"]:
-        raise Unreadable(f"{path}: one table of sources expected, found {', '.join(data) or 'nothing'}")
+    if set(data) != {"power"} or set(data["power"]) != {"sources"} or not data["power"]["sources"]:
+        raise Unreadable(f"{path}: one table of power sources expected, found {', '.join(data) or 'nothing'}")
+    data = data["power"]
     width, height = size
     rows = []
     for net, points in data["sources"].items():
