@@ -450,6 +450,16 @@ of a net get a repeater halfway from their driver. The margins cover
 sign-off's extraction, which read slews on long wires up to 14% above the
 flow's (run 037).
 
+A timing ECO follows the closing stage. OpenROAD extracts the closed layout
+from its DEF with the kit's rules, as sign-off does, since the layout
+tool's own extraction read up to 21% less capacitance on the long wires of
+run 039's failing paths, which met by +0.06 ns in the flow and missed by
+0.46 ns at sign-off. On that extraction, a clock leaf whose register pins
+slew over 0.215 ns at ss gets the next larger clock buffer (150 ps at tt
+is sign-off's limit), and setup and hold are repaired to the margins of the
+repair behind the tree. Every other cell keeps its place, new and grown
+cells go to free sites near them, and only their nets are routed again.
+
 Track budget
 ~~~~~~~~~~~~
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/final.tcl
-load_stage close 1
+load_stage timing_eco_2 1
 
 filler_placement $fill_order
 global_connect

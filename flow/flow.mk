@@ -13,7 +13,7 @@ FINAL_DEF := $(FLOW)/final/trg.def
 FINAL_GDS := $(FLOW)/final/trg.gds
 FINAL_NETLIST := $(FLOW)/final/trg.v
 
-.PHONY: synth floorplan grid place grt early-def cts route close final floorplan-check floorplan-check-selftest pictures equivalence equivalence-selftest scan-shift scan-shift-selftest flow-clean FORCE
+.PHONY: synth floorplan grid place grt early-def cts route close timing-eco final floorplan-check floorplan-check-selftest pictures equivalence equivalence-selftest scan-shift scan-shift-selftest flow-clean FORCE
 FORCE:
 
 # each stage runs again only when the contents of its inputs change
@@ -53,7 +53,32 @@ $(eval $(call stage,grt,$(FLOW)/place.odb,flow/settings/grt.tcl))
 $(eval $(call stage,cts,$(FLOW)/place.odb,flow/settings/cts.tcl))
 $(eval $(call stage,route,$(FLOW)/cts.odb,flow/settings/grt.tcl flow/settings/route.tcl flow/settings/cts.tcl))
 $(eval $(call stage,close,$(FLOW)/route.odb,flow/settings/grt.tcl flow/settings/route.tcl flow/settings/close.tcl))
-$(eval $(call stage,final,$(FLOW)/close.odb,flow/settings/final.tcl))
+$(eval $(call stage,final,$(FLOW)/timing_eco_2.odb,flow/settings/final.tcl))
+
+# sign-off's extraction of a layout stage at ss or ff, for the timing ECO; the open tool stands in for the
+# layout tool here, whose extraction reads less capacitance on long wires than sign-off's
+$(FLOW)/rc/%.slow.spef: $(FLOW)/%.odb flow/timing_eco_rc.tcl flow/settings/kit.tcl
+	mkdir -p $(FLOW)/rc $(FLOW_LOGS)
+	FLOW_BUILD=$(FLOW) RC_STAGE=$* RC_CORNER=slow openroad -exit -no_init -threads 4 flow/timing_eco_rc.tcl \
+	  > $(FLOW_LOGS)/rc_$*_slow.log 2>&1 || (tail -20 $(FLOW_LOGS)/rc_$*_slow.log; false)
+$(FLOW)/rc/%.fast.spef: $(FLOW)/%.odb flow/timing_eco_rc.tcl flow/settings/kit.tcl
+	mkdir -p $(FLOW)/rc $(FLOW_LOGS)
+	FLOW_BUILD=$(FLOW) RC_STAGE=$* RC_CORNER=fast openroad -exit -no_init -threads 4 flow/timing_eco_rc.tcl \
+	  > $(FLOW_LOGS)/rc_$*_fast.log 2>&1 || (tail -20 $(FLOW_LOGS)/rc_$*_fast.log; false)
+
+# the timing ECO in two rounds, each on sign-off's extraction of the layout before it: the first round's
+# new wires are estimated, and the second repairs what the estimate missed
+TIMING_ECO_INPUTS := flow/timing_eco.tcl flow/eco_common.tcl flow/settings/grt.tcl flow/settings/route.tcl \
+  flow/settings/close.tcl flow/settings/timing_eco.tcl $(FLOW_COMMON)
+define timing_eco_round
+$(FLOW)/$(2).sum: $(FLOW)/$(1).odb $(FLOW)/rc/$(1).slow.spef $(FLOW)/rc/$(1).fast.spef $(TIMING_ECO_INPUTS)
+$(FLOW)/$(2).odb: $(FLOW)/$(2).sum $(FLOW)/kit/done
+	mkdir -p $(FLOW_LOGS)
+	TIMING_ECO_FROM=$(1) TIMING_ECO_TO=$(2) $(PNR) flow/timing_eco.tcl > $(FLOW_LOGS)/$(2).log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/$(2).log; false)
+endef
+$(eval $(call timing_eco_round,close,timing_eco))
+$(eval $(call timing_eco_round,timing_eco,timing_eco_2))
 
 floorplan: $(FLOW)/floorplan.odb
 grid: $(FLOW)/grid.odb
@@ -62,6 +87,7 @@ early-def: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 close: $(FLOW)/close.odb
+timing-eco: $(FLOW)/timing_eco_2.odb
 final: $(FLOW)/final.odb
 
 # the floorplan gate: global route of the placed netlist, held to the floorplan and scan targets
@@ -117,17 +143,17 @@ pictures: $(FLOW)/grt.odb
 EQ_BUDGET_S ?= 900
 EQ_THREADS ?= 4
 EQ = EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(EQ_THREADS) $(EQ_RUN)
-equivalence: $(FLOW)/close.odb
+equivalence: $(FLOW)/timing_eco_2.odb
 	mkdir -p $(FLOW_LOGS)
-	$(EQ) $(FLOW)/close.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(FLOW)/equivalence $(RTL_SOURCES) \
+	$(EQ) $(FLOW)/timing_eco_2.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(FLOW)/equivalence $(RTL_SOURCES) \
 	  > $(FLOW_LOGS)/equivalence.log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/equivalence.log; python3 checks/open_item.py equivalence "routed netlist against the RTL not proved")
 
 # the same proof on the routed netlist with one NAND2 before a flip-flop made a NOR2 must find the difference
 EQ_SELFTEST := $(FLOW)/equivalence_selftest
-equivalence-selftest: $(FLOW)/close.odb
+equivalence-selftest: $(FLOW)/timing_eco_2.odb
 	mkdir -p $(EQ_SELFTEST)
-	python3 checks/equivalence/change_gate.py $(FLOW)/close.v $(EQ_SELFTEST)/trg.v
+	python3 checks/equivalence/change_gate.py $(FLOW)/timing_eco_2.v $(EQ_SELFTEST)/trg.v
 	$(EQ) $(EQ_SELFTEST)/trg.v $(SYNTH_NETLIST) $(FLOW)/synth/stages $(EQ_SELFTEST)/run $(RTL_SOURCES) \
 	  > $(EQ_SELFTEST)/check.log 2>&1; \
 	  status=$$?; grep -E ": (equivalent|not equivalent|no answer|not run)" $(EQ_SELFTEST)/check.log; \
@@ -178,7 +204,7 @@ $(ECO_DIR)/frozen/slow.spef: $(FLOW)/eco_start.sum $(FLOW)/kit/done
 	ECO_STAGE=final ECO_TAG=frozen ECO_RULES=kit $(ECO_PNR) flow/eco_rc.tcl > $(FLOW_LOGS)/eco_frozen.log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/eco_frozen.log; false)
 
-$(FLOW)/eco.sum: $(ECO_DIR)/start/slow.spef flow/eco.tcl flow/settings/grt.tcl flow/settings/route.tcl \
+$(FLOW)/eco.sum: $(ECO_DIR)/start/slow.spef flow/eco.tcl flow/eco_common.tcl flow/settings/grt.tcl flow/settings/route.tcl \
   flow/settings/final.tcl $(ECO_COMMON)
 $(FLOW)/eco.odb: $(FLOW)/eco.sum $(FLOW)/kit/done
 	$(ECO_PNR) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco.log; false)
