@@ -39,14 +39,14 @@ check-early: early-def $(FLOW)/final/power_sources.toml
 flow-gate: close
 	python3 checks/flow_gate.py --flow $(BUILD)/flow --report $(BUILD)/flow/reports/flow_gate.txt
 
-check: check-function grt flow-gate check-early equivalence
+check: check-function crossing-hold grt flow-gate check-early equivalence
 
 # the whole sign-off, then the project's own checks of what it does not measure
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trg
 
-own-checks: grt floorplan-check-selftest flow-gate scan-shift scan-shift-selftest scan-capture scan-capture-selftest \
+own-checks: crossing-hold grt floorplan-check-selftest flow-gate scan-shift scan-shift-selftest scan-capture scan-capture-selftest \
   four-state four-state-selftest clock-tree clock-tree-selftest \
   equivalence equivalence-selftest views views-check views-check-selftest kit-update-check kit-update-selftest
 
