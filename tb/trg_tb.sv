@@ -569,6 +569,7 @@ module trg_tb;
   endtask
 
   `include "trg_tb_tests.svh"
+  `include "trg_tb_throughput.svh"
 
   string test_name;
   int seed;
@@ -587,10 +588,13 @@ module trg_tb;
     void'($urandom(seed));
     print_frames = $test$plusargs("print_frames");
     trace = $test$plusargs("trace");
-    limit_us = run_limit_us(test_name);
+    limit_us = throughput_test(test_name) ? throughput_limit_us(test_name) : run_limit_us(test_name);
     void'($value$plusargs("limit_us=%f", limit_us));
     $display("test %s, seed %0d, LANES %0d, clk period %0.3f ns", test_name, seed, LANES, period_ns);
-    run_test(test_name);
+    if (throughput_test(test_name))
+      run_throughput(test_name);
+    else
+      run_test(test_name);
     finish_bench();
   end
 
