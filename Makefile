@@ -11,6 +11,7 @@ SIGNOFF_JOBS ?= 8
 -include flow/kit_update.mk
 -include tb/bench.mk
 -include tb/crossing.mk
+-include tb/throughput.mk
 -include model/murphi.mk
 -include checks/four_state/four_state.mk
 -include checks/scan_capture/scan_capture.mk
