@@ -1,5 +1,4 @@
 # throughput on the worst legal workload, outside CI
-# make bench-throughput [THROUGHPUT_WIDTHS="72 80"] [THROUGHPUT_HEIGHTS="1 8"] [THROUGHPUT_SEEDS="1 2"]
 
 THROUGHPUT_DIR := $(BENCH_DIR)/throughput
 THROUGHPUT_BIN := $(THROUGHPUT_DIR)/verilator/trg_tb
@@ -33,6 +32,7 @@ $(THROUGHPUT_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) tb/trg_tb_tests.svh 
 	verilator $(BENCH_VERILATOR_FLAGS) -j $(THROUGHPUT_JOBS) --Mdir $(dir $@) -o trg_tb \
 	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 
+# make bench-throughput [THROUGHPUT_WIDTHS="72 80"] [THROUGHPUT_HEIGHTS="1 8"] [THROUGHPUT_SEEDS="1 2"]
 # a case below the bar fails unless signoff/pending lists bench_throughput.KEY
 bench-throughput: $(THROUGHPUT_BIN)
 	rm -rf $(THROUGHPUT_DIR)/logs && mkdir -p $(THROUGHPUT_DIR)/logs
