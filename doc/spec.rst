@@ -53,6 +53,55 @@ testbench's workload run, which covers headings around the circle at four
 pixels per post, frame starts and head changes, with a fetch latency of 500
 cycles.
 
+The bar holds for rows of 112 pixels or more and for frames of 16 rows or
+more. ``make bench-throughput`` measures it on the worst legal workload:
+six heads, each frame of each head at a new random position, heading and
+map level, four pixels per post, a fetch latency of 500 cycles and
+``pix_tready`` held at 1. The least rate over any 32 rows of a round, in
+frames of 64 rows and then in rows of 1,280 pixels, is (run 041):
+
+========== ============ ============= ====
+width      seeds 1 to 4 seeds 5 to 12 bar
+========== ============ ============= ====
+72         0.554        -             miss
+80         0.588        0.524         miss
+88         -            0.621         met
+96         0.580        0.653         miss
+104        -            0.582         miss
+112        -            0.647         met
+128        0.683        0.665         met
+256        0.844        -             met
+1,280      0.688        -             met
+========== ============ ============= ====
+
+========== ============ ============= ====
+height     seeds 1 to 4 seeds 5 to 12 bar
+========== ============ ============= ====
+1          0.073        -             miss
+8          0.431        -             miss
+12         -            0.585         miss
+16         0.666        0.610         met
+20         -            0.657         met
+24         0.644        0.613         met
+32         0.665        -             met
+40         0.688        -             met
+64         0.688        -             met
+========== ============ ============= ====
+
+The least over a few seeds is a sample, not a bound. Rows of 88 pixels met
+the bar on their eight seeds but rows of 104 did not, so it is claimed from
+112 pixels.
+
+Rows of 72 to 104 pixels lose at frame starts. Such a frame lasts 700 to
+1,000 cycles, and the next frame's walk starts only when the frame before
+the current one has left the lanes, which leaves too little lead to hide
+the 500-cycle latency of its first tiles. Short frames are bound by the
+fill link. A frame of one row of 1,280 pixels at a new position needs about
+58 tiles, and with 16 requests outstanding at 500 cycles that takes at
+least 1,900 cycles, at most 0.084 pixels per cycle per lane. The fill
+link's 18 beats a tile alone limit it to 0.15. These cases are listed as
+misses in signoff/pending.
+
 Sizing
 ~~~~~~
 
@@ -256,8 +305,11 @@ width    without link  with link
 ======== ============= ===========
 
 The row of 1,280 pixels is the standard workload run (40 rows, 12 frames),
-which gives the figure that sign-off reads. Rows narrower than 72 pixels
-stay below 0.6 pixels per cycle per lane, with or without the link.
+which gives the figure that sign-off reads. This run has three heads, each
+moved by a few tens of posts from frame to frame on its own map level, so
+that a frame reuses most of the tiles of the one before. With six heads at
+a new position and level every frame the bar holds only from 112 pixels
+(Throughput).
 
 Memories
 --------
