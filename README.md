@@ -111,8 +111,11 @@ step, OpenROAD, KLayout, Verilator and Python 3.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs: function sign-off (lock, design, bench, coverage, mutants), the flow at full size through detailed routing and the closing repair on the routed database, with the floorplan gate and the routed-layout gate, early sign-off on the placed layout, and equivalence of the routed netlist with the RTL |
+| `make check` | the test command that CI runs: function sign-off (lock, design, bench, coverage, mutants), the crossings' unit testbench with its failing copies, the flow at full size through detailed routing, the closing repair and the timing ECO on the routed database, with the floorplan gate and the routed-layout gate, early sign-off on the placed layout, and equivalence of the routed netlist with the RTL |
 | `make bench` | the testbench's twelve runs in Verilator |
+| `make crossing-hold` | the crossings' unit testbench: each reset at its minimum length placed every 100 ps across each channel's take window, on the RTL and on three copies that must fail |
+| `make bench-sweeps` | the reset, APB and resend sweeps with every cycle of a transfer swept (outside CI, about a minute) |
+| `make bench-throughput` | the throughput bar on the worst legal workload, by row width and frame height (outside CI) |
 | `make model` | the protocol models (needs Debian's rumur; outside CI) |
 | `make -k signoff` | every stage from a clean checkout to GDS, the whole sign-off, the own checks with their self-tests (floorplan gate, routed-layout gate, scan shift and capture, four-state reset check, clock tree, equivalence), the hand-off views, the kit update ECO with its sign-off and checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make kit-update` | the updated kit copy in build/kit_update, with `kit-update-check` |
