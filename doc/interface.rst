@@ -109,7 +109,8 @@ event                     outcome
                           no frame starts after that until ``CTRL`` is written. No set is sent
                           again after a later ``rst_n`` until the head is committed again.
                           ``STATUS`` and ``FILL_STATUS`` read 0 until the first status snapshot
-                          after the release, within six ``pclk`` cycles of it.
+                          after the release, within seven ``pclk`` cycles of it (five when every
+                          synchronizer resolves in time).
 both                      Each domain as above. Rendering starts once a set has been
                           committed for every enabled head.
 access after release      An APB access in the first ``pclk`` cycle after ``presetn`` is
