@@ -326,52 +326,55 @@ area, but sign-off then read -0.28 ns of hold at ss on bank 2's write enable
 behind three such cells, where the stage's own timer read +0.03 ns after
 routing. The margin is 0.35 ns since.
 
-On Revision 3's layouts, runs 034, 036 and 038 ran the ECO on their frozen
-layouts. Run 038's frozen layout is the first that ``trg`` signs off.
+On Revision 3's layouts, runs 034, 036, 038 and 040 ran the ECO on their
+frozen layouts. Runs 038 and 040 are frozen layouts that ``trg`` signs off,
+and run 040's, with the crossings mend, is the current one.
 
 Revision 3's frozen layouts route with no router violation. Timing is the
 flow's own, on ``flow/eco_rc.tcl``'s extractions; sign-off's figures on the
 updated rules are in each run's record.
 
 ====================== ======================= ======================= ========================
-figure                 run 036, frozen         run 038, frozen         run 038, ECO
+figure                 run 038, frozen         run 040, frozen         run 040, ECO
 ====================== ======================= ======================= ========================
-setup WNS, kit rules   -0.304 ns               -0.112 ns               -
-setup WNS, updated     -0.596 ns (-1.156 ns    -0.420 ns               -2.312 ns
+setup WNS, kit rules   -0.112 ns               -0.177 ns               -
+setup WNS, updated     -0.420 ns (-2.312 ns    -0.780 ns               -1.219 ns
                        after the ECO)
-setup TNS, updated     -90.2 ns (-115.0 ns     -10.4 ns                -761.3 ns
+setup TNS, updated     -10.4 ns (-761.3 ns     -55.7 ns                -106.8 ns
                        after the ECO)
-hold WNS, updated      +0.061 ns               +0.045 ns               +0.044 ns
-banned cells           457                     328                     0
-standard-cell area     1,503,672 um2           1,513,664 um2           1,515,720 um2 (+0.14%)
-hold buffers           0.60% of area           0.50% of area           0.51% of area
-frozen cells moved     4 delay cells, 51 hold  -                       0
-                       buffers after the ECO
-sign-off setup at ss   -0.039 ns (kit rules),  +0.129 ns (kit rules)   -1.957 ns
-                       -0.983 ns after the ECO
+hold WNS, updated      +0.045 ns               +0.083 ns               +0.083 ns
+banned cells           328                     641                     0
+standard-cell area     1,513,664 um2           1,523,785 um2           1,524,926 um2 (+0.07%)
+hold buffers           0.50% of area           0.85% of area           0.86% of area
+frozen cells moved     0 after the ECO         -                       0
+sign-off setup at ss   +0.129 ns (kit rules),  +0.008 ns (kit rules)   -0.834 ns
+                       -1.957 ns after the ECO
 ====================== ======================= ======================= ========================
 
-In run 038 the ECO split 222 gates and replaced 106 delay cells, 21 of them
+In run 040 the ECO split 221 gates and replaced 420 delay cells, 58 of them
 as ``buf_1`` in place with the clock delay buffer ahead, and no frozen cell
-moved, so the ``[frozen]`` table passes without exceptions. The update
-costs about 0.3 ns of setup on the frozen layout, and the ECO's own setup
-repair on the start parasitics is taken back, because timed in full it
-ends worse than it began. A repair on the routed ECO layout with the frozen
-cells locked (run 035, trial fe) gained nothing in any round. The ECO then
-loses a further 1.9 ns in the prefetcher's split stage. On its worst path a
-frozen ``nor3_1`` drives the direct input of a split ``o2111ai``'s second
-gate, which found no free site beside the first gate in the lane zone (77%
-of its area placed) and stands away from it: the ``nor3_1`` then drives
-36 fF at 1.76 ns of slew, over the limits that sign-off holds. A larger
-second gate loaded such drivers more and lost 0.45 ns (run 037, trial e3).
+moved, so the ``[frozen]`` table passes without exceptions. Run 040's
+layout has more delay cells than run 038's, whose tree was shallower. The
+update costs about 0.6 ns of setup on the frozen layout, and the ECO's own
+setup repair on the start parasitics is taken back, because timed in full
+it ends worse than it began. A repair on the routed ECO layout with the
+frozen cells locked (run 035, trial fe) gained nothing in any round. At
+sign-off the worst path runs through the lookup's pass into its kept
+results and crosses the second gates (``nand2b_1``) of two split
+``o2111ai``, which take 0.53 and 0.75 ns. In run 038 the worst paths were
+in the prefetcher's split stage, where a second gate found no free site
+beside its first in the lane zone and stood 110 um away. Run 040's 14 slew
+pins lie on long nets of the crossbar that the ECO does not change: the
+update's +12% wire capacitance takes them up to 7% over 1.2 ns.
 
 Open items
 ----------
 
-- ``trg_eco`` is not signed off on run 038's layout: setup -1.957 ns at ss
-  on 761 endpoints of the split stage on the updated capacitance, and 5
-  slew pins and one capacitance pin on the net described above. Each
-  stands in ``signoff/pending``. The next step is to give the split
-  stage's second gates their place beside the first (rows kept free there
-  in the frozen layout, or the driver of the direct input sized up), and a
-  repair on the routed ECO layout that may size frozen cells in place.
+- ``trg_eco`` is not signed off on run 040's layout: setup -0.834 ns at ss
+  on 139 endpoints of the lookup's kept results, and 14 slew pins on the
+  crossbar's long nets, on the updated capacitance. Each stands in
+  ``signoff/pending``. The next step is a repair on the routed ECO layout
+  on sign-off's extraction with the updated rules, as the timing ECO of the
+  frozen flow does (run 039), which may size cells in place and buffer the
+  long nets over the slew limit, and places for the split gates' second
+  halves beside their first.

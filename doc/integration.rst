@@ -77,17 +77,17 @@ Pins stand on the die edge as the floorplan settings place them.
 
 .. begin pins of the layout
 
-Written by ``flow/layout_figures.py`` (``make views-doc``) from the abstract of run 038, whose die is 4,750.42 by 1,188.64 um.
+Written by ``flow/layout_figures.py`` (``make views-doc``) from the abstract of run 040, whose die is 4,750.42 by 1,188.64 um.
 
 ===== ============================================== ===== ==== ===================== ============
 edge  ports                                          layer pins span (um)             shape (um)
 ===== ============================================== ===== ==== ===================== ============
-north ``fill_*``                                     met2  98   x 2,170.05 - 2,654.89 0.14 x 0.485
-south ``pix_tdata[31:0]``, under FIFO macro 0        met2  32   x 1,647.49 - 1,935.45 0.14 x 0.485
-south ``pix_tvalid``, ``pix_tready``, ``pix_tlast``, met2  7    x 1,991.57 - 2,656.73 0.14 x 0.485
+north ``fill_*``                                     met2  98   x 2,178.33 - 2,617.17 0.14 x 0.485
+south ``pix_tdata[31:0]``, under FIFO macro 0        met2  32   x 1,641.97 - 1,970.41 0.14 x 0.485
+south ``pix_tvalid``, ``pix_tready``, ``pix_tlast``, met2  7    x 1,991.57 - 2,636.49 0.14 x 0.485
       ``pix_tuser``, ``pix_tdest``
-south ``pix_tdata[63:32]``, under FIFO macro 1       met2  32   x 2,780.01 - 3,010.93 0.14 x 0.485
-west  ``apb_*``, ``scan_*``, ``clk``, ``pclk``,      met3  105  y 460.02 - 689.86     0.80 x 0.30
+south ``pix_tdata[63:32]``, under FIFO macro 1       met2  32   x 2,780.01 - 3,037.61 0.14 x 0.485
+west  ``apb_*``, ``scan_*``, ``clk``, ``pclk``,      met3  105  y 460.02 - 676.26     0.80 x 0.30
       ``rst_n``, ``presetn``
 east  supply strap ends only
 ===== ============================================== ===== ==== ===================== ============
@@ -169,43 +169,43 @@ the registers are clocked later.
 
 .. begin figures of the views
 
-Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 038.
+Written by ``flow/view_figures.py`` (``make views-doc``) from the Liberty views of run 040.
 
 ======== ============ ================== ================== ===================
 clock    corner       insertion min (ns) insertion max (ns) minimum period (ns)
 ======== ============ ================== ================== ===================
-``clk``  ss_100C_1v60 3.869              5.486              9.371
-``pclk`` ss_100C_1v60 2.270              2.646              14.910
-``clk``  tt_025C_1v80 2.153              3.033              5.003
-``pclk`` tt_025C_1v80 1.289              1.460              7.585
-``clk``  ff_n40C_1v95 1.457              1.997              4.046
-``pclk`` ff_n40C_1v95 0.877              0.962              4.732
+``clk``  ss_100C_1v60 4.639              6.075              9.613
+``pclk`` ss_100C_1v60 2.383              2.684              14.365
+``clk``  tt_025C_1v80 2.597              3.311              5.810
+``pclk`` tt_025C_1v80 1.352              1.478              7.274
+``clk``  ff_n40C_1v95 1.745              2.182              4.488
+``pclk`` ff_n40C_1v95 0.898              1.008              4.525
 ======== ============ ================== ================== ===================
 
 ============ ======== ============ ========== ========= =============== ===============
 interface    clock    corner       setup (ns) hold (ns) output min (ns) output max (ns)
 ============ ======== ============ ========== ========= =============== ===============
-fill link    ``clk``  ss_100C_1v60 -0.860     4.459     6.209           8.916
-pixel stream ``clk``  ss_100C_1v60 -1.686     4.190     6.513           9.104
-APB          ``pclk`` ss_100C_1v60 4.965      2.085     3.596           6.048
-scan         ``clk``  ss_100C_1v60 -2.417     4.579     6.902           8.367
-scan         ``pclk`` ss_100C_1v60 -1.255     1.921     3.730           3.900
-resets       ``clk``  ss_100C_1v60 4.184      -         -               -
-resets       ``pclk`` ss_100C_1v60 0.362      -         -               -
-fill link    ``clk``  tt_025C_1v80 -0.638     2.467     3.386           4.679
-pixel stream ``clk``  tt_025C_1v80 -1.068     2.334     3.517           4.822
-APB          ``pclk`` tt_025C_1v80 2.420      1.128     1.970           3.183
-scan         ``clk``  tt_025C_1v80 -1.421     2.467     3.728           4.455
-scan         ``pclk`` tt_025C_1v80 -0.788     1.122     1.987           2.081
-resets       ``clk``  tt_025C_1v80 2.121      -         -               -
-resets       ``pclk`` tt_025C_1v80 0.153      -         -               -
-fill link    ``clk``  ff_n40C_1v95 -0.452     1.651     2.227           2.947
-pixel stream ``clk``  ff_n40C_1v95 -0.793     1.566     2.308           3.117
-APB          ``pclk`` ff_n40C_1v95 1.351      0.753     1.295           2.008
-scan         ``clk``  ff_n40C_1v95 -0.987     1.612     2.434           2.848
-scan         ``pclk`` ff_n40C_1v95 -0.538     0.754     1.291           1.350
-resets       ``clk``  ff_n40C_1v95 1.314      -         -               -
-resets       ``pclk`` ff_n40C_1v95 0.083      -         -               -
+fill link    ``clk``  ss_100C_1v60 -1.431     5.180     7.044           9.653
+pixel stream ``clk``  ss_100C_1v60 -2.038     4.317     7.040           9.915
+APB          ``pclk`` ss_100C_1v60 4.296      2.264     3.544           5.651
+scan         ``clk``  ss_100C_1v60 -2.901     4.773     7.394           8.525
+scan         ``pclk`` ss_100C_1v60 -1.288     1.884     4.006           4.312
+resets       ``clk``  ss_100C_1v60 3.301      -         -               -
+resets       ``pclk`` ss_100C_1v60 -0.100     -         -               -
+fill link    ``clk``  tt_025C_1v80 -0.909     2.889     3.833           5.120
+pixel stream ``clk``  tt_025C_1v80 -1.326     2.409     3.781           5.254
+APB          ``pclk`` tt_025C_1v80 2.151      1.237     1.932           2.963
+scan         ``clk``  tt_025C_1v80 -1.710     2.597     4.015           4.550
+scan         ``pclk`` tt_025C_1v80 -0.757     1.059     2.167           2.317
+resets       ``clk``  tt_025C_1v80 1.711      -         -               -
+resets       ``pclk`` tt_025C_1v80 -0.048     -         -               -
+fill link    ``clk``  ff_n40C_1v95 -0.621     1.933     2.500           3.265
+pixel stream ``clk``  ff_n40C_1v95 -0.919     1.588     2.467           3.400
+APB          ``pclk`` ff_n40C_1v95 1.276      0.821     1.279           1.882
+scan         ``clk``  ff_n40C_1v95 -1.193     1.698     2.641           2.930
+scan         ``pclk`` ff_n40C_1v95 -0.512     0.710     1.426           1.511
+resets       ``clk``  ff_n40C_1v95 1.107      -         -               -
+resets       ``pclk`` ff_n40C_1v95 -0.044     -         -               -
 ============ ======== ============ ========== ========= =============== ===============
 
 .. end figures of the views
@@ -229,7 +229,7 @@ which the sign-off of ``trg_eco`` reads.
 
 .. begin feed points of the layout
 
-Written by ``flow/layout_figures.py`` (``make views-doc``) from the feed points of run 038.
+Written by ``flow/layout_figures.py`` (``make views-doc``) from the feed points of run 040.
 
 ========= ============ ============ =========== ===========
 net       north (met4) south (met4) west (met5) east (met5)
@@ -254,16 +254,16 @@ macros' power is modeled, so the drop and the power are estimates.
 
 .. begin IR drop of the layout
 
-Written by ``flow/layout_figures.py`` (``make views-doc``) from the sign-off report of run 038.
+Written by ``flow/layout_figures.py`` (``make views-doc``) from the sign-off report of run 040.
 
 ========= ============ ====================== ======== ===
 rail      block's drop left for the chip grid power    run
 ========= ============ ====================== ======== ===
-``vccd1`` 0.67%        2.33%                  336.2 mW 038
-``vssd1`` 0.69%        2.31%                  336.2 mW 038
+``vccd1`` 0.69%        2.31%                  340.9 mW 040
+``vssd1`` 0.70%        2.30%                  340.9 mW 040
 ========= ============ ====================== ======== ===
 
-At 1.8 V this power draws about 187 mA on each rail.
+At 1.8 V this power draws about 189 mA on each rail.
 
 .. end IR drop of the layout
 

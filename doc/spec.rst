@@ -616,7 +616,9 @@ built 14 levels, 7.57 to 8.18 ns of latency and 611 ps of skew on run 036's
 placement, and the slow corner's derates spread 1,438 registers beyond the
 window. With 0.15 ns (0.1 and 0.2 ns gave the same tree) it built 4.69 to
 4.97 ns and 283 ps, and every register stood within the window at every
-corner after routing (run 037, trial k1). Leaves that also drive tree
+corner after routing (run 037, trial k1). On run 040's placement the same
+bound gave 6.84 to 7.24 ns and 397 ps, and 933 registers stand outside the
+window at ss, though none at tt or ff. Leaves that also drive tree
 buffers are two to four levels early, so SRAM clock pins are kept off them.
 The leaves of clock gates are about 1 ns early as well, and an SRAM clock
 pin on one stands outside its 500 ps. It is kept there all the same, since

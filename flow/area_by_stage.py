@@ -7,7 +7,7 @@ from pathlib import Path
 
 STAGES = [("synthesis", None), ("scan flops and taps", "floorplan"), ("placement and repair", "place"),
           ("clock tree and hold", "cts"), ("routing repair and hold", "route"),
-          ("closing repair on the routed layout", "close")]
+          ("closing repair on the routed layout", "close"), ("timing ECO on sign-off's extraction", "timing_eco_2")]
 
 
 def main():
@@ -26,11 +26,11 @@ def main():
                 sys.exit(f"area_by_stage: no design area in {stage}.area.txt")
             total = float(found.group(1))
         rows.append((name, total - macros))
-    print(f"{'stage':28s} {'cell area mm2':>14s} {'growth':>8s}")
+    print(f"{'stage':36s} {'cell area mm2':>14s} {'growth':>8s}")
     previous = None
     for name, area in rows:
         growth = "" if previous is None else f"{100 * (area / previous - 1):+.1f}%"
-        print(f"{name:28s} {area / 1e6:14.3f} {growth:>8s}")
+        print(f"{name:36s} {area / 1e6:14.3f} {growth:>8s}")
         previous = area
 
 

@@ -50,17 +50,20 @@ run   record                            stage        WNS (ns)   TNS (ns)  hold  
 036   036-signoff                       sign-off     -0.039     -0.09     +0.044   6,126     0         1.504 mm2 of cells
 037   037-clock-tree-and-limit-trials   sign-off     +0.129     0         +0.051   -         0         trial k9
 038   038-signoff                       sign-off     +0.129     0         +0.051   6,126     0         1.514 mm2 of cells
+039   039-timing-eco-trials             sign-off     +0.008     0         +0.084   -         0         trial e3
+040   040-signoff                       sign-off     +0.008     0         +0.084   11,949    0         1.524 mm2 of cells
+041   041-throughput-and-sweeps         bench        -          -         -        -         -         -
 ===== ================================= ============ ========== ========= ======== ========= ========= ====================
 
 Run 010's, run 015's, run 018's, run 020's, run 021's, run 023's, 029's, 031's,
-032's, 033's, 034's, 035's, 036's, 037's and 038's timing is sign-off's, on extracted parasitics at every corner; run 015's hold is at
+032's, 033's, 034's, 035's, 036's, 037's, 038's, 039's and 040's timing is sign-off's, on extracted parasitics at every corner; run 015's hold is at
 ss, where the fill inputs miss most, and the later runs' at ff (run 020
 misses hold by 2 ps at tt). Run 021's row is the kit update ECO on run 018's
 frozen layout, with the updated rules. Run 023 is runs 018 and 021 again from
 a clean checkout, with the same figures. Run 030's row is its trial h1 after
 the closing stage, the repair on the routed database, on extracted parasitics;
 run 031's layout is the one before the closing stage, and run 032's row is
-its trial c5 (hold by the flow's extraction). Run 035's row is its trial t4, and run 037's its trial k9, whose layout run 038 rebuilt.
+its trial c5 (hold by the flow's extraction). Run 035's row is its trial t4, and run 037's its trial k9, whose layout run 038 rebuilt. Run 039's row is its trial e3, whose layout run 040 rebuilt. Run 041 ran testbenches only.
 Run 017's row is its trial c, whose settings the flow kept, run 019's
 its trial a and run 022's its trial a, a stand-in directory without its
 lane compare port (none of the trials of either run was kept). Run 024's row
