@@ -204,6 +204,33 @@ by ``presetn`` alone was seen drawn in the one frame that the test waits for
 (5 of 58 in the sparser run). That outcome is allowed, but the sweep does
 not show that a set completed just before ``presetn`` is drawn.
 
+The crossings checks have these gaps:
+
+* Sign-off's bench cannot see a held register that changes while it is
+  taken: on the RTL before the mend every frame of ``test=reset_sweep`` was
+  drawn right. Only the probes, which netlists cannot carry, and the unit
+  testbench catch it.
+* At the top level only the snapshot check was seen to fail on that RTL.
+  Takes of the control channel are rare there (3 to 294 a run), and the
+  ``held_enable`` check was seen to fail only in the unit testbench.
+* The unit testbench judges each take 1 ps after the clock edge. With both
+  clocks at 9.259 ns their phase never changes, so that setting covers two
+  phases only (3.7 and 8.1 ns).
+* The set channel's sweep spreads its 200 placements over the twelve words
+  (about 17 a word), with ``buffer_full`` held at 0.
+
+Throughput
+----------
+
+``make bench-throughput`` runs ``+test=throughput_sets`` over row widths
+and frame heights, four seeds each, and fails a case below the bar unless
+signoff/pending lists it (TRG specification, Throughput). The least rate
+over a few seeds is a sample, not a bound. The test clears the
+scoreboard's rate window by hierarchical reference, and the scoreboard's
+own longest gap between frames counts the drain between rounds, so the
+test prints its own gap within a round. The target builds a second copy of
+the bench (10 to 13 minutes).
+
 Mutants
 -------
 
