@@ -47,6 +47,11 @@ others       lock, design, size, structure, grid, crossings, placement, equiv,
              and rtl pass
 ============ ========================================================================
 
+``signoff run signoff/trg.toml --release`` on the run's build then gave
+``SIGNOFF PASS trg: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``, the record included. The release bars of ``trg_eco`` were not
+run, since its sign-off is open.
+
 Against run 038: setup +0.129 to +0.008 ns, hold +0.051 to +0.084 ns,
 recovery +1.219 to +0.338 ns, clock slew at tt 132 to 125 ps, placed cell
 area 1.514 to 1.524 mm2, power 336.2 to 340.9 mW.

@@ -75,8 +75,9 @@ limits, the own clock tree check at ss, the flow's own setup figure (-0.172
 ns after the closing stage, where sign-off reads +0.008 ns after the timing
 ECO), the throughput bar on narrow rows and short frames at new positions
 (`make bench-throughput`), the ECO's sign-off, and 10 lanes (`make
-bench-lanes`, 0.338 against 0.6). Release 1.0 is not made while `trg_eco`
-fails.
+bench-lanes`, 0.338 against 0.6). `trg` passes the release bars (`signoff
+run signoff/trg.toml --release` on run 040's build, 30 sections), but
+release 1.0 is not made while `trg_eco` fails.
 
 ### Kit update ECO
 
