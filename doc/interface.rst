@@ -108,9 +108,12 @@ event                     outcome
                           When the APB side leaves reset, ``CTRL`` (0) is sent to the core, so
                           no frame starts after that until ``CTRL`` is written. No set is sent
                           again after a later ``rst_n`` until the head is committed again.
-                          ``STATUS`` and ``FILL_STATUS`` read 0 until the first status snapshot
-                          after the release, within seven ``pclk`` cycles of it (five when every
-                          synchronizer resolves in time).
+                          ``STATUS`` bits 5:0 and ``FILL_STATUS`` read 0 until the first status
+                          snapshot after the release, within seven ``pclk`` cycles of it (five
+                          when every synchronizer resolves in time). ``STATUS`` bit 8 reads 1
+                          from one ``pclk`` cycle before that snapshot, or two when the status
+                          request's synchronizer resolves an edge later than the one that sees
+                          the core out of reset.
 both                      Each domain as above. Rendering starts once a set has been
                           committed for every enabled head.
 access after release      An APB access in the first ``pclk`` cycle after ``presetn`` is

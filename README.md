@@ -24,10 +24,8 @@ registered at both ends, the register sets as word files with a
 word-serial crossing, resets only on registers that need a known state, a
 regional stage of the core reset for each region, and scan chains that start
 and end at the west edge. The revision's models, bench, coverage and
-design review are in place (doc/, runs/024 to runs/028). The held enable
-and the status snapshot of the crossings now load only while their own side
-is out of reset (TRG register set transfer, Crossing paths), and run 040 is
-the layout of that RTL.
+design review are in place (doc/, runs/024 to runs/028). Run 040 is the
+layout of this RTL.
 
 The layout routes with no router violation and no antenna net. A closing
 stage repairs the last timing misses on the routed database, and a timing
